@@ -1,0 +1,171 @@
+Herkimer-SM microarchitecture
+=============================
+
+The block is one flat level, ``herkimer_sm``, built from three large units
+and a few small ones. The front end takes the stream, expands and trims
+shots in four lanes, dispatches overlap shots and drives the crossbar. Four
+regions of four columns each merge, queue and issue shots behind their own
+clock gate. The control unit holds the AHB-Lite slave, the bridge into
+clk_core, the registers, the counters and the rewrite log. The ports and
+their behaviour are given in the interface document, and this one gives
+the contracts between the units.
+
+Units and files
+---------------
+
+=================== ============================================================
+Module              Content
+=================== ============================================================
+herkimer_sm         top: reset synchronisers, stage path, units
+herkimer_pkg        sizes, record types, field helpers
+front_end           shot_input, cp_expand x4, stitch_trim x4, dispatcher, crossbar
+region (x4)         regional gate and enable register, four columns
+column              shot_merge, column_queue, deadline_unit
+control             ahb_slave, bridge, register file, counters, rewrite_log
+stage_capture       clk_stage capture register and position-valid flag
+stage_sync          synchroniser, Gray to binary
+reset_sync          per-domain reset synchroniser with scan bypass
+sync_cell           multi-flop synchroniser wrapper
+clock_gate          ICG wrapper
+char_table_ram      fakeram7_128x64 wrapper
+queue_ram           fakeram_256x64 wrapper
+=================== ============================================================
+
+Reset and clocking rules
+------------------------
+
+Each domain's ``reset`` is active high, asserts asynchronously from its pin
+and is released on the second clock edge by ``reset_sync``. Every other
+flop resets synchronously from it (``if (reset)``), because ASAP7's scan
+flops have no asynchronous reset. Port handshakes are forced inactive
+combinationally from the synchronised reset, so that no port takes a
+transfer in the first cycle of a reset: ``shot_in_ready`` and ``col_valid``
+are ANDed with ``!reset`` and ``col_blank`` is ORed with it.
+
+Synchroniser flops have no reset. A signal enters a clock domain only
+through ``sync_cell``, and the flops of a ``sync_cell`` feed nothing but the
+next stage.
+
+Every clock gate is a ``clock_gate`` instance whose ``test_enable`` is
+``scan_en``. A flop in a gated group must never hold a pulse when its
+clock stops: every pulse output of a gated group (credits, write-time
+releases, counter events) is 0 before the group's enable may fall.
+
+Front end to regions
+--------------------
+
+Crossbar delivery
+~~~~~~~~~~~~~~~~~
+
+``xbar_bus[row]`` holds four entries, one per slot, and is registered at
+the row-bus stage. Row 0 serves columns 0 to 7 (north) and row 1 columns
+8 to 15 (south). When ``xbar_valid[c]`` is 1, the entry
+``xbar_bus[row(c)][xbar_slot[c]]`` belongs to column c in that cycle, and
+the column takes it unconditionally. At most one entry per column arrives
+per cycle. An entry is a column record with its write time, or a flush
+(``flush`` = 1, other fields don't care).
+
+Credits
+~~~~~~~
+
+The front end holds ``XBAR_CREDITS`` (5) credits per column after reset,
+spends one for each delivery and regains one for each cycle in which
+``xbar_credit[c]`` is 1. A column returns a credit, from a register, for
+each entry that leaves its merge and staging area: forwarded into the
+queue, absorbed into a merge, or a flush consumed. The column can hold
+``XBAR_CREDITS`` entries there (one held for merging and four staged), so a
+delivery made with a credit is never lost.
+
+Write-time release
+~~~~~~~~~~~~~~~~~~
+
+``write_time_release[c]`` is registered in the column and holds, for one
+cycle, the sum of the write times that left column c in the cycle before:
+a transfer at the port, a late head moving into the pending-miss register,
+and the write time of a shot absorbed into a merge. The dispatcher
+subtracts it from ``QUEUED_TIME[c]``.
+
+Region enable
+~~~~~~~~~~~~~
+
+``region_inbound[r]`` is 1 while an entry for a column of region r sits in
+the dispatcher output register, the crossbar centre or the row-bus
+register. The region's enable register, clocked by the ungated clock,
+loads the OR of ``reset``, ``inbound``, ``register_wake`` and the region's own
+busy terms (held shots, staging, queue memory, head, pending misses,
+pending pulse outputs, and ``col_valid`` not yet 0). The ``clock_gate`` beside
+it passes the edge after the enable register rises, which is one edge
+before the row-bus stage delivers the first entry.
+
+Control to front end
+--------------------
+
+Character table access
+~~~~~~~~~~~~~~~~~~~~~~
+
+Control raises ``table_request`` with ``table_write``, ``table_copy``,
+``table_index`` and ``table_wdata`` and holds them until the front end
+answers with a one-cycle ``table_done``. It lowers the request in the
+next cycle and leaves at least one idle cycle before the next one. The
+front end stalls the lanes for the access in a cycle with no lane read
+outstanding. A write stores ``{41'b0, table_wdata[22:0]}`` in all four
+copies in the same cycle. A read returns bits 31:0 of the named copy's
+word in ``table_rdata`` in the ``table_done`` cycle.
+
+Configuration
+~~~~~~~~~~~~~
+
+``field_width``, ``pitch``, ``window_*``, ``max_*`` and ``merge_timeout`` are
+register outputs of the control unit and change only on an AHB write.
+
+Control to regions
+------------------
+
+Column offsets
+~~~~~~~~~~~~~~
+
+``COL_OFFSET[c]`` lives in its column, on the region's gated clock. For a
+write, control raises ``region_wake[r]`` and ``offset_write[c]`` with
+``offset_data`` for three consecutive clk_core cycles. The column loads the
+offset on every gated edge at which ``offset_write[c]`` is 1, so at least
+one gated edge takes it whether or not the region was running. The region
+returns every offset on ``col_offset`` for reads.
+
+Misses
+~~~~~~
+
+``miss_valid[c]`` is the full flag of column c's pending-miss register and
+``miss_record[c]`` and ``miss_position[c]`` its content. The rewrite log picks
+one column with ``miss_valid`` set per cycle, in round-robin order starting
+after the last one taken, when it has a free entry. It raises
+``miss_taken[c]`` combinationally in that cycle, writes the entry at the
+edge, and the column clears its pending register at the same edge.
+
+Events and status
+~~~~~~~~~~~~~~~~~
+
+The front end reports per cycle, from registers, the number of VSB and CP
+records taken at ``shot_in`` (``count_shots_in``), of empty or out-of-range
+records (``count_discard``) and of shots dropped by trimming
+(``count_empty``), each 0 to 4. Each column reports one-cycle pulses
+``count_merged``, ``count_issued`` and ``count_missed``. Control adds them into
+its counters. ``queue_level``, ``queued_time``, ``col_offset``, the stage
+position and ``block_idle`` are read as they stand.
+
+Stage position
+--------------
+
+``stage_capture`` registers ``stage_pos_gray`` on every clk_stage edge with no
+reset, and raises its valid flag one edge after the first capture out of
+stage reset. ``stage_sync`` passes both through a three-flop ``sync_cell``
+and converts Gray to binary into a register. Each region registers the
+position and valid flag again near its columns, and each column compares
+the position with its head shot's window into the ``col_valid`` and
+``col_blank`` registers. From the capturing clk_stage edge that is seven
+clk_core edges: first sampling edge, one edge of metastability allowance,
+two more synchroniser stages, Gray to binary, region register, and the
+compare into the port register.
+
+The region register stops while its region is gated. A region gates only
+when it holds no shot, so the register is always refreshed before a head
+shot can reach the compare.

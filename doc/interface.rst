@@ -40,7 +40,7 @@ shot_in_data          256       in  clk_core   four shot records, slot s in bits
 shot_in_valid         1         in  clk_core   word valid
 shot_in_ready         1         out clk_core   word accepted when valid and ready are both 1
 stage_pos_gray        20        in  clk_stage  stage position, Gray coded
-col_shot              64*COLS   out clk_core   column record of column c in bits 64c+63:64c
+col_shot              1024      out clk_core   column record of column c in bits 64c+63:64c
 col_valid             COLUMNS   out clk_core   column c offers a shot
 col_ready             COLUMNS   in  clk_core   column c takes the shot
 col_blank             COLUMNS   out clk_core   column c must keep its beam blanked
@@ -368,7 +368,7 @@ Address         Name                  Type Reset     Content
 0x0014          MAX_APERTURE          RW   0xFFFF    bits 7:0 width, bits 15:8 height
 0x0018          MERGE_TIMEOUT         RW   8         bits 7:0, in clk_core cycles
 0x001C          STAGE_POSITION        RO   0         bits 19:0, P as last seen by the core
-0x0020          COUNT_SHOTS_IN        RC   0         VSB and CP records taken at shot_in
+0x0020          COUNT_SHOTS_IN        RC   0         VSB and CP records for columns 0 to COLUMNS-1
 0x0024          COUNT_DISCARD         RC   0         empty slots and records for a column beyond COLUMNS-1
 0x0028          COUNT_EMPTY           RC   0         shots dropped by trimming
 0x002C          COUNT_MERGED          RC   0         shots absorbed into a merge

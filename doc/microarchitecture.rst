@@ -169,3 +169,23 @@ compare into the port register.
 The region register stops while its region is gated. A region gates only
 when it holds no shot, so the register is always refreshed before a head
 shot can reach the compare.
+
+AHB bridge
+----------
+
+The AHB slave on clk_fab reaches the registers on clk_core through a
+toggle pair. The fabric end flips its request toggle for each access and
+holds the address, write flag and data until the access is done. The core
+end sees the toggle through a three-flop ``sync_cell``, performs the access,
+flips its acknowledge toggle and holds the read data. The fabric end takes
+the acknowledge through a three-flop ``sync_cell`` and two more flops.
+
+Each end also sends its reset state, from a register, through a
+three-flop ``sync_cell`` to the other end, where it clears that end's toggle
+and overrides the delayed toggle. The two extra flops on each toggle make
+sure that a reset is always seen at least one cycle before the toggle
+change that it caused, even when the two synchronisers resolve one cycle
+apart. Without them, a core reset just before a write completes could clear
+the acknowledge into a false match, and the slave would answer OKAY for a
+write that never happened. The minimum reset lengths in the interface
+document cover these round trips.

@@ -1,0 +1,204 @@
+Herkimer-SM design review
+=========================
+
+The plan was reviewed by reading it against the requirements and working
+concrete cases through it by hand, with no flow run. Every finding below
+comes with the case that fails. Rows 1 to 17 are from the review of the
+plan, and rows 18 to 22 from the second review, which took the plan with
+those fixes. The fixes are in the specification and in the Herkimer-SM
+interface. Each row's test or run is where its fix is shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 9 33 16
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or the reason for none
+     - Test or run
+   * - 1
+     - Column 5 gets A0, A1 and A2 in slot 0 and B0, B1 and B2 in slot 1 of
+       successive words. Lane 0 holds and merges A0 to A2 while lane 1
+       passes B0 and B1, so the queue sees B0 B1 A012 B2, and A012 can miss
+       its window.
+     - serious
+     - Merge per column, after the crossbar and before the staging FIFO.
+     - ``test=merge``
+   * - 2
+     - A word moves as a unit and a column takes one write per cycle. With
+       random columns a word costs 1.35 cycles, so the block takes only 2.97
+       shots per cycle.
+     - serious
+     - The stream contract asks for four different columns per word and an
+       even spread. No second write port, because each column drains 0.25
+       shots per cycle and an uneven stream back-pressures anyway.
+     - ``test=workload`` for the rate, ``test=backpressure`` for the cost of
+       a colliding word
+   * - 3
+     - A CP shot reads the table at edge N and the stall rises at N. The
+       capture register holds at N+1 while the SRAM output changes, and the
+       character is lost.
+     - serious
+     - Capture read data in the cycle after every read whatever the stall,
+       and schedule table accesses when no read is outstanding.
+     - ``test=cp_table``
+   * - 4
+     - With ``col_ready`` registered and held high, head H transfers at the
+       end of cycle t but valid and H stay up through t+1, so H is sent
+       twice.
+     - serious
+     - ``col_ready`` drives the pop and the port register load directly.
+     - the scoreboard of every run, with ready held high in
+       ``test=workload``
+   * - 5
+     - With registered AHB inputs a read's address phase is seen only at the
+       end of cycle n, when ``ahb_hreadyout`` for the data phase is already
+       loaded. The master takes stale data, and IDLE transfers get wait
+       states.
+     - serious
+     - The next ``ahb_hreadyout`` is formed from ``ahb_hsel``, ``ahb_htrans``,
+       ``ahb_hwrite`` and ``ahb_hready``.
+     - ``test=ahb``
+   * - 6
+     - An overlap shot in the outer zone of column 15 is sent to column 16,
+       which wraps to column 0.
+     - minor
+     - The outer zones of the first and last column stay with their own
+       column.
+     - ``test=stitch``
+   * - 7
+     - A request is in flight and ``rst_core_n`` alone clears the core end of
+       the bridge. After release the core performs the failed write and
+       sends an acknowledge that answers the next transfer.
+     - serious
+     - Either reset clears both ends of the toggle pair, the slave answers
+       ERROR until the core end is idle, and the minimum reset length
+       covers the round trip.
+     - ``test=reset_core``, ``test=reset_fab``
+   * - 8
+     - A region whose enable register starts at 0 gets no clock edge during
+       reset, so its ``col_blank`` and offset flops keep their power-up or
+       scan values.
+     - serious
+     - The regional enables are forced on while the core reset is asserted,
+       and the reset length counts the enable and gate latency.
+     - ``test=reset_all +seed=7`` on RTL and netlist, the four-state reset
+       simulation
+   * - 9
+     - After ``rst_stage_n`` the capture register reads 0 until it reloads
+       8 ns after release, so every head near 0xC0000 looks past its window
+       and is dropped.
+     - serious
+     - No reset on the capture register, a position-valid flag crossing
+       beside it, and no issue or pop until it is valid.
+     - ``test=reset_stage``
+   * - 10
+     - With every column late, a log that takes one miss per cycle and a
+       column that waits for its own pending miss let lateness grow by about
+       three shots per cycle.
+     - serious
+     - Each column has its own pending-miss register, so every column can
+       retire a late head in the same cycle instead of one column per cycle.
+       The first version discarded a miss that found the register full, and
+       row 19 replaced that, so nothing is discarded.
+     - ``test=misses`` (every ``col_ready`` low for 2 us in mid-stream,
+       then recovery)
+   * - 11
+     - With the enable taken from the crossbar centre, the first gated edge
+       comes one edge after the staging FIFO should take the first shot, so
+       the shot is lost with its credit.
+     - serious
+     - The first enable term is taken at the dispatcher output.
+     - ``test=workload`` (first shot into each idle region), gating checks
+       in placed timing at SS
+   * - 12
+     - About 6,500 flops stay on the ungated common tree, about 7.9 mW of
+       clock power at idle against about 28 mW at full load, so idle power
+       is about 33%.
+     - serious
+     - Gate the input stage and lanes on a valid word, the crossbar centre
+       on a held word and each log entry on its write, and keep flops in
+       RVT where timing allows.
+     - the idle-power script on the routed netlist
+   * - 13
+     - A 16:1 select, a 20-bit compare, the decision fanout and a four-input
+       add in series come to about 1,240 ps in RVT at SS, against 740 ps of
+       logic time in the dispatcher loop.
+     - serious
+     - Compare every adjacent pair and form both candidate sums per column
+       in parallel, then only select.
+     - placed timing at SS
+   * - 14
+     - Kind, x, y, w, h, dose and the character index need 65 bits, more
+       than the SRAM word and ``col_shot``, and the write time needed for the
+       decrements is not carried.
+     - serious
+     - A one-bit kind at the column, and the CP character index and
+       write-time adder in the w and h bits.
+     - ``test=cp_table``, ``test=stitch``
+   * - 15
+     - The SRAMs alone draw 56 mW and the north row runs at about
+       3.3 W/mm2, so a 50 um bump pitch gives about 3.7% drop by estimate.
+     - serious (estimate)
+     - 16 um pads on a 40 um pitch for each rail, modelled by their points
+       on the M9 straps, with the densest straps over the SRAM rows.
+     - the signoff ir check
+   * - 16
+     - Sign-off's window around the mean clock arrival is 47 ps here, and
+       80 ps of skew can put the west port registers 64 ps off.
+     - serious
+     - Port registers within 30 ps of the mean arrival.
+     - the signoff clocks check, the extracted clock report
+   * - 17
+     - Ten SRAMs per row with separate 10 um channels need 267 um, against
+       about 240 um of width at 20 columns.
+     - serious at 20 columns, minor at 16
+     - Mirrored pairs around one 14 um pin channel, and a width of at
+       least one row.
+     - the floorplan check
+   * - 18
+     - An overlap shot at x 3850 in column 3 (``PITCH[3]`` = 3800) is taken
+       by column 4 and keeps x 3850, so column 4 writes it 3800 counts to
+       the right.
+     - serious
+     - A ``PITCH`` register per boundary, and a shot taken by the other
+       column gets x in that column's coordinates.
+     - ``test=stitch``
+   * - 19
+     - A second late head while the pending-miss register is full is
+       discarded into ``LOG_LOST``, so a full log loses shots.
+     - serious
+     - The late head stays in its queue, with the column blanked, until the
+       pending-miss register is free, and a pending miss waits for room in
+       the log. Nothing is lost, and ``COUNT_LOG_WAIT`` replaces the lost-shot
+       counter. This changes the fix of row 10.
+     - ``test=misses``
+   * - 20
+     - A CP shot clipped at a stitch line reaches the column as a character
+       index only, so the column writes the whole character and the clipped
+       part is written twice.
+     - serious
+     - The column record of a CP shot carries cut side and cut width, and
+       the write-time adder is narrowed to 7 bits to make room.
+     - ``test=stitch``, ``test=cp_table``
+   * - 21
+     - A VSB shot at x 3750, w 200 in column 3 crosses the zone edge at 3800.
+       Sent once, its part beyond the stitch line at 3900 is never written,
+       and the copy for column 4 would start at x -50, which the input
+       record cannot hold.
+     - serious
+     - A shot wholly inside a zone arrives once, a shot crossing a zone
+       edge arrives uncut for both columns and each copy is clipped at the
+       stitch line, and the input x is 13-bit signed.
+     - ``test=stitch``
+   * - 22
+     - A fabric reset clears the request toggle. The core can see the
+       toggle change no later than the synchronised reset state, and serves
+       an access that the master never made.
+     - serious
+     - Each synchronised toggle passes two more flops in the receiving
+       domain, and the synchronised reset state of the other domain
+       overrides it there, so a reset is always seen before the toggle
+       change it caused.
+     - ``test=reset_fab``, ``test=reset_core``, ``test=reset_all +seed=7``

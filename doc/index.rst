@@ -1,0 +1,11 @@
+Herkimer-SM
+===========
+
+.. toctree::
+   :maxdepth: 2
+
+   specification
+   interface
+   microarchitecture
+   design_review
+   integration

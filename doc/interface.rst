@@ -25,7 +25,10 @@ Ports
 -----
 
 All ports are synchronous to the clock named in the table and are sampled
-on its rising edge. Every output is driven from a register.
+on its rising edge. Every output is driven from a register. The handshake
+outputs (``shot_in_ready``, ``col_valid``, ``col_blank``, ``ahb_hreadyout`` and
+``ahb_hresp``) are also forced to their idle values by the synchronised
+reset of their domain, which asserts without waiting for a clock edge.
 
 ===================== ========= === ========== =================================================
 Port                  Width     Dir Clock      Function
@@ -456,7 +459,7 @@ several columns miss in one cycle                       each takes its own pendi
                                                         columns is free
 a miss while the pending-miss register or log is full   the shot waits, nothing is lost (see `Misses and the rewrite log`_)
 a counter read while it counts                          the value at some clk_core cycle between the address phase and
-                                                        the response
+                                                        the response (also for ``LOG_COUNT`` and the log fields)
 a counter write while it counts                         cleared, then the events of that cycle are counted
 LOG_POP while a miss enters the log                     both happen; the pop removes the oldest entry
 ======================================================= ================================================================

@@ -1,4 +1,4 @@
-// AHB-Lite slave, clock-domain bridge, register file, counters and rewrite log (port list fixed; body to be written)
+// AHB-Lite slave, clock-domain bridge, register file, counters and rewrite log
 module control
   import herkimer_pkg::*;
 (
@@ -56,5 +56,165 @@ module control
   input  logic [COLUMNS-1:0] count_issued,
   input  logic [COLUMNS-1:0] count_missed
 );
+
+  // Fabric side
+  logic launch;
+  logic [13:0] launch_address;
+  logic launch_write;
+  logic bridge_busy;
+  logic core_down;
+  logic fab_in_reset;
+  logic request_toggle;
+  logic [13:0] request_address;
+  logic request_write;
+  logic [31:0] request_wdata;
+
+  // Core side
+  logic core_in_reset;
+  logic ack_toggle;
+  logic access_start;
+  logic [13:0] access_address;
+  logic access_write;
+  logic [31:0] access_wdata;
+  logic access_done;
+  logic [31:0] read_data;
+  logic [6:0][31:0] counter_value;
+  logic [6:0] counter_settled;
+  logic [6:0] counter_clear;
+  logic [5:0] log_count;
+  logic log_full;
+  logic log_wait;
+  logic log_pop;
+  log_entry_t log_head;
+
+  ahb_slave u_ahb_slave (
+    .clk(clk_fab),
+    .reset(fab_reset),
+    .ahb_hsel(ahb_hsel),
+    .ahb_haddr(ahb_haddr),
+    .ahb_htrans(ahb_htrans),
+    .ahb_hwrite(ahb_hwrite),
+    .ahb_hsize(ahb_hsize),
+    .ahb_hready(ahb_hready),
+    .ahb_hrdata(ahb_hrdata),
+    .ahb_hreadyout(ahb_hreadyout),
+    .ahb_hresp(ahb_hresp),
+    .launch(launch),
+    .launch_address(launch_address),
+    .launch_write(launch_write),
+    .bridge_busy(bridge_busy),
+    .core_down(core_down),
+    .core_read_data(read_data)
+  );
+
+  bridge_fab u_bridge_fab (
+    .clk(clk_fab),
+    .reset(fab_reset),
+    .scan_en(scan_en),
+    .launch(launch),
+    .launch_address(launch_address),
+    .launch_write(launch_write),
+    .launch_wdata(ahb_hwdata),
+    .busy(bridge_busy),
+    .core_down(core_down),
+    .fab_in_reset(fab_in_reset),
+    .request_toggle(request_toggle),
+    .request_address(request_address),
+    .request_write(request_write),
+    .request_wdata(request_wdata),
+    .core_in_reset(core_in_reset),
+    .ack_toggle(ack_toggle)
+  );
+
+  bridge_core u_bridge_core (
+    .clk(clk_core),
+    .reset(core_reset),
+    .scan_en(scan_en),
+    .fab_in_reset(fab_in_reset),
+    .request_toggle(request_toggle),
+    .request_address(request_address),
+    .request_write(request_write),
+    .request_wdata(request_wdata),
+    .core_in_reset(core_in_reset),
+    .ack_toggle(ack_toggle),
+    .access_start(access_start),
+    .access_address(access_address),
+    .access_write(access_write),
+    .access_wdata(access_wdata),
+    .access_done(access_done)
+  );
+
+  register_file u_register_file (
+    .clk(clk_core),
+    .reset(core_reset),
+    .scan_en(scan_en),
+    .access_start(access_start),
+    .access_address(access_address),
+    .access_write(access_write),
+    .access_wdata(access_wdata),
+    .access_done(access_done),
+    .read_data(read_data),
+    .field_width(field_width),
+    .pitch(pitch),
+    .window_before(window_before),
+    .window_after(window_after),
+    .max_width(max_width),
+    .max_height(max_height),
+    .merge_timeout(merge_timeout),
+    .offset_write(offset_write),
+    .offset_data(offset_data),
+    .region_wake(region_wake),
+    .col_offset(col_offset),
+    .table_request(table_request),
+    .table_write(table_write),
+    .table_copy(table_copy),
+    .table_index(table_index),
+    .table_wdata(table_wdata),
+    .table_done(table_done),
+    .table_rdata(table_rdata),
+    .stage_position(stage_position),
+    .position_valid(position_valid),
+    .queue_level(queue_level),
+    .queued_time(queued_time),
+    .block_idle(block_idle),
+    .counter_value(counter_value),
+    .counter_settled(counter_settled),
+    .counter_clear(counter_clear),
+    .log_count(log_count),
+    .log_full(log_full),
+    .log_head(log_head),
+    .log_pop(log_pop)
+  );
+
+  event_counters u_event_counters (
+    .clk(clk_core),
+    .reset(core_reset),
+    .scan_en(scan_en),
+    .count_shots_in(count_shots_in),
+    .count_discard(count_discard),
+    .count_empty(count_empty),
+    .count_merged(count_merged),
+    .count_issued(count_issued),
+    .count_missed(count_missed),
+    .log_wait(log_wait),
+    .clear(counter_clear),
+    .counter_value(counter_value),
+    .counter_settled(counter_settled)
+  );
+
+  rewrite_log u_rewrite_log (
+    .clk(clk_core),
+    .reset(core_reset),
+    .scan_en(scan_en),
+    .miss_valid(miss_valid),
+    .miss_record(miss_record),
+    .miss_position(miss_position),
+    .miss_taken(miss_taken),
+    .pop(log_pop),
+    .count(log_count),
+    .full(log_full),
+    .wait_event(log_wait),
+    .head(log_head)
+  );
 
 endmodule

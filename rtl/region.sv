@@ -1,4 +1,7 @@
-// Four columns behind one regional clock gate (port list fixed; body to be written)
+// Four columns behind one regional clock gate. The enable register beside the gate stays set
+// while anything is bound for the region, a register access needs it, or any column still holds a
+// shot, a pulse or a raised col_valid, so no gated flop stops with a pulse in it. Reset forces the
+// enable on, and the port handshakes are forced inactive for as long as reset is asserted.
 module region
   import herkimer_pkg::*;
 #(
@@ -43,5 +46,83 @@ module region
   output logic [3:0] count_issued,
   output logic [3:0] count_missed
 );
+
+  // Gated clock
+  logic gated_clk;
+  logic [3:0] column_busy;
+
+  region_enable u_enable (
+    .clk(clk),
+    .reset(reset),
+    .scan_en(scan_en),
+    .wake(inbound || register_wake || (|column_busy)),
+    .gated_clk(gated_clk)
+  );
+
+  // Distribution register. It is on the gated clock, which is safe because a region gates only
+  // when it holds no shot and wakes two edges before its first entry, so a stale position never
+  // reaches a compare.
+  logic [19:0] local_position;
+  logic local_position_valid;
+
+  always_ff @(posedge gated_clk) begin
+    local_position <= stage_position;
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (reset) begin
+      local_position_valid <= 1'b0;
+    end else begin
+      local_position_valid <= position_valid;
+    end
+  end
+
+  // Columns
+  logic [3:0] column_empty;
+  column_record_t [3:0] shot;
+  logic [3:0] shot_valid;
+  logic [3:0] shot_blank;
+
+  for (genvar index = 0; index < 4; index++) begin : g_column
+    column u_column (
+      .clk(gated_clk),
+      .reset(reset),
+      .xbar_valid(xbar_valid[index]),
+      .xbar_slot(xbar_slot[index]),
+      .xbar_bus(xbar_bus),
+      .xbar_credit(xbar_credit[index]),
+      .write_time_release(write_time_release[index]),
+      .position(local_position),
+      .position_valid(local_position_valid),
+      .window_before(window_before),
+      .window_after(window_after),
+      .max_width(max_width),
+      .max_height(max_height),
+      .merge_timeout(merge_timeout),
+      .offset_write(offset_write[index]),
+      .offset_data(offset_data),
+      .col_offset(col_offset[index]),
+      .miss_valid(miss_valid[index]),
+      .miss_record(miss_record[index]),
+      .miss_position(miss_position[index]),
+      .miss_taken(miss_taken[index]),
+      .col_shot(shot[index]),
+      .col_valid(shot_valid[index]),
+      .col_ready(col_ready[index]),
+      .col_blank(shot_blank[index]),
+      .queue_level(queue_level[index]),
+      .empty(column_empty[index]),
+      .busy(column_busy[index]),
+      .count_merged(count_merged[index]),
+      .count_issued(count_issued[index]),
+      .count_missed(count_missed[index])
+    );
+  end
+
+  // Column ports
+  assign col_shot = shot;
+  assign col_valid = shot_valid & ~{4{reset}};
+  assign col_blank = shot_blank | {4{reset}};
+  assign idle = &column_empty;
 
 endmodule

@@ -1,0 +1,175 @@
+// Column queue: a four-entry staging FIFO, the queue memory and a two-entry head buffer. Every
+// shot reaches the head through the fetch register, from memory read data or, while the memory
+// holds nothing, straight from staging. Reads that refill the head win the single SRAM port over
+// writes, and a read or bypass starts only when the head has room for it, counting shots in flight.
+// A tag that the deadline unit computes from the fetch register is kept beside each head shot.
+module column_queue
+  import herkimer_pkg::*;
+#(
+  parameter int TAG_BITS = 20
+) (
+  input  logic clk,
+  input  logic reset,
+
+  input  logic push_valid,
+  input  column_record_t push_record,
+  output logic staging_full,
+  output logic staging_pop,
+
+  output column_record_t fill_record,
+  input  logic [TAG_BITS-1:0] fill_tag,
+
+  output logic [1:0] head_count,
+  output logic head_first,
+  output column_record_t [HEAD_DEPTH-1:0] slot_record,
+  output logic [HEAD_DEPTH-1:0][TAG_BITS-1:0] slot_tag,
+  input  logic pop,
+
+  output logic [LEVEL_BITS-1:0] level,
+  output logic empty
+);
+
+  // Staging FIFO
+  column_record_t staging [STAGING_DEPTH];
+  logic [1:0] staging_write;
+  logic [1:0] staging_read;
+  logic [2:0] staging_count;
+  logic staging_nonempty;
+
+  assign staging_nonempty = staging_count != 3'd0;
+  assign staging_full = staging_count == 3'(STAGING_DEPTH);
+
+  // The free slot under the write pointer follows the pushed record on every edge, so only the
+  // pointer depends on the merge decision.
+  always_ff @(posedge clk) begin
+    if (!staging_full) begin
+      staging[staging_write] <= push_record;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      staging_write <= '0;
+      staging_read <= '0;
+      staging_count <= '0;
+    end else begin
+      if (push_valid) begin
+        staging_write <= staging_write + 1'b1;
+      end
+      if (staging_pop) begin
+        staging_read <= staging_read + 1'b1;
+      end
+      staging_count <= staging_count + 3'(push_valid) - 3'(staging_pop);
+    end
+  end
+
+  // Port arbitration
+  logic [7:0] memory_write;
+  logic [7:0] memory_read;
+  logic [8:0] memory_count;
+  logic memory_empty;
+  logic memory_full;
+  logic read_data_valid;
+  logic fetch_valid;
+  logic head_room;
+  logic read_issue;
+  logic write_issue;
+  logic bypass;
+
+  assign head_room = 3'(head_count) + 3'(read_data_valid) + 3'(fetch_valid) < 3'(HEAD_DEPTH);
+
+  assign read_issue = !memory_empty && head_room;
+  assign bypass = staging_nonempty && memory_empty && !read_data_valid && head_room;
+  assign write_issue = staging_nonempty && !read_issue && !bypass && !memory_full;
+  assign staging_pop = write_issue || bypass;
+
+  // The port never reads and writes in one cycle, so the empty and full flags follow from the
+  // old count and are registered rather than decoded from the new one.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      memory_write <= '0;
+      memory_read <= '0;
+      memory_count <= '0;
+      memory_empty <= 1'b1;
+      memory_full <= 1'b0;
+      read_data_valid <= 1'b0;
+    end else begin
+      if (write_issue) begin
+        memory_write <= memory_write + 1'b1;
+        memory_count <= memory_count + 1'b1;
+        memory_empty <= 1'b0;
+        memory_full <= memory_count == 9'(QUEUE_WORDS - 1);
+      end else if (read_issue) begin
+        memory_read <= memory_read + 1'b1;
+        memory_count <= memory_count - 1'b1;
+        memory_empty <= memory_count == 9'd1;
+        memory_full <= 1'b0;
+      end
+      read_data_valid <= read_issue;
+    end
+  end
+
+  // Queue memory
+  logic [63:0] read_data;
+
+  queue_ram u_ram (
+    .clk(clk),
+    .enable(read_issue || write_issue),
+    .write(write_issue),
+    .address(read_issue ? memory_read : memory_write),
+    .write_data(staging[staging_read]),
+    .read_data(read_data)
+  );
+
+  // Fetch register
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      fetch_valid <= 1'b0;
+    end else begin
+      fetch_valid <= read_data_valid || bypass;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_data_valid) begin
+      fill_record <= column_record_t'(read_data);
+    end else begin
+      fill_record <= staging[staging_read];
+    end
+  end
+
+  // Head buffer: two slots and a pointer to the first, so a pop only moves the pointer. A fill
+  // always finds the head with at most one shot, so it lands in the slot after the first.
+  logic fill_slot;
+
+  assign fill_slot = head_first ^ head_count[0];
+
+  always_ff @(posedge clk) begin
+    if (fetch_valid) begin
+      slot_record[fill_slot] <= fill_record;
+      slot_tag[fill_slot] <= fill_tag;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      head_count <= '0;
+      head_first <= 1'b0;
+    end else begin
+      head_count <= head_count + 2'(fetch_valid) - 2'(pop);
+      head_first <= head_first ^ pop;
+    end
+  end
+
+  // Level and occupancy
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      level <= '0;
+    end else begin
+      level <= LEVEL_BITS'(staging_count) + memory_count + LEVEL_BITS'(read_data_valid) + LEVEL_BITS'(fetch_valid) + LEVEL_BITS'(head_count);
+    end
+  end
+
+  assign empty = !staging_nonempty && memory_empty && !read_data_valid && !fetch_valid && head_count == 2'd0;
+
+endmodule

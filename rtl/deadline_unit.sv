@@ -1,0 +1,208 @@
+// Column deadline unit. As a shot enters the head buffer we give it the window bounds
+// lo = y - WINDOW_BEFORE - COL_OFFSET and hi = lo + WINDOW_BEFORE + WINDOW_AFTER, so each cycle
+// only compares the registered position with them. Both head entries are judged every cycle and
+// col_ready only picks between them at the port registers, so the next head follows a transfer
+// without a gap. A late head is flagged first and moves to the pending-miss register a cycle later.
+module deadline_unit
+  import herkimer_pkg::*;
+#(
+  parameter int TAG_BITS = 41 + WRITE_TIME_BITS
+) (
+  input  logic clk,
+  input  logic reset,
+
+  input  logic [19:0] position,
+  input  logic position_valid,
+  input  logic [19:0] window_before,
+  input  logic [19:0] window_after,
+
+  input  logic offset_write,
+  input  logic [19:0] offset_data,
+  output logic [19:0] offset,
+
+  input  column_record_t fill_record,
+  output logic [TAG_BITS-1:0] fill_tag,
+
+  input  logic [1:0] head_count,
+  input  logic head_first,
+  input  column_record_t [HEAD_DEPTH-1:0] slot_record,
+  input  logic [HEAD_DEPTH-1:0][TAG_BITS-1:0] slot_tag,
+  output logic pop,
+
+  output column_record_t shot,
+  output logic valid,
+  input  logic ready,
+  output logic blank,
+
+  output logic transfer,
+  output logic late_move,
+  output logic [WRITE_TIME_BITS-1:0] shot_time,
+  output logic [WRITE_TIME_BITS-1:0] late_time,
+
+  output logic miss_valid,
+  output column_record_t miss_record,
+  output logic [19:0] miss_position,
+  input  logic miss_taken
+);
+
+  typedef struct packed {
+    logic [19:0] low;
+    logic [19:0] high;
+    logic wraps;
+    logic [WRITE_TIME_BITS-1:0] write_time;
+  } head_tag_t;
+
+  // Column offset and window bases
+  logic [19:0] low_base;
+  logic [19:0] high_base;
+  logic bases_wrap;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      offset <= '0;
+    end else if (offset_write) begin
+      offset <= offset_data;
+    end
+  end
+
+  // Refreshed on every edge. Offsets and windows change only while the column is empty, and a
+  // shot needs several edges to reach the head after a wake, so every bound uses current values.
+  always_ff @(posedge clk) begin
+    low_base <= window_before + offset;
+    high_base <= offset - window_after;
+    bases_wrap <= low_base < high_base;
+  end
+
+  // Window bounds of the shot entering the head. The window wraps past 2^20 exactly when
+  // high - low, taken from the two borrows and the bases, comes out negative.
+  logic [20:0] low_difference;
+  logic [20:0] high_difference;
+  head_tag_t new_tag;
+
+  assign low_difference = {1'b0, fill_record.y} - {1'b0, low_base};
+  assign high_difference = {1'b0, fill_record.y} - {1'b0, high_base};
+
+  assign new_tag.low = low_difference[19:0];
+  assign new_tag.high = high_difference[19:0];
+  assign new_tag.wraps = high_difference[20] ? low_difference[20] && bases_wrap : low_difference[20] || bases_wrap;
+  assign new_tag.write_time = write_time_of(fill_record);
+  assign fill_tag = new_tag;
+
+  // Window state of both head slots
+  head_tag_t [HEAD_DEPTH-1:0] tag;
+  logic [HEAD_DEPTH-1:0] low_half;
+  logic [HEAD_DEPTH-1:0] past_low;
+  logic [HEAD_DEPTH-1:0] past_high;
+  logic [HEAD_DEPTH-1:0] in_window;
+  logic [HEAD_DEPTH-1:0] ahead;
+
+  // For a window that wraps past 2^20 the two bound tests flip, hence the XOR with wraps.
+  // A shot is ahead of its window when (position - low) mod 2^20 has its top bit set.
+  for (genvar slot = 0; slot < HEAD_DEPTH; slot++) begin : g_window
+    assign tag[slot] = slot_tag[slot];
+    assign low_half[slot] = position[18:0] >= tag[slot].low[18:0];
+    assign past_low[slot] = position[19] == tag[slot].low[19] ? low_half[slot] : position[19];
+    assign past_high[slot] = position > tag[slot].high;
+    assign in_window[slot] = past_low[slot] ^ past_high[slot] ^ tag[slot].wraps;
+    assign ahead[slot] = position[19] ^ tag[slot].low[19] ^ !low_half[slot];
+  end
+
+  // Head and next shot, in queue order
+  logic [HEAD_DEPTH-1:0] head_valid;
+  column_record_t [HEAD_DEPTH-1:0] head_record;
+  logic [HEAD_DEPTH-1:0][WRITE_TIME_BITS-1:0] head_time;
+  logic [HEAD_DEPTH-1:0] head_inside;
+  logic head_past;
+
+  assign head_valid[0] = head_count != 2'd0;
+  assign head_valid[1] = head_count[1];
+
+  for (genvar rank = 0; rank < HEAD_DEPTH; rank++) begin : g_rank
+    assign head_record[rank] = slot_record[head_first ^ 1'(rank)];
+    assign head_time[rank] = tag[head_first ^ 1'(rank)].write_time;
+    assign head_inside[rank] = in_window[head_first ^ 1'(rank)];
+  end
+
+  assign head_past = !head_inside[0] && !ahead[head_first];
+
+  // Late flag and the position it was found at
+  logic late;
+  logic [19:0] column_position;
+  logic [19:0] late_position;
+
+  assign column_position = position + offset;
+  assign late_move = late && position_valid && !miss_valid;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      late <= 1'b0;
+    end else begin
+      late <= !pop && head_valid[0] && (late || (position_valid && head_past));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!late) begin
+      late_position <= column_position;
+    end
+  end
+
+  // Port registers
+  logic offer_first;
+  logic offer_second;
+  logic hold_valid;
+  column_record_t hold_shot;
+  logic [WRITE_TIME_BITS-1:0] hold_time;
+
+  assign transfer = valid && ready;
+  assign pop = transfer || late_move;
+
+  assign offer_first = head_valid[0] && position_valid && head_inside[0] && !late;
+  assign offer_second = head_valid[1] && position_valid && head_inside[1];
+
+  // The late move comes from registers, so it is resolved ahead of ready.
+  assign hold_valid = late_move ? offer_second : offer_first;
+  assign hold_shot = late_move ? head_record[1] : head_record[0];
+  assign hold_time = late_move ? head_time[1] : head_time[0];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      valid <= 1'b0;
+      blank <= 1'b1;
+      shot <= '0;
+    end else if (transfer) begin
+      valid <= offer_second;
+      blank <= !offer_second;
+      shot <= offer_second ? head_record[1] : '0;
+    end else begin
+      valid <= hold_valid;
+      blank <= !hold_valid;
+      shot <= hold_valid ? hold_shot : '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    shot_time <= transfer ? head_time[1] : hold_time;
+  end
+
+  assign late_time = head_time[0];
+
+  // Pending-miss register
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      miss_valid <= 1'b0;
+    end else if (late_move) begin
+      miss_valid <= 1'b1;
+    end else if (miss_taken) begin
+      miss_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (late_move) begin
+      miss_record <= head_record[0];
+      miss_position <= late_position;
+    end
+  end
+
+endmodule

@@ -198,16 +198,16 @@ and column COLUMNS-1 are ordinary shots of that column.
 
 Example, with ``FIELD_WIDTH`` = 4000 and ``PITCH[3]`` = 3800, so S(3) = 3900.
 
-=============================== ======================================================
-Input                           Result
-=============================== ======================================================
-VSB col 3, x 3850, w 100        overlap shot: column 3 at x 3850, or column 4 at x 50
-VSB col 4, x 50, w 100          the same overlap shot, tagged with column 4
-VSB col 3, x 3750, w 200        column 3, x 3750, w 150
-VSB col 4, x -50, w 200         column 4, x 100, w 50 (the second copy of the shot above)
-CP col 3, x 3880, char width 40 column 3, x 3880, cut_side 0, cut_width 20
-CP col 4, x 80, char width 40   overlap shot, x 80 in column 4 or 3880 in column 3
-=============================== ======================================================
+================================ ======================================================
+Input                            Result
+================================ ======================================================
+VSB col 3, x 3850, w 100         overlap shot: column 3 at x 3850, or column 4 at x 50
+VSB col 4, x 50, w 100           the same overlap shot, tagged with column 4
+VSB col 3, x 3750, w 200         column 3, x 3750, w 150
+VSB col 4, x -50, w 200          column 4, x 100, w 50 (the second copy of the shot above)
+CP col 3, x 3790, char width 130 column 3, x 3790, cut_side 0, cut_width 20
+CP col 4, x 80, char width 40    overlap shot, x 80 in column 4 or 3880 in column 3
+================================ ======================================================
 
 Dispatch
 ~~~~~~~~
@@ -335,8 +335,8 @@ Throughput and back-pressure
 ended, the block takes one word per clk_core cycle as long as the stream
 keeps this contract:
 
-* the four records of a word name four different columns, counting an
-  overlap shot by the lower column of its zone;
+* the four records of a word name four different columns, and no other
+  record of the word names either column of an overlap shot's zone;
 * a word holds at most one overlap shot;
 * over any 64 consecutive words, each column is named by at most 17 records;
 * every column drains at least one shot in four cycles on average.

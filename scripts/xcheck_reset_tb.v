@@ -76,6 +76,24 @@ module xcheck_reset_tb;
     end
   endtask
 
+  // One AHB read, with the data checked for unknown bits
+  task automatic read_register(input logic [15:0] address);
+    @(posedge clk_fab);
+    ahb_hsel <= 1'b1;
+    ahb_haddr <= address;
+    ahb_htrans <= 2'd2;
+    ahb_hwrite <= 1'b0;
+    @(posedge clk_fab);
+    ahb_hsel <= 1'b0;
+    ahb_htrans <= 2'd0;
+    @(negedge clk_fab);
+    while (ahb_hreadyout !== 1'b1) begin
+      @(negedge clk_fab);
+    end
+    $display("XCHECK read 0x%04h = %h", address, ahb_hrdata);
+    expect_known($sformatf("register 0x%04h", address), ahb_hrdata, 32);
+  endtask
+
   // Resets at their minimum length, then a few cycles for the synchronisers
   initial begin
     #40;
@@ -94,6 +112,13 @@ module xcheck_reset_tb;
       expect_known("ahb_hrdata", ahb_hrdata, 32);
       expect_known("scan_out", scan_out, 18);
     end
+    // Status, log and counters
+    read_register(16'h0004);
+    read_register(16'h0040);
+    read_register(16'h0044);
+    read_register(16'h0034);
+    read_register(16'h0300);
+    read_register(16'h0400);
     if (failures == 0) begin
       $display("XCHECK PASS");
     end else begin

@@ -364,7 +364,7 @@ the clearing write is counted after the clear.
 Address         Name                  Type Reset     Content
 =============== ===================== ==== ========= ===========================================================
 0x0000          ID                    RO   see text  bits 31:16 0x4853, bits 15:8 COLUMNS, bits 7:0 version 1
-0x0004          STATUS                RO   0         bit 0 position valid, bit 1 log full, bit 2 idle
+0x0004          STATUS                RO   see text  bit 0 position valid, bit 1 log full, bit 2 idle
 0x0008          FIELD_WIDTH           RW   4000      bits 11:0
 0x000C          WINDOW_BEFORE         RW   256       bits 19:0
 0x0010          WINDOW_AFTER          RW   256       bits 19:0
@@ -390,7 +390,8 @@ Address         Name                  Type Reset     Content
 0x1000 + 0x200k CHAR_TABLE[k][i]      RW   unknown   character i (0 to 127) at 0x1000 + 0x200k + 4i, copy k (0 to 3)
 =============== ===================== ==== ========= ===========================================================
 
-RC means read, and cleared by any write. STATUS bit 2 (idle) is 1 when no
+RC means read, and cleared by any write. After reset STATUS reads 4, or 5
+once a stage position has crossed. STATUS bit 2 (idle) is 1 when no
 shot is anywhere in the block: pipeline, crossbar, merge, queues, heads and
 pending-miss registers. The log entries do not count. The LOG registers
 read 0 when the log is empty, and ``LOG_POP`` on an empty log does nothing.
@@ -494,7 +495,10 @@ reset, no port of that domain takes a transfer.
   every register access is answered ERROR. Such a window lasts at most 16
   clk_fab cycles after the release of rst_core_n.
 * During rst_fab_n, ``ahb_hreadyout`` is 1 and ``ahb_hresp`` 0, and the slave
-  takes no transfer. The first transfer after release is served normally.
+  takes no transfer. Its release passes a two-flop synchroniser, so the
+  first address phase that it takes is the one sampled on the third rising
+  clk_fab edge after rst_fab_n rises. That transfer is served normally. The
+  fabric's master, which leaves the same reset, must not start one earlier.
 * During rst_stage_n, and until a new position has crossed after its
   release, the position is not valid. The columns then stay blanked, and
   neither issue nor remove a head. Queued shots wait, and those whose

@@ -1,0 +1,1401 @@
+// Stimulus helpers and the runs of the testbench
+
+  function automatic logic [255:0] make_word(logic [63:0] slot0, logic [63:0] slot1, logic [63:0] slot2,
+                                             logic [63:0] slot3);
+    return {slot3, slot2, slot1, slot0};
+  endfunction
+
+  function automatic logic [31:0] requirement(int slot, int column);
+    logic [31:0] value = NO_REQUIREMENT;
+    value[8*slot+:8] = 8'(column);
+    return value;
+  endfunction
+
+  // Character table entries through AHB, each through a different copy
+  task automatic write_characters(int first, int count, int min_width, int max_width);
+    ahb_acquire();
+    for (int index = first; index < first + count; index++) begin
+      logic [22:0] entry = char_entry(random_range(min_width, max_width), random_range(1, 120), random_range(0, 127));
+      logic [31:0] data = {9'(random_next()), entry};
+      ahb_ops.push_back(ahb_op(1'b1, char_table_address(index % 4, index), data));
+    end
+    ahb_execute();
+    foreach (ahb_ops[index]) begin
+      if (ahb_ops[index].response) begin
+        fail("character table write answered ERROR");
+      end
+    end
+    ahb_release();
+    #2;
+    for (int index = first; index < first + count; index++) begin
+      if (max_width <= 120) begin
+        source.characters.push_back(index);
+      end else begin
+        source.wide_characters.push_back(index);
+      end
+    end
+  endtask
+
+  task automatic configure_wide_windows();
+    write_ok(REG_WINDOW_BEFORE, 32'h3FFFF);
+    write_ok(REG_WINDOW_AFTER, 32'h3FFFF);
+    source.y_low = -2000;
+    source.y_high = 2000;
+  endtask
+
+  task automatic send_contract_words(int count, int overlap_percent, int cp_percent);
+    repeat (count) begin
+      send_word(source.contract_word(overlap_percent, cp_percent));
+    end
+  endtask
+
+  // Stage to blank latency samples
+  int latency_worst;
+  int latency_samples;
+  longint latency_sum;
+
+  task automatic measure_blank(int c, longint capture_cycle);
+    int edges;
+    if (col_blank[c]) begin
+      fail($sformatf("column %0d was blanked before the position left its window", c));
+    end
+    for (int cycle = 0; cycle < 24; cycle++) begin
+      @(negedge clk_core);
+      if (col_blank[c]) begin
+        break;
+      end
+    end
+    if (!col_blank[c]) begin
+      fail($sformatf("column %0d did not blank after its head left the window", c));
+    end
+    edges = int'(core_cycle - capture_cycle);
+    latency_samples++;
+    latency_sum += edges;
+    if (edges > latency_worst) begin
+      latency_worst = edges;
+    end
+  endtask
+
+  // Sustained stream at the contract rate, then an all-idle window
+  task automatic test_workload();
+    longint start_cycle;
+    longint end_cycle;
+    longint start_words;
+    longint start_transfers;
+    real shots_in_rate;
+    real shots_out_rate;
+    realtime full_start;
+    realtime full_end;
+    realtime idle_start;
+    realtime idle_end;
+
+    configure_wide_windows();
+    write_characters(0, 16, 8, 80);
+    stage_mode = STAGE_WANDER;
+
+    // Queues build a backlog before the sinks start, so that no column runs dry
+    set_sinks(SINK_NEVER);
+    for (int index = 0; index < 2800; index++) begin
+      send_word(source.workload_word(index));
+    end
+    wait (words_accepted > 0);
+    wait_core(120);
+    set_sinks(SINK_QUARTER);
+    wait_core(200);
+
+    // Full load
+    start_cycle = core_cycle;
+    start_words = words_accepted;
+    start_transfers = transfers_total;
+    full_start = $realtime;
+    wait_core(2300);
+    end_cycle = core_cycle;
+    full_end = $realtime;
+    shots_in_rate = 4.0 * real'(words_accepted - start_words) / real'(end_cycle - start_cycle);
+    shots_out_rate = real'(transfers_total - start_transfers) / real'(COLUMNS * (end_cycle - start_cycle));
+    if (stream_words.size() == 0) begin
+      fail("the stream ran out inside the full-load window");
+    end
+
+    // Drain, then all regions idle with the stage still moving
+    wait_stream_empty();
+    settle();
+    wait_core(50);
+    idle_start = $realtime;
+    wait_core(2200);
+    idle_end = $realtime;
+
+    $display("FIGURE shots_in_per_cycle %0.4f", shots_in_rate);
+    $display("FIGURE shots_out_per_column_per_cycle %0.4f", shots_out_rate);
+    $display("FIGURE full_load_start_ns %0d", longint'(full_start));
+    $display("FIGURE full_load_end_ns %0d", longint'(full_end));
+    $display("FIGURE idle_start_ns %0d", longint'(idle_start));
+    $display("FIGURE idle_end_ns %0d", longint'(idle_end));
+    if (shots_in_rate < 3.96) begin
+      fail($sformatf("sustained input rate %0.4f shots per cycle is below 3.96", shots_in_rate));
+    end
+    if (shots_out_rate < 0.2475) begin
+      fail($sformatf("sustained output rate %0.4f shots per column per cycle is below 0.2475", shots_out_rate));
+    end
+    finish_test();
+  endtask
+
+  // Windows, offsets, and the latency from a stage edge to blanking
+  task automatic window_end_probe(int c, int position);
+    wait (stage_current == ((position + 1) & POSITION_MASK));
+    if (!col_valid[c]) begin
+      fail($sformatf("column %0d did not offer its head inside the window", c));
+    end
+    measure_blank(c, stage_capture_cycle);
+  endtask
+
+  task automatic test_stage_latency();
+    localparam int WINDOW = 16;
+    int start;
+    int offsets[COLUMNS];
+    int probe_columns[4] = '{0, 5, 10, 15};
+    int target;
+    logic [63:0] slots[LANES];
+
+    latency_worst = 0;
+    latency_samples = 0;
+    latency_sum = 0;
+    write_ok(REG_WINDOW_BEFORE, WINDOW);
+    write_ok(REG_WINDOW_AFTER, WINDOW);
+    stage_mode = STAGE_HOLD;
+    start = stage_position;
+
+    // Column 7 sees its position wrap through zero during the sweep
+    for (int c = 0; c < COLUMNS; c++) begin
+      offsets[c] = (c == 7) ? (-start - 25) & POSITION_MASK : random_range(0, POSITION_MASK);
+      write_ok(16'(REG_COL_OFFSET + 4 * c), offsets[c]);
+    end
+    for (int c = 0; c < COLUMNS; c++) begin
+      read_expect(16'(REG_COL_OFFSET + 4 * c), offsets[c], "COL_OFFSET");
+    end
+
+    // Three heads per column with windows opening 20, 70 and 120 counts ahead
+    for (int c = 0; c < COLUMNS; c++) begin
+      case (c % 3)
+        0: sink_mode[c] = SINK_ALWAYS;
+        1: sink_mode[c] = SINK_NEVER;
+        default: begin
+          sink_mode[c] = SINK_RANDOM;
+          sink_percent[c] = 20;
+        end
+      endcase
+    end
+    for (int shot = 0; shot < 3; shot++) begin
+      for (int group = 0; group < 4; group++) begin
+        for (int slot = 0; slot < LANES; slot++) begin
+          int c = 4 * group + slot;
+          int open = start + 20 + 50 * shot;
+          slots[slot] = vsb_input(c, 300 + 200 * shot, (open + offsets[c] + WINDOW) & POSITION_MASK, 30, 20, 50);
+        end
+        send_word(make_word(slots[0], slots[1], slots[2], slots[3]));
+      end
+    end
+    wait_stream_empty();
+    wait_core(100);
+
+    fork
+      begin
+        for (int shot = 0; shot < 3; shot++) begin
+          fork
+            window_end_probe(1, start + 20 + 50 * shot + 2 * WINDOW);
+            window_end_probe(4, start + 20 + 50 * shot + 2 * WINDOW);
+            window_end_probe(10, start + 20 + 50 * shot + 2 * WINDOW);
+            window_end_probe(13, start + 20 + 50 * shot + 2 * WINDOW);
+          join
+        end
+      end
+      begin
+        stage_mode = STAGE_FORWARD;
+        wait (stage_current == ((start + 200) & POSITION_MASK));
+        stage_mode = STAGE_HOLD;
+      end
+    join
+    settle();
+    for (int c = 0; c < COLUMNS; c++) begin
+      if (c % 3 == 0 && (board.issued_by_column[c] != 3 || board.logged_by_column[c] != 0)) begin
+        fail($sformatf("ready column %0d issued %0d and logged %0d of 3 shots", c, board.issued_by_column[c],
+                       board.logged_by_column[c]));
+      end
+      if (c % 3 == 1 && board.logged_by_column[c] != 3) begin
+        fail($sformatf("column %0d, never ready, logged %0d of 3 shots", c, board.logged_by_column[c]));
+      end
+    end
+
+    // Heads at the low edge of their window, stage stepping across it
+    target = (start + 400) & POSITION_MASK;
+    foreach (probe_columns[index]) begin
+      int c = probe_columns[index];
+      sink_mode[c] = SINK_NEVER;
+      slots[index] = vsb_input(c, 1000, (target + offsets[c] + WINDOW) & POSITION_MASK, 40, 40, 60);
+    end
+    send_word(make_word(slots[0], slots[1], slots[2], slots[3]));
+    stage_go(target);
+    for (int trial = 0; trial < 100; trial++) begin
+      foreach (probe_columns[index]) begin
+        int c = probe_columns[index];
+        for (int cycle = 0; cycle < 40 && !col_valid[c]; cycle++) begin
+          @(posedge clk_core);
+        end
+        if (!col_valid[c]) begin
+          fail($sformatf("column %0d did not offer its head at the low edge of the window", c));
+        end
+      end
+      wait_stage_edges(random_range(0, 2));
+      stage_target = (target - 1) & POSITION_MASK;
+      wait (stage_current == stage_target);
+      fork
+        measure_blank(probe_columns[0], stage_capture_cycle);
+        measure_blank(probe_columns[1], stage_capture_cycle);
+        measure_blank(probe_columns[2], stage_capture_cycle);
+        measure_blank(probe_columns[3], stage_capture_cycle);
+      join
+      stage_go(target);
+    end
+    foreach (probe_columns[index]) begin
+      sink_mode[probe_columns[index]] = SINK_ALWAYS;
+    end
+
+    note($sformatf("stage to blank: %0d samples, mean %0.2f, worst %0d cycles", latency_samples,
+                   real'(latency_sum) / latency_samples, latency_worst));
+    $display("FIGURE stage_to_blank_cycles %0d", latency_worst);
+    if (latency_worst > 8) begin
+      fail($sformatf("col_blank rose %0d clk_core edges after the capturing clk_stage edge", latency_worst));
+    end
+    finish_test();
+  endtask
+
+  // Merging
+  logic [63:0] column_slots [COLUMNS][$];
+
+  function automatic void x_chain(int c, int x, int y, int w, int h, int dose, int count);
+    for (int index = 0; index < count; index++) begin
+      column_slots[c].push_back(vsb_input(c, x + w * index, y, w, h, dose));
+    end
+  endfunction
+
+  function automatic void y_chain(int c, int x, int y, int w, int h, int dose, int count);
+    for (int index = 0; index < count; index++) begin
+      column_slots[c].push_back(vsb_input(c, x, (y + h * index) & POSITION_MASK, w, h, dose));
+    end
+  endfunction
+
+  // Two columns' records move through every slot, with a third column as filler
+  function automatic void send_interleaved(int first, int second, int filler);
+    int index = 0;
+    while (column_slots[first].size() > 0 || column_slots[second].size() > 0) begin
+      logic [63:0] slots[LANES];
+      for (int slot = 0; slot < LANES; slot++) begin
+        slots[slot] = empty_input();
+      end
+      if (column_slots[first].size() > 0) begin
+        slots[index % 4] = column_slots[first].pop_front();
+      end
+      if (column_slots[second].size() > 0) begin
+        slots[(index + 1) % 4] = column_slots[second].pop_front();
+      end
+      slots[(index + 2) % 4] = source.ordinary_shot(filler);
+      send_word(make_word(slots[0], slots[1], slots[2], slots[3]));
+      index++;
+    end
+  endfunction
+
+  function automatic void merge_chains(int first, int second, int width_limit, int height_limit);
+    int y_first = source.column_y(first);
+    int y_second = source.column_y(second);
+    int w = (width_limit < 200) ? 10 : 20;
+    int h = (height_limit < 200) ? 15 : 20;
+
+    // Runs that reach the aperture limit
+    x_chain(first, 300, y_first, w, 30, 40, 16);
+    y_chain(second, 500, y_second, 40, h, 50, 16);
+    column_slots[first].push_back(flush_input(first));
+
+    // A flush, a CP shot and a dose change end a merge
+    x_chain(first, 1000, y_first + 500, 15, 12, 60, 4);
+    column_slots[first].push_back(flush_input(first));
+    x_chain(first, 1060, y_first + 500, 15, 12, 60, 4);
+    x_chain(first, 2000, y_first + 700, 10, 10, 80, 3);
+    column_slots[first].push_back(cp_input(first, 2500, y_first + 900, source.characters[0], 80));
+    x_chain(first, 2030, y_first + 700, 10, 10, 80, 3);
+    x_chain(first, 3000, y_first + 1000, 10, 10, 70, 3);
+    x_chain(first, 3030, y_first + 1000, 10, 10, 71, 3);
+    y_chain(second, 1500, y_second + 600, 25, 30, 50, 3);
+    column_slots[second].push_back(flush_input(second));
+    y_chain(second, 1500, y_second + 690, 25, 30, 50, 3);
+
+    // x then y
+    column_slots[second].push_back(vsb_input(second, 2000, y_second + 900, 20, 10, 55));
+    column_slots[second].push_back(vsb_input(second, 2020, y_second + 900, 20, 10, 55));
+    column_slots[second].push_back(vsb_input(second, 2000, y_second + 910, 40, 10, 55));
+  endfunction
+
+  task automatic test_merge();
+    int merged_before;
+
+    configure_wide_windows();
+    write_characters(0, 4, 8, 60);
+    stage_mode = STAGE_WANDER;
+
+    // Default aperture and timeout
+    merge_chains(5, 6, 255, 255);
+    send_interleaved(5, 6, 9);
+    merge_chains(12, 2, 255, 255);
+    send_interleaved(12, 2, 3);
+    settle();
+    if (board.merged_outputs == 0) begin
+      fail("abutting shots sent back to back never merged");
+    end
+    note($sformatf("%0d merged shots absorbed %0d", board.merged_outputs, board.absorbed));
+
+    // Aperture limits
+    write_ok(REG_MAX_APERTURE, (45 << 8) | 50);
+    merge_chains(5, 6, 50, 45);
+    send_interleaved(5, 6, 9);
+    settle();
+    write_ok(REG_MAX_APERTURE, MAX_APERTURE_RESET);
+
+    // MERGE_TIMEOUT 0 merges nothing
+    write_ok(REG_MERGE_TIMEOUT, 0);
+    merged_before = board.merged_outputs;
+    merge_chains(7, 8, 255, 255);
+    send_interleaved(7, 8, 0);
+    settle();
+    if (board.merged_outputs != merged_before) begin
+      fail("shots merged with MERGE_TIMEOUT 0");
+    end
+
+    // Short timeout with gaps in the stream, then a long one on lone shots
+    write_ok(REG_MERGE_TIMEOUT, 3);
+    stream_gap_percent = 60;
+    merge_chains(10, 11, 255, 255);
+    send_interleaved(10, 11, 1);
+    settle();
+    stream_gap_percent = 0;
+    write_ok(REG_MERGE_TIMEOUT, 200);
+    send_word(make_word(vsb_input(2, 700, source.column_y(2), 30, 30, 30), cp_input(3, 900, source.column_y(3), source.characters[1], 40),
+                        empty_input(), empty_input()));
+    settle();
+    write_ok(REG_MERGE_TIMEOUT, MERGE_TIMEOUT_RESET);
+    finish_test();
+  endtask
+
+  // Character table and CP shots
+  task automatic table_traffic();
+    for (int round = 0; round < 6; round++) begin
+      for (int index = 0; index < 8; index++) begin
+        logic [22:0] entry = board.table_entry[index];
+        entry[22:16] = 7'(random_next());
+        write_ok(char_table_address(random_range(0, 3), index), {9'(random_next()), entry});
+        wait_core(random_range(0, 20));
+      end
+      #2;
+      for (int index = 0; index < 6; index++) begin
+        int character = random_range(0, 47);
+        read_expect(char_table_address(random_range(0, 3), character), {9'b0, board.table_entry[character]},
+                    "CHAR_TABLE");
+      end
+    end
+  endtask
+
+  task automatic do_check_queue_registers();
+    ahb_acquire();
+    for (int c = 0; c < COLUMNS; c++) begin
+      ahb_ops.push_back(ahb_op(1'b0, 16'(REG_QUEUED_TIME + 4 * c)));
+      ahb_ops.push_back(ahb_op(1'b0, 16'(REG_QUEUE_LEVEL + 4 * c)));
+    end
+    ahb_execute();
+    for (int c = 0; c < COLUMNS; c++) begin
+      int time_expected = board.expected_queued_time(c);
+      int level_expected = board.expected_shot_count(c);
+      if (ahb_ops[2 * c].response || ahb_ops[2 * c + 1].response) begin
+        fail("queue register read answered ERROR");
+      end
+      if (ahb_ops[2 * c].data != time_expected) begin
+        fail($sformatf("QUEUED_TIME[%0d] reads %0d, expected %0d", c, ahb_ops[2 * c].data, time_expected));
+      end
+      if (ahb_ops[2 * c + 1].data != level_expected) begin
+        fail($sformatf("QUEUE_LEVEL[%0d] reads %0d, expected %0d", c, ahb_ops[2 * c + 1].data, level_expected));
+      end
+    end
+    ahb_release();
+  endtask
+
+  task automatic test_cp_table();
+    logic [63:0] slots[LANES];
+
+    configure_wide_windows();
+    stage_mode = STAGE_WANDER;
+
+    // Entries through every copy, read back from all four
+    write_characters(0, 40, 1, 100);
+    write_characters(40, 8, 210, 250);
+    write_ok(char_table_address(1, 48), char_entry(0, 30, 5));
+    for (int index = 0; index < 12; index++) begin
+      for (int copy = 0; copy < 4; copy++) begin
+        read_expect(char_table_address(copy, index), {9'b0, board.table_entry[index]}, "CHAR_TABLE");
+      end
+    end
+    read_expect(char_table_address(3, 48), {9'b0, char_entry(0, 30, 5)}, "CHAR_TABLE");
+    read_expect(char_table_address(2, 45), {9'b0, board.table_entry[45]}, "CHAR_TABLE");
+
+    // CP traffic with back-pressure while the table is written and read
+    set_sinks(SINK_RANDOM, 40);
+    for (int index = 0; index < 250; index++) begin
+      if (index % 4 == 0) begin
+        int b = random_range(0, COLUMNS - 2);
+        int wide = source.wide_characters[random_range(0, source.wide_characters.size() - 1)];
+        slots[0] = source.crossing_cp(b, 1'b0, wide);
+        slots[1] = source.crossing_cp(b, 1'b1, wide);
+        slots[2] = (random_chance(20)) ? cp_input((b + 5) % COLUMNS, 1000, source.column_y((b + 5) % COLUMNS), 48, 20)
+                                       : source.ordinary_shot((b + 5) % COLUMNS, 80);
+        slots[3] = source.overlap_shot((b + 8) % (COLUMNS - 1), random_chance(50), 90);
+        send_word(make_word(slots[0], slots[1], slots[2], slots[3]));
+      end else begin
+        send_word(source.contract_word(30, 70));
+      end
+    end
+    fork
+      table_traffic();
+      wait_stream_empty();
+    join
+    set_sinks(SINK_ALWAYS);
+    settle();
+
+    // Write time accounting while the columns hold their shots
+    set_sinks(SINK_NEVER);
+    send_contract_words(30, 0, 50);
+    for (int group = 0; group < 4; group++) begin
+      send_word(make_word(flush_input(group), flush_input(group + 4), flush_input(group + 8), flush_input(group + 12)));
+    end
+    wait_stream_empty();
+    wait_core(100);
+    check_queue_registers();
+    for (int c = 0; c < COLUMNS; c++) begin
+      sink_budget[c] = 2;
+      sink_mode[c] = SINK_BUDGET;
+    end
+    wait_core(100);
+    check_queue_registers();
+    set_sinks(SINK_ALWAYS);
+    finish_test();
+  endtask
+
+  // Stitch lines and dispatch
+  function automatic void send_slots(logic [63:0] records[$]);
+    while (records.size() > 0) begin
+      logic [63:0] slots[LANES];
+      for (int slot = 0; slot < LANES; slot++) begin
+        slots[slot] = (records.size() > 0) ? records.pop_front() : empty_input();
+      end
+      send_word(make_word(slots[0], slots[1], slots[2], slots[3]));
+    end
+  endfunction
+
+  task automatic test_stitch();
+    logic [63:0] records[$];
+    int narrow;
+    int wide;
+    int field_width;
+    int pitch;
+
+    configure_wide_windows();
+    write_characters(0, 16, 8, 60);
+    write_characters(40, 8, 210, 250);
+    write_ok(char_table_address(0, 48), char_entry(0, 20, 3));
+    write_ok(char_table_address(2, 49), char_entry(40, 40, 9));
+    write_ok(char_table_address(3, 50), char_entry(130, 40, 11));
+    #2;
+    stage_mode = STAGE_WANDER;
+
+    // Every boundary at the reset FIELD_WIDTH and PITCH
+    for (int b = 0; b < COLUMNS - 1; b++) begin
+      pitch = board.settings.pitch[b];
+      narrow = source.characters[random_range(0, source.characters.size() - 1)];
+      wide = source.wide_characters[random_range(0, source.wide_characters.size() - 1)];
+      records.push_back(vsb_input(b, pitch - 50, source.column_y(b), 200, 20, 30));
+      records.push_back(vsb_input(b + 1, -50, source.column_y(b + 1), 200, 20, 30));
+      records.push_back(source.overlap_shot(b, 1'b0));
+      records.push_back(source.overlap_shot(b, 1'b1));
+      records.push_back(source.crossing_cp(b, 1'b0, wide));
+      records.push_back(source.crossing_cp(b, 1'b1, wide));
+      records.push_back(source.overlap_shot(b, random_chance(50), 100));
+      records.push_back(cp_input(b + 1, -10, source.column_y(b + 1), narrow, 40));
+    end
+
+    // Outer zones stay with the end columns
+    records.push_back(vsb_input(0, -50, source.column_y(0), 100, 20, 30));
+    records.push_back(vsb_input(0, 10, source.column_y(0), 100, 20, 31));
+    records.push_back(vsb_input(0, -300, source.column_y(0), 100, 20, 32));
+    records.push_back(cp_input(0, -20, source.column_y(0), 49, 33));
+    records.push_back(vsb_input(COLUMNS - 1, 3850, source.column_y(COLUMNS - 1), 100, 20, 30));
+    records.push_back(vsb_input(COLUMNS - 1, 3950, source.column_y(COLUMNS - 1), 100, 20, 31));
+    records.push_back(vsb_input(COLUMNS - 1, 4010, source.column_y(COLUMNS - 1), 50, 20, 32));
+    records.push_back(cp_input(COLUMNS - 1, 3980, source.column_y(COLUMNS - 1), 49, 33));
+
+    // The example of the interface, boundary 3
+    records.push_back(vsb_input(3, 3850, source.column_y(3), 100, 10, 20));
+    records.push_back(vsb_input(4, 50, source.column_y(4), 100, 10, 21));
+    records.push_back(vsb_input(3, 3750, source.column_y(3), 200, 10, 22));
+    records.push_back(vsb_input(4, -50, source.column_y(4), 200, 10, 23));
+    records.push_back(cp_input(3, 3790, source.column_y(3), 50, 24));
+    records.push_back(cp_input(4, 80, source.column_y(4), 49, 25));
+    send_slots(records);
+    settle();
+
+    // Other FIELD_WIDTH and a PITCH per boundary
+    field_width = 3600;
+    write_ok(REG_FIELD_WIDTH, field_width);
+    for (int b = 0; b < COLUMNS - 1; b++) begin
+      write_ok(16'(REG_PITCH + 4 * b), 3300 + 13 * b);
+    end
+    for (int b = 0; b < COLUMNS - 1; b++) begin
+      read_expect(16'(REG_PITCH + 4 * b), 3300 + 13 * b, "PITCH");
+    end
+    for (int b = 0; b < COLUMNS - 1; b++) begin
+      pitch = board.settings.pitch[b];
+      for (int shot = 0; shot < 8; shot++) begin
+        int w = random_range(1, 200);
+        bit upper = random_chance(50);
+        int x = upper ? random_range(-200, field_width - pitch + 200) : random_range(pitch - 200, field_width + 20);
+        if (random_chance(30)) begin
+          int index = random_chance(50) ? source.characters[random_range(0, source.characters.size() - 1)]
+                                        : source.wide_characters[random_range(0, source.wide_characters.size() - 1)];
+          records.push_back(cp_input(upper ? b + 1 : b, x, source.column_y(b), index, random_range(1, 255)));
+        end else begin
+          records.push_back(vsb_input(upper ? b + 1 : b, x, source.column_y(b), w, random_range(1, 100), random_range(1, 255)));
+        end
+      end
+    end
+    send_slots(records);
+    settle();
+    write_ok(REG_FIELD_WIDTH, FIELD_WIDTH_RESET);
+    for (int b = 0; b < COLUMNS - 1; b++) begin
+      write_ok(16'(REG_PITCH + 4 * b), PITCH_RESET);
+    end
+
+    // A tie goes to the lower column; the second overlap shot of a word sees the first
+    send_word(make_word(source.overlap_shot(2, random_chance(50), 0, 40), empty_input(), empty_input(), empty_input()),
+              requirement(0, 2));
+    settle();
+    send_word(make_word(source.overlap_shot(4, 1'b0, 0, 40), source.overlap_shot(4, 1'b1, 0, 40), empty_input(), empty_input()),
+              requirement(0, 4) & requirement(1, 5));
+    settle();
+
+    // A clearly busier column loses every overlap shot
+    sink_mode[8] = SINK_NEVER;
+    sink_mode[11] = SINK_NEVER;
+    for (int index = 0; index < 12; index++) begin
+      logic [63:0] busy8 = vsb_input(8, 400 + 250 * index, source.column_y(8), 30, 30, 250);
+      logic [63:0] busy11 = vsb_input(11, 400 + 250 * index, source.column_y(11), 30, 30, 250);
+      send_word(make_word(busy8, busy11, empty_input(), empty_input()));
+    end
+    wait_stream_empty();
+    wait_core(100);
+    for (int index = 0; index < 10; index++) begin
+      send_word(make_word(source.overlap_shot(7, random_chance(50), 0, 20), empty_input(), source.overlap_shot(11, 1'b0, 0, 20),
+                          empty_input()),
+                requirement(0, 7) & requirement(2, 12));
+      wait_core(random_range(0, 6));
+    end
+    wait_stream_empty();
+    wait_core(50);
+    set_sinks(SINK_ALWAYS);
+    settle();
+
+    // Empties and discards
+    records.push_back(vsb_input(5, 1000, source.column_y(5), 0, 20, 30));
+    records.push_back(vsb_input(5, 1100, source.column_y(5), 20, 0, 30));
+    records.push_back(vsb_input(5, 4010, source.column_y(5), 50, 20, 30));
+    records.push_back(vsb_input(5, -300, source.column_y(5), 100, 20, 30));
+    records.push_back(cp_input(6, 1000, source.column_y(6), 48, 30));
+    records.push_back(empty_input());
+    records.push_back(vsb_input(20, 1000, 0, 20, 20, 30));
+    records.push_back(flush_input(31));
+    records.push_back(cp_input(16, 1000, 0, 1, 30));
+    records.push_back(input_record(KIND_EMPTY, 3, 100, 100, 20, 20, 20));
+    send_slots(records);
+    finish_test();
+  endtask
+
+  // Misses and the rewrite log
+  bit log_drainer_on;
+
+  task automatic log_drainer();
+    while (log_drainer_on) begin
+      drain_log();
+      wait_core(30);
+    end
+  endtask
+
+  task automatic test_misses();
+    int position;
+    int window_end;
+    logic [31:0] value;
+    logic [31:0] first_wait;
+    int level_total;
+    logic [63:0] slots[LANES];
+
+    stage_mode = STAGE_FORWARD;
+    source.y_low = -50;
+    source.y_high = 300;
+
+    // Eight columns find their heads late in the same cycle
+    position = stage_position;
+    window_end = position + 60;
+    for (int c = 0; c < 8; c++) begin
+      sink_mode[c] = SINK_NEVER;
+    end
+    for (int group = 0; group < 2; group++) begin
+      for (int slot = 0; slot < LANES; slot++) begin
+        slots[slot] = vsb_input(4 * group + slot, 500, (window_end - WINDOW_RESET) & POSITION_MASK, 20, 20, 20);
+      end
+      send_word(make_word(slots[0], slots[1], slots[2], slots[3]));
+    end
+    wait (stage_current == ((window_end + 3) & POSITION_MASK));
+    wait_core(20);
+    read_expect(REG_LOG_COUNT, 8, "LOG_COUNT");
+    settle();
+    for (int c = 0; c < 8; c++) begin
+      if (board.logged_by_column[c] != 1) begin
+        fail($sformatf("column %0d logged %0d shots, expected 1", c, board.logged_by_column[c]));
+      end
+    end
+
+    // The log fills, pending registers fill, late heads wait in their queues
+    set_sinks(SINK_NEVER);
+    position = stage_position;
+    for (int round = 0; round < 4; round++) begin
+      for (int group = 0; group < 4; group++) begin
+        for (int slot = 0; slot < LANES; slot++) begin
+          slots[slot] = vsb_input(4 * group + slot, 300 + 100 * round, (position - 700) & POSITION_MASK, 20, 20, 20);
+        end
+        send_word(make_word(slots[0], slots[1], slots[2], slots[3]));
+      end
+    end
+    wait_stream_empty();
+    wait_core(400);
+    read_expect(REG_LOG_COUNT, LOG_DEPTH, "LOG_COUNT");
+    read_ok(REG_STATUS, value);
+    if (!value[STATUS_LOG_FULL] || value[STATUS_IDLE]) begin
+      fail($sformatf("STATUS %h with the log full and shots waiting", value));
+    end
+    read_expect(REG_COUNT_MISSED, 32'(expected_count(5) + LOG_DEPTH + COLUMNS), "COUNT_MISSED");
+    read_ok(REG_COUNT_LOG_WAIT, first_wait);
+    wait_core(50);
+    read_ok(REG_COUNT_LOG_WAIT, value);
+    if (first_wait == 0 || value <= first_wait) begin
+      fail($sformatf("COUNT_LOG_WAIT %0d then %0d while misses wait on a full log", first_wait, value));
+    end
+    level_total = 0;
+    for (int c = 0; c < COLUMNS; c++) begin
+      read_ok(16'(REG_QUEUE_LEVEL + 4 * c), value);
+      level_total += value;
+    end
+    if (level_total != 4 * COLUMNS - LOG_DEPTH - COLUMNS) begin
+      fail($sformatf("late heads in the queues: %0d, expected %0d", level_total, 4 * COLUMNS - LOG_DEPTH - COLUMNS));
+    end
+    settle();
+
+    // Every column stops taking shots for 2 us in mid-stream
+    set_sinks(SINK_ALWAYS);
+    log_drainer_on = 1'b1;
+    fork
+      log_drainer();
+      begin
+        for (int index = 0; index < 330; index++) begin
+          int first = random_range(0, COLUMNS - 1);
+          int second = (first + random_range(1, COLUMNS - 1)) % COLUMNS;
+          send_word(make_word(source.ordinary_shot(first), empty_input(), source.ordinary_shot(second), empty_input()));
+          wait_core(random_range(6, 10));
+        end
+        wait_stream_empty();
+        log_drainer_on = 1'b0;
+      end
+      begin
+        wait_core(600);
+        set_sinks(SINK_NEVER);
+        #2000;
+        set_sinks(SINK_ALWAYS);
+      end
+    join
+    finish_test(1'b1);
+  endtask
+
+  // Back-pressure, collisions and a full column. The cost of a word is judged from the steady spacing of
+  // accepts late in a burst, once the input stage and pipeline buffers have filled.
+  task automatic collision_burst(string name, int cost, logic [255:0] words[$]);
+    localparam int SETTLED = 20;
+    longint start_words;
+    longint settled_cycle;
+    longint span;
+    int expected = cost * (words.size() - 1 - SETTLED);
+    wait_stream_empty();
+    wait_core(60);
+    start_words = words_accepted;
+    foreach (words[index]) begin
+      send_word(words[index]);
+    end
+    wait (words_accepted > start_words + SETTLED);
+    settled_cycle = last_accept_cycle;
+    wait_stream_empty();
+    span = last_accept_cycle - settled_cycle;
+    note($sformatf("%s: words %0d to %0d taken in %0d cycles, %0d expected", name, SETTLED, words.size() - 1, span,
+                   expected));
+    if (span > expected + 1 || span < expected - 1) begin
+      fail($sformatf("%s: words %0d to %0d took %0d cycles, expected %0d", name, SETTLED, words.size() - 1, span,
+                     expected));
+    end
+  endtask
+
+  task automatic test_backpressure();
+    logic [255:0] words[$];
+    int low_cycles;
+    int cycles;
+    logic [31:0] value;
+    int shots_for_full;
+    int shots_before;
+
+    configure_wide_windows();
+    write_characters(0, 8, 8, 60);
+    stage_mode = STAGE_WANDER;
+
+    // Ready held high, then random per column
+    send_contract_words(300, 20, 20);
+    settle();
+    for (int c = 0; c < COLUMNS; c++) begin
+      if (c % 5 == 0) begin
+        sink_mode[c] = SINK_QUARTER;
+      end else begin
+        sink_mode[c] = SINK_RANDOM;
+        sink_percent[c] = random_range(5, 95);
+      end
+    end
+    send_contract_words(300, 20, 20);
+    settle();
+    set_sinks(SINK_ALWAYS);
+
+    // One extra cycle per extra record for a column, k-1 for k overlap shots
+    for (int index = 0; index < 48; index++) begin
+      int a = (5 * index) % COLUMNS;
+      words.push_back(make_word(source.ordinary_shot(a), source.ordinary_shot((a + 4) % COLUMNS), source.ordinary_shot((a + 8) % COLUMNS),
+                                source.ordinary_shot((a + 12) % COLUMNS)));
+    end
+    collision_burst("four columns", 1, words);
+    words.delete();
+    for (int index = 0; index < 48; index++) begin
+      int a = (5 * index) % COLUMNS;
+      words.push_back(make_word(source.ordinary_shot(a), source.ordinary_shot((a + 4) % COLUMNS), source.ordinary_shot(a),
+                                source.ordinary_shot((a + 8) % COLUMNS)));
+    end
+    collision_burst("two records for one column", 2, words);
+    words.delete();
+    for (int index = 0; index < 40; index++) begin
+      int a = (5 * index) % COLUMNS;
+      words.push_back(make_word(source.ordinary_shot(a), source.ordinary_shot(a), source.ordinary_shot((a + 8) % COLUMNS),
+                                source.ordinary_shot(a)));
+    end
+    collision_burst("three records for one column", 3, words);
+    words.delete();
+    for (int index = 0; index < 40; index++) begin
+      int a = (5 * index) % COLUMNS;
+      words.push_back(make_word(source.ordinary_shot(a), source.ordinary_shot(a), source.ordinary_shot(a), source.ordinary_shot(a)));
+    end
+    collision_burst("four records for one column", 4, words);
+    words.delete();
+    for (int index = 0; index < 40; index++) begin
+      int a = (3 * index) % 7;
+      words.push_back(make_word(source.overlap_shot(a, random_chance(50)), source.ordinary_shot(a + 3),
+                                source.overlap_shot(a + 8, random_chance(50)), source.ordinary_shot((a + 12) % COLUMNS)));
+    end
+    collision_burst("two overlap shots", 2, words);
+    words.delete();
+    settle();
+
+    // Column 3 fills to capacity and shot_in_ready falls
+    sink_mode[3] = SINK_NEVER;
+    shots_before = board.column_list[3].size();
+    for (int index = 0; index < 300; index++) begin
+      int others[3];
+      for (int slot = 0; slot < 3; slot++) begin
+        others[slot] = 4 + 4 * slot + index % 4;
+      end
+      send_word(make_word(source.ordinary_shot(others[0]), source.ordinary_shot(3), source.ordinary_shot(others[1]), source.ordinary_shot(others[2])));
+    end
+    low_cycles = 0;
+    cycles = 0;
+    while (low_cycles < 200) begin
+      @(posedge clk_core);
+      low_cycles = shot_in_ready ? 0 : low_cycles + 1;
+      cycles++;
+      if (cycles > 4000) begin
+        fail("shot_in_ready did not fall with column 3 full");
+      end
+    end
+    shots_for_full = board.column_list[3].size() - shots_before;
+    note($sformatf("shot_in_ready fell with %0d shots taken for column 3", shots_for_full));
+    if (shots_for_full < QUEUE_DEPTH) begin
+      fail($sformatf("shot_in_ready fell after %0d shots for column 3, which holds %0d", shots_for_full, QUEUE_DEPTH));
+    end
+    read_expect(16'(REG_QUEUE_LEVEL + 4 * 3), QUEUE_LEVEL_FULL, "QUEUE_LEVEL[3]");
+    sink_mode[3] = SINK_ALWAYS;
+    wait_stream_empty();
+    finish_test();
+  endtask
+
+  // AHB slave and register map
+  function automatic void map_addresses(ref logic [15:0] addresses[$]);
+    logic [15:0] singles[20] = '{REG_ID, REG_STATUS, REG_FIELD_WIDTH, REG_WINDOW_BEFORE, REG_WINDOW_AFTER,
+                                 REG_MAX_APERTURE, REG_MERGE_TIMEOUT, REG_STAGE_POSITION, REG_COUNT_SHOTS_IN,
+                                 REG_COUNT_DISCARD, REG_COUNT_EMPTY, REG_COUNT_MERGED, REG_COUNT_ISSUED,
+                                 REG_COUNT_MISSED, REG_COUNT_LOG_WAIT, REG_LOG_COUNT, REG_LOG_SHOT_LO,
+                                 REG_LOG_SHOT_HI, REG_LOG_INFO, REG_LOG_POP};
+    foreach (singles[index]) begin
+      addresses.push_back(singles[index]);
+    end
+    for (int b = 0; b < COLUMNS - 1; b++) begin
+      addresses.push_back(16'(REG_PITCH + 4 * b));
+    end
+    for (int c = 0; c < COLUMNS; c++) begin
+      addresses.push_back(16'(REG_COL_OFFSET + 4 * c));
+      addresses.push_back(16'(REG_QUEUE_LEVEL + 4 * c));
+      addresses.push_back(16'(REG_QUEUED_TIME + 4 * c));
+    end
+  endfunction
+
+  function automatic logic [31:0] status_expected();
+    logic [31:0] value = '0;
+    value[STATUS_POSITION_VALID] = 1'b1;
+    value[STATUS_IDLE] = 1'b1;
+    return value;
+  endfunction
+
+  task automatic do_check_reset_values();
+    logic [15:0] addresses[$];
+    map_addresses(addresses);
+    ahb_acquire();
+    foreach (addresses[index]) begin
+      ahb_ops.push_back(ahb_op(1'b0, addresses[index]));
+    end
+    ahb_execute();
+    foreach (ahb_ops[index]) begin
+      logic [15:0] address = ahb_ops[index].address;
+      logic [31:0] expected = register_info(address).reset_value;
+      if (address == REG_STATUS) begin
+        expected = status_expected();
+      end
+      if (address == REG_STAGE_POSITION) begin
+        expected = stage_position;
+      end
+      if (ahb_ops[index].response || ahb_ops[index].data !== expected) begin
+        fail($sformatf("register 0x%04h reads %h%s after reset, expected %h", address, ahb_ops[index].data,
+                       ahb_ops[index].response ? " with ERROR" : "", expected));
+      end
+    end
+    ahb_release();
+  endtask
+
+  task automatic test_ahb();
+    logic [15:0] addresses[$];
+    logic [15:0] unmapped[12] = '{16'h003C, 16'h0054, 16'h00FC, 16'h013C, 16'h0240, 16'h0340, 16'h0440,
+                                  16'h0800, 16'h0FFC, 16'h1800, 16'h8000, 16'hFFFC};
+    logic [31:0] value;
+    bit error;
+
+    stage_mode = STAGE_HOLD;
+    wait_stage_edges(4);
+    check_reset_values();
+
+    // Every RW register: ones, a pattern, then back to reset, each write followed at once by a read
+    map_addresses(addresses);
+    foreach (addresses[index]) begin
+      register_info_t info = register_info(addresses[index]);
+      if (info.access == ACCESS_RW) begin
+        logic [31:0] pattern = random_next();
+        ahb_acquire();
+        ahb_ops.push_back(ahb_op(1'b1, addresses[index], '1));
+        ahb_ops.push_back(ahb_op(1'b0, addresses[index]));
+        ahb_ops.push_back(ahb_op(1'b1, addresses[index], pattern));
+        ahb_ops.push_back(ahb_op(1'b0, addresses[index]));
+        ahb_ops.push_back(ahb_op(1'b1, addresses[index], info.reset_value));
+        ahb_ops.push_back(ahb_op(1'b0, addresses[index]));
+        ahb_execute();
+        if (ahb_ops[1].data !== info.mask || ahb_ops[3].data !== (pattern & info.mask)
+            || ahb_ops[5].data !== info.reset_value) begin
+          fail($sformatf("RW register 0x%04h reads %h, %h, %h after writes of ones, %h and its reset value",
+                         addresses[index], ahb_ops[1].data, ahb_ops[3].data, ahb_ops[5].data, pattern));
+        end
+        ahb_release();
+      end
+    end
+
+    // Writes to read-only registers are ignored and answered OKAY
+    foreach (addresses[index]) begin
+      register_info_t info = register_info(addresses[index]);
+      if (info.access == ACCESS_RO) begin
+        write_ok(addresses[index], random_next());
+      end
+    end
+    check_reset_values();
+    read_expect(REG_LOG_POP, 0, "LOG_POP");
+    write_ok(REG_LOG_POP, 0);
+    read_expect(REG_LOG_COUNT, 0, "LOG_COUNT");
+
+    // Counters count and clear one at a time
+    configure_wide_windows();
+    x_chain(9, 1000, source.column_y(9), 10, 10, 10, 6);
+    for (int index = 0; index < 6; index++) begin
+      send_word(make_word(source.ordinary_shot(index), empty_input(), vsb_input(20 + index, 100, 0, 10, 10, 10),
+                          column_slots[9].pop_front()));
+    end
+    send_word(make_word(vsb_input(2, 500, source.column_y(2), 0, 10, 10), flush_input(9), empty_input(), empty_input()));
+    settle();
+    write_ok(REG_WINDOW_BEFORE, WINDOW_RESET);
+    write_ok(REG_WINDOW_AFTER, WINDOW_RESET);
+    check_counters(1'b0);
+    for (int index = 0; index < COUNTERS; index++) begin
+      write_ok(16'(REG_COUNT_SHOTS_IN + 4 * index), random_next());
+      check_counters(1'b0);
+    end
+    for (int index = 0; index < COUNTERS; index++) begin
+      read_expect(16'(REG_COUNT_SHOTS_IN + 4 * index), 0, "cleared counter");
+    end
+
+    // Errors: size, alignment, unmapped; none of them writes anything
+    for (int size = 0; size < 8; size++) begin
+      if (size == 2) begin
+        continue;
+      end
+      reg_read(REG_FIELD_WIDTH, value, error);
+      if (error || value != FIELD_WIDTH_RESET) begin
+        fail("FIELD_WIDTH read failed");
+      end
+      ahb_acquire();
+      ahb_ops.push_back(ahb_op(1'b1, REG_FIELD_WIDTH, 1234, 3'(size)));
+      ahb_ops.push_back(ahb_op(1'b0, REG_FIELD_WIDTH, 0, 3'(size)));
+      ahb_execute();
+      ahb_release();
+    end
+    for (int offset = 1; offset < 4; offset++) begin
+      reg_write(16'(REG_WINDOW_BEFORE + offset), 77, error);
+      reg_read(16'(REG_WINDOW_BEFORE + offset), value, error);
+      reg_write(16'(REG_CHAR_TABLE + 4 * 10 + offset), 77, error);
+    end
+    foreach (unmapped[index]) begin
+      reg_write(unmapped[index], random_next(), error);
+      reg_read(unmapped[index], value, error);
+    end
+    check_reset_values();
+
+    // Errors inside a pipelined sequence, then IDLE, BUSY and deselected cycles between transfers
+    ahb_acquire();
+    ahb_ops.push_back(ahb_op(1'b0, REG_ID));
+    ahb_ops.push_back(ahb_op(1'b0, 16'h003C));
+    ahb_ops.push_back(ahb_op(1'b0, REG_ID));
+    ahb_ops.push_back(ahb_op(1'b1, 16'h0800, 5));
+    ahb_ops.push_back(ahb_op(1'b1, REG_WINDOW_AFTER, 300));
+    ahb_ops.push_back(ahb_op(1'b0, REG_WINDOW_AFTER));
+    ahb_ops.push_back(ahb_op(1'b0, REG_PITCH));
+    ahb_ops.push_back(ahb_op(1'b0, 16'(REG_PITCH + 4)));
+    ahb_ops[7].sequential = 1'b1;
+    ahb_ops.push_back(ahb_op(1'b0, REG_ID));
+    ahb_ops[8].idle_before = 2;
+    ahb_ops.push_back(ahb_op(1'b1, REG_WINDOW_AFTER, WINDOW_RESET));
+    ahb_ops[9].idle_before = 3;
+    ahb_ops[9].busy_before = 1'b1;
+    ahb_ops.push_back(ahb_op(1'b0, REG_WINDOW_AFTER));
+    ahb_ops[10].idle_before = 4;
+    ahb_ops[10].deselect_before = 1'b1;
+    ahb_ops.push_back(ahb_op(1'b0, REG_WINDOW_BEFORE));
+    ahb_ops[11].idle_before = 1;
+    ahb_execute();
+    if (ahb_ops[0].data != ID_VALUE || ahb_ops[2].data != ID_VALUE || ahb_ops[8].data != ID_VALUE
+        || ahb_ops[5].data != 300 || ahb_ops[6].data != PITCH_RESET || ahb_ops[7].data != PITCH_RESET
+        || ahb_ops[10].data != WINDOW_RESET || ahb_ops[11].data != WINDOW_RESET) begin
+      fail("pipelined sequence read wrong data");
+    end
+    ahb_release();
+
+    // Long runs of deselected and idle cycles change nothing
+    for (int round = 0; round < 20; round++) begin
+      ahb_acquire();
+      ahb_ops.push_back(ahb_op(1'b0, REG_WINDOW_BEFORE));
+      ahb_ops[0].idle_before = random_range(1, 5);
+      ahb_ops[0].deselect_before = random_chance(50);
+      ahb_ops[0].busy_before = random_chance(50);
+      ahb_execute();
+      if (ahb_ops[0].data != WINDOW_RESET) begin
+        fail("a cycle without a transfer wrote a register");
+      end
+      ahb_release();
+    end
+
+    // Table through one copy, read through all; STAGE_POSITION while the stage stands
+    write_ok(char_table_address(2, 5), 32'hFFFF_FFFF);
+    for (int copy = 0; copy < 4; copy++) begin
+      read_expect(char_table_address(copy, 5), 32'h007F_FFFF, "CHAR_TABLE");
+    end
+    read_expect(REG_STAGE_POSITION, stage_position, "STAGE_POSITION");
+    finish_test();
+  endtask
+
+  // Traffic for the reset runs: words near the stage position, random sinks
+  bit traffic_on;
+  bit reader_on;
+
+  task automatic random_traffic();
+    while (traffic_on) begin
+      if (stream_words.size() < 4) begin
+        send_word(source.contract_word(20, 0));
+      end
+      wait_core(random_range(1, 4));
+    end
+  endtask
+
+  // Background register reads; answers are judged by the protocol checks and the core reset rules
+  task automatic register_reader();
+    logic [31:0] value;
+    bit error;
+    int resets_before;
+    while (reader_on) begin
+      wait (fab_resets_done == fab_resets_started);
+      resets_before = fab_resets_started;
+      reg_read(REG_ID, value, error);
+      if (!error && value != ID_VALUE && fab_resets_started == resets_before) begin
+        fail($sformatf("ID read %h", value));
+      end
+      reg_read(REG_COUNT_ISSUED, value, error);
+      wait_core(random_range(0, 30));
+    end
+  endtask
+
+  // After a reset: shot_in_ready within 8 cycles of the end of rst_core_n, a word taken at once
+  task automatic check_core_recovery();
+    for (int cycle = 0; cycle < 9 && !shot_in_ready; cycle++) begin
+      @(posedge clk_core);
+    end
+    if (!shot_in_ready) begin
+      fail("shot_in_ready did not rise within 8 cycles of the end of rst_core_n");
+    end
+  endtask
+
+  // Accesses from the first cycle after a core reset until one is answered OKAY
+  task automatic access_after_core_reset(logic [15:0] address, logic [31:0] expected);
+    logic [31:0] value;
+    bit error = 1'b1;
+    realtime released = core_reset_rise;
+    while (error) begin
+      reg_read(address, value, error);
+      if ($realtime - released > 30 * FAB_PERIOD_NS) begin
+        fail("register accesses still answered ERROR long after rst_core_n ended");
+      end
+    end
+    if (value != expected) begin
+      fail($sformatf("first register read after rst_core_n gave %h, expected %h", value, expected));
+    end
+  endtask
+
+  // Length of one register access, in clk_fab cycles
+  task automatic transfer_length(output int cycles);
+    ahb_acquire();
+    ahb_ops.push_back(ahb_op(1'b0, REG_WINDOW_AFTER));
+    ahb_execute();
+    cycles = int'((ahb_ops[0].finished - ahb_ops[0].presented) / FAB_PERIOD_NS + 0.5);
+    ahb_release();
+  endtask
+
+  task automatic test_reset_core();
+    int length;
+    logic [31:0] value;
+    bit error;
+
+    stage_mode = STAGE_WANDER;
+    source.y_low = -100;
+    source.y_high = 100;
+    set_sinks(SINK_RANDOM, 50);
+    write_ok(16'(REG_COL_OFFSET + 4 * 3), 77);
+
+    // Mid-traffic, with register reads running
+    traffic_on = 1'b1;
+    reader_on = 1'b1;
+    fork
+      random_traffic();
+      register_reader();
+      begin
+        wait_core(400);
+        pulse_core_reset(40);
+        check_core_recovery();
+        wait_core(400);
+        traffic_on = 1'b0;
+        reader_on = 1'b0;
+      end
+    join
+    read_expect(16'(REG_COL_OFFSET + 4 * 3), 0, "COL_OFFSET[3] after rst_core_n");
+    settle();
+
+    // At each cycle of a register access
+    transfer_length(length);
+    note($sformatf("register access takes %0d clk_fab cycles", length));
+    for (int cycle = 0; cycle <= length + 1; cycle++) begin
+      bit write = cycle % 2;
+      send_word(source.contract_word(0, 0));
+      wait_stream_empty();
+      send_word(source.contract_word(0, 0));
+      stream_paused = 1'b1;
+      fork
+        begin
+          if (write) begin
+            reg_write(REG_WINDOW_AFTER, 300 + cycle, error);
+          end else begin
+            reg_read(REG_WINDOW_AFTER, value, error);
+          end
+        end
+        begin
+          wait (ahb_hsel && ahb_htrans[1]);
+          repeat (cycle) @(posedge clk_fab);
+          assert_core_reset();
+          stream_paused = 1'b0;
+          #35;
+          release_core_reset();
+        end
+      join
+      check_core_recovery();
+      access_after_core_reset(REG_WINDOW_AFTER, WINDOW_RESET);
+      board.settings.window_after = WINDOW_RESET;
+      settle();
+    end
+    finish_test();
+  endtask
+
+  task automatic test_reset_fab();
+    int length;
+    logic [31:0] value;
+    logic [31:0] log_low;
+    logic [31:0] log_high;
+    logic [31:0] log_info;
+    bit popping;
+
+    stage_mode = STAGE_WANDER;
+    source.y_low = -100;
+    source.y_high = 100;
+    set_sinks(SINK_RANDOM, 50);
+
+    // Mid-traffic, with register reads running
+    traffic_on = 1'b1;
+    reader_on = 1'b1;
+    fork
+      random_traffic();
+      register_reader();
+      begin
+        wait_core(400);
+        pulse_fab_reset(40);
+        wait_core(400);
+        traffic_on = 1'b0;
+        reader_on = 1'b0;
+      end
+    join
+    settle();
+
+    // At each cycle of a write; after the release the first access is served at the first edge
+    transfer_length(length);
+    note($sformatf("register access takes %0d clk_fab cycles", length));
+    for (int cycle = 0; cycle <= length + 1; cycle++) begin
+      popping = cycle % 2;
+      if (popping) begin
+        // two late shots give the log entries to pop
+        send_word(make_word(vsb_input(1, 500, (stage_position - 700) & POSITION_MASK, 10, 10, 10),
+                            vsb_input(2, 500, (stage_position - 700) & POSITION_MASK, 10, 10, 10),
+                            empty_input(), empty_input()));
+        wait_core(120);
+        read_ok(REG_LOG_SHOT_LO, log_low);
+        read_ok(REG_LOG_SHOT_HI, log_high);
+        read_ok(REG_LOG_INFO, log_info);
+        read_expect(REG_LOG_COUNT, 2, "LOG_COUNT");
+      end
+      fork
+        begin
+          ahb_acquire();
+          ahb_ops.push_back(popping ? ahb_op(1'b1, REG_LOG_POP, 0) : ahb_op(1'b1, REG_WINDOW_BEFORE, 400 + cycle));
+          ahb_execute();
+          ahb_release();
+        end
+        begin
+          wait (ahb_hsel && ahb_htrans[1]);
+          repeat (cycle) @(posedge clk_fab);
+          @(negedge clk_fab);
+          #0.05;
+          rst_fab_n = 1'b0;
+        end
+      join
+
+      // A transfer offered during the reset must not be taken
+      #0.5;
+      ahb_hsel = 1'b1;
+      ahb_htrans = 2'd2;
+      ahb_hwrite = 1'b1;
+      ahb_haddr = REG_WINDOW_AFTER;
+      ahb_hwdata = 32'h1234;
+      #40;
+      @(negedge clk_fab);
+      #0.05;
+      rst_fab_n = 1'b1;
+      wait_fab_release();
+      ahb_acquire();
+      ahb_ops.push_back(ahb_op(1'b0, popping ? REG_LOG_COUNT : REG_WINDOW_BEFORE));
+      present_address(0);
+      ahb_execute(1'b1);
+      if (ahb_ops[0].response || ahb_aborted) begin
+        fail("the first access after rst_fab_n was answered ERROR");
+      end
+      value = ahb_ops[0].data;
+      ahb_release();
+      if (popping) begin
+        if (value != 2 && value != 1) begin
+          fail($sformatf("LOG_COUNT %0d after a LOG_POP cut by rst_fab_n, expected 2 or 1", value));
+        end
+        if (value == 1) begin
+          check_log_entry(log_low, log_high, log_info);
+        end
+      end else begin
+        if (value != board.settings.window_before && value != 400 + cycle) begin
+          fail($sformatf("WINDOW_BEFORE %0d after a write cut by rst_fab_n", value));
+        end
+        board.settings.window_before = value;
+        write_ok(REG_WINDOW_BEFORE, WINDOW_RESET);
+      end
+      read_expect(REG_WINDOW_AFTER, WINDOW_RESET, "WINDOW_AFTER after a transfer offered in rst_fab_n");
+      settle();
+    end
+    finish_test();
+  endtask
+
+  task automatic test_reset_stage();
+    logic [31:0] value;
+    logic [63:0] slots[LANES];
+    int position;
+
+    stage_mode = STAGE_FORWARD;
+    source.y_low = -50;
+    source.y_high = 300;
+    set_sinks(SINK_RANDOM, 60);
+
+    traffic_on = 1'b1;
+    fork
+      random_traffic();
+      begin
+        wait_core(500);
+
+        // These heads reach the end of their window during the reset
+        for (int c = 12; c < 16; c++) begin
+          sink_mode[c] = SINK_NEVER;
+        end
+        position = stage_position;
+        for (int slot = 0; slot < LANES; slot++) begin
+          slots[slot] = vsb_input(12 + slot, 2000, (position + 16 - WINDOW_RESET) & POSITION_MASK, 20, 20, 20);
+        end
+        send_word(make_word(slots[0], slots[1], slots[2], slots[3]));
+        wait_core(30);
+        @(negedge clk_stage);
+        #0.05;
+        rst_stage_n = 1'b0;
+        wait_core(40);
+        read_ok(REG_STATUS, value);
+        if (value[STATUS_POSITION_VALID]) begin
+          fail("STATUS shows the position valid during rst_stage_n");
+        end
+        #600;
+        @(negedge clk_stage);
+        #0.05;
+        rst_stage_n = 1'b1;
+
+        // First word and access after the release
+        read_ok(REG_ID, value);
+        send_word(source.contract_word(0, 0));
+        for (int c = 12; c < 16; c++) begin
+          sink_mode[c] = SINK_RANDOM;
+        end
+        wait_core(600);
+
+        // At its minimum length
+        pulse_stage_reset(RESET_MINIMUM_NS);
+        read_ok(REG_ID, value);
+        wait_core(400);
+        traffic_on = 1'b0;
+      end
+    join
+    finish_test();
+    for (int c = 12; c < 16; c++) begin
+      if (board.logged_by_column[c] == 0) begin
+        fail($sformatf("column %0d logged nothing, but its head's window closed during rst_stage_n", c));
+      end
+    end
+  endtask
+
+  task automatic test_reset_all();
+    int length;
+    logic [31:0] value;
+    bit error;
+
+    stage_mode = STAGE_WANDER;
+    source.y_low = -100;
+    source.y_high = 100;
+
+    // Random state, then one reset or all three at their minimum length
+    for (int round = 0; round < 8; round++) begin
+      set_sinks(SINK_RANDOM, random_range(20, 90));
+      traffic_on = 1'b1;
+      reader_on = 1'b1;
+      fork
+        random_traffic();
+        register_reader();
+        begin
+          wait_core(random_range(200, 700));
+          case (round % 4)
+            0: pulse_core_reset(RESET_MINIMUM_NS);
+            1: pulse_fab_reset(RESET_MINIMUM_NS);
+            2: pulse_stage_reset(RESET_MINIMUM_NS);
+            default: pulse_all_resets(RESET_MINIMUM_NS);
+          endcase
+          check_core_recovery();
+          wait_core(300);
+          traffic_on = 1'b0;
+          reader_on = 1'b0;
+        end
+      join
+      settle();
+    end
+
+    // All three at each cycle of a register access crossing the bridge
+    set_sinks(SINK_ALWAYS);
+    transfer_length(length);
+    for (int cycle = 0; cycle <= length + 1; cycle++) begin
+      fork
+        begin
+          if (cycle % 2) begin
+            reg_write(REG_WINDOW_BEFORE, 500, error);
+          end else begin
+            reg_read(REG_WINDOW_BEFORE, value, error);
+          end
+        end
+        begin
+          wait (ahb_hsel && ahb_htrans[1]);
+          repeat (cycle) @(posedge clk_fab);
+          pulse_all_resets(RESET_MINIMUM_NS);
+        end
+      join
+      check_core_recovery();
+      access_after_core_reset(REG_WINDOW_BEFORE, WINDOW_RESET);
+      board.settings.window_before = WINDOW_RESET;
+      send_contract_words(4, 20, 0);
+      settle();
+    end
+
+    // Normal operation
+    set_sinks(SINK_RANDOM, 60);
+    send_contract_words(200, 20, 0);
+    finish_test();
+  endtask

@@ -69,6 +69,31 @@ module herkimer_sm
     .reset(stage_reset)
   );
 
+  // Core reset, one more stage beside each unit
+  logic front_reset;
+  logic control_reset;
+  logic [REGIONS-1:0] region_reset;
+
+  reset_pipe u_front_reset (
+    .clk(clk_core),
+    .reset_in(core_reset),
+    .reset_out(front_reset)
+  );
+
+  reset_pipe u_control_reset (
+    .clk(clk_core),
+    .reset_in(core_reset),
+    .reset_out(control_reset)
+  );
+
+  for (genvar region_index = 0; region_index < REGIONS; region_index++) begin : g_region_reset
+    reset_pipe u_region_reset (
+      .clk(clk_core),
+      .reset_in(core_reset),
+      .reset_out(region_reset[region_index])
+    );
+  end
+
   // Stage position
   logic [19:0] position_gray;
   logic position_gray_valid;
@@ -143,7 +168,7 @@ module herkimer_sm
   // Input, lanes, dispatcher and crossbar centre
   front_end u_front_end (
     .clk(clk_core),
-    .reset(core_reset),
+    .reset(front_reset),
     .scan_en(scan_en),
     .shot_in_data(shot_in_data),
     .shot_in_valid(shot_in_valid),
@@ -177,7 +202,7 @@ module herkimer_sm
 
     region #(.REGION(region_index)) u_region (
       .clk(clk_core),
-      .reset(core_reset),
+      .reset(region_reset[region_index]),
       .scan_en(scan_en),
       .inbound(region_inbound[region_index]),
       .register_wake(region_wake[region_index]),
@@ -216,7 +241,7 @@ module herkimer_sm
   control u_control (
     .clk_core(clk_core),
     .clk_fab(clk_fab),
-    .core_reset(core_reset),
+    .core_reset(control_reset),
     .fab_reset(fab_reset),
     .scan_en(scan_en),
     .ahb_hsel(ahb_hsel),

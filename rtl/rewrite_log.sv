@@ -1,10 +1,11 @@
 // Rewrite log on clk_core: a FIFO of LOG_DEPTH entries filled from the
 // pending-miss registers. While it has room we take one miss per cycle,
-// searching round-robin from the column after the last one taken, raise
-// miss_taken for it in the same cycle and capture its record in the incoming
-// register. The incoming entry is written into the store on the next edge, and
-// counts as part of the log until then. Every store entry has its own clock
-// gate, opened only for its write.
+// searching round-robin from the column after the last one taken, and raise
+// miss_taken for it in the same cycle. The winner is registered, and its record
+// is selected in the next cycle, when the column still holds it, into the
+// incoming register. The incoming entry is written into the store on the next
+// edge, and counts as part of the log from the incoming register on. Every
+// store entry has its own clock gate, opened only for its write.
 module rewrite_log
   import herkimer_pkg::*;
 (
@@ -31,6 +32,12 @@ module rewrite_log
   logic [COLUMN_BITS-1:0] winner_column;
   logic any_miss;
   logic take;
+  logic taken_valid;
+  logic [COLUMNS-1:0] taken_winner;
+  logic [COLUMN_BITS-1:0] taken_column;
+  logic [5:0] total;
+  logic [5:0] next_total;
+  logic total_full;
   logic pop_entry;
   log_entry_t new_entry;
   log_entry_t incoming;
@@ -48,8 +55,8 @@ module rewrite_log
   logic [5:0] next_stored;
 
   assign any_miss = |miss_valid;
-  assign take = any_miss && !full;
-  assign wait_event = any_miss && full;
+  assign take = any_miss && !total_full;
+  assign wait_event = any_miss && total_full;
 
   // Round-robin pick, lowest column after the last one taken first
   always_comb begin
@@ -79,21 +86,37 @@ module rewrite_log
     end
   end
 
+  // Winner, registered so that the record select starts from a flop
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      taken_valid <= 1'b0;
+    end else begin
+      taken_valid <= take;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      taken_winner <= winner;
+      taken_column <= winner_column;
+    end
+  end
+
   // Incoming entry
   always_comb begin
     new_entry = '0;
     for (int column = 0; column < COLUMNS; column++) begin
-      if (winner[column]) begin
+      if (taken_winner[column]) begin
         new_entry.record = new_entry.record | miss_record[column];
         new_entry.position = new_entry.position | miss_position[column];
       end
     end
-    new_entry.column = winner_column;
+    new_entry.column = taken_column;
   end
 
   clock_gate u_incoming_gate (
     .clk(clk),
-    .enable(take),
+    .enable(taken_valid),
     .test_enable(scan_en),
     .gated_clk(incoming_clk)
   );
@@ -105,12 +128,15 @@ module rewrite_log
   // A pop while the only entry is still incoming moves the read side past the slot that
   // entry is being written into, so the entry is removed all the same.
   assign pop_entry = pop && !empty;
-  assign next_count = count + 6'(take) - 6'(pop_entry);
+  assign next_count = count + 6'(taken_valid) - 6'(pop_entry);
+  assign next_total = total + 6'(take) - 6'(pop_entry);
   assign next_stored = stored_count + 6'(incoming_valid) - 6'(pop_entry);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       incoming_valid <= 1'b0;
+      total <= '0;
+      total_full <= 1'b0;
       count <= '0;
       stored_count <= '0;
       full <= 1'b0;
@@ -118,7 +144,9 @@ module rewrite_log
       empty <= 1'b1;
       write_select <= LOG_DEPTH'(1);
     end else begin
-      incoming_valid <= take;
+      incoming_valid <= taken_valid;
+      total <= next_total;
+      total_full <= next_total == 6'(LOG_DEPTH);
       count <= next_count;
       stored_count <= next_stored;
       full <= next_count == 6'(LOG_DEPTH);

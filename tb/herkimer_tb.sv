@@ -187,8 +187,21 @@ module herkimer_tb;
     stage_reset_fall = $realtime;
   end
 
+  // Rising clk_stage edges since the release of rst_stage_n. An edge at the very moment of the
+  // release is counted, which is the lenient reading for a checker.
+  int stage_edges_released;
+  realtime stage_edge_time;
+
   always @(posedge rst_stage_n) begin
     stage_reset_rise = $realtime;
+    stage_edges_released = (stage_edge_time == $realtime) ? 1 : 0;
+  end
+
+  always @(posedge clk_stage) begin
+    stage_edge_time = $realtime;
+    if (rst_stage_n && stage_reset_rise != $realtime) begin
+      stage_edges_released++;
+    end
   end
 
   // Resets change just after a falling edge of their own clock, away from every rising edge that
@@ -316,12 +329,14 @@ module herkimer_tb;
     wait (stage_current == stage_target);
   endtask
 
-  // No position can have crossed: the stage reset has been low long enough, or was released too recently
+  // No position can have crossed: the stage reset has been low long enough, or was released too
+  // recently. After the release the valid flag rises at the fourth clk_stage edge at the earliest
+  // (two edges of reset synchroniser, the first capture, then the flag), and still has to cross.
   function automatic bit position_surely_invalid();
     if (!rst_stage_n) begin
       return $realtime - stage_reset_fall > STAGE_PERIOD_NS + 10 * core_period_ns;
     end
-    return $realtime - stage_reset_rise < STAGE_PERIOD_NS;
+    return stage_edges_released < 4;
   endfunction
 
   function automatic bit position_maybe_invalid();
@@ -736,6 +751,8 @@ module herkimer_tb;
     core_reset_rise = 0;
     stage_reset_fall = 0;
     stage_reset_rise = 0;
+    stage_edge_time = -1;
+    stage_edges_released = 0;
     board = null;
     test_done = 1'b0;
     test_known = 1'b0;

@@ -334,6 +334,25 @@
     column_slots[second].push_back(vsb_input(second, 2000, y_second + 910, 40, 10, 55));
   endfunction
 
+  // Each column in turn gets four shots in one word, which arrive on consecutive cycles and fill
+  // staging, then four flushes, an x run, a y run and four flushes again. The flushes and merges
+  // return credits while staging drains, and every column sees eight flushes.
+  function automatic void column_sweep(int dose);
+    for (int c = 0; c < COLUMNS; c++) begin
+      int y = source.column_y(c);
+      logic [63:0] flushes = flush_input(c);
+      send_word(make_word(source.ordinary_shot(c), source.ordinary_shot(c), source.ordinary_shot(c),
+                          source.ordinary_shot(c)));
+      send_word(make_word(flushes, flushes, flushes, flushes));
+      send_word(make_word(vsb_input(c, 1000, y, 20, 15, dose), vsb_input(c, 1020, y, 20, 15, dose),
+                          vsb_input(c, 1040, y, 20, 15, dose), vsb_input(c, 1060, y, 20, 15, dose)));
+      send_word(make_word(vsb_input(c, 2000, y, 30, 12, dose), vsb_input(c, 2000, (y + 12) & POSITION_MASK, 30, 12, dose),
+                          vsb_input(c, 2000, (y + 24) & POSITION_MASK, 30, 12, dose),
+                          vsb_input(c, 2000, (y + 36) & POSITION_MASK, 30, 12, dose)));
+      send_word(make_word(flushes, flushes, flushes, flushes));
+    end
+  endfunction
+
   task automatic test_merge();
     int merged_before;
 
@@ -351,6 +370,16 @@
       fail("abutting shots sent back to back never merged");
     end
     note($sformatf("%0d merged shots absorbed %0d", board.merged_outputs, board.absorbed));
+
+    // Every column, with the sinks open and then with the queues backing up
+    column_sweep(90);
+    settle();
+    set_sinks(SINK_NEVER);
+    column_sweep(91);
+    wait_stream_empty();
+    wait_core(100);
+    set_sinks(SINK_ALWAYS);
+    settle();
 
     // Aperture limits
     write_ok(REG_MAX_APERTURE, (45 << 8) | 50);
@@ -496,6 +525,57 @@
     end
   endfunction
 
+  // Shots of column c that end or start exactly at one of its zone or window edges, or one count
+  // past it. Each gets its own dose, so that none of them merge.
+  function automatic void edge_shots(int c, ref logic [63:0] records[$]);
+    int field_width = board.settings.field_width;
+    int low = board.settings.window_low(c);
+    int high = board.settings.window_high(c);
+    int character = 50;
+    int width = source.character_width(character);
+    int dose = 30;
+
+    // Left zone and low window edge
+    if (c == 0) begin
+      records.push_back(vsb_input(c, 0, source.column_y(c), 1, 20, dose++));
+      records.push_back(vsb_input(c, -1, source.column_y(c), 2, 20, dose++));
+      records.push_back(vsb_input(c, -2, source.column_y(c), 2, 20, dose++));
+    end else begin
+      int zone_end = field_width - board.settings.pitch[c - 1];
+      records.push_back(vsb_input(c, zone_end - 50, source.column_y(c), 50, 20, dose++));
+      records.push_back(vsb_input(c, zone_end - 50, source.column_y(c), 51, 20, dose++));
+      records.push_back(vsb_input(c, zone_end - 130, source.column_y(c), 130, 20, dose++));
+      records.push_back(vsb_input(c, zone_end - 129, source.column_y(c), 130, 20, dose++));
+      records.push_back(vsb_input(c, low, source.column_y(c), zone_end - low + 1, 20, dose++));
+      records.push_back(vsb_input(c, low - 1, source.column_y(c), zone_end - low + 2, 20, dose++));
+      records.push_back(vsb_input(c, low - 160, source.column_y(c), 160, 20, dose++));
+      records.push_back(vsb_input(c, low - 160, source.column_y(c), 161, 20, dose++));
+      records.push_back(cp_input(c, zone_end - width, source.column_y(c), character, dose++));
+      records.push_back(cp_input(c, zone_end - width + 1, source.column_y(c), character, dose++));
+    end
+
+    // Right zone and high window edge
+    if (c == COLUMNS - 1) begin
+      records.push_back(vsb_input(c, high - 100, source.column_y(c), 100, 20, dose++));
+      records.push_back(vsb_input(c, high - 100, source.column_y(c), 101, 20, dose++));
+      records.push_back(vsb_input(c, high, source.column_y(c), 10, 20, dose++));
+      records.push_back(cp_input(c, high - width + 1, source.column_y(c), character, dose++));
+    end else begin
+      int zone_start = board.settings.pitch[c];
+      records.push_back(vsb_input(c, field_width - 50, source.column_y(c), 50, 20, dose++));
+      records.push_back(vsb_input(c, field_width - 50, source.column_y(c), 51, 20, dose++));
+      records.push_back(vsb_input(c, zone_start, source.column_y(c), 50, 20, dose++));
+      records.push_back(vsb_input(c, zone_start - 1, source.column_y(c), 50, 20, dose++));
+      records.push_back(vsb_input(c, high - 150, source.column_y(c), 150, 20, dose++));
+      records.push_back(vsb_input(c, high - 150, source.column_y(c), 151, 20, dose++));
+      records.push_back(vsb_input(c, high, source.column_y(c), 150, 20, dose++));
+      records.push_back(vsb_input(c, high - 1, source.column_y(c), 150, 20, dose++));
+      records.push_back(cp_input(c, field_width - width, source.column_y(c), character, dose++));
+      records.push_back(cp_input(c, field_width - width + 1, source.column_y(c), character, dose++));
+      records.push_back(cp_input(c, zone_start - 1, source.column_y(c), character, dose++));
+    end
+  endfunction
+
   task automatic test_stitch();
     logic [63:0] records[$];
     int narrow;
@@ -546,6 +626,18 @@
     records.push_back(cp_input(4, 80, source.column_y(4), 49, 25));
     send_slots(records);
     settle();
+
+    // Every column's edge shots in every slot
+    for (int rotation = 0; rotation < LANES; rotation++) begin
+      for (int slot = 0; slot < rotation; slot++) begin
+        records.push_back(empty_input());
+      end
+      for (int c = 0; c < COLUMNS; c++) begin
+        edge_shots(c, records);
+      end
+      send_slots(records);
+      settle();
+    end
 
     // Other FIELD_WIDTH and a PITCH per boundary
     field_width = 3600;
@@ -666,6 +758,33 @@
       end
     end
 
+    // Every column misses shots whose fields take alternating bit patterns, and each log entry is read
+    // back in full. The CP shots are cut, on the right in column 0 and on the left elsewhere.
+    write_ok(char_table_address(0, 5), char_entry(130, 'h55, 'h2A));
+    write_ok(char_table_address(1, 6), char_entry(130, 'h2A, 'h55));
+    #2;
+    for (int pattern = 0; pattern < 3; pattern++) begin
+      position = stage_position;
+      for (int group = 0; group < 4; group++) begin
+        for (int slot = 0; slot < LANES; slot++) begin
+          int c = 4 * group + slot;
+          int y = (position - 900 - 16 * c) & POSITION_MASK;
+          case (pattern)
+            0: slots[slot] = vsb_input(c, 'hAAA, y, 'hAA, 'h55, 'h55);
+            1: slots[slot] = vsb_input(c, 'h555, y, 'h55, 'hAA, 'hAA);
+            default: slots[slot] = cp_input(c, (c == 0) ? 3871 : 71, y, 5 + c % 2, 'hA5 ^ c);
+          endcase
+        end
+        send_word(make_word(slots[0], slots[1], slots[2], slots[3]));
+      end
+      settle();
+    end
+    for (int c = 0; c < COLUMNS; c++) begin
+      if (board.logged_by_column[c] != ((c < 8) ? 4 : 3)) begin
+        fail($sformatf("column %0d logged %0d shots, expected every late one", c, board.logged_by_column[c]));
+      end
+    end
+
     // The log fills, pending registers fill, late heads wait in their queues
     set_sinks(SINK_NEVER);
     position = stage_position;
@@ -752,6 +871,75 @@
     end
   endtask
 
+  // One shot for every column, four columns to a word
+  function automatic void send_round();
+    for (int group = 0; group < 4; group++) begin
+      send_word(make_word(source.ordinary_shot(group), source.ordinary_shot(group + 4), source.ordinary_shot(group + 8),
+                          source.ordinary_shot(group + 12)));
+    end
+  endfunction
+
+  // Each column holds two heads and one shot in queue memory when one more shot arrives and its sink
+  // starts. The start moves by one cycle per round, so the memory read of the last queued shot meets
+  // the new shot in staging at every offset.
+  task automatic read_bypass_sweep();
+    longint first_word;
+    for (int delay = 0; delay < 40; delay++) begin
+      set_sinks(SINK_NEVER);
+      repeat (3) begin
+        send_round();
+      end
+      wait_stream_empty();
+      wait_core(30);
+      first_word = words_accepted;
+      send_round();
+      wait (words_accepted > first_word);
+      wait_core(delay);
+      set_sinks(SINK_ALWAYS);
+      wait_stream_empty();
+      for (int cycle = 0; board.pending > 0; cycle++) begin
+        if (cycle > 400) begin
+          fail($sformatf("%0d shots still open after a sink start %0d cycles into the round", board.pending, delay));
+        end
+        @(posedge clk_core);
+      end
+    end
+  endtask
+
+  // Each column in turn is named in the first words of a block of 64, while two other columns per
+  // word take turns in slots 1 and 2. Every column stays within 17 records in any 64 words, so every
+  // word must be taken in its own cycle.
+  task automatic column_bursts(int burst);
+    longint first_words;
+    longint first_cycle;
+    longint taken;
+    int other = 0;
+    wait_stream_empty();
+    wait_core(60);
+    first_words = words_accepted;
+    for (int index = 0; index < 64 * COLUMNS; index++) begin
+      int target = index / 64;
+      logic [63:0] slots[LANES];
+      slots[0] = (index % 64 < burst) ? source.ordinary_shot(target) : empty_input();
+      slots[3] = empty_input();
+      for (int slot = 1; slot < 3; slot++) begin
+        do begin
+          other = (other + 1) % COLUMNS;
+        end while (other == target);
+        slots[slot] = source.ordinary_shot(other);
+      end
+      send_word(make_word(slots[0], slots[1], slots[2], slots[3]));
+    end
+    wait (words_accepted > first_words);
+    first_cycle = last_accept_cycle;
+    wait_stream_empty();
+    taken = words_accepted - first_words;
+    if (last_accept_cycle - first_cycle != taken - 1) begin
+      fail($sformatf("bursts of %0d words for one column: %0d words taken in %0d cycles", burst, taken,
+                     last_accept_cycle - first_cycle + 1));
+    end
+  endtask
+
   task automatic test_backpressure();
     logic [255:0] words[$];
     int low_cycles;
@@ -776,6 +964,25 @@
       end
     end
     send_contract_words(300, 20, 20);
+    settle();
+    set_sinks(SINK_ALWAYS);
+
+    // A staged shot while the queue memory is read empty
+    read_bypass_sweep();
+    settle();
+
+    // Credits returned by flushes and merges while staging drains into backed-up queues
+    set_sinks(SINK_NEVER);
+    column_sweep(92);
+    wait_stream_empty();
+    wait_core(100);
+    set_sinks(SINK_ALWAYS);
+    settle();
+
+    // Bursts of five words for one column at a time
+    column_bursts(5);
+    set_sinks(SINK_QUARTER);
+    column_bursts(5);
     settle();
     set_sinks(SINK_ALWAYS);
 
@@ -1040,6 +1247,14 @@
       read_expect(char_table_address(copy, 5), 32'h007F_FFFF, "CHAR_TABLE");
     end
     read_expect(REG_STAGE_POSITION, stage_position, "STAGE_POSITION");
+
+    // Zero-width shots until COUNT_SHOTS_IN and COUNT_EMPTY carry into their upper halves
+    for (int index = 0; index < 16400; index++) begin
+      int c = index % 4;
+      send_word(make_word(vsb_input(c, 500, 0, 0, 10, 10), vsb_input(c + 4, 500, 0, 0, 10, 10),
+                          vsb_input(c + 8, 500, 0, 0, 10, 10), vsb_input(c + 12, 500, 0, 0, 10, 10)));
+    end
+    wait_stream_empty(20000);
     finish_test();
   endtask
 
@@ -1270,6 +1485,55 @@
       read_expect(REG_WINDOW_AFTER, WINDOW_RESET, "WINDOW_AFTER after a transfer offered in rst_fab_n");
       settle();
     end
+
+    // In test mode the pin resets the slave directly, so the slave leaves its wait states as the pin
+    // falls and takes the address phase at the first clk_fab edge after the pin rises
+    scan_mode = 1'b1;
+    for (int cycle = 1; cycle <= 4; cycle++) begin
+      fork
+        begin
+          ahb_acquire();
+          ahb_ops.push_back(ahb_op(1'b0, REG_WINDOW_BEFORE));
+          ahb_execute();
+          ahb_release();
+        end
+        begin
+          wait (ahb_hsel && ahb_htrans[1]);
+          repeat (cycle) @(posedge clk_fab);
+          @(negedge clk_fab);
+          #0.05;
+          fab_resets_started++;
+          rst_fab_n = 1'b0;
+          #0.1;
+          if (!ahb_hreadyout || ahb_hresp) begin
+            fail($sformatf("in test mode rst_fab_n left hreadyout %b and hresp %b", ahb_hreadyout, ahb_hresp));
+          end
+        end
+      join
+      #0.5;
+      ahb_hsel = 1'b1;
+      ahb_htrans = 2'd2;
+      ahb_hwrite = 1'b1;
+      ahb_haddr = REG_WINDOW_AFTER;
+      ahb_hwdata = 32'h4321;
+      #(RESET_MINIMUM_NS);
+      @(negedge clk_fab);
+      #0.05;
+      rst_fab_n = 1'b1;
+      fab_resets_done++;
+      ahb_acquire();
+      ahb_ops.push_back(ahb_op(1'b0, REG_WINDOW_AFTER));
+      present_address(0);
+      ahb_execute(1'b1);
+      if (ahb_ops[0].response || ahb_aborted || ahb_ops[0].data != WINDOW_RESET) begin
+        fail($sformatf("first access at the release of rst_fab_n in test mode read %h%s, expected %h", ahb_ops[0].data,
+                       ahb_ops[0].response ? " with ERROR" : "", WINDOW_RESET));
+      end
+      ahb_release();
+    end
+    repeat (2) @(posedge clk_fab);
+    scan_mode = 1'b0;
+    read_expect(REG_WINDOW_BEFORE, WINDOW_RESET, "WINDOW_BEFORE after rst_fab_n in test mode");
     finish_test();
   endtask
 
@@ -1320,9 +1584,22 @@
         end
         wait_core(600);
 
-        // At its minimum length
+        // At its minimum length, with heads waiting inside their windows
+        for (int c = 8; c < 12; c++) begin
+          sink_mode[c] = SINK_NEVER;
+        end
+        position = stage_position;
+        for (int slot = 0; slot < LANES; slot++) begin
+          slots[slot] = vsb_input(8 + slot, 1500, (position + 60) & POSITION_MASK, 20, 20, 20);
+        end
+        send_word(make_word(slots[0], slots[1], slots[2], slots[3]));
+        wait_core(40);
         pulse_stage_reset(RESET_MINIMUM_NS);
         read_ok(REG_ID, value);
+        wait_stage_edges(8);
+        for (int c = 8; c < 12; c++) begin
+          sink_mode[c] = SINK_RANDOM;
+        end
         wait_core(400);
         traffic_on = 1'b0;
       end

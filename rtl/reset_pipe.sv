@@ -1,4 +1,5 @@
 // One more reset stage near a unit: asserts at once, releases one clock edge later
+(* keep_hierarchy *)
 module reset_pipe (
   input  logic clk,
   input  logic reset_in,

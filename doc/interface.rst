@@ -64,7 +64,10 @@ scan_out              18        out any        scan chain outputs, 0 until chain
 ===================== ========= === ========== =================================================
 
 In functional operation ``scan_en`` and ``scan_mode`` are held at 0.
-While ``scan_en`` is 1 every clock gate is held open.
+While ``scan_en`` is 1 every clock gate is held open. While ``scan_mode`` is
+1 each reset pin acts on its domain directly, without the synchroniser, so
+the tester controls the resets. The AHB slave then takes the first address
+phase sampled after rst_fab_n rises.
 
 Shot records
 ------------
@@ -338,7 +341,8 @@ keeps this contract:
 * the four records of a word name four different columns, and no other
   record of the word names either column of an overlap shot's zone;
 * a word holds at most one overlap shot;
-* over any 64 consecutive words, each column is named by at most 17 records;
+* over any 64 consecutive words, each column is named by at most 16
+  records, and no column is named in more than five consecutive words;
 * every column drains at least one shot in four cycles on average.
 
 A word whose records meet on one column costs one extra cycle for each
@@ -500,7 +504,8 @@ reset, no port of that domain takes a transfer.
   clk_fab edge after rst_fab_n rises. That transfer is served normally. The
   fabric's master, which leaves the same reset, must not start one earlier.
 * During rst_stage_n, and until a new position has crossed after its
-  release, the position is not valid. The columns then stay blanked, and
+  release, the position is not valid. Every column stays blanked at least
+  until the fourth rising clk_stage edge after rst_stage_n rises. The columns then stay blanked, and
   neither issue nor remove a head. Queued shots wait, and those whose
   window passed meanwhile are logged once the position is valid again.
 

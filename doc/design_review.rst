@@ -193,12 +193,18 @@ interface. Each row's test or run is where its fix is shown.
        stitch line, and the input x is 13-bit signed.
      - ``test=stitch``
    * - 22
-     - A fabric reset clears the request toggle. The core can see the
-       toggle change no later than the synchronised reset state, and serves
-       an access that the master never made.
+     - After an odd number of accesses both toggles are 1. A write flips
+       the request to 0, and a core reset clears the acknowledge to 0 before
+       the write is done. The acknowledge can cross one clk_fab cycle ahead
+       of the core's reset state, so the slave answers OKAY for a lost
+       write. A fabric reset can start a false core access the same way.
      - serious
      - Each synchronised toggle passes two more flops in the receiving
        domain, and the synchronised reset state of the other domain
        overrides it there, so a reset is always seen before the toggle
        change it caused.
-     - ``test=reset_fab``, ``test=reset_core``, ``test=reset_all +seed=7``
+     - ``test=reset_fab``, ``test=reset_core``, ``test=reset_all +seed=7``.
+       These runs have equal synchroniser delays and cannot show the race
+       itself. The control unit's own testbench, which is not part of the
+       project, forced the two synchronisers one edge apart and failed with
+       either extra flop removed.

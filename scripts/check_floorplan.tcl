@@ -198,6 +198,10 @@ foreach inst [$block getInsts] {
 result [expr {[llength $queues] == 16 && [llength $tables] == 4}] "16 queue SRAMs and 4 character tables"
 set queues [lsort -integer -index 0 [lsort -dictionary -index 1 $queues]]
 
+# The pairs abut back to back and the four pin channels share the spare
+# width, so no channel may be narrower than 14 um.
+set ram_width [um [[[lindex $queues 0 2] getMaster] getWidth]]
+set channel [expr {max(14.0, floor(($core_width - 8 * $ram_width) / 4 / 0.054) * 0.054)}]
 set grid [expr {round([$tech getManufacturingGrid])}]
 set misplaced {}
 set previous_x1 ""
@@ -226,8 +230,8 @@ foreach entry $queues {
     }
     if {$previous_x1 ne ""} {
         set gap [um [expr {[$box xMin] - $previous_x1}]]
-        if {$column % 2 && ($gap < 13.9 || $gap > 30.0)} {
-            lappend misplaced "pin channel west of column $column is $gap um"
+        if {$column % 2 && abs($gap - $channel) > 0.06} {
+            lappend misplaced "pin channel west of column $column is $gap um, not $channel"
         } elseif {$column % 2 == 0 && abs($gap) > 0.05} {
             lappend misplaced "pair of column $column is $gap um from its neighbour"
         }

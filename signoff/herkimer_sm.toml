@@ -3,7 +3,7 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/herkimer_sm/results/1_synth.v"
+synth = "build/herkimer_sm/results/1_2_yosys.v"
 odb = "build/herkimer_sm/final/herkimer_sm.odb"
 gds = "build/herkimer_sm/final/herkimer_sm.gds"
 
@@ -22,3 +22,48 @@ sdc = ["constraints/func.sdc"]
 [[mode]]
 name = "scan_shift"
 sdc = ["constraints/scan_shift.sdc"]
+
+# Scan flops are swapped in after floorplanning and stitched by location after
+# global placement. The RTL declares the scan ports and ties scan_out low.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "SDFH scan flops and their chains are added by the flow after synthesis"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_fab_n", "rst_stage_n"]
+modes = ["func"]
+reason = "each reset asserts asynchronously and is released through its own reset_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_fab_n", "rst_stage_n"]
+modes = ["scan_shift"]
+reason = "scan_mode bypasses the reset synchronisers so that the tester drives each reset directly"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_stage_capture.position_gray", "u_stage_capture.position_valid"]
+reason = "Gray-coded stage position and its valid flag, a three-flop synchroniser per bit"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.u_bridge_fab.request_toggle", "u_control.u_bridge_core.ack_toggle"]
+reason = "AHB request and acknowledge toggles of the bridge"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.u_bridge_fab.fab_in_reset", "u_control.u_bridge_core.core_in_reset"]
+reason = "reset state of each bridge end, seen by the other domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.u_bridge_fab.request_address", "u_control.u_bridge_fab.request_write", "u_control.u_bridge_fab.request_wdata"]
+reason = "request held in clk_fab until the core end takes it on the delayed request toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.u_register_file.read_data"]
+reason = "read data held in clk_core until the slave takes it on the delayed acknowledge toggle"

@@ -2,7 +2,7 @@ place_2: placement after the log and reset changes
 ==================================================
 
 Run: ``make place`` on the RTL with the registered log winner and the
-per-unit reset stages (commit fd of this landing), 8 threads. Synthesis took
+per-unit reset stages (RTL of commit 6159531, flow of commit 113eb3e), 8 threads. Synthesis took
 196 s, the floorplan stages 41 s, placement 394 s and the report 103 s.
 
 Placed timing at SS is within the target of -47 ps::

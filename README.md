@@ -26,7 +26,7 @@ synthesised, floorplanned, scan-swapped, given its power grid and placed at
 the real clock. The clock tree, routing, GDS and the full sign-off run are
 not done yet, so the design is **not signed off**.
 
-Figures below come from commit `FIGURE_COMMIT` unless a row says otherwise.
+Figures below come from commit `113eb3e` (RTL unchanged since `6159531`), as rebuilt by `make ci` from a clean copy, unless a row says otherwise.
 
 | Target (the specification's) | Limit | Measured | Source | State |
 |---|---|---|---|---|

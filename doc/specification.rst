@@ -29,11 +29,16 @@ hardened partition, so there is no flat-timing merge across levels.
 Size
 ----
 
-``COLUMNS`` is 16 for now. The requirements accept 12 to 20 columns at the
-same per-column rate, and the number moves the size more than anything
-else. The choice among 12, 16 and 20 follows the first synthesis, which
-must come nearest to 50,000 placed cells, and is recorded in runs/. Every
-unit and memory is at full size from that first synthesis. There is one
+``COLUMNS`` is 16. The requirements accept 12 to 20 columns at the same
+per-column rate, and the number moves the size more than anything else.
+The first synthesis gave 136,091 cells at 16 columns, about three times the
+planned 50,000, because each column holds about 1,060 flops of record
+storage. 12 columns would give about 110,000 cells, still twice the plan,
+and could sustain only three shots in per cycle at one shot per column in
+four cycles, below the specification's rate of four. We therefore keep 16.
+The count, the estimate and the choice are recorded in runs/ (first
+synthesis). Every unit and memory is at full size from that first
+synthesis. There is one
 gated region per four columns (``REGIONS`` = ``COLUMNS``/4), and half of the
 columns sit on the north edge, half on the south.
 
@@ -375,11 +380,11 @@ The macro area comes from the fakeram LEF sizes, 16.72 x 42.0 um for
 
    macro area = 16 x 702.2 + 4 x 361.2 = 12,680 um2
 
-The cell area is not known until the first synthesis. With our early
-estimate of about 8,200 um2 the core area is (8,200 + 12,680) / 0.52 =
-40,150 um2, which is about 219.5 x 182.9 um. The first synthesis replaces
-this figure, and the outline follows from the formula. The width must also
-be at least the length of one SRAM row.
+The plan's early estimate of 8,200 um2 of cells gave 219.5 x 182.9 um. The
+first synthesis gave 20,226 um2 of cells with every flop counted as its scan
+flop, so the core area is (20,226 + 12,680) / 0.52 = 63,280 um2, which is
+275.6 x 229.8 um at 1.2:1. The width must also be at least the length of
+one SRAM row, which it is by 85.8 um at 16 columns.
 
 SRAM rows
 ~~~~~~~~~
@@ -396,7 +401,7 @@ band just inside the row.
 COLUMNS SRAMs in row Row length  Macro area   Fit against the width
 ======= ============ =========== ============ ============================
 12      6            142.3 um    9,871 um2    always fits
-16      8            189.8 um    12,680 um2   29.7 um spare at 219.5 um
+16      8            189.8 um    12,680 um2   85.8 um spare at 275.6 um
 20      10           237.2 um    15,489 um2   needs 8,892 um2 of cells,
                                               else the row sets the width
 ======= ============ =========== ============ ============================
@@ -451,10 +456,11 @@ east   clk_fab, rst_fab_n, ahb_*                                                
 
 A column port has 64 + 3 = 67 pins, so each of the north and south edges
 carries 8 x 67 = 536 pins. Those pins are on M5, whose tracks are 48 nm
-apart. The 219.5 um edge has about 4,570 tracks, which puts the pins about
-0.41 um (8.5 tracks) apart. The fakeram obstructions stop at M4, so the M5
+apart. The 275.6 um edge has about 5,740 tracks, which puts the pins about
+0.51 um (10.7 tracks) apart. The plan's outline of 219.5 um would have put
+them 0.41 um apart. The fakeram obstructions stop at M4, so the M5
 pins and their wires pass over the SRAM rows. The west edge carries 320
-pins on M4 along 182.9 um, about 0.57 um apart.
+pins on M4 along 229.8 um, about 0.72 um apart.
 
 Port budgets
 ~~~~~~~~~~~~

@@ -38,7 +38,7 @@
   "model": "model/herkimer_model_pkg.sv",
   "macros": ["fakeram7_128x64", "fakeram_256x64"],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc", "constraints/scan_shift.sdc"]},
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
   "goal": {"figure": "bench_shots_in_per_cycle", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

@@ -395,7 +395,9 @@ edge. The fakeram pins lie on M4 along one 42 um side, so we place the
 SRAMs in mirrored pairs with their pin sides facing one channel of 14 um
 between them. A pair is 2 x 16.72 + 14 = 47.44 um wide, and pairs abut on their
 pinless sides. The column logic is placed in its SRAM's channel and in the
-band just inside the row.
+band just inside the row. At the outline of the first synthesis the row is
+85.8 um shorter than the core is wide, and the floorplan gives that spare
+width to the four channels, which come out 35.6 um wide.
 
 ======= ============ =========== ============ ============================
 COLUMNS SRAMs in row Row length  Macro area   Fit against the width

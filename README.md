@@ -63,6 +63,16 @@ Known weaknesses, found by the bench and the reviews:
   because every access ends before the acknowledge can cross.
 - The inferred clock gates for shared-enable registers are not in the flow
   yet, so idle power is not known.
+- A trial global route at the end of placement read -61 ps (TNS -9.1 ns),
+  beyond the -47 ps that placement met. The worst paths are the window
+  compare into the column port registers, the character table's read data
+  into the trim decision, and the dispatcher's accumulator.
+- The power grid has narrow M7 straps, because pdngen would not stack vias
+  between the M6 and M8 straps without them; the plan keeps M7 for signals
+  and via stacks. Its via cut pitches have not been through DRC, and IR drop
+  has not been run.
+- Sign-off's structure check finds ten unread AHB inputs (such as
+  `ahb_htrans[0]`), which need an allow entry with a reason or an RTL change.
 
 ## Size
 

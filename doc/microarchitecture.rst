@@ -17,7 +17,7 @@ Units and files
 Module              Content
 =================== ============================================================
 herkimer_sm         top: reset synchronisers, stage path, units
-herkimer_pkg        sizes, record types, field helpers
+herkimer_pkg        sizes, record types, field functions
 front_end           shot_input, cp_expand x4, stitch_trim x4, dispatcher, crossbar
 region (x4)         regional gate and enable register, four columns
 column              shot_merge, column_queue, deadline_unit

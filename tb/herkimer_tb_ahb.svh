@@ -1,4 +1,4 @@
-// AHB-Lite master, slave protocol checks and register helpers of the testbench
+// AHB-Lite master, slave protocol checks and register tasks of the testbench
 
   typedef struct {
     bit write;

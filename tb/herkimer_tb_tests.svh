@@ -1,4 +1,4 @@
-// Stimulus helpers and the runs of the testbench
+// Stimulus tasks and the runs of the testbench
 
   function automatic logic [255:0] make_word(logic [63:0] slot0, logic [63:0] slot1, logic [63:0] slot2,
                                              logic [63:0] slot3);

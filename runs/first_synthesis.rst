@@ -44,7 +44,7 @@ What follows
 
 Yosys's ``clockgate`` pass, run ahead of flop mapping, turned the enable
 multiplexers of shared-enable registers into clock gates and took one region
-from 24,403 to 19,193 cells in a trial synthesis of that unit alone,
-outside the flow (not in the flow yet). It also lowers clock power at idle.
+from 24,403 to 19,193 cells in a trial synthesis of that unit alone.
+The pass is not in the flow yet. It also lowers clock power at idle.
 It needs the scan step to tie the inferred gates' test enable to
 ``scan_en``. This is the next change to the flow.

@@ -12,6 +12,7 @@
     bit response;
     bit done;
     realtime presented;
+    realtime accepted;
     realtime finished;
   } ahb_op_t;
 
@@ -33,6 +34,7 @@
     op.response = 1'b0;
     op.done = 1'b0;
     op.presented = 0;
+    op.accepted = 0;
     op.finished = 0;
     return op;
   endfunction
@@ -91,6 +93,66 @@
     return 2;
   endfunction
 
+  // Recent clock edges, oldest overwritten first
+  localparam int EDGE_HISTORY = 256;
+  realtime core_edges [EDGE_HISTORY];
+  realtime fab_edges [EDGE_HISTORY];
+  int core_edges_seen = 0;
+  int fab_edges_seen = 0;
+
+  always @(posedge clk_core) begin
+    core_edges[core_edges_seen % EDGE_HISTORY] = $realtime;
+    core_edges_seen++;
+  end
+
+  always @(posedge clk_fab) begin
+    fab_edges[fab_edges_seen % EDGE_HISTORY] = $realtime;
+    fab_edges_seen++;
+  end
+
+  // Time of the n-th edge at or after a moment; -1 when fewer have been recorded, and 0 when the
+  // history no longer reaches back that far
+  function automatic realtime nth_edge(bit fab, realtime moment, int n);
+    int seen = fab ? fab_edges_seen : core_edges_seen;
+    int oldest = (seen > EDGE_HISTORY) ? seen - EDGE_HISTORY : 0;
+    for (int index = oldest; index < seen; index++) begin
+      realtime when = fab ? fab_edges[index % EDGE_HISTORY] : core_edges[index % EDGE_HISTORY];
+      if (when >= moment - 0.001) begin
+        if (index == oldest && oldest > 0) begin
+          return 0;
+        end
+        if (index + n - 1 >= seen) begin
+          return -1;
+        end
+        return fab ? fab_edges[(index + n - 1) % EDGE_HISTORY] : core_edges[(index + n - 1) % EDGE_HISTORY];
+      end
+    end
+    return -1;
+  endfunction
+
+  // Shortest register round trip. The request toggle passes five clk_core flops before the access
+  // and the acknowledge five clk_fab flops before the registered hreadyout, and a write request can
+  // leave only after its data phase has sampled hwdata. Edges that meet are counted as sampling,
+  // so the bound errs on the short side.
+  function automatic void check_round_trip(ahb_op_t op);
+    realtime request;
+    realtime acknowledge;
+    realtime ready;
+    if (op.accepted == 0) begin
+      return;
+    end
+    request = op.write ? op.accepted + FAB_PERIOD_NS : op.accepted;
+    acknowledge = nth_edge(1'b0, request, 6);
+    if (acknowledge == 0) begin
+      return;
+    end
+    ready = (acknowledge < 0) ? -1 : nth_edge(1'b1, acknowledge, 6);
+    if (ready < 0 || ready >= $realtime - 0.001) begin
+      fail($sformatf("AHB %s of 0x%04h answered OKAY %0.3f ns after its address phase, sooner than the bridge can return",
+                     op.write ? "write" : "read", op.address, $realtime - op.accepted));
+    end
+  endfunction
+
   function automatic void finish_op(int index);
     ahb_op_t op = ahb_ops[index];
     int allowed = allowed_response(op);
@@ -104,6 +166,10 @@
       op.data = ahb_hrdata;
     end
     ahb_ops[index] = op;
+
+    if (!op.response) begin
+      check_round_trip(op);
+    end
 
     if (allowed != 2 && op.response != allowed) begin
       fail($sformatf("AHB %s of 0x%04h size %0d answered %s, expected %s", op.write ? "write" : "read", op.address,
@@ -253,6 +319,9 @@
         break;
       end
       if (ahb_hreadyout) begin
+        if (address_op >= 0) begin
+          ahb_ops[address_op].accepted = $realtime;
+        end
         if (data_op >= 0) begin
           finish_op(data_op);
           completed++;

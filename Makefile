@@ -29,7 +29,7 @@ OPENROAD := openroad -exit -no_init -threads $(THREADS)
 # Tool versions take part in every stage's hash.
 TOOLS := $(shell openroad -version 2>&1 | tail -1) $(shell yosys -V)
 
-.PHONY: all synth floorplan place report cts route final gds views clock-report clock-check scan-shift scan-shift-place scan-shift-fails bumps idle-power idle-power-fails slvt slvt-fails signoff check check-fails function early ci clean FORCE
+.PHONY: all synth floorplan place report cts eco route final gds views clock-report clock-check scan-shift scan-shift-place scan-shift-fails bumps idle-power idle-power-fails slvt slvt-fails signoff check check-fails function early ci clean FORCE
 all: gds
 
 # Content hashes
@@ -135,23 +135,36 @@ $(STAMPS)/5_1_grt.hash: $(RESULTS_DIR)/4_2_repair.odb flow/global_route.tcl $(CT
 $(RESULTS_DIR)/5_1_grt.odb: $(STAMPS)/5_1_grt.hash
 	$(call stage,$(OPENROAD) flow/global_route.tcl,5_1_grt)
 
-# The router holds about 46 GB in its passes, and each pass takes 35 to 60
-# minutes on eight threads here. DRT_END_ITER caps the passes of a first,
-# unfinished route.
-DRT_END_ITER ?= 64
-export DRT_END_ITER
+# The router holds about 46 GB in its passes, and each of its first passes
+# takes 35 to 60 minutes on eight threads here. The first route stops after
+# two passes (DRT_END_ITER), timing and slew are repaired on its extracted
+# wiring, and the router then finishes from that database.
+DRT_END_ITER ?= 1
+DRT_FINAL_ITER ?= 64
+export DRT_END_ITER DRT_FINAL_ITER
 $(STAMPS)/5_2_route.hash: $(RESULTS_DIR)/5_1_grt.odb flow/detail_route.tcl $(STAGE_SCRIPTS) FORCE
 	$(call hash,$(DRT_END_ITER))
 $(RESULTS_DIR)/5_2_route.odb: $(STAMPS)/5_2_route.hash
 	$(call stage,$(OPENROAD) flow/detail_route.tcl,5_2_route)
 
-route: $(RESULTS_DIR)/5_2_route.odb
+$(STAMPS)/5_3_eco.hash: $(RESULTS_DIR)/5_2_route.odb flow/eco.tcl $(CTS_SCRIPTS) FORCE
+	$(call hash)
+$(RESULTS_DIR)/5_3_eco.odb: $(STAMPS)/5_3_eco.hash
+	$(call stage,$(OPENROAD) flow/eco.tcl,5_3_eco)
+
+$(STAMPS)/5_4_route.hash: $(RESULTS_DIR)/5_3_eco.odb flow/route_finish.tcl $(STAGE_SCRIPTS) FORCE
+	$(call hash,$(DRT_FINAL_ITER))
+$(RESULTS_DIR)/5_4_route.odb: $(STAMPS)/5_4_route.hash
+	$(call stage,$(OPENROAD) flow/route_finish.tcl,5_4_route)
+
+eco: $(RESULTS_DIR)/5_3_eco.odb
+route: $(RESULTS_DIR)/5_4_route.odb
 
 # Fill, final database, DEF, netlist and GDS
 FINAL_DIR := $(BUILD)/final
 export FINAL_DIR
 
-$(STAMPS)/6_final.hash: $(RESULTS_DIR)/5_2_route.odb flow/finish.tcl $(STAGE_SCRIPTS) FORCE
+$(STAMPS)/6_final.hash: $(RESULTS_DIR)/5_4_route.odb flow/finish.tcl $(STAGE_SCRIPTS) FORCE
 	$(call hash)
 $(FINAL_DIR)/$(DESIGN).odb: $(STAMPS)/6_final.hash
 	$(call stage,$(OPENROAD) flow/finish.tcl,6_final)

@@ -64,18 +64,19 @@ set_output_delay {*}$stage_clock -max 4000 $stage_outputs
 set_output_delay {*}$stage_clock -min 0 $stage_outputs
 
 # Resets
-set_input_delay {*}$core_clock -max 4000 [get_ports rst_core_n]
-set_input_delay {*}$fab_clock -max 4000 [get_ports rst_fab_n]
-set_input_delay {*}$stage_clock -max 4000 [get_ports rst_stage_n]
-# rst_core_n asserts asynchronously and reaches the flops through the scan_mode bypass, so it only needs a bound of one core period.
-set_max_delay -ignore_clock_latency 943.3 -from [get_ports rst_core_n]
-# The tester holds the reset steady around the shift edges, so the pin has no hold relation with any clock.
-set_false_path -hold -from [get_ports rst_core_n]
-# rst_fab_n asserts asynchronously and reaches the flops through the scan_mode bypass, so it only needs a bound of one core period.
-set_max_delay -ignore_clock_latency 943.3 -from [get_ports rst_fab_n]
-# The tester holds the reset steady around the shift edges, so the pin has no hold relation with any clock.
-set_false_path -hold -from [get_ports rst_fab_n]
-# rst_stage_n asserts asynchronously and reaches the flops through the scan_mode bypass, so it only needs a bound of one core period.
-set_max_delay -ignore_clock_latency 943.3 -from [get_ports rst_stage_n]
-# The tester holds the reset steady around the shift edges, so the pin has no hold relation with any clock.
-set_false_path -hold -from [get_ports rst_stage_n]
+# Shift holds every reset pin released, as the scan shift simulation does.
+# An asserted reset would clear the chains, so no reset path is timed here.
+set_case_analysis 1 [get_ports {rst_core_n rst_fab_n rst_stage_n}]
+
+# Clock crossings
+# No chain mixes clocks. The paths between the clocks end at synchronisers'
+# first stages, which are not scan cells, or at the D pins of the AHB read
+# data registers and the bridge's request registers, which shift does not
+# select. They are bounded by one shift period and their hold check is
+# dropped, since none of them carries chain data.
+set_max_delay -ignore_clock_latency 10000 -from [get_clocks clk_core] -to [get_clocks {clk_fab clk_stage}]
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks {clk_fab clk_stage}]
+set_max_delay -ignore_clock_latency 10000 -from [get_clocks clk_fab] -to [get_clocks {clk_core clk_stage}]
+set_false_path -hold -from [get_clocks clk_fab] -to [get_clocks {clk_core clk_stage}]
+set_max_delay -ignore_clock_latency 10000 -from [get_clocks clk_stage] -to [get_clocks {clk_core clk_fab}]
+set_false_path -hold -from [get_clocks clk_stage] -to [get_clocks {clk_core clk_fab}]

@@ -105,9 +105,11 @@ with the hold check dropped on the same paths. Use it at SS for setup and
 at SS and FF for hold.
 
 ``constraints/scan_shift.sdc`` is scan shift. It drives all three clock
-pins at 10 ns in phase, holds ``scan_en`` and ``scan_mode`` at 1, and gives
-every port 40% of the period. Use it for hold at FF and setup at SS on the
-shift paths.
+pins at 10 ns in phase, holds ``scan_en`` and ``scan_mode`` at 1 and the
+three reset pins released, and gives every port 40% of the period. Paths
+between the clocks are bounded by one shift period with no hold check,
+because no chain crosses a clock.
+Use it for hold at FF and setup at SS on the shift paths.
 
 Both files expect the clock tree to be propagated once it is built. At the
 parent, the port budgets of the block stand for the paths outside it, and

@@ -44,12 +44,6 @@ modes = ["func"]
 reason = "each reset asserts asynchronously and is released through its own reset_sync"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_core_n", "rst_fab_n", "rst_stage_n"]
-modes = ["scan_shift"]
-reason = "scan_mode bypasses the reset synchronisers so that the tester drives each reset directly"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_stage_capture.position_gray", "u_stage_capture.position_valid"]
 reason = "Gray-coded stage position and its valid flag, a three-flop synchroniser per bit"

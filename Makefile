@@ -29,7 +29,7 @@ OPENROAD := openroad -exit -no_init -threads $(THREADS)
 # Tool versions take part in every stage's hash.
 TOOLS := $(shell openroad -version 2>&1 | tail -1) $(shell yosys -V)
 
-.PHONY: all synth floorplan place report cts eco route final gds views clock-report clock-check scan-shift scan-shift-place scan-shift-fails bumps idle-power idle-power-fails slvt slvt-fails signoff check check-fails function early ci clean FORCE
+.PHONY: all synth floorplan place report cts route eco route-finish final gds views clock-report clock-check scan-shift scan-shift-place scan-shift-fails bumps idle-power idle-power-fails slvt slvt-fails signoff check check-fails function early ci clean FORCE
 all: gds
 
 # Content hashes
@@ -136,9 +136,11 @@ $(RESULTS_DIR)/5_1_grt.odb: $(STAMPS)/5_1_grt.hash
 	$(call stage,$(OPENROAD) flow/global_route.tcl,5_1_grt)
 
 # The router holds about 46 GB in its passes, and each of its first passes
-# takes 35 to 60 minutes on eight threads here. The first route stops after
-# two passes (DRT_END_ITER), timing and slew are repaired on its extracted
-# wiring, and the router then finishes from that database.
+# takes 35 to 60 minutes on eight threads here, so the route of record stops
+# after two passes (DRT_END_ITER). The timing repair on that route and the
+# router's finishing run from it (5_3_eco, 5_4_route) are outside the main
+# chain: the finishing run routed every net again on top of the old wiring
+# and was stopped (run route_2).
 DRT_END_ITER ?= 1
 DRT_FINAL_ITER ?= 64
 export DRT_END_ITER DRT_FINAL_ITER
@@ -157,14 +159,15 @@ $(STAMPS)/5_4_route.hash: $(RESULTS_DIR)/5_3_eco.odb flow/route_finish.tcl $(STA
 $(RESULTS_DIR)/5_4_route.odb: $(STAMPS)/5_4_route.hash
 	$(call stage,$(OPENROAD) flow/route_finish.tcl,5_4_route)
 
+route: $(RESULTS_DIR)/5_2_route.odb
 eco: $(RESULTS_DIR)/5_3_eco.odb
-route: $(RESULTS_DIR)/5_4_route.odb
+route-finish: $(RESULTS_DIR)/5_4_route.odb
 
 # Fill, final database, DEF, netlist and GDS
 FINAL_DIR := $(BUILD)/final
 export FINAL_DIR
 
-$(STAMPS)/6_final.hash: $(RESULTS_DIR)/5_4_route.odb flow/finish.tcl $(STAGE_SCRIPTS) FORCE
+$(STAMPS)/6_final.hash: $(RESULTS_DIR)/5_2_route.odb flow/finish.tcl $(STAGE_SCRIPTS) FORCE
 	$(call hash)
 $(FINAL_DIR)/$(DESIGN).odb: $(STAMPS)/6_final.hash
 	$(call stage,$(OPENROAD) flow/finish.tcl,6_final)

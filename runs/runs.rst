@@ -16,6 +16,8 @@ cts_1               clock tree   -122      n/a        -84          n/a        n/
 route_1             repair       -2.1      -14        11.1         n/a        n/a   n/a               route_1.rst
 route_1             global route -0.24     -0.24      8.0          none       n/a   n/a               route_1.rst
 route_1             routed       -29.5     -3,280     -4.6         n/a        4,827 148,621           signoff_1.rst
+eco_1               repair       -5.9      -59        5.1          n/a        n/a   n/a               eco_1.rst
+route_2             routed       n/a       n/a        n/a          n/a        n/a   n/a               route_2.rst
 =================== ============ ========= ========== ============ ========== ===== ================= ========
 
 Runs ``place_1`` and ``place_2`` reached placement only, so no DRC count
@@ -26,3 +28,7 @@ estimate and on the global route estimate. The routed row is sign-off's
 own timing on extracted parasitics (run ``signoff_1``), with the router's
 violation count after two passes and the standard cells without fill and
 taps.
+
+The ``eco_1`` row is the repair's own estimate on the first route's
+extracted wiring, with the placement estimate on the changed nets. Run
+``route_2`` was stopped in its first pass and gave no figures.

@@ -440,7 +440,10 @@ otherwise                                            OKAY, after wait states
 
 An ERROR takes two cycles, the first with ``ahb_hreadyout`` 0 and both with
 ``ahb_hresp`` 1. Register accesses cross to clk_core and back, so an OKAY
-comes after several wait states. A write to a read-only register is
+comes after several wait states. It is never sooner than six clk_core
+edges after the address phase (after the data phase for a write) and then
+six clk_fab edges, the trips of the request and acknowledge toggles through
+the bridge. A write to a read-only register is
 ignored and answered OKAY, and so is a read of ``LOG_POP``. ``ahb_hrdata`` is 0
 except in the last cycle of an OKAY read.
 

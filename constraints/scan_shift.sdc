@@ -72,11 +72,11 @@ set_case_analysis 1 [get_ports {rst_core_n rst_fab_n rst_stage_n}]
 # No chain mixes clocks. The paths between the clocks end at synchronisers'
 # first stages, which are not scan cells, or at the D pins of the AHB read
 # data registers and the bridge's request registers, which shift does not
-# select. They are bounded by one shift period and their hold check is
-# dropped, since none of them carries chain data.
-set_max_delay -ignore_clock_latency 10000 -from [get_clocks clk_core] -to [get_clocks {clk_fab clk_stage}]
+# select. They keep the functional bound of one clk_core period, and their
+# hold check is dropped, since none of them carries chain data.
+set_max_delay -ignore_clock_latency 943.3 -from [get_clocks clk_core] -to [get_clocks {clk_fab clk_stage}]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks {clk_fab clk_stage}]
-set_max_delay -ignore_clock_latency 10000 -from [get_clocks clk_fab] -to [get_clocks {clk_core clk_stage}]
+set_max_delay -ignore_clock_latency 943.3 -from [get_clocks clk_fab] -to [get_clocks {clk_core clk_stage}]
 set_false_path -hold -from [get_clocks clk_fab] -to [get_clocks {clk_core clk_stage}]
-set_max_delay -ignore_clock_latency 10000 -from [get_clocks clk_stage] -to [get_clocks {clk_core clk_fab}]
+set_max_delay -ignore_clock_latency 943.3 -from [get_clocks clk_stage] -to [get_clocks {clk_core clk_fab}]
 set_false_path -hold -from [get_clocks clk_stage] -to [get_clocks {clk_core clk_fab}]

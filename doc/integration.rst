@@ -107,8 +107,8 @@ at SS and FF for hold.
 ``constraints/scan_shift.sdc`` is scan shift. It drives all three clock
 pins at 10 ns in phase, holds ``scan_en`` and ``scan_mode`` at 1 and the
 three reset pins released, and gives every port 40% of the period. Paths
-between the clocks are bounded by one shift period with no hold check,
-because no chain crosses a clock.
+between the clocks keep the functional bound of one clk_core period, with
+no hold check, because no chain crosses a clock.
 Use it for hold at FF and setup at SS on the shift paths.
 
 Both files expect the clock tree to be propagated once it is built. At the

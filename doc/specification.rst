@@ -179,7 +179,7 @@ other. In ``scan_shift`` the tester drives all three clock pins at 10 ns in
 phase, ``scan_en`` and ``scan_mode`` are 1, every clock gate is held open
 through its test enable, and the three reset pins are held released. No
 chain mixes clocks, so shift bounds the paths between the clocks by one
-period and checks no hold on them. Such paths end at synchronisers' first
+clk_core period, as in ``func``, and checks no hold on them. Such paths end at synchronisers' first
 stages, which are not scan cells, or at the D pins of the AHB read data
 registers and the bridge's request registers, which shift does not select.
 

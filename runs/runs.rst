@@ -18,6 +18,7 @@ route_1             global route -0.24     -0.24      8.0          none       n/
 route_1             routed       -29.5     -3,280     -4.6         n/a        4,827 148,621           signoff_1.rst
 eco_1               repair       -5.9      -59        5.1          n/a        n/a   n/a               eco_1.rst
 route_2             routed       n/a       n/a        n/a          n/a        n/a   n/a               route_2.rst
+signoff_3           routed       -29.5     -3,280     -4.6         n/a        4,827 148,621           signoff_2.rst
 =================== ============ ========= ========== ============ ========== ===== ================= ========
 
 Runs ``place_1`` and ``place_2`` reached placement only, so no DRC count
@@ -31,4 +32,6 @@ taps.
 
 The ``eco_1`` row is the repair's own estimate on the first route's
 extracted wiring, with the placement estimate on the changed nets. Run
-``route_2`` was stopped in its first pass and gave no figures.
+``route_2`` was stopped in its first pass and gave no figures. Run
+``signoff_3`` is sign-off on the database of ``route_1`` with the revised
+scan shift constraints.

@@ -18,11 +18,18 @@ gated clock regions of four columns each.
 The RTL is complete, passes its self-checking testbench and is frozen as
 of commit `6159531` (the specification, section RTL freeze). The design is
 synthesised, placed, clock-tree built, routed, filled and streamed to GDS,
-and the whole sign-off run has been made on that database (run
-`signoff_1`). The route is unfinished: the router ran two of its passes
-and left 4,827 violations, because its memory (46 GB) filled the build
-machine. The design is **not signed off**: the run ended in SIGNOFF FAIL, and
-every one of its misses is now listed in `signoff/pending`.
+and the whole sign-off run has been made on that database in both modes at
+SS, TT and FF (run `signoff_3`). The route is unfinished: the router ran
+two of its passes and left 4,827 violations, because its memory (46 GB)
+fills the build machine. The design is **not signed off**. Every miss is
+listed in `signoff/pending`.
+
+A timing and slew repair on the extracted first route (run `eco_1`) brought
+setup from -29.1 ps to -5.9 ps and hold from -4.6 ps to +5.1 ps on its own
+estimate, and buffered the constant-held nets. The router's finishing run
+from that database routed every net again on top of the old wiring and was
+stopped (run `route_2`), so the repaired database is not routed and the
+figures below are still those of the first route.
 
 ![Routed design](doc/images/routed.png)
 
@@ -39,33 +46,35 @@ coverage figures are rebuilt by `make ci` on every commit.
 | Shots in per cycle, sustained | at least 3.96 | 4.00 | bench `test=workload` | met |
 | Shots out per column per cycle | at least 0.2475 | 0.250 | bench `test=workload` | met |
 | Stage clock edge to blanking | at most 8 clk_core edges | 7 | bench `test=stage_latency` | met |
-| Mutants caught | 85% of 30, 70% of 20 | passed (five survivors, below) | run `signoff_1` | met |
-| Line and branch coverage | 90% | passed, 99.6% and 99.1% | run `signoff_1`, and CI | met |
-| Setup, functional mode | met at SS, TT, FF | -29.5 ps at SS, 316 endpoints, TNS -3.28 ns | run `signoff_1` | missed |
-| Hold, functional mode | met at SS, TT, FF | -4.6 ps at FF, 17 endpoints | run `signoff_1` | missed |
-| Scan shift mode timing | met | resets miss recovery by up to 3.9 ns, hold -0.43 ns | run `signoff_1` | missed |
+| Mutants caught | 85% of 30, 70% of 20 | 28 of 30 and 18 of 20 (four survivors, below) | run `signoff_3` | met |
+| Line and branch coverage | 90% | 99.7% and 99.1% | run `signoff_3`, and CI | met |
+| Setup, functional mode | met at SS, TT, FF | -29.5 ps at SS, 316 endpoints, TNS -3.28 ns | run `signoff_3` | missed |
+| Hold, functional mode | met at SS, TT, FF | -4.6 ps at FF, 17 endpoints | run `signoff_3` | missed |
+| Scan shift mode timing | met | setup, recovery and output checks met; hold -4.6 ps at FF on the same 17 hops as in functional mode | run `signoff_3` | missed |
 | clk_core insertion, every flop and SRAM | at most 350 ps | 417 to 572 ps, mean 501 ps | `route_1_clock_report.txt` | missed |
 | Skew across all regions | at most 80 ps | 155 ps; 24 to 33 ps within each gated region | `route_1_clock_report.txt` | missed |
 | Regional gate clock arrival | at most 150 ps | 267 to 309 ps | `route_1_clock_report.txt` | missed |
-| Sink clock transition | at most 45 ps | 129 ps in the common region, 53 ps in region 0, under 40 ps in regions 1 to 3; sign-off reads 125.6 ps at TT on 52 pins | `route_1_clock_report.txt`, run `signoff_1` | missed |
+| Sink clock transition | at most 45 ps | 129 ps in the common region, 53 ps in region 0, under 40 ps in regions 1 to 3; sign-off reads 125.6 ps at TT on 52 pins | `route_1_clock_report.txt`, run `signoff_3` | missed |
 | Port registers from the mean arrival | at most 30 ps | 17 ps or less in every region | `route_1_clock_report.txt` | met |
 | Idle standard-cell power | at most 20% of full load | 9.1% at SS 100 C, 6.2% at TT | `make idle-power` on run `route_1` | met |
 | SLVT share | at most 28% of cells | 7.5% (11,212 of 148,621) | `make slvt` on run `route_1` | met |
-| Static IR drop | at most 3% per rail | 3.13% VDD, 3.94% VSS, worst at the west and southwest SRAMs | run `signoff_1` | missed |
+| Static IR drop | at most 3% per rail | 3.13% VDD, 3.94% VSS, worst at the west and southwest SRAMs | run `signoff_3` | missed |
 | Scan chains | 16 on clk_core within 10%, one per slow clock | 1,580 to 1,581, 95 and 22 flops, all shift | `make scan-shift` on run `route_1` | met |
-| DRC | clean | about 110 markers on M4, V3, V4 and V6 | run `signoff_1` | missed |
-| LVS | clean | 162 shorts | run `signoff_1` | missed |
+| DRC | clean | about 110 markers on M4, V3, V4 and V6, all at signal wiring | run `signoff_3` | missed |
+| LVS | clean | 162 shorts | run `signoff_3` | missed |
 
-Runs `route_1` and `signoff_1` used the flow of commit `9f7cc2e` with
-`DRT_END_ITER=1`. Clock figures are on parasitics extracted from the
+Runs `route_1` and `signoff_3` used the flow of commit `9f7cc2e` with
+`DRT_END_ITER=1`, and run `signoff_3` the configuration and constraints of
+commit `2756010`. Clock figures are on parasitics extracted from the
 routed database.
 
-In run `signoff_1`, lock, size, structure, bench, design, coverage,
-placement, equiv, gatesim, rtl, grid, mutants, parasitics, corners, power,
-crossings, macros, exceptions, constrained, sdc and goals passed (21);
-routing, ir, drc, lvs, slack, clocks and electrical failed; antenna,
-frozen, rebuilt, levels, faults and record had nothing to judge. The run
-wrote its figures to `runs/signoff.csv` (`runs/signoff_1.rst`).
+Run `signoff_3` ended in SIGNOFF OPEN. Lock, size, structure, bench,
+design, coverage, placement, equiv, gatesim, rtl, grid, mutants,
+parasitics, corners, power, crossings, macros, exceptions, constrained, sdc
+and goals passed (21). Routing, ir, drc, lvs, slack, clocks and electrical
+missed, each with its row in `signoff/pending`. Antenna, frozen, rebuilt,
+levels, faults and record had nothing to judge. The run wrote its figures
+to `runs/signoff.csv` (`runs/signoff_2.rst`).
 
 Known weaknesses and open items, the next work in this order:
 
@@ -73,21 +82,33 @@ Known weaknesses and open items, the next work in this order:
   whatever its thread count, so on this 48 GB machine it ran with swap and
   took about 45 minutes a pass. Two passes left 4,827 router violations,
   which sign-off sees as about 110 DRC markers and 162 shorts.
+- The router does not finish from the repaired database (run `route_2`):
+  it assigned tracks to every net again and counted about two million
+  violations against the old wiring. Whether the incremental global route
+  rewrote every guide, or the router will not keep the wiring of a route
+  that still has violations, was not tested. Routing the repaired database
+  afresh from its guides, with every wire removed, is the next try.
 - Functional setup misses by 29.5 ps after routing, against -0.24 ps on the
-  global route estimate. The worst paths run from `col_ready` and the
-  window compare into the deadline units' shot registers.
-- Scan shift mode is not repaired: the reset pins drive their domains
-  directly there, through nets that the functional repair left unbuffered,
-  and the stage synchroniser's first stage sees hold from the capture
-  register when all clocks run in phase. The same constant-held nets carry
-  the 38 slew misses.
+  global route estimate. The worst paths run from `col_ready` into the
+  deadline units' shot registers. The repair of run `eco_1` leaves -5.9 ps
+  on 52 endpoints against its 5 ps margin, on an estimate only.
+- Hold misses by 4.6 ps at FF on 17 scan shift hops into the dispatcher, in
+  both modes. The repair of run `eco_1` meets them with 5.1 ps.
+- 38 pins miss the slew limit on nets that the functional case analysis
+  holds constant (`scan_mode` into the reset bypass). The repair of run
+  `eco_1` buffers them, and 12 pins up to 9 ps over remain there.
 - Clock insertion, skew across regions and regional gate arrival miss
   their targets. The four gated regions are balanced within 33 ps, but the
   common region spreads over 155 ps, where the fine-grained gates'
   branches and the split leaves land apart, and the tree builder's latency
   balancer adds delay ahead of the regional gates. After routing, some
-  leaf nets in the common region reach 129 ps of transition.
-- The grid's M6 to M7 via arrays need a wider cut pitch (one V6 marker).
+  leaf nets in the common region reach 129 ps of transition, because they
+  took long detours. The repair of run `eco_1` raises their drivers and
+  routes them again.
+- Static IR drop is 3.13% on VDD and 3.94% on VSS against 3%. The VSS
+  pads of the bump map stop 40 um from the west and south edges, and the
+  grid's M5 to M7 straps need to be denser over the SRAM rows. Both need a
+  new floorplan stage.
 - A burst of more than five consecutive words for one column costs cycles,
   because head refills win over writes at the queue memory's one port. The
   interface states this limit of the stream contract.
@@ -95,10 +116,14 @@ Known weaknesses and open items, the next work in this order:
   toggle change it caused) needs synchronisers that resolve apart, which RTL
   simulation does not show. Only a unit testbench outside the repository
   forced it.
-- Five mutants survive: two keep a region's clock enabled (power only), one
-  shortens the acknowledge synchroniser (timing only), one changes held
-  fields that a flush empties anyway, and one holds a crossbar row active,
-  which no output shows.
+- Four mutants survive, and on every bench run each gives outputs equal to
+  the design's, edge for edge: two keep a region's clock enabled (power
+  only), one loads held fields that a flush has already emptied, and one
+  holds a crossbar row register enabled. The bench's round-trip check on
+  AHB accesses now catches the short acknowledge synchroniser.
+- An access already in flight when `rst_core_n` asserts can still be
+  answered OKAY a few clk_fab cycles into the reset, which the interface's
+  rule on accesses during reset does not cover.
 - The inferred clock gates for shared-enable registers are not in the flow.
 - Scan shift simulation and idle power run on zero-delay cell models, so
   they show function and activity, not timing or glitches.
@@ -126,7 +151,8 @@ KLayout, GNU make and sha256sum.
 | `make ci` | the test command: sign-off's lock, design, bench, mutants and coverage checks, the four-state reset check, synthesis and the flow through placement, `signoff run --early` on the placed database, the floorplan and scan target check, the clock tree with the clock report, the scan shift simulation on the placed netlist, and the cases on which the floorplan check, the clock report, the scan shift simulation, the idle-power script and the SLVT script must fail |
 | `make synth`, `floorplan`, `place` | ORFS synthesis at the slow corner; outline, SRAMs, pins, keep-out, scan flop swap, taps and power grid; placement with scan stitching and repair |
 | `make cts` | regional gates at the hub, trunk, trees, and repair of setup at SS and hold at FF |
-| `make route`, `final`, `gds` | global and detailed routing, fill, final database, DEF, netlist, GDS and layout picture |
+| `make route`, `final`, `gds` | global routing and two passes of detailed routing, fill, final database, DEF, netlist, GDS and layout picture |
+| `make eco`, `route-finish` | timing and slew repair on the extracted route, and the router's finishing run from it (outside the main chain, run `route_2`) |
 | `make views` | hand-off views: LEF abstract, SPEF, netlist, SDC of both modes, Liberty at SS, TT and FF, one corner a session |
 | `make signoff` | every result from a clean checkout, `signoff run` on the whole configuration, then the clock report on extracted parasitics, the scan shift simulation, the idle-power script and the SLVT script on the final database |
 | `make bumps` | regenerates sign-off's bump feed points from the power grid |

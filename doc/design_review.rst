@@ -143,8 +143,9 @@ interface. Each row's test or run is where its fix is shown.
      - The SRAMs alone draw 56 mW and the north row runs at about
        3.3 W/mm2, so a 50 um bump pitch gives about 3.7% drop by estimate.
      - serious (estimate)
-     - 16 um pads on a 40 um pitch for each rail, modelled by their points
-       on the M9 straps, with the densest straps over the SRAM rows.
+     - 16 um pads on a 40 um pitch for each rail, modelled by rows of
+       points along the M9 straps under them, with the densest straps over
+       the SRAM rows. Run ``ir_1`` read 1.85% on VDD and 1.93% on VSS.
      - the signoff ir check
    * - 16
      - Sign-off's window around the mean clock arrival is 47 ps here, and

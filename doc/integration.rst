@@ -66,8 +66,9 @@ The supply enters through bump pads over the block, 16 um square on a
 the southwest corner of the core, wherever the whole pad falls inside the
 core. At the synthesised outline (275.6 x 229.8 um) that is 42 VDD and
 30 VSS pads. The block's VDD
-and VSS pins are its M9 straps, and sign-off models each pad by its points
-on the M9 straps under it.
+and VSS pins are its M9 straps. Sign-off models each pad by a row of feed
+points along every M9 strap of its rail under it, one strap width (1.6 um)
+apart over the 16 um overlap, because the pad lands on that whole length.
 
 The static drop limit is 3% per rail. The block is flat, so the whole 3%
 is its own. A parent that adds its own grid must share the limit out,

@@ -19,6 +19,7 @@ route_1             routed       -29.5     -3,280     -4.6         n/a        4,
 eco_1               repair       -5.9      -59        5.1          n/a        n/a   n/a               eco_1.rst
 route_2             routed       n/a       n/a        n/a          n/a        n/a   n/a               route_2.rst
 signoff_3           routed       -29.5     -3,280     -4.6         n/a        4,827 148,621           signoff_2.rst
+ir_1                IR drop      n/a       n/a        n/a          n/a        n/a   n/a               ir_1.rst
 =================== ============ ========= ========== ============ ========== ===== ================= ========
 
 Runs ``place_1`` and ``place_2`` reached placement only, so no DRC count
@@ -35,3 +36,5 @@ extracted wiring, with the placement estimate on the changed nets. Run
 ``route_2`` was stopped in its first pass and gave no figures. Run
 ``signoff_3`` is sign-off on the database of ``route_1`` with the revised
 scan shift constraints.
+Run ``ir_1`` is sign-off's IR check alone on the same database, with the
+pads fed over their whole landing on the straps.

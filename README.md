@@ -58,7 +58,7 @@ coverage figures are rebuilt by `make ci` on every commit.
 | Port registers from the mean arrival | at most 30 ps | 17 ps or less in every region | `route_1_clock_report.txt` | met |
 | Idle standard-cell power | at most 20% of full load | 9.1% at SS 100 C, 6.2% at TT | `make idle-power` on run `route_1` | met |
 | SLVT share | at most 28% of cells | 7.5% (11,212 of 148,621) | `make slvt` on run `route_1` | met |
-| Static IR drop | at most 3% per rail | 3.13% VDD, 3.94% VSS, worst at the west and southwest SRAMs | run `signoff_3` | missed |
+| Static IR drop | at most 3% per rail | 1.85% VDD, 1.93% VSS, with each pad fed over its whole landing on the straps | run `ir_1` (`runs/ir_1.rst`) | met |
 | Scan chains | 16 on clk_core within 10%, one per slow clock | 1,580 to 1,581, 95 and 22 flops, all shift | `make scan-shift` on run `route_1` | met |
 | DRC | clean | about 110 markers on M4, V3, V4 and V6, all at signal wiring | run `signoff_3` | missed |
 | LVS | clean | 162 shorts | run `signoff_3` | missed |
@@ -105,10 +105,10 @@ Known weaknesses and open items, the next work in this order:
   leaf nets in the common region reach 129 ps of transition, because they
   took long detours. The repair of run `eco_1` raises their drivers and
   routes them again.
-- Static IR drop is 3.13% on VDD and 3.94% on VSS against 3%. The VSS
-  pads of the bump map stop 40 um from the west and south edges, and the
-  grid's M5 to M7 straps need to be denser over the SRAM rows. Both need a
-  new floorplan stage.
+- Static IR drop now reads 1.85% on VDD and 1.93% on VSS (run `ir_1`),
+  since the feed points cover each pad's whole landing on the M9 straps.
+  The VSS pads of the bump map still stop 40 um from the west and south
+  edges, where the VSS drop is highest.
 - A burst of more than five consecutive words for one column costs cycles,
   because head refills win over writes at the queue memory's one port. The
   interface states this limit of the stream contract.

@@ -135,19 +135,23 @@ $(STAMPS)/5_1_grt.hash: $(RESULTS_DIR)/4_2_repair.odb flow/global_route.tcl $(CT
 $(RESULTS_DIR)/5_1_grt.odb: $(STAMPS)/5_1_grt.hash
 	$(call stage,$(OPENROAD) flow/global_route.tcl,5_1_grt)
 
-# The router holds about 46 GB in its passes, and each of its first passes
-# takes 35 to 60 minutes on eight threads here, so the route of record stops
-# after two passes (DRT_END_ITER). The timing repair on that route and the
-# router's finishing run from it (5_3_eco, 5_4_route) are outside the main
-# chain: the finishing run routed every net again on top of the old wiring
-# and was stopped (run route_2).
+# Detailed routing runs twice. The first route gives the extracted wiring
+# that the timing repair works from (5_3_eco), and the second routes the
+# repaired database afresh to the end. With glibc's allocator the router's
+# memory never came back after each of its checkpoints and reached 46 GB;
+# jemalloc returns it, so the router is run with it preloaded.
+ROUTER_MALLOC := /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
+ROUTER := LD_PRELOAD=$(ROUTER_MALLOC) $(OPENROAD)
 DRT_END_ITER ?= 1
 DRT_FINAL_ITER ?= 64
 export DRT_END_ITER DRT_FINAL_ITER
+$(ROUTER_MALLOC):
+	$(error $@ is missing: install Debian's libjemalloc2 for the router)
+
 $(STAMPS)/5_2_route.hash: $(RESULTS_DIR)/5_1_grt.odb flow/detail_route.tcl $(STAGE_SCRIPTS) FORCE
 	$(call hash,$(DRT_END_ITER))
-$(RESULTS_DIR)/5_2_route.odb: $(STAMPS)/5_2_route.hash
-	$(call stage,$(OPENROAD) flow/detail_route.tcl,5_2_route)
+$(RESULTS_DIR)/5_2_route.odb: $(STAMPS)/5_2_route.hash | $(ROUTER_MALLOC)
+	$(call stage,$(ROUTER) flow/detail_route.tcl,5_2_route)
 
 $(STAMPS)/5_3_eco.hash: $(RESULTS_DIR)/5_2_route.odb flow/eco.tcl $(CTS_SCRIPTS) FORCE
 	$(call hash)
@@ -156,8 +160,8 @@ $(RESULTS_DIR)/5_3_eco.odb: $(STAMPS)/5_3_eco.hash
 
 $(STAMPS)/5_4_route.hash: $(RESULTS_DIR)/5_3_eco.odb flow/route_finish.tcl $(STAGE_SCRIPTS) FORCE
 	$(call hash,$(DRT_FINAL_ITER))
-$(RESULTS_DIR)/5_4_route.odb: $(STAMPS)/5_4_route.hash
-	$(call stage,$(OPENROAD) flow/route_finish.tcl,5_4_route)
+$(RESULTS_DIR)/5_4_route.odb: $(STAMPS)/5_4_route.hash | $(ROUTER_MALLOC)
+	$(call stage,$(ROUTER) flow/route_finish.tcl,5_4_route)
 
 route: $(RESULTS_DIR)/5_2_route.odb
 eco: $(RESULTS_DIR)/5_3_eco.odb
@@ -167,7 +171,7 @@ route-finish: $(RESULTS_DIR)/5_4_route.odb
 FINAL_DIR := $(BUILD)/final
 export FINAL_DIR
 
-$(STAMPS)/6_final.hash: $(RESULTS_DIR)/5_2_route.odb flow/finish.tcl $(STAGE_SCRIPTS) FORCE
+$(STAMPS)/6_final.hash: $(RESULTS_DIR)/5_4_route.odb flow/finish.tcl $(STAGE_SCRIPTS) FORCE
 	$(call hash)
 $(FINAL_DIR)/$(DESIGN).odb: $(STAMPS)/6_final.hash
 	$(call stage,$(OPENROAD) flow/finish.tcl,6_final)

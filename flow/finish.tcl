@@ -3,7 +3,7 @@
 source $::env(FLOW_DIR)/setup.tcl
 set results $::env(RESULTS_DIR)
 set final $::env(FINAL_DIR)
-read_db $results/5_2_route.odb
+read_db $results/5_4_route.odb
 set block [ord::get_db_block]
 
 # The clock trunk's buffers share their output nets' names, which a Verilog

@@ -144,15 +144,19 @@ Tools the project needs, all used where they are installed: `signoff` (the
 project's sign-off command, whose SIGNOFF PASS alone signs the design off),
 OpenROAD with OpenROAD-flow-scripts and its ASAP7 platform in
 `$FLOW_HOME`, OpenSTA, Yosys with read_slang, Verilator, Icarus Verilog,
-KLayout, GNU make and sha256sum.
+KLayout, GNU make and sha256sum. The detailed router runs with Debian's
+jemalloc (`libjemalloc2`) preloaded, which returns the memory that glibc's
+allocator kept (`runs/route_3.rst`); routing needs a 48 GB machine with
+a few GB of swap.
 
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: sign-off's lock, design, bench, mutants and coverage checks, the four-state reset check, synthesis and the flow through placement, `signoff run --early` on the placed database, the floorplan and scan target check, the clock tree with the clock report, the scan shift simulation on the placed netlist, and the cases on which the floorplan check, the clock report, the scan shift simulation, the idle-power script and the SLVT script must fail |
 | `make synth`, `floorplan`, `place` | ORFS synthesis at the slow corner; outline, SRAMs, pins, keep-out, scan flop swap, taps and power grid; placement with scan stitching and repair |
 | `make cts` | regional gates at the hub, trunk, trees, and repair of setup at SS and hold at FF |
-| `make route`, `final`, `gds` | global routing and two passes of detailed routing, fill, final database, DEF, netlist, GDS and layout picture |
-| `make eco`, `route-finish` | timing and slew repair on the extracted route, and the router's finishing run from it (outside the main chain, run `route_2`) |
+| `make route` | global routing with repair, and a first detailed route of two passes |
+| `make eco`, `route-finish` | timing and slew repair on the extracted first route, then the repaired database routed afresh to the end (`DRT_FINAL_ITER` passes at most) |
+| `make final`, `gds` | fill, final database, DEF, netlist, GDS and layout picture, from the second route |
 | `make views` | hand-off views: LEF abstract, SPEF, netlist, SDC of both modes, Liberty at SS, TT and FF, one corner a session |
 | `make signoff` | every result from a clean checkout, `signoff run` on the whole configuration, then the clock report on extracted parasitics, the scan shift simulation, the idle-power script and the SLVT script on the final database |
 | `make bumps` | regenerates sign-off's bump feed points from the power grid |

@@ -139,11 +139,12 @@ $(RESULTS_DIR)/5_1_grt.odb: $(STAMPS)/5_1_grt.hash
 # that the timing repair works from (5_3_eco), and the second routes the
 # repaired database afresh to the end. With glibc's allocator the router's
 # memory never came back after each of its checkpoints and reached 46 GB;
-# jemalloc returns it, so the router is run with it preloaded.
+# jemalloc returns it, so the router is run with it preloaded. The second
+# route stops after pass 6, where run route_3 left three markers.
 ROUTER_MALLOC := /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
 ROUTER := LD_PRELOAD=$(ROUTER_MALLOC) $(OPENROAD)
 DRT_END_ITER ?= 1
-DRT_FINAL_ITER ?= 64
+DRT_FINAL_ITER ?= 6
 export DRT_END_ITER DRT_FINAL_ITER
 $(ROUTER_MALLOC):
 	$(error $@ is missing: install Debian's libjemalloc2 for the router)

@@ -29,7 +29,7 @@ OPENROAD := openroad -exit -no_init -threads $(THREADS)
 # Tool versions take part in every stage's hash.
 TOOLS := $(shell openroad -version 2>&1 | tail -1) $(shell yosys -V)
 
-.PHONY: all synth floorplan place report cts route eco route-finish final gds views clock-report clock-check scan-shift scan-shift-place scan-shift-fails bumps idle-power idle-power-fails slvt slvt-fails signoff check check-fails function early ci clean FORCE
+.PHONY: all synth floorplan place report cts route eco route-finish route-eco final gds views clock-report clock-check scan-shift scan-shift-place scan-shift-fails bumps idle-power idle-power-fails slvt slvt-fails signoff check check-fails function early ci clean FORCE
 all: gds
 
 # Content hashes
@@ -117,8 +117,11 @@ place: $(REPORTS_DIR)/3_place_summary.txt
 # Clock tree and the repair after it
 CTS_SCRIPTS := $(STAGE_SCRIPTS) flow/corners.tcl
 
+# CTS_HUB_TREES=1 selects the tree of run cts_2.
+CTS_HUB_TREES ?=
+export CTS_HUB_TREES
 $(STAMPS)/4_1_cts.hash: $(RESULTS_DIR)/3_place.odb flow/cts.tcl $(CTS_SCRIPTS) FORCE
-	$(call hash)
+	$(call hash,$(CTS_HUB_TREES))
 $(RESULTS_DIR)/4_1_cts.odb: $(STAMPS)/4_1_cts.hash
 	$(call stage,$(OPENROAD) flow/cts.tcl,4_1_cts)
 
@@ -164,9 +167,15 @@ $(STAMPS)/5_4_route.hash: $(RESULTS_DIR)/5_3_eco.odb flow/route_finish.tcl $(STA
 $(RESULTS_DIR)/5_4_route.odb: $(STAMPS)/5_4_route.hash | $(ROUTER_MALLOC)
 	$(call stage,$(ROUTER) flow/route_finish.tcl,5_4_route)
 
+$(STAMPS)/5_5_route_eco.hash: $(RESULTS_DIR)/5_4_route.odb flow/route_eco.tcl flow/route_eco_nets.txt $(STAGE_SCRIPTS) FORCE
+	$(call hash,$(DRT_FINAL_ITER))
+$(RESULTS_DIR)/5_5_route_eco.odb: $(STAMPS)/5_5_route_eco.hash | $(ROUTER_MALLOC)
+	$(call stage,$(ROUTER) flow/route_eco.tcl,5_5_route_eco)
+
 route: $(RESULTS_DIR)/5_2_route.odb
 eco: $(RESULTS_DIR)/5_3_eco.odb
 route-finish: $(RESULTS_DIR)/5_4_route.odb
+route-eco: $(RESULTS_DIR)/5_5_route_eco.odb
 
 # Fill, final database, DEF, netlist and GDS
 FINAL_DIR := $(BUILD)/final

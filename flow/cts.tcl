@@ -19,6 +19,14 @@ set dbu [$block getDbUnitsPerMicron]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 
+# Tree style. With CTS_HUB_TREES set, the trunk keeps its own buffers,
+# stages are 60 um apart, the tree builder works only below the hub and
+# every clock cell is SLVT (run cts_2). Without it the builder takes the
+# whole clk_core net and balances it, as in the route of record.
+set hub_trees [expr {[info exists ::env(CTS_HUB_TREES)] && $::env(CTS_HUB_TREES)}]
+set clock_vt [expr {$hub_trees ? "SL" : "L"}]
+set stage_length [expr {$hub_trees ? 60 : 80}]
+
 # The hub
 # The keep-out is the only M1 obstruction. The hub lies 3 um east of its
 # 5 um cell halo, level with its centre.
@@ -52,11 +60,11 @@ if {[llength $gates] != 4} {
 # becomes an LVT ICGx8DC and each fine-grained gate an LVT ICGx2.
 foreach inst [$block getInsts] {
     if {[string match ICGx1_* [[$inst getMaster] getName]]} {
-        $inst swapMaster [$db findMaster ICGx2_ASAP7_75t_L]
+        $inst swapMaster [$db findMaster ICGx2_ASAP7_75t_$clock_vt]
     }
 }
 foreach entry $gates {
-    [lindex $entry 1] swapMaster [$db findMaster ICGx8DC_ASAP7_75t_L]
+    [lindex $entry 1] swapMaster [$db findMaster ICGx8DC_ASAP7_75t_$clock_vt]
 }
 set gate_width [[[lindex $gates 0 1] getMaster] getWidth]
 foreach entry [lsort -integer -index 0 $gates] {
@@ -97,14 +105,14 @@ foreach inst [$block getInsts] {
 # east to the hub. There it splits: one buffer drives only the four regional
 # gates, so that they see the clock early, and one drives the root of the
 # common region's tree.
-set trunk_master [$db findMaster BUFx16f_ASAP7_75t_L]
+set trunk_master [$db findMaster BUFx16f_ASAP7_75t_$clock_vt]
 set port [$block findBTerm clk_core]
 set port_net [$port getNet]
 set port_box [[lindex [$port getBPins] 0] getBBox]
 set port_x [expr {[$port_box xMax] + 2 * $dbu}]
 set port_y [expr {(([$port_box yMin] + [$port_box yMax]) / 2 / $row_height) * $row_height}]
 set length [expr {abs($hub_x - $port_x) + abs($hub_y - $port_y)}]
-set stages [expr {max(1, int(ceil(double($length) / (80 * $dbu))))}]
+set stages [expr {max(1, int(ceil(double($length) / ($stage_length * $dbu))))}]
 set loads {}
 foreach iterm [$port_net getITerms] {
     lappend loads $iterm
@@ -163,9 +171,23 @@ puts "Trunk: $stages buffers over [expr {double($length) / $dbu}] um and two at 
 set_wire_rc -clock -layer M5
 set cluster_size [expr {[info exists ::env(CTS_CLUSTER)] ? $::env(CTS_CLUSTER) : 16}]
 set cluster_diameter [expr {[info exists ::env(CTS_DIAMETER)] ? $::env(CTS_DIAMETER) : 40}]
-clock_tree_synthesis \
-    -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-    -root_buf BUFx16f_ASAP7_75t_L \
+set tree_args {}
+if {$hub_trees} {
+    set tree_nets [list [$common_net getName]]
+    foreach inst [$block getInsts] {
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
+        }
+    }
+    foreach clock_port {clk_fab clk_stage} {
+        lappend tree_nets [[[$block findBTerm $clock_port] getNet] getName]
+    }
+    # The tree builder splits this at blanks, so it gets a plain string.
+    set tree_args [list -clk_nets [join $tree_nets " "]]
+}
+clock_tree_synthesis {*}$tree_args \
+    -buf_list [list BUFx4_ASAP7_75t_$clock_vt BUFx8_ASAP7_75t_$clock_vt BUFx12f_ASAP7_75t_$clock_vt] \
+    -root_buf BUFx16f_ASAP7_75t_$clock_vt \
     -sink_clustering_enable \
     -sink_clustering_size $cluster_size \
     -sink_clustering_max_diameter $cluster_diameter \
@@ -233,13 +255,15 @@ global_connect
 # drive more than their size allows. Each whose loads see over 38 ps is
 # upsized, for up to four rounds.
 set_propagated_clock [all_clocks]
-set next_size {
-    BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
-    BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
-    ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L
-    ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx5_ASAP7_75t_L
-    BUFx24_ASAP7_75t_L BUFx24_ASAP7_75t_L ICGx8DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_L
+set next_size {}
+foreach {from to} {
+    BUFx4 BUFx8 BUFx8 BUFx12f BUFx12f BUFx16f BUFx16f BUFx24
+    ICGx2 ICGx3 ICGx3 ICGx4 ICGx4 ICGx5 ICGx5 ICGx5
+    BUFx24 BUFx24 ICGx8DC ICGx8DC
+} {
+    dict set next_size ${from}_ASAP7_75t_$clock_vt ${to}_ASAP7_75t_$clock_vt
 }
+set resized_names [expr {$hub_trees ? {^(clkbuf|delaybuf)} : {^(clkbuf|delaybuf|clk_core_)}}]
 for {set round 0} {$round < 4} {incr round} {
     estimate_parasitics -placement
     set upsized 0
@@ -248,7 +272,7 @@ for {set round 0} {$round < 4} {incr round} {
         if {![dict exists $next_size $master]} continue
         set output [$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]]
         set net [$output getNet]
-        if {$net eq "NULL" || !([string match ICG* $master] || [regexp {^(clkbuf|delaybuf|clk_core_)} [$inst getName]])} continue
+        if {$net eq "NULL" || !([string match ICG* $master] || [regexp $resized_names [$inst getName]])} continue
         set worst 0.0
         foreach iterm [$net getITerms] {
             if {[$iterm isInputSignal]} {
@@ -275,7 +299,7 @@ for {set round 0} {$round < 4} {incr round} {
         }
         set far [lrange [lsort -integer -decreasing -index 0 $loads] 0 [expr {[llength $loads] / 2 - 1}]]
         if {![llength $far]} continue
-        set sibling [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_L] clkbuf_split_[incr ::split_buffers]]
+        set sibling [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_$clock_vt] clkbuf_split_[incr ::split_buffers]]
         set sibling_net [odb::dbNet_create $block clk_split_$::split_buffers]
         $sibling_net setSigType CLOCK
         # A gate's sibling hangs behind the gate, one stage deeper.

@@ -20,6 +20,10 @@ eco_1               repair       -5.9      -59        5.1          n/a        n/
 route_2             routed       n/a       n/a        n/a          n/a        n/a   n/a               route_2.rst
 signoff_3           routed       -29.5     -3,280     -4.6         n/a        4,827 148,621           signoff_2.rst
 ir_1                IR drop      n/a       n/a        n/a          n/a        n/a   n/a               ir_1.rst
+cts_2               clock tree   -91.0     n/a        -90.3        n/a        n/a   n/a               cts_2.rst
+cts_2               repair       -42.1     -5,679     11.6         n/a        n/a   n/a               cts_2.rst
+route_3             routed       n/a       n/a        n/a          n/a        3     n/a               route_3.rst
+signoff_4           routed       -45.5     -1,354     -12.0        n/a        3     148,733           signoff_4.rst
 =================== ============ ========= ========== ============ ========== ===== ================= ========
 
 Runs ``place_1`` and ``place_2`` reached placement only, so no DRC count
@@ -38,3 +42,9 @@ extracted wiring, with the placement estimate on the changed nets. Run
 scan shift constraints.
 Run ``ir_1`` is sign-off's IR check alone on the same database, with the
 pads fed over their whole landing on the straps.
+
+Run ``cts_2`` tried a tree built only below the hub, with SLVT clock
+cells, on the placement estimate; the flow keeps the tree of ``cts_1``.
+Run ``route_3`` routed the database of ``eco_1`` afresh to the end, and
+``signoff_4`` is sign-off's timing on its extracted wiring, with the
+router's markers in the DRC column.

@@ -17,23 +17,18 @@ gated clock regions of four columns each.
 
 The RTL is complete, passes its self-checking testbench and is frozen as
 of commit `6159531` (the specification, section RTL freeze). The design is
-synthesised, placed, clock-tree built, routed, filled and streamed to GDS,
-and the whole sign-off run has been made on that database in both modes at
-SS, TT and FF (run `signoff_3`). The route is unfinished: the router ran
-two of its passes and left 4,827 violations, because its memory (46 GB)
-fills the build machine. The design is **not signed off**. Every miss is
-listed in `signoff/pending`.
-
-A timing and slew repair on the extracted first route (run `eco_1`) brought
-setup from -29.1 ps to -5.9 ps and hold from -4.6 ps to +5.1 ps on its own
-estimate, and buffered the constant-held nets. The router's finishing run
-from that database routed every net again on top of the old wiring and was
-stopped (run `route_2`), so the repaired database is not routed and the
-figures below are still those of the first route.
+synthesised, placed, clock-tree built, routed twice (a first route, a
+timing repair on its extracted wiring, and a second route of the repaired
+database to the end), filled and streamed to GDS. The whole sign-off run
+has been made on that database in both modes at SS, TT and FF (run
+`signoff_4`). The router left 3 markers, the sampled DRC windows are clean
+and LVS finds no short, but one net is open. The design is **not signed
+off**: setup misses by 45.5 ps at SS and hold by 12 ps at FF, and every
+miss is listed in `signoff/pending`.
 
 ![Routed design](doc/images/routed.png)
 
-The picture shows M2 to M7 of the routed design of run `route_1`: 16
+The picture shows M2 to M7 of the routed design of run `route_3`: 16
 queue SRAMs along the north and south edges, the four character tables in
 the west, the keep-out (empty) at 40% across and 60% up, and the dense
 SRAM pin channels.
@@ -46,69 +41,76 @@ coverage figures are rebuilt by `make ci` on every commit.
 | Shots in per cycle, sustained | at least 3.96 | 4.00 | bench `test=workload` | met |
 | Shots out per column per cycle | at least 0.2475 | 0.250 | bench `test=workload` | met |
 | Stage clock edge to blanking | at most 8 clk_core edges | 7 | bench `test=stage_latency` | met |
-| Mutants caught | 85% of 30, 70% of 20 | 28 of 30 and 18 of 20 (four survivors, below) | run `signoff_3` | met |
-| Line and branch coverage | 90% | 99.7% and 99.1% | run `signoff_3`, and CI | met |
-| Setup, functional mode | met at SS, TT, FF | -29.5 ps at SS, 316 endpoints, TNS -3.28 ns | run `signoff_3` | missed |
-| Hold, functional mode | met at SS, TT, FF | -4.6 ps at FF, 17 endpoints | run `signoff_3` | missed |
-| Scan shift mode timing | met | setup, recovery and output checks met; hold -4.6 ps at FF on the same 17 hops as in functional mode | run `signoff_3` | missed |
-| clk_core insertion, every flop and SRAM | at most 350 ps | 417 to 572 ps, mean 501 ps | `route_1_clock_report.txt` | missed |
-| Skew across all regions | at most 80 ps | 155 ps; 24 to 33 ps within each gated region | `route_1_clock_report.txt` | missed |
-| Regional gate clock arrival | at most 150 ps | 267 to 309 ps | `route_1_clock_report.txt` | missed |
-| Sink clock transition | at most 45 ps | 129 ps in the common region, 53 ps in region 0, under 40 ps in regions 1 to 3; sign-off reads 125.6 ps at TT on 52 pins | `route_1_clock_report.txt`, run `signoff_3` | missed |
-| Port registers from the mean arrival | at most 30 ps | 17 ps or less in every region | `route_1_clock_report.txt` | met |
-| Idle standard-cell power | at most 20% of full load | 9.1% at SS 100 C, 6.2% at TT | `make idle-power` on run `route_1` | met |
-| SLVT share | at most 28% of cells | 7.5% (11,212 of 148,621) | `make slvt` on run `route_1` | met |
-| Static IR drop | at most 3% per rail | 1.85% VDD, 1.93% VSS, with each pad fed over its whole landing on the straps | run `ir_1` (`runs/ir_1.rst`) | met |
-| Scan chains | 16 on clk_core within 10%, one per slow clock | 1,580 to 1,581, 95 and 22 flops, all shift | `make scan-shift` on run `route_1` | met |
-| DRC | clean | about 110 markers on M4, V3, V4 and V6, all at signal wiring | run `signoff_3` | missed |
-| LVS | clean | 162 shorts | run `signoff_3` | missed |
+| Mutants caught | 85% of 30, 70% of 20 | 28 of 30 and 18 of 20 (four survivors, below) | run `signoff_4` | met |
+| Line and branch coverage | 90% | 99.7% and 99.1% | run `signoff_4`, and CI | met |
+| Setup, functional mode | met at SS, TT, FF | -45.5 ps at SS, 90 endpoints, TNS -1.35 ns; met at TT (+110.5 ps) and FF | run `signoff_4` | missed |
+| Hold, functional mode | met at SS, TT, FF | -12.0 ps at FF, 9 endpoints; met at SS and TT | run `signoff_4` | missed |
+| Scan shift mode timing | met | setup, recovery and output checks met; hold -12.0 ps at FF on the same 9 hops as in functional mode | run `signoff_4` | missed |
+| clk_core insertion, every flop and SRAM | at most 350 ps | 406 to 568 ps, mean 499 ps | `route_3_clock_report.txt` | missed |
+| Skew across all regions | at most 80 ps | 162 ps; 23 to 33 ps within each gated region | `route_3_clock_report.txt` | missed |
+| Regional gate clock arrival | at most 150 ps | 267 to 308 ps (128 to 130 ps with the tree of run `cts_2`, not routed) | `route_3_clock_report.txt` | missed |
+| Sink clock transition | at most 45 ps | 57 ps in the common region, under 40 ps in the regions; sign-off reads 54.4 ps at TT on 11 pins | `route_3_clock_report.txt`, run `signoff_4` | missed |
+| Port registers from the mean arrival | at most 30 ps | 35.9 ps in the common region, 19 ps or less in the regions | `route_3_clock_report.txt` | missed |
+| Idle standard-cell power | at most 20% of full load | 9.2% at SS 100 C, 6.3% at TT | `make idle-power` on run `route_3` | met |
+| SLVT share | at most 28% of cells | 7.80% (11,602 of 148,733) | `make slvt` on run `route_3` | met |
+| Static IR drop | at most 3% per rail | 1.85% VDD, 1.94% VSS, with each pad fed over its whole landing on the straps | run `signoff_4` | met |
+| Scan chains | 16 on clk_core within 10%, one per slow clock | 1,580 to 1,581, 95 and 22 flops, all shift | `make scan-shift` on run `route_3` | met |
+| DRC | clean | 0 markers in the sampled windows; the router left 3 M4 spacing markers | run `signoff_4` | missed |
+| LVS | clean | no short, 1 open net (`net38112`) | run `signoff_4` | missed |
 
-Runs `route_1` and `signoff_3` used the flow of commit `9f7cc2e` with
-`DRT_END_ITER=1`, and run `signoff_3` the configuration and constraints of
-commit `2756010`. Clock figures are on parasitics extracted from the
-routed database.
+Runs `route_3` and `signoff_4` used the flow of commit `23848ac` (the
+second route was taken in under the stamp of that flow, see
+`runs/route_3.rst`) and the sign-off configuration of commit `07b60a1`.
+Clock figures are on parasitics extracted from the routed database.
 
-Run `signoff_3` ended in SIGNOFF OPEN. Lock, size, structure, bench,
-design, coverage, placement, equiv, gatesim, rtl, grid, mutants,
-parasitics, corners, power, crossings, macros, exceptions, constrained, sdc
-and goals passed (21). Routing, ir, drc, lvs, slack, clocks and electrical
-missed, each with its row in `signoff/pending`. Antenna, frozen, rebuilt,
-levels, faults and record had nothing to judge. The run wrote its figures
-to `runs/signoff.csv` (`runs/signoff_2.rst`).
+Run `signoff_4` ended in SIGNOFF FAIL, because the open net and its
+parasitics had no pending row when it ran, and pending rows of the first
+route no longer failed. Lock, size, structure, bench, design, coverage,
+equiv, gatesim, rtl, power, grid, mutants, crossings, corners, macros,
+exceptions, constrained, sdc, ir, placement, goals and record passed (22).
+Drc failed only on those stale pending rows, with no marker left. Lvs and
+parasitics failed on the open net, and routing, slack, clocks and
+electrical missed. Antenna, frozen, rebuilt, levels and faults had nothing
+to judge. The pending list now matches this run (`runs/signoff_4.rst`). The
+run's figures were not recorded into `runs/signoff.csv`, which still holds
+those of run `signoff_3`.
 
 Known weaknesses and open items, the next work in this order:
 
-- The route is unfinished. The router's memory grows to 46 GB in each pass
-  whatever its thread count, so on this 48 GB machine it ran with swap and
-  took about 45 minutes a pass. Two passes left 4,827 router violations,
-  which sign-off sees as about 110 DRC markers and 162 shorts.
-- The router does not finish from the repaired database (run `route_2`):
-  it assigned tracks to every net again and counted about two million
-  violations against the old wiring. Whether the incremental global route
-  rewrote every guide, or the router will not keep the wiring of a route
-  that still has violations, was not tested. Routing the repaired database
-  afresh from its guides, with every wire removed, is the next try.
-- Functional setup misses by 29.5 ps after routing, against -0.24 ps on the
-  global route estimate. The worst paths run from `col_ready` into the
-  deadline units' shot registers. The repair of run `eco_1` leaves -5.9 ps
-  on 52 endpoints against its 5 ps margin, on an estimate only.
-- Hold misses by 4.6 ps at FF on 17 scan shift hops into the dispatcher, in
-  both modes. The repair of run `eco_1` meets them with 5.1 ps.
-- 38 pins miss the slew limit on nets that the functional case analysis
-  holds constant (`scan_mode` into the reset bypass). The repair of run
-  `eco_1` buffers them, and 12 pins up to 9 ps over remain there.
-- Clock insertion, skew across regions and regional gate arrival miss
-  their targets. The four gated regions are balanced within 33 ps, but the
-  common region spreads over 155 ps, where the fine-grained gates'
-  branches and the split leaves land apart, and the tree builder's latency
-  balancer adds delay ahead of the regional gates. After routing, some
-  leaf nets in the common region reach 129 ps of transition, because they
-  took long detours. The repair of run `eco_1` raises their drivers and
-  routes them again.
-- Static IR drop now reads 1.85% on VDD and 1.93% on VSS (run `ir_1`),
-  since the feed points cover each pad's whole landing on the M9 straps.
-  The VSS pads of the bump map still stop 40 um from the west and south
-  edges, where the VSS drop is highest.
+- One net (`net38112`) is open at a cell pin on M1 although the router
+  counted it routed, and the router left 3 M4 spacing markers between the
+  first read-data net of character tables 0 to 2 and the SRAM above. The
+  stage `make route-eco` (`flow/route_eco.tcl`, outside the main chain)
+  routes those nets again. Its first try on this route started the router
+  afresh over the whole die and counted 579 violations after its first
+  pass, most of them M1 and M2 spacing away from the four nets, so it was
+  not yet taken into the chain.
+- Functional setup misses by 45.5 ps at SS (90 endpoints), from the
+  register file's field width into lane 2's trim window and into the
+  deadline units' shot registers. The repair of run `eco_1` estimated
+  -5.9 ps with the placement estimate on the nets it changed, and the
+  second route came out slower. A timing repair on the second route's
+  extracted wiring, then a repair route of the changed nets, is next.
+- Hold misses by 12 ps at FF on 9 scan shift hops from the shot input's
+  word register into lane 2's trim stage, in both modes.
+- 12 pins on the nets that the functional case analysis holds constant
+  are up to 11 ps over the 0.32 ns slew limit.
+- Clock insertion, skew across regions, regional gate arrival, the common
+  region's port registers and its sink transition miss their targets. The
+  tree builder buffers the trunk again and pads every branch to the latest
+  one with up to seven delay buffers in series. Run `cts_2`
+  (`CTS_HUB_TREES=1`: trees only below the hub, SLVT clock cells) meets
+  the gate arrival and the insertion in three regions on the placement
+  estimate, but the common region still spreads over 135 ps and repair
+  then left -42 ps of setup, so it is not the default. Balancing the
+  fine-grained gates' branches against the regions comes first.
+- Static IR drop reads 1.85% on VDD and 1.94% on VSS, with the feed points
+  over each pad's whole landing on the M9 straps (run `ir_1`). The VSS pads
+  of the bump map still stop 40 um from the west and south edges, where
+  the VSS drop is highest.
+- Detailed routing passes 1 and 2 spend most of their time in the band
+  between the SRAM rows (y = 100 to 140 um), where the front end's logic
+  is densest.
 - A burst of more than five consecutive words for one column costs cycles,
   because head refills win over writes at the queue memory's one port. The
   interface states this limit of the stream contract.
@@ -153,9 +155,10 @@ a few GB of swap.
 |---|---|
 | `make ci` | the test command: sign-off's lock, design, bench, mutants and coverage checks, the four-state reset check, synthesis and the flow through placement, `signoff run --early` on the placed database, the floorplan and scan target check, the clock tree with the clock report, the scan shift simulation on the placed netlist, and the cases on which the floorplan check, the clock report, the scan shift simulation, the idle-power script and the SLVT script must fail |
 | `make synth`, `floorplan`, `place` | ORFS synthesis at the slow corner; outline, SRAMs, pins, keep-out, scan flop swap, taps and power grid; placement with scan stitching and repair |
-| `make cts` | regional gates at the hub, trunk, trees, and repair of setup at SS and hold at FF |
+| `make cts` | regional gates at the hub, trunk, trees, and repair of setup at SS and hold at FF (`CTS_HUB_TREES=1` builds trees only below the hub with SLVT clock cells, run `cts_2`) |
 | `make route` | global routing with repair, and a first detailed route of two passes |
 | `make eco`, `route-finish` | timing and slew repair on the extracted first route, then the repaired database routed afresh to the end (`DRT_FINAL_ITER` passes at most) |
+| `make route-eco` | the nets behind the router's last markers and those in `flow/route_eco_nets.txt` routed again (outside the main chain) |
 | `make final`, `gds` | fill, final database, DEF, netlist, GDS and layout picture, from the second route |
 | `make views` | hand-off views: LEF abstract, SPEF, netlist, SDC of both modes, Liberty at SS, TT and FF, one corner a session |
 | `make signoff` | every result from a clean checkout, `signoff run` on the whole configuration, then the clock report on extracted parasitics, the scan shift simulation, the idle-power script and the SLVT script on the final database |

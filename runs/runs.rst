@@ -24,6 +24,7 @@ cts_2               clock tree   -91.0     n/a        -90.3        n/a        n/
 cts_2               repair       -42.1     -5,679     11.6         n/a        n/a   n/a               cts_2.rst
 route_3             routed       n/a       n/a        n/a          n/a        3     n/a               route_3.rst
 signoff_4           routed       -45.5     -1,354     -12.0        n/a        3     148,733           signoff_4.rst
+route_eco_1         route repair n/a       n/a        n/a          n/a        571   n/a               route_eco_1.rst
 =================== ============ ========= ========== ============ ========== ===== ================= ========
 
 Runs ``place_1`` and ``place_2`` reached placement only, so no DRC count
@@ -48,3 +49,5 @@ cells, on the placement estimate; the flow keeps the tree of ``cts_1``.
 Run ``route_3`` routed the database of ``eco_1`` afresh to the end, and
 ``signoff_4`` is sign-off's timing on its extracted wiring, with the
 router's markers in the DRC column.
+Run ``route_eco_1`` stopped in its third pass with the router's error; its
+DRC column is the router's count after its second pass.

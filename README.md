@@ -81,10 +81,11 @@ Known weaknesses and open items, the next work in this order:
   counted it routed, and the router left 3 M4 spacing markers between the
   first read-data net of character tables 0 to 2 and the SRAM above. The
   stage `make route-eco` (`flow/route_eco.tcl`, outside the main chain)
-  routes those nets again. Its first try on this route started the router
-  afresh over the whole die and counted 579 violations after its first
-  pass, most of them M1 and M2 spacing away from the four nets, so it was
-  not yet taken into the chain.
+  routes those nets again. Its first try (run `route_eco_1`) re-checked
+  the whole die, counted 571 markers after two passes, most of them
+  between the supply rails and the root clock nets that carry the tree
+  builder's double-spacing rule, and then stopped on a scan-enable pin
+  without an access point (DRT-1231). It is not in the chain.
 - Functional setup misses by 45.5 ps at SS (90 endpoints), from the
   register file's field width into lane 2's trim window and into the
   deadline units' shot registers. The repair of run `eco_1` estimated

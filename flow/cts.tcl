@@ -23,7 +23,7 @@ set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 # stages are 60 um apart, the tree builder works only below the hub and
 # every clock cell is SLVT (run cts_2). Without it the builder takes the
 # whole clk_core net and balances it, as in the route of record.
-set hub_trees [expr {[info exists ::env(CTS_HUB_TREES)] && $::env(CTS_HUB_TREES)}]
+set hub_trees [expr {[info exists ::env(CTS_HUB_TREES)] && [string is true -strict $::env(CTS_HUB_TREES)]}]
 set clock_vt [expr {$hub_trees ? "SL" : "L"}]
 set stage_length [expr {$hub_trees ? 60 : 80}]
 

@@ -2,8 +2,10 @@
 kind = "block"
 kit = "asap7"
 
-# Planned size is about 50,000 placed cells; this is the ceiling, twice that.
-cells = 100000
+# Planned size, corrected at the first synthesis with 16 columns (the fewest
+# that drain four shots per cycle), is about 150,000 placed cells; this is
+# the ceiling, twice that.
+cells = 300000
 
 [limits]
 ir_drop_pct = 3
@@ -107,3 +109,9 @@ min = 0.2475
 [[goal]]
 figure = "bench_max_stage_to_blank_cycles"
 max = 8
+
+# Outline at RTL freeze: 52% starting utilization of the first synthesis,
+# 1.2:1, with its margin.
+[[goal]]
+figure = "die_area_um2"
+max = 64800

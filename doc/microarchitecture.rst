@@ -117,6 +117,11 @@ Configuration
 
 ``field_width``, ``pitch``, ``window_*``, ``max_*`` and ``merge_timeout`` are
 register outputs of the control unit and change only on an AHB write.
+Each lane's trim stage compares ``field_width`` with the shot's x in the
+cycle in which the table data arrive, so it keeps a registered copy of it
+beside the lane. A new width therefore reaches the lanes one cycle after
+the write, which the rule that these registers change only while the block
+is idle allows.
 
 Control to regions
 ------------------
@@ -189,3 +194,11 @@ apart. Without them, a core reset just before a write completes could clear
 the acknowledge into a false match, and the slave would answer OKAY for a
 write that never happened. The minimum reset lengths in the interface
 document cover these round trips.
+
+The reset state alone reaches the slave one clk_core edge and three
+clk_fab edges after ``rst_core_n`` falls, and an acknowledge already on its
+way could still end an access OKAY in that time. The slave therefore also
+has a ``reset_sync`` of its own on ``rst_core_n`` in clk_fab, followed by a
+two-flop ``sync_cell``, and answers ERROR once either path shows the core
+in reset. A transfer that turns into ERROR before its launch is never put
+into the bridge.

@@ -57,6 +57,15 @@ module stitch_trim
   output logic [WRITE_TIME_BITS-1:0] out_write_time
 );
 
+  // The register file lies across the die from the lanes, and the width is
+  // compared in the same cycle as the table data, so each lane keeps its own
+  // registered copy. The register only changes while the block is idle.
+  logic [11:0] field_width_copy;
+
+  always_ff @(posedge clk) begin
+    field_width_copy <= field_width;
+  end
+
   // Edges of every column, indexed by column
   logic [COLUMNS-1:0][12:0] zone_start_of;
   logic [COLUMNS-1:0][11:0] left_pitch_of;
@@ -76,7 +85,7 @@ module stitch_trim
 
     if (index == COLUMNS - 1) begin : g_last
       assign zone_start_of[index] = 13'h1000;
-      assign window_high_of[index] = field_width;
+      assign window_high_of[index] = field_width_copy;
     end else begin : g_right
       assign zone_start_of[index] = {1'b0, pitch[index]};
       assign window_high_of[index] = stitch[index];
@@ -151,7 +160,7 @@ module stitch_trim
 
   assign window_low = {1'b0, left_end[11:1]};
   assign x_wide = {lookup_x[12], lookup_x};
-  assign field_room = $signed({2'b00, field_width}) - x_wide;
+  assign field_room = $signed({2'b00, field_width_copy}) - x_wide;
   assign left_room = $signed({2'b00, left_end}) - x_wide;
   assign low_room = $signed({2'b00, window_low}) - x_wide;
   assign high_room = $signed({2'b00, window_high}) - x_wide;

@@ -498,9 +498,16 @@ reset, no port of that domain takes a transfer.
   and every ``col_valid`` are 0 and every ``col_blank`` is 1. They stay so
   until the reset is released. ``shot_in_ready`` rises within 8 clk_core
   cycles after the release.
-* During rst_core_n, and until the core end of the bridge is idle again,
-  every register access is answered ERROR. Such a window lasts at most 16
-  clk_fab cycles after the release of rst_core_n.
+* The slave sees rst_core_n through a reset synchroniser and two more
+  flops on clk_fab. An access whose data phase ends on the fifth or a later
+  rising clk_fab edge at which rst_core_n is low is answered ERROR, both an
+  access already in flight when rst_core_n asserts and every access started
+  later. The count allows one edge for the first flop to resolve, since the
+  reset is asynchronous to clk_fab. A write that is answered so may still have reached its register
+  before the reset, which then clears it (the character table keeps it).
+* After the release of rst_core_n, accesses are answered ERROR until the
+  core end of the bridge is idle again. This window lasts at most 16
+  clk_fab cycles.
 * During rst_fab_n, ``ahb_hreadyout`` is 1 and ``ahb_hresp`` 0, and the slave
   takes no transfer. Its release passes a two-flop synchroniser, so the
   first address phase that it takes is the one sampled on the third rising

@@ -308,6 +308,8 @@ AHB request, clk_fab to clk_core              request toggle, three-flop synchro
 AHB response, clk_core to clk_fab             acknowledge toggle, likewise, read data held
 each domain's reset state to the other end    one register, then a three-flop synchroniser
 of the bridge
+rst_core_n to the AHB slave on clk_fab        ``reset_sync`` on clk_fab, then a two-flop
+                                              synchroniser
 ============================================= =================================================
 
 Every ``set_max_delay`` on a crossing or asynchronous input is at most

@@ -122,6 +122,25 @@ package herkimer_model_pkg;
     return size == 3'd2 && register_info(address).access != ACCESS_NONE;
   endfunction
 
+  // Responses that the core reset allows: 0 OKAY, 1 ERROR, 2 either. reset_edges counts the rising
+  // clk_fab edges at which rst_core_n is low, up to the one that ends the data phase, and is 0 when
+  // rst_core_n is high there. core_quiet means that rst_core_n was released more than 16 clk_fab
+  // cycles before the address phase.
+  localparam int RESPONSE_OKAY = 0;
+  localparam int RESPONSE_ERROR = 1;
+  localparam int RESPONSE_EITHER = 2;
+  localparam int CORE_RESET_ERROR_EDGE = 5;
+
+  function automatic int core_reset_response(bit legal, bit core_quiet, int reset_edges);
+    if (!legal || reset_edges >= CORE_RESET_ERROR_EDGE) begin
+      return RESPONSE_ERROR;
+    end
+    if (core_quiet) begin
+      return RESPONSE_OKAY;
+    end
+    return RESPONSE_EITHER;
+  endfunction
+
   function automatic logic [15:0] char_table_address(int copy, int index);
     return 16'(REG_CHAR_TABLE + CHAR_COPY_STRIDE * copy + 4 * index);
   endfunction
@@ -563,6 +582,14 @@ package herkimer_model_pkg;
     endfunction
 
     function void table_write_abandon(int index);
+      table_changing[index] = 1'b0;
+    endfunction
+
+    // A table write answered ERROR because of a core reset may or may not have reached the table,
+    // so the entry stays open until it is read back
+    function void table_write_found(int index, logic [22:0] entry);
+      table_entry[index] = entry;
+      table_known[index] = 1'b1;
       table_changing[index] = 1'b0;
     endfunction
 

@@ -1,10 +1,10 @@
 // AHB-Lite slave on clk_fab. A transfer is checked in its address phase and
 // answered ERROR at once when it needs no core. Otherwise we launch it into
 // the bridge in the first data-phase cycle, where the write data are valid,
-// and hold ahb_hreadyout low until the acknowledge returns or the core end
-// goes into reset. The next ahb_hreadyout is taken straight from the bus
-// inputs, so IDLE and BUSY get a zero-wait OKAY and back-to-back transfers
-// need no gap.
+// and hold ahb_hreadyout low until the acknowledge returns or a core reset is
+// seen, either from the bridge or from rst_core_n's own synchroniser on clk_fab.
+// The next ahb_hreadyout is taken straight from the bus inputs, so IDLE and
+// BUSY get a zero-wait OKAY and back-to-back transfers need no gap.
 module ahb_slave
   import herkimer_pkg::*;
 (
@@ -29,6 +29,7 @@ module ahb_slave
   output logic launch_write,
   input  logic bridge_busy,
   input  logic core_down,
+  input  logic core_reset_seen,
   input  logic [31:0] core_read_data
 );
 
@@ -45,6 +46,7 @@ module ahb_slave
   logic [31:0] read_data_reg;
   logic transfer_start;
   logic address_error;
+  logic core_unavailable;
 
   // Register map, as far as the slave must know it
   function automatic logic register_mapped(input logic [15:2] address);
@@ -58,13 +60,17 @@ module ahb_slave
     endcase
   endfunction
 
+  // The bridge's core_down can come after an acknowledge that is already on its
+  // way, so rst_core_n's own synchroniser on clk_fab ends the access first.
+  assign core_unavailable = core_down || core_reset_seen;
+
   // Address phase
   assign transfer_start = phase == PHASE_READY && ahb_hsel && ahb_hready && ahb_htrans[1];
 
   assign address_error = ahb_hsize != 3'd2
                       || ahb_haddr[1:0] != 2'b00
                       || !register_mapped(ahb_haddr[15:2])
-                      || core_down
+                      || core_unavailable
                       || bridge_busy;
 
   always_ff @(posedge clk) begin
@@ -100,7 +106,7 @@ module ahb_slave
         end
 
         PHASE_LAUNCH: begin
-          if (core_down) begin
+          if (core_unavailable) begin
             phase <= PHASE_ERROR;
             response_error <= 1'b1;
           end else begin
@@ -109,7 +115,7 @@ module ahb_slave
         end
 
         PHASE_WAIT: begin
-          if (core_down) begin
+          if (core_unavailable) begin
             phase <= PHASE_ERROR;
             response_error <= 1'b1;
           end else if (!bridge_busy) begin
@@ -136,7 +142,7 @@ module ahb_slave
     end
   end
 
-  assign launch = phase == PHASE_LAUNCH && !core_down;
+  assign launch = phase == PHASE_LAUNCH && !core_unavailable;
 
   // The outputs are forced idle from the first moment of a fabric reset, before the registers see an edge.
   assign ahb_hreadyout = ready_reg || reset;

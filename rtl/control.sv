@@ -6,7 +6,9 @@ module control
   input  logic clk_fab,
   input  logic core_reset,
   input  logic fab_reset,
+  input  logic rst_core_n,
   input  logic scan_en,
+  input  logic scan_mode,
 
   input  logic ahb_hsel,
   input  logic [15:0] ahb_haddr,
@@ -63,6 +65,8 @@ module control
   logic launch_write;
   logic bridge_busy;
   logic core_down;
+  logic core_reset_fab;
+  logic core_reset_seen;
   logic fab_in_reset;
   logic request_toggle;
   logic [13:0] request_address;
@@ -87,6 +91,22 @@ module control
   logic log_pop;
   log_entry_t log_head;
 
+  // Core reset on clk_fab
+  reset_sync u_core_reset_fab (
+    .clk(clk_fab),
+    .reset_n(rst_core_n),
+    .scan_mode(scan_mode),
+    .reset(core_reset_fab)
+  );
+
+  // The reset_sync output asserts at an arbitrary point of the clk_fab cycle,
+  // so two more flops settle it before the slave uses it.
+  sync_cell #(.WIDTH(1), .STAGES(2)) u_core_reset_seen (
+    .clk(clk_fab),
+    .data_in(core_reset_fab),
+    .data_out(core_reset_seen)
+  );
+
   ahb_slave u_ahb_slave (
     .clk(clk_fab),
     .reset(fab_reset),
@@ -104,6 +124,7 @@ module control
     .launch_write(launch_write),
     .bridge_busy(bridge_busy),
     .core_down(core_down),
+    .core_reset_seen(core_reset_seen),
     .core_read_data(read_data)
   );
 

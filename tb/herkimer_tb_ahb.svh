@@ -76,21 +76,10 @@
     end
   endfunction
 
-  // Responses that the core reset allows: 0 OKAY, 1 ERROR, 2 either
   function automatic int allowed_response(ahb_op_t op);
     bit core_quiet = rst_core_n && core_reset_fall < core_reset_rise
                      && core_reset_rise + 16 * FAB_PERIOD_NS < op.presented;
-    bit core_held = !rst_core_n && core_reset_fall < op.presented;
-    if (!access_legal(op.address, op.size)) begin
-      return 1;
-    end
-    if (core_quiet) begin
-      return 0;
-    end
-    if (core_held) begin
-      return 1;
-    end
-    return 2;
+    return core_reset_response(access_legal(op.address, op.size), core_quiet, core_reset_fab_edges());
   endfunction
 
   // Recent clock edges, oldest overwritten first
@@ -130,6 +119,29 @@
     return -1;
   endfunction
 
+  // Rising clk_fab edges since the last fall of rst_core_n, up to the edge at a given moment and
+  // counting that one even before the history has it. An edge at the moment of the fall is not
+  // counted, which is the lenient reading for a checker.
+  function automatic int fab_edges_in_core_reset(realtime moment);
+    int count = 1;
+    int oldest = (fab_edges_seen > EDGE_HISTORY) ? fab_edges_seen - EDGE_HISTORY : 0;
+    for (int index = oldest; index < fab_edges_seen; index++) begin
+      realtime when = fab_edges[index % EDGE_HISTORY];
+      if (when > core_reset_fall + 0.001 && when < moment - 0.001) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  // The same for the present edge, and 0 while rst_core_n is high
+  function automatic int core_reset_fab_edges();
+    if (rst_core_n || $realtime - core_reset_fall < 0.001) begin
+      return 0;
+    end
+    return fab_edges_in_core_reset($realtime);
+  endfunction
+
   // Shortest register round trip. The request toggle passes five clk_core flops before the access
   // and the acknowledge five clk_fab flops before the registered hreadyout, and a write request can
   // leave only after its data phase has sampled hwdata. Edges that meet are counted as sampling,
@@ -158,6 +170,7 @@
     int allowed = allowed_response(op);
     int table_index = (int'(op.address) >> 2) & 'h7F;
     bit is_table = register_info(op.address).access == ACCESS_TABLE && access_legal(op.address, op.size);
+    bit cut;
 
     op.response = ahb_hresp;
     op.done = 1'b1;
@@ -171,16 +184,21 @@
       check_round_trip(op);
     end
 
-    if (allowed != 2 && op.response != allowed) begin
-      fail($sformatf("AHB %s of 0x%04h size %0d answered %s, expected %s", op.write ? "write" : "read", op.address,
-                     op.size, op.response ? "ERROR" : "OKAY", allowed ? "ERROR" : "OKAY"));
+    if (allowed != RESPONSE_EITHER && op.response != allowed) begin
+      string kind = op.write ? "write" : "read";
+      string given = op.response ? "ERROR" : "OKAY";
+      string wanted = (allowed == RESPONSE_ERROR) ? "ERROR" : "OKAY";
+      fail($sformatf("AHB %s of 0x%04h size %0d answered %s at clk_fab edge %0d of rst_core_n, expected %s", kind,
+                     op.address, op.size, given, core_reset_fab_edges(), wanted));
     end
 
-    // Model state follows the writes that were taken
+    // Model state follows the writes that were taken. A write cut by rst_core_n, if it was made at
+    // all, was made before the reset, which has cleared the register again but not the table.
+    cut = core_reset_fall > op.presented;
     if (op.write && is_table) begin
-      if (op.response) begin
+      if (op.response && !cut) begin
         board.table_write_abandon(table_index);
-      end else begin
+      end else if (!op.response) begin
         fork
           begin
             #1;
@@ -189,7 +207,7 @@
         join_none
       end
     end
-    if (op.write && !op.response) begin
+    if (op.write && !op.response && !cut) begin
       if (board.settings.holds(op.address)) begin
         board.settings.write(op.address, op.data);
       end

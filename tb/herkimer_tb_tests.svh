@@ -1323,10 +1323,121 @@
     ahb_release();
   endtask
 
+  // Latest OKAY and earliest ERROR of the accesses cut by rst_core_n, in clk_fab edges of the reset
+  int cut_latest_okay;
+  int cut_earliest_error;
+
+  function automatic bit near_core_edge();
+    realtime last = core_edges[(core_edges_seen - 1) % EDGE_HISTORY];
+    return $realtime - last < 0.02 || last + core_period_ns - $realtime < 0.02;
+  endfunction
+
+  // Delay to a moment shortly before the clk_fab edge that ends the present cycle, with no clk_core
+  // edge between the two, and at least 20 ps from either clock's edges
+  function automatic realtime delay_to_fab_edge(realtime into_cycle);
+    realtime fab_edge = $realtime - into_cycle + FAB_PERIOD_NS;
+    realtime core_period = core_period_ps * 0.001;
+    realtime core_edge = core_edges[(core_edges_seen - 1) % EDGE_HISTORY];
+    int gap_ps;
+    while (core_edge + core_period < fab_edge) begin
+      core_edge += core_period;
+    end
+    gap_ps = int'((fab_edge - core_edge) * 1000.0);
+    if (gap_ps < 60) begin
+      return core_edge - 0.03 - $realtime;
+    end
+    return fab_edge - random_range(20, (gap_ps < 370) ? gap_ps - 20 : 350) * 0.001 - $realtime;
+  endfunction
+
+  // One access, kind 0 a read, 1 a write and 2 a table write, with rst_core_n asserted in the given
+  // clk_fab cycle after its address phase. finish_op judges the response; here we judge what it did.
+  task automatic core_reset_in_access(int kind, int cycle);
+    int character = 100 + cycle % 28;
+    logic [15:0] address = REG_WINDOW_AFTER;
+    logic [31:0] data = 500 + cycle;
+    logic [31:0] value;
+    logic [22:0] old_entry;
+    logic [22:0] new_entry;
+    ahb_op_t op;
+
+    // Known contents ahead of the access
+    write_ok(REG_WINDOW_AFTER, 300 + cycle);
+    if (kind == 2) begin
+      old_entry = char_entry(random_range(1, 100), random_range(1, 100), random_range(0, 63));
+      new_entry = old_entry ^ 23'h40_0101;
+      write_ok(char_table_address(random_range(0, 3), character), {9'(random_next()), old_entry});
+      address = char_table_address(random_range(0, 3), character);
+      data = {9'(random_next()), new_entry};
+    end
+    #2;
+
+    // A word in the pipeline and one waiting at shot_in across the reset
+    send_word(source.contract_word(0, 0));
+    wait_stream_empty();
+    send_word(source.contract_word(0, 0));
+    stream_paused = 1'b1;
+    fork
+      begin
+        ahb_acquire();
+        ahb_ops.push_back(ahb_op(kind != 0, address, data));
+        ahb_execute();
+        op = ahb_ops[0];
+        ahb_release();
+      end
+      begin
+        // The address phase is presented FAB_DRIVE_NS into its cycle
+        realtime into_cycle = (cycle == 0) ? FAB_DRIVE_NS : 0.0;
+        wait (ahb_hsel && ahb_htrans[1]);
+        repeat (cycle) @(posedge clk_fab);
+
+        // The fall goes at a random point of the cycle, or in two runs of three just before the
+        // clk_fab edge that ends it and after the last clk_core edge ahead of that one. That edge
+        // then counts as the first of the reset although neither clock has acted on it yet.
+        if (random_chance(67)) begin
+          #(delay_to_fab_edge(into_cycle));
+        end else begin
+          #(random_range(50, 2450 - int'(into_cycle * 1000.0)) * 1ps);
+          if (near_core_edge()) begin
+            #0.03;
+          end
+        end
+        rst_core_n = 1'b0;
+        stream_paused = 1'b0;
+        #(RESET_MINIMUM_NS);
+        #(random_range(0, 4000) * 1ps);
+        release_core_reset();
+      end
+    join
+    check_core_recovery();
+    if (op.finished > core_reset_fall) begin
+      int edges = fab_edges_in_core_reset(op.finished);
+      if (!op.response && edges > cut_latest_okay) begin
+        cut_latest_okay = edges;
+      end
+      if (op.response && edges < cut_earliest_error) begin
+        cut_earliest_error = edges;
+      end
+    end
+    if (kind == 0 && !op.response && op.data != 300 + cycle && op.data != WINDOW_RESET) begin
+      fail($sformatf("WINDOW_AFTER read %0d with OKAY across rst_core_n, expected %0d or %0d", op.data, 300 + cycle,
+                     WINDOW_RESET));
+    end
+
+    // The reset has cleared the register, written or not, but the table keeps a write that was made
+    access_after_core_reset(REG_WINDOW_AFTER, WINDOW_RESET);
+    if (kind == 2) begin
+      read_ok(char_table_address(random_range(0, 3), character), value);
+      if (value != {9'b0, new_entry} && (!op.response || value != {9'b0, old_entry})) begin
+        fail($sformatf("character %0d reads %h after a write of %h answered %s across rst_core_n (before it %h)",
+                       character, value, new_entry, op.response ? "ERROR" : "OKAY", old_entry));
+      end
+      board.table_write_found(character, value[22:0]);
+    end
+    settle();
+  endtask
+
   task automatic test_reset_core();
     int length;
-    logic [31:0] value;
-    bit error;
 
     stage_mode = STAGE_WANDER;
     source.y_low = -100;
@@ -1352,37 +1463,19 @@
     read_expect(16'(REG_COL_OFFSET + 4 * 3), 0, "COL_OFFSET[3] after rst_core_n");
     settle();
 
-    // At each cycle of a register access
+    // A read, a write and a table write, each with rst_core_n asserted in every clk_fab cycle from
+    // its address phase to past its response
     transfer_length(length);
     note($sformatf("register access takes %0d clk_fab cycles", length));
-    for (int cycle = 0; cycle <= length + 1; cycle++) begin
-      bit write = cycle % 2;
-      send_word(source.contract_word(0, 0));
-      wait_stream_empty();
-      send_word(source.contract_word(0, 0));
-      stream_paused = 1'b1;
-      fork
-        begin
-          if (write) begin
-            reg_write(REG_WINDOW_AFTER, 300 + cycle, error);
-          end else begin
-            reg_read(REG_WINDOW_AFTER, value, error);
-          end
-        end
-        begin
-          wait (ahb_hsel && ahb_htrans[1]);
-          repeat (cycle) @(posedge clk_fab);
-          assert_core_reset();
-          stream_paused = 1'b0;
-          #35;
-          release_core_reset();
-        end
-      join
-      check_core_recovery();
-      access_after_core_reset(REG_WINDOW_AFTER, WINDOW_RESET);
-      board.settings.window_after = WINDOW_RESET;
-      settle();
+    cut_latest_okay = 0;
+    cut_earliest_error = 1000;
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int cycle = 0; cycle <= length + 2; cycle++) begin
+        core_reset_in_access(kind, cycle);
+      end
     end
+    note($sformatf("accesses cut by rst_core_n: latest OKAY at clk_fab edge %0d, earliest ERROR at edge %0d",
+                   cut_latest_okay, cut_earliest_error));
     finish_test();
   endtask
 

@@ -29,7 +29,7 @@ OPENROAD := openroad -exit -no_init -threads $(THREADS)
 # Tool versions take part in every stage's hash.
 TOOLS := $(shell openroad -version 2>&1 | tail -1) $(shell yosys -V)
 
-.PHONY: all synth floorplan place report cts route eco route-finish route-eco final gds views clock-report clock-check scan-shift scan-shift-place scan-shift-fails bumps idle-power idle-power-fails slvt slvt-fails signoff check check-fails function early ci clean FORCE
+.PHONY: all synth floorplan place report cts route eco route-finish final gds views clock-report clock-check scan-shift scan-shift-place scan-shift-fails bumps idle-power idle-power-fails slvt slvt-fails signoff check check-fails function bridge-race-fails early ci clean FORCE
 all: gds
 
 # Content hashes
@@ -117,11 +117,8 @@ place: $(REPORTS_DIR)/3_place_summary.txt
 # Clock tree and the repair after it
 CTS_SCRIPTS := $(STAGE_SCRIPTS) flow/corners.tcl
 
-# CTS_HUB_TREES=1 selects the tree of run cts_2.
-CTS_HUB_TREES ?=
-export CTS_HUB_TREES
-$(STAMPS)/4_1_cts.hash: $(RESULTS_DIR)/3_place.odb flow/cts.tcl $(CTS_SCRIPTS) FORCE
-	$(call hash,$(CTS_HUB_TREES))
+$(STAMPS)/4_1_cts.hash: $(RESULTS_DIR)/3_place.odb flow/cts.tcl flow/clock_balance.tcl $(CTS_SCRIPTS) FORCE
+	$(call hash)
 $(RESULTS_DIR)/4_1_cts.odb: $(STAMPS)/4_1_cts.hash
 	$(call stage,$(OPENROAD) flow/cts.tcl,4_1_cts)
 
@@ -138,16 +135,18 @@ $(STAMPS)/5_1_grt.hash: $(RESULTS_DIR)/4_2_repair.odb flow/global_route.tcl $(CT
 $(RESULTS_DIR)/5_1_grt.odb: $(STAMPS)/5_1_grt.hash
 	$(call stage,$(OPENROAD) flow/global_route.tcl,5_1_grt)
 
-# Detailed routing runs twice. The first route gives the extracted wiring
-# that the timing repair works from (5_3_eco), and the second routes the
-# repaired database afresh to the end. With glibc's allocator the router's
-# memory never came back after each of its checkpoints and reached 46 GB;
-# jemalloc returns it, so the router is run with it preloaded. The second
-# route stops after pass 6, where run route_3 left three markers.
+# Detailed routing runs twice. The first route goes to the end and gives
+# the extracted wiring that the timing repair works from (5_3_eco). The
+# second keeps that wiring and routes only the nets that the repair took it
+# off. With glibc's allocator the router's memory never came back after
+# each of its checkpoints and reached 46 GB; jemalloc returns it, so the
+# router is run with it preloaded. A pin that the router finds without an
+# access point makes the second route exit with status 2 after naming its
+# net for the next try.
 ROUTER_MALLOC := /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
 ROUTER := LD_PRELOAD=$(ROUTER_MALLOC) $(OPENROAD)
-DRT_END_ITER ?= 1
-DRT_FINAL_ITER ?= 6
+DRT_END_ITER ?= 10
+DRT_FINAL_ITER ?= 10
 export DRT_END_ITER DRT_FINAL_ITER
 $(ROUTER_MALLOC):
 	$(error $@ is missing: install Debian's libjemalloc2 for the router)
@@ -162,20 +161,17 @@ $(STAMPS)/5_3_eco.hash: $(RESULTS_DIR)/5_2_route.odb flow/eco.tcl $(CTS_SCRIPTS)
 $(RESULTS_DIR)/5_3_eco.odb: $(STAMPS)/5_3_eco.hash
 	$(call stage,$(OPENROAD) flow/eco.tcl,5_3_eco)
 
+ROUTE_TRIES := 1 2 3 4
 $(STAMPS)/5_4_route.hash: $(RESULTS_DIR)/5_3_eco.odb flow/route_finish.tcl $(STAGE_SCRIPTS) FORCE
 	$(call hash,$(DRT_FINAL_ITER))
 $(RESULTS_DIR)/5_4_route.odb: $(STAMPS)/5_4_route.hash | $(ROUTER_MALLOC)
-	$(call stage,$(ROUTER) flow/route_finish.tcl,5_4_route)
-
-$(STAMPS)/5_5_route_eco.hash: $(RESULTS_DIR)/5_4_route.odb flow/route_eco.tcl flow/route_eco_nets.txt $(STAGE_SCRIPTS) FORCE
-	$(call hash,$(DRT_FINAL_ITER))
-$(RESULTS_DIR)/5_5_route_eco.odb: $(STAMPS)/5_5_route_eco.hash | $(ROUTER_MALLOC)
-	$(call stage,$(ROUTER) flow/route_eco.tcl,5_5_route_eco)
+	rm -f $(RESULTS_DIR)/5_4_route_access.txt
+	$(call stage,for try in $(ROUTE_TRIES); do $(ROUTER) flow/route_finish.tcl && break; \
+		[ $$? -eq 2 ] && [ $$try != $(lastword $(ROUTE_TRIES)) ] || exit 1; done,5_4_route)
 
 route: $(RESULTS_DIR)/5_2_route.odb
 eco: $(RESULTS_DIR)/5_3_eco.odb
 route-finish: $(RESULTS_DIR)/5_4_route.odb
-route-eco: $(RESULTS_DIR)/5_5_route_eco.odb
 
 # Fill, final database, DEF, netlist and GDS
 FINAL_DIR := $(BUILD)/final
@@ -209,7 +205,8 @@ $(FINAL_DIR)/$(DESIGN).gds: $(FINAL_DIR)/$(DESIGN).odb
 
 gds: $(FINAL_DIR)/$(DESIGN).gds
 
-# Hand-off views, one corner a session, slow first since it writes the SPEF
+# Hand-off views, one corner a session, slow first since it writes the SPEF,
+# then the SDC of each mode in a session of its own
 VIEWS_DIR := $(BUILD)/views
 export VIEWS_DIR
 $(VIEWS_DIR)/herkimer_sm_fast.lib: $(FINAL_DIR)/$(DESIGN).gds flow/views.tcl
@@ -217,9 +214,29 @@ $(VIEWS_DIR)/herkimer_sm_fast.lib: $(FINAL_DIR)/$(DESIGN).gds flow/views.tcl
 		VIEW_CORNER=$$corner $(OPENROAD) flow/views.tcl > $(LOG_DIR)/views_$$corner.log 2>&1 || \
 			{ tail -20 $(LOG_DIR)/views_$$corner.log; exit 1; }; \
 	done
+	for mode in func scan_shift; do \
+		VIEW_CORNER=slow VIEW_MODE=$$mode $(OPENROAD) flow/views.tcl > $(LOG_DIR)/views_$$mode.log 2>&1 || \
+			{ tail -20 $(LOG_DIR)/views_$$mode.log; exit 1; }; \
+	done
 	ls -l $(VIEWS_DIR)
 
 views: $(VIEWS_DIR)/herkimer_sm_fast.lib
+
+# The views read back: the Liberty and LEF under a small top level timed at
+# each corner, the SDC of both modes on the netlist and SPEF, and the GDS
+.PHONY: views-check
+VIEWS_CHECK_DIR := $(BUILD)/views_check
+views-check: views
+	@mkdir -p $(VIEWS_CHECK_DIR)
+	@for step in top sdc:func sdc:scan_shift; do \
+		log=$(LOG_DIR)/views_check_$${step#*:}.log; \
+		VIEWS_CHECK_STEP=$${step%%:*} VIEWS_CHECK_MODE=$${step#*:} VIEWS_CHECK_OUT=$(VIEWS_CHECK_DIR) \
+			$(OPENROAD) scripts/views_check.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+		! grep -E 'not found\.|no valid objects|\[ERROR' $$log || exit 1; \
+		grep '^VIEWS_CHECK' $$log; \
+	done
+	klayout -b -r scripts/views_gds.py -rd gds_file=$(VIEWS_DIR)/$(DESIGN).gds -rd lef_file=$(VIEWS_DIR)/$(DESIGN).lef \
+		-rd design=$(DESIGN) | tee $(LOG_DIR)/views_check_gds.log
 
 # Clock report per region at the slow corner
 clock-report: $(FINAL_DIR)/$(DESIGN).odb
@@ -228,14 +245,81 @@ clock-report: $(FINAL_DIR)/$(DESIGN).odb
 	if [ $$rc -ne 0 ] && [ $$rc -ne 3 ]; then tail -20 $(LOG_DIR)/clock_report.log; exit 1; fi
 	@cat $(REPORTS_DIR)/clock_report.txt
 
-# Full sign-off from a clean checkout: every result, the sign-off command,
-# then the project's own measurements
-signoff: gds views
+# Tools and libraries of the whole build, checked before hours of work. The
+# router's jemalloc is installed from Debian when make runs as root with apt.
+.PHONY: preflight
+preflight:
+	@missing=""; \
+	for tool in openroad yosys sta klayout signoff iverilog vvp verilator python3 sha256sum; do \
+		command -v $$tool > /dev/null || missing="$$missing $$tool"; \
+	done; \
+	yosys -p 'help read_slang' 2>&1 | grep -q 'read_slang \[' || missing="$$missing yosys-read_slang"; \
+	for file in $(FLOW_HOME)/Makefile $(FLOW_HOME)/util/def2stream.py $(FLOW_HOME)/util/generate_klayout_tech.py \
+		$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(RAM_LEFS) $(CELL_GDS) \
+		$(PLATFORM_DIR)/rcx_patterns.rules $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		$(PLATFORM_DIR)/liberty_suppressions.tcl $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib \
+		$(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib; do \
+		[ -f $$file ] || missing="$$missing $$file"; \
+	done; \
+	for corner in SS TT FF; do for vt in RVT LVT SLVT; do for group in AO INVBUF OA SEQ SIMPLE; do \
+		ls $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$${group}_$${vt}_$${corner}_nldm_2*.lib* > /dev/null 2>&1 || \
+			missing="$$missing asap7sc7p5t_$${group}_$${vt}_$${corner}.lib"; \
+	done; done; done; \
+	if [ -n "$$missing" ]; then echo "make signoff stops here, because these are missing:$$missing"; exit 1; fi
+	@if [ ! -f $(ROUTER_MALLOC) ] && [ "$$(id -u)" -eq 0 ] && command -v apt-get > /dev/null; then \
+		echo "Installing Debian's libjemalloc2 for the router"; \
+		apt-get update -qq && DEBIAN_FRONTEND=noninteractive apt-get install -y -qq libjemalloc2; \
+	fi
+	@[ -f $(ROUTER_MALLOC) ] || { echo "make signoff stops here: $(ROUTER_MALLOC) is missing, and the router preloads it; install Debian's libjemalloc2 as root (apt-get install -y libjemalloc2)"; exit 1; }
+	@echo "Every tool and library of make signoff is installed"
+
+# Full sign-off from a clean checkout: the tools first, then every result,
+# the sign-off command, and the project's own measurements
+signoff: preflight
+	$(MAKE) --no-print-directory gds views
 	signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) -j 4 | tee $(LOG_DIR)/signoff.log
 	$(MAKE) --no-print-directory clock-report CLOCK_SPEF=$(VIEWS_DIR)/herkimer_sm.spef
 	$(MAKE) --no-print-directory scan-shift
 	$(MAKE) --no-print-directory idle-power
 	$(MAKE) --no-print-directory slvt
+
+# The clock and idle-power report, written into doc/ from the measurements
+# that make signoff takes on the final database, with the clock report at
+# the typical corner, where sign-off reads the clock-pin transition. RUN
+# names the run in runs/.
+.PHONY: handoff-report handoff-report-fails
+handoff-report: views
+	@[ -n "$(RUN)" ] || { echo "name the run: make handoff-report RUN=<run in runs/>"; exit 1; }
+	@rc=0; CLOCK_CORNER=typical CLOCK_DB=$(FINAL_DIR)/$(DESIGN).odb CLOCK_SPEF=$(VIEWS_DIR)/herkimer_sm.spef \
+		CLOCK_OUT=$(REPORTS_DIR)/clock_report_typical.txt $(OPENROAD) scripts/clock_report.tcl \
+		> $(LOG_DIR)/clock_report_typical.log 2>&1 || rc=$$?; \
+	if [ $$rc -ne 0 ] && [ $$rc -ne 3 ]; then tail -20 $(LOG_DIR)/clock_report_typical.log; exit 1; fi
+	python3 scripts/clock_power_report.py --run $(RUN) --database $(FINAL_DIR)/$(DESIGN).odb \
+		--spef $(VIEWS_DIR)/herkimer_sm.spef --clock-slow $(REPORTS_DIR)/clock_report.txt \
+		--clock-typical $(REPORTS_DIR)/clock_report_typical.txt --idle-power $(LOG_DIR)/idle_power.log \
+		--slvt $(LOG_DIR)/slvt_share.log --out doc/clock_power_report.rst
+
+# The report written from the committed clock report of run route_3, which
+# stands in for both corners, and seen to fail on the same report without
+# one region's row, leaving its earlier output as it was
+HANDOFF_CASE := $(BUILD)/cases/handoff
+HANDOFF_ARGS := --run route_3 --clock-typical $(HANDOFF_CASE)/clock_report_typical.txt \
+	--idle-power tests/cases/idle_power_output.txt --slvt tests/cases/slvt_output.txt --out $(HANDOFF_CASE)/clock_power_report.rst
+handoff-report-fails:
+	@mkdir -p $(HANDOFF_CASE) $(LOG_DIR)
+	sed 's/^Clock report, slow corner/Clock report, typical corner/' runs/route_3_clock_report.txt \
+		> $(HANDOFF_CASE)/clock_report_typical.txt
+	sed -f tests/cases/clock_report_row_removed.sed runs/route_3_clock_report.txt > $(HANDOFF_CASE)/clock_report_row_removed.txt
+	python3 scripts/clock_power_report.py $(HANDOFF_ARGS) --clock-slow runs/route_3_clock_report.txt
+	cp $(HANDOFF_CASE)/clock_power_report.rst $(HANDOFF_CASE)/clock_power_report_intact.rst
+	@if python3 scripts/clock_power_report.py $(HANDOFF_ARGS) --clock-slow $(HANDOFF_CASE)/clock_report_row_removed.txt \
+		> $(LOG_DIR)/handoff_row_removed.log 2>&1; then \
+		echo "clock_power_report passed a clock report without region 2's row"; exit 1; \
+	fi
+	@grep '^CLOCK_POWER_REPORT FAIL .* 0 table rows for region 2' $(LOG_DIR)/handoff_row_removed.log
+	@cmp -s $(HANDOFF_CASE)/clock_power_report.rst $(HANDOFF_CASE)/clock_power_report_intact.rst || \
+		{ echo "clock_power_report changed its output on a failed run"; exit 1; }
+	@echo "clock_power_report fails on the clock report without region 2's row, as it must"
 
 # The clock report on the tree before repair, and the same report seen to
 # miss on weakened leaf buffers
@@ -327,10 +411,34 @@ function:
 	@grep -q "XCHECK unknown" build/xcheck/run.log
 	@echo "xcheck_reset fails on the unreset log count, as it must"
 
+# Reset runs with the synchroniser model that takes a changed input one edge late at random. The
+# RTL must pass them, and copies without the bridge's two extra acknowledge or request flops must fail.
+BRIDGE_RACE := $(BUILD)/bridge_race
+BRIDGE_FAULTS := bridge_ack_delay_removed bridge_request_delay_removed
+BRIDGE_TESTS := reset_core reset_fab reset_stage reset_all
+BRIDGE_SEEDS := 1 3 4
+
+$(BRIDGE_RACE)/%/run.log: FORCE
+	rm -rf $(@D) && mkdir -p $(@D) && cp -r rtl $(@D)/rtl && rm $(@D)/rtl/sync_cell.sv
+	if [ -f tests/cases/$*.patch ]; then patch -s -d $(@D) -p1 < tests/cases/$*.patch; fi
+	verilator --binary --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DHERKIMER_SYNC_RACE -j 4 \
+		-MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1" --top-module herkimer_tb -Itb --Mdir $(@D)/obj -o bench \
+		scripts/idle_power.v sim/sync_cell_race.sv $(@D)/rtl/pkg/herkimer_pkg.sv $(@D)/rtl/*.sv \
+		sim/fakeram7_128x64.sv sim/fakeram_256x64.sv model/herkimer_model_pkg.sv tb/herkimer_tb.sv > $(@D)/build.log 2>&1
+	for test in $(BRIDGE_TESTS); do for seed in $(BRIDGE_SEEDS); do \
+		$(@D)/obj/bench +test=$$test +seed=$$seed; done; done > $@ 2>&1 || true
+
+bridge-race-fails: $(BRIDGE_RACE)/unpatched/run.log $(BRIDGE_FAULTS:%=$(BRIDGE_RACE)/%/run.log)
+	@[ $$(grep -c '^BENCH PASS' $<) -eq $$(( $(words $(BRIDGE_TESTS)) * $(words $(BRIDGE_SEEDS)) )) ] || \
+		{ grep -m1 'BENCH FAIL' $<; exit 1; }
+	@for fault in $(BRIDGE_FAULTS); do grep -m1 '^BENCH FAIL' $(BRIDGE_RACE)/$$fault/run.log || \
+		{ echo "the reset runs passed with $$fault"; exit 1; }; done
+	@echo "the reset runs fail without either pair of the bridge's extra flops, as they must"
+
 early: $(REPORTS_DIR)/3_place_summary.txt
 	signoff run signoff/$(DESIGN).toml --early $(RESULTS_DIR)/3_place.odb --out build/signoff/early
 
-ci: function place early check check-fails clock-check scan-shift-place scan-shift-fails slvt-fails idle-power-fails
+ci: function bridge-race-fails place early check check-fails clock-check scan-shift-place scan-shift-fails slvt-fails idle-power-fails
 
 clean:
 	rm -rf $(BUILD)

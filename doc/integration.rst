@@ -2,95 +2,241 @@ Herkimer-SM integration notes
 =============================
 
 Herkimer-SM is delivered as one flat hard block, ``herkimer_sm``, and the
-ASIC places four of them, each serving 16 columns. The block is a
-rectangle 1.2 wide to 1 tall. Its size follows from the first synthesis
-(the specification, section Outline), and the estimate before that is
-about 219.5 x 182.9 um of core. Signals are routed on M1 to M7, M8 and M9
-carry the supply, and the supply pins are on M9.
+ASIC places four of them, each serving 16 columns. The die is
+278.478 x 232.470 um (64,738 um2), and the core inside it is
+276.318 x 230.310 um with a 1.08 um margin on every side. The outline was
+frozen with the RTL at the size of the first full synthesis (the
+specification, section Outline). Signals are routed on M1 to M7, M8 and M9
+carry the supply, and the supply pins are on M9. All coordinates below are
+in um from the southwest corner of the die, which is the origin of the LEF
+abstract.
+
+Figures from the layout come from the second route, run ``route_3``, and
+its sign-off, run ``signoff_4``. That database is not signed off (the
+README lists what it misses). The final run will replace every such
+figure, and the clock and power figures of that run are written by
+``make handoff-report`` into the Herkimer-SM clock and idle-power report.
 
 Clocks
 ------
 
-========= ========= =================== ======== ==============================
-Clock     Frequency Source              Pin side Notes
-========= ========= =================== ======== ==============================
-clk_core  1.06 GHz  chip PLL            west     reference clock, mid-height
-clk_fab   400 MHz   fabric              east     asynchronous to clk_core
-clk_stage 125 MHz   stage controller    west     asynchronous to clk_core
-========= ========= =================== ======== ==============================
+========= ========= =================== ======== ===================================
+Clock     Frequency Source              Pin side Pin position
+========= ========= =================== ======== ===================================
+clk_core  1.06 GHz  chip PLL            west     y = 115.235 to 117.235, mid-height
+clk_fab   400 MHz   fabric              east     within y = 45.104 to 187.360
+clk_stage 125 MHz   stage controller    west     within y = 45.104 to 187.360
+========= ========= =================== ======== ===================================
 
 The three clocks need no phase relation in functional operation. For scan
 shift the tester drives all three pins at 100 MHz, in phase, with
 ``scan_en`` and ``scan_mode`` at 1.
+
+The block's own clock trees start at its clock pins, so the parent only
+delivers each clock to its pin. The Liberty views carry the insertion of
+each tree as its clock-tree path, and the parent's timer must not add it a
+second time as source latency. The port budgets count from the mean clock
+arrival at the block's registers, and the registers behind the ports are
+held near that mean. At SS with extracted parasitics (run ``route_3``) the
+arrivals are:
+
+========= ================= ============= ===========================================
+Clock     Arrival at sinks  Mean arrival  Port registers from the mean
+========= ================= ============= ===========================================
+clk_core  406.2 to 568.2 ps 499.3 ps      35.9 ps (shot stream), 18.8 ps or less
+                                          (column ports), target 30 ps
+clk_fab   127.5 to 145.7 ps 134.8 ps      not measured apart
+clk_stage 69.5 to 71.3 ps   70.7 ps       not measured apart
+========= ================= ============= ===========================================
+
+The clk_core figures miss the specification's insertion target of 350 ps
+and will change with the final tree. The SRAM clock pins count among the
+sinks, so the clk_core figures at SS are estimates.
 
 Resets
 ------
 
 ``rst_core_n``, ``rst_fab_n`` and ``rst_stage_n`` are active low, assert
 asynchronously and are released inside the block through a synchroniser
-on their own clock. Each must be held low for at least 32 ns, and each can
-be used alone while the other domains keep working. Their effect is given
-in the Herkimer-SM interface, section Resets, and the derivation of the
-length in the specification, section Resets. With ``scan_mode`` at 1 the
-pins reach the flops directly, so the tester controls them.
+on their own clock. Each can be used alone while the other domains keep
+working, and no port of a domain takes a transfer while that domain is in
+reset.
+
+=========== ========= ============== ================================================
+Reset       Clock     Minimum length Effect
+=========== ========= ============== ================================================
+rst_core_n  clk_core  32 ns          clears the pipeline, columns, log, counters and
+                                     registers; the character table keeps its content
+rst_fab_n   clk_fab   32 ns          returns the AHB slave to idle
+rst_stage_n clk_stage 32 ns          clears the position-valid flag, so every column
+                                     stays blanked until a new position has crossed
+=========== ========= ============== ================================================
+
+The 32 ns cover the longest round trip that a reset must clear, 22.2 ns for
+``rst_fab_n``, and equal four clk_stage periods (the specification, section
+Resets). The exact behaviour at the ports is in the Herkimer-SM interface,
+section Resets. With ``scan_mode`` at 1 the pins reach the flops directly,
+so the tester controls them.
 
 Shot stream
 -----------
 
 The decompressor abuts the west edge and drives a 256-bit valid/ready
 stream of four shot records per word. The block takes one word per
-clk_core cycle as long as the four records of a word name four different
-columns, a word holds at most one overlap shot, the columns are evenly
-spread over the stream, and every column drains one shot in four cycles.
-A word that breaks the contract is still handled correctly, at one extra
-cycle for each extra record for one column. The exact terms are in the
+clk_core cycle as long as the stream keeps its contract:
+
+* the four records of a word name four different columns, and no other
+  record of the word names either column of an overlap shot's zone,
+* a word holds at most one overlap shot,
+* over any 64 consecutive words each column is named by at most 16
+  records, and no column is named in more than five consecutive words,
+* every column drains at least one shot in four cycles on average.
+
+The limit of five consecutive words comes from the queue memory, which
+has one port. Reads that refill a column's head buffer win over writes, and
+the column's five credits (its held shot and four staging entries) cover
+five words in a row for it. A stream that breaks the contract is still
+handled correctly, but costs cycles, for example one extra cycle for each
+extra record for one column in a word. The exact terms are in the
 Herkimer-SM interface, section Throughput and back-pressure.
 
 Pins
 ----
 
-The stream, the stage position, clk_core, clk_stage, their resets and the
-scan ports are on the west edge. The column ports of columns 0 to 7 are on
-the north edge and those of columns 8 to 15 on the south edge, 536 pins
-each. The AHB-Lite slave, clk_fab and ``rst_fab_n`` are on the east edge.
-Pins on the north and south edges are on M5 and those on the west and east
-edges on M4. The pin list by edge and the pitch are in the specification,
-section Pins, and the port budgets in its section Port budgets.
+============ ======================================== ===== ============ =============================
+Edge         Ports                                    Pins  Layers       Position
+============ ======================================== ===== ============ =============================
+west         clk_core, clk_stage, rst_core_n,         320   M4, M6       y = 45.104 to 187.360
+             rst_stage_n, shot_in_*, stage_pos_gray,                     (clk_core as above)
+             scan_en, scan_mode, scan_in, scan_out
+north        col_shot, col_valid, col_ready and       536   M5, M7       over the SRAM pair channels
+             col_blank of columns 0 to 7
+south        the same of columns 8 to 15              536   M5, M7       over the SRAM pair channels
+east         clk_fab, rst_fab_n, ahb_*                92    M4, M6       y = 45.104 to 187.360
+============ ======================================== ===== ============ =============================
+
+The pin placer is offered M4 and M6 on the west and east edges and M5 and
+M7 on the north and south edges, at least two tracks apart, and uses both
+layers of an edge. The LEF abstract of the final run gives each pin's
+layer and place.
+
+A column port has 67 pins (64 of ``col_shot`` and one each of
+``col_valid``, ``col_ready`` and ``col_blank``). The two columns of an SRAM
+pair share the channel between their SRAMs, so 134 pins lie over each
+channel:
+
+======= ================= ================= ===================
+Pair    North columns     South columns     x
+======= ================= ================= ===================
+0       0 and 1           8 and 9           18.300 to 52.886
+1       2 and 3           10 and 11         87.326 to 121.912
+2       4 and 5           12 and 13         156.352 to 190.938
+3       6 and 7           14 and 15         225.378 to 259.964
+======= ================= ================= ===================
+
+The column drivers of the parent should sit opposite their channel. The
+port budgets are in the specification, section Port budgets.
+
+Keep-out
+--------
+
+The keep-out for the column array's process and temperature monitor is
+the 25 x 25 um square from (99.107, 126.766) to (124.107, 151.766), centred
+40% across and 60% up the core. The block places no cell in it or in a
+5 um halo around it (94.107 to 129.107 by 121.766 to 156.766) and has no
+rows there. It draws no wire and no supply shape on M1 to M5 inside the
+square, where the floorplan sets routing obstructions.
+
+What crosses the keep-out is the block's own wiring above M5: signal wires
+on M6 and M7, which the crossbar's row buses may use there, and the supply
+straps on M6, M7, M8 and M9. The LEF
+abstract blocks every layer that the block uses over the whole block,
+apart from M1 to M5 over the keep-out, which it leaves open for the
+monitor. How the monitor's own signals and supply reach it is still open:
+the block offers no channel to it, and M6 to M9 are blocked above it.
 
 Supply
 ------
 
-The supply enters through bump pads over the block, 16 um square on a
-40 um pitch for each of VDD and VSS. VDD pad centres lie at
-(20 + 40i, 20 + 40j) um and VSS pad centres at (40 + 40i, 40 + 40j) um from
-the southwest corner of the core, wherever the whole pad falls inside the
-core. At the synthesised outline (275.6 x 229.8 um) that is 42 VDD and
-30 VSS pads. The block's VDD
-and VSS pins are its M9 straps. Sign-off models each pad by a row of feed
-points along every M9 strap of its rail under it, one strap width (1.6 um)
-apart over the 16 um overlap, because the pad lands on that whole length.
+The grid is made of these straps, each pair of one VDD and one VSS strap:
 
-The static drop limit is 3% per rail. The block is flat, so the whole 3%
-is its own. A parent that adds its own grid must share the limit out,
-because the drops add.
+====== ============ ======= ======================================================
+Layer  Width        Pitch   Use
+====== ============ ======= ======================================================
+M1, M2 0.018 um     0.54 um rails along the cell rows
+M5     0.12 um      5.4 um  straps over the cells; over each SRAM at 2.7 um, to
+                            meet its M4 supply pins
+M6     0.288 um     5.4 um  straps
+M7     0.544 um     10.8 um narrow straps that carry the via stacks from M6 to M8
+M8     1.6 um       10.8 um straps
+M9     1.6 um       10.8 um straps, the block's VDD and VSS pins
+====== ============ ======= ======================================================
+
+The supply comes in through bump pads over the block, 16 um square on a
+40 um pitch for each rail. VDD pad centres lie at (21.08 + 40i,
+21.08 + 40j) and VSS pad centres at (41.08 + 40i, 41.08 + 40j), 20 and
+40 um in from the core's corner, wherever the whole pad falls inside the
+core. That gives 42 VDD pads (i = 0 to 6, j = 0 to 5) and 30 VSS pads
+(i = 0 to 5, j = 0 to 4). Each pad lands on the M9 straps of its rail
+under it over the whole 16 um, and sign-off's IR check feeds each of them
+along that length (run ``ir_1``). The chip's bump map must put the pads
+there. The VSS pads stop 40 um from the west and south edges, where the
+VSS drop is highest.
+
+The static drop limit is 3% per rail. Sign-off measures it at the typical
+corner from the workload's power, and this level uses 1.85% on VDD and
+1.94% on VSS (run ``signoff_4``; 12.9 mV on VDD in run ``ir_1``). That is
+62% and 65% of the limit. The drop of the parent's grid, bumps and package
+adds to it, so the parent has 1.15% on VDD and 1.06% on VSS left if the
+3% is to hold at every cell. A parent that needs more must ask for a
+denser bump map over the block. The final run's IR figures will replace
+these.
 
 Power
 -----
 
-=============================================== =================
-Load                                            Estimate
-=============================================== =================
-16 queue SRAMs at 3.0 mW                        48 mW
-4 character tables at 2.0 mW                    8 mW
-standard cells at full load                     about 28 mW
-block at full load                              about 84 mW
-standard cells with all regions idle            at most 20% of
-                                                full load
-=============================================== =================
+=============================================== ================= ================
+Load                                            Figure            Source
+=============================================== ================= ================
+16 queue SRAMs at 3.0 mW each                   48 mW             estimate
+4 character tables at 2.0 mW each               8 mW              estimate
+block at TT, full-load window of the workload   193.5 mW          run ``signoff_4``
+standard cells with all regions idle            9.2% of full load run ``route_3``
+                                                at SS 100 C, 6.3%
+                                                at TT
+=============================================== ================= ================
 
-The standard-cell figure is an early estimate. The idle-power
-script replaces it with the figure from the workload run on the routed
-netlist, at SS and at the typical corner.
+The SRAM figures are the specification's estimates, which sign-off's
+power check takes for each SRAM instance, because the fakeram models are
+not real memories. The block's
+193.5 mW is more than twice the early estimate of about 84 mW in the
+specification (section IR budget), and the IR figures above rest on it.
+The idle ratio comes from the idle-power script on the routed netlist,
+and the final run's figure will stand in the Herkimer-SM clock and
+idle-power report.
+
+Scan
+----
+
+Flops are scan flops (SDFH) stitched by location into 18 chains. Every
+scan port is on the west edge, and each chain starts and ends near it.
+
+======== ========= ================ ===================================================
+Chain    Clock     Flops            Ports
+======== ========= ================ ===================================================
+0 to 15  clk_core  1,580 to 1,581   ``scan_in[0]`` to ``scan_in[15]``, ``scan_out[0]``
+                                    to ``scan_out[15]``, chain k on ``scan_in[k]``
+16       clk_fab   95               ``scan_in[16]``, ``scan_out[16]``
+17       clk_stage 22               ``scan_in[17]``, ``scan_out[17]``
+======== ========= ================ ===================================================
+
+The lengths are those of run ``route_3`` (``make scan-shift``), and the
+final run's scan shift simulation gives the final ones. No chain mixes
+clocks, so there are no lock-up latches. The SDFH cell has only an
+inverted output, so the data inverts at every flop: a bit comes out of a
+chain of odd length inverted. Synchroniser flops and the SRAMs are not
+scanned. ``scan_en`` and ``scan_mode`` must be held at 0 in functional
+operation.
 
 Timing modes
 ------------
@@ -112,34 +258,51 @@ between the clocks keep the functional bound of one clk_core period, with
 no hold check, because no chain crosses a clock.
 Use it for hold at FF and setup at SS on the shift paths.
 
-Both files expect the clock tree to be propagated once it is built. At the
-parent, the port budgets of the block stand for the paths outside it, and
-the parent's own timing replaces them.
+Both files take the reference register for the port budgets from the
+sign-off command's helper (``at_mean_arrival``), and expect the clock tree to be propagated
+once it is built. The hand-off SDC files below are the same constraints
+written out on the final layout, and need nothing else. At the parent, the
+port budgets of the block stand for the paths outside it, and the parent's
+own timing replaces them.
 
 Hand-off views
 --------------
 
-The Makefile builds every view from the routed block.
+``make views`` writes every view from the final database into
+``build/herkimer_sm/views/``, and ``make views-check`` reads them back.
 
-============ ==================================================================
-View         Content
-============ ==================================================================
-GDS          the routed block with the kit's cells, the fakeram cells left empty
-LEF          outline, pins, M9 supply pins and obstructions
-Liberty      one file per corner (SS and FF), each written in its own timing
-             session with SPEF loaded, so no two corners mix, in func mode
-netlist      the final Verilog netlist, scan chains included
-SPEF         the extracted parasitics of the routed block
-SDC          ``func`` and ``scan_shift``, as above
-============ ==================================================================
+============================== ===================================================================
+View                           Content
+============================== ===================================================================
+``herkimer_sm.gds``            the routed block with the kit's cells, the fakeram cells left empty
+``herkimer_sm.lef``            outline, pins, M9 supply pins, and obstructions over the whole block
+                               on every layer it uses, open on M1 to M5 over the keep-out
+``herkimer_sm_slow.lib``,      one Liberty file per corner (SS, TT and FF), each written in its own
+``herkimer_sm_typical.lib``,   timing session with the SPEF, in functional mode and without the
+``herkimer_sm_fast.lib``       SDC's port drivers, so that the parent's own drivers count once
+``herkimer_sm.v``              the final Verilog netlist without fill and taps, scan chains included
+``herkimer_sm.spef``           the extracted parasitics of the routed block, from the kit's one
+                               extraction corner
+``herkimer_sm_func.sdc``,      each mode as signed off, written out by the timer with the port
+``herkimer_sm_scan_shift.sdc`` drivers and loads, and each port budget tied to the clock pin of
+                               the register that lay nearest the mean arrival
+============================== ===================================================================
+
+The Liberty views hold functional mode only, so scan shift through the
+block is timed on the netlist and SPEF with the scan shift SDC. The read
+back instantiates the block from its LEF and Liberty files in a small top
+level and times it from the top ports at each corner, reads each SDC on
+the netlist and SPEF with nothing else loaded, and reads the GDS in
+KLayout against the LEF's outline. It has been run on a stand-in block,
+not yet on the final views.
 
 What is estimated
 -----------------
 
 The fakeram SRAM models are typical only (0.7 V, 25 C). Every figure that
 rests on them is an estimate: the SRAM access and setup times at SS and
-FF, which timing derates by 10% instead of 5%, and the SRAM power, which
-uses 3.0 mW per queue SRAM and 2.0 mW per character table. The fakeram
-cells have no layout, so the GDS holds them as empty cells, and real SRAMs
-must match their LEF. The outline and the bump count above are estimates
-until the first synthesis fixes the cell area.
+FF, which timing derates by 10% instead of 5%, the clock figures at SS
+that include the SRAM clock pins, and the SRAM power, which uses 3.0 mW
+per queue SRAM and 2.0 mW per character table. The fakeram cells have no
+layout, so the GDS holds them as empty cells, and real SRAMs must match
+their LEF.

@@ -9,6 +9,7 @@ set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
 read_db $results/5_2_route.odb
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
 # Trunk buffers named like their output nets would confuse the SPEF reader.
 foreach inst [$block getInsts] {
@@ -116,8 +117,9 @@ foreach inst [$block getInsts] {
     }
     if {$worst > 50} {
         puts [format "clock net %s: %.1f ps at the slow corner, driver %s" [$net getName] $worst $master]
-        if {$master ne "BUFx24_ASAP7_75t_L"} {
-            replace_cell [get_cells [$inst getName]] BUFx24_ASAP7_75t_L
+        regexp {_([A-Z]+)$} $master -> vt
+        if {$master ne "BUFx24_ASAP7_75t_$vt"} {
+            replace_cell [get_cells [$inst getName]] BUFx24_ASAP7_75t_$vt
         }
         lappend rerouted_clock_nets [$net getName]
     }
@@ -148,6 +150,7 @@ global_connect
 
 # Nets whose pins changed, moved or were resized lose their wiring.
 set destroyed 0
+set changed_insts {}
 foreach net [signal_nets $block] {
     set name [$net getName]
     if {[dict exists $signatures $name] && [dict get $signatures $name] eq [net_signature $net]
@@ -157,8 +160,66 @@ foreach net [signal_nets $block] {
         odb::dbWire_destroy $wire
         incr destroyed
     }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set name [$inst getName]
+        if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+            dict set changed_insts $name $inst
+        }
+    }
 }
 puts "wiring removed from $destroyed nets"
+
+# Neighbours of new and resized cells
+# Old wiring beside a new cell can leave an untouched pin next to it
+# without an access point, and the router then stops (DRT-1231). Every
+# net of a cell within two rows or 1 um of a new or resized cell loses its
+# wiring as well.
+set bucket_size [expr {10 * $dbu}]
+set buckets [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    for {set bx [expr {[$box xMin] / $bucket_size}]} {$bx <= [$box xMax] / $bucket_size} {incr bx} {
+        for {set by [expr {[$box yMin] / $bucket_size}]} {$by <= [$box yMax] / $bucket_size} {incr by} {
+            dict lappend buckets $bx,$by $inst
+        }
+    }
+}
+set margin_x $dbu
+set margin_y [expr {2 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+set neighbour_nets [dict create]
+dict for {name inst} $changed_insts {
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $margin_x}]
+    set x1 [expr {[$box xMax] + $margin_x}]
+    set y0 [expr {[$box yMin] - $margin_y}]
+    set y1 [expr {[$box yMax] + $margin_y}]
+    for {set bx [expr {$x0 / $bucket_size}]} {$bx <= $x1 / $bucket_size} {incr bx} {
+        for {set by [expr {$y0 / $bucket_size}]} {$by <= $y1 / $bucket_size} {incr by} {
+            if {![dict exists $buckets $bx,$by]} continue
+            foreach other [dict get $buckets $bx,$by] {
+                set other_box [$other getBBox]
+                if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1 ||
+                    [$other_box yMax] < $y0 || [$other_box yMin] > $y1} continue
+                foreach iterm [$other getITerms] {
+                    set net [$iterm getNet]
+                    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+                    dict set neighbour_nets [$net getName] $net
+                }
+            }
+        }
+    }
+}
+set neighbours 0
+dict for {name net} $neighbour_nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr neighbours
+    }
+}
+puts "wiring removed from $neighbours more nets beside [dict size $changed_insts] new or resized cells"
 
 global_route -end_incremental -congestion_report_file $reports/5_3_congestion.rpt
 

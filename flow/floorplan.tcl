@@ -48,20 +48,30 @@ set ram_width [microns [$queue_master getWidth]]
 set ram_height [microns [$queue_master getHeight]]
 set table_height [microns [$table_master getHeight]]
 set row_length [expr {8 * $ram_width + 4 * 14.0}]
-set min_height [expr {2 * $ram_height + 4 * $table_height + 10.0}]
+set min_height [expr {2 * $ram_height + 4 * $table_height + 3 * 0.48 + 10.0}]
 
+# The outline was frozen with the RTL at the size that the first full
+# synthesis gave (276.318 x 230.310 um, 64,738 um2 of die), so later
+# changes of cell area no longer move it. The sizing rule is kept for the
+# report.
 set core_area [expr {($cell_area + $macro_area) / 0.52}]
-set core_height [expr {sqrt($core_area / 1.2)}]
-set core_width [snap [expr {max(1.2 * $core_height, $row_length)}] 0.054]
-set core_height [snap [expr {max($core_area / $core_width, $min_height)}] 0.27]
+set sized_height [expr {sqrt($core_area / 1.2)}]
+set sized_width [snap [expr {max(1.2 * $sized_height, $row_length)}] 0.054]
+set sized_height [snap [expr {max($core_area / $sized_width, $min_height)}] 0.27]
+set core_width 276.318
+set core_height 230.310
+if {$core_width < $row_length || $core_height < $min_height} {
+    error "the frozen outline no longer holds the SRAM rows"
+}
 set margin 1.08
 set core_x0 $margin
 set core_y0 $margin
 set core_x1 [expr {$margin + $core_width}]
 set core_y1 [expr {$margin + $core_height}]
 
-puts [format "Floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um" \
-    $cell_area $macro_area $core_width $core_height]
+puts [format "Floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um (sizing rule %.3f x %.3f um, utilization %.1f%%)" \
+    $cell_area $macro_area $core_width $core_height $sized_width $sized_height \
+    [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 [expr {$core_x1 + $margin}] [expr {$core_y1 + $margin}]] \
@@ -124,11 +134,15 @@ if {[llength $tables] != 4} {
     error "expected 4 character tables, found [llength $tables]"
 }
 set tables [lsort -dictionary $tables]
+# The tables stand 0.48 um (ten M4 tracks) apart: abutted, the first
+# read-data pin at each table's foot left no room for its wire beside the
+# table below (run route_3). The rows' halo keeps cells out of the gaps.
 set table_x [expr {$core_x0 + [snap [expr {0.1 * $core_width}] 0.054]}]
-set stack_height [expr {4 * $table_height}]
+set table_gap 0.48
+set stack_height [expr {4 * $table_height + 3 * $table_gap}]
 set table_y [expr {floor(($core_y0 + ($core_height - $stack_height) / 2) / 0.048) * 0.048}]
 foreach name $tables lane {0 1 2 3} {
-    set y [expr {$table_y + (3 - $lane) * $table_height}]
+    set y [expr {$table_y + (3 - $lane) * ($table_height + $table_gap)}]
     place_macro -macro_name $name -location [list $table_x $y] -orientation R0 -exact
     [$block findInst $name] setPlacementStatus FIRM
 }

@@ -27,7 +27,13 @@ report_worst_slack -min
 report_tns
 
 # Repair against the routed estimate, then route what moved.
+# scan_mode is freed for the slew and fanout repair only, since repair
+# leaves a constant net unbuffered and sign-off still judges its slew. With
+# it free, timing repair would chase the reset bypass.
+unset_case_analysis [get_ports scan_mode]
+set_false_path -from [get_ports scan_mode]
 repair_design
+set_case_analysis 0 [get_ports scan_mode]
 repair_timing -setup -skip_last_gasp -repair_tns 100
 repair_timing -hold -hold_margin 8 -max_buffer_percent 40
 detailed_placement

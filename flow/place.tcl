@@ -114,7 +114,13 @@ foreach {clock count} {clk_core 16 clk_fab 1 clk_stage 1} {
 
 # Repair
 estimate_parasitics -placement
+# scan_mode is freed for the slew and fanout repair only, since repair
+# leaves a constant net unbuffered and sign-off still judges its slew. With
+# it free, timing repair would chase the reset bypass.
+unset_case_analysis [get_ports scan_mode]
+set_false_path -from [get_ports scan_mode]
 repair_design
+set_case_analysis 0 [get_ports scan_mode]
 repair_timing -setup -skip_last_gasp
 
 # Legalization

@@ -18,7 +18,13 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 
+# scan_mode is freed for the slew and fanout repair only, since repair
+# leaves a constant net unbuffered and sign-off still judges its slew. With
+# it free, timing repair would chase the reset bypass.
+unset_case_analysis [get_ports scan_mode]
+set_false_path -from [get_ports scan_mode]
 repair_design
+set_case_analysis 0 [get_ports scan_mode]
 repair_timing -setup -skip_last_gasp -repair_tns 100
 # The hold cells are barred with the other fractional-drive cells, but one
 # of them does the work of several buffers on the scan chains' short hops.

@@ -1,4 +1,4 @@
-# Clock report at the slow corner, per clock region
+# Clock report per clock region, at the slow corner or the typical one
 #
 # Measures what the sign-off command does not: insertion delay at every
 # flop and SRAM clock pin, skew across all regions and within each,
@@ -9,10 +9,35 @@
 # Environment: CLOCK_DB (database), CLOCK_SPEF (a SPEF, or "extract" to
 # extract here; without it the placement estimate is used and the report
 # says so), CLOCK_OUT (report
-# file). Exits 3 when a target is missed, and with a Tcl error when a figure
-# cannot be measured.
+# file), CLOCK_CORNER (slow, the default, or typical, where sign-off reads
+# the clock-pin transition). Exits 3 when a target is missed, and with a Tcl
+# error when a figure cannot be measured.
 
-source $::env(FLOW_DIR)/setup.tcl
+set corner [expr {[info exists ::env(CLOCK_CORNER)] && $::env(CLOCK_CORNER) ne "" ? $::env(CLOCK_CORNER) : "slow"}]
+if {$corner eq "slow"} {
+    source $::env(FLOW_DIR)/setup.tcl
+} elseif {$corner eq "typical"} {
+    set platform $::env(PLATFORM_DIR)
+    source $platform/liberty_suppressions.tcl
+    read_lef $platform/lef/asap7_tech_1x_201209.lef
+    foreach vt {R L SL} {
+        read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+    }
+    foreach ram {fakeram7_128x64 fakeram_256x64} {
+        read_lef $platform/lef/$ram.lef
+    }
+    foreach vt {RVT LVT SLVT} {
+        foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120} {
+            read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_TT_nldm_${date}.lib*]
+        }
+    }
+    foreach ram {fakeram7_128x64 fakeram_256x64} {
+        read_liberty $platform/lib/NLDM/$ram.lib
+    }
+    set_thread_count 8
+} else {
+    error "CLOCK_CORNER is $corner, not slow or typical"
+}
 read_db $::env(CLOCK_DB)
 read_sdc $::env(PROJECT_DIR)/constraints/func.sdc
 source $::env(FLOW_DIR)/rules.tcl
@@ -176,7 +201,7 @@ proc stats {values} {
     return [list $n [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [expr {$sum / $n}]]
 }
 
-line "Clock report, slow corner, [clock format [clock seconds] -gmt 1 -format {%Y-%m-%d %H:%M UTC}]"
+line "Clock report, $corner corner, [clock format [clock seconds] -gmt 1 -format {%Y-%m-%d %H:%M UTC}]"
 line "Database: $::env(CLOCK_DB)"
 line "Parasitics: $parasitics"
 line ""

@@ -1,0 +1,2 @@
+# Clock report without the table row of region 2
+/^2 /d

@@ -19,13 +19,13 @@ set dbu [$block getDbUnitsPerMicron]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 
-# Tree style. With CTS_HUB_TREES set, the trunk keeps its own buffers,
-# stages are 60 um apart, the tree builder works only below the hub and
-# every clock cell is SLVT (run cts_2). Without it the builder takes the
-# whole clk_core net and balances it, as in the route of record.
-set hub_trees [expr {[info exists ::env(CTS_HUB_TREES)] && [string is true -strict $::env(CTS_HUB_TREES)]}]
-set clock_vt [expr {$hub_trees ? "SL" : "L"}]
-set stage_length [expr {$hub_trees ? 60 : 80}]
+# Tree style
+# The trunk keeps its own buffers with a stage every 60 um, the tree
+# builder works only below the hub, and every clock cell is SLVT (run
+# cts_2). The common region's gated branches are then brought to the
+# regions' mean arrival by their tap points (flow/clock_balance.tcl).
+set clock_vt SL
+set stage_length 60
 
 # The hub
 # The keep-out is the only M1 obstruction. The hub lies 3 um east of its
@@ -81,6 +81,34 @@ foreach entry [lsort -integer -index 0 $gates] {
     $enable_register setPlacementStatus PLACED
     dict set region_gate $region $gate
 }
+
+# Each fine-grained gate goes to the centroid of its registers, so that
+# its branch has no stem.
+set regional_gate_list [lmap entry $gates {lindex $entry 1}]
+set centred 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]] || [lsearch -exact $regional_gate_list $inst] >= 0} continue
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [[$iterm getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+        incr count
+    }
+    if {!$count} continue
+    # A gate over a large branch drives its tree's root itself, so it gets
+    # the strongest drive.
+    if {$count > 150} {
+        $inst swapMaster [$db findMaster ICGx8DC_ASAP7_75t_$clock_vt]
+    }
+    $inst setLocation [expr {(($sum_x / $count) / $site_width) * $site_width}] \
+        [expr {(($sum_y / $count) / $row_height) * $row_height}]
+    incr centred
+}
+puts "Fine-grained gates placed at their registers' centroid: $centred"
 detailed_placement
 foreach entry $gates {
     [lindex $entry 1] setPlacementStatus FIRM
@@ -154,7 +182,10 @@ if {[llength [$region_net getITerms]] != 5} {
     error "the regional gates are not all on clk_core"
 }
 detailed_placement
-create_ndr -name clk_trunk -spacing {M4:M7 *2} -width {M4:M7 *2}
+# The trunk's rule doubles the width only. A doubled spacing was judged
+# again against the rails whenever the router read a routed database back
+# (run route_eco_1).
+create_ndr -name clk_trunk -width {M4:M7 *2}
 foreach net [concat $trunk_nets [list $common_net]] {
     [[driver_of $net] getInst] setPlacementStatus FIRM
 }
@@ -171,20 +202,19 @@ puts "Trunk: $stages buffers over [expr {double($length) / $dbu}] um and two at 
 set_wire_rc -clock -layer M5
 set cluster_size [expr {[info exists ::env(CTS_CLUSTER)] ? $::env(CTS_CLUSTER) : 16}]
 set cluster_diameter [expr {[info exists ::env(CTS_DIAMETER)] ? $::env(CTS_DIAMETER) : 40}]
-set tree_args {}
-if {$hub_trees} {
-    set tree_nets [list [$common_net getName]]
-    foreach inst [$block getInsts] {
-        if {[string match ICG* [[$inst getMaster] getName]]} {
-            lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
-        }
+set tree_nets [list [$common_net getName]]
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
     }
-    foreach clock_port {clk_fab clk_stage} {
-        lappend tree_nets [[[$block findBTerm $clock_port] getNet] getName]
-    }
-    # The tree builder splits this at blanks, so it gets a plain string.
-    set tree_args [list -clk_nets [join $tree_nets " "]]
 }
+foreach clock_port {clk_fab clk_stage} {
+    lappend tree_nets [[[$block findBTerm $clock_port] getNet] getName]
+}
+# The tree builder's own rule on its root nets (double spacing) is left
+# off for the same reason as the trunk's spacing. The net list is split at
+# blanks, so it goes as a plain string.
+set tree_args [list -clk_nets [join $tree_nets " "] -apply_ndr none]
 clock_tree_synthesis {*}$tree_args \
     -buf_list [list BUFx4_ASAP7_75t_$clock_vt BUFx8_ASAP7_75t_$clock_vt BUFx12f_ASAP7_75t_$clock_vt] \
     -root_buf BUFx16f_ASAP7_75t_$clock_vt \
@@ -253,7 +283,8 @@ global_connect
 # Sink transitions
 # The balancer's delay buffers, some leaves and some fine-grained gates
 # drive more than their size allows. Each whose loads see over 38 ps is
-# upsized, for up to four rounds.
+# upsized, for up to four rounds, before and after the common region's
+# branches are balanced.
 set_propagated_clock [all_clocks]
 set next_size {}
 foreach {from to} {
@@ -263,70 +294,78 @@ foreach {from to} {
 } {
     dict set next_size ${from}_ASAP7_75t_$clock_vt ${to}_ASAP7_75t_$clock_vt
 }
-set resized_names [expr {$hub_trees ? {^(clkbuf|delaybuf)} : {^(clkbuf|delaybuf|clk_core_)}}]
-for {set round 0} {$round < 4} {incr round} {
-    estimate_parasitics -placement
-    set upsized 0
-    foreach inst [$block getInsts] {
-        set master [[$inst getMaster] getName]
-        if {![dict exists $next_size $master]} continue
-        set output [$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]]
-        set net [$output getNet]
-        if {$net eq "NULL" || !([string match ICG* $master] || [regexp $resized_names [$inst getName]])} continue
-        set worst 0.0
-        foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal]} {
-                set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-                set worst [expr {max($worst, [get_property $pin slew_max])}]
+set resized_names {^(clkbuf|delaybuf)}
+proc repair_clock_transitions {} {
+    global block db next_size clock_vt site_width row_height resized_names
+    for {set round 0} {$round < 4} {incr round} {
+        estimate_parasitics -placement
+        set upsized 0
+        foreach inst [$block getInsts] {
+            set master [[$inst getMaster] getName]
+            if {![dict exists $next_size $master]} continue
+            set output [$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]]
+            set net [$output getNet]
+            if {$net eq "NULL" || !([string match ICG* $master] || [regexp $resized_names [$inst getName]])} continue
+            set worst 0.0
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal]} {
+                    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+                    set worst [expr {max($worst, [get_property $pin slew_max])}]
+                }
             }
-        }
-        if {$worst <= 38.0} continue
-        if {[dict get $next_size $master] ne $master} {
-            $inst swapMaster [$db findMaster [dict get $next_size $master]]
-            incr upsized
-            continue
-        }
+            if {$worst <= 38.0} continue
+            if {[dict get $next_size $master] ne $master} {
+                $inst swapMaster [$db findMaster [dict get $next_size $master]]
+                incr upsized
+                continue
+            }
 
-        # At the largest size the wire itself is too long: the far half of the
-        # loads moves to a sibling buffer fed beside this one.
-        lassign [$inst getLocation] x0 y0
-        set loads {}
-        foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal]} {
-                lassign [[$iterm getInst] getLocation] x y
-                lappend loads [list [expr {abs($x - $x0) + abs($y - $y0)}] $x $y $iterm]
+            # At the largest size the wire itself is too long: the far half of the
+            # loads moves to a sibling buffer fed beside this one.
+            lassign [$inst getLocation] x0 y0
+            set loads {}
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal]} {
+                    lassign [[$iterm getInst] getLocation] x y
+                    lappend loads [list [expr {abs($x - $x0) + abs($y - $y0)}] $x $y $iterm]
+                }
             }
+            set far [lrange [lsort -integer -decreasing -index 0 $loads] 0 [expr {[llength $loads] / 2 - 1}]]
+            if {![llength $far]} continue
+            set sibling [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_$clock_vt] clkbuf_split_[incr ::split_buffers]]
+            set sibling_net [odb::dbNet_create $block clk_split_$::split_buffers]
+            $sibling_net setSigType CLOCK
+            # A gate's sibling hangs behind the gate, one stage deeper.
+            if {[string match ICG* $master]} {
+                set feed_net $net
+            } else {
+                set feed_net [[lindex [input_pins $inst] 0] getNet]
+            }
+            [$sibling findITerm A] connect $feed_net
+            [$sibling findITerm Y] connect $sibling_net
+            set sum_x 0
+            set sum_y 0
+            foreach load $far {
+                [lindex $load 3] connect $sibling_net
+                incr sum_x [lindex $load 1]
+                incr sum_y [lindex $load 2]
+            }
+            set count [llength $far]
+            $sibling setLocation [expr {(($sum_x / $count) / $site_width) * $site_width}] \
+                [expr {(($sum_y / $count) / $row_height) * $row_height}]
+            $sibling setPlacementStatus PLACED
+            incr upsized
         }
-        set far [lrange [lsort -integer -decreasing -index 0 $loads] 0 [expr {[llength $loads] / 2 - 1}]]
-        if {![llength $far]} continue
-        set sibling [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_$clock_vt] clkbuf_split_[incr ::split_buffers]]
-        set sibling_net [odb::dbNet_create $block clk_split_$::split_buffers]
-        $sibling_net setSigType CLOCK
-        # A gate's sibling hangs behind the gate, one stage deeper.
-        if {[string match ICG* $master]} {
-            set feed_net $net
-        } else {
-            set feed_net [[lindex [input_pins $inst] 0] getNet]
-        }
-        [$sibling findITerm A] connect $feed_net
-        [$sibling findITerm Y] connect $sibling_net
-        set sum_x 0
-        set sum_y 0
-        foreach load $far {
-            [lindex $load 3] connect $sibling_net
-            incr sum_x [lindex $load 1]
-            incr sum_y [lindex $load 2]
-        }
-        set count [llength $far]
-        $sibling setLocation [expr {(($sum_x / $count) / $site_width) * $site_width}] \
-            [expr {(($sum_y / $count) / $row_height) * $row_height}]
-        $sibling setPlacementStatus PLACED
-        incr upsized
+        puts "Clock drivers upsized or split in round $round: $upsized"
+        if {!$upsized} break
+        detailed_placement
     }
-    puts "Clock drivers upsized or split in round $round: $upsized"
-    if {!$upsized} break
-    detailed_placement
 }
+repair_clock_transitions
+
+# Common region's branches, then the transitions once more
+source $::env(FLOW_DIR)/clock_balance.tcl
+repair_clock_transitions
 detailed_placement
 
 set ::clock_tree_built 1

@@ -1,0 +1,181 @@
+# Common region's gated branches, brought to the regions' mean arrival
+#
+# Sourced by cts.tcl once every tree is built. A fine-grained gate's
+# branch below it takes from 40 ps (a few registers on the gate itself) to
+# over 150 ps (a tree of several hundred registers), while the common tree
+# above the gates is balanced to the gates' clock pins. Each gate whose
+# registers arrive away from the regions' mean therefore takes its clock
+# from another net of the clock network: a net nearer the hub for a late
+# branch, always along the gate's own path through the tree, and the
+# result is measured again after each round.
+
+set balance_tolerance 8.0
+set balance_rounds [expr {[info exists ::env(CTS_BALANCE_ROUNDS)] ? $::env(CTS_BALANCE_ROUNDS) : 6}]
+
+proc gate_output_net {gate} {
+    return [[$gate findITerm GCLK] getNet]
+}
+
+# Registers and SRAMs below a clock net, through repeaters and gates
+proc clock_sinks {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[is_repeater $inst]} {
+            set out [[lindex [output_pins $inst] 0] getNet]
+            if {$out ne "NULL"} {
+                lappend pins {*}[clock_sinks $out]
+            }
+        } elseif {[string match ICG* $master]} {
+            if {[[$iterm getMTerm] getName] eq "CLK"} {
+                lappend pins {*}[clock_sinks [gate_output_net $inst]]
+            }
+        } elseif {[is_register $inst] || [string match fakeram* $master]} {
+            lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+    return $pins
+}
+
+proc pin_arrival {name} {
+    set value [get_property [get_pins $name] arrival_max_rise]
+    if {![string is double -strict $value]} {
+        error "no clock arrival at $name"
+    }
+    return $value
+}
+
+proc mean_arrival {pins} {
+    set sum 0.0
+    foreach pin $pins {
+        set sum [expr {$sum + [pin_arrival $pin]}]
+    }
+    return [expr {$sum / [llength $pins]}]
+}
+
+# Target: the mean arrival at the regions' registers and SRAMs
+set region_sinks {}
+foreach entry [dict values $region_gate] {
+    lappend region_sinks {*}[clock_sinks [gate_output_net $entry]]
+}
+
+# The fine-grained gates of the common region, and the nets that may feed
+# them: the trunk, the hub's common net and every net of the common tree
+# above the gates.
+set regional_gates [dict values $region_gate]
+set fine_gates {}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]] && [lsearch -exact $regional_gates $inst] < 0} {
+        lappend fine_gates $inst
+    }
+}
+proc common_tree_nets {net} {
+    set nets [list $net]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [is_repeater [$iterm getInst]]} {
+            set out [[lindex [output_pins [$iterm getInst]] 0] getNet]
+            if {$out ne "NULL"} {
+                lappend nets {*}[common_tree_nets $out]
+            }
+        }
+    }
+    return $nets
+}
+set feed_nets [concat [lrange $trunk_nets 0 end-1] [common_tree_nets $common_net]]
+set common_gates {}
+foreach gate $fine_gates {
+    if {[lsearch -exact $feed_nets [[$gate findITerm CLK] getNet]] >= 0} {
+        lappend common_gates $gate
+    }
+}
+puts "Balancing [llength $common_gates] fine-grained gates of the common region over [llength $feed_nets] nets"
+
+# The ancestors of a gate's clock net: the nets ahead of it through the
+# common tree's buffers and the trunk, nearest first
+proc clock_ancestors {net} {
+    set nets {}
+    while {[set driver [driver_of $net]] ne ""} {
+        set inst [$driver getInst]
+        if {![is_repeater $inst]} break
+        set net [[lindex [input_pins $inst] 0] getNet]
+        lappend nets $net
+    }
+    return $nets
+}
+
+# A late branch moves up its own path toward the hub, one net a round,
+# while the driver's output arrival plus an Elmore estimate of the new
+# stem (M5) comes nearer the arrival it needs than the present one. Early
+# branches stay where they are, so every step goes one way and the rounds
+# end. Moving early branches back down as well made the others later
+# (run cts_3).
+set wire_ps_per_um2 1.9e-3
+set origin [dict create]
+foreach gate $common_gates {
+    dict set origin [$gate getName] [concat [list [[$gate findITerm CLK] getNet]] \
+        [clock_ancestors [[$gate findITerm CLK] getNet]]]
+}
+for {set round 0} {$round < $balance_rounds} {incr round} {
+    estimate_parasitics -placement
+    set target [mean_arrival $region_sinks]
+    set moved 0
+    set worst 0.0
+    foreach gate $common_gates {
+        set sinks [clock_sinks [gate_output_net $gate]]
+        if {![llength $sinks]} continue
+        set gate_arrival [pin_arrival "[$gate getName]/CLK"]
+        set error [expr {[mean_arrival $sinks] - $target}]
+        set worst [expr {max($worst, abs($error))}]
+        if {abs($error) <= $balance_tolerance} continue
+
+        set path [dict get $origin [$gate getName]]
+        set current [[$gate findITerm CLK] getNet]
+        set index [lsearch -exact $path $current]
+        lassign [$gate getLocation] gx gy
+        if {$error < 0} continue
+
+        # One net up the path per round, unless that overshoots the wanted
+        # arrival by more than the tolerance
+        set wanted [expr {$gate_arrival - $error}]
+        set best $current
+        if {$index + 1 < [llength $path]} {
+            set net [lindex $path [expr {$index + 1}]]
+            set driver [driver_of $net]
+            if {$driver ne ""} {
+                set driver_inst [$driver getInst]
+                lassign [$driver_inst getLocation] dx dy
+                set distance [expr {double(abs($dx - $gx) + abs($dy - $gy)) / $dbu}]
+                set estimate [expr {[pin_arrival "[$driver_inst getName]/[[$driver getMTerm] getName]"] \
+                    + $wire_ps_per_um2 * $distance * $distance}]
+                if {abs($estimate - $wanted) < $error} {
+                    set best $net
+                }
+            }
+        }
+        if {$best ne $current} {
+            [$gate findITerm CLK] connect $best
+            incr moved
+        }
+    }
+    puts [format "Balance round %d: target %.1f ps, worst branch %.1f ps off, %d gates moved" \
+        $round $target $worst $moved]
+    if {!$moved} break
+}
+
+# Buffers left without loads
+set removed 1
+while {$removed} {
+    set removed 0
+    foreach inst [$block getInsts] {
+        if {![is_repeater $inst] || ![regexp {^(clkbuf|delaybuf)} [$inst getName]]} continue
+        set out [[lindex [output_pins $inst] 0] getNet]
+        if {$out ne "NULL" && [llength [$out getITerms]] > 1} continue
+        odb::dbInst_destroy $inst
+        if {$out ne "NULL"} {
+            odb::dbNet_destroy $out
+        }
+        incr removed
+    }
+}

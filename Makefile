@@ -442,3 +442,15 @@ ci: function bridge-race-fails place early check check-fails clock-check scan-sh
 
 clean:
 	rm -rf $(BUILD)
+
+# README picture of a placed or routed database after the clock tree: cells
+# by clock region, SRAMs, the keep-out and the clk_core trunk
+.PHONY: region-picture
+DB ?= $(FINAL_DIR)/$(DESIGN).odb
+OUT ?= doc/images/routed.png
+region-picture: $(DB)
+	@mkdir -p $(REPORTS_DIR) $(LOG_DIR) $(dir $(OUT))
+	PICTURE_DB=$(DB) PICTURE_OUT=$(REPORTS_DIR)/region_picture.txt $(OPENROAD) scripts/region_picture.tcl \
+		> $(LOG_DIR)/region_picture.log 2>&1 || { tail -20 $(LOG_DIR)/region_picture.log; exit 1; }
+	klayout -z -nc -rx -r scripts/region_picture.py -rd boxes_file=$(REPORTS_DIR)/region_picture.txt \
+		-rd image_file=$(OUT)

@@ -5,8 +5,12 @@ set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
 read_db $results/4_2_repair.odb
 set ::clock_tree_built 1
-read_sdc $::env(PROJECT_DIR)/constraints/func.sdc
+# The port budgets refer to the register nearest the mean clock arrival,
+# which is chosen when the SDC is read, so the tree gets its wire estimate
+# first. Read before it, the choice fell on a register 20 ps past the mean.
 source $::env(FLOW_DIR)/rules.tcl
+estimate_parasitics -placement
+read_sdc $::env(PROJECT_DIR)/constraints/func.sdc
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
 

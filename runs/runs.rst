@@ -25,6 +25,8 @@ cts_2               repair       -42.1     -5,679     11.6         n/a        n/
 route_3             routed       n/a       n/a        n/a          n/a        3     n/a               route_3.rst
 signoff_4           routed       -45.5     -1,354     -12.0        n/a        3     148,733           signoff_4.rst
 route_eco_1         route repair n/a       n/a        n/a          n/a        571   n/a               route_eco_1.rst
+place_3             placement    -2.8       -48        19.5         none       n/a   136,277           place_3.rst
+cts_3               clock tree   n/a        n/a        n/a          n/a        n/a   n/a               cts_3.rst
 =================== ============ ========= ========== ============ ========== ===== ================= ========
 
 Runs ``place_1`` and ``place_2`` reached placement only, so no DRC count

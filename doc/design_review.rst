@@ -208,8 +208,14 @@ interface. Each row's test or run is where its fix is shown.
        domain, and the synchronised reset state of the other domain
        overrides it there, so a reset is always seen before the toggle
        change it caused.
-     - ``test=reset_fab``, ``test=reset_core``, ``test=reset_all +seed=7``.
-       These runs have equal synchroniser delays and cannot show the race
-       itself. The control unit's own testbench, which is not part of the
-       project, forced the two synchronisers one edge apart and failed with
-       either extra flop removed.
+     - ``test=reset_fab``, ``test=reset_core``, ``test=reset_all +seed=7``,
+       and ``make bridge-race-fails`` (in CI): the reset runs repeated with
+       a synchroniser model that resolves a changed input one edge late at
+       random (``sim/sync_cell_race.sv``, define ``HERKIMER_SYNC_RACE``).
+       They pass on the RTL, and the bench fails with either pair of extra
+       flops removed (``tests/cases/bridge_*_delay_removed.patch``): an
+       OKAY sooner than the bridge can return without the acknowledge
+       flops, and a LOG_POP that the master never made without the request
+       flops. Since the slave now sees rst_core_n through its own
+       synchroniser, the acknowledge flops are caught by the round-trip
+       bound rather than by the race itself.

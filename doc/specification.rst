@@ -23,7 +23,7 @@ named here is the specification's.
 
 The design is one flat level, ``herkimer_sm``. We keep it flat because the
 clock targets span the whole block and are easiest to hold with one tree,
-and because about 50,000 cells and 20 macros fit one flat run. There is no
+and because about 150,000 cells and 20 macros still fit one flat run. There is no
 hardened partition, so there is no flat-timing merge across levels.
 
 Size
@@ -32,10 +32,14 @@ Size
 ``COLUMNS`` is 16. The requirements accept 12 to 20 columns at the same
 per-column rate, and the number moves the size more than anything else.
 The first synthesis gave 136,091 cells at 16 columns, about three times the
-planned 50,000, because each column holds about 1,060 flops of record
-storage. 12 columns would give about 110,000 cells, still twice the plan,
-and could sustain only three shots in per cycle at one shot per column in
-four cycles, below the specification's rate of four. We therefore keep 16.
+50,000 first planned, because each column holds about 1,060 flops of record
+storage. 12 columns would give about 110,000 cells and could sustain only
+three shots in per cycle at one shot per column in four cycles, below the
+specification's rate of four. We therefore keep 16, and the plan is
+corrected to about 150,000 placed cells, with a ceiling of twice that
+(300,000). The outline was frozen with the RTL at 52% starting
+utilization of the first synthesis, 1.2:1, which gives a die of 64,738 um2
+against the limit of 64,800 um2, and it does not grow to ease routing.
 The count, the estimate and the choice are recorded in runs/ (first
 synthesis). Every unit and memory is at full size from that first
 synthesis. There is one

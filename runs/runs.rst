@@ -4,30 +4,34 @@ Runs
 Every run that decided something, in order. Slack is at SS with OCV and
 uncertainty, on ideal clocks before the clock tree and on propagated clocks
 after it. Hold is at SS before the tree and at FF after it. Area is
-standard-cell area without macros.
+standard-cell area without macros. Cells counts every standard cell of
+the database, taps included, from run ``place_3`` on, and the flow's own
+count before. The databases of the earlier runs were built on another
+machine and are not kept, so their area is not given.
 
-=================== ============ ========= ========== ============ ========== ===== ================= ========
-Run                 Stage        WNS (ps)  TNS (ps)   Hold (ps)    Overflow   DRC   Cells             Record
-=================== ============ ========= ========== ============ ========== ===== ================= ========
-first_synthesis     synthesis    n/a       n/a        n/a          n/a        n/a   136,091           first_synthesis.rst
-place_1             placement    -262      -93,554    20.0         none       n/a   136,869           place_1.rst
-place_2             placement    -3.1      -35        19.8         none       n/a   138,999           place_2.rst
-cts_1               clock tree   -122      n/a        -84          n/a        n/a   n/a               cts_1.rst
-route_1             repair       -2.1      -14        11.1         n/a        n/a   n/a               route_1.rst
-route_1             global route -0.24     -0.24      8.0          none       n/a   n/a               route_1.rst
-route_1             routed       -29.5     -3,280     -4.6         n/a        4,827 148,621           signoff_1.rst
-eco_1               repair       -5.9      -59        5.1          n/a        n/a   n/a               eco_1.rst
-route_2             routed       n/a       n/a        n/a          n/a        n/a   n/a               route_2.rst
-signoff_3           routed       -29.5     -3,280     -4.6         n/a        4,827 148,621           signoff_2.rst
-ir_1                IR drop      n/a       n/a        n/a          n/a        n/a   n/a               ir_1.rst
-cts_2               clock tree   -91.0     n/a        -90.3        n/a        n/a   n/a               cts_2.rst
-cts_2               repair       -42.1     -5,679     11.6         n/a        n/a   n/a               cts_2.rst
-route_3             routed       n/a       n/a        n/a          n/a        3     n/a               route_3.rst
-signoff_4           routed       -45.5     -1,354     -12.0        n/a        3     148,733           signoff_4.rst
-route_eco_1         route repair n/a       n/a        n/a          n/a        571   n/a               route_eco_1.rst
-place_3             placement    -2.8       -48        19.5         none       n/a   136,277           place_3.rst
-cts_3               clock tree   n/a        n/a        n/a          n/a        n/a   n/a               cts_3.rst
-=================== ============ ========= ========== ============ ========== ===== ================= ========
+=================== ============ ========= ========== ============ ========== ===== ================= =========== ========
+Run                 Stage        WNS (ps)  TNS (ps)   Hold (ps)    Overflow   DRC   Cells             Area (um2)  Record
+=================== ============ ========= ========== ============ ========== ===== ================= =========== ========
+first_synthesis     synthesis    n/a       n/a        n/a          n/a        n/a   136,091           n/a         first_synthesis.rst
+place_1             placement    -262      -93,554    20.0         none       n/a   136,869           n/a         place_1.rst
+place_2             placement    -3.1      -35        19.8         none       n/a   138,999           n/a         place_2.rst
+cts_1               clock tree   -122      n/a        -84          n/a        n/a   n/a               n/a         cts_1.rst
+route_1             repair       -2.1      -14        11.1         n/a        n/a   n/a               n/a         route_1.rst
+route_1             global route -0.24     -0.24      8.0          none       n/a   n/a               n/a         route_1.rst
+route_1             routed       -29.5     -3,280     -4.6         n/a        4,827 148,621           n/a         signoff_1.rst
+eco_1               repair       -5.9      -59        5.1          n/a        n/a   n/a               n/a         eco_1.rst
+route_2             routed       n/a       n/a        n/a          n/a        n/a   n/a               n/a         route_2.rst
+signoff_3           routed       -29.5     -3,280     -4.6         n/a        4,827 148,621           n/a         signoff_2.rst
+ir_1                IR drop      n/a       n/a        n/a          n/a        n/a   n/a               n/a         ir_1.rst
+cts_2               clock tree   -91.0     n/a        -90.3        n/a        n/a   n/a               n/a         cts_2.rst
+cts_2               repair       -42.1     -5,679     11.6         n/a        n/a   n/a               n/a         cts_2.rst
+route_3             routed       n/a       n/a        n/a          n/a        3     n/a               n/a         route_3.rst
+signoff_4           routed       -45.5     -1,354     -12.0        n/a        3     148,733           n/a         signoff_4.rst
+route_eco_1         route repair n/a       n/a        n/a          n/a        571   n/a               n/a         route_eco_1.rst
+place_3             placement    -2.8      -48        19.5         none       n/a   144,205           20,626      place_3.rst
+cts_3               clock tree   n/a       n/a        n/a          n/a        n/a   147,019           21,240      cts_3.rst
+route_4             repair       -17.8     -621       10.1         n/a        n/a   152,104           21,771      route_4.rst
+=================== ============ ========= ========== ============ ========== ===== ================= =========== ========
 
 Runs ``place_1`` and ``place_2`` reached placement only, so no DRC count
 exists for them. Their overflow is that of the placer's trial global route.

@@ -173,7 +173,7 @@ puts "wiring removed from $destroyed nets"
 # Neighbours of new and resized cells
 # Old wiring beside a new cell can leave an untouched pin next to it
 # without an access point, and the router then stops (DRT-1231). Every
-# net of a cell within two rows or 1 um of a new or resized cell loses its
+# net of a cell within one row or 1 um of a new or resized cell loses its
 # wiring as well.
 set bucket_size [expr {10 * $dbu}]
 set buckets [dict create]
@@ -187,7 +187,7 @@ foreach inst [$block getInsts] {
     }
 }
 set margin_x $dbu
-set margin_y [expr {2 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+set margin_y [[[lindex [$block getRows] 0] getSite] getHeight]
 set neighbour_nets [dict create]
 dict for {name inst} $changed_insts {
     set box [$inst getBBox]

@@ -41,6 +41,14 @@ foreach name [lsort -unique $names] {
         odb::dbWire_destroy [$net getWire]
         incr cleared
     }
+
+    # The trunk's double-width rule left non-rectangular joints on M5 that
+    # ten passes did not clear (Rect Only, run route_4). A net with markers
+    # is routed again at the default width.
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+        puts "Non-default rule taken off $name"
+    }
 }
 puts "Wiring removed from $cleared more nets"
 

@@ -44,6 +44,10 @@ source $::env(FLOW_DIR)/rules.tcl
 source $::env(FLOW_DIR)/netlist.tcl
 set_propagated_clock [all_clocks]
 if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) eq "extract"} {
+    # The cuts get the platform's resistances, as in sign-off's extraction.
+    foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
+        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    }
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
     set parasitics "extracted in this session with the kit's rules"

@@ -98,9 +98,11 @@ set_case_analysis 0 [get_ports scan_mode]
 # Clock leaf nets
 # A few leaf nets of the fine-grained gates in the common region came out
 # of the first route with long detours, and their sinks see over 100 ps of
-# transition. Their drivers go to the strongest buffer, and their wiring is
-# routed again below. Any leaf over 50 ps at SS is taken, since the
-# limit of 45 ps applies at the typical corner.
+# transition. Their wiring is routed again below. Any leaf over 50 ps at
+# SS is taken, since the limit of 45 ps applies at the typical corner.
+# Their drivers are no longer upsized here: a resized clock driver's pin
+# no longer met its global route, and repair stopped on GRT-0703 (run
+# route_4).
 set rerouted_clock_nets {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
@@ -117,10 +119,6 @@ foreach inst [$block getInsts] {
     }
     if {$worst > 50} {
         puts [format "clock net %s: %.1f ps at the slow corner, driver %s" [$net getName] $worst $master]
-        regexp {_([A-Z]+)$} $master -> vt
-        if {$master ne "BUFx24_ASAP7_75t_$vt"} {
-            replace_cell [get_cells [$inst getName]] BUFx24_ASAP7_75t_$vt
-        }
         lappend rerouted_clock_nets [$net getName]
     }
 }

@@ -44,3 +44,51 @@ length 1.51 m. Repair against the route estimate::
 
 The worst endpoint is again a deadline unit's shot register fed by
 ``col_ready``.
+
+First detailed route
+--------------------
+
+Ten passes in 37 minutes (run ``route_3``: seven passes in 2 h 7 min),
+peak memory 22.8 GB with jemalloc, wire length 1.23 m, 1.55 million
+vias::
+
+   pass        0       1      2     3    4    5    6    7    8    9
+   markers  36,870  4,417  2,353   80   22   22   12   12   12   12
+
+All twelve markers are Rect Only on M5, at three joints of the trunk's
+double-width wiring (``clk_core_trunk_0`` and ``clk_core_trunk_2``). None
+is at the character tables, which now stand apart. The second route takes
+the non-default rule off every net with a marker and routes it again at
+the default width.
+
+Timing on the first route's extracted wiring (the repair stage's own
+report before any edit, SS for setup and FF for hold)::
+
+   worst slack max -22.06   worst slack min -7.28   tns max -723.09
+
+The clock report on the same extraction (``runs/route_4_clock_report.txt``)
+reads insertion 175 to 329 ps (met), regional gate arrival 87 ps (met),
+port registers within 23.2 ps of the mean (met), skew across regions
+153.8 ps (missed: the common region alone spans 175 to 329 ps) and sink
+transition 53.0 ps in the common region (missed). The repair's clock
+check shows why the common region misses transition: the nets on which
+the balancing hung moved-up gates carry long wires, up to 177 ps of
+transition at SS (``clk_split_38``). The balancing has no limit on the
+stem it adds, which is the next thing to add to it.
+
+The same report on parasitics extracted without resistance on the cuts,
+as the hand-off SPEF was written until now, read 158 to 228 ps and met
+every target. The hand-off SPEF and the report's own extraction now give
+the cuts the platform's resistances. The figures of run ``route_3`` were
+read on such a SPEF, so its clock report was optimistic too.
+
+Repair on the extracted wiring
+------------------------------
+
+The first try stopped at the start of setup repair::
+
+   [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
+
+The stage had just upsized the drivers of five slow clock nets (BUFx16f
+to BUFx24), whose output pins then no longer met the incremental global
+route. The stage no longer upsizes them and only routes their nets again.

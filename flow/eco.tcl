@@ -80,8 +80,6 @@ foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
-global_route -start_incremental
-
 # Constant-held nets
 # The functional case analysis holds scan_mode and scan_en, so repair
 # skipped their nets, which sign-off still judges for slew. Both are freed
@@ -219,7 +217,14 @@ dict for {name net} $neighbour_nets {
 }
 puts "wiring removed from $neighbours more nets beside [dict size $changed_insts] new or resized cells"
 
-global_route -end_incremental -congestion_report_file $reports/5_3_congestion.rpt
+# Guides for every net, from a fresh global route with the settings of the
+# global route stage. Nets that keep their wiring ignore them. The
+# incremental global route stopped on GRT-0703 at the start of setup
+# repair on this fully routed database (run route_4).
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4-M7 0.20
+global_route -congestion_iterations 50 -congestion_report_file $reports/5_3_congestion.rpt
 
 puts "After repair, placement estimates on the changed nets"
 report_worst_slack -max

@@ -92,3 +92,22 @@ The first try stopped at the start of setup repair::
 The stage had just upsized the drivers of five slow clock nets (BUFx16f
 to BUFx24), whose output pins then no longer met the incremental global
 route. The stage no longer upsizes them and only routes their nets again.
+
+The second try stopped at the same place without any clock change, so
+the incremental global route itself fails on this fully routed database.
+The stage now repairs without it and gives every net guides from a fresh
+global route after its edits (nets that keep their wiring ignore them).
+That try ran through::
+
+   before repair   worst slack max -22.06   worst slack min -7.28   tns max -723.09
+   after repair    worst slack max -16.20   worst slack min 5.06    tns max -346.92
+   [INFO RSZ-0040] Inserted 50 buffers.
+   [INFO RSZ-0051] Resized 260 instances: 77 up, 0 up match, 0 down, 183 VT
+   [INFO RSZ-0032] Inserted 12 hold buffers.
+   wiring removed from 789 nets
+   wiring removed from 4502 more nets beside 308 new or resized cells
+
+The after-repair figures use the placement estimate on the changed nets.
+Nine pins stay over the 320 ps slew limit after repair, all on the three
+reset pins' nets at the reset synchronisers' SETN and D pins (up to
+340 ps on ``u_fab_reset``), which repair did not buffer.

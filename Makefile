@@ -177,8 +177,13 @@ route-finish: $(RESULTS_DIR)/5_4_route.odb
 FINAL_DIR := $(BUILD)/final
 export FINAL_DIR
 
-$(STAMPS)/6_final.hash: $(RESULTS_DIR)/5_4_route.odb flow/finish.tcl $(STAGE_SCRIPTS) FORCE
-	$(call hash)
+# The final database comes from the repaired route, or with
+# FINAL_ROUTE=5_2_route from the first route: the route repair stage of run
+# route_4 crashed the router, and that run's sign-off used its first route.
+FINAL_ROUTE ?= 5_4_route
+export FINAL_ROUTE
+$(STAMPS)/6_final.hash: $(RESULTS_DIR)/$(FINAL_ROUTE).odb flow/finish.tcl $(STAGE_SCRIPTS) FORCE
+	$(call hash,$(FINAL_ROUTE))
 $(FINAL_DIR)/$(DESIGN).odb: $(STAMPS)/6_final.hash
 	$(call stage,$(OPENROAD) flow/finish.tcl,6_final)
 

@@ -3,7 +3,9 @@
 source $::env(FLOW_DIR)/setup.tcl
 set results $::env(RESULTS_DIR)
 set final $::env(FINAL_DIR)
-read_db $results/5_4_route.odb
+# FINAL_ROUTE names the routed database that the final one is made from:
+# 5_4_route (the repaired one) by default, 5_2_route for the first route.
+read_db $results/$::env(FINAL_ROUTE).odb
 set block [ord::get_db_block]
 
 # The clock trunk's buffers share their output nets' names, which a Verilog

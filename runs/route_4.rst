@@ -111,3 +111,10 @@ The after-repair figures use the placement estimate on the changed nets.
 Nine pins stay over the 320 ps slew limit after repair, all on the three
 reset pins' nets at the reset synchronisers' SETN and D pins (up to
 340 ps on ``u_fab_reset``), which repair did not buffer.
+
+The nine reset pins share one net with a single TIEHIx1 at the west edge
+(x = 8 um), which synthesis gave to the SETN and D pins of all four reset
+synchronisers from x = 8 to 244 um. Repair leaves a constant net alone.
+One tie cell per load (``repair_tie_fanout`` after placement) is the fix;
+it was not put into this chain, since any change to an early stage would
+rebuild it.

@@ -118,3 +118,25 @@ synchronisers from x = 8 to 244 um. Repair leaves a constant net alone.
 One tie cell per load (``repair_tie_fanout`` after placement) is the fix;
 it was not put into this chain, since any change to an early stage would
 rebuild it.
+
+Second route (route repair)
+---------------------------
+
+The router read the repaired database, took the trunk's rule off its two
+marked nets, and found in its first pass that thousands of kept nets no
+longer connected to their pins through the fresh guides::
+
+   Error: net36417 1 pin not visited #guides = 10
+   Error: checkConnectivity break, net col_shot[838]
+   Completing 100% with 4502036 violations.
+   Segmentation fault
+
+With guides from a new global route, the wiring that the router keeps no
+longer lies inside each net's guides, and it takes those nets as broken.
+This is the second repair route that has failed on a routed database
+(run ``route_eco_1`` was the first, with the incremental global route and
+the original guides). The sign-off of this run therefore uses the first
+route (``make views FINAL_ROUTE=5_2_route``), with its repair not applied:
+setup -22.1 ps, hold -7.3 ps and the twelve trunk markers on its own
+extraction. A repair route that keeps the original guides for untouched
+nets and gets guides only for the changed ones is the next try.

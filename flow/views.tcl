@@ -62,10 +62,9 @@ if {[info exists ::env(VIEW_MODE)] && $::env(VIEW_MODE) ne ""} {
 # Parasitics, abstract, netlist and layout
 # The kit's extraction rules have one corner, so the SPEF serves all three.
 if {$corner eq "slow"} {
-    # The technology LEF gives the cuts no resistance. Without the values of
-    # the platform's RC settings, which sign-off's extraction also uses,
-    # the clock report on this SPEF read the routed tree of run route_4 at
-    # 158 to 228 ps instead of 175 to 329 ps.
+    # The technology LEF gives the cuts no resistance, so they get the
+    # values of the platform's RC settings, as in the repair stage and in
+    # sign-off's extraction.
     foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
         [[ord::get_db_tech] findLayer $layer] setResistance $ohms
     }

@@ -66,21 +66,26 @@ report before any edit, SS for setup and FF for hold)::
 
    worst slack max -22.06   worst slack min -7.28   tns max -723.09
 
-The clock report on the same extraction (``runs/route_4_clock_report.txt``)
-reads insertion 175 to 329 ps (met), regional gate arrival 87 ps (met),
-port registers within 23.2 ps of the mean (met), skew across regions
-153.8 ps (missed: the common region alone spans 175 to 329 ps) and sink
-transition 53.0 ps in the common region (missed). The repair's clock
-check shows why the common region misses transition: the nets on which
-the balancing hung moved-up gates carry long wires, up to 177 ps of
-transition at SS (``clk_split_38``). The balancing has no limit on the
-stem it adds, which is the next thing to add to it.
+The clock report of this run is on the final database made from this
+route, with the hand-off SPEF (``runs/route_4_clock_report.txt``): insertion
+241 to 396 ps (missed in the common region, 294 to 344 ps in the regions),
+regional gate arrival 123 to 125 ps (met), port registers within 26.3 ps of
+the mean (met), skew across regions 154.2 ps (missed: the common region
+alone spans 241 to 396 ps) and sink transition 53.0 ps in the common region
+(missed). The repair's clock check shows why the common region misses
+transition: the nets on which the balancing hung moved-up gates carry long
+wires, up to 177 ps of transition at SS (``clk_split_38``). The balancing
+has no limit on the stem it adds, which is the next thing to add to it.
 
-The same report on parasitics extracted without resistance on the cuts,
-as the hand-off SPEF was written until now, read 158 to 228 ps and met
-every target. The hand-off SPEF and the report's own extraction now give
-the cuts the platform's resistances. The figures of run ``route_3`` were
-read on such a SPEF, so its clock report was optimistic too.
+Two other readings of the same wiring were wrong and are not used. The
+report's own extraction in its session read 158 to 225 ps with the gates at
+87 ps, about a third low against the written and re-read SPEF, with or
+without resistance on the cuts; that mode now stops with an error. The
+repair stage's SPEF read on the routed database before the trunk buffers
+were renamed read 175 to 329 ps, since the trunk's names did not match. The
+hand-off SPEF now gives the cuts the platform's resistances, as the repair
+stage and sign-off do; its effect on the clock figures alone was not
+measured.
 
 Repair on the extracted wiring
 ------------------------------

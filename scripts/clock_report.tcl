@@ -6,9 +6,8 @@
 # registers against the clock's mean. Targets are the specification's
 # (Clocking, Insertion budget).
 #
-# Environment: CLOCK_DB (database), CLOCK_SPEF (a SPEF, or "extract" to
-# extract here; without it the placement estimate is used and the report
-# says so), CLOCK_OUT (report
+# Environment: CLOCK_DB (database), CLOCK_SPEF (a SPEF; without it the
+# placement estimate is used and the report says so), CLOCK_OUT (report
 # file), CLOCK_CORNER (slow, the default, or typical, where sign-off reads
 # the clock-pin transition). Exits 3 when a target is missed, and with a Tcl
 # error when a figure cannot be measured.
@@ -43,14 +42,11 @@ read_sdc $::env(PROJECT_DIR)/constraints/func.sdc
 source $::env(FLOW_DIR)/rules.tcl
 source $::env(FLOW_DIR)/netlist.tcl
 set_propagated_clock [all_clocks]
+# An extraction in this session read the routed tree of run route_4 about
+# a third faster than its written and re-read SPEF (87 against 124 ps at
+# the regional gates), so the report takes only a SPEF.
 if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) eq "extract"} {
-    # The cuts get the platform's resistances, as in sign-off's extraction.
-    foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
-        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-    }
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-    set parasitics "extracted in this session with the kit's rules"
+    error "CLOCK_SPEF=extract is not supported: give the SPEF of make views"
 } elseif {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
     read_spef $::env(CLOCK_SPEF)
     set parasitics "extracted ($::env(CLOCK_SPEF))"

@@ -218,9 +218,9 @@ while {1} {
     set stage ""
     foreach iterm [$net getITerms] {
         set name [[$iterm getInst] getName]
-        if {[$iterm isInputSignal] && [regexp {^clk_core_trunk_\d+$} $name]} {
+        if {[$iterm isInputSignal] && [regexp {^clk_core_trunk_\d+(_buffer)?$} $name]} {
             set stage [$iterm getInst]
-        } elseif {[$iterm isInputSignal] && $name in {clk_core_regions clk_core_common}} {
+        } elseif {[$iterm isInputSignal] && [regexp {^clk_core_(regions|common)(_buffer)?$} $name]} {
             lappend hub [$iterm getInst]
         }
     }
@@ -236,7 +236,7 @@ if {[llength $hub] != 2} {
     error "the trunk does not end at clk_core_regions and clk_core_common"
 }
 foreach inst $hub {
-    if {[$inst getName] eq "clk_core_regions"} {
+    if {[regexp {^clk_core_regions(_buffer)?$} [$inst getName]]} {
         set regions_buffer $inst
     }
 }

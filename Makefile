@@ -177,10 +177,11 @@ route-finish: $(RESULTS_DIR)/5_4_route.odb
 FINAL_DIR := $(BUILD)/final
 export FINAL_DIR
 
-# The final database comes from the repaired route, or with
-# FINAL_ROUTE=5_2_route from the first route: the route repair stage of run
-# route_4 crashed the router, and that run's sign-off used its first route.
-FINAL_ROUTE ?= 5_4_route
+# The final database comes from the first route until the route repair
+# works: in run route_4 the repair route crashed the router, and sign-off
+# (run signoff_5) used the first route. FINAL_ROUTE=5_4_route takes the
+# repaired route instead.
+FINAL_ROUTE ?= 5_2_route
 export FINAL_ROUTE
 $(STAMPS)/6_final.hash: $(RESULTS_DIR)/$(FINAL_ROUTE).odb flow/finish.tcl $(STAGE_SCRIPTS) FORCE
 	$(call hash,$(FINAL_ROUTE))

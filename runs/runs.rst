@@ -31,6 +31,10 @@ route_eco_1         route repair n/a       n/a        n/a          n/a        57
 place_3             placement    -2.8      -48        19.5         none       n/a   144,205           20,626      place_3.rst
 cts_3               clock tree   n/a       n/a        n/a          n/a        n/a   147,019           21,240      cts_3.rst
 route_4             repair       -17.8     -621       10.1         n/a        n/a   152,104           21,771      route_4.rst
+route_4             global route -18.5     -360       8.0          none       n/a   n/a               n/a         route_4.rst
+route_4             routed       -22.1     -723       -7.3         n/a        12    n/a               n/a         route_4.rst
+route_4             route repair -16.2     -347       5.1          n/a        n/a   n/a               n/a         route_4.rst
+signoff_5           routed       -22.9     -804       -7.8         n/a        12    144,510           n/a         signoff_5.rst
 =================== ============ ========= ========== ============ ========== ===== ================= =========== ========
 
 Runs ``place_1`` and ``place_2`` reached placement only, so no DRC count
@@ -57,3 +61,11 @@ Run ``route_3`` routed the database of ``eco_1`` afresh to the end, and
 router's markers in the DRC column.
 Run ``route_eco_1`` stopped in its third pass with the router's error; its
 DRC column is the router's count after its second pass.
+
+Run ``place_3`` and later runs count cells with taps and give the area
+from the database. The ``route_4`` rows are the chain's own estimates:
+after the repair following the tree and at global route, on the first
+route's extracted wiring (its DRC column the router's markers), and the
+route repair's estimate, whose route crashed. Run ``signoff_5`` is
+sign-off on the final database made from the first route; its cell count
+is the SLVT script's, without taps and fill.

@@ -12,7 +12,41 @@ threads: ``make clock-report`` on the hand-off SPEF, ``slvt``,
 
 Verdicts in the order they ended::
 
-VERDICTS
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 38 s
+   PASS  structure    7 of 7 items passed, 72 s
+   PASS  bench        17 of 17 items passed, 74 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  design       14 of 14 items passed, 93 s
+   PASS  coverage     3 of 3 items passed, 135 s
+   PASS  equiv        6 of 6 items passed, 188 s
+   PASS  gatesim      24 of 24 items passed, 622 s
+   PASS  rtl          6 of 6 items passed, 675 s
+   PASS  grid         7 of 7 items passed, 871 s
+   PASS  mutants      2 of 2 items passed, 1139 s
+   PASS  drc          3 of 3 items passed, 1260 s
+   FAIL  lvs          7 of 8 items passed, 1379 s
+   PASS  macros       11 of 11 items passed, 1452 s
+   PASS  placement    4 of 4 items passed, 1948 s
+   PASS  power        5 of 5 items passed, 2338 s
+   PASS  crossings    8 of 8 items passed, 2473 s
+   OPEN  electrical   7 of 13 items passed, 2890 s
+   FAIL  parasitics   3 of 4 items passed, 2892 s
+   FAIL  slack        37 of 42 items passed, 2897 s
+   PASS  corners      11 of 11 items passed, 2897 s
+   PASS  ir           2 of 2 items passed, 3115 s
+   PASS  exceptions   3 of 3 items passed, 4600 s
+   PASS  constrained  19 of 19 items passed, 4601 s
+   OPEN  clocks       20 of 22 items passed, 4601 s
+   PASS  sdc          24 of 24 items passed, 4602 s
+   OPEN  routing      4 of 5 items passed, 5260 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   FAIL  record       20 of 22 items passed, 0 s
+   SIGNOFF FAIL herkimer_sm (not signed off): 22 passed; failed: lvs, parasitics, slack, record; open: routing, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Against run ``signoff_4``:
 
@@ -47,6 +81,12 @@ its estimate, and the reset synchronisers' shared tie net. A new mutant
 survives: the slave's new synchroniser taken down to one flop (survivor
 109), which the interface's rule allows in simulation.
 
-The pending rows of ``signoff_4`` on the open net and its parasitics no
-longer had anything under them and are removed; the list now matches this
-run.
+The FAIL verdict comes from rows that the run did not find: the pending
+rows of ``signoff_4`` on the open net and its parasitics (nothing fails
+under them any more), hold at TT (new in this run), and the record check,
+which compares with the figures of run ``signoff_3`` in
+``runs/signoff.csv`` (wire length and excepted endpoints changed). The
+pending list has been rewritten for this run: the stale rows are gone, and
+hold at TT, the clock slew (48.7 ps at TT on 8 pins), the trunk's Rect Only
+markers and the record have rows. Routing reports the 12 markers and
+notes that nets with a non-default rule were held to the LEF's spacing.

@@ -29,7 +29,7 @@ OPENROAD := openroad -exit -no_init -threads $(THREADS)
 # Tool versions take part in every stage's hash.
 TOOLS := $(shell openroad -version 2>&1 | tail -1) $(shell yosys -V)
 
-.PHONY: all synth floorplan place report cts route eco route-finish final gds views clock-report clock-check scan-shift scan-shift-place scan-shift-fails bumps idle-power idle-power-fails slvt slvt-fails signoff check check-fails function bridge-race-fails early ci clean FORCE
+.PHONY: all synth floorplan place report cts route eco route-finish final gds views clock-report clock-check scan-shift scan-shift-place scan-shift-fails bumps idle-power idle-power-fails slvt slvt-fails signoff check check-fails function bridge-race-fails core-reset-seen-fails early ci clean FORCE
 all: gds
 
 # Content hashes
@@ -441,10 +441,26 @@ bridge-race-fails: $(BRIDGE_RACE)/unpatched/run.log $(BRIDGE_FAULTS:%=$(BRIDGE_R
 		{ echo "the reset runs passed with $$fault"; exit 1; }; done
 	@echo "the reset runs fail without either pair of the bridge's extra flops, as they must"
 
+# The reset_core run on a copy whose slave takes the core reset through one flop after its reset
+# synchroniser. It must fail, because that copy answers ERROR on the fourth clk_fab edge of the reset.
+CORE_RESET_SEEN := $(BUILD)/core_reset_seen_one_flop
+
+core-reset-seen-fails: FORCE
+	rm -rf $(CORE_RESET_SEEN) && mkdir -p $(CORE_RESET_SEEN) && cp -r rtl $(CORE_RESET_SEEN)/rtl
+	patch -s -d $(CORE_RESET_SEEN) -p1 < tests/cases/core_reset_seen_one_flop.patch
+	verilator --binary --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 4 \
+		-MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1" --top-module herkimer_tb -Itb --Mdir $(CORE_RESET_SEEN)/obj -o bench \
+		scripts/idle_power.v $(CORE_RESET_SEEN)/rtl/pkg/herkimer_pkg.sv $(CORE_RESET_SEEN)/rtl/*.sv \
+		sim/fakeram7_128x64.sv sim/fakeram_256x64.sv model/herkimer_model_pkg.sv tb/herkimer_tb.sv > $(CORE_RESET_SEEN)/build.log 2>&1
+	$(CORE_RESET_SEEN)/obj/bench +test=reset_core +seed=1 > $(CORE_RESET_SEEN)/run.log 2>&1 || true
+	@grep -m1 '^BENCH FAIL' $(CORE_RESET_SEEN)/run.log || \
+		{ echo "the reset_core run passed with one flop after the slave's core reset synchroniser"; exit 1; }
+	@echo "the reset_core run fails with one flop after the slave's core reset synchroniser, as it must"
+
 early: $(REPORTS_DIR)/3_place_summary.txt
 	signoff run signoff/$(DESIGN).toml --early $(RESULTS_DIR)/3_place.odb --out build/signoff/early
 
-ci: function bridge-race-fails place early check check-fails clock-check scan-shift-place scan-shift-fails slvt-fails idle-power-fails
+ci: function bridge-race-fails core-reset-seen-fails place early check check-fails clock-check scan-shift-place scan-shift-fails slvt-fails idle-power-fails
 
 clean:
 	rm -rf $(BUILD)

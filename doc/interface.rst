@@ -503,8 +503,12 @@ reset, no port of that domain takes a transfer.
   rising clk_fab edge at which rst_core_n is low is answered ERROR, both an
   access already in flight when rst_core_n asserts and every access started
   later. The count allows one edge for the first flop to resolve, since the
-  reset is asynchronous to clk_fab. A write that is answered so may still have reached its register
-  before the reset, which then clears it (the character table keeps it).
+  reset is asynchronous to clk_fab. An access whose data phase ends before
+  the fifth such edge gets the response that it would get without the reset,
+  because the slave acts on the reset at the third edge at the soonest and
+  its ERROR takes two cycles. A write that the reset answers with ERROR may
+  still have reached its register before the reset, which then clears it
+  (the character table keeps it).
 * After the release of rst_core_n, accesses are answered ERROR until the
   core end of the bridge is idle again. This window lasts at most 16
   clk_fab cycles.

@@ -122,23 +122,25 @@ package herkimer_model_pkg;
     return size == 3'd2 && register_info(address).access != ACCESS_NONE;
   endfunction
 
-  // Responses that the core reset allows: 0 OKAY, 1 ERROR, 2 either. reset_edges counts the rising
-  // clk_fab edges at which rst_core_n is low, up to the one that ends the data phase, and is 0 when
-  // rst_core_n is high there. core_quiet means that rst_core_n was released more than 16 clk_fab
-  // cycles before the address phase.
+  // Responses that the core reset allows: 0 OKAY, 1 ERROR, 2 either. The edge counts are the rising
+  // clk_fab edges at which rst_core_n is low, up to the one that ends the data phase, and are 0 when
+  // rst_core_n is high there. An edge at the very moment of the fall is left out of fewest_edges and
+  // counted in most_edges. core_quiet means that rst_core_n was high at the address phase and had
+  // been released more than 16 clk_fab cycles before it. From CORE_RESET_ERROR_EDGE on the reset
+  // forces ERROR, and before it the reset changes no response.
   localparam int RESPONSE_OKAY = 0;
   localparam int RESPONSE_ERROR = 1;
   localparam int RESPONSE_EITHER = 2;
   localparam int CORE_RESET_ERROR_EDGE = 5;
 
-  function automatic int core_reset_response(bit legal, bit core_quiet, int reset_edges);
-    if (!legal || reset_edges >= CORE_RESET_ERROR_EDGE) begin
+  function automatic int core_reset_response(bit legal, bit core_quiet, int fewest_edges, int most_edges);
+    if (!legal || fewest_edges >= CORE_RESET_ERROR_EDGE) begin
       return RESPONSE_ERROR;
     end
-    if (core_quiet) begin
-      return RESPONSE_OKAY;
+    if (!core_quiet || most_edges >= CORE_RESET_ERROR_EDGE) begin
+      return RESPONSE_EITHER;
     end
-    return RESPONSE_EITHER;
+    return RESPONSE_OKAY;
   endfunction
 
   function automatic logic [15:0] char_table_address(int copy, int index);

@@ -77,9 +77,10 @@
   endfunction
 
   function automatic int allowed_response(ahb_op_t op);
-    bit core_quiet = rst_core_n && core_reset_fall < core_reset_rise
-                     && core_reset_rise + 16 * FAB_PERIOD_NS < op.presented;
-    return core_reset_response(access_legal(op.address, op.size), core_quiet, core_reset_fab_edges());
+    bit high_at_address = rst_core_n ? core_reset_fall < core_reset_rise : core_reset_fall > op.presented;
+    bit core_quiet = high_at_address && core_reset_rise + 16 * FAB_PERIOD_NS < op.presented;
+    return core_reset_response(access_legal(op.address, op.size), core_quiet, core_reset_fab_edges(),
+                               core_reset_fab_edges(1'b1));
   endfunction
 
   // Recent clock edges, oldest overwritten first
@@ -120,26 +121,29 @@
   endfunction
 
   // Rising clk_fab edges since the last fall of rst_core_n, up to the edge at a given moment and
-  // counting that one even before the history has it. An edge at the moment of the fall is not
-  // counted, which is the lenient reading for a checker.
-  function automatic int fab_edges_in_core_reset(realtime moment);
+  // counting that one even before the history has it. The block may take an edge at the moment of
+  // the fall either way, so it is counted only with edge_at_fall set. The checker judges the
+  // ERROR bound without it and the OKAY bound with it, the lenient reading of each.
+  function automatic int fab_edges_in_core_reset(realtime moment, bit edge_at_fall = 1'b0);
+    realtime after = edge_at_fall ? core_reset_fall - 0.0005 : core_reset_fall + 0.001;
     int count = 1;
     int oldest = (fab_edges_seen > EDGE_HISTORY) ? fab_edges_seen - EDGE_HISTORY : 0;
     for (int index = oldest; index < fab_edges_seen; index++) begin
       realtime when = fab_edges[index % EDGE_HISTORY];
-      if (when > core_reset_fall + 0.001 && when < moment - 0.001) begin
+      if (when > after && when < moment - 0.001) begin
         count++;
       end
     end
     return count;
   endfunction
 
-  // The same for the present edge, and 0 while rst_core_n is high
-  function automatic int core_reset_fab_edges();
-    if (rst_core_n || $realtime - core_reset_fall < 0.001) begin
+  // The same for the present edge, and 0 while rst_core_n is high. A fall in this very time step
+  // may not have reached core_reset_fall yet, and changes nothing at this edge.
+  function automatic int core_reset_fab_edges(bit edge_at_fall = 1'b0);
+    if (rst_core_n || core_reset_fall < core_reset_rise || $realtime - core_reset_fall < 0.001) begin
       return 0;
     end
-    return fab_edges_in_core_reset($realtime);
+    return fab_edges_in_core_reset($realtime, edge_at_fall);
   endfunction
 
   // Shortest register round trip. The request toggle passes five clk_core flops before the access

@@ -137,12 +137,11 @@ $(RESULTS_DIR)/5_1_grt.odb: $(STAMPS)/5_1_grt.hash
 
 # Detailed routing runs twice. The first route goes to the end and gives
 # the extracted wiring that the timing repair works from (5_3_eco). The
-# second keeps that wiring and routes only the nets that the repair took it
-# off. With glibc's allocator the router's memory never came back after
-# each of its checkpoints and reached 46 GB; jemalloc returns it, so the
-# router is run with it preloaded. A pin that the router finds without an
-# access point makes the second route exit with status 2 after naming its
-# net for the next try.
+# second routes the repaired database again from a fresh global route,
+# since the router could not finish from the first route's kept wiring
+# (runs route_4 and route_5). With glibc's allocator the router's memory
+# never came back after each of its checkpoints and reached 46 GB;
+# jemalloc returns it, so the router is run with it preloaded.
 ROUTER_MALLOC := /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
 ROUTER := LD_PRELOAD=$(ROUTER_MALLOC) $(OPENROAD)
 DRT_END_ITER ?= 10
@@ -161,13 +160,10 @@ $(STAMPS)/5_3_eco.hash: $(RESULTS_DIR)/5_2_route.odb flow/eco.tcl $(CTS_SCRIPTS)
 $(RESULTS_DIR)/5_3_eco.odb: $(STAMPS)/5_3_eco.hash
 	$(call stage,$(OPENROAD) flow/eco.tcl,5_3_eco)
 
-ROUTE_TRIES := 1 2 3 4
 $(STAMPS)/5_4_route.hash: $(RESULTS_DIR)/5_3_eco.odb flow/route_finish.tcl $(STAGE_SCRIPTS) FORCE
 	$(call hash,$(DRT_FINAL_ITER))
 $(RESULTS_DIR)/5_4_route.odb: $(STAMPS)/5_4_route.hash | $(ROUTER_MALLOC)
-	rm -f $(RESULTS_DIR)/5_4_route_access.txt
-	$(call stage,for try in $(ROUTE_TRIES); do $(ROUTER) flow/route_finish.tcl && break; \
-		[ $$? -eq 2 ] && [ $$try != $(lastword $(ROUTE_TRIES)) ] || exit 1; done,5_4_route)
+	$(call stage,$(ROUTER) flow/route_finish.tcl,5_4_route)
 
 route: $(RESULTS_DIR)/5_2_route.odb
 eco: $(RESULTS_DIR)/5_3_eco.odb
@@ -177,11 +173,9 @@ route-finish: $(RESULTS_DIR)/5_4_route.odb
 FINAL_DIR := $(BUILD)/final
 export FINAL_DIR
 
-# The final database comes from the first route until the route repair
-# works: in run route_4 the repair route crashed the router, and sign-off
-# (run signoff_5) used the first route. FINAL_ROUTE=5_4_route takes the
-# repaired route instead.
-FINAL_ROUTE ?= 5_2_route
+# The final database comes from the repaired route. FINAL_ROUTE=5_2_route
+# takes the first route instead, as sign-off did in run signoff_5.
+FINAL_ROUTE ?= 5_4_route
 export FINAL_ROUTE
 $(STAMPS)/6_final.hash: $(RESULTS_DIR)/$(FINAL_ROUTE).odb flow/finish.tcl $(STAGE_SCRIPTS) FORCE
 	$(call hash,$(FINAL_ROUTE))

@@ -112,6 +112,18 @@ proc clock_ancestors {net} {
 # end. Moving early branches back down as well made the others later
 # (run cts_3).
 set wire_ps_per_um2 1.9e-3
+set moves {}
+set held [dict create]
+proc net_transition {net} {
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            set worst [expr {max($worst, [get_property $pin slew_max])}]
+        }
+    }
+    return $worst
+}
 set origin [dict create]
 foreach gate $common_gates {
     dict set origin [$gate getName] [concat [list [[$gate findITerm CLK] getNet]] \
@@ -130,6 +142,7 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
         set worst [expr {max($worst, abs($error))}]
         if {abs($error) <= $balance_tolerance} continue
 
+        if {[dict exists $held [$gate getName]]} continue
         set path [dict get $origin [$gate getName]]
         set current [[$gate findITerm CLK] getNet]
         set index [lsearch -exact $path $current]
@@ -156,12 +169,29 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
         }
         if {$best ne $current} {
             [$gate findITerm CLK] connect $best
+            lappend moves $gate $current $best
             incr moved
         }
     }
-    puts [format "Balance round %d: target %.1f ps, worst branch %.1f ps off, %d gates moved" \
-        $round $target $worst $moved]
-    if {!$moved} break
+
+    # A move whose stem takes the new net's loads over 38 ps is undone, and
+    # that gate stays where it is. Unchecked, such stems reached 177 ps at
+    # SS on the routed tree (run route_4).
+    set undone 0
+    if {$moved} {
+        estimate_parasitics -placement
+        foreach {gate previous net} $moves {
+            if {[net_transition $net] > 38.0} {
+                [$gate findITerm CLK] connect $previous
+                dict set held [$gate getName] 1
+                incr undone
+            }
+        }
+    }
+    set moves {}
+    puts [format "Balance round %d: target %.1f ps, worst branch %.1f ps off, %d gates moved, %d moves undone" \
+        $round $target $worst $moved $undone]
+    if {$moved == $undone} break
 }
 
 # Buffers left without loads

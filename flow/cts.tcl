@@ -182,15 +182,13 @@ if {[llength [$region_net getITerms]] != 5} {
     error "the regional gates are not all on clk_core"
 }
 detailed_placement
-# The trunk's rule doubles the width only. A doubled spacing was judged
+# The trunk is routed at the default width. A doubled spacing was judged
 # again against the rails whenever the router read a routed database back
-# (run route_eco_1).
-create_ndr -name clk_trunk -width {M4:M7 *2}
+# (run route_eco_1), and a doubled width left Rect Only markers at M5
+# joints that ten passes did not clear (run route_4). Each trunk stage is
+# 60 um, so the default width adds only a few ps.
 foreach net [concat $trunk_nets [list $common_net]] {
     [[driver_of $net] getInst] setPlacementStatus FIRM
-}
-foreach net $trunk_nets {
-    assign_ndr -ndr clk_trunk -net [$net getName]
 }
 global_connect
 puts "Trunk: $stages buffers over [expr {double($length) / $dbu}] um and two at the hub"
@@ -297,7 +295,8 @@ foreach {from to} {
 set resized_names {^(clkbuf|delaybuf)}
 proc repair_clock_transitions {} {
     global block db next_size clock_vt site_width row_height resized_names
-    for {set round 0} {$round < 4} {incr round} {
+    set rounds [expr {[info exists ::env(CTS_TRANSITION_ROUNDS)] ? $::env(CTS_TRANSITION_ROUNDS) : 10}]
+    for {set round 0} {$round < $rounds} {incr round} {
         estimate_parasitics -placement
         set upsized 0
         foreach inst [$block getInsts] {
@@ -360,6 +359,35 @@ proc repair_clock_transitions {} {
         if {!$upsized} break
         detailed_placement
     }
+    report_clock_transitions
+}
+
+# Clock nets whose loads still see over 38 ps on the placement estimate,
+# named in the log. Four rounds left ten drivers over it (run route_4).
+proc report_clock_transitions {} {
+    global block
+    estimate_parasitics -placement
+    set over 0
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {!([string match ICG* $master] || [regexp {^(clkbuf|delaybuf|clk_core_)} [$inst getName]])} continue
+        set output [$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]]
+        set net [$output getNet]
+        if {$net eq "NULL"} continue
+        set worst 0.0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+                set worst [expr {max($worst, [get_property $pin slew_max])}]
+            }
+        }
+        if {$worst > 38.0} {
+            puts [format "Clock transition over 38 ps: %s %.1f ps, driver %s %s, %d pins" [$net getName] \
+                $worst [$inst getName] $master [llength [$net getITerms]]]
+            incr over
+        }
+    }
+    puts "Clock nets over 38 ps on the placement estimate: $over"
 }
 repair_clock_transitions
 

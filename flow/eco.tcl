@@ -1,7 +1,5 @@
 # Timing, slew and clock-slew repair on the first route, against parasitics
-# extracted from its wiring. Only new and changed cells move, and only the
-# nets whose pins changed lose their wiring, so the router finishes from
-# this database with the rest of its work in place.
+# extracted from its wiring. Only new and changed cells move.
 
 source $::env(FLOW_DIR)/corners.tcl
 set platform $::env(PLATFORM_DIR)
@@ -47,20 +45,6 @@ report_worst_slack -min
 report_tns
 report_check_types -max_slew -max_capacitance -violators
 
-# Connections and masters before the edits
-proc net_signature {net} {
-    set terms {}
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        lappend terms "[$inst getName]/[[$iterm getMTerm] getName]\
-            [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]"
-    }
-    foreach bterm [$net getBTerms] {
-        lappend terms [$bterm getName]
-    }
-    return [lsort $terms]
-}
-
 proc signal_nets {block} {
     set nets {}
     foreach net [$block getNets] {
@@ -71,10 +55,7 @@ proc signal_nets {block} {
     return $nets
 }
 
-set signatures [dict create]
-foreach net [signal_nets $block] {
-    dict set signatures [$net getName] [net_signature $net]
-}
+# Masters before the edits
 set masters [dict create]
 foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
@@ -96,12 +77,13 @@ set_case_analysis 0 [get_ports scan_mode]
 # Clock leaf nets
 # A few leaf nets of the fine-grained gates in the common region came out
 # of the first route with long detours, and their sinks see over 100 ps of
-# transition. Their wiring is routed again below. Any leaf over 50 ps at
-# SS is taken, since the limit of 45 ps applies at the typical corner.
-# Their drivers are no longer upsized here: a resized clock driver's pin
-# no longer met its global route, and repair stopped on GRT-0703 (run
-# route_4).
-set rerouted_clock_nets {}
+# transition. Sign-off reads the 45 ps limit at the typical corner, where
+# 8 pins reached 48.7 ps (run signoff_5). Every clock buffer whose loads
+# see over 40 ps at SS is upsized one step, and its net is routed again.
+set next_clock_size [dict create]
+foreach {from to} {BUFx4 BUFx8 BUFx8 BUFx12f BUFx12f BUFx16f BUFx16f BUFx24} {
+    dict set next_clock_size ${from}_ASAP7_75t_SL ${to}_ASAP7_75t_SL
+}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {![regexp {^clkbuf_} [$inst getName]] || ![regexp {^BUF} $master]} continue
@@ -115,16 +97,18 @@ foreach inst [$block getInsts] {
             set worst [expr {max($worst, [get_property $pin slew_max])}]
         }
     }
-    if {$worst > 50} {
+    if {$worst > 40} {
         puts [format "clock net %s: %.1f ps at the slow corner, driver %s" [$net getName] $worst $master]
-        lappend rerouted_clock_nets [$net getName]
+        if {[dict exists $next_clock_size $master]} {
+            $inst swapMaster [[ord::get_db] findMaster [dict get $next_clock_size $master]]
+        }
     }
 }
 
 # Setup, then hold with the hold cells freed for the scan hops
 repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_last_gasp
 unset_dont_use {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
-repair_timing -hold -hold_margin 5 -max_buffer_percent 10
+repair_timing -hold -hold_margin 8 -max_buffer_percent 10
 set_dont_use {HB*xp67*}
 
 # Legalise new and resized cells only
@@ -144,83 +128,24 @@ foreach inst $locked {
 check_placement -verbose
 global_connect
 
-# Nets whose pins changed, moved or were resized lose their wiring.
+# Routing
+# The router could not finish from this database with the untouched
+# wiring kept. With fresh guides for every net it took thousands of kept
+# nets as broken and crashed (run route_4), and with the first route's
+# guides put back on the kept nets it counted 2.8 million violations in
+# its first pass (run route_5). Every signal net therefore loses its
+# wiring, gets guides from a fresh global route with the settings of the
+# global route stage, and is routed again in 5_4_route.
 set destroyed 0
-set changed_insts {}
 foreach net [signal_nets $block] {
-    set name [$net getName]
-    if {[dict exists $signatures $name] && [dict get $signatures $name] eq [net_signature $net]
-        && $name ni $rerouted_clock_nets} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
         incr destroyed
     }
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        set name [$inst getName]
-        if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
-            dict set changed_insts $name $inst
-        }
-    }
 }
 puts "wiring removed from $destroyed nets"
 
-# Neighbours of new and resized cells
-# Old wiring beside a new cell can leave an untouched pin next to it
-# without an access point, and the router then stops (DRT-1231). Every
-# net of a cell within one row or 1 um of a new or resized cell loses its
-# wiring as well.
-set bucket_size [expr {10 * $dbu}]
-set buckets [dict create]
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    for {set bx [expr {[$box xMin] / $bucket_size}]} {$bx <= [$box xMax] / $bucket_size} {incr bx} {
-        for {set by [expr {[$box yMin] / $bucket_size}]} {$by <= [$box yMax] / $bucket_size} {incr by} {
-            dict lappend buckets $bx,$by $inst
-        }
-    }
-}
-set margin_x $dbu
-set margin_y [[[lindex [$block getRows] 0] getSite] getHeight]
-set neighbour_nets [dict create]
-dict for {name inst} $changed_insts {
-    set box [$inst getBBox]
-    set x0 [expr {[$box xMin] - $margin_x}]
-    set x1 [expr {[$box xMax] + $margin_x}]
-    set y0 [expr {[$box yMin] - $margin_y}]
-    set y1 [expr {[$box yMax] + $margin_y}]
-    for {set bx [expr {$x0 / $bucket_size}]} {$bx <= $x1 / $bucket_size} {incr bx} {
-        for {set by [expr {$y0 / $bucket_size}]} {$by <= $y1 / $bucket_size} {incr by} {
-            if {![dict exists $buckets $bx,$by]} continue
-            foreach other [dict get $buckets $bx,$by] {
-                set other_box [$other getBBox]
-                if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1 ||
-                    [$other_box yMax] < $y0 || [$other_box yMin] > $y1} continue
-                foreach iterm [$other getITerms] {
-                    set net [$iterm getNet]
-                    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-                    dict set neighbour_nets [$net getName] $net
-                }
-            }
-        }
-    }
-}
-set neighbours 0
-dict for {name net} $neighbour_nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr neighbours
-    }
-}
-puts "wiring removed from $neighbours more nets beside [dict size $changed_insts] new or resized cells"
-
-# Guides for every net, from a fresh global route with the settings of the
-# global route stage. Nets that keep their wiring ignore them. The
-# incremental global route stopped on GRT-0703 at the start of setup
-# repair on this fully routed database (run route_4).
 set_global_routing_layer_adjustment M2 0.45
 set_global_routing_layer_adjustment M3 0.35
 set_global_routing_layer_adjustment M4-M7 0.20

@@ -36,7 +36,10 @@ report_tns
 # it free, timing repair would chase the reset bypass.
 unset_case_analysis [get_ports scan_mode]
 set_false_path -from [get_ports scan_mode]
-repair_design
+# Nets grow from the global to the detailed route, and 81 pins came out of
+# the first route over the slew limit (run signoff_5), so repair here
+# keeps a tenth in hand.
+repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports scan_mode]
 repair_timing -setup -skip_last_gasp -repair_tns 100
 repair_timing -hold -hold_margin 8 -max_buffer_percent 40

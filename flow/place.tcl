@@ -112,6 +112,47 @@ foreach {clock count} {clk_core 16 clk_fab 1 clk_stage 1} {
     }
 }
 
+# Port buffers at their pins
+# The placer pulled the port buffers toward their loads: col_ready's stood
+# 59 to 94 um from their pins, so each of those port nets carried 21 fF at
+# the driving cell's transition (175 ps at the buffer), and the worst setup
+# path of run signoff_5 began there. Each port's buffer now stands at its
+# pin, and repair buffers the wire from there to the loads.
+set core [$block getCoreArea]
+set first_row [lindex [$block getRows] 0]
+set site_width [[$first_row getSite] getWidth]
+set row_height [[$first_row getSite] getHeight]
+lassign [$first_row getOrigin] row_x row_y
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 1 || [llength [$net getBTerms]] != 1} continue
+    set inst [[lindex $iterms 0] getInst]
+    if {![is_repeater $inst]} continue
+    set master [$inst getMaster]
+    set pin [$bterm getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set x [expr {max([$core xMin], min($x, [$core xMax] - [$master getWidth]))}]
+    set y [expr {max([$core yMin], min($y, [$core yMax] - [$master getHeight]))}]
+    set x [expr {$row_x + (($x - $row_x) / $site_width) * $site_width}]
+    set y [expr {$row_y + (($y - $row_y) / $row_height) * $row_height}]
+    $inst setLocation $x $y
+    incr port_buffers
+}
+puts "Port buffers placed at their pins: $port_buffers"
+
+# Tie cells
+# Synthesis gave one tie cell to many loads: a single TIEHIx1 at the west
+# edge held the SETN and D pins of four reset synchronisers up to 236 um
+# away, and sign-off found their transition over the limit (run signoff_5).
+# Repair leaves a constant net alone, so each load gets its own tie cell.
+foreach port {TIEHIx1_ASAP7_75t_R/H TIELOx1_ASAP7_75t_R/L} {
+    repair_tie_fanout -separation 0.5 $port
+}
+
 # Repair
 estimate_parasitics -placement
 # scan_mode is freed for the slew and fanout repair only, since repair

@@ -176,17 +176,18 @@ a few GB of swap.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, mutants and coverage checks, the four-state reset check, the bridge race runs, synthesis and the flow through placement, `signoff run --early` on the placed database, the floorplan and scan target check, the clock tree with the clock report, the scan shift simulation on the placed netlist, and the cases on which the floorplan check, the clock report, the scan shift simulation, the idle-power script and the SLVT script must fail |
+| `make ci` | the test command: sign-off's lock, design, bench, mutants and coverage checks, the four-state reset check, the bridge race runs, the core reset run with the slave's one-flop synchroniser, synthesis and the flow through placement, `signoff run --early` on the placed database, the floorplan and scan target check, the clock tree with the clock report, the scan shift simulation on the placed netlist, and the cases on which the floorplan check, the clock report, the scan shift simulation, the idle-power script and the SLVT script must fail |
 | `make synth`, `floorplan`, `place` | ORFS synthesis at the slow corner; outline, SRAMs, pins, keep-out, scan flop swap, taps and power grid; placement with scan stitching and repair |
 | `make cts` | regional gates at the hub, trunk, trees below the hub, the common region's gated branches moved toward the regions' mean, and repair of setup at SS and hold at FF |
 | `make route` | global routing with repair, and a first detailed route to the end (`DRT_END_ITER` passes at most) |
-| `make eco`, `route-finish` | timing, slew and hold repair on the extracted first route, then only the changed nets and those beside new cells routed again, with a retry for a pin without an access point (`DRT_FINAL_ITER` passes at most) |
-| `make final`, `gds` | fill, final database, DEF, netlist, GDS and layout picture, from the first route (`FINAL_ROUTE=5_4_route` takes the repaired route) |
+| `make eco`, `route-finish` | timing, slew, hold and clock-leaf repair on the extracted first route, then the repaired block routed again from a fresh global route (`DRT_FINAL_ITER` passes at most) |
+| `make final`, `gds` | fill, final database, DEF, netlist, GDS and layout picture, from the repaired route (`FINAL_ROUTE=5_2_route` takes the first route) |
 | `make views`, `views-check` | hand-off views: GDS, LEF abstract, SPEF, netlist, SDC of each mode (standing alone), Liberty at SS, TT and FF, one corner or mode a session; and each view read back by the tool that uses it |
 | `make signoff` | a check that every tool and library is installed (`make preflight`, which installs Debian's jemalloc when it can), every result from a clean checkout, `signoff run` on the whole configuration, then the clock report on extracted parasitics, the scan shift simulation, the idle-power script and the SLVT script on the final database |
 | `make handoff-report RUN=name` | the specification's clock and idle-power report (`doc/clock_power_report.rst`) from the outputs of `make signoff` |
 | `make region-picture` | the README's picture of a database, cells coloured by clock region |
 | `make bridge-race-fails` | the reset runs under the late-resolving synchroniser model, and the bench seen to fail without the bridge's extra flops |
+| `make core-reset-seen-fails` | the core reset run seen to fail with one flop after the AHB slave's core reset synchroniser |
 | `make bumps` | regenerates sign-off's bump feed points from the power grid |
 | `scripts/xcheck_reset.sh` | the four-state reset check in Icarus, on the RTL or a netlist |
 

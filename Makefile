@@ -274,14 +274,15 @@ preflight:
 	@echo "Every tool and library of make signoff is installed"
 
 # Full sign-off from a clean checkout: the tools first, then every result,
-# the sign-off command, and the project's own measurements
+# the sign-off command, and the project's own measurements, which run even
+# when sign-off fails (make then fails at the end)
 signoff: preflight
 	$(MAKE) --no-print-directory gds views
-	signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) -j 4 | tee $(LOG_DIR)/signoff.log
-	$(MAKE) --no-print-directory clock-report CLOCK_SPEF=$(VIEWS_DIR)/herkimer_sm.spef
-	$(MAKE) --no-print-directory scan-shift
-	$(MAKE) --no-print-directory idle-power
-	$(MAKE) --no-print-directory slvt
+	@rc=0; signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) -j 4 | tee $(LOG_DIR)/signoff.log || rc=1; \
+	for target in "clock-report CLOCK_SPEF=$(VIEWS_DIR)/herkimer_sm.spef" scan-shift idle-power slvt; do \
+		$(MAKE) --no-print-directory $$target || rc=1; \
+	done; \
+	exit $$rc
 
 # The clock and idle-power report, written into doc/ from the measurements
 # that make signoff takes on the final database, with the clock report at

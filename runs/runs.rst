@@ -35,6 +35,13 @@ route_4             global route -18.5     -360       8.0          none       n/
 route_4             routed       -22.1     -723       -7.3         n/a        12    n/a               n/a         route_4.rst
 route_4             route repair -16.2     -347       5.1          n/a        n/a   n/a               n/a         route_4.rst
 signoff_5           routed       -22.9     -804       -7.8         n/a        12    144,510           n/a         signoff_5.rst
+route_5             route repair n/a       n/a        n/a          n/a        n/a   n/a               n/a         route_5.rst
+cts_4               clock tree   n/a       n/a        n/a          n/a        n/a   n/a               n/a         cts_4.rst
+route_6             placement    -5.2      -47        20.4         none       n/a   136,543           n/a         route_6.rst
+route_6             repair       -14.0     -262       11.3         n/a        n/a   n/a               n/a         route_6.rst
+route_6             global route 0.1       0          8.0          none       n/a   n/a               n/a         route_6.rst
+route_6             routed       -12.5     -123       -10.0        n/a        0     n/a               n/a         route_6.rst
+signoff_6           routed       -24.8     -251       -1.4         n/a        0     n/a               21,564      signoff_6.rst
 =================== ============ ========= ========== ============ ========== ===== ================= =========== ========
 
 Runs ``place_1`` and ``place_2`` reached placement only, so no DRC count
@@ -69,3 +76,7 @@ route's extracted wiring (its DRC column the router's markers), and the
 route repair's estimate, whose route crashed. Run ``signoff_5`` is
 sign-off on the final database made from the first route; its cell count
 is the SLVT script's, without taps and fill.
+
+The first ``route_6`` routed row is the repair stage's own timing on the
+first route's extracted wiring; ``signoff_6`` is sign-off on the second
+route, made after that repair. Both routes ended with no marker.

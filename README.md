@@ -15,48 +15,54 @@ gated clock regions of four columns each.
 
 ## Status
 
+Release 1.0 is commit `302fe9a`, and every figure below comes from one
+`make signoff` run from a clean checkout of that commit (chain `route_6`,
+sign-off `signoff_6`, 24 December). **The block is not signed off:** the
+run ended in SIGNOFF FAIL, and every miss is listed below and in
+`signoff/pending`. Later commits add records, documents and test work, and
+the `make signoff` target that runs the project's own measurements after a
+failing verdict; none of them changes the RTL, the constraints or a flow
+stage.
+
 The RTL passed its self-checking testbench and was frozen at commit
 `6159531` (the specification, section RTL freeze). Two findings changed it
-since, each in a commit that names its reason: every lane's trim stage now
-keeps a registered copy of `FIELD_WIDTH` (the worst setup path of run
-`signoff_4`), and the AHB slave answers ERROR to any access whose data
-phase ends on the fifth or a later clk_fab edge with `rst_core_n` low (the
-interface, section Resets), with a bench case that drops `rst_core_n` in
-every cycle of a read, a write and a table write.
+since, each in a commit that names its reason: every lane's trim stage
+keeps a registered copy of `FIELD_WIDTH` (run `signoff_4`), and the AHB
+slave answers ERROR to any access whose data phase ends on the fifth or a
+later clk_fab edge with `rst_core_n` low, and never earlier (the interface,
+section Resets).
 
-The design is **not signed off**. The last whole sign-off run, `signoff_5`,
-was made on run `route_4`, the chain of the present flow from synthesis
-(flow of commit `8b0d3e7` to placement and tree, later stages up to commit
-`24cc125`). Its route repair crashed the router, so the final database was
-made from the first route (`FINAL_ROUTE=5_2_route`, now the default), without the
-timing repair on its extracted wiring. Against run `signoff_4` (route of
-record `route_3`), LVS is now clean (no short, no open), DRC passes, setup
-misses by 22.9 ps instead of 45.5 ps and hold by 7.8 ps instead of 12 ps,
-and the regional gates see the clock at 123 to 125 ps. Every miss stands in
-`signoff/pending`.
+Closed in run `signoff_6`: LVS (no short, no open), DRC, routing with no
+marker, crossings, equivalence, gate-level simulation, power, grid, IR,
+macros, placement, SDC, exceptions, mutants and coverage, the regional
+gate arrival, scan shift on all 18 chains, idle power and SLVT share.
+Open: setup at SS (-24.8 ps, 40 endpoints), one output (-5.6 ps), hold
+at FF (-1.4 ps, 2 endpoints), 12 pins over the slew limit, clock pin
+transition at TT (61.5 ps on 26 pins), and the clock report's insertion,
+skew, transition and port-register targets.
 
-What changed in the flow this time:
+What changed in the flow for this release:
 
-- The clock tree is the planned structure by default: the trunk as the
-  script builds it, trees only below the hub, SLVT clock cells, and the
-  common region's late gated branches moved up their own path toward the
-  hub (run `cts_3`).
-- The port budgets' reference register is chosen on the tree's wire
-  estimate in the flow, as sign-off does on extracted wiring. Read before
-  it, the flow had taken a register 21 ps past the mean.
-- The character tables stand 0.48 um apart, since the three M4 markers of
-  run `route_3` sat at the first read-data pin of each abutted table. Run
-  `route_4` left no marker there.
-- The first detailed route goes to the end (37 minutes, 12 markers), and
-  the timing repair works on its extracted wiring. Routing only the nets
-  that the repair changed has now failed twice (runs `route_eco_1` and
-  `route_4`), so the repaired database is not yet routed.
-- The outline is frozen at the size of the first full synthesis.
+- Each port's buffer stands at its pin, so the col_ready port nets carry
+  under 1 fF instead of 21 fF; setup met on the global route estimate for
+  the first time, and the col_ready setup class of every earlier run is
+  gone.
+- One tie cell per load, so the reset synchronisers no longer share a tie
+  net across 236 um.
+- The trunk is routed at the default width; its Rect Only markers are gone
+  and both routes end with no marker.
+- The clock transition repair runs to convergence and names what is left,
+  and the balancing undoes a move whose stem slows the new net (run
+  `cts_4`). Skew across regions fell from 154 to 111 ps.
+- The timing repair on the first route's extracted wiring is applied: the
+  router could not finish from that route's kept wiring in three tries
+  (runs `route_eco_1`, `route_4`, `route_5`), so the repaired block is
+  routed again from a fresh global route.
 
 ![Clock regions](doc/images/routed.png)
 
 The picture is `make region-picture` on the final database of run
-`route_4`: standard cells coloured by the clock region of the register
+`route_6`: standard cells coloured by the clock region of the register
 they feed, the 16 queue SRAMs along the north and south edges, the four
 character tables in the west, the keep-out with its cell halo, and the
 clk_core trunk from the west pin to the hub, where the four regional gates
@@ -70,61 +76,64 @@ figures are rebuilt by `make ci` on every commit.
 | Shots in per cycle, sustained | at least 3.96 | 4.00 | bench `test=workload` | met |
 | Shots out per column per cycle | at least 0.2475 | 0.250 | bench `test=workload` | met |
 | Stage clock edge to blanking | at most 8 clk_core edges | 7 | bench `test=stage_latency` | met |
-| Mutants caught | 85% of 30, 70% of 20 | passed; five survivors (below) | run `signoff_5` | met |
-| Line and branch coverage | 90% | passed | run `signoff_5` | met |
-| Setup, functional mode | met at SS, TT, FF | -22.9 ps at SS, 125 endpoints, TNS -0.80 ns; met at TT and FF | run `signoff_5` | missed |
-| Hold, functional mode | met at SS, TT, FF | -7.8 ps at FF (3 endpoints), -3.1 ps at TT (2), scan_in ports to first flops | run `signoff_5` | missed |
-| Scan shift mode timing | met | hold on the same scan_in hops; the rest met | run `signoff_5` | missed |
-| clk_core insertion, every flop and SRAM | at most 350 ps | 241 to 396 ps in the common region, 294 to 344 ps in the regions | `route_4_clock_report.txt` | missed |
-| Skew across all regions | at most 80 ps | 154.2 ps; 21 to 28 ps within each gated region | `route_4_clock_report.txt` | missed |
-| Regional gate clock arrival | at most 150 ps | 123.4 to 125.4 ps | `route_4_clock_report.txt` | met |
-| Sink clock transition | at most 45 ps | 53.0 ps at SS in the common region, 38.5 ps at most in the regions | `route_4_clock_report.txt` | missed |
-| Port registers from the mean arrival | at most 30 ps | 26.3 ps at worst (region 1) | `route_4_clock_report.txt` | met |
-| Idle standard-cell power | at most 20% of full load | 10.3% at SS 100 C, 6.0% at TT | `make idle-power` on run `route_4` | met |
-| SLVT share | at most 28% of cells | 9.70% (14,015 of 144,510) | `make slvt` on run `route_4` | met |
-| Static IR drop | at most 3% per rail | passed | run `signoff_5` | met |
-| Scan chains | 16 on clk_core within 10%, one per slow clock | 1,581 to 1,582 flops, all shift | `make scan-shift` on run `route_4` | met |
-| DRC | clean | passed in the sampled windows | run `signoff_5` | met |
-| LVS | clean | no short, no open | run `signoff_5` | met |
-| Die area | at most 64,800 um2 | 64,738 um2 (outline frozen) | run `signoff_5` | met |
+| Mutants caught | 85% of 30, 70% of 20 | passed; five survivors (below) | run `signoff_6` | met |
+| Line and branch coverage | 90% | passed | run `signoff_6` | met |
+| Setup, functional mode | met at SS, TT, FF | -24.8 ps at SS, 40 endpoints, TNS -0.25 ns; one output -5.6 ps; met at TT and FF | run `signoff_6` | missed |
+| Hold, functional mode | met at SS, TT, FF | -1.4 ps at FF (2 endpoints); met at TT and SS | run `signoff_6` | missed |
+| Scan shift mode timing | met | hold on the same two endpoints; the rest met | run `signoff_6` | missed |
+| Max slew | 0.32 ns | 12 pins, worst 0.335 ns | run `signoff_6` | missed |
+| clk_core insertion, every flop and SRAM | at most 350 ps | 294.8 to 405.3 ps in the common region, 303.6 to 354.9 ps in the regions | `make clock-report`, run `signoff_6` | missed |
+| Skew across all regions | at most 80 ps | 110.6 ps; 20 to 29 ps within each gated region | `make clock-report`, run `signoff_6` | missed |
+| Regional gate clock arrival | at most 150 ps | 130.3 to 131.9 ps | `make clock-report`, run `signoff_6` | met |
+| Sink clock transition | at most 45 ps | 63.4 ps at SS in the common region; sign-off reads 61.5 ps at TT on 26 pins | `make clock-report` and run `signoff_6` | missed |
+| Port registers from the mean arrival | at most 30 ps | 39.3 ps (common), 31.3 ps (region 1), 20.9 ps or less elsewhere | `make clock-report`, run `signoff_6` | missed |
+| Idle standard-cell power | at most 20% of full load | 10.6% at SS 100 C, 6.3% at TT | `make idle-power`, run `signoff_6` | met |
+| SLVT share | at most 28% of cells | 9.31% (13,455 of 144,559) | `make slvt`, run `signoff_6` | met |
+| Static IR drop | at most 3% per rail | passed | run `signoff_6` | met |
+| Scan chains | 16 on clk_core within 10%, one per slow clock | 1,581 to 1,582 flops, all 18 shift | `make scan-shift`, run `signoff_6` | met |
+| Routing | no marker, no open | 0 markers after both routes | runs `route_6`, `signoff_6` | met |
+| DRC | clean | passed in the sampled windows | run `signoff_6` | met |
+| LVS | clean | no short, no open | run `signoff_6` | met |
+| Die area | at most 64,800 um2 | 64,738 um2 (outline frozen) | run `signoff_6` | met |
 
-The clock figures are on the hand-off SPEF of run `route_4`, whose cuts
-carry the platform's resistances as sign-off's extraction does (the SPEF of
-run `route_3` had none). The specification's clock and idle-power report
-(`make handoff-report`) and the views read-back (`make views-check`) have
-been written and tried on stand-ins only, not on this database.
+The clock figures are on the hand-off SPEF of the release database, whose
+cuts carry the platform's resistances as sign-off's extraction does. The
+specification's clock and idle-power report of this run is
+`doc/clock_power_report.rst` (`make handoff-report RUN=signoff_6`), and the
+views were read back by `make views-check`.
 
-Run `signoff_5` ended in SIGNOFF FAIL: 22 checks passed (among them drc,
-crossings, equiv, gatesim, power, grid, ir, macros and placement), slack,
-clocks, electrical and routing missed as listed, and lvs, parasitics and
-record failed only on rows that the pending list did not yet match (the
-old open net, hold at TT, the recorded figures of run `signoff_3`). The
-pending list now matches this run (`runs/signoff_5.rst`).
+Run `signoff_6` ended in SIGNOFF FAIL: 24 checks passed, slack, clocks,
+electrical and record missed as listed, routing failed only on its stale
+pending row (the run left no marker) and slack also on the new output
+row. The pending list now matches this run (`runs/signoff_6.rst`); the
+recorded figures of `runs/signoff.csv` are still those of run `signoff_3`
+and are renewed with `--record` once the misses close.
 
 Known weaknesses and open items, the next work in this order:
 
-- Route repair on a routed database: with the incremental global route it
-  stopped on GRT-0703 at the start of setup repair; with a fresh global
-  route after the edits, the router took thousands of kept nets as broken
-  and crashed (run `route_4`). The repair's own estimate reached -16.2 ps
-  setup and +5.1 ps hold. A repair route that keeps the original guides for
-  untouched nets and gets guides only for changed ones is next.
-- The common region's gated branches are moved by whole nets of the tree,
-  25 to 60 ps a step, more than the 30 ps window, and the moved gates hang
-  on nets with long stems (up to 177 ps of transition at SS on
-  `clk_split_38`). The moved gates also take time from their enable paths,
-  and the early common registers cost 4,856 hold buffers after the tree
-  (14 with the tree builder's own balancing). A limit on the added stem and
-  branches built to a given delay come next (runs `cts_3`, `route_4`).
-- The trunk's double-width rule leaves 12 Rect Only markers on M5 at its
-  joints; the repair route was to take it off (run `route_4`).
-- Setup from `col_ready` into the deadline units' shot registers: the path
-  uses the whole internal budget (-2.2 ps with ideal clocks at placement),
-  so any region whose registers capture before the mean loses slack.
-- Slew: 81 pins over the limit at SS, from repair buffers whose loads grew
-  at routing and from the reset synchronisers' SETN and D pins, which share
-  one tie cell at the west edge across 236 um. One tie cell per load
-  (`repair_tie_fanout`) is not in the flow yet.
+- Setup at SS (-24.8 ps) and the 12 slew misses come from quasi-static
+  fields of the register file (`max_aperture`, `merge_timeout`) that every
+  column's merge unit and queue use in the same cycle, carried across the
+  die by one tree of placement buffers. A registered copy per region, as
+  each lane's trim stage keeps for `FIELD_WIDTH`, is the next RTL change;
+  it needs the bench, the whole chain and sign-off again (about four
+  hours), so it is not in this release.
+- The repair on the first route's extracted wiring reached -2.4 ps on its
+  estimate, but the second route of the whole block gives other wiring,
+  and sign-off reads -24.8 ps on it. The router could not finish from the
+  first route's kept wiring across sessions (runs `route_eco_1`,
+  `route_4`, `route_5`). It follows changes made in the session that
+  routed, so repair and reroute in the routing session are the next try.
+- The common region's tree: insertion 294.8 to 405.3 ps, skew 110.6 ps,
+  sink transition 63.4 ps at SS (61.5 ps at TT in sign-off, 26 pins) and
+  port registers up to 39.3 ps from the mean. The tree builder builds the
+  common net's tree, and the repair and balancing reshape it one net at a
+  time (runs `cts_2`, `cts_3`, `cts_4`). The hub's common net and the four
+  regional stems keep 40 to 142 ps of transition at their buffer inputs.
+  A common tree built to a given delay per branch is the next step. The
+  hold misses (-1.4 ps, 2 endpoints) capture on such a slow leaf.
+- The output miss at `col_valid[10]` (-5.6 ps) starts at region 2's reset
+  register.
 - Routability mode at placement gave no change against the crowded band
   below the keep-out (run `place_3`). The band carries the traffic across
   the die rather than dense logic.
@@ -134,17 +143,21 @@ Known weaknesses and open items, the next work in this order:
 - A burst of more than five consecutive words for one column costs cycles,
   because head refills win over writes at the queue memory's one port. The
   interface states this limit of the stream contract.
-- Five mutants survive, and on every bench run each gives outputs equal to
-  the design's, edge for edge: two keep a region's clock enabled (power
-  only), one loads held fields that a flush has already emptied, one
-  holds a crossbar row register enabled, and one (new with the AHB reset
-  fix) takes the slave's reset synchroniser down to one flop, which the
-  interface's rule on the fifth edge allows in simulation; only a
-  metastability argument tells it apart. An assertion on the regional gate
-  enable was considered, but the bench may not reach inside the design and
-  the mutant runs simulate a flattened netlist; the idle-power script's
-  failing case (`make idle-power-fails`) is what sees a region's clock left
-  on.
+- Five mutants survive in run `signoff_6`, and on every bench run each
+  gives outputs equal to the design's, edge for edge: two keep a region's
+  clock enabled (power only), one loads held fields that a flush has
+  already emptied, one holds a crossbar row register enabled, and one
+  (survivor 108) releases the AHB slave's view of `rst_core_n` one
+  clk_fab edge early. A probe showed that the slave also waits for the
+  bridge's own release (`core_down`), which at the specified clocks comes
+  later, so no bench check can see 108; it is listed, not waived. The
+  earlier survivor that took the slave's synchroniser down to one flop is
+  now caught: the interface gives the earliest reset-caused ERROR (the
+  fifth edge) and the bench checks it (`make core-reset-seen-fails`). An
+  assertion on the regional gate enable was considered, but the bench may
+  not reach inside the design and the mutant runs simulate a flattened
+  netlist; the idle-power script's failing case (`make idle-power-fails`)
+  is what sees a region's clock left on.
 - The bridge race of the second review now has an in-repository test
   (`make bridge-race-fails`), which sign-off's bench cannot run, since it
   compiles the RTL's own synchroniser ahead of the model.

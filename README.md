@@ -99,8 +99,16 @@ figures are rebuilt by `make ci` on every commit.
 The clock figures are on the hand-off SPEF of the release database, whose
 cuts carry the platform's resistances as sign-off's extraction does. The
 specification's clock and idle-power report of this run is
-`doc/clock_power_report.rst` (`make handoff-report RUN=signoff_6`), and the
-views were read back by `make views-check`.
+`doc/clock_power_report.rst` (`make handoff-report RUN=signoff_6`). The
+views were read back by `make views-check`: the LEF and the Liberty at SS,
+TT and FF in a small top level timed from its ports, and the functional
+SDC on the netlist and SPEF (worst setup -24.8 ps, as sign-off) passed.
+The check fails on the scan_shift SDC, whose read-back leaves 44,922
+endpoints unconstrained. The project's own `constraints/scan_shift.sdc`
+leaves the same 44,922 on the same netlist, so the written view matches
+its source, and it is the check's rule (no unconstrained endpoint at all)
+that does not fit shift mode. The check is not yet changed to compare with
+the source, and the miss stays listed here.
 
 Run `signoff_6` ended in SIGNOFF FAIL: 24 checks passed, slack, clocks,
 electrical and record missed as listed, routing failed only on its stale

@@ -11,11 +11,11 @@ carry the supply, and the supply pins are on M9. All coordinates below are
 in um from the southwest corner of the die, which is the origin of the LEF
 abstract.
 
-Figures from the layout come from the second route, run ``route_3``, and
-its sign-off, run ``signoff_4``. That database is not signed off (the
-README lists what it misses). The final run will replace every such
-figure, and the clock and power figures of that run are written by
-``make handoff-report`` into the Herkimer-SM clock and idle-power report.
+Figures from the layout come from release 1.0, the database of run
+``route_6`` and its sign-off, run ``signoff_6``. That database is not
+signed off (the README lists what it misses). Its clock and power figures
+are also in the Herkimer-SM clock and idle-power report, which
+``make handoff-report`` writes.
 
 Clocks
 ------
@@ -37,20 +37,21 @@ delivers each clock to its pin. The Liberty views carry the insertion of
 each tree as its clock-tree path, and the parent's timer must not add it a
 second time as source latency. The port budgets count from the mean clock
 arrival at the block's registers, and the registers behind the ports are
-held near that mean. At SS with extracted parasitics (run ``route_3``) the
-arrivals are:
+held near that mean. At SS with extracted parasitics (run ``signoff_6``)
+the arrivals are:
 
 ========= ================= ============= ===========================================
 Clock     Arrival at sinks  Mean arrival  Port registers from the mean
 ========= ================= ============= ===========================================
-clk_core  406.2 to 568.2 ps 499.3 ps      35.9 ps (shot stream), 18.8 ps or less
-                                          (column ports), target 30 ps
-clk_fab   127.5 to 145.7 ps 134.8 ps      not measured apart
-clk_stage 69.5 to 71.3 ps   70.7 ps       not measured apart
+clk_core  294.8 to 405.3 ps 337.7 ps      39.3 ps (common region), 31.3 ps
+                                          (region 1), 20.9 ps or less (regions
+                                          0, 2, 3), target 30 ps
+clk_fab   128.7 to 135.8 ps 132.8 ps      not measured apart
+clk_stage 66.1 to 67.9 ps   67.0 ps       not measured apart
 ========= ================= ============= ===========================================
 
 The clk_core figures miss the specification's insertion target of 350 ps
-and will change with the final tree. The SRAM clock pins count among the
+in the common region and in region 2. The SRAM clock pins count among the
 sinks, so the clk_core figures at SS are estimates.
 
 Resets
@@ -117,7 +118,7 @@ east         clk_fab, rst_fab_n, ahb_*                92    M4, M6       y = 45.
 
 The pin placer is offered M4 and M6 on the west and east edges and M5 and
 M7 on the north and south edges, at least two tracks apart, and uses both
-layers of an edge. The LEF abstract of the final run gives each pin's
+layers of an edge. The LEF abstract of release 1.0 (``make views``) gives each pin's
 layer and place.
 
 A column port has 67 pins (64 of ``col_shot`` and one each of
@@ -184,13 +185,12 @@ there. The VSS pads stop 40 um from the west and south edges, where the
 VSS drop is highest.
 
 The static drop limit is 3% per rail. Sign-off measures it at the typical
-corner from the workload's power, and this level uses 1.85% on VDD and
-1.94% on VSS (run ``signoff_4``; 12.9 mV on VDD in run ``ir_1``). That is
-62% and 65% of the limit. The drop of the parent's grid, bumps and package
-adds to it, so the parent has 1.15% on VDD and 1.06% on VSS left if the
-3% is to hold at every cell. A parent that needs more must ask for a
-denser bump map over the block. The final run's IR figures will replace
-these.
+corner from the workload's power, and this level uses 1.81% on VDD
+(12.7 mV) and 1.93% on VSS (13.5 mV) (run ``signoff_6``). That is 60% and
+64% of the limit. The drop of the parent's grid, bumps and package adds
+to it, so the parent has 1.19% on VDD and 1.07% on VSS left if the 3% is
+to hold at every cell. A parent that needs more must ask for a denser bump
+map over the block.
 
 Power
 -----
@@ -200,20 +200,19 @@ Load                                            Figure            Source
 =============================================== ================= ================
 16 queue SRAMs at 3.0 mW each                   48 mW             estimate
 4 character tables at 2.0 mW each               8 mW              estimate
-block at TT, full-load window of the workload   193.5 mW          run ``signoff_4``
-standard cells with all regions idle            9.2% of full load run ``route_3``
-                                                at SS 100 C, 6.3%
-                                                at TT
+block at TT, full-load window of the workload   195.4 mW          run ``signoff_6``
+standard cells with all regions idle            10.6% of full     run ``signoff_6``
+                                                load at SS 100 C,
+                                                6.3% at TT
 =============================================== ================= ================
 
 The SRAM figures are the specification's estimates, which sign-off's
 power check takes for each SRAM instance, because the fakeram models are
 not real memories. The block's
-193.5 mW is more than twice the early estimate of about 84 mW in the
+195.4 mW is more than twice the early estimate of about 84 mW in the
 specification (section IR budget), and the IR figures above rest on it.
-The idle ratio comes from the idle-power script on the routed netlist,
-and the final run's figure will stand in the Herkimer-SM clock and
-idle-power report.
+The idle ratio comes from the idle-power script on the routed netlist
+with extracted parasitics.
 
 Scan
 ----
@@ -224,14 +223,14 @@ scan port is on the west edge, and each chain starts and ends near it.
 ======== ========= ================ ===================================================
 Chain    Clock     Flops            Ports
 ======== ========= ================ ===================================================
-0 to 15  clk_core  1,580 to 1,581   ``scan_in[0]`` to ``scan_in[15]``, ``scan_out[0]``
+0 to 15  clk_core  1,581 to 1,582   ``scan_in[0]`` to ``scan_in[15]``, ``scan_out[0]``
                                     to ``scan_out[15]``, chain k on ``scan_in[k]``
-16       clk_fab   95               ``scan_in[16]``, ``scan_out[16]``
+16       clk_fab   97               ``scan_in[16]``, ``scan_out[16]``
 17       clk_stage 22               ``scan_in[17]``, ``scan_out[17]``
 ======== ========= ================ ===================================================
 
-The lengths are those of run ``route_3`` (``make scan-shift``), and the
-final run's scan shift simulation gives the final ones. No chain mixes
+The lengths are those of run ``signoff_6`` (``make scan-shift``), where
+every chain shifts. No chain mixes
 clocks, so there are no lock-up latches. The SDFH cell has only an
 inverted output, so the data inverts at every flop: a bit comes out of a
 chain of odd length inverted. Synchroniser flops and the SRAMs are not

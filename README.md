@@ -19,7 +19,8 @@ Release 1.0 is commit `302fe9a`, and every figure below comes from one
 `make signoff` run from a clean checkout of that commit (chain `route_6`,
 sign-off `signoff_6`, 24 December). **The block is not signed off:** the
 run ended in SIGNOFF FAIL, and every miss is listed below and in
-`signoff/pending`. Later commits add records, documents and test work, and
+`signoff/pending`, and `signoff run --release` was not run, since it needs
+SIGNOFF PASS. Later commits add records, documents and test work, and
 the `make signoff` target that runs the project's own measurements after a
 failing verdict; none of them changes the RTL, the constraints or a flow
 stage.

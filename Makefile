@@ -24,6 +24,8 @@ export QT_QPA_PLATFORM := offscreen
 
 # Eight threads everywhere, so that runs repeat exactly
 THREADS := 8
+# Checks that sign-off runs side by side (each a process of its own)
+SIGNOFF_JOBS := 6
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
 
 # Tool versions take part in every stage's hash.
@@ -278,7 +280,7 @@ preflight:
 # when sign-off fails (make then fails at the end)
 signoff: preflight
 	$(MAKE) --no-print-directory gds views
-	@rc=0; signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) -j 4 | tee $(LOG_DIR)/signoff.log || rc=1; \
+	@rc=0; signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) -j $(SIGNOFF_JOBS) | tee $(LOG_DIR)/signoff.log || rc=1; \
 	for target in "clock-report CLOCK_SPEF=$(VIEWS_DIR)/herkimer_sm.spef" scan-shift idle-power slvt; do \
 		$(MAKE) --no-print-directory $$target || rc=1; \
 	done; \

@@ -123,6 +123,22 @@ beside the lane. A new width therefore reaches the lanes one cycle after
 the write, which the rule that these registers change only while the block
 is idle allows.
 
+Every column's merge unit uses ``max_width``, ``max_height`` and
+``merge_timeout`` in the cycle of its compare, so each region keeps its own
+registered copy of the three fields on its gated clock, beside its four
+columns (run ``signoff_6`` found the path from the register file through
+one buffer tree to all sixteen merge units 24.8 ps short at SS). A copy
+takes a new value on the region's first gated edge after the write; a
+region wakes two edges before its first entry can reach a merge compare,
+so no compare uses a stale copy.
+
+Each region's column ports (``col_valid``, ``col_blank``) are forced
+inactive in reset by a reset stage of their own beside the region, which
+asserts and releases on the same edges as the region's reset but drives
+only the port gates (run ``signoff_6``: the region's reset net, which
+reaches every flop of the region through a buffer tree, made
+``col_valid[10]`` 5.6 ps late).
+
 Control to regions
 ------------------
 

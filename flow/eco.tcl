@@ -106,9 +106,13 @@ foreach inst [$block getInsts] {
 }
 
 # Setup, then hold with the hold cells freed for the scan hops
-repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_last_gasp
+# The margins cover the change from this stage's parasitics to those of
+# the second route: run signoff_6 read lane 2's trim path 12.6 ps short at
+# SS after this stage had repaired to a 5 ps margin, and lane 0's character
+# expansion hop 1.4 ps short at FF after an 8 ps hold margin.
+repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_last_gasp
 unset_dont_use {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
-repair_timing -hold -hold_margin 8 -max_buffer_percent 10
+repair_timing -hold -hold_margin 12 -max_buffer_percent 10
 set_dont_use {HB*xp67*}
 
 # Legalise new and resized cells only

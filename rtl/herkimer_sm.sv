@@ -94,6 +94,19 @@ module herkimer_sm
     );
   end
 
+  // A stage of its own for each region's column ports: the region's reset net reaches thousands
+  // of flops through a buffer tree, which made col_valid late (run signoff_6). This copy drives
+  // only the port gates and asserts and releases on the same edges.
+  logic [REGIONS-1:0] port_reset;
+
+  for (genvar region_index = 0; region_index < REGIONS; region_index++) begin : g_port_reset
+    reset_pipe u_port_reset (
+      .clk(clk_core),
+      .reset_in(core_reset),
+      .reset_out(port_reset[region_index])
+    );
+  end
+
   // Stage position
   logic [19:0] position_gray;
   logic position_gray_valid;
@@ -203,6 +216,7 @@ module herkimer_sm
     region #(.REGION(region_index)) u_region (
       .clk(clk_core),
       .reset(region_reset[region_index]),
+      .port_reset(port_reset[region_index]),
       .scan_en(scan_en),
       .inbound(region_inbound[region_index]),
       .register_wake(region_wake[region_index]),

@@ -1,7 +1,9 @@
 // Four columns behind one regional clock gate. The enable register beside the gate stays set
 // while anything is bound for the region, a register access needs it, or any column still holds a
 // shot, a pulse or a raised col_valid, so no gated flop stops with a pulse in it. Reset forces the
-// enable on, and the port handshakes are forced inactive for as long as reset is asserted.
+// enable on, and the port handshakes are forced inactive for as long as reset is asserted. The
+// ports take the reset from a stage of their own (port_reset), which asserts and releases with the
+// region's reset but drives only the eight port gates.
 module region
   import herkimer_pkg::*;
 #(
@@ -9,6 +11,7 @@ module region
 ) (
   input  logic clk,
   input  logic reset,
+  input  logic port_reset,
   input  logic scan_en,
   input  logic inbound,
   input  logic register_wake,
@@ -77,6 +80,21 @@ module region
     end
   end
 
+  // Local copies of the aperture and merge timeout fields. The register file lies across the die,
+  // and every column's merge unit uses these fields in the cycle of the compare, so one tree from
+  // the register file to all sixteen columns set the slowest path of the block (run signoff_6).
+  // They change only while the block is idle, and the copies take them on the first gated edge,
+  // two edges before a region's first entry can reach a merge compare.
+  logic [7:0] local_max_width;
+  logic [7:0] local_max_height;
+  logic [7:0] local_merge_timeout;
+
+  always_ff @(posedge gated_clk) begin
+    local_max_width <= max_width;
+    local_max_height <= max_height;
+    local_merge_timeout <= merge_timeout;
+  end
+
   // Columns
   logic [3:0] column_empty;
   column_record_t [3:0] shot;
@@ -96,9 +114,9 @@ module region
       .position_valid(local_position_valid),
       .window_before(window_before),
       .window_after(window_after),
-      .max_width(max_width),
-      .max_height(max_height),
-      .merge_timeout(merge_timeout),
+      .max_width(local_max_width),
+      .max_height(local_max_height),
+      .merge_timeout(local_merge_timeout),
       .offset_write(offset_write[index]),
       .offset_data(offset_data),
       .col_offset(col_offset[index]),
@@ -121,8 +139,8 @@ module region
 
   // Column ports
   assign col_shot = shot;
-  assign col_valid = shot_valid & ~{4{reset}};
-  assign col_blank = shot_blank | {4{reset}};
+  assign col_valid = shot_valid & ~{4{port_reset}};
+  assign col_blank = shot_blank | {4{port_reset}};
   assign idle = &column_empty;
 
 endmodule

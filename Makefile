@@ -230,8 +230,8 @@ views: $(VIEWS_DIR)/herkimer_sm_fast.lib
 VIEWS_CHECK_DIR := $(BUILD)/views_check
 views-check: views
 	@mkdir -p $(VIEWS_CHECK_DIR)
-	@for step in top sdc:func sdc:scan_shift; do \
-		log=$(LOG_DIR)/views_check_$${step#*:}.log; \
+	@for step in top source:func sdc:func source:scan_shift sdc:scan_shift; do \
+		log=$(LOG_DIR)/views_check_$${step%%:*}_$${step#*:}.log; \
 		VIEWS_CHECK_STEP=$${step%%:*} VIEWS_CHECK_MODE=$${step#*:} VIEWS_CHECK_OUT=$(VIEWS_CHECK_DIR) \
 			$(OPENROAD) scripts/views_check.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
 		! grep -E 'not found\.|no valid objects|\[ERROR' $$log || exit 1; \
@@ -239,6 +239,19 @@ views-check: views
 	done
 	klayout -b -r scripts/views_gds.py -rd gds_file=$(VIEWS_DIR)/$(DESIGN).gds -rd lef_file=$(VIEWS_DIR)/$(DESIGN).lef \
 		-rd design=$(DESIGN) | tee $(LOG_DIR)/views_check_gds.log
+
+# The SDC read-back on a bad input: the written scan_shift SDC without the
+# output delays of one scan output must fail the comparison with the source.
+.PHONY: views-check-fails
+views-check-fails: views-check
+	@sed -f tests/cases/views_sdc_output_removed.sed $(VIEWS_DIR)/$(DESIGN)_scan_shift.sdc > $(VIEWS_CHECK_DIR)/bad_scan_shift.sdc
+	@! cmp -s $(VIEWS_DIR)/$(DESIGN)_scan_shift.sdc $(VIEWS_CHECK_DIR)/bad_scan_shift.sdc || { echo "the bad-input case changed nothing"; exit 1; }
+	@if VIEWS_CHECK_STEP=sdc VIEWS_CHECK_MODE=scan_shift VIEWS_CHECK_SDC=$(VIEWS_CHECK_DIR)/bad_scan_shift.sdc VIEWS_CHECK_OUT=$(VIEWS_CHECK_DIR) \
+		$(OPENROAD) scripts/views_check.tcl > $(LOG_DIR)/views_check_bad.log 2>&1; then \
+		echo "views-check passed a scan_shift SDC without the output delays of scan_out[17]"; exit 1; \
+	fi
+	@grep '^VIEWS_CHECK FAIL' $(LOG_DIR)/views_check_bad.log
+	@echo "views-check fails on the SDC without the output delays of scan_out[17], as it must"
 
 # Clock report per region at the slow corner
 clock-report: $(FINAL_DIR)/$(DESIGN).odb

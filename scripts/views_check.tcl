@@ -230,12 +230,60 @@ if {$::env(VIEWS_CHECK_STEP) eq "top"} {
     exit
 }
 
+# check_setup's report and the worst slacks of the constraints read so far
+proc sdc_figures {} {
+    sta::redirect_string_begin
+    check_setup -verbose
+    set problems [string trim [sta::redirect_string_end]]
+    set setup [sta::worst_slack_cmd max]
+    set hold [sta::worst_slack_cmd min]
+    foreach {side slack} [list setup $setup hold $hold] {
+        if {![string is double -strict $slack] || abs($slack) > 1e20} {
+            fail "the constraints time no $side path"
+        }
+    }
+    return [list $problems $setup $hold]
+}
+
+# Source constraints of one mode on the netlist view and its SPEF
+# The project's own SDC of the mode is read as the flow reads it, with the
+# clock tree built, and its check_setup report and worst slacks are written
+# for the read-back of the written view to be compared with. In shift mode
+# scan_en holds every clock gate's test enable at 1, and OpenSTA passes no
+# clock edge through such a gate, so the gated registers stay unconstrained
+# in OpenSTA under either file; sign-off times them.
+if {$::env(VIEWS_CHECK_STEP) eq "source"} {
+    set mode $::env(VIEWS_CHECK_MODE)
+    source $::env(FLOW_DIR)/setup.tcl
+    read_verilog [view $block_name.v]
+    link_design $block_name
+    read_spef [view $block_name.spef]
+    set ::clock_tree_built 1
+    read_sdc $::env(PROJECT_DIR)/constraints/$mode.sdc
+    lassign [sdc_figures] problems setup hold
+    set file [open $out/source_$mode.txt w]
+    puts $file [list $setup $hold]
+    puts -nonewline $file $problems
+    close $file
+    puts [format "VIEWS_CHECK source constraints/%s.sdc on the netlist and SPEF: %d lines from check_setup, worst setup %.1f ps, worst hold %.1f ps at SS" \
+        $mode [llength [split $problems \n]] [sta::time_sta_ui $setup] [sta::time_sta_ui $hold]]
+    exit
+}
+
 # SDC of one mode
 # The written SDC is read on the netlist view with its SPEF and nothing else,
-# so that any call out of the file fails here.
+# so that any call out of the file fails here. VIEWS_CHECK_SDC names another
+# file in its place, for the check's own bad-input case.
 if {$::env(VIEWS_CHECK_STEP) eq "sdc"} {
     set mode $::env(VIEWS_CHECK_MODE)
-    set sdc [view ${block_name}_$mode.sdc]
+    if {[info exists ::env(VIEWS_CHECK_SDC)] && $::env(VIEWS_CHECK_SDC) ne ""} {
+        set sdc $::env(VIEWS_CHECK_SDC)
+        if {![file isfile $sdc]} {
+            fail "no file $sdc"
+        }
+    } else {
+        set sdc [view ${block_name}_$mode.sdc]
+    }
     set file [open $sdc]
     set text [read $file]
     close $file
@@ -265,28 +313,43 @@ if {$::env(VIEWS_CHECK_STEP) eq "sdc"} {
         fail "no parasitic annotation report for [view $block_name.spef]"
     }
 
-    # The expanded SDC must constrain the block as fully as the source did.
-    sta::redirect_string_begin
-    check_setup -verbose
-    set problems [string trim [sta::redirect_string_end]]
-    if {$problems ne ""} {
-        puts $problems
-        fail "check_setup is not clean with $sdc"
-    }
+    # The expanded SDC must constrain the block as fully as the source did:
+    # the same check_setup report, line for line, and the same worst slacks.
     set clocks [all_clocks]
     if {![llength $clocks]} {
         fail "$sdc defines no clock"
     }
-    set setup [sta::worst_slack_cmd max]
-    set hold [sta::worst_slack_cmd min]
-    foreach {side slack} [list setup $setup hold $hold] {
-        if {![string is double -strict $slack] || abs($slack) > 1e20} {
-            fail "$sdc times no $side path"
+    lassign [sdc_figures] problems setup hold
+    set reference $out/source_$mode.txt
+    if {![file isfile $reference]} {
+        fail "no read-back of constraints/$mode.sdc in $reference (run the source step first)"
+    }
+    set file [open $reference]
+    set source_slacks [gets $file]
+    set source_problems [read $file]
+    close $file
+    lassign $source_slacks source_setup source_hold
+    if {$problems ne $source_problems} {
+        set lines [split $problems \n]
+        set source_lines [split $source_problems \n]
+        set seen [dict create]
+        foreach line $lines { dict set seen $line 1 }
+        set source_seen [dict create]
+        foreach line $source_lines { dict set source_seen $line 1 }
+        set extra [lmap line $lines {if {[dict exists $source_seen $line]} continue; set line}]
+        set lost [lmap line $source_lines {if {[dict exists $seen $line]} continue; set line}]
+        fail "check_setup with $sdc differs from the source constraints: [llength $lines] lines against [llength $source_lines], [llength $extra] not in the source's ([join [lrange $extra 0 4] {; }]), [llength $lost] of the source's missing ([join [lrange $lost 0 4] {; }])"
+    }
+    foreach {side slack source_slack} [list setup $setup $source_setup hold $hold $source_hold] {
+        if {abs($slack - $source_slack) > 1e-13} {
+            fail [format "worst %s slack %.2f ps with %s, %.2f ps with the source constraints" \
+                $side [sta::time_sta_ui $slack] $sdc [sta::time_sta_ui $source_slack]]
         }
     }
-    puts [format "VIEWS_CHECK PASS %s read back on the netlist and SPEF (%d drivers without parasitics): %d clocks, worst setup %.1f ps, worst hold %.1f ps at SS" \
-        $sdc $unannotated [llength $clocks] [sta::time_sta_ui $setup] [sta::time_sta_ui $hold]]
+    set unconstrained [expr {$problems eq "" ? 0 : [llength [regexp -all -inline -line {^  \S} $problems]]}]
+    puts [format "VIEWS_CHECK PASS %s read back on the netlist and SPEF (%d drivers without parasitics): %d clocks, worst setup %.1f ps, worst hold %.1f ps at SS, check_setup as with the source constraints (%d pins listed)" \
+        $sdc $unannotated [llength $clocks] [sta::time_sta_ui $setup] [sta::time_sta_ui $hold] $unconstrained]
     exit
 }
 
-fail "VIEWS_CHECK_STEP is $::env(VIEWS_CHECK_STEP), not top or sdc"
+fail "VIEWS_CHECK_STEP is $::env(VIEWS_CHECK_STEP), not top, source or sdc"

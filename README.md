@@ -22,8 +22,11 @@ run ended in SIGNOFF FAIL, and every miss is listed below and in
 `signoff/pending`, and `signoff run --release` was not run, since it needs
 SIGNOFF PASS. Later commits add records, documents and test work, and
 the `make signoff` target that runs the project's own measurements after a
-failing verdict; none of them changes the RTL, the constraints or a flow
-stage.
+failing verdict. Commit `2fa886e` then changes the RTL (a registered
+copy of the aperture and merge timeout fields in each region, and a reset
+stage of its own for each region's column ports) and the margins of the
+repair on the routed database; the figures below are still those of
+release 1.0 until a run of that commit is recorded here.
 
 The RTL passed its self-checking testbench and was frozen at commit
 `6159531` (the specification, section RTL freeze). Two findings changed it
@@ -104,12 +107,16 @@ specification's clock and idle-power report of this run is
 views were read back by `make views-check`: the LEF and the Liberty at SS,
 TT and FF in a small top level timed from its ports, and the functional
 SDC on the netlist and SPEF (worst setup -24.8 ps, as sign-off) passed.
-The check fails on the scan_shift SDC, whose read-back leaves 44,922
-endpoints unconstrained. The project's own `constraints/scan_shift.sdc`
-leaves the same 44,922 on the same netlist, so the written view matches
-its source, and it is the check's rule (no unconstrained endpoint at all)
-that does not fit shift mode. The check is not yet changed to compare with
-the source, and the miss stays listed here.
+Each written SDC is now compared with the project's own SDC of its mode,
+read the same way on the same netlist and SPEF: check_setup must report
+the same lines and the worst setup and hold slacks must be equal. On the
+release database's views both modes pass: func with no check_setup line,
+and scan_shift with the same 44,922 unconstrained endpoints as
+`constraints/scan_shift.sdc`, since in shift mode scan_en holds every
+clock gate's test enable at 1 and OpenSTA passes no clock edge through
+such a gate (sign-off times those registers). The comparison fails on a
+written scan_shift SDC without the output delays of `scan_out[17]`
+(`make views-check-fails`).
 
 Run `signoff_6` ended in SIGNOFF FAIL: 24 checks passed, slack, clocks,
 electrical and record missed as listed, routing failed only on its stale
@@ -204,7 +211,7 @@ a few GB of swap.
 | `make route` | global routing with repair, and a first detailed route to the end (`DRT_END_ITER` passes at most) |
 | `make eco`, `route-finish` | timing, slew, hold and clock-leaf repair on the extracted first route, then the repaired block routed again from a fresh global route (`DRT_FINAL_ITER` passes at most) |
 | `make final`, `gds` | fill, final database, DEF, netlist, GDS and layout picture, from the repaired route (`FINAL_ROUTE=5_2_route` takes the first route) |
-| `make views`, `views-check` | hand-off views: GDS, LEF abstract, SPEF, netlist, SDC of each mode (standing alone), Liberty at SS, TT and FF, one corner or mode a session; and each view read back by the tool that uses it |
+| `make views`, `views-check`, `views-check-fails` | hand-off views: GDS, LEF abstract, SPEF, netlist, SDC of each mode (standing alone), Liberty at SS, TT and FF, one corner or mode a session; each view read back by the tool that uses it, each SDC against its source; and the SDC read-back failing on a bad input |
 | `make signoff` | a check that every tool and library is installed (`make preflight`, which installs Debian's jemalloc when it can), every result from a clean checkout, `signoff run` on the whole configuration, then the clock report on extracted parasitics, the scan shift simulation, the idle-power script and the SLVT script on the final database |
 | `make handoff-report RUN=name` | the specification's clock and idle-power report (`doc/clock_power_report.rst`) from the outputs of `make signoff` |
 | `make region-picture` | the README's picture of a database, cells coloured by clock region |

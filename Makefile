@@ -169,6 +169,14 @@ $(RESULTS_DIR)/5_4_route.odb: $(STAMPS)/5_4_route.hash | $(ROUTER_MALLOC)
 
 route: $(RESULTS_DIR)/5_2_route.odb
 eco: $(RESULTS_DIR)/5_3_eco.odb
+
+# Experimental route repair that keeps the untouched wiring (not in the
+# chain; run route_eco_2 stopped it in its first pass)
+.PHONY: route-eco-incremental
+route-eco-incremental: $(RESULTS_DIR)/5_2_route.odb | $(ROUTER_MALLOC)
+	mkdir -p $(BUILD)/route_eco_incremental $(LOG_DIR)
+	ECO_OUT=$(BUILD)/route_eco_incremental $(ROUTER) flow/route_eco_incremental.tcl \
+		> $(LOG_DIR)/route_eco_incremental.log 2>&1
 route-finish: $(RESULTS_DIR)/5_4_route.odb
 
 # Fill, final database, DEF, netlist and GDS

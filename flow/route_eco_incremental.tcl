@@ -44,6 +44,7 @@ define_process_corner -ext_model_index 0 X
 proc extract_and_read {spef} {
     extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
     write_spef $spef
+    estimate_parasitics -placement
     read_spef -corner slow $spef
     read_spef -corner fast $spef
 }

@@ -42,6 +42,7 @@ route_6             repair       -14.0     -262       11.3         n/a        n/
 route_6             global route 0.1       0          8.0          none       n/a   n/a               n/a         route_6.rst
 route_6             routed       -12.5     -123       -10.0        n/a        0     n/a               n/a         route_6.rst
 signoff_6           routed       -24.8     -251       -1.4         n/a        0     n/a               21,564      signoff_6.rst
+route_eco_2         route repair -12.5     -123       -10.0        n/a        n/a   n/a               n/a         route_eco_2.rst
 =================== ============ ========= ========== ============ ========== ===== ================= =========== ========
 
 Runs ``place_1`` and ``place_2`` reached placement only, so no DRC count
@@ -80,3 +81,7 @@ is the SLVT script's, without taps and fill.
 The first ``route_6`` routed row is the repair stage's own timing on the
 first route's extracted wiring; ``signoff_6`` is sign-off on the second
 route, made after that repair. Both routes ended with no marker.
+
+Run ``route_eco_2`` gives the slack that its repair read on the first
+route's extracted wiring before the edits; it was stopped in its route's
+first pass at 1.9 million violations.

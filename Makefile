@@ -177,6 +177,14 @@ route-eco-incremental: $(RESULTS_DIR)/5_2_route.odb | $(ROUTER_MALLOC)
 	mkdir -p $(BUILD)/route_eco_incremental $(LOG_DIR)
 	ECO_OUT=$(BUILD)/route_eco_incremental $(ROUTER) flow/route_eco_incremental.tcl \
 		> $(LOG_DIR)/route_eco_incremental.log 2>&1
+
+# Experimental first route, repair and route repair in one session (not in
+# the chain)
+.PHONY: route-repair-session
+route-repair-session: $(RESULTS_DIR)/5_1_grt.odb | $(ROUTER_MALLOC)
+	mkdir -p $(BUILD)/route_repair_session $(LOG_DIR)
+	SESSION_OUT=$(BUILD)/route_repair_session $(ROUTER) flow/route_repair_session.tcl \
+		> $(LOG_DIR)/route_repair_session.log 2>&1
 route-finish: $(RESULTS_DIR)/5_4_route.odb
 
 # Fill, final database, DEF, netlist and GDS

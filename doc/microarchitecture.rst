@@ -130,7 +130,14 @@ columns (run ``signoff_6`` found the path from the register file through
 one buffer tree to all sixteen merge units 24.8 ps short at SS). A copy
 takes a new value on the region's first gated edge after the write; a
 region wakes two edges before its first entry can reach a merge compare,
-so no compare uses a stale copy.
+so no compare uses a stale copy. The window fields ``window_before`` and
+``window_after`` have such a copy in each region too, since each deadline
+unit adds them to its column offset on every edge and the path from the
+register file to all sixteen deadline units was the slowest once the
+aperture fields had theirs (run ``route_session_1``, -18.4 ps at SS on
+its extracted wiring). A column's window bases then follow a new window
+one edge later, well before a shot that arrives after a wake reaches the
+queue head.
 
 Each region's column ports (``col_valid``, ``col_blank``) are forced
 inactive in reset by a reset stage of their own beside the region, which

@@ -20,6 +20,17 @@ set out $::env(SESSION_OUT)
 file mkdir $out
 read_db $results/5_1_grt.odb
 set block [ord::get_db_block]
+
+# Trunk buffers named like their output nets would confuse the SPEF reader,
+# so they are renamed as in flow/eco.tcl, before the router reads the
+# design: the router writes its wiring back by the names it read (a rename
+# after the first route stopped the second with DRT-0297 in the first try).
+foreach inst [$block getInsts] {
+    if {[$block findNet [$inst getName]] ne "NULL"} {
+        $inst rename [$inst getName]_buffer
+    }
+}
+
 set_routing_layers -signal M2-M7 -clock M4-M7
 if {![grt::have_routes]} {
     error "the database holds no global routes"
@@ -35,14 +46,6 @@ foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6
     [[ord::get_db_tech] findLayer $layer] setResistance $ohms
 }
 define_process_corner -ext_model_index 0 X
-
-# The SPEF names nets by their names; trunk buffers named like nets would
-# confuse the reader, so the SPEF is read back under a copy of the names.
-foreach inst [$block getInsts] {
-    if {[$block findNet [$inst getName]] ne "NULL"} {
-        $inst rename [$inst getName]_buffer
-    }
-}
 
 proc extract_and_read {spef} {
     extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules

@@ -95,6 +95,19 @@ module region
     local_merge_timeout <= merge_timeout;
   end
 
+  // The window fields get local copies for the same reason: each deadline unit adds them to its
+  // column offset on every edge, and the path from the register file through one tree to all
+  // sixteen deadline units was the slowest once the aperture fields had their copies (run
+  // route_session_1). The bases then follow a new window one edge later, still well before a
+  // shot that arrives after a wake reaches the head.
+  logic [19:0] local_window_before;
+  logic [19:0] local_window_after;
+
+  always_ff @(posedge gated_clk) begin
+    local_window_before <= window_before;
+    local_window_after <= window_after;
+  end
+
   // Columns
   logic [3:0] column_empty;
   column_record_t [3:0] shot;
@@ -112,8 +125,8 @@ module region
       .write_time_release(write_time_release[index]),
       .position(local_position),
       .position_valid(local_position_valid),
-      .window_before(window_before),
-      .window_after(window_after),
+      .window_before(local_window_before),
+      .window_after(local_window_after),
       .max_width(local_max_width),
       .max_height(local_max_height),
       .merge_timeout(local_merge_timeout),

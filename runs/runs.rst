@@ -43,6 +43,11 @@ route_6             global route 0.1       0          8.0          none       n/
 route_6             routed       -12.5     -123       -10.0        n/a        0     n/a               n/a         route_6.rst
 signoff_6           routed       -24.8     -251       -1.4         n/a        0     n/a               21,564      signoff_6.rst
 route_eco_2         route repair -12.5     -123       -10.0        n/a        n/a   n/a               n/a         route_eco_2.rst
+route_7             repair       -1.4      -3         10.4         n/a        n/a   n/a               n/a         route_7.rst
+route_7             global route -0.2      -0.2       8.0          none       n/a   n/a               n/a         route_7.rst
+route_7             routed       -29.3     -191       -8.1         n/a        0     n/a               n/a         route_7.rst
+signoff_7           routed       -1.9      -2.2       -2.8         n/a        0     146,744           21,831      signoff_7.rst
+route_session_1     routed       -18.4     -24        3.5          n/a        0     n/a               n/a         route_session_1.rst
 =================== ============ ========= ========== ============ ========== ===== ================= =========== ========
 
 Runs ``place_1`` and ``place_2`` reached placement only, so no DRC count
@@ -85,3 +90,10 @@ route, made after that repair. Both routes ended with no marker.
 Run ``route_eco_2`` gives the slack that its repair read on the first
 route's extracted wiring before the edits; it was stopped in its route's
 first pass at 1.9 million violations.
+
+The ``route_7`` routed row is the repair stage's timing on the first
+route's extracted wiring, before its edits; ``signoff_7`` is sign-off on
+the second route. Its cell count is the SLVT script's, without taps and
+fill. The ``route_session_1`` row is the stage's own extraction after its
+route repair, which sign-off of the same database read exactly for setup
+(its hold there was met at every corner).

@@ -15,18 +15,20 @@ gated clock regions of four columns each.
 
 ## Status
 
-Release 1.0 is commit `302fe9a`, and every figure below comes from one
-`make signoff` run from a clean checkout of that commit (chain `route_6`,
-sign-off `signoff_6`, 24 December). **The block is not signed off:** the
-run ended in SIGNOFF FAIL, and every miss is listed below and in
-`signoff/pending`, and `signoff run --release` was not run, since it needs
-SIGNOFF PASS. Later commits add records, documents and test work, and
-the `make signoff` target that runs the project's own measurements after a
-failing verdict. Commit `2fa886e` then changes the RTL (a registered
-copy of the aperture and merge timeout fields in each region, and a reset
-stage of its own for each region's column ports) and the margins of the
-repair on the routed database; the figures below are still those of
-release 1.0 until a run of that commit is recorded here.
+Release 1.0 is commit `302fe9a` (chain `route_6`, sign-off `signoff_6`,
+`runs/signoff_6.rst`), made by one `make signoff` from a clean checkout.
+**The block is not signed off:** that run and the later full run below
+both ended in SIGNOFF FAIL, and `signoff run --release` was not run,
+since it needs SIGNOFF PASS.
+
+The figures below come from the latest full run: one `make signoff` from
+a clean checkout of commit `2fa886e` (chain `route_7`, sign-off
+`signoff_7`, 24 December, `runs/signoff_7.rst`). That commit gives each
+region a registered copy of the aperture and merge timeout fields and its
+column ports a reset stage of their own, and raises the margins of the
+repair on the routed database. Commit `89e4770` then gives each region a
+copy of the window fields as well (bench and coverage pass on it); no
+chain has run on it yet. Later commits add records and documents only.
 
 The RTL passed its self-checking testbench and was frozen at commit
 `6159531` (the specification, section RTL freeze). Two findings changed it
@@ -36,16 +38,25 @@ slave answers ERROR to any access whose data phase ends on the fifth or a
 later clk_fab edge with `rst_core_n` low, and never earlier (the interface,
 section Resets).
 
-Closed in run `signoff_6`: LVS (no short, no open), DRC, routing with no
-marker, crossings, equivalence, gate-level simulation, power, grid, IR,
-macros, placement, SDC, exceptions, mutants and coverage, the regional
-gate arrival, scan shift on all 18 chains, idle power and SLVT share.
-Open: setup at SS (-24.8 ps, 40 endpoints), one output (-5.6 ps), hold
-at FF (-1.4 ps, 2 endpoints), 12 pins over the slew limit, clock pin
-transition at TT (61.5 ps on 26 pins), and the clock report's insertion,
-skew, transition and port-register targets.
+Closed in run `signoff_7`: LVS (no short, no open), DRC, routing with no
+marker and no open, output budgets, crossings, equivalence, gate-level
+simulation, power, grid, IR, macros, placement, SDC, exceptions, mutants
+and coverage, the regional gate arrival, scan shift on all 18 chains,
+idle power and SLVT share. Open: setup at SS (-1.9 ps, 2 endpoints), hold
+at FF (-2.8 ps, 4 scan hops), 54 pins over the slew limit at SS, clock pin
+transition at TT (64.7 ps on 14 pins), port skew on 2 of 1,792 port
+registers, and the clock report's insertion, skew, transition and
+port-register targets.
 
-What changed in the flow for this release:
+The same repair, routed in the session that made the first route with
+the untouched wiring kept (run `route_session_1`, 18 minutes against 43
+for a second route of the whole block), read no slew miss and no hold
+miss at sign-off, and setup -18.4 ps on 3 endpoints, which is exactly
+what its own extraction read. The worst of those paths runs from the
+register file's window field to a deadline unit, which commit `89e4770`
+now gives a copy per region. Both are the next chain's changes.
+
+What changed in the flow for release 1.0:
 
 - Each port's buffer stands at its pin, so the col_ready port nets carry
   under 1 fF instead of 21 fF; setup met on the global route estimate for
@@ -63,10 +74,15 @@ What changed in the flow for this release:
   (runs `route_eco_1`, `route_4`, `route_5`), so the repaired block is
   routed again from a fresh global route.
 
+The chain of commit `2fa886e` (run `route_7`) is that of release 1.0 with
+the RTL change above and repair margins of 10 ps setup and 12 ps hold on
+the routed database. Its repair after the tree came out at -1.4 ps
+instead of -14.0 ps, with half the hold buffers (2,258).
+
 ![Clock regions](doc/images/routed.png)
 
 The picture is `make region-picture` on the final database of run
-`route_6`: standard cells coloured by the clock region of the register
+`route_7`: standard cells coloured by the clock region of the register
 they feed, the 16 queue SRAMs along the north and south edges, the four
 character tables in the west, the keep-out with its cell halo, and the
 clk_core trunk from the west pin to the hub, where the four regional gates
@@ -80,31 +96,32 @@ figures are rebuilt by `make ci` on every commit.
 | Shots in per cycle, sustained | at least 3.96 | 4.00 | bench `test=workload` | met |
 | Shots out per column per cycle | at least 0.2475 | 0.250 | bench `test=workload` | met |
 | Stage clock edge to blanking | at most 8 clk_core edges | 7 | bench `test=stage_latency` | met |
-| Mutants caught | 85% of 30, 70% of 20 | passed; five survivors (below) | run `signoff_6` | met |
-| Line and branch coverage | 90% | passed | run `signoff_6` | met |
-| Setup, functional mode | met at SS, TT, FF | -24.8 ps at SS, 40 endpoints, TNS -0.25 ns; one output -5.6 ps; met at TT and FF | run `signoff_6` | missed |
-| Hold, functional mode | met at SS, TT, FF | -1.4 ps at FF (2 endpoints); met at TT and SS | run `signoff_6` | missed |
-| Scan shift mode timing | met | hold on the same two endpoints; the rest met | run `signoff_6` | missed |
-| Max slew | 0.32 ns | 12 pins, worst 0.335 ns | run `signoff_6` | missed |
-| clk_core insertion, every flop and SRAM | at most 350 ps | 294.8 to 405.3 ps in the common region, 303.6 to 354.9 ps in the regions | `make clock-report`, run `signoff_6` | missed |
-| Skew across all regions | at most 80 ps | 110.6 ps; 20 to 29 ps within each gated region | `make clock-report`, run `signoff_6` | missed |
-| Regional gate clock arrival | at most 150 ps | 130.3 to 131.9 ps | `make clock-report`, run `signoff_6` | met |
-| Sink clock transition | at most 45 ps | 63.4 ps at SS in the common region; sign-off reads 61.5 ps at TT on 26 pins | `make clock-report` and run `signoff_6` | missed |
-| Port registers from the mean arrival | at most 30 ps | 39.3 ps (common), 31.3 ps (region 1), 20.9 ps or less elsewhere | `make clock-report`, run `signoff_6` | missed |
-| Idle standard-cell power | at most 20% of full load | 10.6% at SS 100 C, 6.3% at TT | `make idle-power`, run `signoff_6` | met |
-| SLVT share | at most 28% of cells | 9.31% (13,455 of 144,559) | `make slvt`, run `signoff_6` | met |
-| Static IR drop | at most 3% per rail | passed | run `signoff_6` | met |
-| Scan chains | 16 on clk_core within 10%, one per slow clock | 1,581 to 1,582 flops, all 18 shift | `make scan-shift`, run `signoff_6` | met |
-| Routing | no marker, no open | 0 markers after both routes | runs `route_6`, `signoff_6` | met |
-| DRC | clean | passed in the sampled windows | run `signoff_6` | met |
-| LVS | clean | no short, no open | run `signoff_6` | met |
-| Die area | at most 64,800 um2 | 64,738 um2 (outline frozen) | run `signoff_6` | met |
+| Mutants caught | 85% of 30, 70% of 20 | passed; the same five survivors (below) | run `signoff_7` | met |
+| Line and branch coverage | 90% | passed | run `signoff_7` | met |
+| Setup, functional mode | met at SS, TT, FF | -1.9 ps at SS, 2 endpoints, TNS -2.2 ps; every output met; met at TT and FF | run `signoff_7` | missed |
+| Hold, functional mode | met at SS, TT, FF | -2.8 ps at FF (4 scan hops); met at TT and SS | run `signoff_7` | missed |
+| Scan shift mode timing | met | hold on the same four hops; the rest met | run `signoff_7` | missed |
+| Max slew | 0.32 ns | 54 pins at SS, 9 at TT, 15 at FF, worst 0.342 ns | run `signoff_7` | missed |
+| clk_core insertion, every flop and SRAM | at most 350 ps | 267.8 to 434.9 ps in the common region, 299.4 to 352.7 ps in the regions | `make clock-report`, run `signoff_7` | missed |
+| Skew across all regions | at most 80 ps | 167.2 ps; 22 to 47 ps within each gated region | `make clock-report`, run `signoff_7` | missed |
+| Regional gate clock arrival | at most 150 ps | 124.4 to 125.6 ps | `make clock-report`, run `signoff_7` | met |
+| Sink clock transition | at most 45 ps | 67.7 ps at SS in the common region; sign-off reads 64.7 ps at TT on 14 pins | `make clock-report` and run `signoff_7` | missed |
+| Port registers from the mean arrival | at most 30 ps | 45.0 ps (common), 37.2 ps (region 1), 30.6 ps (region 0), 18.2 ps or less elsewhere; sign-off's port skew misses on 2 of 1,792 | `make clock-report` and run `signoff_7` | missed |
+| Idle standard-cell power | at most 20% of full load | 10.5% at SS 100 C, 6.3% at TT | `make idle-power`, run `signoff_7` | met |
+| SLVT share | at most 28% of cells | 9.61% (14,101 of 146,744) | `make slvt`, run `signoff_7` | met |
+| Static IR drop | at most 3% per rail | 1.82% VDD, 1.93% VSS | run `signoff_7` | met |
+| Scan chains | 16 on clk_core within 10%, one per slow clock | 1,587 to 1,588 flops, all 18 shift | `make scan-shift`, run `signoff_7` | met |
+| Routing | no marker, no open | 0 markers after both routes; 0 of 147,863 nets open | runs `route_7`, `signoff_7` | met |
+| DRC | clean | passed in the sampled windows | run `signoff_7` | met |
+| LVS | clean | no short, no open | run `signoff_7` | met |
+| Die area | at most 64,800 um2 | 64,738 um2 (outline frozen) | run `signoff_7` | met |
 
-The clock figures are on the hand-off SPEF of the release database, whose
-cuts carry the platform's resistances as sign-off's extraction does. The
-specification's clock and idle-power report of this run is
-`doc/clock_power_report.rst` (`make handoff-report RUN=signoff_6`). The
-views were read back by `make views-check`: the LEF and the Liberty at SS,
+The clock figures are on the hand-off SPEF of the run's final database,
+whose cuts carry the platform's resistances as sign-off's extraction does.
+The specification's clock and idle-power report of run `signoff_7` is
+`doc/clock_power_report.rst` (`make handoff-report RUN=signoff_7`); that
+of release 1.0 is in its commit. The release 1.0 views were read back by
+`make views-check`: the LEF and the Liberty at SS,
 TT and FF in a small top level timed from its ports, and the functional
 SDC on the netlist and SPEF (worst setup -24.8 ps, as sign-off) passed.
 Each written SDC is now compared with the project's own SDC of its mode,
@@ -118,38 +135,51 @@ such a gate (sign-off times those registers). The comparison fails on a
 written scan_shift SDC without the output delays of `scan_out[17]`
 (`make views-check-fails`).
 
-Run `signoff_6` ended in SIGNOFF FAIL: 24 checks passed, slack, clocks,
-electrical and record missed as listed, routing failed only on its stale
-pending row (the run left no marker) and slack also on the new output
-row. The pending list now matches this run (`runs/signoff_6.rst`); the
-recorded figures of `runs/signoff.csv` are still those of run `signoff_3`
-and are renewed with `--record` once the misses close.
+Run `signoff_7` ended in SIGNOFF FAIL: 24 checks passed; slack failed on
+its stale output row (the outputs meet their budgets) and on the new port
+skew, electrical and record stayed open. The pending list now matches
+this run (`runs/signoff_7.rst`); the recorded figures of
+`runs/signoff.csv` are still those of run `signoff_3` and are renewed with
+`--record` once the misses close.
 
 Known weaknesses and open items, the next work in this order:
 
-- Setup at SS (-24.8 ps) and the 12 slew misses come from quasi-static
-  fields of the register file (`max_aperture`, `merge_timeout`) that every
-  column's merge unit and queue use in the same cycle, carried across the
-  die by one tree of placement buffers. A registered copy per region, as
-  each lane's trim stage keeps for `FIELD_WIDTH`, is the next RTL change;
-  it needs the bench, the whole chain and sign-off again (about four
-  hours), so it is not in this release.
-- The repair on the first route's extracted wiring reached -2.4 ps on its
-  estimate, but the second route of the whole block gives other wiring,
-  and sign-off reads -24.8 ps on it. The router could not finish from the
-  first route's kept wiring across sessions (runs `route_eco_1`,
-  `route_4`, `route_5`). It follows changes made in the session that
-  routed, so repair and reroute in the routing session are the next try.
-- The common region's tree: insertion 294.8 to 405.3 ps, skew 110.6 ps,
-  sink transition 63.4 ps at SS (61.5 ps at TT in sign-off, 26 pins) and
-  port registers up to 39.3 ps from the mean. The tree builder builds the
-  common net's tree, and the repair and balancing reshape it one net at a
-  time (runs `cts_2`, `cts_3`, `cts_4`). The hub's common net and the four
-  regional stems keep 40 to 142 ps of transition at their buffer inputs.
-  A common tree built to a given delay per branch is the next step. The
-  hold misses (-1.4 ps, 2 endpoints) capture on such a slow leaf.
-- The output miss at `col_valid[10]` (-5.6 ps) starts at region 2's reset
-  register.
+- Route repair in one session. The chain repairs the first route on its
+  extracted wiring and then routes the whole block again, so sign-off
+  reads other wiring than the repair saw: run `signoff_7` reads 54 slew
+  misses, 4 hold misses and 14 slow clock pins that the repair had met on
+  the first route. Four tries to finish a repair from kept wiring in a new
+  session failed (runs `route_eco_1`, `route_4`, `route_5`,
+  `route_eco_2`: the router takes the kept wiring as broken). Done in the
+  session that routed (run `route_session_1`, `make
+  route-repair-session`), the route repair finishes with no violation in
+  18 minutes, and sign-off of its database read no slew and no hold miss
+  and the same worst setup slack as the stage's own extraction. The repair
+  times the nets it touches on the placement estimate, which was 29 ps
+  optimistic on one of them, so the stage needs a second repair round on
+  its new extraction. Making this stage the chain's, with that round, is
+  the next flow change; it was not run through sign-off as the chain in
+  this session.
+- Setup: the aperture and timeout copies per region removed the class of
+  release 1.0 (-24.8 ps, 40 endpoints) and the output miss at
+  `col_valid[10]`; run `signoff_7` misses by 1.9 ps inside region 0's
+  deadline unit. The same repair with kept wiring showed the window fields
+  (`window_after` to the deadline units' bases, -18.4 ps), which commit
+  `89e4770` now copies per region too; no chain has run on that commit.
+- Slew: the crossbar row-bus flops are SDFHx1, which the flow keeps from
+  resizing, and drive 60 um nets; placement buffers drive up to 71 loads.
+  Repair met both on the first route, and the second route laid them
+  longer (see the route repair above).
+- The common region's tree: insertion 267.8 to 434.9 ps, skew 167.2 ps,
+  sink transition 67.7 ps at SS (64.7 ps at TT in sign-off, 14 pins), port
+  registers up to 45.0 ps from the mean, and sign-off's port skew on the
+  dispatcher's `out_entry[68]` (93 ps). The tree builder builds the common
+  net's tree, and the repair and balancing reshape it one net at a time
+  (runs `cts_2`, `cts_3`, `cts_4`); the repair on the routed database then
+  upsizes slow leaves and the second route lays other leaf wires long.
+  The hub's common net and the four regional stems keep 40 to 142 ps of
+  transition at their buffer inputs. A common tree built to a given delay
+  per branch is the next step.
 - Routability mode at placement gave no change against the crowded band
   below the keep-out (run `place_3`). The band carries the traffic across
   the die rather than dense logic.
@@ -159,7 +189,7 @@ Known weaknesses and open items, the next work in this order:
 - A burst of more than five consecutive words for one column costs cycles,
   because head refills win over writes at the queue memory's one port. The
   interface states this limit of the stream contract.
-- Five mutants survive in run `signoff_6`, and on every bench run each
+- Five mutants survive in runs `signoff_6` and `signoff_7`, and on every bench run each
   gives outputs equal to the design's, edge for edge: two keep a region's
   clock enabled (power only), one loads held fields that a flush has
   already emptied, one holds a crossbar row register enabled, and one

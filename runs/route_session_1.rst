@@ -80,3 +80,15 @@ field: a quasi-static register field that every column uses in the same
 cycle, carried across the die by one tree. The window fields now get a
 registered copy in each region as well (the RTL change that names this
 run).
+
+Sign-off of this database
+-------------------------
+
+The database was taken through the chain's final, GDS and view stages in
+a copy of run ``route_7``'s build and given to sign-off's parasitics,
+slack, clocks and electrical checks alone (``runs/signoff_7.rst``, last
+section). Sign-off read setup -18.37 ps at SS on 3 endpoints, the figure
+of the stage's own extraction; hold met at every corner in both modes,
+and no pin over the slew limit at any corner, where the chain's second
+route of the whole block (run ``signoff_7``) reads 4 hold and 54 slew
+misses after the same repair.

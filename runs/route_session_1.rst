@@ -89,6 +89,8 @@ a copy of run ``route_7``'s build and given to sign-off's parasitics,
 slack, clocks and electrical checks alone (``runs/signoff_7.rst``, last
 section). Sign-off read setup -18.37 ps at SS on 3 endpoints, the figure
 of the stage's own extraction; hold met at every corner in both modes,
-and no pin over the slew limit at any corner, where the chain's second
-route of the whole block (run ``signoff_7``) reads 4 hold and 54 slew
-misses after the same repair.
+no pin over the slew limit at any corner and no clock pin over the
+transition limit at TT, where the chain's second route of the whole block
+(run ``signoff_7``) reads 4 hold, 54 slew and 14 clock-pin misses after
+the same repair. The port skew on the dispatcher's ``out_entry[68]``
+stays (77.7 ps against 47.2 ps), since the tree is the same.

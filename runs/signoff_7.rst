@@ -87,7 +87,11 @@ alone (``signoff run --only parasitics,slack,clocks,electrical``)::
    electrical: no slew miss at any corner (only the pending row failed, for lack of a miss)
    slack: setup -18.37 ps at SS, 3 endpoints (register file window_after to
           region 0's deadline unit); hold met at every corner in both modes
+   clocks: no clock-pin transition miss at TT (the pending row failed, for lack of a miss);
+           port skew 77.7 ps at SS on out_entry[68] (at 396.2 ps against a mean of 318.4 ps)
 
 Sign-off read the same worst setup slack as the stage's own extraction in
 its session (-18.37 ps), so that extraction serves the repair; and with
-the wiring kept, the slew and hold misses of this run do not appear.
+the wiring kept, the slew, hold and clock-pin transition misses of this
+run do not appear. The port skew on the common region's latest branch
+stays, since the tree is the same.

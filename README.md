@@ -51,8 +51,8 @@ port-register targets.
 The same repair, routed in the session that made the first route with
 the untouched wiring kept (run `route_session_1`, 18 minutes against 43
 for a second route of the whole block), read no slew miss and no hold
-miss at sign-off, and setup -18.4 ps on 3 endpoints, which is exactly
-what its own extraction read. The worst of those paths runs from the
+miss and no slow clock pin at sign-off, and setup -18.4 ps on 3
+endpoints, which is exactly what its own extraction read. The worst of those paths runs from the
 register file's window field to a deadline unit, which commit `89e4770`
 now gives a copy per region. Both are the next chain's changes.
 
@@ -153,8 +153,9 @@ Known weaknesses and open items, the next work in this order:
   `route_eco_2`: the router takes the kept wiring as broken). Done in the
   session that routed (run `route_session_1`, `make
   route-repair-session`), the route repair finishes with no violation in
-  18 minutes, and sign-off of its database read no slew and no hold miss
-  and the same worst setup slack as the stage's own extraction. The repair
+  18 minutes, and sign-off of its database read no slew, hold or
+  clock-pin transition miss and the same worst setup slack as the stage's
+  own extraction. The repair
   times the nets it touches on the placement estimate, which was 29 ps
   optimistic on one of them, so the stage needs a second repair round on
   its new extraction. Making this stage the chain's, with that round, is

@@ -133,7 +133,11 @@ and scan_shift with the same 44,922 unconstrained endpoints as
 clock gate's test enable at 1 and OpenSTA passes no clock edge through
 such a gate (sign-off times those registers). The comparison fails on a
 written scan_shift SDC without the output delays of `scan_out[17]`
-(`make views-check-fails`).
+(`make views-check-fails`). On the views of run `signoff_7` the same
+script passed the top-level step (LEF and Liberty at SS, TT and FF) and
+both SDC comparisons (func with worst setup -1.9 ps as sign-off; shift
+with 45,114 pins listed, as the source); its GDS read-back step was not
+run on those views.
 
 Run `signoff_7` ended in SIGNOFF FAIL: 24 checks passed; slack failed on
 its stale output row (the outputs meet their budgets) and on the new port

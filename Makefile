@@ -31,7 +31,7 @@ OPENROAD := openroad -exit -no_init -threads $(THREADS)
 # Tool versions take part in every stage's hash.
 TOOLS := $(shell openroad -version 2>&1 | tail -1) $(shell yosys -V)
 
-.PHONY: all synth floorplan place report cts route eco route-finish final gds views clock-report clock-check scan-shift scan-shift-place scan-shift-fails bumps idle-power idle-power-fails slvt slvt-fails signoff check check-fails function bridge-race-fails core-reset-seen-fails early ci clean FORCE
+.PHONY: all synth floorplan place report cts route final gds views clock-report clock-check scan-shift scan-shift-place scan-shift-fails bumps idle-power idle-power-fails slvt slvt-fails signoff check check-fails function bridge-race-fails core-reset-seen-fails early ci clean FORCE
 all: gds
 
 # Content hashes
@@ -137,13 +137,12 @@ $(STAMPS)/5_1_grt.hash: $(RESULTS_DIR)/4_2_repair.odb flow/global_route.tcl $(CT
 $(RESULTS_DIR)/5_1_grt.odb: $(STAMPS)/5_1_grt.hash
 	$(call stage,$(OPENROAD) flow/global_route.tcl,5_1_grt)
 
-# Detailed routing runs twice. The first route goes to the end and gives
-# the extracted wiring that the timing repair works from (5_3_eco). The
-# second routes the repaired database again from a fresh global route,
-# since the router could not finish from the first route's kept wiring
-# (runs route_4 and route_5). With glibc's allocator the router's memory
-# never came back after each of its checkpoints and reached 46 GB;
-# jemalloc returns it, so the router is run with it preloaded.
+# Detailed routing, and the timing repair on its extracted wiring in two
+# rounds, in one session (flow/route.tcl): the first route (5_2_route), the
+# repair, and the router finishing the touched nets from the kept wiring
+# (5_4_route). With glibc's allocator the router's memory never came back
+# after each of its checkpoints and reached 46 GB; jemalloc returns it, so
+# the router is run with it preloaded.
 ROUTER_MALLOC := /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
 ROUTER := LD_PRELOAD=$(ROUTER_MALLOC) $(OPENROAD)
 DRT_END_ITER ?= 10
@@ -152,40 +151,13 @@ export DRT_END_ITER DRT_FINAL_ITER
 $(ROUTER_MALLOC):
 	$(error $@ is missing: install Debian's libjemalloc2 for the router)
 
-$(STAMPS)/5_2_route.hash: $(RESULTS_DIR)/5_1_grt.odb flow/detail_route.tcl $(STAGE_SCRIPTS) FORCE
-	$(call hash,$(DRT_END_ITER))
-$(RESULTS_DIR)/5_2_route.odb: $(STAMPS)/5_2_route.hash | $(ROUTER_MALLOC)
-	$(call stage,$(ROUTER) flow/detail_route.tcl,5_2_route)
+$(STAMPS)/5_2_route.hash: $(RESULTS_DIR)/5_1_grt.odb flow/route.tcl flow/route_repair.tcl $(CTS_SCRIPTS) FORCE
+	$(call hash,$(DRT_END_ITER) $(DRT_FINAL_ITER))
+$(RESULTS_DIR)/5_4_route.odb: $(STAMPS)/5_2_route.hash | $(ROUTER_MALLOC)
+	$(call stage,$(ROUTER) flow/route.tcl,5_2_route)
+$(RESULTS_DIR)/5_2_route.odb: $(RESULTS_DIR)/5_4_route.odb
 
-$(STAMPS)/5_3_eco.hash: $(RESULTS_DIR)/5_2_route.odb flow/eco.tcl $(CTS_SCRIPTS) FORCE
-	$(call hash)
-$(RESULTS_DIR)/5_3_eco.odb: $(STAMPS)/5_3_eco.hash
-	$(call stage,$(OPENROAD) flow/eco.tcl,5_3_eco)
-
-$(STAMPS)/5_4_route.hash: $(RESULTS_DIR)/5_3_eco.odb flow/route_finish.tcl $(STAGE_SCRIPTS) FORCE
-	$(call hash,$(DRT_FINAL_ITER))
-$(RESULTS_DIR)/5_4_route.odb: $(STAMPS)/5_4_route.hash | $(ROUTER_MALLOC)
-	$(call stage,$(ROUTER) flow/route_finish.tcl,5_4_route)
-
-route: $(RESULTS_DIR)/5_2_route.odb
-eco: $(RESULTS_DIR)/5_3_eco.odb
-
-# Experimental route repair that keeps the untouched wiring (not in the
-# chain; run route_eco_2 stopped it in its first pass)
-.PHONY: route-eco-incremental
-route-eco-incremental: $(RESULTS_DIR)/5_2_route.odb | $(ROUTER_MALLOC)
-	mkdir -p $(BUILD)/route_eco_incremental $(LOG_DIR)
-	ECO_OUT=$(BUILD)/route_eco_incremental $(ROUTER) flow/route_eco_incremental.tcl \
-		> $(LOG_DIR)/route_eco_incremental.log 2>&1
-
-# Experimental first route, repair and route repair in one session (not in
-# the chain)
-.PHONY: route-repair-session
-route-repair-session: $(RESULTS_DIR)/5_1_grt.odb | $(ROUTER_MALLOC)
-	mkdir -p $(BUILD)/route_repair_session $(LOG_DIR)
-	SESSION_OUT=$(BUILD)/route_repair_session $(ROUTER) flow/route_repair_session.tcl \
-		> $(LOG_DIR)/route_repair_session.log 2>&1
-route-finish: $(RESULTS_DIR)/5_4_route.odb
+route: $(RESULTS_DIR)/5_4_route.odb
 
 # Fill, final database, DEF, netlist and GDS
 FINAL_DIR := $(BUILD)/final

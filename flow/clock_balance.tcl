@@ -124,6 +124,60 @@ proc net_transition {net} {
     }
     return $worst
 }
+# Late branches first get a tap of their own. The common tree's splits
+# and stems put some gates' clock pins 300 ps and more after the port
+# (the first row-bus gate took its clock through seven stem and split
+# buffers that ran west and back east: run cts_5), and a branch of a few
+# hundred registers below such a gate came 90 ps after the regions' mean.
+# Each gate whose branch is late takes its clock from the net of the
+# common tree or trunk whose driver's arrival, plus a stem of repeaters
+# every stem_stage um from that driver to the gate (about 25 ps a stage),
+# best gives the arrival the branch needs. The net it leaves loses one
+# pin, and the net it joins gains one pin beside its driver.
+set stage_ps 25.0
+estimate_parasitics -placement
+set target [mean_arrival $region_sinks]
+set retapped 0
+foreach gate $common_gates {
+    set sinks [clock_sinks [gate_output_net $gate]]
+    if {![llength $sinks]} continue
+    set gate_arrival [pin_arrival "[$gate getName]/CLK"]
+    set error [expr {[mean_arrival $sinks] - $target}]
+    if {$error <= $balance_tolerance} continue
+    set wanted [expr {$gate_arrival - $error}]
+    lassign [$gate getLocation] gx gy
+    set current [[$gate findITerm CLK] getNet]
+    set best ""
+    set best_miss [expr {$error - $balance_tolerance}]
+    foreach net $feed_nets {
+        if {$net eq $current} continue
+        set driver [driver_of $net]
+        if {$driver eq ""} continue
+        set driver_inst [$driver getInst]
+        lassign [$driver_inst getLocation] dx dy
+        set distance [expr {double(abs($dx - $gx) + abs($dy - $gy)) / $dbu}]
+        set out [pin_arrival "[$driver_inst getName]/[[$driver getMTerm] getName]"]
+        if {$distance <= 30} {
+            set estimate [expr {$out + $wire_ps_per_um2 * $distance * $distance}]
+        } else {
+            set estimate [expr {$out + ceil($distance / $stem_stage) * $stage_ps}]
+        }
+        set miss [expr {abs($estimate - $wanted)}]
+        if {$miss < $best_miss} {
+            set best [list $net $dx $dy $estimate]
+            set best_miss $miss
+        }
+    }
+    if {$best eq ""} continue
+    lassign $best net dx dy estimate
+    [$gate findITerm CLK] connect [clock_stem $net $dx $dy $gx $gy]
+    puts [format "Retapped %s: branch %.1f ps late, clock pin %.1f ps, wanted %.1f ps, estimate %.1f ps from %s" \
+        [$gate getName] $error $gate_arrival $wanted $estimate [$net getName]]
+    incr retapped
+}
+puts "Late branches retapped: $retapped"
+detailed_placement
+
 set origin [dict create]
 foreach gate $common_gates {
     dict set origin [$gate getName] [concat [list [[$gate findITerm CLK] getNet]] \

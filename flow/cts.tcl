@@ -249,9 +249,21 @@ foreach entry $ram_clocks {
     set ram_y [$pin_box yMin]
     set best ""
     set best_distance 0
+    # Only a leaf that clocks registers will do: a net that feeds only
+    # fine-grained gates lies levels higher in the tree, and a character
+    # table hung on one saw the clock 75 ps before its registers
+    # (run signoff_7).
     foreach leaf [leaf_nets $old_net] {
         set driver [driver_of $leaf]
         if {$driver eq ""} continue
+        set clocks_registers 0
+        foreach iterm [$leaf getITerms] {
+            if {[$iterm isInputSignal] && [is_register [$iterm getInst]]} {
+                set clocks_registers 1
+                break
+            }
+        }
+        if {!$clocks_registers} continue
         lassign [[$driver getInst] getLocation] x y
         set distance [expr {abs($x - $ram_x) + abs($y - $ram_y)}]
         if {$best eq "" || $distance < $best_distance} {
@@ -293,6 +305,40 @@ foreach {from to} {
     dict set next_size ${from}_ASAP7_75t_$clock_vt ${to}_ASAP7_75t_$clock_vt
 }
 set resized_names {^(clkbuf|delaybuf)}
+
+# A split-off sibling sits at the centroid of its far loads, up to 150 um
+# from the buffer that it relieves. Fed straight from that buffer's input
+# net, its stem loaded the net above: the hub's common net drove six such
+# stems across 230 um and reached 143 to 253 ps of transition, so the
+# common region's first tree buffers saw the clock 42 to 85 ps after the
+# hub (run signoff_7). A stem of more than 30 um is therefore driven by
+# repeaters, the first beside the relieved buffer and then one every
+# stem_stage um, as the trunk is, and the net above sees one pin nearby.
+set stem_stage 50
+proc clock_stem {feed_net x0 y0 x1 y1} {
+    global block db clock_vt dbu site_width row_height stem_stage
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    if {$length <= 30 * $dbu} {
+        return $feed_net
+    }
+    set stages [expr {int(ceil(double($length) / ($stem_stage * $dbu)))}]
+    set net $feed_net
+    for {set stage 0} {$stage < $stages} {incr stage} {
+        set fraction [expr {double($stage) / $stages}]
+        set repeater [odb::dbInst_create $block [$db findMaster BUFx16f_ASAP7_75t_$clock_vt] clkbuf_stem_[incr ::stem_buffers]]
+        set out [odb::dbNet_create $block clk_stem_$::stem_buffers]
+        $out setSigType CLOCK
+        [$repeater findITerm A] connect $net
+        [$repeater findITerm Y] connect $out
+        set x [expr {round($x0 + $fraction * ($x1 - $x0))}]
+        set y [expr {round($y0 + $fraction * ($y1 - $y0))}]
+        $repeater setLocation [expr {($x / $site_width) * $site_width}] [expr {($y / $row_height) * $row_height}]
+        $repeater setPlacementStatus PLACED
+        set net $out
+    }
+    return $net
+}
+set ::stem_buffers 0
 proc repair_clock_transitions {} {
     global block db next_size clock_vt site_width row_height resized_names
     set rounds [expr {[info exists ::env(CTS_TRANSITION_ROUNDS)] ? $::env(CTS_TRANSITION_ROUNDS) : 10}]
@@ -340,7 +386,6 @@ proc repair_clock_transitions {} {
             } else {
                 set feed_net [[lindex [input_pins $inst] 0] getNet]
             }
-            [$sibling findITerm A] connect $feed_net
             [$sibling findITerm Y] connect $sibling_net
             set sum_x 0
             set sum_y 0
@@ -350,9 +395,11 @@ proc repair_clock_transitions {} {
                 incr sum_y [lindex $load 2]
             }
             set count [llength $far]
-            $sibling setLocation [expr {(($sum_x / $count) / $site_width) * $site_width}] \
-                [expr {(($sum_y / $count) / $row_height) * $row_height}]
+            set sx [expr {(($sum_x / $count) / $site_width) * $site_width}]
+            set sy [expr {(($sum_y / $count) / $row_height) * $row_height}]
+            $sibling setLocation $sx $sy
             $sibling setPlacementStatus PLACED
+            [$sibling findITerm A] connect [clock_stem $feed_net $x0 $y0 $sx $sy]
             incr upsized
         }
         puts "Clock drivers upsized or split in round $round: $upsized"

@@ -48,6 +48,7 @@ route_7             global route -0.2      -0.2       8.0          none       n/
 route_7             routed       -29.3     -191       -8.1         n/a        0     n/a               n/a         route_7.rst
 signoff_7           routed       -1.9      -2.2       -2.8         n/a        0     146,744           21,831      signoff_7.rst
 route_session_1     routed       -18.4     -24        3.5          n/a        0     n/a               n/a         route_session_1.rst
+cts_5               clock tree   n/a       n/a        n/a          n/a        n/a   n/a               n/a         cts_5.rst
 =================== ============ ========= ========== ============ ========== ===== ================= =========== ========
 
 Runs ``place_1`` and ``place_2`` reached placement only, so no DRC count
@@ -97,3 +98,8 @@ the second route. Its cell count is the SLVT script's, without taps and
 fill. The ``route_session_1`` row is the stage's own extraction after its
 route repair, which sign-off of the same database read exactly for setup
 (its hold there was met at every corner).
+
+Run ``cts_5`` is the tree stage alone on the placement of chain
+``route_8``, judged by the clock report on the placement estimate: skew
+across all regions 85.8 ps against 244.4 ps for the previous script on
+the same placement.

@@ -1,9 +1,9 @@
 cts_5: stems of repeaters in the common tree, and late gates retapped
 =====================================================================
 
-Runs: ``flow/cts.tcl`` (stage ``4_1_cts``) on the placed database of
-commit ``d371178`` (the placement of chain ``route_8``), eight threads,
-24 December from 21:20 UTC, each followed by ``scripts/clock_report.tcl``
+Runs: ``flow/cts.tcl`` (stage ``4_1_cts``) in four variants on the placed
+database of commit ``d371178`` (the placement of chain ``route_8``), eight
+threads, 24 December from 21:20 UTC, each followed by ``scripts/clock_report.tcl``
 at SS on the placement estimate. The base is that chain's own tree stage
 (the script of commit ``2fa886e``). Variants a and b differ from it only
 as described below; variant b is committed in ``d940bea`` and is the tree
@@ -66,7 +66,17 @@ Variant    Common (ps)   Mean   Skew, all Common ports   Max tran (common)
 base       267.1-511.5   339.7  244.4     36.6 (MISS)    37.1
 a          276.8-427.3   335.4  150.5     51.6 (MISS)    37.1
 b          284.9-370.7   328.3  85.8      15.9 (met)     37.1
+c          284.9-370.7   328.3  85.8      15.9 (met)     37.1
+d          276.2-497.5   341.0  221.3     28.3 (met)     37.1
 ========== ============= ====== ========= ============== ======================
+
+Variant c is b with a split below a gate moving the near half to a
+sibling too, so that both halves sit one stage below the gate; no gate
+reached the split, so the tree equals b's. Variant d is b with stems only
+beyond 60 um and a repeater every 60 um: shorter stems went back onto
+the nets above, split nets reached 74.6 and 77.0 ps of transition in the
+stage's own listing, and the common region spread to 497.5 ps. Neither is
+in the flow.
 
 The hub's common net fell from 142 ps of transition (run ``cts_4``) to
 47.3 ps in variant a. In variant b every region's port registers lie

@@ -68,6 +68,7 @@ a          276.8-427.3   335.4  150.5     51.6 (MISS)    37.1
 b          284.9-370.7   328.3  85.8      15.9 (met)     37.1
 c          284.9-370.7   328.3  85.8      15.9 (met)     37.1
 d          276.2-497.5   341.0  221.3     28.3 (met)     37.1
+e          270.8-362.2   315.8  91.4      41.6 (MISS)    37.4
 ========== ============= ====== ========= ============== ======================
 
 Variant c is b with a split below a gate moving the near half to a
@@ -75,8 +76,11 @@ sibling too, so that both halves sit one stage below the gate; no gate
 reached the split, so the tree equals b's. Variant d is b with stems only
 beyond 60 um and a repeater every 60 um: shorter stems went back onto
 the nets above, split nets reached 74.6 and 77.0 ps of transition in the
-stage's own listing, and the common region spread to 497.5 ps. Neither is
-in the flow.
+stage's own listing, and the common region spread to 497.5 ps. Variant e
+is b with two trunk stages of 76 um in place of three of 51 um: every
+region came 11 ps earlier (regions 0 and 2 at 352.7 and 345.4 ps at most),
+but the retapping then chose other taps, and the common region's port
+registers lay 41.6 ps from the mean. None of c, d and e is in the flow.
 
 The hub's common net fell from 142 ps of transition (run ``cts_4``) to
 47.3 ps in variant a. In variant b every region's port registers lie

@@ -31,7 +31,7 @@ OPENROAD := openroad -exit -no_init -threads $(THREADS)
 # Tool versions take part in every stage's hash.
 TOOLS := $(shell openroad -version 2>&1 | tail -1) $(shell yosys -V)
 
-.PHONY: all synth floorplan place report cts route final gds views clock-report clock-check scan-shift scan-shift-place scan-shift-fails bumps idle-power idle-power-fails slvt slvt-fails signoff check check-fails function bridge-race-fails core-reset-seen-fails early ci clean FORCE
+.PHONY: all synth floorplan place report cts route eco route-finish final gds views clock-report clock-check scan-shift scan-shift-place scan-shift-fails bumps idle-power idle-power-fails slvt slvt-fails signoff check check-fails function bridge-race-fails core-reset-seen-fails early ci clean FORCE
 all: gds
 
 # Content hashes
@@ -137,12 +137,13 @@ $(STAMPS)/5_1_grt.hash: $(RESULTS_DIR)/4_2_repair.odb flow/global_route.tcl $(CT
 $(RESULTS_DIR)/5_1_grt.odb: $(STAMPS)/5_1_grt.hash
 	$(call stage,$(OPENROAD) flow/global_route.tcl,5_1_grt)
 
-# Detailed routing, and the timing repair on its extracted wiring in two
-# rounds, in one session (flow/route.tcl): the first route (5_2_route), the
-# repair, and the router finishing the touched nets from the kept wiring
-# (5_4_route). With glibc's allocator the router's memory never came back
-# after each of its checkpoints and reached 46 GB; jemalloc returns it, so
-# the router is run with it preloaded.
+# Detailed routing runs twice. The first route goes to the end and gives
+# the extracted wiring that the timing repair works from (5_3_eco). The
+# second routes the repaired database again from a fresh global route,
+# since the router could not finish from the first route's kept wiring
+# (runs route_4 and route_5). With glibc's allocator the router's memory
+# never came back after each of its checkpoints and reached 46 GB;
+# jemalloc returns it, so the router is run with it preloaded.
 ROUTER_MALLOC := /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
 ROUTER := LD_PRELOAD=$(ROUTER_MALLOC) $(OPENROAD)
 DRT_END_ITER ?= 10
@@ -151,13 +152,36 @@ export DRT_END_ITER DRT_FINAL_ITER
 $(ROUTER_MALLOC):
 	$(error $@ is missing: install Debian's libjemalloc2 for the router)
 
-$(STAMPS)/5_2_route.hash: $(RESULTS_DIR)/5_1_grt.odb flow/route.tcl flow/route_repair.tcl $(CTS_SCRIPTS) FORCE
-	$(call hash,$(DRT_END_ITER) $(DRT_FINAL_ITER))
-$(RESULTS_DIR)/5_4_route.odb: $(STAMPS)/5_2_route.hash | $(ROUTER_MALLOC)
-	$(call stage,$(ROUTER) flow/route.tcl,5_2_route)
-$(RESULTS_DIR)/5_2_route.odb: $(RESULTS_DIR)/5_4_route.odb
+$(STAMPS)/5_2_route.hash: $(RESULTS_DIR)/5_1_grt.odb flow/detail_route.tcl $(STAGE_SCRIPTS) FORCE
+	$(call hash,$(DRT_END_ITER))
+$(RESULTS_DIR)/5_2_route.odb: $(STAMPS)/5_2_route.hash | $(ROUTER_MALLOC)
+	$(call stage,$(ROUTER) flow/detail_route.tcl,5_2_route)
 
-route: $(RESULTS_DIR)/5_4_route.odb
+$(STAMPS)/5_3_eco.hash: $(RESULTS_DIR)/5_2_route.odb flow/eco.tcl $(CTS_SCRIPTS) FORCE
+	$(call hash)
+$(RESULTS_DIR)/5_3_eco.odb: $(STAMPS)/5_3_eco.hash
+	$(call stage,$(OPENROAD) flow/eco.tcl,5_3_eco)
+
+$(STAMPS)/5_4_route.hash: $(RESULTS_DIR)/5_3_eco.odb flow/route_finish.tcl $(STAGE_SCRIPTS) FORCE
+	$(call hash,$(DRT_FINAL_ITER))
+$(RESULTS_DIR)/5_4_route.odb: $(STAMPS)/5_4_route.hash | $(ROUTER_MALLOC)
+	$(call stage,$(ROUTER) flow/route_finish.tcl,5_4_route)
+
+route: $(RESULTS_DIR)/5_2_route.odb
+eco: $(RESULTS_DIR)/5_3_eco.odb
+route-finish: $(RESULTS_DIR)/5_4_route.odb
+
+# Experimental: first route, repair on its extraction and route repair of
+# the touched nets in one session, in two rounds (flow/route.tcl), into a
+# folder of its own. Not in the chain: in chain route_9 the router crashed
+# (signal 11 in its pin access) when the first round's incremental global
+# route ended.
+.PHONY: route-repair-session
+route-repair-session: $(RESULTS_DIR)/5_1_grt.odb | $(ROUTER_MALLOC)
+	mkdir -p $(BUILD)/route_repair_session/results $(BUILD)/route_repair_session/reports $(LOG_DIR)
+	ln -sf $(RESULTS_DIR)/5_1_grt.odb $(BUILD)/route_repair_session/results/5_1_grt.odb
+	RESULTS_DIR=$(BUILD)/route_repair_session/results REPORTS_DIR=$(BUILD)/route_repair_session/reports \
+		$(ROUTER) flow/route.tcl > $(LOG_DIR)/route_repair_session.log 2>&1
 
 # Fill, final database, DEF, netlist and GDS
 FINAL_DIR := $(BUILD)/final

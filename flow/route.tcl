@@ -1,4 +1,12 @@
 # Detailed routing, with timing repair on the extracted wiring, in one session
+# (experimental stage, make route-repair-session; not in the chain)
+#
+# In chain route_9, where this was the routing stage, the router crashed
+# with signal 11 in its pin access when the first round's incremental
+# global route ended; flow/route_repair.tcl now leaves out the repair
+# moves that only that round had made (buffer removal, gate cloning, pin
+# swaps) and counts every net whose pins changed as touched. That has not
+# been run through the router.
 #
 # The block is routed once to the end (5_2_route). In the same session the
 # wiring is extracted, the repair of flow/route_repair.tcl is made, the

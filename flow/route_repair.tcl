@@ -38,6 +38,13 @@ proc route_repair::repair {block} {
     foreach inst [$block getInsts] {
         dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
     }
+    # Each signal net's pins, so that a net whose pins change without a
+    # changed cell on it counts as touched too
+    set pins_before [dict create]
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        dict set pins_before [$net getName] [route_repair::net_pins $net]
+    }
 
     global_route -start_incremental
 
@@ -82,7 +89,14 @@ proc route_repair::repair {block} {
     # estimate: run signoff_6 read lane 2's trim path 12.6 ps short at SS
     # after a repair to a 5 ps margin, and a character expansion hop 1.4 ps
     # short at FF after an 8 ps hold margin.
-    repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_last_gasp
+    # The router keeps its own copy of the design in this session. In chain
+    # route_9 it crashed in its pin access (signal 11) once the first
+    # round's incremental global route ended, after a repair that had also
+    # removed 2 buffers, cloned 7 gates and swapped pins on 67; the repair
+    # of run route_session_1, which the router took, had only inserted and
+    # resized cells. Those three moves are left out here.
+    repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_last_gasp \
+        -skip_buffer_removal -skip_gate_cloning -skip_pin_swap
     unset_dont_use {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
     repair_timing -hold -hold_margin 12 -max_buffer_percent 10
     set_dont_use {HB*xp67*}
@@ -117,7 +131,25 @@ proc route_repair::repair {block} {
             }
         }
     }
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        set name [$net getName]
+        if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+            dict set touched $name $net
+        }
+    }
     return $touched
+}
+
+proc route_repair::net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
 }
 
 # The touched nets lose their wiring and get guides from the incremental

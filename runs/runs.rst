@@ -49,6 +49,13 @@ route_7             routed       -29.3     -191       -8.1         n/a        0 
 signoff_7           routed       -1.9      -2.2       -2.8         n/a        0     146,744           21,831      signoff_7.rst
 route_session_1     routed       -18.4     -24        3.5          n/a        0     n/a               n/a         route_session_1.rst
 cts_5               clock tree   n/a       n/a        n/a          n/a        n/a   n/a               n/a         cts_5.rst
+route_8             repair       -26.0     -755       10.8         n/a        n/a   n/a               n/a         route_8.rst
+route_8             global route -20.1     -587       8.0          none       n/a   n/a               n/a         route_8.rst
+route_9             repair       -24.8     -566       11.0         n/a        n/a   n/a               n/a         route_9.rst
+route_9             global route -41.2     -2,485     8.1          none       n/a   n/a               n/a         route_9.rst
+route_9             routed       -34.4     -1,663     -0.7         n/a        0     n/a               n/a         route_9.rst
+signoff_9           routed       -52.1     -2,693     -4.8         n/a        0     148,557           n/a         signoff_9.rst
+route_session_2     routed       -46.3     -2,529     0.9          n/a        0     n/a               n/a         route_session_2.rst
 =================== ============ ========= ========== ============ ========== ===== ================= =========== ========
 
 Runs ``place_1`` and ``place_2`` reached placement only, so no DRC count
@@ -103,3 +110,13 @@ Run ``cts_5`` is the tree stage alone on the placement of chain
 ``route_8``, judged by the clock report on the placement estimate: skew
 across all regions 85.8 ps against 244.4 ps for the previous script on
 the same placement.
+
+The ``route_8`` and ``route_9`` rows are the chains' own estimates after
+the repair following the tree and at global route; ``route_9`` routed is
+the repair's read of the first route's extracted wiring (before its
+edits), and ``signoff_9`` is sign-off on the second route, made by hand
+with the two-pass stages after the chain's in-session stage crashed (its
+cell count is the SLVT script's). The ``route_session_2`` row is the
+stage's own extraction after its first round. Global routing of
+``route_8`` and ``route_9`` ended with a total overflow of 0 / 0 / 0 in
+the router's table.

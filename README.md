@@ -27,8 +27,11 @@ a clean checkout of commit `2fa886e` (chain `route_7`, sign-off
 region a registered copy of the aperture and merge timeout fields and its
 column ports a reset stage of their own, and raises the margins of the
 repair on the routed database. Commit `89e4770` then gives each region a
-copy of the window fields as well (bench and coverage pass on it); no
-chain has run on it yet. Later commits add records and documents only.
+copy of the window fields as well (bench and coverage pass on it), and
+commit `d940bea` the common-region tree of run `cts_5`; the only chain on
+them is run `route_9` below. Main's chain is that of `d940bea` with the
+two-pass routing of `2fa886e` (commit `7cc05a6`); a clean `make signoff`
+of it has not been run.
 
 The RTL passed its self-checking testbench and was frozen at commit
 `6159531` (the specification, section RTL freeze). Two findings changed it
@@ -48,13 +51,21 @@ transition at TT (64.7 ps on 14 pins), port skew on 2 of 1,792 port
 registers, and the clock report's insertion, skew, transition and
 port-register targets.
 
-The same repair, routed in the session that made the first route with
-the untouched wiring kept (run `route_session_1`, 18 minutes against 43
-for a second route of the whole block), read no slew miss and no hold
-miss and no slow clock pin at sign-off, and setup -18.4 ps on 3
-endpoints, which is exactly what its own extraction read. The worst of those paths runs from the
-register file's window field to a deadline unit, which commit `89e4770`
-now gives a copy per region. Both are the next chain's changes.
+A later run, `route_9` / `signoff_9` (25 December, `runs/route_9.rst`,
+`runs/signoff_9.rst`), is not a clean full run and its figures are not in
+the table: `make signoff` of commit `d940bea` (window field copies, and
+the common-region clock tree of run `cts_5`) crashed in its routing
+stage, which then routed in one session (signal 11 in the router's pin
+access); its first route was repaired and routed again by hand with the
+two-pass stages, which commit `7cc05a6` makes the chain again, and `make
+signoff` went on from there. Sign-off read SIGNOFF FAIL: setup -52.1 ps
+at SS on 199 endpoints, hold -4.8 ps at FF on 16, 14 slew pins (worst
+0.394 ns); LVS, DRC, routing, IR and the rest passed. The new tree took
+skew across all regions from 167.2 to 105.8 ps and every gated region's
+port registers within 30 ps of the mean, but its retapped branches
+brought the worst setup path (90 ps of skew between a retapped gate's
+registers and the common register tree) and the hold miss at the shot
+input. Scan shift, idle power (11.8%) and SLVT (8.92%) pass there.
 
 What changed in the flow for release 1.0:
 
@@ -82,7 +93,7 @@ instead of -14.0 ps, with half the hold buffers (2,258).
 ![Clock regions](doc/images/routed.png)
 
 The picture is `make region-picture` on the final database of run
-`route_7`: standard cells coloured by the clock region of the register
+`route_9`: standard cells coloured by the clock region of the register
 they feed, the 16 queue SRAMs along the north and south edges, the four
 character tables in the west, the keep-out with its cell halo, and the
 clk_core trunk from the west pin to the hub, where the four regional gates
@@ -154,37 +165,44 @@ Known weaknesses and open items, the next work in this order:
   misses, 4 hold misses and 14 slow clock pins that the repair had met on
   the first route. Four tries to finish a repair from kept wiring in a new
   session failed (runs `route_eco_1`, `route_4`, `route_5`,
-  `route_eco_2`: the router takes the kept wiring as broken). Done in the
-  session that routed (run `route_session_1`, `make
-  route-repair-session`), the route repair finishes with no violation in
-  18 minutes, and sign-off of its database read no slew, hold or
-  clock-pin transition miss and the same worst setup slack as the stage's
-  own extraction. The repair
-  times the nets it touches on the placement estimate, which was 29 ps
-  optimistic on one of them, so the stage needs a second repair round on
-  its new extraction. Making this stage the chain's, with that round, is
-  the next flow change; it was not run through sign-off as the chain in
-  this session.
+  `route_eco_2`). In the session that routed, run `route_session_1`
+  finished a repair in 18 minutes, but as the chain's stage (chain
+  `route_9`) the router crashed after a repair that had also removed
+  buffers, cloned gates and swapped pins. Without those moves (run
+  `route_session_2`, `make route-repair-session`) the first round routed
+  clean, but the repair was weaker, the extracted setup got worse
+  (-34.4 to -46.3 ps), and the second round stopped on RSZ-0074 (global
+  routes of a net split in the first round). The stage stays out of the
+  chain.
 - Setup: the aperture and timeout copies per region removed the class of
   release 1.0 (-24.8 ps, 40 endpoints) and the output miss at
   `col_valid[10]`; run `signoff_7` misses by 1.9 ps inside region 0's
   deadline unit. The same repair with kept wiring showed the window fields
   (`window_after` to the deadline units' bases, -18.4 ps), which commit
-  `89e4770` now copies per region too; no chain has run on that commit.
+  `89e4770` now copies per region too. On that commit with the `cts_5`
+  tree (run `signoff_9`) the worst paths are new: lane 2's lookup
+  register on a retapped branch into the trim stage (-52.1 ps) and, at
+  global route, the col_ready[4] inputs into region 1's first column,
+  which the placement of that commit brought back (chain `route_8` read
+  it with the previous tree too).
 - Slew: the crossbar row-bus flops are SDFHx1, which the flow keeps from
   resizing, and drive 60 um nets; placement buffers drive up to 71 loads.
   Repair met both on the first route, and the second route laid them
   longer (see the route repair above).
-- The common region's tree: insertion 267.8 to 434.9 ps, skew 167.2 ps,
-  sink transition 67.7 ps at SS (64.7 ps at TT in sign-off, 14 pins), port
-  registers up to 45.0 ps from the mean, and sign-off's port skew on the
-  dispatcher's `out_entry[68]` (93 ps). The tree builder builds the common
-  net's tree, and the repair and balancing reshape it one net at a time
-  (runs `cts_2`, `cts_3`, `cts_4`); the repair on the routed database then
-  upsizes slow leaves and the second route lays other leaf wires long.
-  The hub's common net and the four regional stems keep 40 to 142 ps of
-  transition at their buffer inputs. A common tree built to a given delay
-  per branch is the next step.
+- The common region's tree (runs `cts_2`, `cts_3`, `cts_4`, `cts_5`).
+  Run `cts_5` found the cause of its late branches: the transition
+  repair's split-off siblings hung on the hub's common net by long stems
+  (143 to 253 ps of transition there). Stems of repeaters and retapped
+  late gates took skew across all regions from 167.2 to 105.8 ps on the
+  routed database of run `signoff_9` and every gated region's port
+  registers within 30 ps, but the common region still reads 294.6 to
+  400.4 ps (insertion), 70.5 ps of sink transition and 45.3 ps at its
+  port registers, regions 0 and 2 reach 369.5 and 355.5 ps, and the
+  retapping, which balances branch means only, cost setup and hold on
+  paths between a retapped branch and the common register tree (see
+  above). A tree that balances the free registers with the branches, and
+  repair that does not upsize leaves the second route then lays long, is
+  the next step.
 - Routability mode at placement gave no change against the crowded band
   below the keep-out (run `place_3`). The band carries the traffic across
   the die rather than dense logic.

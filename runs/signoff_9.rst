@@ -17,9 +17,11 @@ Verdict
 At 02:20 UTC the run had passed lock, size, structure, bench, design,
 coverage, equiv, placement, grid, rtl, gatesim, lvs, mutants, crossings,
 drc, power, ir, parasitics, corners and macros, and read open on
-electrical and slack (the pending rows name older figures); its clock
-and remaining checks were still running. See below for their state when
-this record was last written.
+electrical and slack (the pending rows named the figures of run
+signoff_7). Then constrained, exceptions and sdc passed, and clocks
+failed: clock-pin slew at TT (68.2 ps on 16 pins, open) and the pending
+row on port skew, since port skew met and nothing failed under it; that
+row is now removed, and the pending rows name this run's figures.
 
 Against run ``signoff_7``
 -------------------------
@@ -30,6 +32,8 @@ Item                        signoff_7 (commit 2fa886e)            signoff_9 (com
 Setup, SS                   -1.9 ps, 2 endpoints, TNS -2.2 ps     -52.1 ps, 199 endpoints, TNS -2,693 ps
 Hold, FF (both modes)       -2.8 ps, 4 endpoints                  -4.8 ps, 16 endpoints
 Max slew                    54 pins at SS, worst 0.342 ns         14 pins at SS, worst 0.394 ns
+Clock pin slew, TT          64.7 ps, 14 pins                      68.2 ps, 16 pins
+Port skew                   93.4 ps against 47.2 ps, 2 of 1,792   met (the pending row then failed)
 Routing, DRC, LVS           clean                                 clean (drc, lvs passed)
 =========================== ===================================== =====================================
 

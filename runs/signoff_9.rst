@@ -14,14 +14,18 @@ settings as ``make signoff``.
 Verdict
 -------
 
-At 02:20 UTC the run had passed lock, size, structure, bench, design,
-coverage, equiv, placement, grid, rtl, gatesim, lvs, mutants, crossings,
-drc, power, ir, parasitics, corners and macros, and read open on
-electrical and slack (the pending rows named the figures of run
-signoff_7). Then constrained, exceptions and sdc passed, and clocks
-failed: clock-pin slew at TT (68.2 ps on 16 pins, open) and the pending
-row on port skew, since port skew met and nothing failed under it; that
-row is now removed, and the pending rows name this run's figures.
+::
+
+   SIGNOFF FAIL herkimer_sm (not signed off): 25 passed; failed: clocks;
+   open: slack, electrical, record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Clocks failed on clock-pin slew at TT (68.2 ps on 16 pins, open) and on
+the pending row for port skew, since port skew met and nothing failed
+under it; that row is now removed, and the pending rows name this run's
+figures. Record stays open (setup -52.1 ps, 406 excepted endpoints and
+197.85 mW against the recorded figures of run ``signoff_3``). Cell area
+22,050 um2, wire 1.251 m, power 197.85 mW. The lock check ran (the
+clone had the lock folder beside it) and passed.
 
 Against run ``signoff_7``
 -------------------------

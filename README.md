@@ -62,8 +62,9 @@ signoff` went on from there. Sign-off read SIGNOFF FAIL: setup -52.1 ps
 at SS on 199 endpoints, hold -4.8 ps at FF on 16, 14 slew pins (worst
 0.394 ns), clock-pin slew 68.2 ps at TT on 16 pins; port skew met; LVS,
 DRC, IR, crossings, mutants, gate-level simulation, SDC and exceptions
-passed (checks read when this README was written; the run's last checks
-were still running). The new tree took
+passed. Verdict: SIGNOFF FAIL, 25 passed; failed: clocks (clock-pin
+slew, and the port skew pending row, now removed since port skew met);
+open: slack, electrical, record. The new tree took
 skew across all regions from 167.2 to 105.8 ps and every gated region's
 port registers within 30 ps of the mean, but its retapped branches
 brought the worst setup path (90 ps of skew between a retapped gate's

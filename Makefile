@@ -175,7 +175,8 @@ route-finish: $(RESULTS_DIR)/5_4_route.odb
 # the touched nets in one session, in two rounds (flow/route.tcl), into a
 # folder of its own. Not in the chain: in chain route_9 the router crashed
 # (signal 11 in its pin access) when the first round's incremental global
-# route ended.
+# route ended, and in run route_session_2, without the moves behind that,
+# the second round stopped on RSZ-0074.
 .PHONY: route-repair-session
 route-repair-session: $(RESULTS_DIR)/5_1_grt.odb | $(ROUTER_MALLOC)
 	mkdir -p $(BUILD)/route_repair_session/results $(BUILD)/route_repair_session/reports $(LOG_DIR)

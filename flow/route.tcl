@@ -5,8 +5,10 @@
 # with signal 11 in its pin access when the first round's incremental
 # global route ended; flow/route_repair.tcl now leaves out the repair
 # moves that only that round had made (buffer removal, gate cloning, pin
-# swaps) and counts every net whose pins changed as touched. That has not
-# been run through the router.
+# swaps) and counts every net whose pins changed as touched. With that,
+# run route_session_2 routed its first round clean, but the repair was
+# weaker and its second round stopped on RSZ-0074 (global routes of a net
+# that the first round split).
 #
 # The block is routed once to the end (5_2_route). In the same session the
 # wiring is extracted, the repair of flow/route_repair.tcl is made, the

@@ -31,7 +31,7 @@ OPENROAD := openroad -exit -no_init -threads $(THREADS)
 # Tool versions take part in every stage's hash.
 TOOLS := $(shell openroad -version 2>&1 | tail -1) $(shell yosys -V)
 
-.PHONY: all synth floorplan place report cts route eco route-finish final gds views clock-report clock-check scan-shift scan-shift-place scan-shift-fails bumps idle-power idle-power-fails slvt slvt-fails signoff check check-fails function bridge-race-fails core-reset-seen-fails early ci clean FORCE
+.PHONY: all synth floorplan place report cts route eco route-finish route-vt final gds views clock-report clock-check scan-shift scan-shift-place scan-shift-fails bumps idle-power idle-power-fails slvt slvt-fails signoff check check-fails function bridge-race-fails core-reset-seen-fails early ci clean FORCE
 all: gds
 
 # Content hashes
@@ -167,9 +167,18 @@ $(STAMPS)/5_4_route.hash: $(RESULTS_DIR)/5_3_eco.odb flow/route_finish.tcl $(STA
 $(RESULTS_DIR)/5_4_route.odb: $(STAMPS)/5_4_route.hash | $(ROUTER_MALLOC)
 	$(call stage,$(ROUTER) flow/route_finish.tcl,5_4_route)
 
+# Threshold swaps on the final route's extraction (flow/eco_vt.tcl): setup
+# and slew repair with no new cell and no new wire, so the routed database
+# stays routed.
+$(STAMPS)/5_5_vt.hash: $(RESULTS_DIR)/5_4_route.odb flow/eco_vt.tcl $(CTS_SCRIPTS) FORCE
+	$(call hash)
+$(RESULTS_DIR)/5_5_vt.odb: $(STAMPS)/5_5_vt.hash
+	$(call stage,$(OPENROAD) flow/eco_vt.tcl,5_5_vt)
+
 route: $(RESULTS_DIR)/5_2_route.odb
 eco: $(RESULTS_DIR)/5_3_eco.odb
 route-finish: $(RESULTS_DIR)/5_4_route.odb
+route-vt: $(RESULTS_DIR)/5_5_vt.odb
 
 # Experimental: first route, repair on its extraction and route repair of
 # the touched nets in one session, in two rounds (flow/route.tcl), into a
@@ -188,9 +197,10 @@ route-repair-session: $(RESULTS_DIR)/5_1_grt.odb | $(ROUTER_MALLOC)
 FINAL_DIR := $(BUILD)/final
 export FINAL_DIR
 
-# The final database comes from the repaired route. FINAL_ROUTE=5_2_route
-# takes the first route instead, as sign-off did in run signoff_5.
-FINAL_ROUTE ?= 5_4_route
+# The final database comes from the repaired route after its threshold
+# swaps. FINAL_ROUTE=5_4_route takes the route before the swaps, and
+# FINAL_ROUTE=5_2_route the first route, as sign-off did in run signoff_5.
+FINAL_ROUTE ?= 5_5_vt
 export FINAL_ROUTE
 $(STAMPS)/6_final.hash: $(RESULTS_DIR)/$(FINAL_ROUTE).odb flow/finish.tcl $(STAGE_SCRIPTS) FORCE
 	$(call hash,$(FINAL_ROUTE))

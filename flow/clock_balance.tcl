@@ -61,6 +61,55 @@ foreach entry [dict values $region_gate] {
     lappend region_sinks {*}[clock_sinks [gate_output_net $entry]]
 }
 
+# Early regions
+# The four regional trees differ by their spread from the hub: on the
+# placement estimate of run cts_5 region 1's registers saw the clock 15.6
+# ps before the regions' mean and region 2's 14.5 ps after it, and on the
+# routed tree of run signoff_9 region 1's first column took col_ready[4]
+# 63 ps early against the port budget's register (setup -27.3 ps). A
+# region more than half a stage before the regions' mean takes one
+# repeater at the root of its tree, beside the tree's first buffer, where
+# the gate's long output wire already ends, and keeps it if that brings
+# its mean nearer.
+estimate_parasitics -placement
+foreach region [lsort [dict keys $region_gate]] {
+    set gate [dict get $region_gate $region]
+    set net [gate_output_net $gate]
+    set sinks [clock_sinks $net]
+    set before [expr {[mean_arrival $sinks] - [mean_arrival $region_sinks]}]
+    if {$before >= -12.0} continue
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    if {[llength $loads] != 1 || ![is_repeater [[lindex $loads 0] getInst]]} {
+        error "regional gate $region does not drive one tree root"
+    }
+    set root [[lindex $loads 0] getInst]
+    set repeater [odb::dbInst_create $block [$db findMaster BUFx16f_ASAP7_75t_$clock_vt] clkbuf_region_root_$region]
+    set out [odb::dbNet_create $block clk_region_root_$region]
+    $out setSigType CLOCK
+    [$repeater findITerm A] connect $net
+    [$repeater findITerm Y] connect $out
+    [lindex $loads 0] connect $out
+    lassign [$root getLocation] rx ry
+    $repeater setLocation $rx $ry
+    $repeater setPlacementStatus PLACED
+    detailed_placement
+    estimate_parasitics -placement
+    set after [expr {[mean_arrival $sinks] - [mean_arrival $region_sinks]}]
+    if {abs($after) >= abs($before)} {
+        [lindex $loads 0] connect $net
+        odb::dbInst_destroy $repeater
+        odb::dbNet_destroy $out
+        puts [format "Region %s: a root repeater would take its mean from %.1f to %.1f ps off the regions' mean, not added" $region $before $after]
+    } else {
+        puts [format "Region %s: root repeater takes its mean from %.1f to %.1f ps off the regions' mean" $region $before $after]
+    }
+}
+
 # The fine-grained gates of the common region, and the nets that may feed
 # them: the trunk, the hub's common net and every net of the common tree
 # above the gates.

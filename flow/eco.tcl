@@ -112,7 +112,18 @@ foreach inst [$block getInsts] {
 # expansion hop 1.4 ps short at FF after an 8 ps hold margin.
 repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_last_gasp
 unset_dont_use {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+# The second route lays the clock tree's leaf wiring again. A register's
+# hold check against another register shares most of the clock path and
+# keeps its margin, but a shot input's check is against the port budget,
+# which does not move with the tree: run signoff_9 read the shot input's
+# word registers 4.8 ps short at FF after this repair had left them 12 ps
+# to spare, a drift of 16.8 ps. For the hold repair only, the shot inputs'
+# minimum delay is therefore 15 ps earlier than the budget's.
+set shot_inputs [get_ports {shot_in_data[*] shot_in_valid}]
+set core_reference [at_mean_arrival clk_core]
+set_input_delay {*}$core_reference -min -15 $shot_inputs
 repair_timing -hold -hold_margin 12 -max_buffer_percent 10
+set_input_delay {*}$core_reference -min 0 $shot_inputs
 set_dont_use {HB*xp67*}
 
 # Legalise new and resized cells only

@@ -4,7 +4,8 @@ source $::env(FLOW_DIR)/setup.tcl
 set results $::env(RESULTS_DIR)
 set final $::env(FINAL_DIR)
 # FINAL_ROUTE names the routed database that the final one is made from:
-# 5_2_route (the first route) or 5_4_route (the repaired one).
+# 5_2_route (the first route), 5_4_route (the repaired one) or 5_5_vt (the
+# repaired one after its threshold swaps, the default).
 read_db $results/$::env(FINAL_ROUTE).odb
 set block [ord::get_db_block]
 

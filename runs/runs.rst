@@ -56,6 +56,8 @@ route_9             global route -41.2     -2,485     8.1          none       n/
 route_9             routed       -34.4     -1,663     -0.7         n/a        0     n/a               n/a         route_9.rst
 signoff_9           routed       -52.1     -2,693     -4.8         n/a        0     148,557           n/a         signoff_9.rst
 route_session_2     routed       -46.3     -2,529     0.9          n/a        0     n/a               n/a         route_session_2.rst
+cts_6               repair       -13.0     -302       10.0         n/a        n/a   n/a               n/a         cts_6.rst
+route_vt_1          routed       -26.5     -771       -4.6         n/a        0     n/a               n/a         route_vt_1.rst
 =================== ============ ========= ========== ============ ========== ===== ================= =========== ========
 
 Runs ``place_1`` and ``place_2`` reached placement only, so no DRC count
@@ -119,4 +121,7 @@ with the two-pass stages after the chain's in-session stage crashed (its
 cell count is the SLVT script's). The ``route_session_2`` row is the
 stage's own extraction after its first round. Global routing of
 ``route_8`` and ``route_9`` ended with a total overflow of 0 / 0 / 0 in
-the router's table.
+the router's table. The ``cts_6`` row is the repair after variant 3 of
+its tree on chain ``route_9``'s placement, and ``route_vt_1`` the
+threshold stage's own extraction of chain ``route_9``'s final route
+after its swaps (no wire changed, so its marker count is that route's).

@@ -93,14 +93,19 @@ Findings
 Not run: global route and routing of the variants; chain ``route_10``
 routes variant 3.
 
-Noticed and left for a later tree
----------------------------------
+Noticed, and a fourth variant
+-----------------------------
 
 On the extraction of chain ``route_9``'s final route (run
 ``route_vt_1``), each regional gate drives its tree's first buffer over
 one long wire from the hub: region 3's spans 138.9 um of bounding box and
 its far pin sees 105.4 ps of transition at SS (regions 2, 1 and 0: 79.3,
-74.9 and 48.8 ps). A stem of repeaters on that wire, as the common tree's
-split-off siblings have, would shorten the regions' insertion (regions 0
-and 2 miss 350 ps); it moves the balance between the regions and the
-common region, so it needs a tree run of its own.
+74.9 and 48.8 ps).
+
+4. Variant 3 with each regional gate's output wire driven through a
+   stem of BUFx16f repeaters every 50 um (75 to 140 um), 25 December
+   from 05:10 UTC. The repeaters add more than the wire loses: the
+   regions came 27 to 33 ps later (region 0 337.9-390.3, region 1
+   347.3-373.5, region 2 366.0-389.6, region 3 355.3-378.0 ps), the
+   retap target rose to 359.9 ps and skew across all regions to 104.6
+   ps. Rejected; its repair was not run.

@@ -170,7 +170,14 @@ $(RESULTS_DIR)/5_4_route.odb: $(STAMPS)/5_4_route.hash | $(ROUTER_MALLOC)
 # Threshold swaps on the final route's extraction (flow/eco_vt.tcl): setup
 # and slew repair with no new cell and no new wire, so the routed database
 # stays routed.
-$(STAMPS)/5_5_vt.hash: $(RESULTS_DIR)/5_4_route.odb flow/eco_vt.tcl $(CTS_SCRIPTS) FORCE
+# The extraction runs in a session of its own that writes no database,
+# since OpenRCX writes the wires back without the router's patch shapes.
+$(STAMPS)/5_5_extract.hash: $(RESULTS_DIR)/5_4_route.odb flow/extract_route.tcl $(STAGE_SCRIPTS) FORCE
+	$(call hash)
+$(RESULTS_DIR)/5_5_extracted.spef: $(STAMPS)/5_5_extract.hash
+	$(call stage,$(OPENROAD) flow/extract_route.tcl,5_5_extract)
+
+$(STAMPS)/5_5_vt.hash: $(RESULTS_DIR)/5_4_route.odb $(RESULTS_DIR)/5_5_extracted.spef flow/eco_vt.tcl $(CTS_SCRIPTS) FORCE
 	$(call hash)
 $(RESULTS_DIR)/5_5_vt.odb: $(STAMPS)/5_5_vt.hash
 	$(call stage,$(OPENROAD) flow/eco_vt.tcl,5_5_vt)

@@ -30,26 +30,22 @@ foreach inst [$block getInsts] {
     }
 }
 source $::env(FLOW_DIR)/rules.tcl
-# A swap tells the global router that the cell's nets changed; without its
-# layers set, as in 5_3_eco, that call crashed the stage (signal 11 in
-# GlobalRouter::addDirtyNet).
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# Parasitics as in 5_3_eco: the cuts get the platform's resistances, and
-# the extraction serves both corners. Nothing here changes a wire, so the
-# one extraction stays valid for every swap.
-foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
-    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+# Parasitics: the extraction of 5_5_extract (flow/extract_route.tcl), made
+# in a session of its own, since an extraction here would write the
+# database back without the router's patch shapes. Nothing here changes a
+# wire, so the one extraction stays valid for every swap.
+set spef [expr {[info exists ::env(VT_SPEF)] ? $::env(VT_SPEF) : "$results/5_5_extracted.spef"}]
+if {![file exists $spef]} {
+    error "no extraction of the final route: $spef"
 }
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $results/5_5_extracted.spef
 # The placement estimate first sets the repair's own parasitics source for
 # the nets of swapped cells; the extraction then replaces it on every net.
 estimate_parasitics -placement
 proc read_extraction {} {
-    read_spef -corner slow $::results/5_5_extracted.spef
-    read_spef -corner fast $::results/5_5_extracted.spef
+    read_spef -corner slow $::spef
+    read_spef -corner fast $::spef
 }
 read_extraction
 set ::clock_tree_built 1

@@ -92,4 +92,33 @@ Findings
   for the rest of its run; the shot input met hold anyway, and the
   second route's drift fell on scan hops instead.
 
+The first final database and its sign-off
+------------------------------------------
+
+The stage extracted the route and wrote its database in one session.
+Sign-off of the final database made from it, stopped after its LVS and
+DRC checks had read::
+
+   FAIL  lvs   6 of 7 items passed
+         fail gds/wires: 26 wires, vias or pins of the database are missing from the GDS
+   FAIL  drc   2 of 9 items passed
+         fail rule/V1.M2.EN.2: 35319 of 'enclosure of V1 by M2 on one side : 5nm'
+         fail rule/M3.S.6: 2041 of 'Min. corner-to-corner spacing between two M3 : 20nm'
+         (and M2.S.2, M2.S.6, M4.S.2, V1.S.3)
+
+The final DEF had 160 MB against 245 MB in chain ``route_9``. Written
+from ``5_4_route.odb`` before and after ``extract_parasitics`` in one
+session, the DEF held 256,577 RECT patch shapes before and 1,497 after:
+OpenRCX orders every wire before it extracts, and the ordered wire keeps
+the paths and vias but not the router's patches (the M2 end caps at the
+vias). Commit ``cbb0d60`` extracts in a stage of its own
+(``5_5_extract``, ``flow/extract_route.tcl``), which writes only the
+SPEF, and the threshold stage reads it with the untouched routed
+database. ``make signoff`` of that commit, started again in the same
+checkout at 07:37 UTC, redid the stages from ``5_5_extract`` on (the
+stages before it keep their inputs' content, so their stamps held): the
+same 157 swaps and figures, and a final DEF with all 256,577 patches.
+Run ``route_vt_1`` had the same fault, and its database was never
+signed.
+
 Sign-off and the project's own measurements: ``runs/signoff_10.rst``.

@@ -75,4 +75,7 @@ Findings
   3) and the shot input's hold (the repair stage's shot-input margin);
   commit ``5b44dd0`` puts all three into the chain, and chain
   ``route_10`` runs them.
-- Sign-off was not run on this database.
+- Sign-off was not run on this database. Its database was written in
+  the session that extracted the route, which drops the router's patch
+  shapes (run ``route_10``); the stage now extracts in a session of its
+  own.

@@ -58,6 +58,11 @@ signoff_9           routed       -52.1     -2,693     -4.8         n/a        0 
 route_session_2     routed       -46.3     -2,529     0.9          n/a        0     n/a               n/a         route_session_2.rst
 cts_6               repair       -13.0     -302       10.0         n/a        n/a   n/a               n/a         cts_6.rst
 route_vt_1          routed       -26.5     -771       -4.6         n/a        0     n/a               n/a         route_vt_1.rst
+route_10            repair       -13.0     -302       10.0         n/a        n/a   n/a               n/a         route_10.rst
+route_10            global route -8.1      -67        8.0          none       n/a   n/a               n/a         route_10.rst
+route_10            routed       -30.4     -390       -8.0         n/a        0     n/a               n/a         route_10.rst
+route_10            threshold    -13.6     -185       -8.0         n/a        0     n/a               n/a         route_10.rst
+route_clock_1       routed       n/a       n/a        n/a          n/a        n/a   n/a               n/a         route_clock_1.rst
 =================== ============ ========= ========== ============ ========== ===== ================= =========== ========
 
 Runs ``place_1`` and ``place_2`` reached placement only, so no DRC count
@@ -125,3 +130,7 @@ the router's table. The ``cts_6`` row is the repair after variant 3 of
 its tree on chain ``route_9``'s placement, and ``route_vt_1`` the
 threshold stage's own extraction of chain ``route_9``'s final route
 after its swaps (no wire changed, so its marker count is that route's).
+The ``route_10`` routed and threshold rows are the threshold stage's
+extraction of the second route, before and after its swaps, with hold
+timed with scan_en free; ``route_clock_1`` stopped in the router's first
+pass (DRT-0206).

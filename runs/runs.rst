@@ -62,6 +62,7 @@ route_10            repair       -13.0     -302       10.0         n/a        n/
 route_10            global route -8.1      -67        8.0          none       n/a   n/a               n/a         route_10.rst
 route_10            routed       -30.4     -390       -8.0         n/a        0     n/a               n/a         route_10.rst
 route_10            threshold    -13.6     -185       -8.0         n/a        0     n/a               n/a         route_10.rst
+signoff_10          routed       -13.7     -189       -8.0         n/a        0     148,107           21,989      signoff_10.rst
 route_clock_1       routed       n/a       n/a        n/a          n/a        n/a   n/a               n/a         route_clock_1.rst
 =================== ============ ========= ========== ============ ========== ===== ================= =========== ========
 

@@ -17,59 +17,58 @@ gated clock regions of four columns each.
 
 Release 1.0 is commit `302fe9a` (chain `route_6`, sign-off `signoff_6`,
 `runs/signoff_6.rst`), made by one `make signoff` from a clean checkout.
-**The block is not signed off:** that run and the later full run below
-both ended in SIGNOFF FAIL, and `signoff run --release` was not run,
-since it needs SIGNOFF PASS.
+**The block is not signed off:** that run and every later full run ended
+in SIGNOFF FAIL, and `signoff run --release` was not run, since it needs
+SIGNOFF PASS.
 
-The figures below come from the latest full run: one `make signoff` from
-a clean checkout of commit `2fa886e` (chain `route_7`, sign-off
-`signoff_7`, 24 December, `runs/signoff_7.rst`). That commit gives each
-region a registered copy of the aperture and merge timeout fields and its
-column ports a reset stage of their own, and raises the margins of the
-repair on the routed database. Commit `89e4770` then gives each region a
-copy of the window fields as well (bench and coverage pass on it), and
-commit `d940bea` the common-region tree of run `cts_5`; the only chain on
-them is run `route_9` below. Main's chain is that of `d940bea` with the
-two-pass routing of `2fa886e` (commit `7cc05a6`); a clean `make signoff`
-of it has not been run.
+The figures below come from the latest full run, chain `route_10` with
+sign-off `signoff_10` (25 December, `runs/route_10.rst`,
+`runs/signoff_10.rst`): `make signoff` of commit `5b44dd0` from a clean
+checkout, whose threshold stage wrote its database from a session that
+had extracted the route and so lost the router's patch shapes (sign-off
+read 26 wires missing and 35,319 via-enclosure markers); commit
+`cbb0d60` moves that extraction into a stage of its own, and `make
+signoff` of `cbb0d60` in the same checkout redid every stage from there
+on (the stages before it have the same inputs, so their content stamps
+held). The figures are therefore those of a clean build of `cbb0d60`;
+later commits change only records and documents.
+
+What chain `route_10` changed against run `signoff_9` (commit `d940bea`):
+
+- A region whose registers see the clock more than 12 ps before the
+  regions' mean takes a repeater at its tree's root (run `cts_6`):
+  region 1 did, and setup at global route went from -41.2 to -8.1 ps.
+- The final route gets threshold swaps on its own extraction
+  (`make route-vt`, run `route_vt_1`): cells on failing setup paths and
+  drivers of pins over the slew limit go to the super-low threshold,
+  with no new cell or wire. They took the second route from -30.4 to
+  -13.6 ps and cleared every slew miss; sign-off's electrical check now
+  passes.
+- The hold repair on the first route takes the shot inputs 15 ps early;
+  the shot input meets hold.
+
+Sign-off read SIGNOFF FAIL, 25 checks passed; failed: electrical (only
+its pending row for slew, since no pin is over the limit any more; the
+row is removed); open: slack, clocks, record. LVS, DRC, routing, IR,
+crossings, equivalence,
+gate-level simulation, mutants, coverage, SDC and exceptions pass.
+Open: setup at SS -13.7 ps on 31 endpoints (col_ready[4] into region
+1's first column), hold at FF -8.0 ps on 5 scan hops in both modes,
+clock-pin slew at TT (63.8 ps on 19 pins), and the record. The
+project's own measurements pass for scan shift, idle power (11.2%) and SLVT share
+(9.00%); the clock report misses insertion (common region, regions 0
+and 2), skew (100.7 ps, the best so far), the common region's sink
+transition and its port registers.
 
 The RTL passed its self-checking testbench and was frozen at commit
-`6159531` (the specification, section RTL freeze). Two findings changed it
+`6159531` (the specification, section RTL freeze). Findings changed it
 since, each in a commit that names its reason: every lane's trim stage
 keeps a registered copy of `FIELD_WIDTH` (run `signoff_4`), and the AHB
 slave answers ERROR to any access whose data phase ends on the fifth or a
 later clk_fab edge with `rst_core_n` low, and never earlier (the interface,
-section Resets).
-
-Closed in run `signoff_7`: LVS (no short, no open), DRC, routing with no
-marker and no open, output budgets, crossings, equivalence, gate-level
-simulation, power, grid, IR, macros, placement, SDC, exceptions, mutants
-and coverage, the regional gate arrival, scan shift on all 18 chains,
-idle power and SLVT share. Open: setup at SS (-1.9 ps, 2 endpoints), hold
-at FF (-2.8 ps, 4 scan hops), 54 pins over the slew limit at SS, clock pin
-transition at TT (64.7 ps on 14 pins), port skew on 2 of 1,792 port
-registers, and the clock report's insertion, skew, transition and
-port-register targets.
-
-A later run, `route_9` / `signoff_9` (25 December, `runs/route_9.rst`,
-`runs/signoff_9.rst`), is not a clean full run and its figures are not in
-the table: `make signoff` of commit `d940bea` (window field copies, and
-the common-region clock tree of run `cts_5`) crashed in its routing
-stage, which then routed in one session (signal 11 in the router's pin
-access); its first route was repaired and routed again by hand with the
-two-pass stages, which commit `7cc05a6` makes the chain again, and `make
-signoff` went on from there. Sign-off read SIGNOFF FAIL: setup -52.1 ps
-at SS on 199 endpoints, hold -4.8 ps at FF on 16, 14 slew pins (worst
-0.394 ns), clock-pin slew 68.2 ps at TT on 16 pins; port skew met; LVS,
-DRC, IR, crossings, mutants, gate-level simulation, SDC and exceptions
-passed. Verdict: SIGNOFF FAIL, 25 passed; failed: clocks (clock-pin
-slew, and the port skew pending row, now removed since port skew met);
-open: slack, electrical, record. The new tree took
-skew across all regions from 167.2 to 105.8 ps and every gated region's
-port registers within 30 ps of the mean, but its retapped branches
-brought the worst setup path (90 ps of skew between a retapped gate's
-registers and the common register tree) and the hold miss at the shot
-input. Scan shift, idle power (11.8%) and SLVT (8.92%) pass there.
+section Resets). Commits `2fa886e` and `89e4770` give each region
+registered copies of the aperture, merge timeout and window fields, and
+its column ports a reset stage of their own.
 
 What changed in the flow for release 1.0:
 
@@ -97,7 +96,7 @@ instead of -14.0 ps, with half the hold buffers (2,258).
 ![Clock regions](doc/images/routed.png)
 
 The picture is `make region-picture` on the final database of run
-`route_9`: standard cells coloured by the clock region of the register
+`route_10`: standard cells coloured by the clock region of the register
 they feed, the 16 queue SRAMs along the north and south edges, the four
 character tables in the west, the keep-out with its cell halo, and the
 clk_core trunk from the west pin to the hub, where the four regional gates
@@ -111,25 +110,25 @@ figures are rebuilt by `make ci` on every commit.
 | Shots in per cycle, sustained | at least 3.96 | 4.00 | bench `test=workload` | met |
 | Shots out per column per cycle | at least 0.2475 | 0.250 | bench `test=workload` | met |
 | Stage clock edge to blanking | at most 8 clk_core edges | 7 | bench `test=stage_latency` | met |
-| Mutants caught | 85% of 30, 70% of 20 | passed; the same five survivors (below) | run `signoff_7` | met |
-| Line and branch coverage | 90% | passed | run `signoff_7` | met |
-| Setup, functional mode | met at SS, TT, FF | -1.9 ps at SS, 2 endpoints, TNS -2.2 ps; every output met; met at TT and FF | run `signoff_7` | missed |
-| Hold, functional mode | met at SS, TT, FF | -2.8 ps at FF (4 scan hops); met at TT and SS | run `signoff_7` | missed |
-| Scan shift mode timing | met | hold on the same four hops; the rest met | run `signoff_7` | missed |
-| Max slew | 0.32 ns | 54 pins at SS, 9 at TT, 15 at FF, worst 0.342 ns | run `signoff_7` | missed |
-| clk_core insertion, every flop and SRAM | at most 350 ps | 267.8 to 434.9 ps in the common region, 299.4 to 352.7 ps in the regions | `make clock-report`, run `signoff_7` | missed |
-| Skew across all regions | at most 80 ps | 167.2 ps; 22 to 47 ps within each gated region | `make clock-report`, run `signoff_7` | missed |
-| Regional gate clock arrival | at most 150 ps | 124.4 to 125.6 ps | `make clock-report`, run `signoff_7` | met |
-| Sink clock transition | at most 45 ps | 67.7 ps at SS in the common region; sign-off reads 64.7 ps at TT on 14 pins | `make clock-report` and run `signoff_7` | missed |
-| Port registers from the mean arrival | at most 30 ps | 45.0 ps (common), 37.2 ps (region 1), 30.6 ps (region 0), 18.2 ps or less elsewhere; sign-off's port skew misses on 2 of 1,792 | `make clock-report` and run `signoff_7` | missed |
-| Idle standard-cell power | at most 20% of full load | 10.5% at SS 100 C, 6.3% at TT | `make idle-power`, run `signoff_7` | met |
-| SLVT share | at most 28% of cells | 9.61% (14,101 of 146,744) | `make slvt`, run `signoff_7` | met |
-| Static IR drop | at most 3% per rail | 1.82% VDD, 1.93% VSS | run `signoff_7` | met |
-| Scan chains | 16 on clk_core within 10%, one per slow clock | 1,587 to 1,588 flops, all 18 shift | `make scan-shift`, run `signoff_7` | met |
-| Routing | no marker, no open | 0 markers after both routes; 0 of 147,863 nets open | runs `route_7`, `signoff_7` | met |
-| DRC | clean | passed in the sampled windows | run `signoff_7` | met |
-| LVS | clean | no short, no open | run `signoff_7` | met |
-| Die area | at most 64,800 um2 | 64,738 um2 (outline frozen) | run `signoff_7` | met |
+| Mutants caught | 85% of 30, 70% of 20 | passed; four survivors (below) | run `signoff_10` | met |
+| Line and branch coverage | 90% | passed | run `signoff_10` | met |
+| Setup, functional mode | met at SS, TT, FF | -13.7 ps at SS, 31 endpoints (col_ready[4] into region 1's first column), TNS -0.19 ns; met at TT and FF | run `signoff_10` | missed |
+| Hold, functional mode | met at SS, TT, FF | -8.0 ps at FF on 5 scan hops; met at TT and SS | run `signoff_10` | missed |
+| Scan shift mode timing | met | hold on the same 5 hops; the rest met | run `signoff_10` | missed |
+| Max slew | 0.32 ns | no pin over the limit at any corner | run `signoff_10` | met |
+| clk_core insertion, every flop and SRAM | at most 350 ps | 288.5 to 389.2 ps in the common region; 366.0 ps (region 0) and 353.5 ps (region 2); regions 1 and 3 within 346.3 ps; every region met at TT | `make clock-report`, run `signoff_10` | missed |
+| Skew across all regions | at most 80 ps | 100.7 ps; 22.0 to 55.0 ps within each gated region | `make clock-report`, run `signoff_10` | missed |
+| Regional gate clock arrival | at most 150 ps | 128.8 to 129.9 ps | `make clock-report`, run `signoff_10` | met |
+| Sink clock transition | at most 45 ps | 69.9 ps at SS in the common region, 33 to 40 ps in the regions; sign-off reads 63.8 ps at TT on 19 pins | `make clock-report` and run `signoff_10` | missed |
+| Port registers from the mean arrival | at most 30 ps | 49.0 ps (common); 19.6 ps or less in regions 0 to 3; sign-off's port skew met | `make clock-report` and run `signoff_10` | missed |
+| Idle standard-cell power | at most 20% of full load | 11.2% at SS 100 C, 6.9% at TT | `make idle-power`, run `signoff_10` | met |
+| SLVT share | at most 28% of cells | 9.00% (13,333 of 148,107) | `make slvt`, run `signoff_10` | met |
+| Static IR drop | at most 3% per rail | 1.94% (13.6 mV) | run `signoff_10` | met |
+| Scan chains | 16 on clk_core within 10%, one per slow clock | 1,597 to 1,598 flops on clk_core, 97 on clk_fab, 22 on clk_stage; all 18 shift | `make scan-shift`, run `signoff_10` | met |
+| Routing | no marker, no open | 0 markers after both routes; sign-off's routing check passed | runs `route_10`, `signoff_10` | met |
+| DRC | clean | passed in the sampled windows | run `signoff_10` | met |
+| LVS | clean | no short, no open | run `signoff_10` | met |
+| Die area | at most 64,800 um2 | 64,738 um2 (outline frozen); cell area 21,989 um2 | run `signoff_10` | met |
 
 The clock figures are on the hand-off SPEF of the run's final database,
 whose cuts carry the platform's resistances as sign-off's extraction does.
@@ -154,59 +153,57 @@ both SDC comparisons (func with worst setup -1.9 ps as sign-off; shift
 with 45,114 pins listed, as the source); its GDS read-back step was not
 run on those views.
 
-Run `signoff_7` ended in SIGNOFF FAIL: 24 checks passed; slack failed on
-its stale output row (the outputs meet their budgets) and on the new port
-skew, electrical and record stayed open. The pending list now matches
-this run (`runs/signoff_7.rst`); the recorded figures of
-`runs/signoff.csv` are still those of run `signoff_3` and are renewed with
-`--record` once the misses close.
+The pending list matches run `signoff_10` and names each miss's best
+figure, its attempts and what limits it (`signoff/pending`). The recorded
+figures of `runs/signoff.csv` are still those of run `signoff_3` and are
+renewed with `--record` once the misses close. The hand-off views of run
+`signoff_10` were written by its `make signoff`; `make views-check` was
+not run on them.
 
 Known weaknesses and open items, the next work in this order:
 
-- Route repair in one session. The chain repairs the first route on its
+- Repair of the final route. The chain repairs the first route on its
   extracted wiring and then routes the whole block again, so sign-off
-  reads other wiring than the repair saw: run `signoff_7` reads 54 slew
-  misses, 4 hold misses and 14 slow clock pins that the repair had met on
-  the first route. Four tries to finish a repair from kept wiring in a new
-  session failed (runs `route_eco_1`, `route_4`, `route_5`,
-  `route_eco_2`). In the session that routed, run `route_session_1`
-  finished a repair in 18 minutes, but as the chain's stage (chain
-  `route_9`) the router crashed after a repair that had also removed
-  buffers, cloned gates and swapped pins. Without those moves (run
-  `route_session_2`, `make route-repair-session`) the first round routed
-  clean, but the repair was weaker, the extracted setup got worse
-  (-34.4 to -46.3 ps), and the second round stopped on RSZ-0074 (global
-  routes of a net split in the first round). The stage stays out of the
-  chain.
-- Setup: the aperture and timeout copies per region removed the class of
-  release 1.0 (-24.8 ps, 40 endpoints) and the output miss at
-  `col_valid[10]`; run `signoff_7` misses by 1.9 ps inside region 0's
-  deadline unit. The same repair with kept wiring showed the window fields
-  (`window_after` to the deadline units' bases, -18.4 ps), which commit
-  `89e4770` now copies per region too. On that commit with the `cts_5`
-  tree (run `signoff_9`) the worst paths are new: lane 2's lookup
-  register on a retapped branch into the trim stage (-52.1 ps) and, at
-  global route, the col_ready[4] inputs into region 1's first column,
-  which the placement of that commit brought back (chain `route_8` read
-  it with the previous tree too).
-- Slew: the crossbar row-bus flops are SDFHx1, which the flow keeps from
-  resizing, and drive 60 um nets; placement buffers drive up to 71 loads.
-  Repair met both on the first route, and the second route laid them
-  longer (see the route repair above).
-- The common region's tree (runs `cts_2`, `cts_3`, `cts_4`, `cts_5`).
-  Run `cts_5` found the cause of its late branches: the transition
-  repair's split-off siblings hung on the hub's common net by long stems
-  (143 to 253 ps of transition there). Stems of repeaters and retapped
-  late gates took skew across all regions from 167.2 to 105.8 ps on the
-  routed database of run `signoff_9` and every gated region's port
-  registers within 30 ps, but the common region still reads 294.6 to
-  400.4 ps (insertion), 70.5 ps of sink transition and 45.3 ps at its
-  port registers, regions 0 and 2 reach 369.5 and 355.5 ps, and the
-  retapping, which balances branch means only, cost setup and hold on
-  paths between a retapped branch and the common register tree (see
-  above). A tree that balances the free registers with the branches, and
-  repair that does not upsize leaves the second route then lays long, is
-  the next step.
+  reads other wiring than the repair saw. The threshold stage now
+  repairs setup and slew on the final route itself, but hold and clock
+  leaves need new cells and wires: run `signoff_10` reads 5 scan hops
+  short of hold and 19 slow clock pins on leaves that the second route
+  laid long and the repair had met on the first route. Tries to finish
+  from kept wiring failed (runs `route_eco_1`, `route_4`, `route_5`,
+  `route_eco_2`, and `route_clock_1` with the clock wiring alone), and
+  the in-session stage (`make route-repair-session`, runs
+  `route_session_1` and `route_session_2`) crashed or stopped in its
+  second round. Run `route_10` found that OpenRCX writes each wire back
+  ordered and without the router's patch shapes, and every database that
+  those tries kept wiring from had passed through an extraction in the
+  same session (except `route_eco_1`'s). The next try extracts in a
+  session of its own, as the threshold stage now does, and keeps the
+  wiring of every untouched net.
+- Setup: the field copies per region removed the classes of release 1.0
+  and run `signoff_7`; the lane lookup class of run `signoff_9` is gone
+  with the threshold stage. What is left (run `signoff_10`, -13.7 ps on
+  31 endpoints) is col_ready[4] into region 1's first column: a port
+  budget against a register whose clock comes 51 ps after the capture
+  register's, and a path of super-low cells from the port through the
+  deadline unit's issue decision to 64 shot bits. The cause lies in the
+  placement of that column's deadline unit against its port and in the
+  region's early first column; the tree's region root repeater (run
+  `cts_6`) took it from -27.3 to -13.7 ps.
+- Slew: met in run `signoff_10` by the threshold stage's driver swaps.
+  The crossbar row-bus flops are SDFHx1, which the flow keeps from
+  resizing, and drive 60 um nets; they stay the first to miss again.
+- The common region's tree (runs `cts_2` to `cts_6`). Stems of
+  repeaters, retapped late gates and region 1's root repeater took skew
+  across all regions from 167.2 ps (run `signoff_7`) to 100.7 ps (run
+  `signoff_10`), and every gated region's port registers within 30 ps.
+  The common region still reads 288.5 to 389.2 ps (insertion), 69.9 ps
+  of sink transition and 49.0 ps at its port registers, and regions 0
+  and 2 reach 366.0 and 353.5 ps. The common region's free register tree
+  and its gated branches differ by their depth; moving the free tree's
+  root (run `cts_6`, variants 1 and 2) interacts with the retaps that
+  load the hub's net, and stems on the regional gates' output wires made
+  the regions later (variant 4). A tree that builds the free registers
+  and the branches to one depth is the next step.
 - Routability mode at placement gave no change against the crowded band
   below the keep-out (run `place_3`). The band carries the traffic across
   the die rather than dense logic.
@@ -216,7 +213,9 @@ Known weaknesses and open items, the next work in this order:
 - A burst of more than five consecutive words for one column costs cycles,
   because head refills win over writes at the queue memory's one port. The
   interface states this limit of the stream contract.
-- Five mutants survive in runs `signoff_6` and `signoff_7`, and on every bench run each
+- Five mutants survived in runs `signoff_6` and `signoff_7`, and four of
+  the same kinds in run `signoff_10` (survivors 25, 94, 106 and 108, one
+  keeping a region's clock enabled); on every bench run each
   gives outputs equal to the design's, edge for edge: two keep a region's
   clock enabled (power only), one loads held fields that a flush has
   already emptied, one holds a crossbar row register enabled, and one

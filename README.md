@@ -112,8 +112,8 @@ figures are rebuilt by `make ci` on every commit.
 | Stage clock edge to blanking | at most 8 clk_core edges | 7 | bench `test=stage_latency` | met |
 | Mutants caught | 85% of 30, 70% of 20 | passed; four survivors (below) | run `signoff_10` | met |
 | Line and branch coverage | 90% | passed | run `signoff_10` | met |
-| Setup, functional mode | met at SS, TT, FF | -13.7 ps at SS, 31 endpoints (col_ready[4] into region 1's first column), TNS -0.19 ns; met at TT and FF | run `signoff_10` | missed |
-| Hold, functional mode | met at SS, TT, FF | -8.0 ps at FF on 5 scan hops; met at TT and SS | run `signoff_10` | missed |
+| Setup, functional mode | met at SS, TT, FF | -13.7 ps at SS, 31 endpoints (col_ready[4] into region 1's first column), TNS -0.19 ns; met at TT and FF; best so far -1.9 ps (run `signoff_7`) | run `signoff_10` | missed |
+| Hold, functional mode | met at SS, TT, FF | -8.0 ps at FF on 5 scan hops; met at TT and SS; best so far -2.8 ps (run `signoff_7`) | run `signoff_10` | missed |
 | Scan shift mode timing | met | hold on the same 5 hops; the rest met | run `signoff_10` | missed |
 | Max slew | 0.32 ns | no pin over the limit at any corner | run `signoff_10` | met |
 | clk_core insertion, every flop and SRAM | at most 350 ps | 288.5 to 389.2 ps in the common region; 366.0 ps (region 0) and 353.5 ps (region 2); regions 1 and 3 within 346.3 ps; every region met at TT | `make clock-report`, run `signoff_10` | missed |
@@ -266,7 +266,7 @@ a few GB of swap.
 | `make cts` | regional gates at the hub, trunk, trees below the hub, the common region's gated branches moved toward the regions' mean, and repair of setup at SS and hold at FF |
 | `make route` | global routing with repair, and a first detailed route to the end (`DRT_END_ITER` passes at most) |
 | `make eco`, `route-finish` | timing, slew, hold and clock-leaf repair on the extracted first route, then the repaired block routed again from a fresh global route (`DRT_FINAL_ITER` passes at most) |
-| `make route-vt` | threshold swaps on the second route's extraction: cells on setup paths under 5 ps at SS and drivers of pins over the slew limit go to the super-low threshold, cells on paths under 15 ps of hold slack at FF keep theirs; no new cell and no new wire |
+| `make route-vt` | the second route extracted in a session of its own (OpenRCX writes wires back without the router's patches), then threshold swaps on that extraction: cells on setup paths under 5 ps at SS and drivers of pins over the slew limit go to the super-low threshold, cells on paths under 15 ps of hold slack at FF keep theirs; no new cell and no new wire |
 | `make route-repair-session` | experimental, not in the chain: the first route, two rounds of that repair on the extracted wiring and the router finishing the touched nets from the kept wiring, in one session, into a folder of its own |
 | `make final`, `gds` | fill, final database, DEF, netlist, GDS and layout picture, from the repaired route after its threshold swaps (`FINAL_ROUTE=5_4_route` takes it before them, `FINAL_ROUTE=5_2_route` the first route) |
 | `make views`, `views-check`, `views-check-fails` | hand-off views: GDS, LEF abstract, SPEF, netlist, SDC of each mode (standing alone), Liberty at SS, TT and FF, one corner or mode a session; each view read back by the tool that uses it, each SDC against its source; and the SDC read-back failing on a bad input |

@@ -132,8 +132,8 @@ figures are rebuilt by `make ci` on every commit.
 
 The clock figures are on the hand-off SPEF of the run's final database,
 whose cuts carry the platform's resistances as sign-off's extraction does.
-The specification's clock and idle-power report of run `signoff_7` is
-`doc/clock_power_report.rst` (`make handoff-report RUN=signoff_7`); that
+The specification's clock and idle-power report of run `signoff_10` is
+`doc/clock_power_report.rst` (`make handoff-report RUN=signoff_10`); that
 of release 1.0 is in its commit. The release 1.0 views were read back by
 `make views-check`: the LEF and the Liberty at SS,
 TT and FF in a small top level timed from its ports, and the functional

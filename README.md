@@ -157,8 +157,12 @@ The pending list matches run `signoff_10` and names each miss's best
 figure, its attempts and what limits it (`signoff/pending`). The recorded
 figures of `runs/signoff.csv` are still those of run `signoff_3` and are
 renewed with `--record` once the misses close. The hand-off views of run
-`signoff_10` were written by its `make signoff`; `make views-check` was
-not run on them.
+`signoff_10` were written by its `make signoff` and read back by `make
+views-check` in the same checkout: the LEF and the Liberty at SS, TT and
+FF in a top level timed from its ports (1,469 endpoints), both SDC
+comparisons (func with worst setup -13.7 ps as sign-off, scan_shift with
+the source's check_setup lines) and the GDS (top cell and outline as in
+the LEF) passed.
 
 Known weaknesses and open items, the next work in this order:
 

@@ -31,7 +31,7 @@ OPENROAD := openroad -exit -no_init -threads $(THREADS)
 # Tool versions take part in every stage's hash.
 TOOLS := $(shell openroad -version 2>&1 | tail -1) $(shell yosys -V)
 
-.PHONY: all synth floorplan place report cts route eco route-finish route-vt final gds views clock-report clock-check scan-shift scan-shift-place scan-shift-fails bumps idle-power idle-power-fails slvt slvt-fails signoff check check-fails function bridge-race-fails core-reset-seen-fails early ci clean FORCE
+.PHONY: all synth floorplan place report cts route eco route-finish route-vt route-keep final gds views clock-report clock-check scan-shift scan-shift-place scan-shift-fails bumps idle-power idle-power-fails slvt slvt-fails signoff check check-fails function bridge-race-fails core-reset-seen-fails early ci clean FORCE
 all: gds
 
 # Content hashes
@@ -186,6 +186,21 @@ route: $(RESULTS_DIR)/5_2_route.odb
 eco: $(RESULTS_DIR)/5_3_eco.odb
 route-finish: $(RESULTS_DIR)/5_4_route.odb
 route-vt: $(RESULTS_DIR)/5_5_vt.odb
+
+# Experimental: the first route extracted in a session of its own, then
+# repaired in a session that never extracts, with the wiring of every
+# untouched net kept and the router finishing the touched nets
+# (flow/route_keep.tcl), into a folder of its own; its 5_4_route.odb can
+# stand in for the chain's second route. Not in the chain: one run
+# (route_keep_1), not yet followed to sign-off.
+KEEP_DIR := $(BUILD)/route_keep
+.PHONY: route-keep
+route-keep: $(RESULTS_DIR)/5_2_route.odb | $(ROUTER_MALLOC)
+	mkdir -p $(KEEP_DIR)/results $(KEEP_DIR)/reports $(LOG_DIR)
+	EXTRACT_DB=$(RESULTS_DIR)/5_2_route.odb EXTRACT_SPEF=$(KEEP_DIR)/results/5_2_extracted.spef \
+		$(OPENROAD) flow/extract_route.tcl > $(LOG_DIR)/route_keep_extract.log 2>&1
+	RESULTS_DIR=$(KEEP_DIR)/results REPORTS_DIR=$(KEEP_DIR)/reports KEEP_ROUTE_DB=$(RESULTS_DIR)/5_2_route.odb \
+		KEEP_ROUTE_SPEF=$(KEEP_DIR)/results/5_2_extracted.spef $(ROUTER) flow/route_keep.tcl > $(LOG_DIR)/route_keep.log 2>&1
 
 # Experimental: first route, repair on its extraction and route repair of
 # the touched nets in one session, in two rounds (flow/route.tcl), into a

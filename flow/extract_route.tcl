@@ -12,7 +12,11 @@
 source $::env(FLOW_DIR)/setup.tcl
 set platform $::env(PLATFORM_DIR)
 set results $::env(RESULTS_DIR)
-read_db $results/5_4_route.odb
+# EXTRACT_DB and EXTRACT_SPEF name another routed database and its SPEF
+# (the experimental kept-wiring stage extracts the first route so).
+set routed [expr {[info exists ::env(EXTRACT_DB)] ? $::env(EXTRACT_DB) : "$results/5_4_route.odb"}]
+set spef [expr {[info exists ::env(EXTRACT_SPEF)] ? $::env(EXTRACT_SPEF) : "$results/5_5_extracted.spef"}]
+read_db $routed
 set block [ord::get_db_block]
 # Trunk buffers named like their output nets, as the other stages rename them
 foreach inst [$block getInsts] {
@@ -26,4 +30,4 @@ foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6
 }
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $results/5_5_extracted.spef
+write_spef $spef

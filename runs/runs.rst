@@ -64,6 +64,7 @@ route_10            routed       -30.4     -390       -8.0         n/a        0 
 route_10            threshold    -13.6     -185       -8.0         n/a        0     n/a               n/a         route_10.rst
 signoff_10          routed       -13.7     -189       -8.0         n/a        0     148,107           21,989      signoff_10.rst
 route_clock_1       routed       n/a       n/a        n/a          n/a        n/a   n/a               n/a         route_clock_1.rst
+route_keep_1        routed       -6.95     -27        6.3          n/a        0     n/a               n/a         route_keep_1.rst
 =================== ============ ========= ========== ============ ========== ===== ================= =========== ========
 
 Runs ``place_1`` and ``place_2`` reached placement only, so no DRC count
@@ -134,4 +135,5 @@ after its swaps (no wire changed, so its marker count is that route's).
 The ``route_10`` routed and threshold rows are the threshold stage's
 extraction of the second route, before and after its swaps, with hold
 timed with scan_en free; ``route_clock_1`` stopped in the router's first
-pass (DRT-0206).
+pass (DRT-0206). The ``route_keep_1`` row is its own extraction of the
+kept-wiring route, made in a session of its own.

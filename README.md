@@ -30,8 +30,11 @@ read 26 wires missing and 35,319 via-enclosure markers); commit
 `cbb0d60` moves that extraction into a stage of its own, and `make
 signoff` of `cbb0d60` in the same checkout redid every stage from there
 on (the stages before it have the same inputs, so their content stamps
-held). The figures are therefore those of a clean build of `cbb0d60`;
-later commits change only records and documents.
+held). The figures are therefore those of a clean build of `cbb0d60`.
+Later commits change records and documents, and add the experimental
+`make route-keep` outside the chain (its extraction script now takes
+its database and SPEF from the environment, with the chain's files as
+defaults); the chain's stages are those of `cbb0d60`.
 
 What chain `route_10` changed against run `signoff_9` (commit `d940bea`):
 
@@ -180,9 +183,13 @@ Known weaknesses and open items, the next work in this order:
   second round. Run `route_10` found that OpenRCX writes each wire back
   ordered and without the router's patch shapes, and every database that
   those tries kept wiring from had passed through an extraction in the
-  same session (except `route_eco_1`'s). The next try extracts in a
-  session of its own, as the threshold stage now does, and keeps the
-  wiring of every untouched net.
+  same session (except `route_eco_1`'s). Run `route_keep_1`
+  (`make route-keep`, outside the chain) then repaired chain `route_10`'s
+  first route in a session that never extracts, kept the wiring of every
+  untouched net, and the router finished in 16 minutes with 0
+  violations: setup -6.95 ps (before threshold swaps), hold met at FF
+  (+6.3 ps), no slew miss. The next step is a full run with this stage in
+  place of the second route, then sign-off.
 - Setup: the field copies per region removed the classes of release 1.0
   and run `signoff_7`; the lane lookup class of run `signoff_9` is gone
   with the threshold stage. What is left (run `signoff_10`, -13.7 ps on
@@ -271,6 +278,7 @@ a few GB of swap.
 | `make route` | global routing with repair, and a first detailed route to the end (`DRT_END_ITER` passes at most) |
 | `make eco`, `route-finish` | timing, slew, hold and clock-leaf repair on the extracted first route, then the repaired block routed again from a fresh global route (`DRT_FINAL_ITER` passes at most) |
 | `make route-vt` | the second route extracted in a session of its own (OpenRCX writes wires back without the router's patches), then threshold swaps on that extraction: cells on setup paths under 5 ps at SS and drivers of pins over the slew limit go to the super-low threshold, cells on paths under 15 ps of hold slack at FF keep theirs; no new cell and no new wire |
+| `make route-keep` | experimental, not in the chain: the first route extracted in a session of its own, repaired in a session that never extracts, the wiring of every untouched net kept and the router finishing the touched nets, into a folder of its own |
 | `make route-repair-session` | experimental, not in the chain: the first route, two rounds of that repair on the extracted wiring and the router finishing the touched nets from the kept wiring, in one session, into a folder of its own |
 | `make final`, `gds` | fill, final database, DEF, netlist, GDS and layout picture, from the repaired route after its threshold swaps (`FINAL_ROUTE=5_4_route` takes it before them, `FINAL_ROUTE=5_2_route` the first route) |
 | `make views`, `views-check`, `views-check-fails` | hand-off views: GDS, LEF abstract, SPEF, netlist, SDC of each mode (standing alone), Liberty at SS, TT and FF, one corner or mode a session; each view read back by the tool that uses it, each SDC against its source; and the SDC read-back failing on a bad input |

@@ -75,7 +75,12 @@ Findings
   route takes half the time of a second route of the whole block.
 - The clock-pin transition miss is already in the first route's leaves,
   not only in the second route's.
-- Not run: the threshold stage, the final database and sign-off on this
-  route. The chain keeps its two-pass routing until a full run of this
+- The threshold stage (``flow/eco_vt.tcl``) on this route, from 10:38
+  UTC, swapped no cell: on the 26 endpoints under 5 ps every cell is of
+  the super-low threshold already or held for hold, and setup stays at
+  -6.95 ps, all of it col_ready[4] into region 1's first column. That
+  class needs a change to the path itself (its placement or the RTL
+  behind the port), not to the route.
+- Not run: the final database and sign-off on this route. The chain keeps its two-pass routing until a full run of this
   stage has been signed; ``make route-keep`` writes into a folder of its
   own.

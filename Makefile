@@ -31,7 +31,7 @@ OPENROAD := openroad -exit -no_init -threads $(THREADS)
 # Tool versions take part in every stage's hash.
 TOOLS := $(shell openroad -version 2>&1 | tail -1) $(shell yosys -V)
 
-.PHONY: all synth floorplan place report cts route eco route-finish route-vt route-keep final gds views clock-report clock-check scan-shift scan-shift-place scan-shift-fails bumps idle-power idle-power-fails slvt slvt-fails signoff check check-fails function bridge-race-fails core-reset-seen-fails early ci clean FORCE
+.PHONY: all synth floorplan place report cts route route-extract route-keep route-vt final gds views clock-report clock-check scan-shift scan-shift-place scan-shift-fails bumps idle-power idle-power-fails slvt slvt-fails signoff check check-fails function bridge-race-fails core-reset-seen-fails early ci clean FORCE
 all: gds
 
 # Content hashes
@@ -137,12 +137,17 @@ $(STAMPS)/5_1_grt.hash: $(RESULTS_DIR)/4_2_repair.odb flow/global_route.tcl $(CT
 $(RESULTS_DIR)/5_1_grt.odb: $(STAMPS)/5_1_grt.hash
 	$(call stage,$(OPENROAD) flow/global_route.tcl,5_1_grt)
 
-# Detailed routing runs twice. The first route goes to the end and gives
-# the extracted wiring that the timing repair works from (5_3_eco). The
-# second routes the repaired database again from a fresh global route,
-# since the router could not finish from the first route's kept wiring
-# (runs route_4 and route_5). With glibc's allocator the router's memory
-# never came back after each of its checkpoints and reached 46 GB;
+# Detailed routing runs once over the whole block (5_2_route). Its wiring
+# is extracted in a session of its own (5_3_extract), since OpenRCX writes
+# each wire back ordered and without the router's patch shapes, and a
+# database written after an extraction could not be finished by the router
+# (runs route_4, route_5, route_clock_1). The repair stage (5_4_route,
+# flow/route_keep.tcl) then reads the router's own database and that SPEF,
+# repairs slew, setup and hold, keeps the wiring of every untouched net and
+# routes only the touched ones: run route_keep_1 finished in 16 minutes
+# with hold met, where a second route of the whole block took 32 and laid
+# the clock leaves anew (run route_10). With glibc's allocator the router's
+# memory never came back after each of its checkpoints and reached 46 GB;
 # jemalloc returns it, so the router is run with it preloaded.
 ROUTER_MALLOC := /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
 ROUTER := LD_PRELOAD=$(ROUTER_MALLOC) $(OPENROAD)
@@ -157,15 +162,16 @@ $(STAMPS)/5_2_route.hash: $(RESULTS_DIR)/5_1_grt.odb flow/detail_route.tcl $(STA
 $(RESULTS_DIR)/5_2_route.odb: $(STAMPS)/5_2_route.hash | $(ROUTER_MALLOC)
 	$(call stage,$(ROUTER) flow/detail_route.tcl,5_2_route)
 
-$(STAMPS)/5_3_eco.hash: $(RESULTS_DIR)/5_2_route.odb flow/eco.tcl $(CTS_SCRIPTS) FORCE
+$(STAMPS)/5_3_extract.hash: $(RESULTS_DIR)/5_2_route.odb flow/extract_route.tcl $(STAGE_SCRIPTS) FORCE
 	$(call hash)
-$(RESULTS_DIR)/5_3_eco.odb: $(STAMPS)/5_3_eco.hash
-	$(call stage,$(OPENROAD) flow/eco.tcl,5_3_eco)
+$(RESULTS_DIR)/5_3_extracted.spef: $(STAMPS)/5_3_extract.hash
+	$(call stage,EXTRACT_DB=$(RESULTS_DIR)/5_2_route.odb EXTRACT_SPEF=$@ $(OPENROAD) flow/extract_route.tcl,5_3_extract)
 
-$(STAMPS)/5_4_route.hash: $(RESULTS_DIR)/5_3_eco.odb flow/route_finish.tcl $(STAGE_SCRIPTS) FORCE
+$(STAMPS)/5_4_route.hash: $(RESULTS_DIR)/5_2_route.odb $(RESULTS_DIR)/5_3_extracted.spef flow/route_keep.tcl \
+		flow/route_repair.tcl $(CTS_SCRIPTS) FORCE
 	$(call hash,$(DRT_FINAL_ITER))
 $(RESULTS_DIR)/5_4_route.odb: $(STAMPS)/5_4_route.hash | $(ROUTER_MALLOC)
-	$(call stage,$(ROUTER) flow/route_finish.tcl,5_4_route)
+	$(call stage,KEEP_ROUTE_DB=$(RESULTS_DIR)/5_2_route.odb KEEP_ROUTE_SPEF=$(RESULTS_DIR)/5_3_extracted.spef $(ROUTER) flow/route_keep.tcl,5_4_route)
 
 # Threshold swaps on the final route's extraction (flow/eco_vt.tcl): setup
 # and slew repair with no new cell and no new wire, so the routed database
@@ -183,24 +189,9 @@ $(RESULTS_DIR)/5_5_vt.odb: $(STAMPS)/5_5_vt.hash
 	$(call stage,$(OPENROAD) flow/eco_vt.tcl,5_5_vt)
 
 route: $(RESULTS_DIR)/5_2_route.odb
-eco: $(RESULTS_DIR)/5_3_eco.odb
-route-finish: $(RESULTS_DIR)/5_4_route.odb
+route-extract: $(RESULTS_DIR)/5_3_extracted.spef
+route-keep: $(RESULTS_DIR)/5_4_route.odb
 route-vt: $(RESULTS_DIR)/5_5_vt.odb
-
-# Experimental: the first route extracted in a session of its own, then
-# repaired in a session that never extracts, with the wiring of every
-# untouched net kept and the router finishing the touched nets
-# (flow/route_keep.tcl), into a folder of its own; its 5_4_route.odb can
-# stand in for the chain's second route. Not in the chain: one run
-# (route_keep_1), not yet followed to sign-off.
-KEEP_DIR := $(BUILD)/route_keep
-.PHONY: route-keep
-route-keep: $(RESULTS_DIR)/5_2_route.odb | $(ROUTER_MALLOC)
-	mkdir -p $(KEEP_DIR)/results $(KEEP_DIR)/reports $(LOG_DIR)
-	EXTRACT_DB=$(RESULTS_DIR)/5_2_route.odb EXTRACT_SPEF=$(KEEP_DIR)/results/5_2_extracted.spef \
-		$(OPENROAD) flow/extract_route.tcl > $(LOG_DIR)/route_keep_extract.log 2>&1
-	RESULTS_DIR=$(KEEP_DIR)/results REPORTS_DIR=$(KEEP_DIR)/reports KEEP_ROUTE_DB=$(RESULTS_DIR)/5_2_route.odb \
-		KEEP_ROUTE_SPEF=$(KEEP_DIR)/results/5_2_extracted.spef $(ROUTER) flow/route_keep.tcl > $(LOG_DIR)/route_keep.log 2>&1
 
 # Experimental: first route, repair on its extraction and route repair of
 # the touched nets in one session, in two rounds (flow/route.tcl), into a

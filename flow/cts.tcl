@@ -221,6 +221,60 @@ clock_tree_synthesis {*}$tree_args \
     -sink_clustering_max_diameter $cluster_diameter \
     -repair_clock_nets
 
+# Leaf buffers beside their registers
+# The tree builder puts a leaf buffer at its branch point, which can fall on
+# a character table; legalising then moves it to the table's far edge. In
+# run route_keep_1 every clock pin over 45 ps at TT (up to 62.5 ps) was on
+# such a leaf of lane 0's trim and decision branches: the buffers stood at
+# x = 47.6 um, right of the tables, and their registers at x = 9 to 25 um,
+# left of them, up to 61.6 um away. Each tree buffer that clocks registers
+# or clock gates and stands more than 15 um from the centroid of those
+# loads moves to it, with the builder's dummy loads on its net, so that
+# the leaf wire is short and the stem from the level above carries the
+# distance, driven by a larger buffer into one pin.
+proc relocate_leaf_buffers {} {
+    global block dbu site_width row_height
+    set moved 0
+    foreach inst [$block getInsts] {
+        if {![string match clkbuf_* [$inst getName]] || ![is_repeater $inst]} continue
+        set net [[lindex [output_pins $inst] 0] getNet]
+        if {$net eq "NULL"} continue
+        set sum_x 0
+        set sum_y 0
+        set count 0
+        set dummies {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set load [$iterm getInst]
+            if {[string match clkload* [$load getName]]} {
+                lappend dummies $load
+            } elseif {[is_register $load] || [string match ICG* [[$load getMaster] getName]]} {
+                set box [$load getBBox]
+                incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+                incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+                incr count
+            }
+        }
+        if {!$count} continue
+        set cx [expr {$sum_x / $count}]
+        set cy [expr {$sum_y / $count}]
+        lassign [$inst getLocation] x y
+        if {abs($cx - $x) + abs($cy - $y) <= 15 * $dbu} continue
+        set nx [expr {($cx / $site_width) * $site_width}]
+        set ny [expr {($cy / $row_height) * $row_height}]
+        $inst setLocation $nx $ny
+        $inst setPlacementStatus PLACED
+        foreach dummy $dummies {
+            $dummy setLocation $nx $ny
+            $dummy setPlacementStatus PLACED
+        }
+        incr moved
+    }
+    puts "Leaf clock buffers moved beside their loads: $moved"
+}
+relocate_leaf_buffers
+detailed_placement
+
 # SRAM clock pins go on the leaf net nearest them below their old net.
 proc leaf_nets {net} {
     set leaves {}

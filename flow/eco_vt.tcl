@@ -1,9 +1,9 @@
 # Threshold swaps on the routed database: setup and slew repair on the
 # extraction of the final route, without new cells or new wiring
 #
-# The repair of 5_3_eco works on the first route's wiring, and the second
-# route lays every net again, so the final route is timed by nothing that
-# repairs it: in run signoff_9 its worst setup paths carried an OR4x1 of
+# The repair of 5_4_route works on the first route's wiring and routes the
+# nets that it touched again, so the final route is timed by nothing that
+# repairs it: in run signoff_9, after a second route of every net, its worst setup paths carried an OR4x1 of
 # the regular threshold on a 17.8 fF wire (154 ps) and a BUFx3 of the low
 # threshold on a 32 fF wire (147 ps of slew), and 14 pins broke the slew
 # limit. A cell of another threshold flavour has the same outline and the

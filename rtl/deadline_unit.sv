@@ -148,9 +148,12 @@ module deadline_unit
   end
 
   // Port registers
+  // offer_second and hold_valid come from registers and the position compare only, and are kept
+  // as nets of their own, so that synthesis cannot fold ready into their compare logic: ready
+  // arrives late in the cycle from the column's port and must only select at the port registers.
   logic offer_first;
-  logic offer_second;
-  logic hold_valid;
+  (* keep *) logic offer_second;
+  (* keep *) logic hold_valid;
   column_record_t hold_shot;
   logic [WRITE_TIME_BITS-1:0] hold_time;
 
@@ -165,6 +168,13 @@ module deadline_unit
   assign hold_shot = late_move ? head_record[1] : head_record[0];
   assign hold_time = late_move ? head_time[1] : head_time[0];
 
+  // The shot that each outcome of ready loads, kept as nets of their own for the same reason
+  (* keep *) column_record_t shot_after_transfer;
+  (* keep *) column_record_t shot_held;
+
+  assign shot_after_transfer = offer_second ? head_record[1] : '0;
+  assign shot_held = hold_valid ? hold_shot : '0;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       valid <= 1'b0;
@@ -173,11 +183,11 @@ module deadline_unit
     end else if (transfer) begin
       valid <= offer_second;
       blank <= !offer_second;
-      shot <= offer_second ? head_record[1] : '0;
+      shot <= shot_after_transfer;
     end else begin
       valid <= hold_valid;
       blank <= !hold_valid;
-      shot <= hold_valid ? hold_shot : '0;
+      shot <= shot_held;
     end
   end
 

@@ -274,11 +274,10 @@ a few GB of swap.
 |---|---|
 | `make ci` | the test command: sign-off's lock, design, bench, mutants and coverage checks, the four-state reset check, the bridge race runs, the core reset run with the slave's one-flop synchroniser, synthesis and the flow through placement, `signoff run --early` on the placed database, the floorplan and scan target check, the clock tree with the clock report, the scan shift simulation on the placed netlist, and the cases on which the floorplan check, the clock report, the scan shift simulation, the idle-power script and the SLVT script must fail |
 | `make synth`, `floorplan`, `place` | ORFS synthesis at the slow corner; outline, SRAMs, pins, keep-out, scan flop swap, taps and power grid; placement with scan stitching and repair |
-| `make cts` | regional gates at the hub, trunk, trees below the hub, the common region's gated branches moved toward the regions' mean, and repair of setup at SS and hold at FF |
+| `make cts` | regional gates at the hub, trunk, trees below the hub with each leaf buffer beside its registers, the common region's gated branches moved toward the regions' mean, and repair of setup at SS and hold at FF |
 | `make route` | global routing with repair, and a first detailed route to the end (`DRT_END_ITER` passes at most) |
-| `make eco`, `route-finish` | timing, slew, hold and clock-leaf repair on the extracted first route, then the repaired block routed again from a fresh global route (`DRT_FINAL_ITER` passes at most) |
-| `make route-vt` | the second route extracted in a session of its own (OpenRCX writes wires back without the router's patches), then threshold swaps on that extraction: cells on setup paths under 5 ps at SS and drivers of pins over the slew limit go to the super-low threshold, cells on paths under 15 ps of hold slack at FF keep theirs; no new cell and no new wire |
-| `make route-keep` | experimental, not in the chain: the first route extracted in a session of its own, repaired in a session that never extracts, the wiring of every untouched net kept and the router finishing the touched nets, into a folder of its own |
+| `make route-extract`, `route-keep` | the first route extracted in a session of its own (OpenRCX writes wires back without the router's patches), then slew, setup, hold and clock-leaf repair on that extraction in a session that never extracts, the wiring of every untouched net kept and the router finishing the touched nets (`DRT_FINAL_ITER` passes at most) |
+| `make route-vt` | the repaired route extracted in a session of its own, then threshold swaps on that extraction: cells on setup paths under 5 ps at SS and drivers of pins over the slew limit go to the super-low threshold, cells on paths under 15 ps of hold slack at FF keep theirs; no new cell and no new wire |
 | `make route-repair-session` | experimental, not in the chain: the first route, two rounds of that repair on the extracted wiring and the router finishing the touched nets from the kept wiring, in one session, into a folder of its own |
 | `make final`, `gds` | fill, final database, DEF, netlist, GDS and layout picture, from the repaired route after its threshold swaps (`FINAL_ROUTE=5_4_route` takes it before them, `FINAL_ROUTE=5_2_route` the first route) |
 | `make views`, `views-check`, `views-check-fails` | hand-off views: GDS, LEF abstract, SPEF, netlist, SDC of each mode (standing alone), Liberty at SS, TT and FF, one corner or mode a session; each view read back by the tool that uses it, each SDC against its source; and the SDC read-back failing on a bad input |

@@ -148,16 +148,15 @@ module deadline_unit
   end
 
   // Port registers
-  // offer_second and hold_valid come from registers and the position compare only, and are kept
-  // as nets of their own, so that synthesis cannot fold ready into their compare logic: ready
-  // arrives late in the cycle from the column's port and must only select at the port registers.
+  // Every value that the port registers load is formed from registers and the position compare
+  // only; ready arrives late in the cycle from the column's port and only selects between the
+  // two candidates, in a level of its own (ready_select).
   logic offer_first;
-  (* keep *) logic offer_second;
-  (* keep *) logic hold_valid;
+  logic offer_second;
+  logic hold_valid;
   column_record_t hold_shot;
   logic [WRITE_TIME_BITS-1:0] hold_time;
 
-  assign transfer = valid && ready;
   assign pop = transfer || late_move;
 
   assign offer_first = head_valid[0] && position_valid && head_inside[0] && !late;
@@ -168,31 +167,41 @@ module deadline_unit
   assign hold_shot = late_move ? head_record[1] : head_record[0];
   assign hold_time = late_move ? head_time[1] : head_time[0];
 
-  // The shot that each outcome of ready loads, kept as nets of their own for the same reason
-  (* keep *) column_record_t shot_after_transfer;
-  (* keep *) column_record_t shot_held;
+  // The port registers' next values after a transfer and without one
+  localparam int PORT_BITS = 2 + $bits(column_record_t) + WRITE_TIME_BITS;
+  logic next_valid;
+  logic next_blank;
+  column_record_t next_shot;
+  logic [WRITE_TIME_BITS-1:0] next_time;
+  column_record_t shot_after_transfer;
+  column_record_t shot_held;
 
   assign shot_after_transfer = offer_second ? head_record[1] : '0;
   assign shot_held = hold_valid ? hold_shot : '0;
+
+  ready_select #(.WIDTH(PORT_BITS)) u_ready_select (
+    .valid(valid),
+    .ready(ready),
+    .after_transfer({offer_second, !offer_second, shot_after_transfer, head_time[1]}),
+    .held({hold_valid, !hold_valid, shot_held, hold_time}),
+    .transfer(transfer),
+    .next({next_valid, next_blank, next_shot, next_time})
+  );
 
   always_ff @(posedge clk) begin
     if (reset) begin
       valid <= 1'b0;
       blank <= 1'b1;
       shot <= '0;
-    end else if (transfer) begin
-      valid <= offer_second;
-      blank <= !offer_second;
-      shot <= shot_after_transfer;
     end else begin
-      valid <= hold_valid;
-      blank <= !hold_valid;
-      shot <= shot_held;
+      valid <= next_valid;
+      blank <= next_blank;
+      shot <= next_shot;
     end
   end
 
   always_ff @(posedge clk) begin
-    shot_time <= transfer ? head_time[1] : hold_time;
+    shot_time <= next_time;
   end
 
   assign late_time = head_time[0];

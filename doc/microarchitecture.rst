@@ -20,7 +20,7 @@ herkimer_sm         top: reset synchronisers, stage path, units
 herkimer_pkg        sizes, record types, field functions
 front_end           shot_input, cp_expand x4, stitch_trim x4, dispatcher, crossbar
 region (x4)         regional gate and enable register, four columns
-column              shot_merge, column_queue, deadline_unit
+column              shot_merge, column_queue, deadline_unit (with ready_select)
 control             ahb_slave, bridge, register file, counters, rewrite_log
 stage_capture       clk_stage capture register and position-valid flag
 stage_sync          synchroniser, Gray to binary
@@ -138,6 +138,16 @@ aperture fields had theirs (run ``route_session_1``, -18.4 ps at SS on
 its extracted wiring). A column's window bases then follow a new window
 one edge later, well before a shot that arrives after a wake reaches the
 queue head.
+
+A column's ``col_ready`` arrives late in the cycle (its input delay is
+470 ps of the 943 ps cycle), so the deadline unit forms every value that
+its port registers can load (valid, blank, shot and write time, once for
+a transfer and once without) from registers and the window compare alone,
+and ``col_ready`` only selects between the two. The select is a module of
+its own, ``ready_select``, kept as a level in synthesis: flat synthesis
+had folded ``col_ready`` into the compare and slot select, nine cells
+ahead of the shot register's fan-out (run ``signoff_10``, -13.7 ps at SS;
+run ``place_4``).
 
 Each region's column ports (``col_valid``, ``col_blank``) are forced
 inactive in reset by a reset stage of their own beside the region, which

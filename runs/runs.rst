@@ -65,6 +65,8 @@ route_10            threshold    -13.6     -185       -8.0         n/a        0 
 signoff_10          routed       -13.7     -189       -8.0         n/a        0     148,107           21,989      signoff_10.rst
 route_clock_1       routed       n/a       n/a        n/a          n/a        n/a   n/a               n/a         route_clock_1.rst
 route_keep_1        routed       -6.95     -27        6.3          n/a        0     n/a               n/a         route_keep_1.rst
+cts_7               clock tree   n/a       n/a        n/a          n/a        n/a   n/a               n/a         cts_7.rst
+place_4             placement    -2.6      -13        n/a          n/a        n/a   n/a               n/a         place_4.rst
 =================== ============ ========= ========== ============ ========== ===== ================= =========== ========
 
 Runs ``place_1`` and ``place_2`` reached placement only, so no DRC count
@@ -136,4 +138,7 @@ The ``route_10`` routed and threshold rows are the threshold stage's
 extraction of the second route, before and after its swaps, with hold
 timed with scan_en free; ``route_clock_1`` stopped in the router's first
 pass (DRT-0206). The ``route_keep_1`` row is its own extraction of the
-kept-wiring route, made in a session of its own.
+kept-wiring route, made in a session of its own. Run ``cts_7`` was judged
+on the clock report alone (placement estimate), and the ``place_4`` row
+is the placed database of chain ``route_11``'s first stages, with ideal
+clocks.

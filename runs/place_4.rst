@@ -51,8 +51,8 @@ Figure                                        signoff_10 version 1a version 1b v
 Worst col_ready endpoint, placement           n/a        -1.9 ps    -3.0 ps    +11.8 ps
 Logic cells from col_ready to the shot select 9          5          5          2
 Worst setup, placement (whole block)          n/a        -4.5 ps    n/a        -2.6 ps
-Cells after synthesis                         137,949    136,400    143,860    140,447
-Cell area after synthesis (um2)               31,000     30,900     31,500     31,200
+Cells after synthesis                         137,999    136,400    143,860    143,313
+Cell area after synthesis (um2)               31,003     30,900     31,523     31,484
 ============================================= ========== ========== ========== ==========
 
 The worst col_ready endpoints are now the column's write time release
@@ -64,7 +64,9 @@ Decision
 --------
 
 Version 2 is committed (``5550cfd``). Against commit ``cbb0d60``
-(run ``signoff_10``), cells grow by 1.8% and cell area by 0.6% at
-synthesis (a select per port bit in each of the 16 columns). The
-``signoff_10`` column counts cells after synthesis in that chain; its
-placement figures were not read.
+(run ``signoff_10``), cells grow by 3.9% and cell area by 1.6% at
+synthesis (a select per port bit in each of the 16 columns; 2,866 of the
+143,313 cells lie in the 16 ready_select levels). Cell counts and areas
+are the synthesis report's whole-design figures; that of version 1a is
+rounded (30,900 from its 3.09E+04). The ``signoff_10`` column is that
+chain's synthesis; its placement figures were not read.

@@ -67,6 +67,12 @@ route_clock_1       routed       n/a       n/a        n/a          n/a        n/
 route_keep_1        routed       -6.95     -27        6.3          n/a        0     n/a               n/a         route_keep_1.rst
 cts_7               clock tree   n/a       n/a        n/a          n/a        n/a   n/a               n/a         cts_7.rst
 place_4             placement    -2.6      -13        n/a          n/a        n/a   n/a               n/a         place_4.rst
+route_11            repair       +0.08     0          11.7         n/a        n/a   n/a               n/a         route_11.rst
+route_11            global route +0.09     0          8.0          none       n/a   n/a               n/a         route_11.rst
+route_11            routed       -3.5      -10        -0.6         n/a        0     n/a               n/a         route_11.rst
+route_11            route repair +0.67     0          12.0         n/a        0     n/a               n/a         route_11.rst
+route_11            threshold    +5.8      0          6.3          n/a        0     n/a               n/a         route_11.rst
+signoff_11          routed       +5.8      0          6.3          n/a        0     151,347           22,283      signoff_11.rst
 =================== ============ ========= ========== ============ ========== ===== ================= =========== ========
 
 Runs ``place_1`` and ``place_2`` reached placement only, so no DRC count
@@ -141,4 +147,10 @@ pass (DRT-0206). The ``route_keep_1`` row is its own extraction of the
 kept-wiring route, made in a session of its own. Run ``cts_7`` was judged
 on the clock report alone (placement estimate), and the ``place_4`` row
 is the placed database of chain ``route_11``'s first stages, with ideal
-clocks.
+clocks. The ``route_11`` rows are the repair after the tree and the
+global route (placement and global-route estimates), the first route's
+own extraction before its repair, the repair on the placement estimate
+of the touched nets, and the threshold stage's extraction of the final
+route after its swaps (before them -14.7 ps); hold there is timed with
+scan_en free. The ``signoff_11`` cell count is the SLVT script's (taps
+and fill not counted).

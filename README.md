@@ -21,47 +21,43 @@ Release 1.0 is commit `302fe9a` (chain `route_6`, sign-off `signoff_6`,
 in SIGNOFF FAIL, and `signoff run --release` was not run, since it needs
 SIGNOFF PASS.
 
-The figures below come from the latest full run, chain `route_10` with
-sign-off `signoff_10` (25 December, `runs/route_10.rst`,
-`runs/signoff_10.rst`): `make signoff` of commit `5b44dd0` from a clean
-checkout, whose threshold stage wrote its database from a session that
-had extracted the route and so lost the router's patch shapes (sign-off
-read 26 wires missing and 35,319 via-enclosure markers); commit
-`cbb0d60` moves that extraction into a stage of its own, and `make
-signoff` of `cbb0d60` in the same checkout redid every stage from there
-on (the stages before it have the same inputs, so their content stamps
-held). The figures are therefore those of a clean build of `cbb0d60`.
-Later commits change records and documents, and add the experimental
-`make route-keep` outside the chain (its extraction script now takes
-its database and SPEF from the environment, with the chain's files as
-defaults); the chain's stages are those of `cbb0d60`.
+The figures below come from the latest full run, chain `route_11` with
+sign-off `signoff_11` (25 December, `runs/route_11.rst`,
+`runs/signoff_11.rst`): `make signoff` of commit `5550cfd` from a clean
+checkout, whose route repair stage stopped on DRT-1231; commit `36f8063`
+changes only that stage's script, and `make signoff` of `36f8063` in the
+same checkout redid that stage and every stage after it (the stages
+before it have the same inputs, so their content stamps held). The
+figures are therefore those of a clean build of `36f8063`. Later commits
+change records and documents only.
 
-What chain `route_10` changed against run `signoff_9` (commit `d940bea`):
+What chain `route_11` changed against run `signoff_10` (commit `cbb0d60`):
 
-- A region whose registers see the clock more than 12 ps before the
-  regions' mean takes a repeater at its tree's root (run `cts_6`):
-  region 1 did, and setup at global route went from -41.2 to -8.1 ps.
-- The final route gets threshold swaps on its own extraction
-  (`make route-vt`, run `route_vt_1`): cells on failing setup paths and
-  drivers of pins over the slew limit go to the super-low threshold,
-  with no new cell or wire. They took the second route from -30.4 to
-  -13.6 ps and cleared every slew miss; sign-off's electrical check now
-  passes.
-- The hold repair on the first route takes the shot inputs 15 ps early;
-  the shot input meets hold.
+- The first route is repaired on its own extraction with the wiring of
+  every untouched net kept, and the router finishes the touched nets
+  (`5_3_extract`, `5_4_route`; run `route_keep_1`), in place of a second
+  route of the whole block. Sign-off now reads the wiring that the
+  repair saw: hold at FF went from -8.0 to +6.3 ps and clock-pin slew
+  misses from 19 pins to 1.
+- The deadline unit's port registers take col_ready only at their
+  select, in a level of its own (`ready_select`; run `place_4`): the
+  col_ready class (-13.7 ps) is gone, and setup at SS went to +5.8 ps.
+- Leaf clock buffers that the tree builder left across a character
+  table from their registers move beside them (run `cts_7`).
 
-Sign-off read SIGNOFF FAIL, 25 checks passed; failed: electrical (only
-its pending row for slew, since no pin is over the limit any more; the
-row is removed); open: slack, clocks, record. LVS, DRC, routing, IR,
-crossings, equivalence,
-gate-level simulation, mutants, coverage, SDC and exceptions pass.
-Open: setup at SS -13.7 ps on 31 endpoints (col_ready[4] into region
-1's first column), hold at FF -8.0 ps on 5 scan hops in both modes,
-clock-pin slew at TT (63.8 ps on 19 pins), and the record. The
-project's own measurements pass for scan shift, idle power (11.2%) and SLVT share
-(9.00%); the clock report misses insertion (common region, regions 0
-and 2), skew (100.7 ps, the best so far), the common region's sink
-transition and its port registers.
+Sign-off read SIGNOFF FAIL, 26 checks passed; failed: slack, only on
+its three pending rows for setup and hold, since nothing fails under them
+any more (the rows are removed); open: clocks (one clock pin at TT,
+60.0 ps against 45) and record. With the rows removed the verdict on
+this database is open, not failed. Setup is met at every corner (+5.8 ps
+at SS), hold at every corner in both modes (+6.3 ps at FF), and LVS, DRC,
+routing, IR, electrical, crossings, equivalence, gate-level simulation,
+mutants, coverage, SDC and exceptions pass. The project's own
+measurements pass for scan shift, idle power (12.1%) and SLVT share
+(11.49%); the clock report misses insertion (common region, regions 1
+to 3 by 2.6 to 12.9 ps), skew (118.8 ps), the common region's sink
+transition (62.1 ps at SS) and its port registers (37.5 ps). The record check compares with the figures of run `signoff_3` in
+`runs/signoff.csv`, which are renewed with `--record` on this database.
 
 The RTL passed its self-checking testbench and was frozen at commit
 `6159531` (the specification, section RTL freeze). Findings changed it
@@ -71,7 +67,10 @@ slave answers ERROR to any access whose data phase ends on the fifth or a
 later clk_fab edge with `rst_core_n` low, and never earlier (the interface,
 section Resets). Commits `2fa886e` and `89e4770` give each region
 registered copies of the aperture, merge timeout and window fields, and
-its column ports a reset stage of their own.
+its column ports a reset stage of their own. Commit `5550cfd` gives each
+deadline unit's port registers a select of their own for col_ready
+(`ready_select`), called for by run `signoff_10`'s worst setup path; the
+bench, coverage and mutants passed on it.
 
 What changed in the flow for release 1.0:
 
@@ -99,7 +98,7 @@ instead of -14.0 ps, with half the hold buffers (2,258).
 ![Clock regions](doc/images/routed.png)
 
 The picture is `make region-picture` on the final database of run
-`route_10`: standard cells coloured by the clock region of the register
+`route_11`: standard cells coloured by the clock region of the register
 they feed, the 16 queue SRAMs along the north and south edges, the four
 character tables in the west, the keep-out with its cell halo, and the
 clk_core trunk from the west pin to the hub, where the four regional gates
@@ -113,30 +112,33 @@ figures are rebuilt by `make ci` on every commit.
 | Shots in per cycle, sustained | at least 3.96 | 4.00 | bench `test=workload` | met |
 | Shots out per column per cycle | at least 0.2475 | 0.250 | bench `test=workload` | met |
 | Stage clock edge to blanking | at most 8 clk_core edges | 7 | bench `test=stage_latency` | met |
-| Mutants caught | 85% of 30, 70% of 20 | passed; four survivors (below) | run `signoff_10` | met |
-| Line and branch coverage | 90% | passed | run `signoff_10` | met |
-| Setup, functional mode | met at SS, TT, FF | -13.7 ps at SS, 31 endpoints (col_ready[4] into region 1's first column), TNS -0.19 ns; met at TT and FF; best so far -1.9 ps (run `signoff_7`) | run `signoff_10` | missed |
-| Hold, functional mode | met at SS, TT, FF | -8.0 ps at FF on 5 scan hops; met at TT and SS; best so far -2.8 ps (run `signoff_7`) | run `signoff_10` | missed |
-| Scan shift mode timing | met | hold on the same 5 hops; the rest met | run `signoff_10` | missed |
-| Max slew | 0.32 ns | no pin over the limit at any corner | run `signoff_10` | met |
-| clk_core insertion, every flop and SRAM | at most 350 ps | 288.5 to 389.2 ps in the common region; 366.0 ps (region 0) and 353.5 ps (region 2); regions 1 and 3 within 346.3 ps; every region met at TT | `make clock-report`, run `signoff_10` | missed |
-| Skew across all regions | at most 80 ps | 100.7 ps; 22.0 to 55.0 ps within each gated region | `make clock-report`, run `signoff_10` | missed |
-| Regional gate clock arrival | at most 150 ps | 128.8 to 129.9 ps | `make clock-report`, run `signoff_10` | met |
-| Sink clock transition | at most 45 ps | 69.9 ps at SS in the common region, 33 to 40 ps in the regions; sign-off reads 63.8 ps at TT on 19 pins | `make clock-report` and run `signoff_10` | missed |
-| Port registers from the mean arrival | at most 30 ps | 49.0 ps (common); 19.6 ps or less in regions 0 to 3; sign-off's port skew met | `make clock-report` and run `signoff_10` | missed |
-| Idle standard-cell power | at most 20% of full load | 11.2% at SS 100 C, 6.9% at TT | `make idle-power`, run `signoff_10` | met |
-| SLVT share | at most 28% of cells | 9.00% (13,333 of 148,107) | `make slvt`, run `signoff_10` | met |
-| Static IR drop | at most 3% per rail | 1.94% (13.6 mV) | run `signoff_10` | met |
-| Scan chains | 16 on clk_core within 10%, one per slow clock | 1,597 to 1,598 flops on clk_core, 97 on clk_fab, 22 on clk_stage; all 18 shift | `make scan-shift`, run `signoff_10` | met |
-| Routing | no marker, no open | 0 markers after both routes; sign-off's routing check passed | runs `route_10`, `signoff_10` | met |
-| DRC | clean | passed in the sampled windows | run `signoff_10` | met |
-| LVS | clean | no short, no open | run `signoff_10` | met |
-| Die area | at most 64,800 um2 | 64,738 um2 (outline frozen); cell area 21,989 um2 | run `signoff_10` | met |
+| Mutants caught | 85% of 30, 70% of 20 | passed; survivors listed below | run `signoff_11` | met |
+| Line and branch coverage | 90% | passed | run `signoff_11` | met |
+| Setup, functional mode | met at SS, TT, FF | +5.8 ps at SS (region 0's position register into a column's shot register); +115.9 ps at TT, +166.7 ps at FF | run `signoff_11` | met |
+| Hold, functional mode | met at SS, TT, FF | +6.3 ps at FF (a scan hop into the shot input's word register), +19.2 ps at TT, +32.5 ps at SS | run `signoff_11` | met |
+| Scan shift mode timing | met | hold +6.3 ps at FF on the same hop; setup +658.5 ps at SS | run `signoff_11` | met |
+| Max slew | 0.32 ns | no pin over the limit at any corner | run `signoff_11` | met |
+| clk_core insertion, every flop and SRAM | at most 350 ps | 292.4 to 411.3 ps in the common region; 352.6, 362.9 and 355.6 ps in regions 1, 2 and 3; region 0 within 337.3 ps; every region met at TT | `make clock-report`, run `signoff_11` | missed |
+| Skew across all regions | at most 80 ps | 118.8 ps (common region's own spread); 20.4 to 24.0 ps within each gated region; best so far 100.7 ps (run `signoff_10`) | `make clock-report`, run `signoff_11` | missed |
+| Regional gate clock arrival | at most 150 ps | 134.5 to 136.6 ps | `make clock-report`, run `signoff_11` | met |
+| Sink clock transition | at most 45 ps | 62.1 ps at SS in the common region, 32.0 to 39.3 ps in the regions; sign-off reads 60.0 ps at TT on 1 of 25,773 clock pins (lane 3's out_record[10], whose leaf wire runs round a character table) | `make clock-report` and run `signoff_11` | missed |
+| Port registers from the mean arrival | at most 30 ps | 37.5 ps (common); 24.5 ps or less in regions 0 to 3; sign-off's port skew met | `make clock-report` and run `signoff_11` | missed |
+| Idle standard-cell power | at most 20% of full load | 12.1% at SS 100 C, 7.4% at TT | `make idle-power`, run `signoff_11` | met |
+| SLVT share | at most 28% of cells | 11.49% (17,391 of 151,347) | `make slvt`, run `signoff_11` | met |
+| Static IR drop | at most 3% per rail | 1.95% on VSS (13.7 mV), 1.81% on VDD | run `signoff_11` | met |
+| Scan chains | 16 on clk_core within 10%, one per slow clock | 1,597 to 1,598 flops on clk_core, 97 on clk_fab, 22 on clk_stage; all 18 shift | `make scan-shift`, run `signoff_11` | met |
+| Routing | no marker, no open | 0 markers after the first route and after the repair's route; sign-off's routing check passed | runs `route_11`, `signoff_11` | met |
+| DRC | clean | passed in the sampled windows | run `signoff_11` | met |
+| LVS | clean | no short, no open | run `signoff_11` | met |
+| Die area | at most 64,800 um2 | 64,738 um2 (outline frozen); cell area 22,283 um2 | run `signoff_11` | met |
 
 The clock figures are on the hand-off SPEF of the run's final database,
 whose cuts carry the platform's resistances as sign-off's extraction does.
-The specification's clock and idle-power report of run `signoff_10` is
-`doc/clock_power_report.rst` (`make handoff-report RUN=signoff_10`); that
+The specification's clock and idle-power report of run `signoff_11` is
+`doc/clock_power_report.rst`, written by `scripts/clock_power_report.py`
+(the step of `make handoff-report`) from the clock reports at SS and TT,
+the idle-power and the SLVT outputs that the same scripts gave on the
+final database beside sign-off; that
 of release 1.0 is in its commit. The release 1.0 views were read back by
 `make views-check`: the LEF and the Liberty at SS,
 TT and FF in a small top level timed from its ports, and the functional
@@ -156,77 +158,64 @@ both SDC comparisons (func with worst setup -1.9 ps as sign-off; shift
 with 45,114 pins listed, as the source); its GDS read-back step was not
 run on those views.
 
-The pending list matches run `signoff_10` and names each miss's best
-figure, its attempts and what limits it (`signoff/pending`). The recorded
-figures of `runs/signoff.csv` are still those of run `signoff_3` and are
-renewed with `--record` once the misses close. The hand-off views of run
-`signoff_10` were written by its `make signoff` and read back by `make
-views-check` in the same checkout: the LEF and the Liberty at SS, TT and
-FF in a top level timed from its ports (1,469 endpoints), both SDC
-comparisons (func with worst setup -13.7 ps as sign-off, scan_shift with
-the source's check_setup lines) and the GDS (top cell and outline as in
-the LEF) passed.
+The pending list matches run `signoff_11` and names each miss's best
+figure, its attempts and what limits it (`signoff/pending`). The hand-off views of run `signoff_11` were written by its `make
+signoff`; their read-back by `make views-check` is recorded in
+`runs/signoff_11.rst`.
 
 Known weaknesses and open items, the next work in this order:
 
-- Repair of the final route. The chain repairs the first route on its
-  extracted wiring and then routes the whole block again, so sign-off
-  reads other wiring than the repair saw. The threshold stage now
-  repairs setup and slew on the final route itself, but hold and clock
-  leaves need new cells and wires: run `signoff_10` reads 5 scan hops
-  short of hold and 19 slow clock pins on leaves that the second route
-  laid long and the repair had met on the first route. Tries to finish
-  from kept wiring failed (runs `route_eco_1`, `route_4`, `route_5`,
-  `route_eco_2`, and `route_clock_1` with the clock wiring alone), and
-  the in-session stage (`make route-repair-session`, runs
-  `route_session_1` and `route_session_2`) crashed or stopped in its
-  second round. Run `route_10` found that OpenRCX writes each wire back
-  ordered and without the router's patch shapes, and every database that
-  those tries kept wiring from had passed through an extraction in the
-  same session (except `route_eco_1`'s). Run `route_keep_1`
-  (`make route-keep`, outside the chain) then repaired chain `route_10`'s
-  first route in a session that never extracts, kept the wiring of every
-  untouched net, and the router finished in 16 minutes with 0
-  violations: setup -6.95 ps (before threshold swaps), hold met at FF
-  (+6.3 ps), no slew miss. The next step is a full run with this stage in
-  place of the second route, then sign-off.
-- Setup: the field copies per region removed the classes of release 1.0
-  and run `signoff_7`; the lane lookup class of run `signoff_9` is gone
-  with the threshold stage. What is left (run `signoff_10`, -13.7 ps on
-  31 endpoints) is col_ready[4] into region 1's first column: a port
-  budget against a register whose clock comes 51 ps after the capture
-  register's, and a path of super-low cells from the port through the
-  deadline unit's issue decision to 64 shot bits. The cause lies in the
-  placement of that column's deadline unit against its port and in the
-  region's early first column; the tree's region root repeater (run
-  `cts_6`) took it from -27.3 to -13.7 ps.
-- Slew: met in run `signoff_10` by the threshold stage's driver swaps.
-  The crossbar row-bus flops are SDFHx1, which the flow keeps from
-  resizing, and drive 60 um nets; they stay the first to miss again.
-- The common region's tree (runs `cts_2` to `cts_6`). Stems of
+- One clock pin over the slew limit at TT (run `signoff_11`, 60.0 ps):
+  lane 3's stitch-trim register out_record[10] stands west of its
+  character table, and its leaf buffer and the leaf's other 11 registers
+  east of it. The leaf relocation of run `cts_7` moves a buffer to its
+  registers' centroid, but the tree builder's clustering does not see
+  the tables, so a leaf can still straddle one. The next step is to
+  split such a leaf at the tree stage: a register more than about 25 um
+  from its leaf's other registers gets a sibling buffer of its own, fed
+  from the level above.
+- The route repair stage (`5_4_route`) stopped on DRT-1231, a register's
+  scan-enable pin without an access point, although that register had
+  not changed; the router went on only after the wiring of every signal
+  and clock net within 2 um of a changed cell was removed, and then
+  worked on as many violations as a route of the whole block (run
+  `route_11`, 49 minutes for the stage). The cause was not found. Setup
+  and hold on the kept wiring were met all the same (+5.8 and +6.3 ps
+  at sign-off).
+- Margins are thin: +5.8 ps of setup at SS and +6.3 ps of hold at FF. The
+  worst setup path is region 0's position register through the window
+  compare into a column's shot register; the worst hold path a scan
+  input into the shot input's word register.
+- Slew: met in runs `signoff_10` and `signoff_11` by the threshold
+  stage's driver swaps and the repair on the kept wiring. The crossbar
+  row-bus flops are SDFHx1, which the flow keeps from resizing, and drive
+  60 um nets; they stay the first to miss again.
+- The common region's tree (runs `cts_2` to `cts_7`). Stems of
   repeaters, retapped late gates and region 1's root repeater took skew
   across all regions from 167.2 ps (run `signoff_7`) to 100.7 ps (run
-  `signoff_10`), and every gated region's port registers within 30 ps.
-  The common region still reads 288.5 to 389.2 ps (insertion), 69.9 ps
-  of sink transition and 49.0 ps at its port registers, and regions 0
-  and 2 reach 366.0 and 353.5 ps. The common region's free register tree
-  and its gated branches differ by their depth; moving the free tree's
-  root (run `cts_6`, variants 1 and 2) interacts with the retaps that
-  load the hub's net, and stems on the regional gates' output wires made
-  the regions later (variant 4). A tree that builds the free registers
-  and the branches to one depth is the next step.
+  `signoff_10`); in run `signoff_11` it reads 118.8 ps, all of it the
+  common region's own spread (292.4 to 411.3 ps of insertion), with
+  62.1 ps of sink transition and 37.5 ps at its port registers, and
+  regions 1 to 3 reach 352.6 to 362.9 ps. The common region's free
+  register tree and its gated branches differ by their depth; moving
+  the free tree's root (run `cts_6`, variants 1 and 2) interacts with
+  the retaps that load the hub's net, and stems on the regional gates'
+  output wires made the regions later (variant 4). A tree that builds
+  the free registers and the branches to one depth is the next step.
 - Routability mode at placement gave no change against the crowded band
   below the keep-out (run `place_3`). The band carries the traffic across
   the die rather than dense logic.
-- Static IR drop reads 1.85% on VDD and 1.94% on VSS (run `ir_1`). The VSS
+- Static IR drop reads 1.81% on VDD and 1.95% on VSS (run `signoff_11`;
+  1.85% and 1.94% in run `ir_1`). The VSS
   pads of the bump map still stop 40 um from the west and south edges,
   where the VSS drop is highest.
 - A burst of more than five consecutive words for one column costs cycles,
   because head refills win over writes at the queue memory's one port. The
   interface states this limit of the stream contract.
 - Five mutants survived in runs `signoff_6` and `signoff_7`, and four of
-  the same kinds in run `signoff_10` (survivors 25, 94, 106 and 108, one
-  keeping a region's clock enabled); on every bench run each
+  the same kinds in runs `signoff_10` (survivors 25, 94, 106 and 108) and
+  `signoff_11` (survivors 26, 94, 106 and 108; 26 and 25 each keep a
+  region's clock enabled); on every bench run each
   gives outputs equal to the design's, edge for edge: two keep a region's
   clock enabled (power only), one loads held fields that a flush has
   already emptied, one holds a crossbar row register enabled, and one

@@ -87,4 +87,13 @@ its sink transition and port registers better (62.1 against 69.9 ps,
 37.5 against 49.0 ps); region 0 now meets insertion and regions 1 and 3
 miss it by 2.6 and 5.6 ps.
 
+Hand-off views: ``make views-check`` in the same checkout, after
+``make signoff``, passed: the LEF and the Liberty at SS, TT and FF read
+and timed in a small top level (1,469 endpoints; worst setup 659.7 ps
+and hold 15.0 ps at SS, 27.8 ps of hold at FF), the written func SDC on
+the netlist and SPEF as the source (worst setup 5.8 ps, hold 32.5 ps at
+SS, no check_setup line), the written scan_shift SDC as its source
+(45,434 pins listed by check_setup in both), and the GDS (top cell and
+outline as in the LEF).
+
 Not run: ``--release`` (it needs SIGNOFF PASS).

@@ -160,8 +160,12 @@ run on those views.
 
 The pending list matches run `signoff_11` and names each miss's best
 figure, its attempts and what limits it (`signoff/pending`). The hand-off views of run `signoff_11` were written by its `make
-signoff`; their read-back by `make views-check` is recorded in
-`runs/signoff_11.rst`.
+signoff` and read back by `make views-check` in the same checkout: the
+LEF and the Liberty at SS, TT and FF in a top level timed from its ports
+(1,469 endpoints, worst hold 15.0 ps at SS from the views), both SDC
+comparisons (func with worst setup 5.8 ps as sign-off and no check_setup
+line, scan_shift with the source's check_setup lines) and the GDS (top
+cell and outline as in the LEF) passed.
 
 Known weaknesses and open items, the next work in this order:
 

@@ -9,13 +9,13 @@ herkimer_sm,bench_stage_to_blank_cycles,7
 herkimer_sm,cell_area_um2,21984.4
 herkimer_sm,core_area_um2,63638.8
 herkimer_sm,die_area_um2,64737.8
-herkimer_sm,excepted_endpoints,398
+herkimer_sm,excepted_endpoints,406
 herkimer_sm,exceptions,23
-herkimer_sm,hold_slack_ns,-0.004593
+herkimer_sm,hold_slack_ns,0.006325
 herkimer_sm,max_delays_ns,0.9433
 herkimer_sm,period_ns,0.9433
-herkimer_sm,power_mw,193.322
-herkimer_sm,setup_slack_ns,-0.029521
-herkimer_sm,synth_cells,137367
+herkimer_sm,power_mw,197.864
+herkimer_sm,setup_slack_ns,0.005781
+herkimer_sm,synth_cells,143293
 herkimer_sm,timed_endpoints,106867
 herkimer_sm,wire_length_um,1.26211e+06

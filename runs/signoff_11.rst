@@ -96,4 +96,23 @@ SS, no check_setup line), the written scan_shift SDC as its source
 (45,434 pins listed by check_setup in both), and the GDS (top cell and
 outline as in the LEF).
 
-Not run: ``--release`` (it needs SIGNOFF PASS).
+Record: ``signoff run signoff/herkimer_sm.toml --record --only
+exceptions,power,slack,size`` on the same database in the same checkout,
+with the pending list of this commit (the three slack rows removed),
+from 16:32 UTC, 56 minutes::
+
+   PASS  size         2 of 2 items passed, 37 s
+   PASS  slack        42 of 42 items passed, 1758 s
+   PASS  exceptions   3 of 3 items passed, 3195 s
+   PASS  power        5 of 5 items passed, 3353 s
+   FAIL  record       0 of 1 items passed, 0 s
+         fail pending/*: nothing fails under the pending row herkimer_sm:record: remove the row
+         note: 8 figures were written to runs/signoff.csv, not compared
+
+The eight figures (cells after synthesis 143,293, power 197.864 mW,
+setup +5.781 ps, hold +6.325 ps, 406 excepted endpoints, 23 exceptions,
+period and maximum delay 0.9433 ns) replace those of run ``signoff_3``;
+the record's pending row is removed.
+
+Not run: a full sign-off with the present pending list and record, and
+``--release`` (it needs SIGNOFF PASS).

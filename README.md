@@ -48,16 +48,21 @@ What chain `route_11` changed against run `signoff_10` (commit `cbb0d60`):
 Sign-off read SIGNOFF FAIL, 26 checks passed; failed: slack, only on
 its three pending rows for setup and hold, since nothing fails under them
 any more (the rows are removed); open: clocks (one clock pin at TT,
-60.0 ps against 45) and record. With the rows removed the verdict on
-this database is open, not failed. Setup is met at every corner (+5.8 ps
+60.0 ps against 45) and record. Setup is met at every corner (+5.8 ps
 at SS), hold at every corner in both modes (+6.3 ps at FF), and LVS, DRC,
 routing, IR, electrical, crossings, equivalence, gate-level simulation,
 mutants, coverage, SDC and exceptions pass. The project's own
 measurements pass for scan shift, idle power (12.1%) and SLVT share
 (11.49%); the clock report misses insertion (common region, regions 1
 to 3 by 2.6 to 12.9 ps), skew (118.8 ps), the common region's sink
-transition (62.1 ps at SS) and its port registers (37.5 ps). The record check compares with the figures of run `signoff_3` in
-`runs/signoff.csv`, which are renewed with `--record` on this database.
+transition (62.1 ps at SS) and its port registers (37.5 ps). The record check read four figures more than 2% off those of run
+`signoff_3`; they and four more were renewed in `runs/signoff.csv` by
+`signoff run --record --only exceptions,power,slack,size` on the same
+database (slack passed there with the rows removed), and the record's
+pending row is removed. The figures of that file not renewed are still
+those of run `signoff_3`, within 2% of run `signoff_11`'s. A full
+sign-off with the present pending list and record has not been run: the
+one clock pin is what that run would find open.
 
 The RTL passed its self-checking testbench and was frozen at commit
 `6159531` (the specification, section RTL freeze). Findings changed it

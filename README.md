@@ -61,8 +61,14 @@ transition (62.1 ps at SS) and its port registers (37.5 ps). The record check re
 database (slack passed there with the rows removed), and the record's
 pending row is removed. The figures of that file not renewed are still
 those of run `signoff_3`, within 2% of run `signoff_11`'s. A full
-sign-off with the present pending list and record has not been run: the
-one clock pin is what that run would find open.
+sign-off with the present pending list and record has not been run.
+
+Closed on this database: setup and hold at every corner in both modes,
+max slew, routing, DRC, LVS, IR drop, the record, scan chains and shift,
+idle power and SLVT share. Open: one clock pin over the slew limit at TT
+(sign-off), and the clock report's insertion, skew, sink transition and
+port-register targets (the project's own script); each stands in
+`signoff/pending` with its best figure, its attempts and what limits it.
 
 The RTL passed its self-checking testbench and was frozen at commit
 `6159531` (the specification, section RTL freeze). Findings changed it

@@ -369,13 +369,16 @@ set resized_names {^(clkbuf|delaybuf)}
 # repeaters, the first beside the relieved buffer and then one every
 # stem_stage um, as the trunk is, and the net above sees one pin nearby.
 set stem_stage 50
-proc clock_stem {feed_net x0 y0 x1 y1} {
+proc clock_stem {feed_net x0 y0 x1 y1 {stage_um ""}} {
     global block db clock_vt dbu site_width row_height stem_stage
+    if {$stage_um eq ""} {
+        set stage_um $stem_stage
+    }
     set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
     if {$length <= 30 * $dbu} {
         return $feed_net
     }
-    set stages [expr {int(ceil(double($length) / ($stem_stage * $dbu)))}]
+    set stages [expr {int(ceil(double($length) / ($stage_um * $dbu)))}]
     set net $feed_net
     for {set stage 0} {$stage < $stages} {incr stage} {
         set fraction [expr {double($stage) / $stages}]
@@ -462,6 +465,130 @@ proc repair_clock_transitions {} {
     }
     report_clock_transitions
 }
+
+# Leaves split where their registers lie apart
+# The tree builder clusters a leaf's registers without seeing the character
+# tables, so a leaf can hold registers on both sides of a table. In run
+# signoff_11 the one clock pin over 45 ps at TT was such a register: lane
+# 3's stitch-trim register out_record[10] at x = 24.8 um, west of lane 3's
+# table, on a leaf whose BUFx24 and 11 other registers stood east of it at
+# x = 54 to 65 um, with a 37.5 um leaf wire round the table. 69 of 1,862
+# leaves of that run had registers more than leaf_gap um from every other
+# register of their leaf. Each leaf's registers are grouped by that
+# distance (single linkage); the largest group stays on the leaf buffer,
+# and each other group gets a buffer of its own at its centroid, fed from
+# the leaf buffer's input net, so that no register pin sits at the end of
+# a long leaf wire while the group keeps the leaf's depth. Only the common
+# region's leaves are split. On the placement of run signoff_11 (runs
+# cts_8): stem repeaters every 25 um put regions 0 and 2's latest
+# registers 20 and 44 ps later, one every 50 um region 2's 27 ps later,
+# and split leaves in the gated regions moved region 2's port registers
+# from 17.9 to 32.9 ps off its mean; feeding the groups straight from the
+# level above left the common region within 1 ps of its maximum arrival
+# and 2.5 ps of its skew. CTS_PART_STEM (um) restores stem repeaters.
+set leaf_gap [expr {[info exists ::env(CTS_LEAF_GAP)] ? $::env(CTS_LEAF_GAP) : 20}]
+set part_stem [expr {[info exists ::env(CTS_PART_STEM)] ? $::env(CTS_PART_STEM) : 0}]
+proc split_scattered_leaves {} {
+    global block db dbu site_width row_height clock_vt leaf_gap part_stem
+    set gap [expr {$leaf_gap * $dbu}]
+    set leaves {}
+    foreach inst [$block getInsts] {
+        if {![string match clkbuf_* [$inst getName]] || ![is_repeater $inst]} continue
+        set net [[lindex [output_pins $inst] 0] getNet]
+        if {$net eq "NULL"} continue
+        set sinks {}
+        set leaf 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set load [$iterm getInst]
+            if {[string match clkload* [$load getName]]} continue
+            if {![is_register $load] || [string match g_region* [$load getName]]} {
+                set leaf 0
+                break
+            }
+            set box [$load getBBox]
+            lappend sinks [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        }
+        if {$leaf && [llength $sinks] > 1} {
+            lappend leaves [list $inst $net $sinks]
+        }
+    }
+    set split 0
+    set parts 0
+    foreach entry $leaves {
+        lassign $entry inst net sinks
+        set count [llength $sinks]
+        for {set i 0} {$i < $count} {incr i} {
+            set group($i) $i
+        }
+        # Single linkage: merge until no pair within the gap lies in two groups.
+        set merged 1
+        while {$merged} {
+            set merged 0
+            for {set i 0} {$i < $count} {incr i} {
+                lassign [lindex $sinks $i] - xi yi
+                for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+                    if {$group($i) == $group($j)} continue
+                    lassign [lindex $sinks $j] - xj yj
+                    if {abs($xi - $xj) + abs($yi - $yj) > $gap} continue
+                    set keep [expr {min($group($i), $group($j))}]
+                    set drop [expr {max($group($i), $group($j))}]
+                    for {set k 0} {$k < $count} {incr k} {
+                        if {$group($k) == $drop} {
+                            set group($k) $keep
+                        }
+                    }
+                    set merged 1
+                }
+            }
+        }
+        set members {}
+        for {set i 0} {$i < $count} {incr i} {
+            dict lappend members $group($i) [lindex $sinks $i]
+        }
+        array unset group
+        if {[dict size $members] < 2} continue
+        set largest ""
+        dict for {id list} $members {
+            if {$largest eq "" || [llength $list] > [llength [dict get $members $largest]]} {
+                set largest $id
+            }
+        }
+        set feed_net [[lindex [input_pins $inst] 0] getNet]
+        lassign [$inst getLocation] x0 y0
+        dict for {id list} $members {
+            if {$id == $largest} continue
+            set size [expr {[llength $list] <= 2 ? "BUFx4" : ([llength $list] <= 6 ? "BUFx8" : "BUFx12f")}]
+            set part [odb::dbInst_create $block [$db findMaster ${size}_ASAP7_75t_$clock_vt] clkbuf_part_[incr ::part_buffers]]
+            set part_net [odb::dbNet_create $block clk_part_$::part_buffers]
+            $part_net setSigType CLOCK
+            [$part findITerm Y] connect $part_net
+            set sum_x 0
+            set sum_y 0
+            foreach sink $list {
+                [lindex $sink 0] connect $part_net
+                incr sum_x [lindex $sink 1]
+                incr sum_y [lindex $sink 2]
+            }
+            set sx [expr {(($sum_x / [llength $list]) / $site_width) * $site_width}]
+            set sy [expr {(($sum_y / [llength $list]) / $row_height) * $row_height}]
+            $part setLocation $sx $sy
+            $part setPlacementStatus PLACED
+            if {$part_stem > 0} {
+                [$part findITerm A] connect [clock_stem $feed_net $x0 $y0 $sx $sy $part_stem]
+            } else {
+                [$part findITerm A] connect $feed_net
+            }
+            incr parts
+        }
+        incr split
+    }
+    puts "Scattered leaves split: $split, into $parts new leaf buffers"
+}
+set ::part_buffers 0
+split_scattered_leaves
+relocate_leaf_buffers
+detailed_placement
 
 # Clock nets whose loads still see over 38 ps on the placement estimate,
 # named in the log. Four rounds left ten drivers over it (run route_4).

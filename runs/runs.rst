@@ -73,6 +73,7 @@ route_11            routed       -3.5      -10        -0.6         n/a        0 
 route_11            route repair +0.67     0          12.0         n/a        0     n/a               n/a         route_11.rst
 route_11            threshold    +5.8      0          6.3          n/a        0     n/a               n/a         route_11.rst
 signoff_11          routed       +5.8      0          6.3          n/a        0     151,347           22,283      signoff_11.rst
+cts_8               clock tree   n/a       n/a        n/a          n/a        n/a   n/a               n/a         cts_8.rst
 =================== ============ ========= ========== ============ ========== ===== ================= =========== ========
 
 Runs ``place_1`` and ``place_2`` reached placement only, so no DRC count
@@ -153,4 +154,5 @@ own extraction before its repair, the repair on the placement estimate
 of the touched nets, and the threshold stage's extraction of the final
 route after its swaps (before them -14.7 ps); hold there is timed with
 scan_en free. The ``signoff_11`` cell count is the SLVT script's (taps
-and fill not counted).
+and fill not counted). Run ``cts_8`` was judged on the clock report alone
+(placement estimate).

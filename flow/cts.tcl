@@ -423,11 +423,15 @@ proc repair_clock_transitions {} {
             }
 
             # At the largest size the wire itself is too long: the far half of the
-            # loads moves to a sibling buffer fed beside this one.
+            # loads moves to a sibling buffer fed beside this one. An SRAM's
+            # buffer stays: moved with the far half, it went through stems and
+            # further splits, and lane 0's character table saw the clock at
+            # 381.4 ps instead of 338.3 ps, behind 41 setup misses of up to
+            # -37.1 ps at global route (chain route_12).
             lassign [$inst getLocation] x0 y0
             set loads {}
             foreach iterm [$net getITerms] {
-                if {[$iterm isInputSignal]} {
+                if {[$iterm isInputSignal] && ![string match clkbuf_ram_* [[$iterm getInst] getName]]} {
                     lassign [[$iterm getInst] getLocation] x y
                     lappend loads [list [expr {abs($x - $x0) + abs($y - $y0)}] $x $y $iterm]
                 }

@@ -66,5 +66,15 @@ Decision
 --------
 
 The last variant is committed into the clock tree stage (``CTS_PART_STEM``
-restores stems for an experiment) and built by chain ``route_12``; its
-effect on sign-off's clock-pin slew at TT is judged there.
+restores stems for an experiment) and was built by chain ``route_12``,
+whose global route showed that the transition repair had moved two
+character tables' clock buffers behind stems (``route_12.rst``); with
+that fixed, chain ``route_13`` builds it, and its effect on sign-off's
+clock-pin slew at TT is judged there.
+
+Two further variants of the common region's balancing were built on the
+same placement and not committed: a cap of two or four retapped gates on
+any one net of the common tree (the balancer had moved ten fine-grained
+gates onto one net, whose branches then came 25 ps later than its
+estimate) gave a common region of 279.1 to 380.3 ps (skew 101.2 ps) and
+279.1 to 384.4 ps (105.3 ps), against 279.1 to 381.4 ps without a cap.

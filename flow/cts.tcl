@@ -329,10 +329,15 @@ foreach entry $ram_clocks {
         error "no leaf of [$old_net getName] for [$ram getName]"
     }
 
-    # A buffer of the leaf's own size at the SRAM, fed beside the leaf, keeps
-    # the SRAM's pin load off the leaf's registers.
+    # A buffer at the SRAM, fed beside the leaf, keeps the SRAM's pin load
+    # off the leaf's registers. It is a BUFx16f, not the leaf's own size: the
+    # SRAM's clock pin with its stub carries about 25 fF, more than a leaf of
+    # 16 registers. With a BUFx8 there, the queue SRAMs of regions 1 to 3
+    # saw the clock at 347.9 to 362.1 ps on run signoff_11's SPEF, the
+    # latest pins of regions 1 and 3 (target 350 ps). On the placement of
+    # that run a BUFx16f took every SRAM 7 to 10 ps earlier (run cts_9).
     set leaf_buffer [[driver_of $best] getInst]
-    set ram_buffer [odb::dbInst_create $block [$leaf_buffer getMaster] clkbuf_ram_[incr ::ram_buffers]]
+    set ram_buffer [odb::dbInst_create $block [$db findMaster BUFx16f_ASAP7_75t_$clock_vt] clkbuf_ram_[incr ::ram_buffers]]
     set ram_net [odb::dbNet_create $block clk_ram_$::ram_buffers]
     $ram_net setSigType CLOCK
     [$ram_buffer findITerm A] connect [[lindex [input_pins $leaf_buffer] 0] getNet]

@@ -63,4 +63,6 @@ Port registers, common   13.9 ps           4.7 ps         4.7 ps
 Regions 0 to 3           as route_11       unchanged      unchanged
 ======================== ================= ============== =================
 
-The chain is built again from the tree stage as ``route_13``.
+A second start from the tree stage with this fix (commit ``ae76bbe``)
+was stopped in its global route, to take in the SRAM clock buffers of run
+``cts_9``; the chain is built with both as ``route_13``.

@@ -76,6 +76,7 @@ signoff_11          routed       +5.8      0          6.3          n/a        0 
 cts_8               clock tree   n/a       n/a        n/a          n/a        n/a   n/a               n/a         cts_8.rst
 route_12            repair       +0.08     0          11.5         n/a        n/a   n/a               n/a         route_12.rst
 route_12            global route -37.1     -682       8.1          none       n/a   n/a               n/a         route_12.rst
+cts_9               clock tree   n/a       n/a        n/a          n/a        n/a   n/a               n/a         cts_9.rst
 =================== ============ ========= ========== ============ ========== ===== ================= =========== ========
 
 Runs ``place_1`` and ``place_2`` reached placement only, so no DRC count
@@ -157,4 +158,5 @@ of the touched nets, and the threshold stage's extraction of the final
 route after its swaps (before them -14.7 ps); hold there is timed with
 scan_en free. The ``signoff_11`` cell count is the SLVT script's (taps
 and fill not counted). Run ``cts_8`` was judged on the clock report alone
-(placement estimate). Chain ``route_12`` was stopped after global route.
+(placement estimate). Chain ``route_12`` was stopped after global route. Run ``cts_9`` was judged on the SRAMs' clock
+arrivals and the clock report (placement estimate).

@@ -31,7 +31,7 @@ OPENROAD := openroad -exit -no_init -threads $(THREADS)
 # Tool versions take part in every stage's hash.
 TOOLS := $(shell openroad -version 2>&1 | tail -1) $(shell yosys -V)
 
-.PHONY: all synth floorplan place report cts route route-extract route-keep route-vt final gds views clock-report clock-check scan-shift scan-shift-place scan-shift-fails bumps idle-power idle-power-fails slvt slvt-fails signoff check check-fails function bridge-race-fails core-reset-seen-fails early ci clean FORCE
+.PHONY: all synth floorplan place report cts route route-extract route-keep route-fix route-vt final gds views clock-report clock-check scan-shift scan-shift-place scan-shift-fails bumps idle-power idle-power-fails slvt slvt-fails signoff check check-fails function bridge-race-fails core-reset-seen-fails early ci clean FORCE
 all: gds
 
 # Content hashes
@@ -173,24 +173,33 @@ $(STAMPS)/5_4_route.hash: $(RESULTS_DIR)/5_2_route.odb $(RESULTS_DIR)/5_3_extrac
 $(RESULTS_DIR)/5_4_route.odb: $(STAMPS)/5_4_route.hash | $(ROUTER_MALLOC)
 	$(call stage,KEEP_ROUTE_DB=$(RESULTS_DIR)/5_2_route.odb KEEP_ROUTE_SPEF=$(RESULTS_DIR)/5_3_extracted.spef $(ROUTER) flow/route_keep.tcl,5_4_route)
 
+# Markers that the route repair stage left: their nets and those of the
+# cells beside them are routed again with the rest kept (flow/route_fix.tcl).
+# The stage fails if markers remain; with none it passes the database on.
+$(STAMPS)/5_4_fix.hash: $(RESULTS_DIR)/5_4_route.odb flow/route_fix.tcl $(STAGE_SCRIPTS) FORCE
+	$(call hash,$(DRT_FINAL_ITER))
+$(RESULTS_DIR)/5_4_fixed.odb: $(STAMPS)/5_4_fix.hash | $(ROUTER_MALLOC)
+	$(call stage,$(ROUTER) flow/route_fix.tcl,5_4_fix)
+
 # Threshold swaps on the final route's extraction (flow/eco_vt.tcl): setup
 # and slew repair with no new cell and no new wire, so the routed database
 # stays routed.
 # The extraction runs in a session of its own that writes no database,
 # since OpenRCX writes the wires back without the router's patch shapes.
-$(STAMPS)/5_5_extract.hash: $(RESULTS_DIR)/5_4_route.odb flow/extract_route.tcl $(STAGE_SCRIPTS) FORCE
+$(STAMPS)/5_5_extract.hash: $(RESULTS_DIR)/5_4_fixed.odb flow/extract_route.tcl $(STAGE_SCRIPTS) FORCE
 	$(call hash)
 $(RESULTS_DIR)/5_5_extracted.spef: $(STAMPS)/5_5_extract.hash
-	$(call stage,$(OPENROAD) flow/extract_route.tcl,5_5_extract)
+	$(call stage,EXTRACT_DB=$(RESULTS_DIR)/5_4_fixed.odb $(OPENROAD) flow/extract_route.tcl,5_5_extract)
 
-$(STAMPS)/5_5_vt.hash: $(RESULTS_DIR)/5_4_route.odb $(RESULTS_DIR)/5_5_extracted.spef flow/eco_vt.tcl $(CTS_SCRIPTS) FORCE
+$(STAMPS)/5_5_vt.hash: $(RESULTS_DIR)/5_4_fixed.odb $(RESULTS_DIR)/5_5_extracted.spef flow/eco_vt.tcl $(CTS_SCRIPTS) FORCE
 	$(call hash)
 $(RESULTS_DIR)/5_5_vt.odb: $(STAMPS)/5_5_vt.hash
-	$(call stage,$(OPENROAD) flow/eco_vt.tcl,5_5_vt)
+	$(call stage,VT_ECO_IN=$(RESULTS_DIR)/5_4_fixed.odb $(OPENROAD) flow/eco_vt.tcl,5_5_vt)
 
 route: $(RESULTS_DIR)/5_2_route.odb
 route-extract: $(RESULTS_DIR)/5_3_extracted.spef
 route-keep: $(RESULTS_DIR)/5_4_route.odb
+route-fix: $(RESULTS_DIR)/5_4_fixed.odb
 route-vt: $(RESULTS_DIR)/5_5_vt.odb
 
 # Experimental: first route, repair on its extraction and route repair of

@@ -39,7 +39,7 @@ proc read_markers {report} {
             set nets {}
             set insts {}
         } elseif {$in && [regexp {^\s*srcs:(.*)$} $line -> sources]} {
-            foreach source $sources {
+            foreach source [regexp -all -inline {\S+} $sources] {
                 if {[regexp {^net:(.+)$} $source -> name]} {
                     lappend nets $name
                 } elseif {[regexp {^inst:(.+)$} $source -> name]} {

@@ -8,8 +8,9 @@
 # named by a marker, and every signal net with a pin on a cell within
 # 0.5 um of a marker, loses its wiring, gets guides from an incremental
 # global route, and the router finishes it with the rest kept. Up to three
-# rounds; a DRT-1231 widens that round's nets to cells within 2 um of the
-# pin's cell once. The stage fails if markers remain.
+# rounds; a DRT-1231 adds the nets of the cells within 2 um of the named
+# pin's cell, clock nets too, up to five times a round. The stage fails if
+# markers remain.
 
 source $::env(FLOW_DIR)/corners.tcl
 set results $::env(RESULTS_DIR)
@@ -63,7 +64,7 @@ proc signal_net {net} {
 }
 
 # Signal nets with a pin on a cell that overlaps one of the boxes (um)
-proc nets_near {boxes margin} {
+proc nets_near {boxes margin {with_clocks 0}} {
     global block dbu
     set bin [expr {5 * $dbu}]
     set grid [dict create]
@@ -98,7 +99,7 @@ proc nets_near {boxes margin} {
         if {!$near} continue
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
-            if {[signal_net $net]} {
+            if {[signal_net $net] && ($with_clocks || [$net getSigType] ne "CLOCK")} {
                 dict set nets [$net getName] $net
             }
         }
@@ -160,17 +161,28 @@ for {set round 1} {[llength $markers] && $round <= $rounds} {incr round} {
     reroute $nets
     set report $reports/5_4_fix_drc_$round.rpt
     set route_args [list -output_drc $report -droute_end_iter $::env(DRT_FINAL_ITER) -verbose 1]
-    if {[catch {detailed_route {*}$route_args} message]} {
-        if {![string match *DRT-1231* $message]} {
+    # A DRT-1231 names a pin whose access points the kept wiring beside its
+    # cell covers: the signal and clock nets of the cells within 2 um of
+    # that cell lose their wiring, and the router starts again, up to
+    # five times a round.
+    set stopped 0
+    while {[catch {detailed_route {*}$route_args} message]} {
+        if {![regexp {DRT-1231\] Pin (.+)/[^/]+ does not have access point} $message -> cell]} {
             error $message
         }
-        puts "round $round: detailed_route stopped on a pin without access point ($message); the nets within 2 um of the markers lose their wiring"
-        set boxes {}
-        foreach marker $markers {
-            lappend boxes [lrange $marker 2 5]
+        if {[incr stopped] > 5} {
+            error "round $round: the router stopped on a pin without access point six times: $message"
         }
-        reroute [dict merge $nets [nets_near $boxes 2.0]]
-        detailed_route {*}$route_args
+        set inst [$block findInst $cell]
+        if {$inst eq "NULL"} {
+            error "DRT-1231 names cell $cell, which the database does not hold"
+        }
+        set box [$inst getBBox]
+        set near [nets_near [list [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
+            [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]] 2.0 1]
+        puts "round $round: detailed_route stopped on a pin of $cell without access point; [dict size $near] nets of the cells within 2 um lose their wiring"
+        set nets [dict merge $nets $near]
+        reroute $nets
     }
     set markers [read_markers $report]
     puts "round $round: [llength $markers] markers after the router"

@@ -166,8 +166,14 @@ for {set round 1} {[llength $markers] && $round <= $rounds} {incr round} {
     # that cell lose their wiring, and the router starts again, up to
     # five times a round.
     set stopped 0
-    while {[catch {detailed_route {*}$route_args} message]} {
-        if {![regexp {DRT-1231\] Pin (.+)/[^/]+ does not have access point} $message -> cell]} {
+    # The error carries only the message's id, so the router's output is
+    # teed into a string to read the pin from.
+    while 1 {
+        utl::teeStringBegin
+        set failed [catch {detailed_route {*}$route_args} message]
+        set output [utl::teeStringEnd]
+        if {!$failed} break
+        if {![regexp -line {DRT-1231\] Pin (.+)/[^/]+ does not have access point} $output -> cell]} {
             error $message
         }
         if {[incr stopped] > 5} {

@@ -77,6 +77,12 @@ cts_8               clock tree   n/a       n/a        n/a          n/a        n/
 route_12            repair       +0.08     0          11.5         n/a        n/a   n/a               n/a         route_12.rst
 route_12            global route -37.1     -682       8.1          none       n/a   n/a               n/a         route_12.rst
 cts_9               clock tree   n/a       n/a        n/a          n/a        n/a   n/a               n/a         cts_9.rst
+route_13            repair       +0.09     0          11.7         n/a        n/a   n/a               n/a         route_13.rst
+route_13            global route -0.02     -0.0       8.0          none       n/a   n/a               n/a         route_13.rst
+route_13            routed       -11.2     -30        -5.3         n/a        0     n/a               n/a         route_13.rst
+route_13            route repair +10.4     0          12.0         n/a        1,370 n/a               n/a         route_13.rst
+route_13            route fix    n/a       n/a        n/a          n/a        0     n/a               n/a         route_13.rst
+route_13            threshold    +5.7      0          7.5          n/a        0     n/a               n/a         route_13.rst
 =================== ============ ========= ========== ============ ========== ===== ================= =========== ========
 
 Runs ``place_1`` and ``place_2`` reached placement only, so no DRC count
@@ -159,4 +165,7 @@ route after its swaps (before them -14.7 ps); hold there is timed with
 scan_en free. The ``signoff_11`` cell count is the SLVT script's (taps
 and fill not counted). Run ``cts_8`` was judged on the clock report alone
 (placement estimate). Chain ``route_12`` was stopped after global route. Run ``cts_9`` was judged on the SRAMs' clock
-arrivals and the clock report (placement estimate).
+arrivals and the clock report (placement estimate). The ``route_13`` rows are
+read as those of ``route_11``; its route repair row counts the markers
+that the router left, and the route fix row is the stage that routed
+them again (no timing is read there).

@@ -12,8 +12,8 @@ in um from the southwest corner of the die, which is the origin of the LEF
 abstract.
 
 Figures from the layout come from release 1.0, the database of run
-``route_6`` and its sign-off, run ``signoff_6``. That database is not
-signed off (the README lists what it misses). Its clock and power figures
+``route_13`` and its sign-off, run ``signoff_13``. That database is
+signed off: ``signoff run --release`` read SIGNOFF PASS. Its clock and power figures
 are also in the Herkimer-SM clock and idle-power report, which
 ``make handoff-report`` writes.
 
@@ -37,21 +37,21 @@ delivers each clock to its pin. The Liberty views carry the insertion of
 each tree as its clock-tree path, and the parent's timer must not add it a
 second time as source latency. The port budgets count from the mean clock
 arrival at the block's registers, and the registers behind the ports are
-held near that mean. At SS with extracted parasitics (run ``signoff_6``)
+held near that mean. At SS with extracted parasitics (run ``signoff_13``)
 the arrivals are:
 
 ========= ================= ============= ===========================================
 Clock     Arrival at sinks  Mean arrival  Port registers from the mean
 ========= ================= ============= ===========================================
-clk_core  294.8 to 405.3 ps 337.7 ps      39.3 ps (common region), 31.3 ps
-                                          (region 1), 20.9 ps or less (regions
-                                          0, 2, 3), target 30 ps
-clk_fab   128.7 to 135.8 ps 132.8 ps      not measured apart
-clk_stage 66.1 to 67.9 ps   67.0 ps       not measured apart
+clk_core  276.1 to 384.6 ps 327.8 ps      16.0 ps (common region), 20.1 ps
+                                          (region 0), 14.1 ps or less (regions
+                                          1 to 3), target 30 ps
+clk_fab   138.9 to 152.4 ps 145.6 ps      not measured apart
+clk_stage 66.1 to 68.1 ps   67.3 ps       not measured apart
 ========= ================= ============= ===========================================
 
 The clk_core figures miss the specification's insertion target of 350 ps
-in the common region and in region 2. The SRAM clock pins count among the
+in the common region (regions 0 to 3 reach 303.1 to 349.1 ps). The SRAM clock pins count among the
 sinks, so the clk_core figures at SS are estimates.
 
 Resets
@@ -185,10 +185,10 @@ there. The VSS pads stop 40 um from the west and south edges, where the
 VSS drop is highest.
 
 The static drop limit is 3% per rail. Sign-off measures it at the typical
-corner from the workload's power, and this level uses 1.81% on VDD
-(12.7 mV) and 1.93% on VSS (13.5 mV) (run ``signoff_6``). That is 60% and
-64% of the limit. The drop of the parent's grid, bumps and package adds
-to it, so the parent has 1.19% on VDD and 1.07% on VSS left if the 3% is
+corner from the workload's power, and this level uses 1.82% on VDD
+(12.7 mV) and 1.96% on VSS (13.7 mV) (run ``signoff_13``). That is 61% and
+65% of the limit. The drop of the parent's grid, bumps and package adds
+to it, so the parent has 1.18% on VDD and 1.04% on VSS left if the 3% is
 to hold at every cell. A parent that needs more must ask for a denser bump
 map over the block.
 
@@ -200,16 +200,16 @@ Load                                            Figure            Source
 =============================================== ================= ================
 16 queue SRAMs at 3.0 mW each                   48 mW             estimate
 4 character tables at 2.0 mW each               8 mW              estimate
-block at TT, full-load window of the workload   195.4 mW          run ``signoff_6``
-standard cells with all regions idle            10.6% of full     run ``signoff_6``
+block at TT, full-load window of the workload   198.0 mW          run ``signoff_13``
+standard cells with all regions idle            12.1% of full     run ``signoff_13``
                                                 load at SS 100 C,
-                                                6.3% at TT
+                                                7.4% at TT
 =============================================== ================= ================
 
 The SRAM figures are the specification's estimates, which sign-off's
 power check takes for each SRAM instance, because the fakeram models are
 not real memories. The block's
-195.4 mW is more than twice the early estimate of about 84 mW in the
+198.0 mW is more than twice the early estimate of about 84 mW in the
 specification (section IR budget), and the IR figures above rest on it.
 The idle ratio comes from the idle-power script on the routed netlist
 with extracted parasitics.
@@ -223,13 +223,13 @@ scan port is on the west edge, and each chain starts and ends near it.
 ======== ========= ================ ===================================================
 Chain    Clock     Flops            Ports
 ======== ========= ================ ===================================================
-0 to 15  clk_core  1,581 to 1,582   ``scan_in[0]`` to ``scan_in[15]``, ``scan_out[0]``
+0 to 15  clk_core  1,597 to 1,598   ``scan_in[0]`` to ``scan_in[15]``, ``scan_out[0]``
                                     to ``scan_out[15]``, chain k on ``scan_in[k]``
 16       clk_fab   97               ``scan_in[16]``, ``scan_out[16]``
 17       clk_stage 22               ``scan_in[17]``, ``scan_out[17]``
 ======== ========= ================ ===================================================
 
-The lengths are those of run ``signoff_6`` (``make scan-shift``), where
+The lengths are those of run ``signoff_13`` (``make scan-shift``), where
 every chain shifts. No chain mixes
 clocks, so there are no lock-up latches. The SDFH cell has only an
 inverted output, so the data inverts at every flop: a bit comes out of a

@@ -15,59 +15,68 @@ gated clock regions of four columns each.
 
 ## Status
 
-Release 1.0 is commit `302fe9a` (chain `route_6`, sign-off `signoff_6`,
-`runs/signoff_6.rst`), made by one `make signoff` from a clean checkout.
-**The block is not signed off:** that run and every later full run ended
-in SIGNOFF FAIL, and `signoff run --release` was not run, since it needs
-SIGNOFF PASS.
+Release 1.0 is commit `d298406` (tag `release-1.0`), the checkout of
+its sign-off run, whose figures this README gives: **the block is signed
+off.** `signoff run --release` on the database
+of chain `route_13` read SIGNOFF PASS: 29 checks passed, and frozen,
+antenna, rebuilt, levels and faults had nothing to judge (run
+`signoff_13`, `runs/signoff_13.rst`). An earlier cut of release 1.0,
+commit `302fe9a` (chain `route_6`, run `signoff_6`), ended in SIGNOFF
+FAIL and is superseded; the tag moved to `d298406`. Later commits add
+records and documents only. Two of the project's own clock targets stay
+open (below).
 
-The figures below come from the latest full run, chain `route_11` with
-sign-off `signoff_11` (25 December, `runs/route_11.rst`,
-`runs/signoff_11.rst`): `make signoff` of commit `5550cfd` from a clean
-checkout, whose route repair stage stopped on DRT-1231; commit `36f8063`
-changes only that stage's script, and `make signoff` of `36f8063` in the
-same checkout redid that stage and every stage after it (the stages
-before it have the same inputs, so their content stamps held). The
-figures are therefore those of a clean build of `36f8063`. Later commits
-change records and documents only.
+The figures below come from chain `route_13` with sign-off `signoff_13`
+(25 and 26 December, `runs/route_13.rst`, `runs/signoff_13.rst`):
+`make signoff` in a clean checkout, whose synthesis and placement ran at
+commit `b836f61` and gave byte for byte the placed database of chain
+`route_11`, whose tree and later stages ran at commit `11a58a2`, and
+whose new route fix stage and the stages after it ran at commits
+`181c647` to `401319c` in the same checkout (the stages before the new
+one have the same inputs at `401319c`, so their content stamps held).
+The figures are therefore those of a clean build of `401319c`; later
+commits change records, the pending list and documents only. `make
+signoff` was stopped when its sign-off step started, and `signoff run
+--release` took that step's place.
 
-What chain `route_11` changed against run `signoff_10` (commit `cbb0d60`):
+What chain `route_13` changed against run `signoff_11` (commit `36f8063`):
 
-- The first route is repaired on its own extraction with the wiring of
-  every untouched net kept, and the router finishes the touched nets
-  (`5_3_extract`, `5_4_route`; run `route_keep_1`), in place of a second
-  route of the whole block. Sign-off now reads the wiring that the
-  repair saw: hold at FF went from -8.0 to +6.3 ps and clock-pin slew
-  misses from 19 pins to 1.
-- The deadline unit's port registers take col_ready only at their
-  select, in a level of its own (`ready_select`; run `place_4`): the
-  col_ready class (-13.7 ps) is gone, and setup at SS went to +5.8 ps.
-- Leaf clock buffers that the tree builder left across a character
-  table from their registers move beside them (run `cts_7`).
+- The common region's leaves whose registers lie more than 20 um apart
+  are split, each outlying group on a leaf buffer of its own fed from
+  the level above (run `cts_8`): the one clock pin over the slew limit
+  of run `signoff_11` (60.0 ps at TT, a register across a character
+  table from its leaf buffer) is gone, and no register or SRAM clock pin
+  reads over 40 ps at TT on the hand-off SPEF.
+- Each SRAM's clock buffer is a BUFx16f and stays on its net in the
+  transition repair (chain `route_12`, run `cts_9`): the SRAMs, which
+  were the latest clock pins of regions 1 to 3, see the clock 7 to 10 ps
+  earlier, and regions 0 to 3 meet the insertion target.
+- The route fix stage (`5_4_fix`) routes again the nets of any marker
+  that the route repair stage leaves, and fails if markers remain: in
+  this chain the route repair's router ended at 1,370 markers after a
+  DRT-1231, and the fix stage took them to 0.
 
-Sign-off read SIGNOFF FAIL, 26 checks passed; failed: slack, only on
-its three pending rows for setup and hold, since nothing fails under them
-any more (the rows are removed); open: clocks (one clock pin at TT,
-60.0 ps against 45) and record. Setup is met at every corner (+5.8 ps
-at SS), hold at every corner in both modes (+6.3 ps at FF), and LVS, DRC,
-routing, IR, electrical, crossings, equivalence, gate-level simulation,
-mutants, coverage, SDC and exceptions pass. The project's own
-measurements pass for scan shift, idle power (12.1%) and SLVT share
-(11.49%); the clock report misses insertion (common region, regions 1
-to 3 by 2.6 to 12.9 ps), skew (118.8 ps), the common region's sink
-transition (62.1 ps at SS) and its port registers (37.5 ps). The record check read four figures more than 2% off those of run
-`signoff_3`; they and four more were renewed in `runs/signoff.csv` by
-`signoff run --record --only exceptions,power,slack,size` on the same
-database (slack passed there with the rows removed), and the record's
-pending row is removed. The figures of that file not renewed are still
-those of run `signoff_3`, within 2% of run `signoff_11`'s. A full
-sign-off with the present pending list and record has not been run.
+Sign-off read SIGNOFF PASS with `--release` (76 minutes, six checks
+side by side): setup met at every corner (+5.7 ps at SS, +119.3 ps at TT,
++168.8 ps at FF), hold at every corner in both modes (+7.5 ps at FF),
+clock-pin slew at most 33.8 ps at TT, max slew, port skew, LVS, DRC in
+the sampled windows, routing, IR (1.96% on VSS, 1.82% on VDD),
+electrical, crossings, equivalence, gate-level simulation, mutants,
+coverage, SDC, exceptions, goals and the record (22 of 22 figures within
+2% of `runs/signoff.csv`). The project's own measurements pass for scan
+shift, idle power (12.1% at SS, 7.4% at TT) and SLVT share (11.58%), and
+the hand-off views passed `make views-check`; the clock report meets
+every target but the common region's insertion and the skew across all
+regions.
 
 Closed on this database: setup and hold at every corner in both modes,
-max slew, routing, DRC, LVS, IR drop, the record, scan chains and shift,
-idle power and SLVT share. Open: one clock pin over the slew limit at TT
-(sign-off), and the clock report's insertion, skew, sink transition and
-port-register targets (the project's own script); each stands in
+max slew, clock-pin slew, routing, DRC, LVS, IR drop, scan chains and
+shift, idle power, SLVT share, and the clock report's insertion in
+regions 0 to 3, regional gate arrival, sink transition and port-register
+targets. Open: the clock report's insertion in the common region
+(276.1 to 384.6 ps against 350) and skew across all regions (108.5 ps
+against 80, all of it the common region's own spread); both are the
+project's own targets, not sign-off's, and each stands in
 `signoff/pending` with its best figure, its attempts and what limits it.
 
 The RTL passed its self-checking testbench and was frozen at commit
@@ -83,7 +92,7 @@ deadline unit's port registers a select of their own for col_ready
 (`ready_select`), called for by run `signoff_10`'s worst setup path; the
 bench, coverage and mutants passed on it.
 
-What changed in the flow for release 1.0:
+What changed in the flow for the first cut of release 1.0 (commit `302fe9a`):
 
 - Each port's buffer stands at its pin, so the col_ready port nets carry
   under 1 fF instead of 21 fF; setup met on the global route estimate for
@@ -101,7 +110,7 @@ What changed in the flow for release 1.0:
   (runs `route_eco_1`, `route_4`, `route_5`), so the repaired block is
   routed again from a fresh global route.
 
-The chain of commit `2fa886e` (run `route_7`) is that of release 1.0 with
+The chain of commit `2fa886e` (run `route_7`) is that of that cut with
 the RTL change above and repair margins of 10 ps setup and 12 ps hold on
 the routed database. Its repair after the tree came out at -1.4 ps
 instead of -14.0 ps, with half the hold buffers (2,258).
@@ -109,7 +118,7 @@ instead of -14.0 ps, with half the hold buffers (2,258).
 ![Clock regions](doc/images/routed.png)
 
 The picture is `make region-picture` on the final database of run
-`route_11`: standard cells coloured by the clock region of the register
+`route_13`: standard cells coloured by the clock region of the register
 they feed, the 16 queue SRAMs along the north and south edges, the four
 character tables in the west, the keep-out with its cell halo, and the
 clk_core trunk from the west pin to the hub, where the four regional gates
@@ -123,104 +132,88 @@ figures are rebuilt by `make ci` on every commit.
 | Shots in per cycle, sustained | at least 3.96 | 4.00 | bench `test=workload` | met |
 | Shots out per column per cycle | at least 0.2475 | 0.250 | bench `test=workload` | met |
 | Stage clock edge to blanking | at most 8 clk_core edges | 7 | bench `test=stage_latency` | met |
-| Mutants caught | 85% of 30, 70% of 20 | passed; survivors listed below | run `signoff_11` | met |
-| Line and branch coverage | 90% | passed | run `signoff_11` | met |
-| Setup, functional mode | met at SS, TT, FF | +5.8 ps at SS (region 0's position register into a column's shot register); +115.9 ps at TT, +166.7 ps at FF | run `signoff_11` | met |
-| Hold, functional mode | met at SS, TT, FF | +6.3 ps at FF (a scan hop into the shot input's word register), +19.2 ps at TT, +32.5 ps at SS | run `signoff_11` | met |
-| Scan shift mode timing | met | hold +6.3 ps at FF on the same hop; setup +658.5 ps at SS | run `signoff_11` | met |
-| Max slew | 0.32 ns | no pin over the limit at any corner | run `signoff_11` | met |
-| clk_core insertion, every flop and SRAM | at most 350 ps | 292.4 to 411.3 ps in the common region; 352.6, 362.9 and 355.6 ps in regions 1, 2 and 3; region 0 within 337.3 ps; every region met at TT | `make clock-report`, run `signoff_11` | missed |
-| Skew across all regions | at most 80 ps | 118.8 ps (common region's own spread); 20.4 to 24.0 ps within each gated region; best so far 100.7 ps (run `signoff_10`) | `make clock-report`, run `signoff_11` | missed |
-| Regional gate clock arrival | at most 150 ps | 134.5 to 136.6 ps | `make clock-report`, run `signoff_11` | met |
-| Sink clock transition | at most 45 ps | 62.1 ps at SS in the common region, 32.0 to 39.3 ps in the regions; sign-off reads 60.0 ps at TT on 1 of 25,773 clock pins (lane 3's out_record[10], whose leaf wire runs round a character table) | `make clock-report` and run `signoff_11` | missed |
-| Port registers from the mean arrival | at most 30 ps | 37.5 ps (common); 24.5 ps or less in regions 0 to 3; sign-off's port skew met | `make clock-report` and run `signoff_11` | missed |
-| Idle standard-cell power | at most 20% of full load | 12.1% at SS 100 C, 7.4% at TT | `make idle-power`, run `signoff_11` | met |
-| SLVT share | at most 28% of cells | 11.49% (17,391 of 151,347) | `make slvt`, run `signoff_11` | met |
-| Static IR drop | at most 3% per rail | 1.95% on VSS (13.7 mV), 1.81% on VDD | run `signoff_11` | met |
-| Scan chains | 16 on clk_core within 10%, one per slow clock | 1,597 to 1,598 flops on clk_core, 97 on clk_fab, 22 on clk_stage; all 18 shift | `make scan-shift`, run `signoff_11` | met |
-| Routing | no marker, no open | 0 markers after the first route and after the repair's route; sign-off's routing check passed | runs `route_11`, `signoff_11` | met |
-| DRC | clean | passed in the sampled windows | run `signoff_11` | met |
-| LVS | clean | no short, no open | run `signoff_11` | met |
-| Die area | at most 64,800 um2 | 64,738 um2 (outline frozen); cell area 22,283 um2 | run `signoff_11` | met |
+| Mutants caught | 85% of 30, 70% of 20 | passed; survivors listed below | run `signoff_13` | met |
+| Line and branch coverage | 90% | passed | run `signoff_13` | met |
+| Setup, functional mode | met at SS, TT, FF | +5.7 ps at SS (lane 0's write-time register into the dispatcher's increment register); +119.3 ps at TT, +168.8 ps at FF | run `signoff_13` | met |
+| Hold, functional mode | met at SS, TT, FF | +7.5 ps at FF (a scan hop from lane 2's out_record[23] into lane 3's out_record[9]), +19.1 ps at TT, +37.2 ps at SS | run `signoff_13` | met |
+| Scan shift mode timing | met | hold +7.5 ps at FF on the same hop; setup +645.5 ps at SS | run `signoff_13` | met |
+| Max slew | 0.32 ns | no pin over the limit at any corner | run `signoff_13` | met |
+| clk_core insertion, every flop and SRAM | at most 350 ps | 276.1 to 384.6 ps in the common region; regions 0 to 3 within 303.1 to 349.1 ps; every region met at TT | `make clock-report`, run `signoff_13` | missed (common region) |
+| Skew across all regions | at most 80 ps | 108.5 ps at SS, 87.0 ps at TT (the common region's own spread); 13.9 to 22.4 ps within each gated region; best 100.7 ps (run `signoff_10`) | `make clock-report`, run `signoff_13` | missed |
+| Regional gate clock arrival | at most 150 ps | 123.0 to 124.8 ps | `make clock-report`, run `signoff_13` | met |
+| Sink clock transition | at most 45 ps | 40.2 ps at SS and 33.8 ps at TT at flops and SRAMs (common region); sign-off's clock-pin slew at most 33.8 ps at TT | `make clock-report` and run `signoff_13` | met |
+| Port registers from the mean arrival | at most 30 ps | 16.0 ps (common); 20.1 ps or less in regions 0 to 3 | `make clock-report`, run `signoff_13` | met |
+| Idle standard-cell power | at most 20% of full load | 12.1% at SS 100 C, 7.4% at TT | `make idle-power`, run `signoff_13` | met |
+| SLVT share | at most 28% of cells | 11.58% (17,524 of 151,278) | `make slvt`, run `signoff_13` | met |
+| Static IR drop | at most 3% per rail | 1.96% on VSS (13.7 mV), 1.82% on VDD (12.7 mV) | run `signoff_13` | met |
+| Scan chains | 16 on clk_core within 10%, one per slow clock | 1,597 to 1,598 flops on clk_core, 97 on clk_fab, 22 on clk_stage; all 18 shift | `make scan-shift`, run `signoff_13` | met |
+| Routing | no marker, no open | 0 markers after the first route and after the route fix (1,370 left by the route repair's router); sign-off's routing check passed | runs `route_13`, `signoff_13` | met |
+| DRC | clean | passed in the sampled windows | run `signoff_13` | met |
+| LVS | clean | no short, no open | run `signoff_13` | met |
+| Die area | at most 64,800 um2 | 64,738 um2 (outline frozen); cell area 22,281 um2 | run `signoff_13` | met |
 
 The clock figures are on the hand-off SPEF of the run's final database,
 whose cuts carry the platform's resistances as sign-off's extraction does.
-The specification's clock and idle-power report of run `signoff_11` is
+The specification's clock and idle-power report of run `signoff_13` is
 `doc/clock_power_report.rst`, written by `scripts/clock_power_report.py`
-(the step of `make handoff-report`) from the clock reports at SS and TT,
-the idle-power and the SLVT outputs that the same scripts gave on the
-final database beside sign-off; that
-of release 1.0 is in its commit. The release 1.0 views were read back by
-`make views-check`: the LEF and the Liberty at SS,
-TT and FF in a small top level timed from its ports, and the functional
-SDC on the netlist and SPEF (worst setup -24.8 ps, as sign-off) passed.
-Each written SDC is now compared with the project's own SDC of its mode,
-read the same way on the same netlist and SPEF: check_setup must report
-the same lines and the worst setup and hold slacks must be equal. On the
-release database's views both modes pass: func with no check_setup line,
-and scan_shift with the same 44,922 unconstrained endpoints as
-`constraints/scan_shift.sdc`, since in shift mode scan_en holds every
-clock gate's test enable at 1 and OpenSTA passes no clock edge through
-such a gate (sign-off times those registers). The comparison fails on a
-written scan_shift SDC without the output delays of `scan_out[17]`
-(`make views-check-fails`). On the views of run `signoff_7` the same
-script passed the top-level step (LEF and Liberty at SS, TT and FF) and
-both SDC comparisons (func with worst setup -1.9 ps as sign-off; shift
-with 45,114 pins listed, as the source); its GDS read-back step was not
-run on those views.
+(the step of `make handoff-report`) in the run's checkout from the clock
+reports at SS and TT, the idle-power and the SLVT outputs that the same
+scripts gave on the final database beside sign-off.
 
-The pending list matches run `signoff_11` and names each miss's best
-figure, its attempts and what limits it (`signoff/pending`). The hand-off views of run `signoff_11` were written by its `make
+The hand-off views of run `signoff_13` were written by its `make
 signoff` and read back by `make views-check` in the same checkout: the
-LEF and the Liberty at SS, TT and FF in a top level timed from its ports
-(1,469 endpoints, worst hold 15.0 ps at SS from the views), both SDC
-comparisons (func with worst setup 5.8 ps as sign-off and no check_setup
-line, scan_shift with the source's check_setup lines) and the GDS (top
-cell and outline as in the LEF) passed.
+LEF and the Liberty at SS, TT and FF in a small top level timed from its
+ports (1,469 endpoints; worst hold 15.0 ps at SS and 39.3 ps at FF from
+the views), the written func SDC against `constraints/func.sdc` on the
+netlist and SPEF (worst setup 5.7 ps and hold 37.2 ps at SS in both, no
+check_setup line), the written scan_shift SDC against its source (the
+same 45,435 check_setup lines: in shift mode scan_en holds every clock
+gate's test enable at 1 and OpenSTA passes no clock edge through such a
+gate, while sign-off times those registers), and the GDS (top cell and
+outline as in the LEF) passed. The SDC comparison fails on a written
+scan_shift SDC without the output delays of `scan_out[17]` (`make
+views-check-fails`).
+
+The pending list matches run `signoff_13` and names each miss's best
+figure, its attempts and what limits it (`signoff/pending`).
 
 Known weaknesses and open items, the next work in this order:
 
-- One clock pin over the slew limit at TT (run `signoff_11`, 60.0 ps):
-  lane 3's stitch-trim register out_record[10] stands west of its
-  character table, and its leaf buffer and the leaf's other 11 registers
-  east of it. The leaf relocation of run `cts_7` moves a buffer to its
-  registers' centroid, but the tree builder's clustering does not see
-  the tables, so a leaf can still straddle one. The next step is to
-  split such a leaf at the tree stage: a register more than about 25 um
-  from its leaf's other registers gets a sibling buffer of its own, fed
-  from the level above.
-- The route repair stage (`5_4_route`) stopped on DRT-1231, a register's
-  scan-enable pin without an access point, although that register had
-  not changed; the router went on only after the wiring of every signal
-  and clock net within 2 um of a changed cell was removed, and then
-  worked on as many violations as a route of the whole block (run
-  `route_11`, 49 minutes for the stage). The cause was not found. Setup
-  and hold on the kept wiring were met all the same (+5.8 and +6.3 ps
-  at sign-off).
-- Margins are thin: +5.8 ps of setup at SS and +6.3 ps of hold at FF. The
-  worst setup path is region 0's position register through the window
-  compare into a column's shot register; the worst hold path a scan
-  input into the shot input's word register.
-- Slew: met in runs `signoff_10` and `signoff_11` by the threshold
-  stage's driver swaps and the repair on the kept wiring. The crossbar
-  row-bus flops are SDFHx1, which the flow keeps from resizing, and drive
-  60 um nets; they stay the first to miss again.
-- The common region's tree (runs `cts_2` to `cts_7`). Stems of
-  repeaters, retapped late gates and region 1's root repeater took skew
-  across all regions from 167.2 ps (run `signoff_7`) to 100.7 ps (run
-  `signoff_10`); in run `signoff_11` it reads 118.8 ps, all of it the
-  common region's own spread (292.4 to 411.3 ps of insertion), with
-  62.1 ps of sink transition and 37.5 ps at its port registers, and
-  regions 1 to 3 reach 352.6 to 362.9 ps. The common region's free
-  register tree and its gated branches differ by their depth; moving
-  the free tree's root (run `cts_6`, variants 1 and 2) interacts with
-  the retaps that load the hub's net, and stems on the regional gates'
-  output wires made the regions later (variant 4). A tree that builds
-  the free registers and the branches to one depth is the next step.
+- The common region's tree (runs `cts_2` to `cts_9`) misses insertion
+  (276.1 to 384.6 ps against 350) and skew across all regions (108.5 ps
+  at SS against 80; best 100.7 ps in run `signoff_10`). Its free
+  register tree and its gated branches differ by their depth; the
+  balancer that retaps late gates nearer the hub piles them onto a few
+  nets (ten gates on one net in run `cts_8`), which then come 25 ps
+  later than its estimate, and a cap of two or four gates a net gained
+  at most 1 ps. A tree that builds the free registers and the branches
+  to one depth, with each retap sized by the load it adds, is the next
+  step.
+- DRT-1231 (a pin without access point) stopped the router in three of
+  the last four router calls that started from kept wiring, each time on
+  a scan pin of a register that had not changed (runs `route_11`,
+  `route_13`). Taking the wiring off the nets of the cells within 2 um
+  lets it through. In chain `route_13` the route repair stage's second
+  call then stood at exactly the marker count at which the interrupted
+  call had stopped (1,370) for six passes, which suggests that the
+  session keeps the interrupted call's markers; the route fix stage, a
+  session of its own, took the same nets to 0 markers. The cause of the
+  missing access points was not found, and the two stages take 97
+  minutes together.
+- Margins are thin: setup at SS and hold at FF stay within a few ps of
+  zero (figures in the table). The threshold stage swaps the last cells
+  of setup paths under 5 ps to the super-low threshold.
+- Slew: met by the threshold stage's driver swaps and the repair on the
+  kept wiring. The crossbar row-bus flops are SDFHx1, which the flow
+  keeps from resizing, and drive 60 um nets; they stay the first to miss
+  again.
+- One clock-gate clock pin (the rewrite log's entry 2 gate) reads
+  44.5 ps at TT in the project's own query of the hand-off SPEF, within
+  0.5 ps of the 45 ps limit.
 - Routability mode at placement gave no change against the crowded band
   below the keep-out (run `place_3`). The band carries the traffic across
   the die rather than dense logic.
-- Static IR drop reads 1.81% on VDD and 1.95% on VSS (run `signoff_11`;
+- Static IR drop reads 1.82% on VDD and 1.96% on VSS (run `signoff_13`;
   1.85% and 1.94% in run `ir_1`). The VSS
   pads of the bump map still stop 40 um from the west and south edges,
   where the VSS drop is highest.
@@ -228,8 +221,9 @@ Known weaknesses and open items, the next work in this order:
   because head refills win over writes at the queue memory's one port. The
   interface states this limit of the stream contract.
 - Five mutants survived in runs `signoff_6` and `signoff_7`, and four of
-  the same kinds in runs `signoff_10` (survivors 25, 94, 106 and 108) and
-  `signoff_11` (survivors 26, 94, 106 and 108; 26 and 25 each keep a
+  the same kinds in runs `signoff_10` (survivors 25, 94, 106 and 108),
+  `signoff_11` and `signoff_13` (survivors 26, 94, 106 and 108 in both;
+  26 and 25 each keep a
   region's clock enabled); on every bench run each
   gives outputs equal to the design's, edge for edge: two keep a region's
   clock enabled (power only), one loads held fields that a flush has
@@ -278,10 +272,11 @@ a few GB of swap.
 |---|---|
 | `make ci` | the test command: sign-off's lock, design, bench, mutants and coverage checks, the four-state reset check, the bridge race runs, the core reset run with the slave's one-flop synchroniser, synthesis and the flow through placement, `signoff run --early` on the placed database, the floorplan and scan target check, the clock tree with the clock report, the scan shift simulation on the placed netlist, and the cases on which the floorplan check, the clock report, the scan shift simulation, the idle-power script and the SLVT script must fail |
 | `make synth`, `floorplan`, `place` | ORFS synthesis at the slow corner; outline, SRAMs, pins, keep-out, scan flop swap, taps and power grid; placement with scan stitching and repair |
-| `make cts` | regional gates at the hub, trunk, trees below the hub with each leaf buffer beside its registers, the common region's gated branches moved toward the regions' mean, and repair of setup at SS and hold at FF |
+| `make cts` | regional gates at the hub, trunk, trees below the hub with each leaf buffer beside its registers, the common region's leaves split where their registers lie apart, a BUFx16f at each SRAM's clock pin, the common region's gated branches moved toward the regions' mean, and repair of setup at SS and hold at FF |
 | `make route` | global routing with repair, and a first detailed route to the end (`DRT_END_ITER` passes at most) |
 | `make route-extract`, `route-keep` | the first route extracted in a session of its own (OpenRCX writes wires back without the router's patches), then slew, setup, hold and clock-leaf repair on that extraction in a session that never extracts, the wiring of every untouched net kept and the router finishing the touched nets (`DRT_FINAL_ITER` passes at most) |
-| `make route-vt` | the repaired route extracted in a session of its own, then threshold swaps on that extraction: cells on setup paths under 5 ps at SS and drivers of pins over the slew limit go to the super-low threshold, cells on paths under 15 ps of hold slack at FF keep theirs; no new cell and no new wire |
+| `make route-fix` | the markers that the route repair's router left: their nets and those of the cells beside them routed again with the rest kept, the nets beside a pin that the router finds without access point too; fails if markers remain |
+| `make route-vt` | the repaired and fixed route extracted in a session of its own, then threshold swaps on that extraction: cells on setup paths under 5 ps at SS and drivers of pins over the slew limit go to the super-low threshold, cells on paths under 15 ps of hold slack at FF keep theirs; no new cell and no new wire |
 | `make route-repair-session` | experimental, not in the chain: the first route, two rounds of that repair on the extracted wiring and the router finishing the touched nets from the kept wiring, in one session, into a folder of its own |
 | `make final`, `gds` | fill, final database, DEF, netlist, GDS and layout picture, from the repaired route after its threshold swaps (`FINAL_ROUTE=5_4_route` takes it before them, `FINAL_ROUTE=5_2_route` the first route) |
 | `make views`, `views-check`, `views-check-fails` | hand-off views: GDS, LEF abstract, SPEF, netlist, SDC of each mode (standing alone), Liberty at SS, TT and FF, one corner or mode a session; each view read back by the tool that uses it, each SDC against its source; and the SDC read-back failing on a bad input |

@@ -189,10 +189,10 @@ Known weaknesses and open items, the next work in this order:
   at most 1 ps. A tree that builds the free registers and the branches
   to one depth, with each retap sized by the load it adds, is the next
   step.
-- DRT-1231 (a pin without access point) stopped the router in three of
-  the last four router calls that started from kept wiring, each time on
-  a scan pin of a register that had not changed (runs `route_11`,
-  `route_13`). Taking the wiring off the nets of the cells within 2 um
+- DRT-1231 (a pin without access point) stopped the router three times
+  in the six router calls of chains `route_11` and `route_13` that
+  started from kept wiring, each time on a scan pin of a register that
+  had not changed. Taking the wiring off the nets of the cells within 2 um
   lets it through. In chain `route_13` the route repair stage's second
   call then stood at exactly the marker count at which the interrupted
   call had stopped (1,370) for six passes, which suggests that the

@@ -173,59 +173,204 @@ proc net_transition {net} {
     }
     return $worst
 }
-# Late branches first get a tap of their own. The common tree's splits
-# and stems put some gates' clock pins 300 ps and more after the port
-# (the first row-bus gate took its clock through seven stem and split
-# buffers that ran west and back east: run cts_5), and a branch of a few
-# hundred registers below such a gate came 90 ps after the regions' mean.
-# Each gate whose branch is late takes its clock from the net of the
-# common tree or trunk whose driver's arrival, plus a stem of repeaters
-# every stem_stage um from that driver to the gate (about 25 ps a stage),
-# best gives the arrival the branch needs. The net it leaves loses one
-# pin, and the net it joins gains one pin beside its driver.
+# Late branches take their clock through shared feeds. Tapped one gate at
+# a time, they piled onto a few nets of the common tree, each with a stem of
+# its own (nine rewrite log gates on one net, eight on another), and came
+# 15 to 35 ps later than the estimate that chose the tap (chain route_13). Late
+# gates within feed_gap um of each other whose branches want their clock
+# within feed_window ps are grouped, up to feed_size a group. Each group gets
+# one feed buffer at its centroid, fed through a stem from the net of the
+# common tree or trunk that best gives the wanted arrival (its driver's
+# arrival plus about stage_ps a buffer). The result is measured, and a group
+# still off by more than the tolerance takes its feed again from the net
+# that the measured error calls for, for up to feed_rounds rounds.
 set stage_ps 25.0
-estimate_parasitics -placement
-set target [mean_arrival $region_sinks]
-set retapped 0
-foreach gate $common_gates {
-    set sinks [clock_sinks [gate_output_net $gate]]
-    if {![llength $sinks]} continue
-    set gate_arrival [pin_arrival "[$gate getName]/CLK"]
-    set error [expr {[mean_arrival $sinks] - $target}]
-    if {$error <= $balance_tolerance} continue
-    set wanted [expr {$gate_arrival - $error}]
-    lassign [$gate getLocation] gx gy
-    set current [[$gate findITerm CLK] getNet]
+set feed_gap 30
+set feed_size 8
+set feed_window 12.0
+set feed_rounds [expr {[info exists ::env(CTS_FEED_ROUNDS)] ? $::env(CTS_FEED_ROUNDS) : 4}]
+set ::feed_buffers 0
+
+proc feed_estimate {net cx cy} {
+    global dbu stem_stage stage_ps
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+        return ""
+    }
+    set driver_inst [$driver getInst]
+    lassign [$driver_inst getLocation] dx dy
+    set distance [expr {double(abs($dx - $cx) + abs($dy - $cy)) / $dbu}]
+    set buffers [expr {($distance > 30 ? int(ceil($distance / $stem_stage)) : 0) + 1}]
+    set out [pin_arrival "[$driver_inst getName]/[[$driver getMTerm] getName]"]
+    return [list [expr {$out + $buffers * $stage_ps}] $dx $dy]
+}
+
+proc choose_feed {wanted cx cy bias} {
     set best ""
-    set best_miss [expr {$error - $balance_tolerance}]
-    foreach net $feed_nets {
-        if {$net eq $current} continue
-        set driver [driver_of $net]
-        if {$driver eq ""} continue
-        set driver_inst [$driver getInst]
-        lassign [$driver_inst getLocation] dx dy
-        set distance [expr {double(abs($dx - $gx) + abs($dy - $gy)) / $dbu}]
-        set out [pin_arrival "[$driver_inst getName]/[[$driver getMTerm] getName]"]
-        if {$distance <= 30} {
-            set estimate [expr {$out + $wire_ps_per_um2 * $distance * $distance}]
-        } else {
-            set estimate [expr {$out + ceil($distance / $stem_stage) * $stage_ps}]
-        }
-        set miss [expr {abs($estimate - $wanted)}]
-        if {$miss < $best_miss} {
-            set best [list $net $dx $dy $estimate]
+    set best_miss 0.0
+    foreach net $::feed_nets {
+        set estimate [feed_estimate $net $cx $cy]
+        if {$estimate eq ""} continue
+        set miss [expr {abs([lindex $estimate 0] + $bias - $wanted)}]
+        if {$best eq "" || $miss < $best_miss} {
+            set best [concat [list $net] $estimate]
             set best_miss $miss
         }
     }
-    if {$best eq ""} continue
-    lassign $best net dx dy estimate
-    [$gate findITerm CLK] connect [clock_stem $net $dx $dy $gx $gy]
-    puts [format "Retapped %s: branch %.1f ps late, clock pin %.1f ps, wanted %.1f ps, estimate %.1f ps from %s" \
-        [$gate getName] $error $gate_arrival $wanted $estimate [$net getName]]
-    incr retapped
+    return $best
 }
-puts "Late branches retapped: $retapped"
-detailed_placement
+
+proc build_feed {choice cx cy gates} {
+    global block db clock_vt site_width row_height
+    lassign $choice net estimate dx dy
+    set first [expr {$::stem_buffers + 1}]
+    set head [clock_stem $net $dx $dy $cx $cy]
+    set created {}
+    for {set index $first} {$index <= $::stem_buffers} {incr index} {
+        lappend created clkbuf_stem_$index
+    }
+    set feed [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_$clock_vt] clkbuf_feed_[incr ::feed_buffers]]
+    set feed_net [odb::dbNet_create $block clk_feed_$::feed_buffers]
+    $feed_net setSigType CLOCK
+    [$feed findITerm A] connect $head
+    [$feed findITerm Y] connect $feed_net
+    $feed setLocation [expr {($cx / $site_width) * $site_width}] [expr {($cy / $row_height) * $row_height}]
+    $feed setPlacementStatus PLACED
+    lappend created [$feed getName]
+    foreach gate $gates {
+        [$gate findITerm CLK] connect $feed_net
+    }
+    return $created
+}
+
+proc destroy_feed {names} {
+    global block
+    foreach name $names {
+        set inst [$block findInst $name]
+        set out [[lindex [output_pins $inst] 0] getNet]
+        odb::dbInst_destroy $inst
+        if {$out ne "NULL"} {
+            odb::dbNet_destroy $out
+        }
+    }
+}
+
+proc group_error {gates} {
+    set sinks {}
+    set sum 0.0
+    foreach gate $gates {
+        lappend sinks {*}[clock_sinks [gate_output_net $gate]]
+        set sum [expr {$sum + [pin_arrival "[$gate getName]/CLK"]}]
+    }
+    return [list [expr {$sum / [llength $gates]}] [expr {[mean_arrival $sinks] - [mean_arrival $::region_sinks]}]]
+}
+
+# Each round first gives the gates that are late now, and in no group yet,
+# feeds of their own. Then each group off by more than the tolerance, the
+# worst first, tries the net that its measured error calls for, and keeps
+# it only if the group is measured nearer the target on it. Moved all at
+# once, the groups changed each other's nets and swung from 12 to 24 ps
+# off over three rounds (run cts_10).
+set groups {}
+for {set round 0} {$round < $feed_rounds} {incr round} {
+    estimate_parasitics -placement
+    set target [mean_arrival $region_sinks]
+    set late {}
+    foreach gate $common_gates {
+        if {[dict exists $held [$gate getName]]} continue
+        set sinks [clock_sinks [gate_output_net $gate]]
+        if {![llength $sinks]} continue
+        set error [expr {[mean_arrival $sinks] - $target}]
+        if {$error <= $balance_tolerance} continue
+        lassign [$gate getLocation] gx gy
+        lappend late [list $gate [expr {[pin_arrival "[$gate getName]/CLK"] - $error}] $gx $gy]
+    }
+    set late [lsort -real -index 1 $late]
+    set taken [dict create]
+    set added 0
+    foreach seed $late {
+        lassign $seed gate wanted sx sy
+        if {[dict exists $taken $gate]} continue
+        set members [list $seed]
+        dict set taken $gate 1
+        foreach other $late {
+            if {[llength $members] >= $feed_size} break
+            lassign $other other_gate other_wanted ox oy
+            if {[dict exists $taken $other_gate]} continue
+            if {abs($other_wanted - $wanted) > $feed_window} continue
+            if {abs($ox - $sx) + abs($oy - $sy) > $feed_gap * $dbu} continue
+            lappend members $other
+            dict set taken $other_gate 1
+        }
+        set sum_x 0
+        set sum_y 0
+        set sum_wanted 0.0
+        set gates {}
+        foreach member $members {
+            lassign $member gate wanted gx gy
+            incr sum_x $gx
+            incr sum_y $gy
+            set sum_wanted [expr {$sum_wanted + $wanted}]
+            lappend gates $gate
+            dict set held [$gate getName] 1
+        }
+        set count [llength $members]
+        set cx [expr {$sum_x / $count}]
+        set cy [expr {$sum_y / $count}]
+        set wanted [expr {$sum_wanted / $count}]
+        set choice [choose_feed $wanted $cx $cy 0.0]
+        set created [build_feed $choice $cx $cy $gates]
+        lappend groups [list $gates $cx $cy $choice $created]
+        incr added
+        puts [format "Feed %d: %d late gates, wanted %.1f ps, estimate %.1f ps from %s" \
+            $::feed_buffers $count $wanted [lindex $choice 1] [[lindex $choice 0] getName]]
+    }
+
+    estimate_parasitics -placement
+    set order {}
+    foreach group $groups {
+        lappend order [list [expr {abs([lindex [group_error [lindex $group 0]] 1])}] $group]
+    }
+    set moved 0
+    set worst 0.0
+    set next_groups {}
+    foreach entry [lsort -real -decreasing -index 0 $order] {
+        lassign [lindex $entry 1] gates cx cy choice created
+        lassign [group_error $gates] arrival error
+        set worst [expr {max($worst, abs($error))}]
+        if {abs($error) > $balance_tolerance} {
+            set bias [expr {$arrival - [lindex $choice 1]}]
+            set new_choice [choose_feed [expr {$arrival - $error}] $cx $cy $bias]
+            if {[lindex $new_choice 0] ne [lindex $choice 0]} {
+                set old_net [[[lindex $gates 0] findITerm CLK] getNet]
+                set new_created [build_feed $new_choice $cx $cy $gates]
+                estimate_parasitics -placement
+                lassign [group_error $gates] new_arrival new_error
+                if {abs($new_error) < abs($error) - 2.0} {
+                    destroy_feed $created
+                    puts [format "Feed round %d: %d gates %.1f ps off from %s, now %.1f ps off from %s" \
+                        $round [llength $gates] $error [[lindex $choice 0] getName] $new_error [[lindex $new_choice 0] getName]]
+                    set choice $new_choice
+                    set created $new_created
+                    incr moved
+                } else {
+                    foreach gate $gates {
+                        [$gate findITerm CLK] connect $old_net
+                    }
+                    destroy_feed $new_created
+                    estimate_parasitics -placement
+                }
+            }
+        }
+        lappend next_groups [list $gates $cx $cy $choice $created]
+    }
+    set groups $next_groups
+    puts [format "Feed round %d: target %.1f ps, %d new groups, worst group %.1f ps off, %d feeds moved" \
+        $round $target $added $worst $moved]
+    detailed_placement
+    if {!$added && !$moved} break
+}
+
 
 set origin [dict create]
 foreach gate $common_gates {

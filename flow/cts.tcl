@@ -231,7 +231,11 @@ clock_tree_synthesis {*}$tree_args \
 # or clock gates and stands more than 15 um from the centroid of those
 # loads moves to it, with the builder's dummy loads on its net, so that
 # the leaf wire is short and the stem from the level above carries the
-# distance, driven by a larger buffer into one pin.
+# distance, driven by a larger buffer into one pin. The centroid counts
+# every load. Counting only registers moved a buffer of the crossbar's
+# next_gate tree, with one register and eleven leaf buffers, onto that
+# register at the west edge, and its leaves came 50 ps after the rest of the
+# branch (run cts_10).
 proc relocate_leaf_buffers {} {
     global block dbu site_width row_height
     set moved 0
@@ -242,20 +246,24 @@ proc relocate_leaf_buffers {} {
         set sum_x 0
         set sum_y 0
         set count 0
+        set clocks_sinks 0
         set dummies {}
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
             set load [$iterm getInst]
             if {[string match clkload* [$load getName]]} {
                 lappend dummies $load
-            } elseif {[is_register $load] || [string match ICG* [[$load getMaster] getName]]} {
+            } else {
                 set box [$load getBBox]
                 incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
                 incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
                 incr count
+                if {[is_register $load] || [string match ICG* [[$load getMaster] getName]]} {
+                    set clocks_sinks 1
+                }
             }
         }
-        if {!$count} continue
+        if {!$clocks_sinks} continue
         set cx [expr {$sum_x / $count}]
         set cy [expr {$sum_y / $count}]
         lassign [$inst getLocation] x y
@@ -441,7 +449,25 @@ proc repair_clock_transitions {} {
                     lappend loads [list [expr {abs($x - $x0) + abs($y - $y0)}] $x $y $iterm]
                 }
             }
-            set far [lrange [lsort -integer -decreasing -index 0 $loads] 0 [expr {[llength $loads] / 2 - 1}]]
+            # The sibling takes the loads around the farthest one that lie
+            # nearer to it than to this buffer, at most half of them. The far
+            # half by distance alone held loads on both sides of the buffer,
+            # and the sibling at their centroid stood far from all of them:
+            # its stems ran west and back east, up to nine buffers deep under
+            # the hub (chain route_13).
+            set far {}
+            if {[llength $loads] > 1} {
+                lassign [lindex [lsort -integer -decreasing -index 0 $loads] 0] - fx fy
+                set around {}
+                foreach load $loads {
+                    lassign $load distance x y
+                    set to_far [expr {abs($x - $fx) + abs($y - $fy)}]
+                    if {$to_far <= $distance} {
+                        lappend around [concat [list $to_far] [lrange $load 1 end]]
+                    }
+                }
+                set far [lrange [lsort -integer -increasing -index 0 $around] 0 [expr {[llength $loads] / 2 - 1}]]
+            }
             if {![llength $far]} continue
             set sibling [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_$clock_vt] clkbuf_split_[incr ::split_buffers]]
             set sibling_net [odb::dbNet_create $block clk_split_$::split_buffers]

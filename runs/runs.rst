@@ -84,6 +84,7 @@ route_13            route repair +10.4     0          12.0         n/a        1,
 route_13            route fix    n/a       n/a        n/a          n/a        0     n/a               n/a         route_13.rst
 route_13            threshold    +5.7      0          7.5          n/a        0     n/a               n/a         route_13.rst
 signoff_13          routed       +5.7      0          7.5          n/a        0     151,278           22,281      signoff_13.rst
+cts_10              clock tree   n/a       n/a        n/a          n/a        n/a   n/a               n/a         cts_10.rst
 =================== ============ ========= ========== ============ ========== ===== ================= =========== ========
 
 Runs ``place_1`` and ``place_2`` reached placement only, so no DRC count
@@ -170,4 +171,5 @@ arrivals and the clock report (placement estimate). The ``route_13`` rows are
 read as those of ``route_11``; its route repair row counts the markers
 that the router left, and the route fix row is the stage that routed
 them again (no timing is read there). The ``signoff_13`` row is the
-release run's; its cell count is the SLVT script's.
+release run's; its cell count is the SLVT script's. Run ``cts_10`` was
+judged on the clock report alone (placement estimate).

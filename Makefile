@@ -31,7 +31,7 @@ OPENROAD := openroad -exit -no_init -threads $(THREADS)
 # Tool versions take part in every stage's hash.
 TOOLS := $(shell openroad -version 2>&1 | tail -1) $(shell yosys -V)
 
-.PHONY: all synth floorplan place report cts route route-extract route-keep route-fix route-vt final gds views clock-report clock-check scan-shift scan-shift-place scan-shift-fails bumps idle-power idle-power-fails slvt slvt-fails signoff check check-fails function bridge-race-fails core-reset-seen-fails early ci clean FORCE
+.PHONY: all synth floorplan place report cts route route-extract route-keep route-fix route-vt final gds views clock-report clock-check scan-shift scan-shift-place scan-shift-fails bumps idle-power idle-power-fails slvt slvt-fails signoff check check-fails function bridge-race-fails core-reset-seen-fails region-clock region-clock-fails mutant-proofs mutant-proofs-fails early ci clean FORCE
 all: gds
 
 # Content hashes
@@ -512,10 +512,115 @@ core-reset-seen-fails: FORCE
 		{ echo "the reset_core run passed with one flop after the slave's core reset synchroniser"; exit 1; }
 	@echo "the reset_core run fails with one flop after the slave's core reset synchroniser, as it must"
 
+# The workload run with a checker bound into every region (tests/region_clock_check.sv): after 16
+# cycles in which a region is quiet, its clock enable must be low, and every region's longest
+# checked stretch must span the run's idle window (FIGURE idle_start_ns to idle_end_ns). The case
+# copy holds region 1's enable on, and its stretch over the idle window must fail.
+REGION_CLOCK := $(BUILD)/region_clock
+REGION_CLOCK_SOURCES = scripts/idle_power.v $(1)/rtl/pkg/herkimer_pkg.sv $(1)/rtl/*.sv sim/fakeram7_128x64.sv \
+	sim/fakeram_256x64.sv model/herkimer_model_pkg.sv tb/herkimer_tb.sv tests/region_clock_check.sv
+
+define region_clock_bench
+	rm -rf $(1) && mkdir -p $(1) && cp -r rtl $(1)/rtl
+	$(2)
+	verilator --binary --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 4 \
+		-MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1" --top-module herkimer_tb -Itb --Mdir $(1)/obj -o bench \
+		$(call REGION_CLOCK_SOURCES,$(1)) > $(1)/build.log 2>&1 || { tail -20 $(1)/build.log; exit 1; }
+endef
+
+# Exit 0 when a line starting with PREFIX gives a stretch from A ns to B ns around the idle window
+REGION_CLOCK_SPANS = awk -v prefix="$(1)" '/^FIGURE idle_start_ns / {start = $$3} /^FIGURE idle_end_ns / {end = $$3} \
+	index($$0, prefix) == 1 && match($$0, /from [0-9]+ ns to [0-9]+ ns/) {split(substr($$0, RSTART, RLENGTH), span, " "); \
+	from[++count] = span[2]; to[count] = span[5]} \
+	END {if (start == "" || end == "") exit 1; for (i = 1; i <= count; i++) if (from[i] + 0 <= start + 0 && to[i] + 0 >= end + 0) exit 0; exit 1}' $(2)
+
+region-clock: FORCE
+	$(call region_clock_bench,$(REGION_CLOCK)/intact,)
+	$(REGION_CLOCK)/intact/obj/bench +test=workload +seed=1 > $(REGION_CLOCK)/intact/run.log 2>&1
+	@grep -q '^BENCH PASS' $(REGION_CLOCK)/intact/run.log || { grep -m1 'BENCH FAIL' $(REGION_CLOCK)/intact/run.log; exit 1; }
+	@! grep '^REGION CLOCK FAIL' $(REGION_CLOCK)/intact/run.log
+	@for region in 0 1 2 3; do \
+		$(call REGION_CLOCK_SPANS,REGION CLOCK region $$region: ,$(REGION_CLOCK)/intact/run.log) || \
+			{ echo "region $$region: no checked stretch spans the idle window"; exit 1; }; \
+	done
+	@grep '^REGION CLOCK region' $(REGION_CLOCK)/intact/run.log
+
+region-clock-fails: region-clock
+	$(call region_clock_bench,$(REGION_CLOCK)/region_one_enable_stuck,patch -s -d $(REGION_CLOCK)/region_one_enable_stuck -p1 < tests/cases/region_one_enable_stuck.patch)
+	$(REGION_CLOCK)/region_one_enable_stuck/obj/bench +test=workload +seed=1 > $(REGION_CLOCK)/region_one_enable_stuck/run.log 2>&1 || true
+	@$(call REGION_CLOCK_SPANS,REGION CLOCK FAIL region 1: ,$(REGION_CLOCK)/region_one_enable_stuck/run.log) || \
+		{ echo "the region clock check passed region 1's idle window with its enable held on"; exit 1; }
+	@grep '^REGION CLOCK FAIL' $(REGION_CLOCK)/region_one_enable_stuck/run.log
+	@echo "the region clock check fails with region 1's enable held on, as it must"
+
+# Three survivors of sign-off's mutant draw that change no output, proved on miters of each module
+# with its mutated copy or with inputs that the design never uses. The copies are made here by sed,
+# so no mutated RTL is kept. Each miter is taken to an AIG from a zero start and proved with ABC's
+# PDR. Gated clocks go through clk2fflogic with a latch model of the ICG cell, and the queue memory
+# is cut out, its pins compared and one read_data shared.
+PROOFS := $(BUILD)/proofs
+PROOF_MAP = proc; flatten; memory_map; opt; bwmuxmap; setundef -zero; $(1); opt; dffunmap; techmap; opt -fast; dffunmap; \
+	setundef -zero -init; aigmap; opt_clean
+PROOF_AIG = yosys -q -l $(PROOFS)/$(1).log -p "read_slang rtl/pkg/herkimer_pkg.sv $(2) tests/proofs/$(1).sv --top $(1); \
+	hierarchy -top $(1); $(call PROOF_MAP,$(3)); write_aiger -zinit $(PROOFS)/$(1).aig" > /dev/null 2>&1 || \
+	{ tail -5 $(PROOFS)/$(1).log; exit 1; }
+PROOF_PDR = yosys-abc -c "read_aiger $(PROOFS)/$(1).aig; pdr" > $(PROOFS)/$(1).pdr.log 2>&1 && \
+	grep '^Property proved' $(PROOFS)/$(1).pdr.log || { tail -3 $(PROOFS)/$(1).pdr.log; exit 1; }
+
+mutant-proofs: FORCE
+	rm -rf $(PROOFS) && mkdir -p $(PROOFS)
+	sed -e 's/^module shot_merge$$/module shot_merge_flush_load/' -e 's/if (arrived && !arrived_flush) begin/if (arrived) begin/' \
+		rtl/shot_merge.sv > $(PROOFS)/shot_merge_flush_load.sv
+	sed -e 's/^module crossbar_centre$$/module crossbar_centre_north_row/' \
+		-e "s/assign row_active = {|head_south, |head_north};/assign row_active = {|head_south, 1'b1};/" \
+		rtl/crossbar_centre.sv > $(PROOFS)/crossbar_centre_north_row.sv
+	@grep -q '^    if (arrived) begin' $(PROOFS)/shot_merge_flush_load.sv && \
+		grep -q "row_active = {|head_south, 1'b1};" $(PROOFS)/crossbar_centre_north_row.sv || \
+		{ echo "the mutated copies were not made"; exit 1; }
+
+# Survivor 94: the merge stage differs only in its pushed record while push_valid is 0, and the
+# queue never uses a record pushed without push_valid
+	$(call PROOF_AIG,merge_flush_load,rtl/shot_merge.sv $(PROOFS)/shot_merge_flush_load.sv,async2sync)
+	$(call PROOF_PDR,merge_flush_load)
+	yosys -q -l $(PROOFS)/queue_idle_push.log -p "read_slang rtl/pkg/herkimer_pkg.sv tests/proofs/queue_ram_stub.sv \
+		rtl/column_queue.sv tests/proofs/queue_idle_push.sv --top queue_idle_push; hierarchy -top queue_idle_push; \
+		proc; flatten; memory_map; expose -evert t:queue_ram; rename queue_idle_push queue_idle_push_pair; \
+		read_verilog tests/proofs/queue_idle_push_top.v; hierarchy -top queue_idle_push_top; $(call PROOF_MAP,async2sync); \
+		write_aiger -zinit $(PROOFS)/queue_idle_push.aig" > /dev/null 2>&1 || { tail -5 $(PROOFS)/queue_idle_push.log; exit 1; }
+	$(call PROOF_PDR,queue_idle_push)
+
+# Survivor 106: the north row differs only while no north column takes it, and the merge stage
+# never uses an entry without entry_valid
+	$(call PROOF_AIG,crossbar_north_row,tests/proofs/icg_model.sv rtl/clock_gate.sv rtl/crossbar_centre.sv \
+		$(PROOFS)/crossbar_centre_north_row.sv rtl/row_bus.sv,clk2fflogic)
+	$(call PROOF_PDR,crossbar_north_row)
+	$(call PROOF_AIG,merge_idle_entry,rtl/shot_merge.sv,async2sync)
+	$(call PROOF_PDR,merge_idle_entry)
+
+# The survivor-94 miter with its mask taken off, so that it compares the pushed record in every
+# cycle: the flush-loaded held fields then reach the output, and PDR must find the difference.
+mutant-proofs-fails: FORCE
+	rm -rf $(PROOFS)_fails && mkdir -p $(PROOFS)_fails
+	sed -e 's/^module shot_merge$$/module shot_merge_flush_load/' -e 's/if (arrived \&\& !arrived_flush) begin/if (arrived) begin/' \
+		rtl/shot_merge.sv > $(PROOFS)_fails/shot_merge_flush_load.sv
+	sed 's/|| (push_valid\[0\] \&\& push_record\[0\] != push_record\[1\])/|| push_record[0] != push_record[1]/' \
+		tests/proofs/merge_flush_load.sv > $(PROOFS)_fails/merge_flush_load.sv
+	@! cmp -s tests/proofs/merge_flush_load.sv $(PROOFS)_fails/merge_flush_load.sv || { echo "the unmasked miter was not made"; exit 1; }
+	yosys -q -l $(PROOFS)_fails/merge_flush_load.log -p "read_slang rtl/pkg/herkimer_pkg.sv rtl/shot_merge.sv \
+		$(PROOFS)_fails/shot_merge_flush_load.sv $(PROOFS)_fails/merge_flush_load.sv --top merge_flush_load; \
+		hierarchy -top merge_flush_load; $(call PROOF_MAP,async2sync); write_aiger -zinit $(PROOFS)_fails/merge_flush_load.aig" \
+		> /dev/null 2>&1 || { tail -5 $(PROOFS)_fails/merge_flush_load.log; exit 1; }
+	yosys-abc -c "read_aiger $(PROOFS)_fails/merge_flush_load.aig; pdr" > $(PROOFS)_fails/merge_flush_load.pdr.log 2>&1 || true
+	@! grep -q '^Property proved' $(PROOFS)_fails/merge_flush_load.pdr.log || \
+		{ echo "the survivor-94 miter was proved without its push_valid mask"; exit 1; }
+	@grep -m1 'was asserted in frame' $(PROOFS)_fails/merge_flush_load.pdr.log || \
+		{ tail -3 $(PROOFS)_fails/merge_flush_load.pdr.log; exit 1; }
+	@echo "the survivor-94 miter fails without its push_valid mask, as it must"
+
 early: $(REPORTS_DIR)/3_place_summary.txt
 	signoff run signoff/$(DESIGN).toml --early $(RESULTS_DIR)/3_place.odb --out build/signoff/early
 
-ci: function bridge-race-fails core-reset-seen-fails place early check check-fails clock-check scan-shift-place scan-shift-fails slvt-fails idle-power-fails
+ci: function bridge-race-fails core-reset-seen-fails region-clock-fails mutant-proofs mutant-proofs-fails place early check check-fails clock-check scan-shift-place scan-shift-fails slvt-fails idle-power-fails
 
 clean:
 	rm -rf $(BUILD)

@@ -601,6 +601,101 @@ ends on a synchroniser's first stage. The SRAMs are not scanned. The scan
 ports are in the RTL from the start, with ``scan_out`` tied to 0 until the
 chains are stitched. A scan shift simulation runs through every chain.
 
+Verification
+------------
+
+The testbench checks every port against the reference model in twelve
+runs, and sign-off repeats them on the netlists and on mutants drawn from
+the RTL. Two things lie outside what it can see: the regional clocks,
+which show at no port, and mutants that change no output at all.
+
+Regional clock check
+~~~~~~~~~~~~~~~~~~~~
+
+``make region-clock`` builds the testbench with a checker bound into every
+``region`` (``tests/region_clock_check.sv``) and runs ``test=workload``. A
+region is quiet while it is out of reset, holds no shot, raises no
+``col_valid``, has nothing bound for it and no register access. Once it has
+been quiet for 16 cycles, which covers its last returned credits and
+pulses, its enable register must be low. The target also requires that
+each region's longest checked stretch spans the run's idle window (the
+figures ``idle_start_ns`` and ``idle_end_ns``), so the check cannot pass by
+never running. In the workload run every region is checked for about 3,700
+cycles, from about 3,480 ns to 6,973 ns, around the idle window of 3,623 ns
+to 5,699 ns. ``make region-clock-fails`` repeats the run on a copy of the RTL
+in which region 1's enable is held on
+(``tests/cases/region_one_enable_stuck.patch``) and passes only when region 1
+fails over the idle window. Both targets run in ``make ci``.
+
+Mutants that change no output
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's draw on the frozen RTL leaves four survivors. Survivor 26 holds
+region 1's enable on, which the regional clock check catches, although
+sign-off still counts it as a survivor. The other three change no output
+under any input sequence that the interface allows.
+
+Survivor 94 loads ``shot_merge``'s held fields on a flush as well. The flush
+clears ``held_valid`` at the same edge, and the next arrival reloads every
+held field, because a merge needs a valid held shot. In between, the held
+record reaches only the staging slot under the write pointer, which is
+written on every edge but counted only on a push, and the fetch register,
+which loads that slot while staging is empty but is used only after a
+bypass, which needs a staged shot.
+
+Survivor 106 clocks the crossbar's north row register on every edge. The
+register still loads at each edge at which the head word sends an entry to
+a north column, because that entry sets ``row_active[0]``, so the row holds
+the same data whenever a north column's ``xbar_valid`` is 1. A column also
+registers the row in other cycles, but the merge stage loads and compares
+only a valid entry, and the column adds an entry's write time to its
+release only for a merge.
+
+Survivor 108 releases the AHB slave's own view of ``rst_core_n`` on the
+first clk_fab edge instead of the second. The slave answers ERROR while
+either that view or the bridge's ``core_down`` shows the core in reset.
+After ``rst_core_n`` rises, the bridge's core end clears ``core_in_reset``
+at the fourth clk_core edge (two in ``reset_sync``, one in ``reset_pipe``
+and the register itself), at least 2.83 ns later, while the first clk_fab
+edge comes within 2.5 ns. ``core_down`` therefore falls at the fourth
+clk_fab edge at the earliest, which is where the slave's own view falls in
+the design. With the mutant that view falls at the third edge, when
+``core_down`` still holds the slave off. Only a clk_fab slower than three
+clk_core periods could let the mutant answer an access OKAY one cycle
+sooner, and the interface allows that too (the Herkimer-SM interface,
+section Resets), since the core end is idle by then. We ran the mutant in
+a copy of the RTL: at 2.5 ns the AHB outputs of ``test=reset_core`` (seeds
+1 to 3), ``test=reset_all`` (seeds 2 and 7), ``test=reset_fab`` and
+``test=ahb`` matched the design's edge for edge, and with clk_fab at 4 ns
+the two ``test=reset_all`` runs gave different responses and still passed.
+
+``make mutant-proofs`` proves the first two arguments on four miters with
+Yosys and ABC's PDR, from a start of zeros with every input free, in about
+two minutes. The queue proof assumes only that no push meets a full staging
+FIFO, which the crossbar's credits ensure, and compares the queue memory's
+pins whenever the memory uses them.
+
+================== ========================================================== ========
+Miter              Compared                                                   Result
+================== ========================================================== ========
+merge_flush_load   ``shot_merge`` against its survivor-94 copy, every output, proved
+                   the pushed record only with ``push_valid``
+queue_idle_push    two ``column_queue`` copies, one given another record      proved
+                   whenever ``push_valid`` is 0, every output
+crossbar_north_row crossbar centre and row buses against the survivor-106     proved
+                   copy, every output, the north row while a north column's
+                   ``xbar_valid`` is 1
+merge_idle_entry   two ``shot_merge`` copies, one given other entry data      proved
+                   whenever ``entry_valid`` is 0, every output, the absorbed
+                   write time only with ``absorbed``
+================== ========================================================== ========
+
+The steps between the miters are read from the RTL. The deadline unit forms
+a tag from the queue's fill record and stores it only with that record in a
+head slot, which the queue proof compares, and a column uses the crossbar
+row only through its merge stage. Survivor 108 crosses three clocks and is
+argued from the clock periods, not proved.
+
 Targets
 -------
 

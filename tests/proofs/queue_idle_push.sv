@@ -1,0 +1,65 @@
+// Column queue against a second copy that sees another pushed record in every cycle without push_valid
+module queue_idle_push
+  import herkimer_pkg::*;
+#(
+  parameter int TAG_BITS = 41 + WRITE_TIME_BITS
+) (
+  input  logic clk,
+  input  logic reset,
+  input  logic push_valid,
+  input  column_record_t [1:0] push_record,
+  input  logic [TAG_BITS-1:0] fill_tag,
+  input  logic pop,
+  output logic overflow,
+  output logic differ
+);
+
+  logic [1:0] staging_full;
+  logic [1:0] staging_pop;
+  column_record_t [1:0] fill_record;
+  logic [1:0][1:0] head_count;
+  logic [1:0] head_first;
+  column_record_t [1:0][HEAD_DEPTH-1:0] slot_record;
+  logic [1:0][HEAD_DEPTH-1:0][TAG_BITS-1:0] slot_tag;
+  logic [1:0][LEVEL_BITS-1:0] level;
+  logic [1:0] empty;
+
+  // fill_tag is shared, because the deadline unit forms it from fill_record and the head buffer
+  // stores both only with fetch_valid; equal slot records then show equal fill records there.
+  for (genvar copy = 0; copy < 2; copy++) begin : g_copy
+    column_record_t record;
+
+    assign record = push_valid ? push_record[0] : push_record[copy];
+
+    column_queue #(.TAG_BITS(TAG_BITS)) u_queue (
+      .clk(clk),
+      .reset(reset),
+      .push_valid(push_valid),
+      .push_record(record),
+      .staging_full(staging_full[copy]),
+      .staging_pop(staging_pop[copy]),
+      .fill_record(fill_record[copy]),
+      .fill_tag(fill_tag),
+      .head_count(head_count[copy]),
+      .head_first(head_first[copy]),
+      .slot_record(slot_record[copy]),
+      .slot_tag(slot_tag[copy]),
+      .pop(pop),
+      .level(level[copy]),
+      .empty(empty[copy])
+    );
+  end
+
+  // The crossbar's credits never let a push meet a full staging FIFO
+  assign overflow = push_valid && staging_full[0];
+
+  assign differ = staging_full[0] != staging_full[1]
+               || staging_pop[0] != staging_pop[1]
+               || head_count[0] != head_count[1]
+               || head_first[0] != head_first[1]
+               || slot_record[0] != slot_record[1]
+               || slot_tag[0] != slot_tag[1]
+               || level[0] != level[1]
+               || empty[0] != empty[1];
+
+endmodule

@@ -220,25 +220,24 @@ Known weaknesses and open items, the next work in this order:
 - A burst of more than five consecutive words for one column costs cycles,
   because head refills win over writes at the queue memory's one port. The
   interface states this limit of the stream contract.
-- Five mutants survived in runs `signoff_6` and `signoff_7`, and four of
-  the same kinds in runs `signoff_10` (survivors 25, 94, 106 and 108),
-  `signoff_11` and `signoff_13` (survivors 26, 94, 106 and 108 in both;
-  26 and 25 each keep a
-  region's clock enabled); on every bench run each
-  gives outputs equal to the design's, edge for edge: two keep a region's
-  clock enabled (power only), one loads held fields that a flush has
-  already emptied, one holds a crossbar row register enabled, and one
-  (survivor 108) releases the AHB slave's view of `rst_core_n` one
-  clk_fab edge early. A probe showed that the slave also waits for the
-  bridge's own release (`core_down`), which at the specified clocks comes
-  later, so no bench check can see 108; it is listed, not waived. The
-  earlier survivor that took the slave's synchroniser down to one flop is
-  now caught: the interface gives the earliest reset-caused ERROR (the
-  fifth edge) and the bench checks it (`make core-reset-seen-fails`). An
-  assertion on the regional gate enable was considered, but the bench may
-  not reach inside the design and the mutant runs simulate a flattened
-  netlist; the idle-power script's failing case (`make idle-power-fails`)
-  is what sees a region's clock left on.
+- Four mutants survive sign-off's draw in runs `signoff_11` and
+  `signoff_13` (26, 94, 106 and 108), and sign-off still counts them as
+  survivors; its bars pass. Survivor 26 holds region 1's clock enable on.
+  The bench cannot see it, since no port shows a regional clock and the
+  bench may not reach inside the design, so a checker bound into every
+  region asserts the enable low after 16 quiet cycles over the workload's
+  idle window (`make region-clock`), and it fails on a copy with region
+  1's enable held on (`make region-clock-fails`). Survivors 94 (held
+  fields loaded on a flush) and 106 (the crossbar's north row register
+  clocked every edge) change no output: `make mutant-proofs` proves both
+  on four miters with Yosys and ABC's PDR, and `make mutant-proofs-fails`
+  sees the first miter fail without its `push_valid` mask. Survivor 108
+  releases the AHB slave's view of `rst_core_n` one clk_fab edge early,
+  and at the specified clocks the bridge's own release (`core_down`)
+  holds the slave off longer, so it is argued from the clock periods and
+  not proved (specification, section Verification). The earlier survivor
+  that took the slave's synchroniser down to one flop is caught by the
+  bench (`make core-reset-seen-fails`).
 - The bridge race of the second review now has an in-repository test
   (`make bridge-race-fails`), which sign-off's bench cannot run, since it
   compiles the RTL's own synchroniser ahead of the model.
@@ -270,9 +269,9 @@ a few GB of swap.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, mutants and coverage checks, the four-state reset check, the bridge race runs, the core reset run with the slave's one-flop synchroniser, synthesis and the flow through placement, `signoff run --early` on the placed database, the floorplan and scan target check, the clock tree with the clock report, the scan shift simulation on the placed netlist, and the cases on which the floorplan check, the clock report, the scan shift simulation, the idle-power script and the SLVT script must fail |
+| `make ci` | the test command: sign-off's lock, design, bench, mutants and coverage checks, the four-state reset check, the bridge race runs, the core reset run with the slave's one-flop synchroniser, the regional clock check and its case with region 1's enable held on, the mutant proofs and their unmasked case, synthesis and the flow through placement, `signoff run --early` on the placed database, the floorplan and scan target check, the clock tree with the clock report, the scan shift simulation on the placed netlist, and the cases on which the floorplan check, the clock report, the scan shift simulation, the idle-power script and the SLVT script must fail |
 | `make synth`, `floorplan`, `place` | ORFS synthesis at the slow corner; outline, SRAMs, pins, keep-out, scan flop swap, taps and power grid; placement with scan stitching and repair |
-| `make cts` | regional gates at the hub, trunk, trees below the hub with each leaf buffer beside its registers, the common region's leaves split where their registers lie apart, a BUFx16f at each SRAM's clock pin, the common region's gated branches moved toward the regions' mean, and repair of setup at SS and hold at FF |
+| `make cts` | regional gates at the hub, trunk, trees below the hub with each leaf buffer beside its registers, the common region's leaves split where their registers lie apart, a BUFx16f at each SRAM's clock pin, the common region's late gated branches on shared feeds placed to bring them to the regions' mean, and repair of setup at SS and hold at FF |
 | `make route` | global routing with repair, and a first detailed route to the end (`DRT_END_ITER` passes at most) |
 | `make route-extract`, `route-keep` | the first route extracted in a session of its own (OpenRCX writes wires back without the router's patches), then slew, setup, hold and clock-leaf repair on that extraction in a session that never extracts, the wiring of every untouched net kept and the router finishing the touched nets (`DRT_FINAL_ITER` passes at most) |
 | `make route-fix` | the markers that the route repair's router left: their nets and those of the cells beside them routed again with the rest kept, the nets beside a pin that the router finds without access point too; fails if markers remain |
@@ -285,6 +284,8 @@ a few GB of swap.
 | `make region-picture` | the README's picture of a database, cells coloured by clock region |
 | `make bridge-race-fails` | the reset runs under the late-resolving synchroniser model, and the bench seen to fail without the bridge's extra flops |
 | `make core-reset-seen-fails` | the core reset run seen to fail with one flop after the AHB slave's core reset synchroniser |
+| `make region-clock`, `region-clock-fails` | the workload run with a checker bound into every region (a quiet region's clock enable must be low over the idle window), and the same run seen to fail with region 1's enable held on |
+| `make mutant-proofs`, `mutant-proofs-fails` | proofs that survivors 94 and 106 of sign-off's mutant draw change no output, and the first miter seen to fail without its mask |
 | `make bumps` | regenerates sign-off's bump feed points from the power grid |
 | `scripts/xcheck_reset.sh` | the four-state reset check in Icarus, on the RTL or a netlist |
 

@@ -176,10 +176,17 @@ $(RESULTS_DIR)/5_4_route.odb: $(STAMPS)/5_4_route.hash | $(ROUTER_MALLOC)
 # Markers that the route repair stage left: their nets and those of the
 # cells beside them are routed again with the rest kept (flow/route_fix.tcl).
 # The stage fails if markers remain; with none it passes the database on.
+# A session whose router stops on DRT-1231 exits with 3 after naming the
+# cells, and the next one starts afresh with their neighbours rerouted too.
+ROUTE_FIX_CELLS := $(REPORTS_DIR)/5_4_fix_cells.txt
+ROUTE_FIX_SESSIONS := 6
 $(STAMPS)/5_4_fix.hash: $(RESULTS_DIR)/5_4_route.odb flow/route_fix.tcl $(STAGE_SCRIPTS) FORCE
-	$(call hash,$(DRT_FINAL_ITER))
+	$(call hash,$(DRT_FINAL_ITER) $(ROUTE_FIX_SESSIONS))
 $(RESULTS_DIR)/5_4_fixed.odb: $(STAMPS)/5_4_fix.hash | $(ROUTER_MALLOC)
-	$(call stage,$(ROUTER) flow/route_fix.tcl,5_4_fix)
+	@rm -f $(ROUTE_FIX_CELLS)
+	$(call stage,(for session in $$(seq $(ROUTE_FIX_SESSIONS)); do \
+		ROUTE_FIX_CELLS=$(ROUTE_FIX_CELLS) $(ROUTER) flow/route_fix.tcl; rc=$$?; [ $$rc -eq 3 ] || exit $$rc; \
+		done; echo "route fix: DRT-1231 in each of $(ROUTE_FIX_SESSIONS) sessions"; exit 1),5_4_fix)
 
 # Threshold swaps on the final route's extraction (flow/eco_vt.tcl): setup
 # and slew repair with no new cell and no new wire, so the routed database

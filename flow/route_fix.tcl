@@ -8,10 +8,15 @@
 # named by a marker, and every signal net with a pin on a cell within
 # 0.5 um of a marker, loses its wiring, gets guides from an incremental
 # global route, and the router finishes it with the rest kept. Up to three
-# rounds; a DRT-1231 adds the nets of the cells within 2 um of the named
-# pin's cell, clock nets too, up to five times a round. The stage fails if
-# markers remain.
-
+# rounds. The stage fails if markers remain.
+#
+# A router call after one that stopped on DRT-1231 in the same session
+# keeps the stopped call's markers: in chain route_14 the retry and two
+# more rounds each ended at exactly 1,005 markers. So a DRT-1231 ends the
+# session instead. The cells that it names go into ROUTE_FIX_CELLS, and the
+# Makefile starts the stage again from the route repair stage's database,
+# with the signal and clock nets of the cells within 2 um of each named
+# cell rerouted as well, up to six sessions.
 source $::env(FLOW_DIR)/corners.tcl
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
@@ -154,41 +159,52 @@ proc reroute {nets} {
 
 set markers [read_markers $reports/5_4_route_drc.rpt]
 puts "markers left by the route repair stage: [llength $markers]"
+
+# Cells named by a DRT-1231 in an earlier session
+set cells_file $::env(ROUTE_FIX_CELLS)
+set named_cells {}
+if {[file exists $cells_file]} {
+    set f [open $cells_file]
+    set named_cells [lsearch -all -inline -not [split [read $f] \n] {}]
+    close $f
+}
+set named_nets [dict create]
+foreach cell $named_cells {
+    set inst [$block findInst $cell]
+    if {$inst eq "NULL"} {
+        error "an earlier session named cell $cell, which the database does not hold"
+    }
+    set box [$inst getBBox]
+    set named_nets [dict merge $named_nets [nets_near [list [list [expr {double([$box xMin]) / $dbu}] \
+        [expr {double([$box yMin]) / $dbu}] [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]] 2.0 1]]
+}
+puts "cells named by DRT-1231 in earlier sessions: [llength $named_cells], [dict size $named_nets] nets beside them"
 set rounds 3
 for {set round 1} {[llength $markers] && $round <= $rounds} {incr round} {
     set nets [nets_of_markers $markers]
+    if {$round == 1} {
+        set nets [dict merge $nets $named_nets]
+    }
     puts "round $round: [llength $markers] markers, [dict size $nets] nets"
     reroute $nets
     set report $reports/5_4_fix_drc_$round.rpt
-    set route_args [list -output_drc $report -droute_end_iter $::env(DRT_FINAL_ITER) -verbose 1]
-    # A DRT-1231 names a pin whose access points the kept wiring beside its
-    # cell covers: the signal and clock nets of the cells within 2 um of
-    # that cell lose their wiring, and the router starts again, up to
-    # five times a round.
-    set stopped 0
     # The error carries only the message's id, so the router's output is
-    # teed into a string to read the pin from.
-    while 1 {
-        utl::teeStringBegin
-        set failed [catch {detailed_route {*}$route_args} message]
-        set output [utl::teeStringEnd]
-        if {!$failed} break
-        if {![regexp -line {DRT-1231\] Pin (.+)/[^/]+ does not have access point} $output -> cell]} {
+    # teed into a string to read the pins from.
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $report -droute_end_iter $::env(DRT_FINAL_ITER) -verbose 1} message]
+    set output [utl::teeStringEnd]
+    if {$failed} {
+        set cells [lsort -unique [lmap {- cell} [regexp -all -line -inline {DRT-1231\] Pin (.+)/[^/]+ does not have access point} $output] {set cell}]]
+        if {![llength $cells]} {
             error $message
         }
-        if {[incr stopped] > 5} {
-            error "round $round: the router stopped on a pin without access point six times: $message"
+        set f [open $cells_file a]
+        foreach cell $cells {
+            puts $f $cell
         }
-        set inst [$block findInst $cell]
-        if {$inst eq "NULL"} {
-            error "DRT-1231 names cell $cell, which the database does not hold"
-        }
-        set box [$inst getBBox]
-        set near [nets_near [list [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
-            [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]] 2.0 1]
-        puts "round $round: detailed_route stopped on a pin of $cell without access point; [dict size $near] nets of the cells within 2 um lose their wiring"
-        set nets [dict merge $nets $near]
-        reroute $nets
+        close $f
+        puts "round $round: detailed_route stopped on pins without access point of [join $cells {, }]; the stage starts again"
+        exit 3
     }
     set markers [read_markers $report]
     puts "round $round: [llength $markers] markers after the router"

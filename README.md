@@ -26,6 +26,18 @@ FAIL and is superseded; the tag moved to `d298406`. Later commits add
 records and documents only. Two of the project's own clock targets stay
 open (below).
 
+Since release 1.0 the tree stage builds the common region's late gated
+branches on shared feeds, one buffer for each group of nearby gates,
+placed and tapped to bring the group to the regions' mean and kept only
+where measured better (run `cts_10`, commit `b1690f0`). On the placement
+estimate the common region reads 288.4 to 364.5 ps instead of 279.1 to
+376.3 ps, and the skew across all regions 76.1 ps instead of 97.2 ps.
+Chain `route_14` builds it (`runs/route_14.rst`); its route fix stage now
+starts a fresh session after each DRT-1231 (commit `5403af2`), because
+router calls after a stopped one in the same session kept the stopped
+call's 1,005 markers. At this commit the chain has not reached its final database, so no figure below comes from it, and release 1.0 stands as signed off. The survivors of sign-off's mutant
+draw have tests of their own (below).
+
 The figures below come from chain `route_13` with sign-off `signoff_13`
 (25 and 26 December, `runs/route_13.rst`, `runs/signoff_13.rst`):
 `make signoff` in a clean checkout, whose synthesis and placement ran at

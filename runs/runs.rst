@@ -85,6 +85,10 @@ route_13            route fix    n/a       n/a        n/a          n/a        0 
 route_13            threshold    +5.7      0          7.5          n/a        0     n/a               n/a         route_13.rst
 signoff_13          routed       +5.7      0          7.5          n/a        0     151,278           22,281      signoff_13.rst
 cts_10              clock tree   n/a       n/a        n/a          n/a        n/a   n/a               n/a         cts_10.rst
+route_14            repair       -1.33     n/a        11.1         n/a        n/a   n/a               n/a         route_14.rst
+route_14            global route +0.01     n/a        8.0          none       n/a   n/a               n/a         route_14.rst
+route_14            routed       -17.6     n/a        1.2          n/a        0     n/a               n/a         route_14.rst
+route_14            route repair +10.1     n/a        12.0         n/a        1,264 n/a               n/a         route_14.rst
 =================== ============ ========= ========== ============ ========== ===== ================= =========== ========
 
 Runs ``place_1`` and ``place_2`` reached placement only, so no DRC count
@@ -172,4 +176,5 @@ read as those of ``route_11``; its route repair row counts the markers
 that the router left, and the route fix row is the stage that routed
 them again (no timing is read there). The ``signoff_13`` row is the
 release run's; its cell count is the SLVT script's. Run ``cts_10`` was
-judged on the clock report alone (placement estimate).
+judged on the clock report alone (placement estimate). The ``route_14``
+rows are read as those of ``route_13``; its TNS was not read.

@@ -81,12 +81,61 @@ report and round 2's appear to be the stopped call's. Chain ``route_13``'s fix
 stage got through the same retry to 0 markers, so the stale markers do
 not follow every retry.
 
-Route fix at ``5403af2``, a fresh session after each DRT-1231::
+Route fix at ``5403af2``, a fresh session after each DRT-1231, 6,960 s
+in all::
 
-   session 1: DRT-1231 on xbar_bus[515]/SI and a deadline unit's miss_position[1]/SI
-   session 2: 330 nets beside them rerouted too; DRT-1231 on the rewrite log's
+   session 1: 1264 markers, 8696 nets; DRT-1231 on the row bus's xbar_bus[515]/SI
+              and region 0's deadline miss_position[1]/SI
+   session 2: 330 nets beside them too, 8977 nets; DRT-1231 on the rewrite log's
               g_entry[28].data[80] and lane 3's out_record[2]
-   session 3: 717 nets beside the four cells rerouted too
+   session 3: 717 nets beside four cells, 9274 nets; DRT-1231 on g_entry[2].data[11]
+   session 4: 892 nets beside five cells, 9395 nets; DRT-1231 on g_entry[21].data[43]
+   session 5: 1061 nets beside six cells, 9555 nets
+   Number of violations = ..., 890, 9, 0
+   round 1: 0 markers after the router
 
-The third session was still routing when this record was written; the
-record is completed when the chain reaches its final database.
+Each session named new cells, four of six in the rewrite log's entry
+registers, whose gates run ``cts_10`` put on shared feeds. Whether the
+feeds or the extra hold buffers crowd those pins was not looked at, and
+why kept wiring leaves such a pin no access point is still not known.
+
+Threshold swaps on the fixed route's extraction (``5_5_vt``)::
+
+   Before the threshold swaps, extracted wiring of the final route
+   worst slack max -18.90   worst slack min 5.57
+   Threshold round 1: 17 endpoints under 5.0 ps, 12 cells swapped
+   worst slack max 5.89
+
+The project's own measurements on the final database and the hand-off
+SPEF (``make signoff`` was stopped when its sign-off step started, so no
+full sign-off run has read this database yet). Clock report, slow
+corner, against chain ``route_13`` (run ``signoff_13``):
+
+========= ================== ================== ============
+Region    route_13           route_14           target
+========= ================== ================== ============
+common    276.1-384.6 ps     283.0-368.6 ps     350 ps
+0         303.1-325.5 ps     300.1-324.0 ps     350 ps
+1         318.9-332.8 ps     319.1-333.1 ps     350 ps
+2         326.6-349.1 ps     322.9-346.2 ps     350 ps
+3         311.5-330.7 ps     321.7-341.2 ps     350 ps
+========= ================== ================== ============
+
+Skew across all regions: 85.7 ps at SS (108.5 ps), 67.3 ps at TT (87.0
+ps), target 80 ps. Sink transition at most 39.7 ps at SS and 33.8 ps at
+TT, regional gates at 121.5 to 123.2 ps, port registers at most 23.6 ps
+off their region's mean: met. SLVT share 11.57% (17,495 of 151,171
+cells), scan shift passed.
+
+Diagnosis and decisions
+-----------------------
+
+- The shared feeds took the skew across all regions from 108.5 to 85.7
+  ps at SS and met it at TT; at SS it stays 5.7 ps over the target, and
+  the common region's latest pin 18.6 ps over the insertion target. Both
+  stay in the pending list with these figures.
+- The route fix stage reached 0 markers only in fresh sessions, five of
+  them. The DRT-1231 cells differ from session to session, so naming
+  them ahead is no cure; the cause is open.
+- Sign-off has not judged this database. Release 1.0 (chain
+  ``route_13``) stands.

@@ -89,6 +89,8 @@ route_14            repair       -1.33     n/a        11.1         n/a        n/
 route_14            global route +0.01     n/a        8.0          none       n/a   n/a               n/a         route_14.rst
 route_14            routed       -17.6     n/a        1.2          n/a        0     n/a               n/a         route_14.rst
 route_14            route repair +10.1     n/a        12.0         n/a        1,264 n/a               n/a         route_14.rst
+route_14            route fix    n/a       n/a        n/a          n/a        0     n/a               n/a         route_14.rst
+route_14            threshold    +5.9      n/a        5.6          n/a        0     151,171           n/a         route_14.rst
 =================== ============ ========= ========== ============ ========== ===== ================= =========== ========
 
 Runs ``place_1`` and ``place_2`` reached placement only, so no DRC count
@@ -177,4 +179,5 @@ that the router left, and the route fix row is the stage that routed
 them again (no timing is read there). The ``signoff_13`` row is the
 release run's; its cell count is the SLVT script's. Run ``cts_10`` was
 judged on the clock report alone (placement estimate). The ``route_14``
-rows are read as those of ``route_13``; its TNS was not read.
+rows are read as those of ``route_13``; its TNS was not read, and its
+threshold row's cell count is the SLVT script's.

@@ -35,8 +35,18 @@ estimate the common region reads 288.4 to 364.5 ps instead of 279.1 to
 Chain `route_14` builds it (`runs/route_14.rst`); its route fix stage now
 starts a fresh session after each DRT-1231 (commit `5403af2`), because
 router calls after a stopped one in the same session kept the stopped
-call's 1,005 markers. At this commit the chain has not reached its final database, so no figure below comes from it, and release 1.0 stands as signed off. The survivors of sign-off's mutant
-draw have tests of their own (below).
+call's 1,005 markers. The chain reached its final database after five
+such sessions, and the project's own measurements read it on its
+hand-off SPEF: the skew across all regions is 85.7 ps at SS (108.5 ps on
+release 1.0) and 67.3 ps at TT, the common region's insertion 283.0 to
+368.6 ps (276.1 to 384.6 ps), regions 0 to 3 within 300.1 to 346.2 ps,
+and sink transition, regional gates, port registers, SLVT share (11.57%)
+and scan shift pass. The flow's own timing on its extraction is +5.9 ps
+setup at SS and +5.6 ps hold at FF. Sign-off has not yet read this
+database, so it is not released, and release 1.0 stands as signed off;
+the pending list carries chain `route_14`'s clock figures as the best so
+far. The survivors of sign-off's mutant draw have tests of their own
+(below).
 
 The figures below come from chain `route_13` with sign-off `signoff_13`
 (25 and 26 December, `runs/route_13.rst`, `runs/signoff_13.rst`):
@@ -86,8 +96,9 @@ max slew, clock-pin slew, routing, DRC, LVS, IR drop, scan chains and
 shift, idle power, SLVT share, and the clock report's insertion in
 regions 0 to 3, regional gate arrival, sink transition and port-register
 targets. Open: the clock report's insertion in the common region
-(276.1 to 384.6 ps against 350) and skew across all regions (108.5 ps
-against 80, all of it the common region's own spread); both are the
+(276.1 to 384.6 ps against 350; 283.0 to 368.6 ps on chain `route_14`)
+and skew across all regions (108.5 ps against 80, all of it the common
+region's own spread; 85.7 ps on chain `route_14`); both are the
 project's own targets, not sign-off's, and each stands in
 `signoff/pending` with its best figure, its attempts and what limits it.
 

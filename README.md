@@ -297,7 +297,7 @@ a few GB of swap.
 | `make cts` | regional gates at the hub, trunk, trees below the hub with each leaf buffer beside its registers, the common region's leaves split where their registers lie apart, a BUFx16f at each SRAM's clock pin, the common region's late gated branches on shared feeds placed to bring them to the regions' mean, and repair of setup at SS and hold at FF |
 | `make route` | global routing with repair, and a first detailed route to the end (`DRT_END_ITER` passes at most) |
 | `make route-extract`, `route-keep` | the first route extracted in a session of its own (OpenRCX writes wires back without the router's patches), then slew, setup, hold and clock-leaf repair on that extraction in a session that never extracts, the wiring of every untouched net kept and the router finishing the touched nets (`DRT_FINAL_ITER` passes at most) |
-| `make route-fix` | the markers that the route repair's router left: their nets and those of the cells beside them routed again with the rest kept, the nets beside a pin that the router finds without access point too; fails if markers remain |
+| `make route-fix` | the markers that the route repair's router left: their nets and those of the cells beside them routed again with the rest kept; a router stop on a pin without access point ends the session, and the next session starts afresh with the nets beside every such pin rerouted too (up to six); fails if markers remain |
 | `make route-vt` | the repaired and fixed route extracted in a session of its own, then threshold swaps on that extraction: cells on setup paths under 5 ps at SS and drivers of pins over the slew limit go to the super-low threshold, cells on paths under 15 ps of hold slack at FF keep theirs; no new cell and no new wire |
 | `make route-repair-session` | experimental, not in the chain: the first route, two rounds of that repair on the extracted wiring and the router finishing the touched nets from the kept wiring, in one session, into a folder of its own |
 | `make final`, `gds` | fill, final database, DEF, netlist, GDS and layout picture, from the repaired route after its threshold swaps (`FINAL_ROUTE=5_4_route` takes it before them, `FINAL_ROUTE=5_2_route` the first route) |

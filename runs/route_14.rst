@@ -125,7 +125,8 @@ Skew across all regions: 85.7 ps at SS (108.5 ps), 67.3 ps at TT (87.0
 ps), target 80 ps. Sink transition at most 39.7 ps at SS and 33.8 ps at
 TT, regional gates at 121.5 to 123.2 ps, port registers at most 23.6 ps
 off their region's mean: met. SLVT share 11.57% (17,495 of 151,171
-cells), scan shift passed.
+cells), scan shift passed, idle power 11.8% at SS and 7.1% at TT (limit
+20%).
 
 Diagnosis and decisions
 -----------------------

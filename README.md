@@ -40,8 +40,8 @@ such sessions, and the project's own measurements read it on its
 hand-off SPEF: the skew across all regions is 85.7 ps at SS (108.5 ps on
 release 1.0) and 67.3 ps at TT, the common region's insertion 283.0 to
 368.6 ps (276.1 to 384.6 ps), regions 0 to 3 within 300.1 to 346.2 ps,
-and sink transition, regional gates, port registers, SLVT share (11.57%)
-and scan shift pass. The flow's own timing on its extraction is +5.9 ps
+and sink transition, regional gates, port registers, SLVT share (11.57%),
+idle power (11.8% at SS) and scan shift pass. The flow's own timing on its extraction is +5.9 ps
 setup at SS and +5.6 ps hold at FF. Sign-off has not yet read this
 database, so it is not released, and release 1.0 stands as signed off;
 the pending list carries chain `route_14`'s clock figures as the best so

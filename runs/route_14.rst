@@ -138,5 +138,12 @@ Diagnosis and decisions
 - The route fix stage reached 0 markers only in fresh sessions, five of
   them. The DRT-1231 cells differ from session to session, so naming
   them ahead is no cure; the cause is open.
-- Sign-off has not judged this database. Release 1.0 (chain
-  ``route_13``) stands.
+- ``signoff run --only timing`` on this database (run ``timing_14``,
+  six checks side by side, from 09:49 UTC) read slack, parasitics and
+  corners as passed (42 of 42 slack items: setup and hold met at SS, TT
+  and FF in both modes) and failed electrical on max slew at FF: seven
+  pins up to 0.3216 ns against 0.32 ns, the worst ``_143128_/A``, in
+  both modes. Its clocks check had not ended when this record was
+  written. No full sign-off run has read this database, so release 1.0
+  (chain ``route_13``) stands; the slew miss needs a driver upsized on
+  the routed database before a release.

@@ -42,8 +42,11 @@ release 1.0) and 67.3 ps at TT, the common region's insertion 283.0 to
 368.6 ps (276.1 to 384.6 ps), regions 0 to 3 within 300.1 to 346.2 ps,
 and sink transition, regional gates, port registers, SLVT share (11.57%),
 idle power (11.8% at SS) and scan shift pass. The flow's own timing on its extraction is +5.9 ps
-setup at SS and +5.6 ps hold at FF. Sign-off has not yet read this
-database, so it is not released, and release 1.0 stands as signed off;
+setup at SS and +5.6 ps hold at FF. `signoff run --only timing` on it
+passed slack at every corner in both modes and failed max slew on seven
+pins at FF (up to 0.3216 ns against 0.32, run `timing_14`). No full
+sign-off run has read this database, so it is not released, and release
+1.0 stands as signed off;
 the pending list carries chain `route_14`'s clock figures as the best so
 far. The survivors of sign-off's mutant draw have tests of their own
 (below).

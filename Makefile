@@ -456,6 +456,7 @@ slvt-fails: $(REPORTS_DIR)/3_place_summary.txt
 	@echo "slvt_share fails on the SLVT-swapped copy, as it must"
 
 # Floorplan and scan targets, and the same check seen to fail on a moved SRAM
+# and on a synchroniser flop rebuilt as a scan flop
 check: $(REPORTS_DIR)/3_place_summary.txt
 	CHECK_DB=$(RESULTS_DIR)/2_4_power.odb $(OPENROAD) scripts/check_floorplan.tcl | tee $(LOG_DIR)/check_floorplan.log
 	CHECK_DB=$(RESULTS_DIR)/3_place.odb $(OPENROAD) scripts/check_floorplan.tcl | tee $(LOG_DIR)/check_place.log
@@ -468,6 +469,13 @@ check-fails: $(REPORTS_DIR)/3_place_summary.txt
 	fi
 	@grep '^FAIL' $(LOG_DIR)/check_moved_sram.log
 	@echo "check_floorplan fails on the moved SRAM, as it must"
+	$(OPENROAD) tests/cases/scanned_synchroniser.tcl > $(LOG_DIR)/scanned_synchroniser.log 2>&1
+	@if CHECK_DB=$(BUILD)/cases/scanned_synchroniser.odb $(OPENROAD) scripts/check_floorplan.tcl \
+		> $(LOG_DIR)/check_scanned_synchroniser.log 2>&1; then \
+		echo "check_floorplan passed a scanned synchroniser flop"; exit 1; \
+	fi
+	@grep '^FAIL synchroniser flops plain' $(LOG_DIR)/check_scanned_synchroniser.log
+	@echo "check_floorplan fails on the scanned synchroniser flop, as it must"
 
 # Sign-off runs
 function:

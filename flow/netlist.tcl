@@ -97,3 +97,8 @@ proc data_source {iterm} {
     }
     return [list "" 0]
 }
+
+# Whether a flop is a stage of a sync_cell or reset_sync instance
+proc is_synchroniser {inst} {
+    return [regexp {\.(stage|release_stage)\\?\[\d+\\?\](\\?\[\d+\\?\])?(\$_DFF\w*)?$} [$inst getName]]
+}

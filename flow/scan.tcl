@@ -11,10 +11,10 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 
 # Synchronisers
-# A flop on a free-running clock whose data comes from a register of another
-# clock is a first stage, and a flop fed only by a synchroniser stage is a
-# later stage. These stay plain flops, so that no chain passes through a
-# synchroniser. Held words captured behind a clock gate are scanned.
+# Every flop of a sync_cell or reset_sync instance stays a plain flop, so
+# that no chain passes through a synchroniser. The wrappers name their
+# registers stage and release_stage, and no other module uses those names,
+# so a flop belongs to a synchroniser exactly when its name ends in one.
 set flops {}
 foreach inst [$block getInsts] {
     if {[string match DFFHQN* [[$inst getMaster] getName]]} {
@@ -22,22 +22,13 @@ foreach inst [$block getInsts] {
     }
 }
 set synchronisers [dict create]
-set found 1
-while {$found} {
-    set found 0
-    foreach flop $flops {
-        set name [$flop getName]
-        if {[dict exists $synchronisers $name]} continue
-        lassign [data_source [$flop findITerm D]] source single
-        if {$source eq "" || ![is_register $source]} continue
-        set own [clock_root $flop]
-        set other [clock_root $source]
-        set first [expr {$own ne $other && ![clock_gated $flop]}]
-        if {$first || ($single && [dict exists $synchronisers [$source getName]])} {
-            dict set synchronisers $name $own
-            set found 1
-        }
+foreach inst [$block getInsts] {
+    if {[is_register $inst] && [is_synchroniser $inst]} {
+        dict set synchronisers [$inst getName] [clock_root $inst]
     }
+}
+if {![dict size $synchronisers]} {
+    error "no synchroniser flops found"
 }
 puts "Scan swap: [dict size $synchronisers] synchroniser flops stay plain"
 set listing [open $::env(REPORTS_DIR)/2_2_synchronisers.txt w]

@@ -317,6 +317,29 @@ foreach inst [$block getInsts] {
 }
 result [expr {$scan_flops > 0}] "scan flops present ($scan_flops)"
 
+# Every synchroniser flop stays plain, and every other flop without an
+# asynchronous set or reset is a scan flop
+set plain_synchronisers 0
+set scanned_synchronisers {}
+set plain_others {}
+foreach inst [$block getInsts] {
+    if {![is_register $inst]} continue
+    set scanned [string match SDF* [[$inst getMaster] getName]]
+    if {[is_synchroniser $inst]} {
+        if {$scanned} {
+            lappend scanned_synchronisers [$inst getName]
+        } else {
+            incr plain_synchronisers
+        }
+    } elseif {!$scanned && ![string match DFFASR* [[$inst getMaster] getName]]} {
+        lappend plain_others [$inst getName]
+    }
+}
+result [expr {$plain_synchronisers > 0 && [llength $scanned_synchronisers] == 0}] \
+    "synchroniser flops plain ($plain_synchronisers plain, [llength $scanned_synchronisers] scanned: [lrange $scanned_synchronisers 0 3])"
+result [expr {[llength $plain_others] == 0}] \
+    "every other flop without asynchronous reset a scan flop ([llength $plain_others] plain: [lrange $plain_others 0 3])"
+
 if {$stitched} {
     set problems {}
     set core_lengths {}

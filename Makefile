@@ -305,12 +305,14 @@ views-check-fails: views-check
 	@grep '^VIEWS_CHECK FAIL' $(LOG_DIR)/views_check_bad.log
 	@echo "views-check fails on the SDC without the output delays of scan_out[17], as it must"
 
-# Clock report per region at the slow corner
+# Clock report per region at the slow corner. The script exits with 3 when a
+# target is missed; the report is printed and make then fails.
 clock-report: $(FINAL_DIR)/$(DESIGN).odb
 	@rc=0; CLOCK_DB=$(FINAL_DIR)/$(DESIGN).odb CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_OUT=$(REPORTS_DIR)/clock_report.txt \
 		$(OPENROAD) scripts/clock_report.tcl > $(LOG_DIR)/clock_report.log 2>&1 || rc=$$?; \
-	if [ $$rc -ne 0 ] && [ $$rc -ne 3 ]; then tail -20 $(LOG_DIR)/clock_report.log; exit 1; fi
-	@cat $(REPORTS_DIR)/clock_report.txt
+	if [ $$rc -ne 0 ] && [ $$rc -ne 3 ]; then tail -20 $(LOG_DIR)/clock_report.log; exit 1; fi; \
+	cat $(REPORTS_DIR)/clock_report.txt; \
+	if [ $$rc -eq 3 ]; then echo "clock-report: targets missed"; exit 1; fi
 
 # Tools and libraries of the whole build, checked before hours of work. The
 # router's jemalloc is installed from Debian when make runs as root with apt.

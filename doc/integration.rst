@@ -12,10 +12,14 @@ in um from the southwest corner of the die, which is the origin of the LEF
 abstract.
 
 Figures from the layout come from release 1.0, the database of run
-``route_13`` and its sign-off, run ``signoff_13``. That database is
-signed off: ``signoff run --release`` read SIGNOFF PASS. Its clock and power figures
-are also in the Herkimer-SM clock and idle-power report, which
-``make handoff-report`` writes.
+``route_13``, on which ``signoff run --release`` read SIGNOFF PASS (run
+``signoff_13``). The block is not signed off, because two targets of the
+requirements that only the project's clock report measures are missed:
+clk_core insertion of at most 350 ps at every flop and SRAM (the common
+region reaches 384.6 ps there, 368.6 ps at best in run ``route_14``) and
+skew of at most 80 ps across all regions (108.5 ps there, 85.7 ps at
+best). The clock and power figures are also in the Herkimer-SM clock and
+idle-power report, which ``make handoff-report`` writes.
 
 Clocks
 ------
@@ -50,8 +54,8 @@ clk_fab   138.9 to 152.4 ps 145.6 ps      not measured apart
 clk_stage 66.1 to 68.1 ps   67.3 ps       not measured apart
 ========= ================= ============= ===========================================
 
-The clk_core figures miss the specification's insertion target of 350 ps
-in the common region (regions 0 to 3 reach 303.1 to 349.1 ps). The SRAM clock pins count among the
+The clk_core figures miss the insertion target of 350 ps in the common
+region (regions 0 to 3 reach 303.1 to 349.1 ps). The SRAM clock pins count among the
 sinks, so the clk_core figures at SS are estimates.
 
 Resets
@@ -282,7 +286,7 @@ View                           Content
 ``herkimer_sm.v``              the final Verilog netlist without fill and taps, scan chains included
 ``herkimer_sm.spef``           the extracted parasitics of the routed block, from the kit's one
                                extraction corner
-``herkimer_sm_func.sdc``,      each mode as signed off, written out by the timer with the port
+``herkimer_sm_func.sdc``,      each mode as sign-off reads it, written by the timer with the port
 ``herkimer_sm_scan_shift.sdc`` drivers and loads, and each port budget tied to the clock pin of
                                the register that lay nearest the mean arrival
 ============================== ===================================================================

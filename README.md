@@ -15,131 +15,33 @@ gated clock regions of four columns each.
 
 ## Status
 
-Release 1.0 is commit `d298406` (tag `release-1.0`), the checkout of
-its sign-off run, whose figures this README gives: **the block is signed
-off.** `signoff run --release` on the database
-of chain `route_13` read SIGNOFF PASS: 29 checks passed, and frozen,
-antenna, rebuilt, levels and faults had nothing to judge (run
-`signoff_13`, `runs/signoff_13.rst`). An earlier cut of release 1.0,
-commit `302fe9a` (chain `route_6`, run `signoff_6`), ended in SIGNOFF
-FAIL and is superseded; the tag moved to `d298406`. Later commits add
-records and documents only. Two of the project's own clock targets stay
-open (below).
+**The block is not signed off.** Two targets of the requirements, which
+only the project's clock report measures (`make clock-report`, part of
+`make signoff`), are missed on every routed database so far:
 
-Since release 1.0 the tree stage builds the common region's late gated
-branches on shared feeds, one buffer for each group of nearby gates,
-placed and tapped to bring the group to the regions' mean and kept only
-where measured better (run `cts_10`, commit `b1690f0`). On the placement
-estimate the common region reads 288.4 to 364.5 ps instead of 279.1 to
-376.3 ps, and the skew across all regions 76.1 ps instead of 97.2 ps.
-Chain `route_14` builds it (`runs/route_14.rst`); its route fix stage now
-starts a fresh session after each DRT-1231 (commit `5403af2`), because
-router calls after a stopped one in the same session kept the stopped
-call's 1,005 markers. The chain reached its final database after five
-such sessions, and the project's own measurements read it on its
-hand-off SPEF: the skew across all regions is 85.7 ps at SS (108.5 ps on
-release 1.0) and 67.3 ps at TT, the common region's insertion 283.0 to
-368.6 ps (276.1 to 384.6 ps), regions 0 to 3 within 300.1 to 346.2 ps,
-and sink transition, regional gates, port registers, SLVT share (11.57%),
-idle power (11.8% at SS) and scan shift pass. The flow's own timing on its extraction is +5.9 ps
-setup at SS and +5.6 ps hold at FF. `signoff run --only timing` on it
-passed slack at every corner in both modes and failed max slew on seven
-pins at FF (up to 0.3216 ns against 0.32, run `timing_14`). No full
-sign-off run has read this database, so it is not released, and release
-1.0 stands as signed off;
-the pending list carries chain `route_14`'s clock figures as the best so
-far. The survivors of sign-off's mutant draw have tests of their own
-(below).
+- clk_core insertion delay of at most 350 ps at every flop and SRAM: the
+  common region reaches 368.6 ps at best (283.0 to 368.6 ps, chain
+  `route_14`; 276.1 to 384.6 ps on release 1.0), while regions 0 to 3
+  meet it.
+- Skew of at most 80 ps across all regions: 85.7 ps at SS at best (chain
+  `route_14`; 108.5 ps on release 1.0), 67.3 ps at TT.
 
-The figures below come from chain `route_13` with sign-off `signoff_13`
-(25 and 26 December, `runs/route_13.rst`, `runs/signoff_13.rst`):
-`make signoff` in a clean checkout, whose synthesis and placement ran at
-commit `b836f61` and gave byte for byte the placed database of chain
-`route_11`, whose tree and later stages ran at commit `11a58a2`, and
-whose new route fix stage and the stages after it ran at commits
-`181c647` to `401319c` in the same checkout (the stages before the new
-one have the same inputs at `401319c`, so their content stamps held).
-The figures are therefore those of a clean build of `401319c`; later
-commits change records, the pending list and documents only. `make
-signoff` was stopped when its sign-off step started, and `signoff run
---release` took that step's place.
+Ten tree runs tried to meet them (`cts_2` to `cts_10`, in `runs/`). What
+limits both is the common region's own spread: its large gated branches
+(dispatcher output, crossbar next and head, lane 0's trim) spread 22 to
+40 ps inside, two to four stages below their gates, while the free
+register tree and the small gated branches of the register file and the
+event counters see the clock up to 45 ps before the regions' mean, and the
+balancer moves no early branch. Both misses stand in `signoff/pending`
+with these figures. `make signoff` fails while they stand.
 
-What chain `route_13` changed against run `signoff_11` (commit `36f8063`):
-
-- The common region's leaves whose registers lie more than 20 um apart
-  are split, each outlying group on a leaf buffer of its own fed from
-  the level above (run `cts_8`): the one clock pin over the slew limit
-  of run `signoff_11` (60.0 ps at TT, a register across a character
-  table from its leaf buffer) is gone, and no register or SRAM clock pin
-  reads over 40 ps at TT on the hand-off SPEF.
-- Each SRAM's clock buffer is a BUFx16f and stays on its net in the
-  transition repair (chain `route_12`, run `cts_9`): the SRAMs, which
-  were the latest clock pins of regions 1 to 3, see the clock 7 to 10 ps
-  earlier, and regions 0 to 3 meet the insertion target.
-- The route fix stage (`5_4_fix`) routes again the nets of any marker
-  that the route repair stage leaves, and fails if markers remain: in
-  this chain the route repair's router ended at 1,370 markers after a
-  DRT-1231, and the fix stage took them to 0.
-
-Sign-off read SIGNOFF PASS with `--release` (76 minutes, six checks
-side by side): setup met at every corner (+5.7 ps at SS, +119.3 ps at TT,
-+168.8 ps at FF), hold at every corner in both modes (+7.5 ps at FF),
-clock-pin slew at most 33.8 ps at TT, max slew, port skew, LVS, DRC in
-the sampled windows, routing, IR (1.96% on VSS, 1.82% on VDD),
-electrical, crossings, equivalence, gate-level simulation, mutants,
-coverage, SDC, exceptions, goals and the record (22 of 22 figures within
-2% of `runs/signoff.csv`). The project's own measurements pass for scan
-shift, idle power (12.1% at SS, 7.4% at TT) and SLVT share (11.58%), and
-the hand-off views passed `make views-check`; the clock report meets
-every target but the common region's insertion and the skew across all
-regions.
-
-Closed on this database: setup and hold at every corner in both modes,
-max slew, clock-pin slew, routing, DRC, LVS, IR drop, scan chains and
-shift, idle power, SLVT share, and the clock report's insertion in
-regions 0 to 3, regional gate arrival, sink transition and port-register
-targets. Open: the clock report's insertion in the common region
-(276.1 to 384.6 ps against 350; 283.0 to 368.6 ps on chain `route_14`)
-and skew across all regions (108.5 ps against 80, all of it the common
-region's own spread; 85.7 ps on chain `route_14`); both are the
-project's own targets, not sign-off's, and each stands in
-`signoff/pending` with its best figure, its attempts and what limits it.
-
-The RTL passed its self-checking testbench and was frozen at commit
-`6159531` (the specification, section RTL freeze). Findings changed it
-since, each in a commit that names its reason: every lane's trim stage
-keeps a registered copy of `FIELD_WIDTH` (run `signoff_4`), and the AHB
-slave answers ERROR to any access whose data phase ends on the fifth or a
-later clk_fab edge with `rst_core_n` low, and never earlier (the interface,
-section Resets). Commits `2fa886e` and `89e4770` give each region
-registered copies of the aperture, merge timeout and window fields, and
-its column ports a reset stage of their own. Commit `5550cfd` gives each
-deadline unit's port registers a select of their own for col_ready
-(`ready_select`), called for by run `signoff_10`'s worst setup path; the
-bench, coverage and mutants passed on it.
-
-What changed in the flow for the first cut of release 1.0 (commit `302fe9a`):
-
-- Each port's buffer stands at its pin, so the col_ready port nets carry
-  under 1 fF instead of 21 fF; setup met on the global route estimate for
-  the first time, and the col_ready setup class of every earlier run is
-  gone.
-- One tie cell per load, so the reset synchronisers no longer share a tie
-  net across 236 um.
-- The trunk is routed at the default width; its Rect Only markers are gone
-  and both routes end with no marker.
-- The clock transition repair runs to convergence and names what is left,
-  and the balancing undoes a move whose stem slows the new net (run
-  `cts_4`). Skew across regions fell from 154 to 111 ps.
-- The timing repair on the first route's extracted wiring is applied: the
-  router could not finish from that route's kept wiring in three tries
-  (runs `route_eco_1`, `route_4`, `route_5`), so the repaired block is
-  routed again from a fresh global route.
-
-The chain of commit `2fa886e` (run `route_7`) is that of that cut with
-the RTL change above and repair margins of 10 ps setup and 12 ps hold on
-the routed database. Its repair after the tree came out at -1.4 ps
-instead of -14.0 ps, with half the hold buffers (2,258).
+Release 1.0 is commit `d298406` (tag `release-1.0`), the checkout of its
+sign-off run. `signoff run --release` on the database of chain `route_13`
+read SIGNOFF PASS (run `signoff_13`, `runs/signoff_13.rst`), and the
+figures below are that run's. Chain `route_14` (commit `5403af2`) is the
+best clock tree so far; `signoff run --only timing` on it passed slack at
+every corner in both modes and failed max slew on seven pins at FF (up to
+0.3216 ns against 0.32 ns, run `timing_14`), so it is not released.
 
 ![Clock regions](doc/images/routed.png)
 
@@ -285,7 +187,8 @@ count and the reasoning are in `runs/first_synthesis.rst`.
 ## Building
 
 Tools the project needs, all used where they are installed: `signoff` (the
-project's sign-off command, whose SIGNOFF PASS alone signs the design off),
+project's sign-off command; the design is signed off when it reads SIGNOFF
+PASS and the project's own measurements in `make signoff` pass),
 OpenROAD with OpenROAD-flow-scripts and its ASAP7 platform in
 `$FLOW_HOME`, OpenSTA, Yosys with read_slang, Verilator, Icarus Verilog,
 KLayout, GNU make and sha256sum. The detailed router runs with Debian's

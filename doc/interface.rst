@@ -63,6 +63,10 @@ scan_in               18        in  any        scan chain inputs
 scan_out              18        out any        scan chain outputs, 0 until chains are stitched
 ===================== ========= === ========== =================================================
 
+Each clock may run up to 10% below its stated frequency, and never above
+it. The minimum reset lengths (section `Resets`_) and the clock-domain
+crossings hold over that range.
+
 In functional operation ``scan_en`` and ``scan_mode`` are held at 0.
 While ``scan_en`` is 1 every clock gate is held open. While ``scan_mode`` is
 1 each reset pin acts on its domain directly, without the synchroniser, so
@@ -124,7 +128,7 @@ So a VSB shot has w in bits 22:15 and h in bits 14:7, and a CP shot has the
 character index in bits 22:16, the write-time adder in bits 15:9, cut_side
 in bit 8 and cut_width in bits 7:0. cut_side 0 means that the right part of
 the character is removed, 1 that the left part is, and cut_width counts
-the removed counts (0 when the character is whole). For a CP shot cut on
+the removed counts (0 when the character is whole, and cut_side is then 0). For a CP shot cut on
 the left, x is the left edge of the exposed part and the character's
 origin lies cut_width counts further left.
 
@@ -183,18 +187,25 @@ every point is written exactly once.
   cut at the stitch line (its x may be negative in the right-hand column).
 * Any other shot is sent once for its column.
 
+The shots of one column come in the order in which the stage reaches
+their windows. The 20-bit position cannot tell which pass of the stage a
+window belongs to, so the stream order decides it: a shot is taken as
+before its window when d (section `Stage position and windows`_) is at
+least 2^19.
+
 Trimming
 ~~~~~~~~
 
-For a shot that is not an overlap shot, the block clips the covered span
-x to x+width-1 to the column's window. Width is w for a VSB shot and the
-character's width for a CP shot.
+A shot with width 0, or a VSB shot with h = 0, is dropped wherever it lies
+and counted in ``COUNT_EMPTY``. For any other shot that is not an overlap
+shot, the block clips the covered span x to x+width-1 to the column's
+window. Width is w for a VSB shot and the character's width for a CP shot.
 
 * A VSB shot keeps the clipped span as its new x and w.
 * A CP shot keeps the character. Its x becomes the left edge of the
   exposed part, and the removed counts go into cut_side and cut_width.
-* A shot with nothing left after clipping, or with width 0, or a VSB shot
-  with h = 0, is dropped and counted in ``COUNT_EMPTY``.
+* A shot with nothing left after clipping is dropped and counted in
+  ``COUNT_EMPTY``.
 
 An overlap shot is never clipped. Shots in the outer zones of column 0
 and column COLUMNS-1 are ordinary shots of that column.
@@ -219,8 +230,8 @@ An overlap shot of the zone between c and c+1 goes to whichever of the two
 columns has the smaller queued write time (``QUEUED_TIME``), and to column c
 on a tie. Its x is given in the coordinates of the column that takes it.
 The compare uses the queued write time as it stood after every earlier
-decision. It does not include other shots of the same word, nor issues,
-misses and merges of the last few cycles, so the choice is exact only when
+decision. It includes an earlier overlap shot of the same word, and no
+other shot of the word, nor issues, misses and merges of the last few cycles, so the choice is exact only when
 the two queued times differ by more than what those can change. Otherwise
 either column is correct.
 
@@ -229,7 +240,9 @@ Queued write time
 
 ``QUEUED_TIME[c]`` is the sum of the write times of the shots that have
 been sent to column c and have not yet left it by a transfer at the port,
-by a miss, or by being absorbed into a merge.
+by a miss, or by being absorbed into a merge. A late head leaves
+``QUEUE_LEVEL`` and ``QUEUED_TIME`` when it moves into the pending-miss
+register.
 
 Merging
 -------
@@ -273,7 +286,8 @@ Stage position and windows
 --------------------------
 
 The stage controller drives ``stage_pos_gray`` from clk_stage. It changes by
-at most one count in each clk_stage cycle. The block samples it on each
+at most one count in each clk_stage cycle. While rst_stage_n is low,
+``stage_pos_gray`` may change by any amount. The block samples it on each
 rising edge of clk_stage and passes it to the core, where it is P, the
 binary stage position. Column c sees the position p(c) = (P +
 ``COL_OFFSET[c]``) modulo 2^20.
@@ -441,8 +455,8 @@ otherwise                                            OKAY, after wait states
 An ERROR takes two cycles, the first with ``ahb_hreadyout`` 0 and both with
 ``ahb_hresp`` 1. Register accesses cross to clk_core and back, so an OKAY
 comes after several wait states. It is never sooner than six clk_core
-edges after the address phase (after the data phase for a write) and then
-six clk_fab edges, the trips of the request and acknowledge toggles through
+edges after the first clk_fab edge of the data phase, which samples
+``ahb_hwdata``, and then six clk_fab edges, the trips of the request and acknowledge toggles through
 the bridge. A write to a read-only register is
 ignored and answered OKAY, and so is a read of ``LOG_POP``. ``ahb_hrdata`` is 0
 except in the last cycle of an OKAY read.
@@ -471,6 +485,12 @@ a counter read while it counts                          the value at some clk_co
 a counter write while it counts                         cleared, then the events of that cycle are counted
 LOG_POP while a miss enters the log                     both happen; the pop removes the oldest entry
 ======================================================= ================================================================
+
+A counter includes an event from the third clk_core edge after the edge at
+which the event happens. For the column counters that is the edge of the
+transfer, the miss or the merge. ``COUNT_SHOTS_IN``, ``COUNT_DISCARD`` and
+``COUNT_EMPTY`` count a word's records at the edge at which they leave the
+trim stage, which a stall delays.
 
 Resets
 ------
@@ -521,7 +541,9 @@ reset, no port of that domain takes a transfer.
   release, the position is not valid. Every column stays blanked at least
   until the fourth rising clk_stage edge after rst_stage_n rises. The columns then stay blanked, and
   neither issue nor remove a head. Queued shots wait, and those whose
-  window passed meanwhile are logged once the position is valid again.
+  window passed meanwhile are logged once the position is valid again,
+  except a shot whose window the position has passed by more than
+  2^19 - W counts, which reads as before its window.
 
 The first access or word after the end of any reset, in the first cycle
 in which its port allows it, is served normally.

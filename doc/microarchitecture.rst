@@ -107,10 +107,16 @@ Control raises ``table_request`` with ``table_write``, ``table_copy``,
 ``table_index`` and ``table_wdata`` and holds them until the front end
 answers with a one-cycle ``table_done``. It lowers the request in the
 next cycle and leaves at least one idle cycle before the next one. The
-front end stalls the lanes for the access in a cycle with no lane read
-outstanding. A write stores ``{41'b0, table_wdata[22:0]}`` in all four
-copies in the same cycle. A read returns bits 31:0 of the named copy's
-word in ``table_rdata`` in the ``table_done`` cycle.
+front end stalls the lanes for the access cycle. A write stores
+``{41'b0, table_wdata[22:0]}`` in all four copies in the same cycle. A read
+returns bits 31:0 of the named copy's word in ``table_rdata`` in the
+``table_done`` cycle.
+
+A lane reads its copy for a CP record in the record's first cycle in the
+input register, or in the next cycle when the access holds the port, and
+keeps the entry in a register until the record is expanded. A write
+requested after the cycle in which a record was taken therefore does not
+change that record, however long the stall holds it.
 
 Configuration
 ~~~~~~~~~~~~~

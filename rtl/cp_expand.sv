@@ -1,10 +1,11 @@
 // One merger lane: character table lookup and record expansion
 //
-// A CP record reads its character from the lane's own table copy as it enters
-// the lookup register, and the expanded record is built one cycle later. The
-// table data are valid only in the cycle after the read, so they are also
-// captured in a register that the stall does not hold, and the expansion takes
-// them from there when the lookup register was held.
+// A CP record reads its character from the lane's own table copy in its first
+// cycle in the input register, or in the next one when a control access holds
+// the port. The table data are valid only in the cycle after the read, so we
+// keep them in registers that the stall does not hold, one beside the input
+// register and one beside the lookup register, until the record is expanded.
+// A table write that starts after a record was taken therefore cannot change it.
 module cp_expand
   import herkimer_pkg::*;
 (
@@ -40,17 +41,22 @@ module cp_expand
 );
 
   logic lane_read;
+  logic input_read;
   logic read_fresh;
+  logic input_fresh;
   logic [63:0] read_data;
   input_record_t lookup_record;
+  char_entry_t input_entry;
   char_entry_t held_entry;
   char_entry_t entry;
   logic lookup_clk;
+  logic input_capture_clk;
   logic capture_clk;
   logic expand_clk;
 
-  // Table port, shared with control accesses
-  assign lane_read = !stall & in_valid & (in_record.kind == KIND_CP) & !in_record.column[4];
+  // Table port, shared with control accesses. A record reads once, in the first
+  // cycle in which the access leaves the port free.
+  assign lane_read = in_valid & (in_record.kind == KIND_CP) & !in_record.column[4] & !input_read & !table_enable;
 
   char_table_ram u_table (
     .clk(clk),
@@ -63,12 +69,29 @@ module cp_expand
 
   assign table_read_data = read_data[31:0];
 
+  // Read state of the input and lookup records
   always_ff @(posedge clk) begin
     if (reset) begin
+      input_read <= 1'b0;
       read_fresh <= 1'b0;
+      input_fresh <= 1'b0;
     end else begin
-      read_fresh <= lane_read;
+      input_read <= stall & (input_read | lane_read);
+      read_fresh <= lane_read & !stall;
+      input_fresh <= lane_read & stall;
     end
+  end
+
+  // Entry of a record read while it waits in the input register
+  clock_gate u_input_capture_gate (
+    .clk(clk),
+    .enable(input_fresh),
+    .test_enable(scan_en),
+    .gated_clk(input_capture_clk)
+  );
+
+  always_ff @(posedge input_capture_clk) begin
+    input_entry <= read_data[22:0];
   end
 
   // Lookup register
@@ -87,20 +110,22 @@ module cp_expand
     lookup_flat <= (in_record.kind == KIND_VSB) & ((in_record.w == 8'd0) | (in_record.h == 8'd0));
   end
 
-  // Table data capture, independent of the stall
+  // Entry of the lookup record, captured in the cycle after its read whatever
+  // the stall. A record that was read while it waited brings its entry along as
+  // it moves in, straight from the macro when the read was in the cycle before.
   clock_gate u_capture_gate (
     .clk(clk),
-    .enable(read_fresh),
+    .enable(read_fresh | (input_read & !stall)),
     .test_enable(scan_en),
     .gated_clk(capture_clk)
   );
 
   always_ff @(posedge capture_clk) begin
-    held_entry <= read_data[22:0];
+    held_entry <= (input_read & !input_fresh) ? input_entry : read_data[22:0];
   end
 
-  // The table data come straight from the macro in the cycle after the read
-  // and from the capture register once the lookup register has been held
+  // The table data come straight from the macro in the cycle after a read made
+  // as the record moved in, and from the capture register otherwise
   assign entry = read_fresh ? read_data[22:0] : held_entry;
 
   // Expanded record

@@ -106,7 +106,8 @@ module front_end
   table_state_t table_state;
   logic [LANES-1:0][31:0] lane_read_data;
 
-  // The grant raises the stall, so the access cycle has no lane read
+  // The grant stalls the access cycle, so no record leaves the input register
+  // without its table read
   assign table_stall = (table_state == TABLE_IDLE) & table_request;
 
   always_ff @(posedge clk) begin

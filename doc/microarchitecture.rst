@@ -199,16 +199,17 @@ position and ``block_idle`` are read as they stand.
 Stage position
 --------------
 
-``stage_capture`` registers ``stage_pos_gray`` on every clk_stage edge with no
-reset, and raises its valid flag one edge after the first capture out of
-stage reset. ``stage_sync`` passes both through a three-flop ``sync_cell``
-and converts Gray to binary into a register. Each region registers the
-position and valid flag again near its columns, and each column compares
-the position with its head shot's window into the ``col_valid`` and
-``col_blank`` registers. From the capturing clk_stage edge that is seven
-clk_core edges: first sampling edge, one edge of metastability allowance,
-two more synchroniser stages, Gray to binary, region register, and the
-compare into the port register.
+``stage_capture`` registers ``stage_pos_gray`` on every clk_stage edge
+outside stage reset and raises its valid flag one edge after the first
+capture out of it. The capture register holds during the reset, so the word
+that crosses does not change at the edge at which the flag falls.
+``stage_sync`` passes both through a three-flop ``sync_cell`` and converts
+Gray to binary into a register. Each region registers the position and valid
+flag again near its columns, and each column compares the position with its
+head shot's window into the ``col_valid`` and ``col_blank`` registers. From
+the capturing clk_stage edge that is seven clk_core edges: first sampling
+edge, one edge of metastability allowance, two more synchroniser stages,
+Gray to binary, region register, and the compare into the port register.
 
 The region register stops while its region is gated. A region gates only
 when it holds no shot, so the register is always refreshed before a head

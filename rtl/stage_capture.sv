@@ -9,9 +9,12 @@ module stage_capture (
 
   logic captured;
 
-  // The capture register has no reset, so a stage reset never shows the core a false position.
+  // The capture register holds during a stage reset, so the word does not change at the edge at
+  // which valid falls. The stage controller leaves the same reset and may jump by many counts then.
   always_ff @(posedge clk_stage) begin
-    position_gray <= stage_pos_gray;
+    if (!reset) begin
+      position_gray <= stage_pos_gray;
+    end
   end
 
   // Valid rises one edge after the first capture out of reset, so the Gray word is settled before valid crosses.

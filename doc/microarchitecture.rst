@@ -107,10 +107,16 @@ Control raises ``table_request`` with ``table_write``, ``table_copy``,
 ``table_index`` and ``table_wdata`` and holds them until the front end
 answers with a one-cycle ``table_done``. It lowers the request in the
 next cycle and leaves at least one idle cycle before the next one. The
-front end stalls the lanes for the access in a cycle with no lane read
-outstanding. A write stores ``{41'b0, table_wdata[22:0]}`` in all four
-copies in the same cycle. A read returns bits 31:0 of the named copy's
-word in ``table_rdata`` in the ``table_done`` cycle.
+front end stalls the lanes for the access cycle. A write stores
+``{41'b0, table_wdata[22:0]}`` in all four copies in the same cycle. A read
+returns bits 31:0 of the named copy's word in ``table_rdata`` in the
+``table_done`` cycle.
+
+A lane reads its copy for a CP record in the record's first cycle in the
+input register, or in the next cycle when the access holds the port, and
+keeps the entry in a register until the record is expanded. A write
+requested after the cycle in which a record was taken therefore does not
+change that record, however long the stall holds it.
 
 Configuration
 ~~~~~~~~~~~~~
@@ -193,16 +199,17 @@ position and ``block_idle`` are read as they stand.
 Stage position
 --------------
 
-``stage_capture`` registers ``stage_pos_gray`` on every clk_stage edge with no
-reset, and raises its valid flag one edge after the first capture out of
-stage reset. ``stage_sync`` passes both through a three-flop ``sync_cell``
-and converts Gray to binary into a register. Each region registers the
-position and valid flag again near its columns, and each column compares
-the position with its head shot's window into the ``col_valid`` and
-``col_blank`` registers. From the capturing clk_stage edge that is seven
-clk_core edges: first sampling edge, one edge of metastability allowance,
-two more synchroniser stages, Gray to binary, region register, and the
-compare into the port register.
+``stage_capture`` registers ``stage_pos_gray`` on every clk_stage edge
+outside stage reset and raises its valid flag one edge after the first
+capture out of it. The capture register holds during the reset, so the word
+that crosses does not change at the edge at which the flag falls.
+``stage_sync`` passes both through a three-flop ``sync_cell`` and converts
+Gray to binary into a register. Each region registers the position and valid
+flag again near its columns, and each column compares the position with its
+head shot's window into the ``col_valid`` and ``col_blank`` registers. From
+the capturing clk_stage edge that is seven clk_core edges: first sampling
+edge, one edge of metastability allowance, two more synchroniser stages,
+Gray to binary, region register, and the compare into the port register.
 
 The region register stops while its region is gated. A region gates only
 when it holds no shot, so the register is always refreshed before a head

@@ -308,8 +308,20 @@ most 8 clk_core edges pass (7 in normal operation). A checker should
 therefore accept a transfer or a miss when the rule holds for the position
 of the current or of the previous clk_stage cycle.
 
-A head that has been found past its window is logged even if the position
-later comes back into the window.
+The head and the next shot behind it are judged in every cycle. A shot
+that has been found past its window in either place is logged even if the
+position later comes back into the window.
+
+A shot further back in the queue, for example behind a late head that a
+full log holds, is judged as it moves up behind the head. For that
+judgement d counts on past 2^19 as the stage moves forward, instead of
+wrapping around to read as before the window, so a shot that the stage
+has carried 2^19 counts or more beyond y - ``WINDOW_BEFORE`` is found past.
+This holds while the head's d stays below 2^20, provided that since some
+cycle in which the head or the next shot had d below 2^19 the column has
+held a shot and the position has been valid in every cycle. It relies on
+each column's shots coming in the order in which the stage reaches their
+windows, each window starting less than 2^19 counts after the one before.
 
 Misses and the rewrite log
 --------------------------
@@ -329,7 +341,9 @@ register are full, late heads stay in their queues, the queues fill, and
 the block stops taking words at ``shot_in``.
 
 Each log entry holds the column record, the column number, and the
-column's position p(c) in the cycle in which the head was found late.
+column's position p(c) in the cycle in which the shot was found past. For
+a shot found past as it moved up, after the stage carried it 2^19 counts
+or more beyond its window start, that position reads as before the window.
 
 Throughput and back-pressure
 ----------------------------

@@ -208,6 +208,29 @@ The region register stops while its region is gated. A region gates only
 when it holds no shot, so the register is always refreshed before a head
 shot can reach the compare.
 
+The deadline unit compares both head slots with the position in every
+cycle. A shot found past its window in either slot gets a mark, kept per
+slot together with the column position of that cycle for its log entry,
+so the mark moves with the shot when the head pointer moves. A marked
+shot is never offered, and once it is the head it moves to the
+pending-miss register. Shots in staging, the fetch register and the queue
+memory are not compared, so we keep one more flag per slot that says the
+stage has carried its shot half a revolution past the window start, where
+d reads as before the window again. A slot sets it when its own shot
+steps from past to before. In the cycle after ``column_queue`` fills a
+slot (``fill_valid``), the new shot takes the flag from the other slot,
+which holds the shot ahead of it in queue order: the head, or the head
+that has just left. Because each window starts less than half a
+revolution after the one before, the new shot is that far past exactly
+when the shot ahead is and the new one reads as before its window. The
+flags are cleared while the position is not valid and while the column
+is empty, since its region clock may then stop. For example, with
+``WINDOW_BEFORE`` + ``WINDOW_AFTER`` = 512, a late head held by a full
+log for 2^19 - 512 stage counts (4.2 ms at one count per clk_stage
+cycle) passes its flag down the queue, and every shot behind it that the
+stage has carried that far is logged as it moves up. The marks, the
+flags and the second position add 30 flops per column.
+
 AHB bridge
 ----------
 

@@ -78,6 +78,7 @@ module column
   localparam int TAG_BITS = 41 + WRITE_TIME_BITS;
 
   column_record_t fill_record;
+  logic fill_valid;
   logic [TAG_BITS-1:0] fill_tag;
   logic [1:0] head_count;
   logic head_first;
@@ -94,6 +95,7 @@ module column
     .staging_full(staging_full),
     .staging_pop(staging_pop),
     .fill_record(fill_record),
+    .fill_valid(fill_valid),
     .fill_tag(fill_tag),
     .head_count(head_count),
     .head_first(head_first),
@@ -122,6 +124,8 @@ module column
     .offset(col_offset),
     .fill_record(fill_record),
     .fill_tag(fill_tag),
+    .column_empty(empty),
+    .fill_valid(fill_valid),
     .head_count(head_count),
     .head_first(head_first),
     .slot_record(slot_record),

@@ -17,6 +17,7 @@ module column_queue
   output logic staging_pop,
 
   output column_record_t fill_record,
+  output logic fill_valid,
   input  logic [TAG_BITS-1:0] fill_tag,
 
   output logic [1:0] head_count,
@@ -137,6 +138,8 @@ module column_queue
       fill_record <= staging[staging_read];
     end
   end
+
+  assign fill_valid = fetch_valid;
 
   // Head buffer: two slots and a pointer to the first, so a pop only moves the pointer. A fill
   // always finds the head with at most one shot, so it lands in the slot after the first.

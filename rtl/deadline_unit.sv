@@ -2,7 +2,9 @@
 // lo = y - WINDOW_BEFORE - COL_OFFSET and hi = lo + WINDOW_BEFORE + WINDOW_AFTER, so each cycle
 // only compares the registered position with them. Both head entries are judged every cycle and
 // col_ready only picks between them at the port registers, so the next head follows a transfer
-// without a gap. A late head is flagged first and moves to the pending-miss register a cycle later.
+// without a gap. A shot found past its window in either entry keeps a mark until it leaves, and one
+// that the stage carried half a revolution past its window while it waited in the queue is marked as
+// it enters, from the state of the shot ahead of it. A marked head moves to the pending-miss register.
 module deadline_unit
   import herkimer_pkg::*;
 #(
@@ -23,6 +25,8 @@ module deadline_unit
   input  column_record_t fill_record,
   output logic [TAG_BITS-1:0] fill_tag,
 
+  input  logic column_empty,
+  input  logic fill_valid,
   input  logic [1:0] head_count,
   input  logic head_first,
   input  column_record_t [HEAD_DEPTH-1:0] slot_record,
@@ -107,12 +111,88 @@ module deadline_unit
     assign ahead[slot] = position[19] ^ tag[slot].low[19] ^ !low_half[slot];
   end
 
+  // Slot that a fill lands in, and the slot filled at the last edge
+  logic fill_slot;
+  logic [HEAD_DEPTH-1:0] fresh;
+
+  assign fill_slot = head_first ^ head_count[0];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      fresh <= '0;
+    end else begin
+      fresh[0] <= fill_valid && !fill_slot;
+      fresh[1] <= fill_valid && fill_slot;
+    end
+  end
+
+  // Past marks, one per slot, so that a mark moves with its shot when the head pointer does
+  logic [HEAD_DEPTH-1:0] past;
+  logic [HEAD_DEPTH-1:0] tracked;
+  logic [HEAD_DEPTH-1:0] was_past;
+  logic [HEAD_DEPTH-1:0] far_past;
+  logic [HEAD_DEPTH-1:0] still_far;
+  logic [HEAD_DEPTH-1:0] found_far;
+  logic [HEAD_DEPTH-1:0] mark;
+  logic [HEAD_DEPTH-1:0] mark_next;
+  logic [HEAD_DEPTH-1:0][19:0] mark_position;
+  logic [19:0] column_position;
+
+  assign column_position = position + offset;
+
+  // far_past: the stage has carried the shot half a revolution past its window start, where d reads
+  // as before the window again. A slot sees its own step from past to before, and a freshly filled
+  // slot takes the state of the other slot, which holds the shot ahead in queue order (the head, or
+  // the head that has just left). That relies on windows coming in order, each starting less than
+  // half a revolution after the one before.
+  for (genvar slot = 0; slot < HEAD_DEPTH; slot++) begin : g_mark
+    assign past[slot] = !in_window[slot] && !ahead[slot];
+    assign still_far[slot] = ahead[slot] && (was_past[slot] || far_past[slot]);
+    assign found_far[slot] = fresh[slot] ? ahead[slot] && still_far[1 - slot] : still_far[slot];
+
+    // Cleared while the column is empty, because its region clock may then stop and the position jump
+    always_ff @(posedge clk) begin
+      if (reset || column_empty) begin
+        tracked[slot] <= 1'b0;
+      end else if (fill_valid && fill_slot == 1'(slot)) begin
+        tracked[slot] <= 1'b1;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        was_past[slot] <= 1'b0;
+        far_past[slot] <= 1'b0;
+      end else begin
+        was_past[slot] <= tracked[slot] && position_valid && past[slot];
+        far_past[slot] <= tracked[slot] && position_valid && found_far[slot];
+      end
+    end
+
+    assign mark_next[slot] = !(fill_valid && fill_slot == 1'(slot))
+                             && (mark[slot] || (position_valid && (past[slot] || found_far[slot])));
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        mark[slot] <= 1'b0;
+      end else begin
+        mark[slot] <= mark_next[slot];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!mark[slot]) begin
+        mark_position[slot] <= column_position;
+      end
+    end
+  end
+
   // Head and next shot, in queue order
   logic [HEAD_DEPTH-1:0] head_valid;
   column_record_t [HEAD_DEPTH-1:0] head_record;
   logic [HEAD_DEPTH-1:0][WRITE_TIME_BITS-1:0] head_time;
   logic [HEAD_DEPTH-1:0] head_inside;
-  logic head_past;
+  logic [HEAD_DEPTH-1:0] head_marked;
 
   assign head_valid[0] = head_count != 2'd0;
   assign head_valid[1] = head_count[1];
@@ -121,31 +201,24 @@ module deadline_unit
     assign head_record[rank] = slot_record[head_first ^ 1'(rank)];
     assign head_time[rank] = tag[head_first ^ 1'(rank)].write_time;
     assign head_inside[rank] = in_window[head_first ^ 1'(rank)];
+    assign head_marked[rank] = mark[head_first ^ 1'(rank)];
   end
 
-  assign head_past = !head_inside[0] && !ahead[head_first];
-
-  // Late flag and the position it was found at
+  // Late flag: the mark of the slot that is the head after the edge, in a register of its own so
+  // that the late move, which steers the port registers' inputs, still comes straight from flops.
   logic late;
-  logic [19:0] column_position;
-  logic [19:0] late_position;
-
-  assign column_position = position + offset;
-  assign late_move = late && position_valid && !miss_valid;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       late <= 1'b0;
+    end else if (pop) begin
+      late <= head_valid[1] && mark_next[!head_first];
     end else begin
-      late <= !pop && head_valid[0] && (late || (position_valid && head_past));
+      late <= head_valid[0] && mark_next[head_first];
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!late) begin
-      late_position <= column_position;
-    end
-  end
+  assign late_move = late && position_valid && !miss_valid;
 
   // Port registers
   // Every value that the port registers load is formed from registers and the position compare
@@ -160,7 +233,7 @@ module deadline_unit
   assign pop = transfer || late_move;
 
   assign offer_first = head_valid[0] && position_valid && head_inside[0] && !late;
-  assign offer_second = head_valid[1] && position_valid && head_inside[1];
+  assign offer_second = head_valid[1] && position_valid && head_inside[1] && !head_marked[1];
 
   // The late move comes from registers, so it is resolved ahead of ready.
   assign hold_valid = late_move ? offer_second : offer_first;
@@ -220,7 +293,7 @@ module deadline_unit
   always_ff @(posedge clk) begin
     if (late_move) begin
       miss_record <= head_record[0];
-      miss_position <= late_position;
+      miss_position <= mark_position[head_first];
     end
   end
 

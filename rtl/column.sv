@@ -100,6 +100,7 @@ module column
     .slot_record(slot_record),
     .slot_tag(slot_tag),
     .pop(pop),
+    .head_offered(col_valid),
     .level(queue_level),
     .empty(queue_empty)
   );

@@ -1,8 +1,10 @@
-// Column queue: a four-entry staging FIFO, the queue memory and a two-entry head buffer. Every
-// shot reaches the head through the fetch register, from memory read data or, while the memory
-// holds nothing, straight from staging. Reads that refill the head win the single SRAM port over
-// writes, and a read or bypass starts only when the head has room for it, counting shots in flight.
-// A tag that the deadline unit computes from the fetch register is kept beside each head shot.
+// Column queue: a four-entry staging FIFO, the queue memory, the fetch register and a two-entry
+// head buffer. Staged shots win the single SRAM port, so that staging returns the crossbar credits
+// in time, and a read goes first only when the head is due a refill (its last shot is on offer and
+// nothing is on its way), when staging is empty or when the memory is full. While the memory holds
+// nothing, staged shots go straight to the fetch register, which keeps its shot while the head is
+// full, so up to three shots wait at the head. A tag that the deadline unit computes from the fetch
+// register is kept beside each head shot.
 module column_queue
   import herkimer_pkg::*;
 #(
@@ -24,6 +26,7 @@ module column_queue
   output column_record_t [HEAD_DEPTH-1:0] slot_record,
   output logic [HEAD_DEPTH-1:0][TAG_BITS-1:0] slot_tag,
   input  logic pop,
+  input  logic head_offered,
 
   output logic [LEVEL_BITS-1:0] level,
   output logic empty
@@ -68,19 +71,32 @@ module column_queue
   logic [7:0] memory_read;
   logic [8:0] memory_count;
   logic memory_empty;
+  logic memory_last;
   logic memory_full;
   logic read_data_valid;
   logic fetch_valid;
+  logic fetch_hold;
+  logic fetch_move;
   logic head_room;
+  logic refill_due;
   logic read_issue;
   logic write_issue;
   logic bypass;
 
-  assign head_room = 3'(head_count) + 3'(read_data_valid) + 3'(fetch_valid) < 3'(HEAD_DEPTH);
+  assign fetch_hold = fetch_valid && head_count == 2'(HEAD_DEPTH);
+  assign fetch_move = fetch_valid && head_count != 2'(HEAD_DEPTH);
+  assign head_room = 3'(head_count) + 3'(read_data_valid) + 3'(fetch_valid) < 3'(HEAD_DEPTH + 1);
 
-  assign read_issue = !memory_empty && head_room;
+  // A refill is due when the last head shot is on offer, so that the next one follows within four
+  // cycles. head_offered is the port's valid register and never ready, which arrives late.
+  assign refill_due = !read_data_valid && !fetch_valid && (head_count == 2'd0 || (head_count == 2'd1 && head_offered));
+
+  assign read_issue = !memory_empty && head_room && (!staging_nonempty || memory_full || refill_due);
   assign bypass = staging_nonempty && memory_empty && !read_data_valid && head_room;
-  assign write_issue = staging_nonempty && !read_issue && !bypass && !memory_full;
+
+  // The memory takes its last word only while the head has room. Memory and head then hold at
+  // most QUEUE_WORDS + HEAD_DEPTH shots, which keeps the column's capacity at 263 shots.
+  assign write_issue = staging_nonempty && !read_issue && !bypass && !memory_full && !(memory_last && !head_room);
   assign staging_pop = write_issue || bypass;
 
   // The port never reads and writes in one cycle, so the empty and full flags follow from the
@@ -91,6 +107,7 @@ module column_queue
       memory_read <= '0;
       memory_count <= '0;
       memory_empty <= 1'b1;
+      memory_last <= 1'b0;
       memory_full <= 1'b0;
       read_data_valid <= 1'b0;
     end else begin
@@ -98,11 +115,13 @@ module column_queue
         memory_write <= memory_write + 1'b1;
         memory_count <= memory_count + 1'b1;
         memory_empty <= 1'b0;
+        memory_last <= memory_count == 9'(QUEUE_WORDS - 2);
         memory_full <= memory_count == 9'(QUEUE_WORDS - 1);
       end else if (read_issue) begin
         memory_read <= memory_read + 1'b1;
         memory_count <= memory_count - 1'b1;
         memory_empty <= memory_count == 9'd1;
+        memory_last <= memory_full;
         memory_full <= 1'b0;
       end
       read_data_valid <= read_issue;
@@ -126,14 +145,14 @@ module column_queue
     if (reset) begin
       fetch_valid <= 1'b0;
     end else begin
-      fetch_valid <= read_data_valid || bypass;
+      fetch_valid <= fetch_hold || read_data_valid || bypass;
     end
   end
 
   always_ff @(posedge clk) begin
     if (read_data_valid) begin
       fill_record <= column_record_t'(read_data);
-    end else begin
+    end else if (!fetch_hold) begin
       fill_record <= staging[staging_read];
     end
   end
@@ -145,7 +164,7 @@ module column_queue
   assign fill_slot = head_first ^ head_count[0];
 
   always_ff @(posedge clk) begin
-    if (fetch_valid) begin
+    if (fetch_move) begin
       slot_record[fill_slot] <= fill_record;
       slot_tag[fill_slot] <= fill_tag;
     end
@@ -156,7 +175,7 @@ module column_queue
       head_count <= '0;
       head_first <= 1'b0;
     end else begin
-      head_count <= head_count + 2'(fetch_valid) - 2'(pop);
+      head_count <= head_count + 2'(fetch_move) - 2'(pop);
       head_first <= head_first ^ pop;
     end
   end

@@ -10,6 +10,7 @@ module queue_idle_push
   input  column_record_t [1:0] push_record,
   input  logic [TAG_BITS-1:0] fill_tag,
   input  logic pop,
+  input  logic head_offered,
   output logic overflow,
   output logic differ
 );
@@ -25,7 +26,8 @@ module queue_idle_push
   logic [1:0] empty;
 
   // fill_tag is shared, because the deadline unit forms it from fill_record and the head buffer
-  // stores both only with fetch_valid; equal slot records then show equal fill records there.
+  // stores both only when the fetch register moves its shot in; equal slot records then show equal
+  // fill records there.
   for (genvar copy = 0; copy < 2; copy++) begin : g_copy
     column_record_t record;
 
@@ -45,6 +47,7 @@ module queue_idle_push
       .slot_record(slot_record[copy]),
       .slot_tag(slot_tag[copy]),
       .pop(pop),
+      .head_offered(head_offered),
       .level(level[copy]),
       .empty(empty[copy])
     );

@@ -6,6 +6,7 @@ module queue_idle_push_top (
   input [127:0] push_record,
   input [49:0] fill_tag,
   input pop,
+  input head_offered,
   input [63:0] read_data,
   output differ
 );
@@ -26,6 +27,7 @@ module queue_idle_push_top (
     .push_record(push_record),
     .fill_tag(fill_tag),
     .pop(pop),
+    .head_offered(head_offered),
     .overflow(overflow),
     .differ(queue_differ),
     .\g_copy[0].u_queue.u_ram.enable (enable[0]),

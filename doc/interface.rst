@@ -352,7 +352,7 @@ is built to sustain one shot per column in four cycles, which matches four
 records per cycle over 16 columns.
 
 A column holds up to 263 shots after the crossbar: one held for merging,
-four staged, 256 in its queue memory and two at the head. When a column is
+four staged, and 258 in its queue memory and at its head. When a column is
 full, words for it wait in the pipeline and ``shot_in_ready`` falls.
 
 Registers

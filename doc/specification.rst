@@ -71,7 +71,7 @@ Stage Unit                Cycles What happens
                                  the queued write time of every column
 5     crossbar            2      central register, then one bus along each SRAM row
 6     shot_merge (x16)    1      merge the column's next shot into its held VSB shot
-7     column_queue (x16)  2+     staging FIFO, queue SRAM, two-entry head buffer
+7     column_queue (x16)  2+     staging FIFO, queue SRAM, fetch register, two-entry head
 8     deadline_unit (x16) 1      window compare with the stage position, issue, blank or log
 ===== =================== ====== ==============================================================
 
@@ -97,8 +97,26 @@ are in the Herkimer-SM interface, sections Merging and Order.
 
 The queue SRAM (``fakeram_256x64``) has one port. At the sustained rate a
 column needs 0.25 writes and 0.25 reads per cycle, so the port is half
-used. Reads that refill the head buffer win over writes, and a staged shot
-goes straight to the head buffer while the SRAM is empty.
+used. A run of words for one column needs a write in nearly every cycle,
+though, because its crossbar credits come back only as staging drains (the
+Herkimer-SM integration notes, section Shot stream). Staged shots
+therefore win the port, and a read goes first only when the head is due a
+refill, when staging is empty or when the SRAM is full. The head is due a
+refill when no shot is on its way from the SRAM and the head is empty or
+its only shot is on offer (``col_valid`` is 1). The fetch register between
+the SRAM and the head keeps its shot while both head slots are full, so
+three shots can wait at the head, and while the SRAM is empty staged shots
+go straight to the fetch register. The SRAM takes its last word only while
+the head has room, which keeps a column's capacity at 263 shots.
+
+A read reaches ``col_valid`` four cycles later (SRAM, fetch register, head
+slot, port register), and a refill is issued at the latest in the cycle in
+which the last head shot leaves. A shot from the SRAM that is inside its
+window thus shows at ``col_valid`` at most four cycles after the shot
+before it leaves. While its SRAM holds shots and ``col_ready`` is 1, a
+column drains at least one shot in every four cycles (k shots in any 4k
+cycles), whatever the input. With nothing else competing for the port it
+settles to three shots in five cycles (1, 1, 0, 1, 0).
 
 Dispatcher loop
 ~~~~~~~~~~~~~~~

@@ -290,14 +290,30 @@ module herkimer_tb;
   int stage_previous;
   int stage_earlier;
   longint stage_capture_cycle;
+
+  // Positions captured while rst_stage_n is high, the only ones that the core may act on, with the
+  // clk_core cycle of each capture
+  typedef struct {
+    int position;
+    longint cycle;
+  } stage_sample_t;
+
+  int stage_valid_current;
+  int stage_valid_previous;
   bit stage_seen [int];
+  stage_sample_t stage_history[$];
 
   always @(posedge clk_stage) begin
     stage_earlier = stage_previous;
     stage_previous = stage_current;
     stage_current = int'(from_gray(stage_pos_gray));
-    stage_seen[stage_current] = 1'b1;
     stage_capture_cycle = core_cycle;
+    if (rst_stage_n) begin
+      stage_valid_previous = stage_valid_current;
+      stage_valid_current = stage_current;
+      stage_seen[stage_current] = 1'b1;
+      stage_history.push_back('{stage_current, core_cycle});
+    end
 
     #(STAGE_DRIVE_NS);
     case (stage_mode)
@@ -348,17 +364,19 @@ module herkimer_tb;
                       board.settings.window_after);
   endfunction
 
-  // A transfer is judged against the position of the current or the previous clk_stage cycle
+  // A transfer is judged against the position of the current or the previous clk_stage cycle. A
+  // position captured during rst_stage_n is never valid, so from the fall of the reset until a new
+  // position has crossed, only the last two captured before it count.
   function automatic void check_window(int c, column_record_t record);
-    head_state_e now = column_head_state(c, record, stage_current);
-    head_state_e earlier = column_head_state(c, record, stage_previous);
+    head_state_e now = column_head_state(c, record, stage_valid_current);
+    head_state_e earlier = column_head_state(c, record, stage_valid_previous);
     if (position_surely_invalid()) begin
       fail($sformatf("column %0d transferred while the stage position was not valid", c));
     end
     if (now != HEAD_INSIDE && earlier != HEAD_INSIDE) begin
       fail($sformatf("column %0d transferred %s outside its window (p(c) %0d and %0d, %s and %s)", c,
-                     record_text(record), board.settings.column_position(stage_current, c),
-                     board.settings.column_position(stage_previous, c), now.name(), earlier.name()));
+                     record_text(record), board.settings.column_position(stage_valid_current, c),
+                     board.settings.column_position(stage_valid_previous, c), now.name(), earlier.name()));
     end
   endfunction
 
@@ -701,6 +719,8 @@ module herkimer_tb;
     stage_current = stage_position;
     stage_previous = stage_position;
     stage_earlier = stage_position;
+    stage_valid_current = stage_position;
+    stage_valid_previous = stage_position;
     set_sinks(SINK_ALWAYS);
     stream_gap_percent = 0;
     stream_paused = 1'b0;

@@ -510,7 +510,18 @@
     end
   endtask
 
-  // Rewrite log
+  // Rewrite log. A shot that waited behind a late head may reach the head only after the position
+  // has run so far past its window that d wraps to before it, so its entry is also accepted when
+  // the stage showed a position past the window at some capture after the shot was taken.
+  function automatic bit window_passed(int c, column_record_t record, longint taken_cycle);
+    for (int index = stage_history.size() - 1; index >= 0 && stage_history[index].cycle >= taken_cycle; index--) begin
+      if (column_head_state(c, record, stage_history[index].position) == HEAD_PAST) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
   function automatic void check_log_entry(logic [31:0] low, logic [31:0] high, logic [31:0] info);
     column_record_t record = {high, low};
     int c = int'(info[28:24]);
@@ -522,7 +533,8 @@
     if (!board.match_log(c, record)) begin
       fail(board.error);
     end
-    if (head_state(position, record.y, board.settings.window_before, board.settings.window_after) != HEAD_PAST) begin
+    if (head_state(position, record.y, board.settings.window_before, board.settings.window_after) != HEAD_PAST
+        && !window_passed(c, record, board.shots[board.last_first_shot].accept_cycle)) begin
       fail($sformatf("column %0d logged %s at p(c) %0d, which is not past its window", c, record_text(record), position));
     end
     if (!stage_seen.exists((position - board.settings.col_offset[c]) & POSITION_MASK)) begin

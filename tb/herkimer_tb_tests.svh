@@ -511,7 +511,69 @@
     wait_core(100);
     check_queue_registers();
     set_sinks(SINK_ALWAYS);
+    settle();
+
+    table_write_in_stall();
     finish_test();
+  endtask
+
+  // Column 0 fills and holds words in the pipeline and at shot_in, and character 60 gets a new adder
+  // 300 cycles into the stall. A CP shot of a word taken before the write keeps the old adder and one
+  // taken after the response gets the new. The first pass, 11 to 99, checks the records at the ports
+  // with every other column ready. The second, back to 11, holds every column and first checks the
+  // write times in QUEUED_TIME.
+  task automatic table_write_in_stall();
+    localparam int CHARACTER = 60;
+    int width = random_range(40, 140);
+    int height = random_range(10, 120);
+    int low_cycles;
+    int adders[2] = '{11, 99};
+    logic [63:0] slots[LANES];
+
+    stage_mode = STAGE_HOLD;
+    write_ok(char_table_address(random_range(0, 3), CHARACTER), {9'(random_next()), char_entry(width, height, 11)});
+    #2;
+    for (int pass = 0; pass < 2; pass++) begin
+      set_sinks(pass == 0 ? SINK_ALWAYS : SINK_NEVER);
+      sink_mode[0] = SINK_NEVER;
+      for (int index = 0; index < 300; index++) begin
+        slots[0] = source.ordinary_shot(0);
+        for (int slot = 1; slot < LANES; slot++) begin
+          int c = 1 + (3 * index + slot - 1) % (COLUMNS - 1);
+          slots[slot] = cp_input(c, random_range(source.ordinary_low(c), source.ordinary_high(c) - width), source.column_y(c),
+                                 CHARACTER, random_range(1, 120));
+        end
+        send_word(make_word(slots[0], slots[1], slots[2], slots[3]));
+      end
+
+      low_cycles = 0;
+      for (int cycle = 0; low_cycles < 20; cycle++) begin
+        @(posedge clk_core);
+        low_cycles = shot_in_ready ? 0 : low_cycles + 1;
+        if (cycle > 2000) begin
+          fail("shot_in_ready did not fall with column 0 full");
+        end
+      end
+      wait_core(280);
+      write_ok(char_table_address(random_range(0, 3), CHARACTER),
+               {9'(random_next()), char_entry(width, height, adders[1 - pass])});
+      wait_core(100);
+      sink_mode[0] = SINK_ALWAYS;
+      wait_stream_empty();
+
+      if (pass == 1) begin
+        for (int cycle = 0; board.expected_shot_count(0) != 0; cycle++) begin
+          if (cycle > 2000) begin
+            fail("column 0 did not drain");
+          end
+          @(posedge clk_core);
+        end
+        wait_core(20);
+        check_queue_registers();
+        set_sinks(SINK_ALWAYS);
+      end
+      settle();
+    end
   endtask
 
   // Stitch lines and dispatch
@@ -842,7 +904,77 @@
         set_sinks(SINK_ALWAYS);
       end
     join
+    settle();
+
+    window_closed_behind_late_head();
     finish_test(1'b1);
+  endtask
+
+  // Column 9 holds a late head (A) behind a full log and a full pending-miss register, with a shot
+  // (B) behind it that is inside its window. The stage then runs 1,200 counts on, 1,150 past the end
+  // of B's window, where d of B wraps to before the window because W is 2^19 - 1001. Once the log is
+  // read out, B must be logged like the rest.
+  task automatic window_closed_behind_late_head();
+    localparam int FILLER = 6;
+    localparam int HOLDER = 9;
+    int window = POSITION_HALF - 1001;
+    int position;
+    int logged_filler;
+    int logged_holder;
+    logic [31:0] level;
+    logic [31:0] missed;
+    logic [63:0] records[$];
+
+    stage_mode = STAGE_HOLD;
+    set_sinks(SINK_ALWAYS);
+    write_ok(REG_WINDOW_BEFORE, 0);
+    write_ok(REG_WINDOW_AFTER, window);
+    write_ok(REG_MERGE_TIMEOUT, 0);
+    write_ok(REG_COUNT_MISSED, 0);
+    wait_stage_edges(2);
+    position = stage_position;
+    logged_filler = board.logged_by_column[FILLER];
+    logged_holder = board.logged_by_column[HOLDER];
+
+    // 32 late shots fill the log and the 33rd takes column 6's pending-miss register
+    for (int index = 0; index <= LOG_DEPTH; index++) begin
+      records.push_back(vsb_input(FILLER, 300 + 20 * index, (position - window - 10) & POSITION_MASK, 10, 10, 30));
+    end
+    send_slots(records);
+    wait_stream_empty();
+    wait_core(150);
+    read_expect(REG_LOG_COUNT, LOG_DEPTH, "LOG_COUNT with the log filled");
+
+    // M takes column 9's pending-miss register, A stays at the head, B waits behind it
+    send_word(make_word(vsb_input(HOLDER, 1000, (position - window - 10) & POSITION_MASK, 20, 20, 40),
+                        vsb_input(HOLDER, 1100, (position - window - 8) & POSITION_MASK, 20, 20, 41),
+                        vsb_input(HOLDER, 1200, (position - window + 50) & POSITION_MASK, 20, 20, 42),
+                        empty_input()));
+    wait_stream_empty();
+    wait_core(100);
+    read_expect(REG_COUNT_MISSED, LOG_DEPTH + 2, "COUNT_MISSED with a late head held");
+    read_expect(16'(REG_QUEUE_LEVEL + 4 * HOLDER), 2, "QUEUE_LEVEL[9] with a late head held");
+
+    stage_mode = STAGE_FORWARD;
+    wait (stage_current == ((position + 1200) & POSITION_MASK));
+    stage_mode = STAGE_HOLD;
+
+    drain_log();
+    wait_core(100);
+    drain_log();
+    read_ok(16'(REG_QUEUE_LEVEL + 4 * HOLDER), level);
+    read_ok(REG_COUNT_MISSED, missed);
+    logged_filler = board.logged_by_column[FILLER] - logged_filler;
+    logged_holder = board.logged_by_column[HOLDER] - logged_holder;
+    if (logged_holder != 3 || logged_filler != LOG_DEPTH + 1 || level != 0 || missed != LOG_DEPTH + 4) begin
+      fail({$sformatf("column 9 logged %0d of 3 shots and column 6 %0d of 33, ", logged_holder, logged_filler),
+            $sformatf("QUEUE_LEVEL[9] reads %0d and COUNT_MISSED %0d (expected 3, 33, 0 and 36), ", level, missed),
+            $sformatf("column 9 still holds %s", board.next_expected(HOLDER))});
+    end
+
+    write_ok(REG_WINDOW_BEFORE, WINDOW_RESET);
+    write_ok(REG_WINDOW_AFTER, WINDOW_RESET);
+    write_ok(REG_MERGE_TIMEOUT, MERGE_TIMEOUT_RESET);
   endtask
 
   // Back-pressure, collisions and a full column. The cost of a word is judged from the steady spacing of
@@ -1051,7 +1183,134 @@
     read_expect(16'(REG_QUEUE_LEVEL + 4 * 3), QUEUE_LEVEL_FULL, "QUEUE_LEVEL[3]");
     sink_mode[3] = SINK_ALWAYS;
     wait_stream_empty();
+    settle();
+
+    contract_rate_streams();
     finish_test();
+  endtask
+
+  // A stream that keeps the contract, sent back to back: shot_in_ready must stay 1 in every cycle
+  // and every word must be taken in its own cycle
+  task automatic full_rate_stream(string name, logic [255:0] words[$]);
+    longint first_words = words_accepted;
+    longint first_cycle;
+    int count = words.size();
+    wait_core(8);
+    foreach (words[index]) begin
+      send_word(words[index]);
+    end
+    while (words_accepted < first_words + count) begin
+      @(negedge clk_core);
+      if (shot_in_valid && !shot_in_ready) begin
+        fail($sformatf("%s: shot_in_ready is 0 with %0d of %0d words taken", name, words_accepted - first_words, count));
+      end
+      if (words_accepted == first_words + 1) begin
+        first_cycle = last_accept_cycle;
+      end
+    end
+    if (last_accept_cycle - first_cycle != count - 1) begin
+      fail($sformatf("%s: %0d words taken in %0d cycles", name, count, last_accept_cycle - first_cycle + 1));
+    end
+    note($sformatf("%s: %0d words taken in %0d cycles", name, count, last_accept_cycle - first_cycle + 1));
+    settle();
+  endtask
+
+  // Group g (columns 4g to 4g+3) is named in words 11111011111011110 of each 68-word period from word
+  // 17g, and the two words between its runs name group g+2. Every column has 16 records in 68 words.
+  function automatic void group_turns(int periods, ref logic [255:0] words[$]);
+    bit named[17] = '{1, 1, 1, 1, 1, 0, 1, 1, 1, 1, 1, 0, 1, 1, 1, 1, 0};
+    for (int index = 0; index < 68 * periods; index++) begin
+      int group = (index / 17) % 4;
+      int step = index % 17;
+      logic [63:0] slots[LANES];
+      for (int slot = 0; slot < LANES; slot++) begin
+        int c = 4 * ((named[step] ? group : group + 2) % 4) + (slot + index) % 4;
+        slots[slot] = (step == 16) ? empty_input() : source.ordinary_shot(c);
+      end
+      words.push_back(make_word(slots[0], slots[1], slots[2], slots[3]));
+    end
+  endfunction
+
+  // Random words within the contract: four different columns or fewer, no overlap shot, at most 16
+  // records for a column in any 64 words and no column in more than five words in a row
+  function automatic void random_contract_words(int count, ref logic [255:0] words[$]);
+    logic [COLUMNS-1:0] named[$];
+    logic [COLUMNS-1:0] chosen;
+    int run [COLUMNS];
+    int candidates[$];
+    int recent;
+    int pick;
+    logic [63:0] slots[LANES];
+    for (int c = 0; c < COLUMNS; c++) begin
+      run[c] = 0;
+    end
+    for (int index = 0; index < count; index++) begin
+      candidates.delete();
+      chosen = '0;
+      for (int c = 0; c < COLUMNS; c++) begin
+        recent = 0;
+        for (int back = 1; back < 64 && back <= named.size(); back++) begin
+          recent += named[named.size() - back][c];
+        end
+        if (recent < 16 && run[c] < 5) begin
+          candidates.push_back(c);
+        end
+      end
+      for (int slot = 0; slot < LANES; slot++) begin
+        slots[slot] = empty_input();
+        if (candidates.size() > 0 && random_chance(97)) begin
+          pick = random_range(0, candidates.size() - 1);
+          chosen[candidates[pick]] = 1'b1;
+          slots[slot] = source.ordinary_shot(candidates[pick]);
+          candidates.delete(pick);
+        end
+      end
+      for (int c = 0; c < COLUMNS; c++) begin
+        run[c] = chosen[c] ? run[c] + 1 : 0;
+      end
+      named.push_back(chosen);
+      words.push_back(make_word(slots[0], slots[1], slots[2], slots[3]));
+    end
+  endfunction
+
+  task automatic contract_rate_streams();
+    logic [255:0] words[$];
+    bit named[17] = '{1, 1, 1, 1, 1, 0, 1, 1, 1, 1, 1, 0, 1, 1, 1, 1, 1};
+
+    stage_mode = STAGE_HOLD;
+    set_sinks(SINK_ALWAYS);
+    write_ok(REG_WINDOW_BEFORE, 4000);
+    write_ok(REG_WINDOW_AFTER, 4000);
+    write_ok(REG_MERGE_TIMEOUT, 0);
+    source.y_low = -2000;
+    source.y_high = 2000;
+
+    // One column in words 11111011111011111, then six empty words
+    foreach (named[index]) begin
+      words.push_back(make_word(empty_input(), named[index] ? source.ordinary_shot(5) : empty_input(), empty_input(),
+                                empty_input()));
+    end
+    repeat (6) begin
+      words.push_back(make_word(empty_input(), empty_input(), empty_input(), empty_input()));
+    end
+    full_rate_stream("one column in runs of five", words);
+    words.delete();
+
+    // Four groups taking turns, without and with merging
+    group_turns(40, words);
+    full_rate_stream("four groups in turn", words);
+    write_ok(REG_MERGE_TIMEOUT, MERGE_TIMEOUT_RESET);
+    words.delete();
+    group_turns(40, words);
+    full_rate_stream("four groups in turn, MERGE_TIMEOUT 8", words);
+    words.delete();
+
+    random_contract_words(3000, words);
+    full_rate_stream("random words within the contract", words);
+    words.delete();
+
+    write_ok(REG_WINDOW_BEFORE, WINDOW_RESET);
+    write_ok(REG_WINDOW_AFTER, WINDOW_RESET);
   endtask
 
   // AHB slave and register map
@@ -1703,6 +1962,70 @@
         fail($sformatf("column %0d logged nothing, but its head's window closed during rst_stage_n", c));
       end
     end
+
+    for (int round = 0; round < 8; round++) begin
+      stage_reset_to_home();
+    end
+    finish_test();
+  endtask
+
+  // The stage controller leaves rst_stage_n with the block, so its position can jump to a home count
+  // as the reset falls. Home differs from the present position in all 20 Gray bits. W is 2^19 - 2^16,
+  // and two ready columns hold heads that are before their windows only at the present position:
+  // column 1 one count ahead of its window, column 6 half a revolution. Columns 11 and 12 hold heads
+  // at the two ends of their windows, without ready. Any other position that the core acts on then
+  // issues a head or logs one. A core reset clears the heads that home leaves waiting.
+  task automatic stage_reset_to_home();
+    localparam int BEFORE = 1 << 15;
+    localparam int AFTER = POSITION_HALF - (1 << 16) - BEFORE;
+    int position;
+    int home;
+    logic [31:0] value;
+
+    settle();
+    stage_mode = STAGE_HOLD;
+    set_sinks(SINK_ALWAYS);
+    sink_mode[11] = SINK_NEVER;
+    sink_mode[12] = SINK_NEVER;
+    write_ok(REG_WINDOW_BEFORE, BEFORE);
+    write_ok(REG_WINDOW_AFTER, AFTER);
+    wait_stage_edges(3);
+    position = stage_position;
+    send_word(make_word(vsb_input(1, 1000, (position + BEFORE + 1) & POSITION_MASK, 20, 20, 20),
+                        vsb_input(6, 1000, (position + BEFORE - POSITION_HALF) & POSITION_MASK, 20, 20, 21),
+                        vsb_input(11, 1000, (position - AFTER) & POSITION_MASK, 20, 20, 22),
+                        vsb_input(12, 1000, (position + BEFORE) & POSITION_MASK, 20, 20, 23)));
+    wait_stream_empty();
+    wait_core(60);
+    if (col_valid[1] || col_valid[6] || !col_valid[11] || !col_valid[12]) begin
+      fail($sformatf("heads set up for the stage reset show col_valid %h", col_valid));
+    end
+
+    // The jump and the fall of the reset together
+    home = position ^ 'hAAAAA;
+    @(negedge clk_stage);
+    #0.05;
+    rst_stage_n = 1'b0;
+    stage_position = home;
+    stage_target = home;
+    stage_pos_gray = to_gray(20'(home));
+    source.position = home;
+    #(RESET_MINIMUM_NS + random_range(0, 8000) * 0.001);
+    @(negedge clk_stage);
+    #0.05;
+    rst_stage_n = 1'b1;
+
+    wait_stage_edges(8);
+    read_ok(REG_STATUS, value);
+    if (!value[STATUS_POSITION_VALID]) begin
+      fail("STATUS shows no valid position 8 clk_stage edges after rst_stage_n");
+    end
+    wait_core(40);
+    drain_log();
+
+    pulse_core_reset(RESET_MINIMUM_NS);
+    check_core_recovery();
+    access_after_core_reset(REG_WINDOW_BEFORE, WINDOW_RESET);
   endtask
 
   task automatic test_reset_all();

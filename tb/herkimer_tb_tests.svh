@@ -1232,12 +1232,14 @@
   endfunction
 
   // Random words within the contract: four different columns or fewer, no overlap shot, at most 16
-  // records for a column in any 64 words and no column in more than five words in a row
+  // records for a column in any 64 words and no column in more than five words in a row. Columns of
+  // the last word are favoured, so runs of up to five words are common.
   function automatic void random_contract_words(int count, ref logic [255:0] words[$]);
     logic [COLUMNS-1:0] named[$];
     logic [COLUMNS-1:0] chosen;
     int run [COLUMNS];
     int candidates[$];
+    int continuing[$];
     int recent;
     int pick;
     logic [63:0] slots[LANES];
@@ -1260,6 +1262,15 @@
         slots[slot] = empty_input();
         if (candidates.size() > 0 && random_chance(97)) begin
           pick = random_range(0, candidates.size() - 1);
+          continuing.delete();
+          foreach (candidates[index]) begin
+            if (run[candidates[index]] > 0) begin
+              continuing.push_back(index);
+            end
+          end
+          if (continuing.size() > 0 && random_chance(75)) begin
+            pick = continuing[random_range(0, continuing.size() - 1)];
+          end
           chosen[candidates[pick]] = 1'b1;
           slots[slot] = source.ordinary_shot(candidates[pick]);
           candidates.delete(pick);

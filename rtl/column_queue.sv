@@ -158,7 +158,7 @@ module column_queue
     end
   end
 
-  assign fill_valid = fetch_valid;
+  assign fill_valid = fetch_move;
 
   // Head buffer: two slots and a pointer to the first, so a pop only moves the pointer. A fill
   // always finds the head with at most one shot, so it lands in the slot after the first.

@@ -230,25 +230,28 @@ fabric end of the bridge at the east edge, and clk_stage only the capture
 register and its valid flag at the west edge.
 
 clk_core enters on the west edge at mid-height. A trunk of large buffers
-with a double-width, double-spacing rule carries it to a hub 3 um east of
-the keep-out's cell halo, level with the keep-out's centre. The four
-regional gates (ICG cells behind the ``clock_gate`` wrapper) are placed at
+carries it to a hub 3 um east of the keep-out's cell halo, level with the
+keep-out's centre. The four regional gates (ICG cells behind the ``clock_gate`` wrapper) are placed at
 the hub, each feeding one quadrant, and the common region branches off at
 the same hub. SRAM clock pins are balanced with the flops of their region.
 Fine-grained gates sit one level below and count in the same budget.
 
-As built, the trunk is two LVT BUFx16f, one per 80 um, and ends in two more
-at the hub. One of these drives only the four regional gates, the other the
-root of the common region's tree. The flow swaps the wrapper's ICGx1 for an
-LVT ICGx8DC at each regional gate and for an LVT ICGx2 at each fine-grained
-gate, because an ICGx1 drove a regional root with 220 ps of transition. The
-tree builder makes the trees below the hub from LVT buffers, with clusters
-of at most 16 sinks within 40 um, and its latency balancer pads the earlier
-branches to meet the gated ones. Each SRAM clock pin gets a buffer of its
-own, fed beside the nearest leaf of its region's tree. Clock drivers whose
-sinks see more than 38 ps are upsized, and at the largest size the far
-half of their loads moves to a sibling buffer. The clock routes on M4 to M7.
-Run ``cts_1`` in runs/ records the trials that led here.
+As built, every clock cell is SLVT. The trunk is three BUFx16f over its
+152 um, one at least every 60 um, routed at the default width, and ends
+in two more at the hub. One of these drives only the four regional gates,
+the other the root of the common region's tree. The flow swaps the wrapper's ICGx1
+for an ICGx8DC at each regional gate and for an ICGx2 at each fine-grained
+gate, because an ICGx1 drove a regional root with 220 ps of transition.
+The tree builder makes the trees below the hub, with clusters of at most
+16 sinks within 40 um, and its latency balancer pads the earlier branches
+to meet the gated ones. A leaf whose registers lie more than 20 um apart is
+split, and the common region's late gated branches are put on shared
+feeds placed to bring them to the regions' mean arrival. Each SRAM clock
+pin gets a BUFx16f of its own, fed beside the nearest leaf of its
+region's tree. Clock drivers whose sinks see more than 38 ps are upsized,
+and at the largest size the far half of their loads moves to a sibling
+buffer. The clock routes on M4 to M7. Runs ``cts_1`` to ``cts_10`` in
+runs/ record the trials that led here.
 
 Insertion budget
 ~~~~~~~~~~~~~~~~
@@ -402,7 +405,9 @@ capture and one for the flag), so the core always sees it low.
 
 The minimum length of every reset is 32 ns. That covers the longest round
 trip, 22.2 ns, with about 10 ns to spare, equals four clk_stage periods,
-and lets the testbench use one length for all three.
+and lets the testbench use one length for all three. With every clock 10%
+below its stated frequency, the slowest that the interface allows, the
+longest round trip is 24.7 ns and the stage path 17.2 ns.
 
 Floorplan
 ---------
@@ -593,10 +598,12 @@ corner.
 Threshold voltage mix
 ~~~~~~~~~~~~~~~~~~~~~
 
-At most 28% of the cells may be SLVT. Flops and ties are RVT. The clock
-trunk, tree and gates are LVT, because RVT buffers made the insertion
-delay about 60% longer. LVT and SLVT cells go elsewhere only where timing needs them, mostly on the
-dispatcher loop and the enable paths. The share is counted on the routed
+At most 28% of the cells may be SLVT. Flops and ties are RVT. Every clock
+cell (trunk, tree buffers, clock gates and SRAM clock buffers) is SLVT,
+because RVT buffers made the insertion delay about 60% longer, and SLVT
+brought the regional gates from 146 to 128 ps and the regions' sinks
+about 50 ps earlier than LVT (run ``cts_2``). LVT and SLVT cells go
+elsewhere only where timing needs them, mostly on the dispatcher loop and the enable paths. The share is counted on the routed
 netlist.
 
 Test

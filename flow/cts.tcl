@@ -57,7 +57,7 @@ if {[llength $gates] != 4} {
     error "expected 4 regional clock gates, found [llength $gates]"
 }
 # The wrapper's ICGx1 cannot drive a regional tree's root: each regional gate
-# becomes an LVT ICGx8DC and each fine-grained gate an LVT ICGx2.
+# becomes an ICGx8DC and each fine-grained gate an ICGx2, at the clock Vt.
 foreach inst [$block getInsts] {
     if {[string match ICGx1_* [[$inst getMaster] getName]]} {
         $inst swapMaster [$db findMaster ICGx2_ASAP7_75t_$clock_vt]
@@ -129,8 +129,8 @@ foreach inst [$block getInsts] {
 }
 
 # Trunk
-# clk_core enters at the west edge. LVT buffers every 80 um or less carry it
-# east to the hub. There it splits: one buffer drives only the four regional
+# clk_core enters at the west edge. BUFx16f stages at most 60 um apart carry
+# it east to the hub. There it splits: one buffer drives only the four regional
 # gates, so that they see the clock early, and one drives the root of the
 # common region's tree.
 set trunk_master [$db findMaster BUFx16f_ASAP7_75t_$clock_vt]

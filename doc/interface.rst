@@ -188,10 +188,10 @@ every point is written exactly once.
 * Any other shot is sent once for its column.
 
 The shots of one column come in the order in which the stage reaches
-their windows. The 20-bit position cannot tell which pass of the stage a
-window belongs to, so the stream order decides it: a shot is taken as
-before its window when d (section `Stage position and windows`_) is at
-least 2^19.
+their windows, and each window starts less than 2^19 counts after the one
+before. The 20-bit position cannot tell which pass of the stage a window
+belongs to, so this order decides it (section `Stage position and
+windows`_).
 
 Trimming
 ~~~~~~~~
@@ -310,8 +310,12 @@ W < d < 2^19 (past the window)    0           1           remove the head and lo
 ``col_blank`` is the complement of ``col_valid`` in every cycle.
 
 A transfer happens at a rising clk_core edge at which ``col_valid[c]`` and
-``col_ready[c]`` are both 1. In the next cycle ``col_valid[c]`` shows the
-next head, without a gap when that head is inside its window. Unlike a
+``col_ready[c]`` are both 1. The two shots at the head follow each other
+without a gap. A shot from the queue memory shows at ``col_valid[c]`` at
+most four cycles after the shot before it leaves, so while its shots are
+inside their windows and ``col_ready[c]`` is 1, a column drains at least
+one shot in four cycles, and three in five when no write to its queue
+memory competes. Unlike a
 plain valid/ready port, ``col_valid[c]`` may fall without a transfer, at the
 moment the head's window closes. ``col_ready[c]`` may be driven in any way.
 
@@ -322,20 +326,17 @@ most 8 clk_core edges pass (7 in normal operation). A checker should
 therefore accept a transfer or a miss when the rule holds for the position
 of the current or of the previous clk_stage cycle.
 
-The head and the next shot behind it are judged in every cycle. A shot
-that has been found past its window in either place is logged even if the
-position later comes back into the window.
-
-A shot further back in the queue, for example behind a late head that a
-full log holds, is judged as it moves up behind the head. For that
-judgement d counts on past 2^19 as the stage moves forward, instead of
-wrapping around to read as before the window, so a shot that the stage
-has carried 2^19 counts or more beyond y - ``WINDOW_BEFORE`` is found past.
-This holds while the head's d stays below 2^20, provided that since some
-cycle in which the head or the next shot had d below 2^19 the column has
-held a shot and the position has been valid in every cycle. It relies on
-each column's shots coming in the order in which the stage reaches their
-windows, each window starting less than 2^19 counts after the one before.
+The head and the next shot behind it are judged in every cycle, and a
+shot found past its window in either place is logged even if the position
+later comes back into the window. A shot further back in the queue, for
+example behind a late head that a full log holds, is judged as it moves
+up behind the head. For that judgement d counts on past 2^19 as the stage
+moves forward instead of wrapping round, so a shot that the stage has
+carried 2^19 counts or more beyond y - ``WINDOW_BEFORE`` is found past.
+This holds while the head's d stays below 2^20, as long as the column has
+held a shot and the position has been valid in every cycle since the head
+or the next shot last had d below 2^19. It rests on the order of the
+stream (section `What the stream carries`_).
 
 Misses and the rewrite log
 --------------------------

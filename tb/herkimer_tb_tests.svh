@@ -638,6 +638,22 @@
     end
   endfunction
 
+  // Every column's edge shots with the stitch lines at one value. Even and odd boundaries get zones of
+  // 200 and 199 counts, so that S(b) is the same but the zone ends differ.
+  task automatic stitch_line_edges(int stitch);
+    logic [63:0] records[$];
+    int field_width = stitch + 100;
+    write_ok(REG_FIELD_WIDTH, field_width);
+    for (int b = 0; b < COLUMNS - 1; b++) begin
+      write_ok(16'(REG_PITCH + 4 * b), field_width - ((b % 2 == 0) ? 200 : 199));
+    end
+    for (int c = 0; c < COLUMNS; c++) begin
+      edge_shots(c, records);
+    end
+    send_slots(records);
+    settle();
+  endtask
+
   task automatic test_stitch();
     logic [63:0] records[$];
     int narrow;
@@ -727,6 +743,11 @@
     end
     send_slots(records);
     settle();
+
+    // Every bit of every stitch line at 1 and at 0. A shot is cut at S(b) only when it crosses a zone
+    // edge, and none is wider than 255 counts, so the zones stay narrow and FIELD_WIDTH moves the lines.
+    stitch_line_edges('hAAA);
+    stitch_line_edges('h555);
     write_ok(REG_FIELD_WIDTH, FIELD_WIDTH_RESET);
     for (int b = 0; b < COLUMNS - 1; b++) begin
       write_ok(16'(REG_PITCH + 4 * b), PITCH_RESET);
@@ -907,6 +928,7 @@
     settle();
 
     window_closed_behind_late_head();
+    fresh_shot_after_stale_late_shots();
     finish_test(1'b1);
   endtask
 
@@ -975,6 +997,56 @@
     write_ok(REG_WINDOW_BEFORE, WINDOW_RESET);
     write_ok(REG_WINDOW_AFTER, WINDOW_RESET);
     write_ok(REG_MERGE_TIMEOUT, MERGE_TIMEOUT_RESET);
+  endtask
+
+  // Column 13 logs two late shots, whose d lies just below 2^19, and empties. A new shot for it, 100
+  // counts before its window, is then held for merging while the stage carries the late shots' windows
+  // on to read as before. The column was empty in between, so the new shot must wait for its window
+  // and be issued. The second round starts with the column moved on by three shots, which leaves the
+  // late shots in the other of the two head places.
+  task automatic fresh_shot_after_stale_late_shots();
+    localparam int COLUMN = 13;
+    int start;
+    int position;
+    int late_y;
+    int fresh_y;
+    int logged;
+    logic [31:0] level;
+
+    stage_mode = STAGE_HOLD;
+    set_sinks(SINK_ALWAYS);
+    wait_stage_edges(2);
+    for (int round = 0; round < 2; round++) begin
+      start = stage_position;
+      position = board.settings.column_position(start, COLUMN);
+      logged = board.logged_by_column[COLUMN];
+      late_y = (position + board.settings.window_before - POSITION_HALF + 6) & POSITION_MASK;
+      send_word(make_word(vsb_input(COLUMN, 600, late_y, 20, 20, 50),
+                          vsb_input(COLUMN, 700, (late_y + 2) & POSITION_MASK, 20, 20, 51),
+                          empty_input(), empty_input()));
+      settle();
+      if (board.logged_by_column[COLUMN] - logged != 2) begin
+        fail($sformatf("column 13 logged %0d of 2 late shots", board.logged_by_column[COLUMN] - logged));
+      end
+
+      // The late shots read as before from 6 and 8 counts on, within the 255 cycles of the hold
+      write_ok(REG_MERGE_TIMEOUT, 255);
+      fresh_y = (position + board.settings.window_before + 100) & POSITION_MASK;
+      send_word(make_word(vsb_input(COLUMN, 800, fresh_y, 20, 20, 52), empty_input(), empty_input(), empty_input()));
+      stage_mode = STAGE_FORWARD;
+      wait (stage_current == ((start + 50) & POSITION_MASK));
+      read_ok(16'(REG_QUEUE_LEVEL + 4 * COLUMN), level);
+      if (level != 1) begin
+        fail($sformatf("QUEUE_LEVEL[13] reads %0d with a shot 50 counts before its window, expected 1", level));
+      end
+      wait (stage_current == ((start + 110) & POSITION_MASK));
+      stage_mode = STAGE_HOLD;
+      settle();
+      if (board.logged_by_column[COLUMN] - logged != 2) begin
+        fail("column 13 logged a shot that waited for its window");
+      end
+      write_ok(REG_MERGE_TIMEOUT, MERGE_TIMEOUT_RESET);
+    end
   endtask
 
   // Back-pressure, collisions and a full column. The cost of a word is judged from the steady spacing of

@@ -188,8 +188,9 @@ every point is written exactly once.
 * Any other shot is sent once for its column.
 
 The shots of one column come in the order in which the stage reaches
-their windows, and each window starts less than 2^19 counts after the one
-before. The 20-bit position cannot tell which pass of the stage a window
+their windows, and each window starts less than 2^19 counts after that of
+the shot ahead of it in the column (a column that has emptied starts
+afresh). The 20-bit position cannot tell which pass of the stage a window
 belongs to, so this order decides it (section `Stage position and
 windows`_).
 

@@ -655,12 +655,13 @@ fails over the idle window. Both targets run in ``make ci``.
 Mutants that change no output
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Sign-off's draw on the frozen RTL leaves four survivors. Survivor 26 holds
+Sign-off's draw on the current RTL leaves two survivors. Survivor 27 holds
 region 1's enable on, which the regional clock check catches, although
-sign-off still counts it as a survivor. The other three change no output
-under any input sequence that the interface allows.
+sign-off still counts it as a survivor. Survivor 95 changes no output
+under any input sequence that the interface allows, and two mutants of
+earlier draws, which ``make mutant-proofs`` keeps covering, do the same.
 
-Survivor 94 loads ``shot_merge``'s held fields on a flush as well. The flush
+Survivor 95 loads ``shot_merge``'s held fields on a flush as well. The flush
 clears ``held_valid`` at the same edge, and the next arrival reloads every
 held field, because a merge needs a valid held shot. In between, the held
 record reaches only the staging slot under the write pointer, which is
@@ -668,7 +669,7 @@ written on every edge but counted only on a push, and the fetch register,
 which loads that slot while staging is empty but is used only after a
 bypass, which needs a staged shot.
 
-Survivor 106 clocks the crossbar's north row register on every edge. The
+The crossbar mutant clocks the north row register on every edge. The
 register still loads at each edge at which the head word sends an entry to
 a north column, because that entry sets ``row_active[0]``, so the row holds
 the same data whenever a north column's ``xbar_valid`` is 1. A column also
@@ -676,8 +677,8 @@ registers the row in other cycles, but the merge stage loads and compares
 only a valid entry, and the column adds an entry's write time to its
 release only for a merge.
 
-Survivor 108 releases the AHB slave's own view of ``rst_core_n`` on the
-first clk_fab edge instead of the second. The slave answers ERROR while
+The slave mutant releases the AHB slave's own view of ``rst_core_n`` on
+the first clk_fab edge instead of the second. The slave answers ERROR while
 either that view or the bridge's ``core_down`` shows the core in reset.
 After ``rst_core_n`` rises, the bridge's core end clears ``core_in_reset``
 at the fourth clk_core edge (two in ``reset_sync``, one in ``reset_pipe``
@@ -703,13 +704,13 @@ pins whenever the memory uses them.
 ================== ========================================================== ========
 Miter              Compared                                                   Result
 ================== ========================================================== ========
-merge_flush_load   ``shot_merge`` against its survivor-94 copy, every output, proved
+merge_flush_load   ``shot_merge`` against its survivor-95 copy, every output, proved
                    the pushed record only with ``push_valid``
 queue_idle_push    two ``column_queue`` copies, one given another record      proved
                    whenever ``push_valid`` is 0, every output
-crossbar_north_row crossbar centre and row buses against the survivor-106     proved
-                   copy, every output, the north row while a north column's
-                   ``xbar_valid`` is 1
+crossbar_north_row crossbar centre and row buses against the crossbar         proved
+                   mutant's copy, every output, the north row while a north
+                   column's ``xbar_valid`` is 1
 merge_idle_entry   two ``shot_merge`` copies, one given other entry data      proved
                    whenever ``entry_valid`` is 0, every output, the absorbed
                    write time only with ``absorbed``
@@ -718,8 +719,8 @@ merge_idle_entry   two ``shot_merge`` copies, one given other entry data      pr
 The steps between the miters are read from the RTL. The deadline unit forms
 a tag from the queue's fill record and stores it only with that record in a
 head slot, which the queue proof compares, and a column uses the crossbar
-row only through its merge stage. Survivor 108 crosses three clocks and is
-argued from the clock periods, not proved.
+row only through its merge stage. The slave mutant crosses three clocks
+and is argued from the clock periods, not proved.
 
 Targets
 -------

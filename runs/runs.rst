@@ -91,6 +91,7 @@ route_14            routed       -17.6     n/a        1.2          n/a        0 
 route_14            route repair +10.1     n/a        12.0         n/a        1,264 n/a               n/a         route_14.rst
 route_14            route fix    n/a       n/a        n/a          n/a        0     n/a               n/a         route_14.rst
 route_14            threshold    +5.9      n/a        5.6          n/a        0     151,171           n/a         route_14.rst
+cts_11              clock tree   n/a       n/a        n/a          n/a        n/a   n/a               n/a         cts_11.rst
 =================== ============ ========= ========== ============ ========== ===== ================= =========== ========
 
 Runs ``place_1`` and ``place_2`` reached placement only, so no DRC count

@@ -35,6 +35,21 @@ event counters see the clock up to 45 ps before the regions' mean, and the
 balancer moves no early branch. Both misses stand in `signoff/pending`
 with these figures. `make signoff` fails while they stand.
 
+Since release 1.0 the RTL has four repairs, each with a bench test that
+fails without it. A lane reads a CP record's character entry while the
+record waits in the input register, so a table write that starts after
+the record was taken cannot change it. The deadline unit keeps the window
+state of shots that wait behind a late head that a full log holds. Staged
+shots win the queue memory's port unless the head is due a refill, so
+streams that keep the stream contract run at one word per cycle, and a
+column still drains a shot in every four cycles. The stage capture
+register holds during a stage reset. The scan swap keeps every
+synchroniser flop plain (chain 16 now holds the 95 clk_fab flops outside
+synchronisers). These changes alter the routed database: chain `route_15`
+builds it from commit `661a763`, and sign-off has not read it yet, so the
+figures below are still those of release 1.0, on the RTL before the
+repairs.
+
 Release 1.0 is commit `d298406` (tag `release-1.0`), the checkout of its
 sign-off run. `signoff run --release` on the database of chain `route_13`
 read SIGNOFF PASS (run `signoff_13`, `runs/signoff_13.rst`), and the
@@ -107,73 +122,51 @@ figure, its attempts and what limits it (`signoff/pending`).
 
 Known weaknesses and open items, the next work in this order:
 
-- The common region's tree (runs `cts_2` to `cts_9`) misses insertion
-  (276.1 to 384.6 ps against 350) and skew across all regions (108.5 ps
-  at SS against 80; best 100.7 ps in run `signoff_10`). Its free
-  register tree and its gated branches differ by their depth; the
-  balancer that retaps late gates nearer the hub piles them onto a few
-  nets (ten gates on one net in run `cts_8`), which then come 25 ps
-  later than its estimate, and a cap of two or four gates a net gained
-  at most 1 ps. A tree that builds the free registers and the branches
-  to one depth, with each retap sized by the load it adds, is the next
-  step.
-- DRT-1231 (a pin without access point) stopped the router three times
-  in the six router calls of chains `route_11` and `route_13` that
-  started from kept wiring, each time on a scan pin of a register that
-  had not changed. Taking the wiring off the nets of the cells within 2 um
-  lets it through. In chain `route_13` the route repair stage's second
-  call then stood at exactly the marker count at which the interrupted
-  call had stopped (1,370) for six passes, which suggests that the
-  session keeps the interrupted call's markers; the route fix stage, a
-  session of its own, took the same nets to 0 markers. The cause of the
-  missing access points was not found, and the two stages take 97
-  minutes together.
+- The two clock targets above. The next step is a tree that builds the
+  common region's free registers and its gated branches to one depth,
+  with each retap sized by the load it adds.
+- The route repair and route fix stages take over an hour together, most
+  of it in router sessions stopped by DRT-1231 (a pin without access
+  point) on scan pins of registers that had not changed. The fix stage
+  starts a fresh session after each stop, with the nets of the cells
+  within 2 um of the named pin rerouted; the cause of the missing access
+  points was not found.
 - Margins are thin: setup at SS and hold at FF stay within a few ps of
-  zero (figures in the table). The threshold stage swaps the last cells
-  of setup paths under 5 ps to the super-low threshold.
-- Slew: met by the threshold stage's driver swaps and the repair on the
-  kept wiring. The crossbar row-bus flops are SDFHx1, which the flow
-  keeps from resizing, and drive 60 um nets; they stay the first to miss
-  again.
-- One clock-gate clock pin (the rewrite log's entry 2 gate) reads
-  44.5 ps at TT in the project's own query of the hand-off SPEF, within
-  0.5 ps of the 45 ps limit.
-- Routability mode at placement gave no change against the crowded band
-  below the keep-out (run `place_3`). The band carries the traffic across
-  the die rather than dense logic.
-- Static IR drop reads 1.82% on VDD and 1.96% on VSS (run `signoff_13`;
-  1.85% and 1.94% in run `ir_1`). The VSS
-  pads of the bump map still stop 40 um from the west and south edges,
+  zero. Max slew at FF stood 1.6 ps over the limit on seven pins in run
+  `timing_14`; the crossbar row-bus flops are SDFHx1, which the flow keeps
+  from resizing, and drive 60 um nets.
+- Static IR drop reads 1.82% on VDD and 1.96% on VSS (run `signoff_13`).
+  The VSS pads of the bump map stop 40 um from the west and south edges,
   where the VSS drop is highest.
-- A burst of more than five consecutive words for one column costs cycles,
-  because head refills win over writes at the queue memory's one port. The
-  interface states this limit of the stream contract.
-- Four mutants survive sign-off's draw in runs `signoff_11` and
-  `signoff_13` (26, 94, 106 and 108), and sign-off still counts them as
-  survivors; its bars pass. Survivor 26 holds region 1's clock enable on.
-  The bench cannot see it, since no port shows a regional clock and the
-  bench may not reach inside the design, so a checker bound into every
-  region asserts the enable low after 16 quiet cycles over the workload's
-  idle window (`make region-clock`), and it fails on a copy with region
-  1's enable held on (`make region-clock-fails`). Survivors 94 (held
-  fields loaded on a flush) and 106 (the crossbar's north row register
-  clocked every edge) change no output: `make mutant-proofs` proves both
-  on four miters with Yosys and ABC's PDR, and `make mutant-proofs-fails`
-  sees the first miter fail without its `push_valid` mask. Survivor 108
-  releases the AHB slave's view of `rst_core_n` one clk_fab edge early,
-  and at the specified clocks the bridge's own release (`core_down`)
-  holds the slave off longer, so it is argued from the clock periods and
-  not proved (specification, section Verification). The earlier survivor
-  that took the slave's synchroniser down to one flop is caught by the
-  bench (`make core-reset-seen-fails`).
-- The bridge race of the second review now has an in-repository test
-  (`make bridge-race-fails`), which sign-off's bench cannot run, since it
-  compiles the RTL's own synchroniser ahead of the model.
-- The inferred clock gates for shared-enable registers are not in the flow.
+- The deadline unit judges a shot that waited in the queue memory as it
+  moves up behind the head, counting d past 2^19. That holds for up to a
+  full revolution of the 20-bit position, only while the column has held
+  a shot and the position has been valid throughout, and it rests on the
+  stream order (the interface, sections What the stream carries and Stage
+  position and windows). A shot in the queue memory that the stage passes
+  and then comes back to is judged where the stage then stands.
+- The stage capture register holds during a stage reset. If rst_stage_n
+  falls within a setup time of a clk_stage edge and the stage
+  controller's jump already stands at the pins, each capture flop may or
+  may not see the reset at that edge, so the core can still see a mixed
+  position with valid 1 for one clk_stage cycle. Closing it needs an
+  interface rule (the controller keeps stage_pos_gray for one clk_stage
+  edge after rst_stage_n falls), which is not made.
+- Tests that rest on chance or leave a case open: the stage reset test
+  shows the capture fault only under the late-resolving synchroniser
+  model, in about half of its eight rounds; the table write test takes no
+  word while a write is in flight, so the case in which either entry is
+  correct is not exercised; the survivor-98 test needs the late shots'
+  windows to turn during a 255-cycle merge hold; the queue port's
+  contract coverage rests on a bounded search of a cycle model and random
+  streams, not a proof, and in the densest contract stream a column
+  spends its last credit.
+- Survivors 27 (region 1's enable held on) and 95 (held fields loaded on
+  a flush) of sign-off's mutant draw stay survivors for sign-off. The
+  regional clock check catches 27 (`make region-clock-fails`), and `make
+  mutant-proofs` proves that 95 changes no output.
 - Scan shift simulation and idle power run on zero-delay cell models, so
   they show function and activity, not timing or glitches.
-- The extracted clock report needs a full timing update before its pin
-  queries, or OpenROAD crashes in Graph::pinVertices.
 
 ## Size
 

@@ -129,9 +129,13 @@ for {set round 1} {$round <= $vt_rounds} {incr round} {
     if {!$swaps} break
 }
 
-# Slew: the driver of each pin over the limit at the slow corner goes to
-# the super-low threshold where it has that flavour.
+# Slew: the driver of each pin over the limit goes to the super-low
+# threshold where it has that flavour. The limit is taken 4% under the
+# Liberty's 320 ps here, because sign-off's own extraction read seven pins
+# up to 1.6 ps over it at FF where this stage's extraction read none (run
+# timing_14).
 set slew_swaps 0
+set_max_transition 307 [current_design]
 sta::redirect_string_begin
 report_check_types -max_slew -violators
 set slew_report [sta::redirect_string_end]

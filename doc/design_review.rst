@@ -4,8 +4,10 @@ Herkimer-SM design review
 The plan was reviewed by reading it against the requirements and working
 concrete cases through it by hand, with no flow run. Every finding below
 comes with the case that fails. Rows 1 to 17 are from the review of the
-plan, and rows 18 to 22 from the second review, which took the plan with
-those fixes. The fixes are in the specification and in the Herkimer-SM
+plan, rows 18 to 22 from the second review, which took the plan with
+those fixes, and rows 23 to 25 from the review of the repaired queue
+port, the deadline unit's window state of waiting shots and the
+character table read at take. The fixes are in the specification and in the Herkimer-SM
 interface. Each row's test or run is where its fix is shown.
 
 .. list-table::
@@ -219,3 +221,37 @@ interface. Each row's test or run is where its fix is shown.
        flops. Since the slave now sees rst_core_n through its own
        synchroniser, the acknowledge flops are caught by the round-trip
        bound rather than by the race itself.
+   * - 23
+     - Column 5 holds about 13 shots in its queue memory, every shot inside
+       its window and col_ready at 1, and then gets the densest stream that
+       the contract allows: runs of 5, 5, 5 and 1 words with one word
+       between them. Refill reads come every four cycles, each holds a
+       staged shot and its credit back by a cycle, and one gap word in six
+       cycles cannot give them all back: at the 22nd word the crossbar
+       waits for a credit, and 123 words take 124 cycles.
+     - moderate
+     - Not fixed. The port cannot serve 16 writes in 19 cycles and a read
+       every four cycles at once, so either a sixth credit with a fifth
+       staging entry per column, or refill reads that yield during such a
+       burst with the drain guarantee stated over a longer window. The
+       integration notes' count holds only from an empty memory.
+     - ``make backlog-burst``, which fails on the present RTL (not in CI)
+   * - 24
+     - A late head is never offered, so with one shot at the head the
+       refill is not due while staging holds a shot; the read waits for the
+       cycle after the miss, and the next shot shows five cycles after the
+       late one left, against the stated four.
+     - minor
+     - The interface and the specification state four cycles after a
+       transfer and five after a miss.
+     - none in the bench; the review's own simulation
+   * - 25
+     - An overlap shot tagged for column 3 and in order there goes to
+       column 4, whose head waits for a window more than 2^19 counts away.
+       In column 4 it breaks the window order that the deadline unit's
+       judgement of waiting shots rests on, and it is logged although
+       column 3 would have written it.
+     - minor
+     - The interface states that an overlap shot keeps the order rule with
+       the shots of both columns of its zone.
+     - none; a rule of the stream

@@ -190,7 +190,8 @@ every point is written exactly once.
 The shots of one column come in the order in which the stage reaches
 their windows, and each window starts less than 2^19 counts after that of
 the shot ahead of it in the column (a column that has emptied starts
-afresh). The 20-bit position cannot tell which pass of the stage a window
+afresh). An overlap shot keeps this rule with the shots of both columns
+of its zone, since either may take it. The 20-bit position cannot tell which pass of the stage a window
 belongs to, so this order decides it (section `Stage position and
 windows`_).
 
@@ -313,10 +314,11 @@ W < d < 2^19 (past the window)    0           1           remove the head and lo
 A transfer happens at a rising clk_core edge at which ``col_valid[c]`` and
 ``col_ready[c]`` are both 1. The two shots at the head follow each other
 without a gap. A shot from the queue memory shows at ``col_valid[c]`` at
-most four cycles after the shot before it leaves, so while its shots are
-inside their windows and ``col_ready[c]`` is 1, a column drains at least
-one shot in four cycles, and three in five when no write to its queue
-memory competes. Unlike a
+most four cycles after the shot before it leaves by a transfer, and five
+after one that leaves by a miss. So while its shots are inside their
+windows and ``col_ready[c]`` is 1, a column drains at least one shot in
+four cycles, and three in five when no write to its queue memory
+competes. Unlike a
 plain valid/ready port, ``col_valid[c]`` may fall without a transfer, at the
 moment the head's window closes. ``col_ready[c]`` may be driven in any way.
 

@@ -111,9 +111,11 @@ the head has room, which keeps a column's capacity at 263 shots.
 
 A read reaches ``col_valid`` four cycles later (SRAM, fetch register, head
 slot, port register), and a refill is issued at the latest in the cycle in
-which the last head shot leaves. A shot from the SRAM that is inside its
-window thus shows at ``col_valid`` at most four cycles after the shot
-before it leaves. While its SRAM holds shots and ``col_ready`` is 1, a
+which the last head shot leaves by a transfer. A head whose only shot is
+late is not offered, so its refill waits for the cycle after the miss
+while staging holds a shot. A shot from the SRAM that is inside its
+window thus shows at ``col_valid`` at most four cycles after a transfer
+and five after a miss. While its SRAM holds shots and ``col_ready`` is 1, a
 column drains at least one shot in every four cycles (k shots in any 4k
 cycles), whatever the input. With nothing else competing for the port it
 settles to three shots in five cycles (1, 1, 0, 1, 0).

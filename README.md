@@ -122,6 +122,13 @@ figure, its attempts and what limits it (`signoff/pending`).
 
 Known weaknesses and open items, the next work in this order:
 
+- A stream that keeps the stream contract can still stall the block for a
+  cycle when a column's queue memory already holds shots: refill reads
+  every four cycles hold back the staged shots and their credits during
+  the densest burst that the contract allows (the design review, row 23).
+  `make backlog-burst` runs that case and fails on the present RTL; the
+  mend needs a sixth credit per column or refill reads that yield during
+  such a burst.
 - The two clock targets above. The next step is a tree that builds the
   common region's free registers and its gated branches to one depth,
   with each retap sized by the load it adds.

@@ -691,6 +691,15 @@ module herkimer_tb;
 
   initial begin
     @(test_start);
+    if (test_name == "backlog_burst") begin
+      test_known = 1'b1;
+      test_backlog_burst();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    @(test_start);
     #1;
     if (!test_known) begin
       fail($sformatf("unknown test %s", test_name));

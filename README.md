@@ -212,6 +212,7 @@ a few GB of swap.
 | `make handoff-report RUN=name` | the specification's clock and idle-power report (`doc/clock_power_report.rst`) from the outputs of `make signoff` |
 | `make region-picture` | the README's picture of a database, cells coloured by clock region |
 | `make bridge-race-fails` | the reset runs under the late-resolving synchroniser model, and the bench seen to fail without the bridge's extra flops |
+| `make backlog-burst` | the densest contract stream for a column whose queue memory holds shots; fails on the present RTL (the open items below), not in `make ci` |
 | `make core-reset-seen-fails` | the core reset run seen to fail with one flop after the AHB slave's core reset synchroniser |
 | `make region-clock`, `region-clock-fails` | the workload run with a checker bound into every region (a quiet region's clock enable must be low over the idle window), and the same run seen to fail with region 1's enable held on |
 | `make mutant-proofs`, `mutant-proofs-fails` | proofs that survivors 94 and 106 of sign-off's mutant draw change no output, and the first miter seen to fail without its mask |

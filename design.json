@@ -27,6 +27,7 @@
       "+test=stitch",
       "+test=misses",
       "+test=backpressure",
+      "+test=backlog_burst",
       "+test=ahb",
       "+test=reset_core",
       "+test=reset_fab",

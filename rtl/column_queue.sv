@@ -1,4 +1,4 @@
-// Column queue: a four-entry staging FIFO, the queue memory, the fetch register and a two-entry
+// Column queue: a five-entry staging FIFO, the queue memory, the fetch register and a two-entry
 // head buffer. Staged shots win the single SRAM port, so that staging returns the crossbar credits
 // in time, and a read goes first only when the head is due a refill (its last shot is on offer and
 // nothing is on its way), when staging is empty or when the memory is full. While the memory holds
@@ -35,8 +35,8 @@ module column_queue
 
   // Staging FIFO
   column_record_t staging [STAGING_DEPTH];
-  logic [1:0] staging_write;
-  logic [1:0] staging_read;
+  logic [2:0] staging_write;
+  logic [2:0] staging_read;
   logic [2:0] staging_count;
   logic staging_nonempty;
 
@@ -58,10 +58,10 @@ module column_queue
       staging_count <= '0;
     end else begin
       if (push_valid) begin
-        staging_write <= staging_write + 1'b1;
+        staging_write <= staging_write == 3'(STAGING_DEPTH - 1) ? 3'd0 : staging_write + 3'd1;
       end
       if (staging_pop) begin
-        staging_read <= staging_read + 1'b1;
+        staging_read <= staging_read == 3'(STAGING_DEPTH - 1) ? 3'd0 : staging_read + 3'd1;
       end
       staging_count <= staging_count + 3'(push_valid) - 3'(staging_pop);
     end
@@ -96,7 +96,7 @@ module column_queue
   assign bypass = staging_nonempty && memory_empty && !read_data_valid && head_room;
 
   // The memory takes its last word only while the head has room. Memory and head then hold at
-  // most QUEUE_WORDS + HEAD_DEPTH shots, which keeps the column's capacity at 263 shots.
+  // most QUEUE_WORDS + HEAD_DEPTH shots, which keeps the column's capacity at 264 shots.
   assign write_issue = staging_nonempty && !read_issue && !bypass && !memory_full && !(memory_last && !head_room);
   assign staging_pop = write_issue || bypass;
 

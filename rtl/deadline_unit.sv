@@ -1,8 +1,8 @@
 // Column deadline unit. As a shot enters the head buffer we give it the window bounds
 // lo = y - WINDOW_BEFORE - COL_OFFSET and hi = lo + WINDOW_BEFORE + WINDOW_AFTER, so each cycle
 // only compares the registered position with them. Both head entries are judged every cycle and
-// col_ready only picks between them at the port registers, so the next head follows a transfer
-// without a gap. A shot found past its window in either entry keeps a mark until it leaves, and one
+// col_ready only picks between them at the port registers, so the second head shot follows a
+// transfer without a gap. A shot found past its window in either entry keeps a mark until it leaves, and one
 // that the stage carried half a revolution past its window while it waited in the queue is marked as
 // it enters, from the state of the shot ahead of it. A marked head moves to the pending-miss register.
 module deadline_unit

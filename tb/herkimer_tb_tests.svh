@@ -1397,8 +1397,10 @@
   endtask
 
   // Column 5 takes the densest stream that the contract allows, runs of 5, 5, 5 and 1 words with one
-  // word between runs, twice 64 words apart. Its sink stays off through the first burst and starts
-  // four words before the second, so the queue memory still holds a backlog when the second begins.
+  // word between runs, twice 64 words apart. Its sink stays off through the first burst and starts a
+  // few words before the second, so the queue memory still holds a backlog when the second begins.
+  // Eight rounds start the sink at words 56 to 63, which puts the refill reads, one in four cycles,
+  // at every phase of the runs.
   task automatic test_backlog_burst();
     localparam int COLUMN = 5;
     bit named[19] = '{1, 1, 1, 1, 1, 0, 1, 1, 1, 1, 1, 0, 1, 1, 1, 1, 1, 0, 1};
@@ -1406,27 +1408,31 @@
     longint first_words;
     int other = 0;
 
-    // First burst, 45 words without the column, second burst, 40 more words
-    for (int index = 0; index < 123; index++) begin
-      int step = index % 64;
-      logic [63:0] slots[LANES];
-      slots[0] = (index < 83 && step < 19 && named[step]) ? source.ordinary_shot(COLUMN) : empty_input();
-      for (int slot = 1; slot < LANES; slot++) begin
-        slots[slot] = source.ordinary_shot((other < COLUMN) ? other : other + 1);
-        other = (other + 1) % (COLUMNS - 1);
+    for (int lead = 56; lead < 64; lead++) begin
+      // First burst, 45 words without the column, second burst, 40 more words
+      for (int index = 0; index < 123; index++) begin
+        int step = index % 64;
+        logic [63:0] slots[LANES];
+        slots[0] = (index < 83 && step < 19 && named[step]) ? source.ordinary_shot(COLUMN) : empty_input();
+        for (int slot = 1; slot < LANES; slot++) begin
+          slots[slot] = source.ordinary_shot((other < COLUMN) ? other : other + 1);
+          other = (other + 1) % (COLUMNS - 1);
+        end
+        words.push_back(make_word(slots[0], slots[1], slots[2], slots[3]));
       end
-      words.push_back(make_word(slots[0], slots[1], slots[2], slots[3]));
-    end
 
-    sink_mode[COLUMN] = SINK_NEVER;
-    first_words = words_accepted;
-    fork
-      begin
-        wait (words_accepted >= first_words + 60);
-        sink_mode[COLUMN] = SINK_ALWAYS;
-      end
-      full_rate_stream("column 5 with a backlog in its queue memory, then runs of five", words);
-    join
+      sink_mode[COLUMN] = SINK_NEVER;
+      first_words = words_accepted;
+      fork
+        begin
+          wait (words_accepted >= first_words + lead);
+          sink_mode[COLUMN] = SINK_ALWAYS;
+        end
+        full_rate_stream($sformatf("column 5 with a backlog in its queue memory, sink from word %0d, then runs of five",
+                                   lead), words);
+      join
+      words.delete();
+    end
     finish_test();
   endtask
 

@@ -9,7 +9,7 @@ package herkimer_pkg;
   localparam int LOG_DEPTH = 32;
 
   // Column buffering
-  localparam int STAGING_DEPTH = 4;
+  localparam int STAGING_DEPTH = 5;
   localparam int QUEUE_WORDS = 256;
   localparam int HEAD_DEPTH = 2;
   localparam int XBAR_CREDITS = STAGING_DEPTH + 1;

@@ -28,6 +28,7 @@
       "+test=misses",
       "+test=backpressure",
       "+test=backlog_burst",
+      "+test=fill_latency",
       "+test=ahb",
       "+test=reset_core",
       "+test=reset_fab",

@@ -230,12 +230,13 @@ interface. Each row's test or run is where its fix is shown.
        cycles cannot give them all back: at the 22nd word the crossbar
        waits for a credit, and 123 words take 124 cycles.
      - moderate
-     - Not fixed. The port cannot serve 16 writes in 19 cycles and a read
-       every four cycles at once, so either a sixth credit with a fifth
-       staging entry per column, or refill reads that yield during such a
-       burst with the drain guarantee stated over a longer window. The
-       integration notes' count holds only from an empty memory.
-     - ``make backlog-burst``, which fails on the present RTL (not in CI)
+     - Fixed: a fifth staging entry and a sixth credit per column cover the
+       cycle that a refill read holds back, and the gap word after each run
+       gives it back. The integration notes give that count.
+     - Bench test backlog_burst, with the sink's start swept over eight
+       words so that the refill reads fall at each phase of the runs: all
+       eight rounds take 123 words in 123 cycles, and all eight fail with
+       four staging entries and five credits
    * - 24
      - A late head is never offered, so with one shot at the head the
        refill is not due while staging holds a shot; the read waits for the

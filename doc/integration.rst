@@ -97,8 +97,8 @@ clk_core cycle as long as the stream keeps its contract:
   records, and no column is named in more than five consecutive words,
 * every column drains at least one shot in four cycles on average.
 
-The limits on one column's records come from its five crossbar credits
-(its held shot and four staging entries) and the single port of its queue
+The limits on one column's records come from its six crossbar credits
+(its held shot and five staging entries) and the single port of its queue
 memory. A credit comes back five cycles after its delivery when the shot
 leaves staging in the first cycle that it can, so five credits carry one
 word per cycle for a column. Staged shots therefore win the port over
@@ -106,16 +106,17 @@ memory reads, except when the column's head is due a refill, that is when
 no shot is on its way from the memory and the head is empty or its last
 shot is on offer. That read comes at most once in four cycles and holds
 the waiting shots, and with them every later credit, back by one cycle.
-The word without the column that must follow five in a row gives the cycle
-back. At the start of a burst the memory is empty, so the first three
-shots go straight to the head and no refill is due until they have left,
-and the limit of 16 records in 64 words ends a burst before its refills
-can outnumber the words between its runs. In the densest stream that the
-contract allows (runs of five, five, five and one word with one word
-between them, 16 records in 19 words) a column spends its last credit but
-never waits for one. A stream that breaks the contract is still handled
-correctly, but costs cycles, for example one extra cycle for each extra
-record for one column in a word. The exact terms are in the Herkimer-SM
+The sixth credit covers that cycle, and the word without the column that
+must follow five in a row gives it back. The limit of 16 records in 64
+words ends a burst before its refills can outnumber the words between its
+runs. In the densest stream that the contract allows (runs of five, five,
+five and one word with one word between them, 16 records in 19 words) a
+column whose queue memory holds shots spends its last credit but never
+waits for one, at each of the four phases of its refill reads (the bench
+test backlog_burst; a simulation of that stream, not a proof). A stream
+that breaks the contract is still handled correctly, but costs cycles,
+for example one extra cycle for each extra record for one column in a
+word. The exact terms are in the Herkimer-SM
 interface, section Throughput and back-pressure.
 
 Pins

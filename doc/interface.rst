@@ -18,7 +18,7 @@ COLUMNS      16     columns served (``herkimer_pkg::COLUMNS``)
 LANES        4      shot records per input word
 REGIONS      4      gated clock regions, ``COLUMNS/4``
 LOG_DEPTH    32     entries of the rewrite log
-QUEUE_DEPTH  263    shots one column can hold after the crossbar
+QUEUE_DEPTH  264    shots one column can hold after the crossbar
 ============ ====== ==================================================
 
 Ports
@@ -318,8 +318,11 @@ most four cycles after the shot before it leaves by a transfer, and five
 after one that leaves by a miss. So while its shots are inside their
 windows and ``col_ready[c]`` is 1, a column drains at least one shot in
 four cycles, and three in five when no write to its queue memory
-competes. Unlike a
-plain valid/ready port, ``col_valid[c]`` may fall without a transfer, at the
+competes. With ``MERGE_TIMEOUT`` 0, a VSB shot for a column that holds no
+shot shows at ``col_valid[c]`` 13 clk_core edges after the edge at which
+``shot_in`` takes its word, while the stage position lies inside its
+window, and of three such shots in consecutive words the third leaves at
+most three edges after the first. Unlike a plain valid/ready port, ``col_valid[c]`` may fall without a transfer, at the
 moment the head's window closes. ``col_ready[c]`` may be driven in any way.
 
 The position that the block compares trails ``stage_pos_gray`` by the
@@ -383,8 +386,8 @@ extra cycles. Each column drains at most one shot per cycle, and the block
 is built to sustain one shot per column in four cycles, which matches four
 records per cycle over 16 columns.
 
-A column holds up to 263 shots after the crossbar: one held for merging,
-four staged, and 258 in its queue memory and at its head. When a column is
+A column holds up to 264 shots after the crossbar: one held for merging,
+five staged, and 258 in its queue memory and at its head. When a column is
 full, words for it wait in the pipeline and ``shot_in_ready`` falls.
 
 Registers

@@ -68,12 +68,12 @@ per cycle. An entry is a column record with its write time, or a flush
 Credits
 ~~~~~~~
 
-The front end holds ``XBAR_CREDITS`` (5) credits per column after reset,
+The front end holds ``XBAR_CREDITS`` (6) credits per column after reset,
 spends one for each delivery and regains one for each cycle in which
 ``xbar_credit[c]`` is 1. A column returns a credit, from a register, for
 each entry that leaves its merge and staging area: forwarded into the
 queue, absorbed into a merge, or a flush consumed. The column can hold
-``XBAR_CREDITS`` entries there (one held for merging and four staged), so a
+``XBAR_CREDITS`` entries there (one held for merging and five staged), so a
 delivery made with a credit is never lost.
 
 Write-time release

@@ -87,7 +87,7 @@ per word (the Herkimer-SM interface, section Throughput and
 back-pressure). We did not add a second write port, because each column
 drains exactly one shot in four cycles and any uneven stream fills that
 column's queue anyway. The centre sends a shot only against a credit of
-the column. Each column has five credits, for its held shot and four
+the column. Each column has six credits, for its held shot and five
 staging entries, and returns them from a register.
 
 Merging happens at the column, after the crossbar. Abutting shots of one
@@ -101,13 +101,15 @@ used. A run of words for one column needs a write in nearly every cycle,
 though, because its crossbar credits come back only as staging drains (the
 Herkimer-SM integration notes, section Shot stream). Staged shots
 therefore win the port, and a read goes first only when the head is due a
-refill, when staging is empty or when the SRAM is full. The head is due a
+refill, when staging is empty or when the SRAM is full. Such a refill,
+at most one in four cycles, holds the staged shots back by a cycle, which
+the sixth credit covers. The head is due a
 refill when no shot is on its way from the SRAM and the head is empty or
 its only shot is on offer (``col_valid`` is 1). The fetch register between
 the SRAM and the head keeps its shot while both head slots are full, so
 three shots can wait at the head, and while the SRAM is empty staged shots
 go straight to the fetch register. The SRAM takes its last word only while
-the head has room, which keeps a column's capacity at 263 shots.
+the head has room, which keeps a column's capacity at 264 shots.
 
 A read reaches ``col_valid`` four cycles later (SRAM, fetch register, head
 slot, port register), and a refill is issued at the latest in the cycle in
@@ -631,7 +633,7 @@ chains are stitched. A scan shift simulation runs through every chain.
 Verification
 ------------
 
-The testbench checks every port against the reference model in twelve
+The testbench checks every port against the reference model in fourteen
 runs, and sign-off repeats them on the netlists and on mutants drawn from
 the RTL. Two things lie outside what it can see: the regional clocks,
 which show at no port, and mutants that change no output at all.

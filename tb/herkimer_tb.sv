@@ -697,6 +697,14 @@ module herkimer_tb;
       test_done = 1'b1;
     end
   end
+  initial begin
+    @(test_start);
+    if (test_name == "fill_latency") begin
+      test_known = 1'b1;
+      test_fill_latency();
+      test_done = 1'b1;
+    end
+  end
 
   initial begin
     @(test_start);

@@ -1436,6 +1436,69 @@
     finish_test();
   endtask
 
+  // With MERGE_TIMEOUT 0, a VSB shot for a column that holds none shows at col_valid FILL_LATENCY edges
+  // after the edge at which shot_in takes its word, and of three such shots in consecutive words the
+  // third leaves at most three edges after the first (the interface, Stage position and windows).
+  // While the queue memory is empty a staged shot goes straight to the fetch register. Lone shots
+  // in every slot and in eight columns of both rows, then three shots for column 9.
+  task automatic test_fill_latency();
+    localparam int FILL_LATENCY = 13;
+    localparam int COLUMN = 9;
+    longint accept;
+    longint first_left;
+    longint first_words;
+
+    configure_wide_windows();
+    write_ok(REG_MERGE_TIMEOUT, 0);
+    stage_mode = STAGE_HOLD;
+    set_sinks(SINK_ALWAYS);
+    wait_stage_edges(4);
+    settle();
+
+    for (int round = 0; round < 8; round++) begin
+      int c = (5 * round + 2) % COLUMNS;
+      logic [63:0] slots[LANES];
+      foreach (slots[slot]) begin
+        slots[slot] = (slot == round % LANES) ? source.ordinary_shot(c) : empty_input();
+      end
+      first_words = words_accepted;
+      send_word(make_word(slots[0], slots[1], slots[2], slots[3]));
+      wait (words_accepted == first_words + 1);
+      accept = last_accept_cycle;
+      do begin
+        @(posedge clk_core);
+      end while (!col_valid[c] && core_cycle < accept + 40);
+      if (core_cycle - accept != FILL_LATENCY) begin
+        fail($sformatf("a lone shot for column %0d in slot %0d showed at col_valid %0d edges after its word was taken, expected %0d",
+                       c, round % LANES, core_cycle - accept, FILL_LATENCY));
+      end
+      wait_core(20 + round);
+    end
+
+    first_words = words_accepted;
+    for (int index = 0; index < 3; index++) begin
+      send_word(make_word(source.ordinary_shot(COLUMN), empty_input(), empty_input(), empty_input()));
+    end
+    wait (words_accepted == first_words + 1);
+    accept = last_accept_cycle;
+    do begin
+      @(posedge clk_core);
+    end while (!(col_valid[COLUMN] && col_ready[COLUMN]) && core_cycle < accept + 40);
+    first_left = core_cycle;
+    for (int index = 1; index < 3; index++) begin
+      do begin
+        @(posedge clk_core);
+      end while (!(col_valid[COLUMN] && col_ready[COLUMN]) && core_cycle < first_left + 40);
+    end
+    if (first_left - accept != FILL_LATENCY || core_cycle - first_left > 3) begin
+      fail($sformatf("three shots in consecutive words left column %0d %0d and %0d edges after the first word was taken, expected %0d and at most %0d",
+                     COLUMN, first_left - accept, core_cycle - accept, FILL_LATENCY, FILL_LATENCY + 3));
+    end
+    note($sformatf("lone shots show %0d edges after their word; three in a row leave within %0d edges",
+                   FILL_LATENCY, core_cycle - first_left));
+    finish_test();
+  endtask
+
   // AHB slave and register map
   function automatic void map_addresses(ref logic [15:0] addresses[$]);
     logic [15:0] singles[20] = '{REG_ID, REG_STATUS, REG_FIELD_WIDTH, REG_WINDOW_BEFORE, REG_WINDOW_AFTER,

@@ -6,7 +6,7 @@ per clk_core cycle from the pattern decompressor, expands cell-projection
 characters from four copies of a 128-entry character table, trims shots at
 the stitch lines between column fields, gives each overlap-zone shot to the
 neighbouring column with less queued write time, merges abutting VSB shots
-per column, and queues up to 263 shots per column in a 256x64 SRAM. A
+per column, and queues up to 264 shots per column in a 256x64 SRAM. A
 deadline unit per column issues the queue head while the stage position lies
 inside its window, and blanks the column and logs the shot for rewrite when
 it does not. Control is a 32-bit AHB-Lite slave. The block is one flat level,
@@ -35,14 +35,16 @@ event counters see the clock up to 45 ps before the regions' mean, and the
 balancer moves no early branch. Both misses stand in `signoff/pending`
 with these figures. `make signoff` fails while they stand.
 
-Since release 1.0 the RTL has four repairs, each with a bench test that
+Since release 1.0 the RTL has five repairs, each with a bench test that
 fails without it. A lane reads a CP record's character entry while the
 record waits in the input register, so a table write that starts after
 the record was taken cannot change it. The deadline unit keeps the window
 state of shots that wait behind a late head that a full log holds. Staged
-shots win the queue memory's port unless the head is due a refill, so
-streams that keep the stream contract run at one word per cycle, and a
-column still drains a shot in every four cycles. The stage capture
+shots win the queue memory's port unless the head is due a refill, and a
+fifth staging entry with a sixth crossbar credit per column covers the
+cycle that such a refill holds back, so streams that keep the stream
+contract run at one word per cycle, also for a column whose queue memory
+holds shots, and a column still drains a shot in every four cycles. The stage capture
 register holds during a stage reset. The scan swap keeps every
 synchroniser flop plain (chain 16 now holds the 95 clk_fab flops outside
 synchronisers). These changes alter the routed database: chain `route_15`
@@ -122,13 +124,6 @@ figure, its attempts and what limits it (`signoff/pending`).
 
 Known weaknesses and open items, the next work in this order:
 
-- A stream that keeps the stream contract can still stall the block for a
-  cycle when a column's queue memory already holds shots: refill reads
-  every four cycles hold back the staged shots and their credits during
-  the densest burst that the contract allows (the design review, row 23).
-  `make backlog-burst` runs that case and fails on the present RTL; the
-  mend needs a sixth credit per column or refill reads that yield during
-  such a burst.
 - The two clock targets above. The next step is a tree that builds the
   common region's free registers and its gated branches to one depth,
   with each retap sized by the load it adds.
@@ -165,9 +160,10 @@ Known weaknesses and open items, the next work in this order:
   word while a write is in flight, so the case in which either entry is
   correct is not exercised; the survivor-98 test needs the late shots'
   windows to turn during a 255-cycle merge hold; the queue port's
-  contract coverage rests on a bounded search of a cycle model and random
-  streams, not a proof, and in the densest contract stream a column
-  spends its last credit.
+  contract coverage rests on the bench's streams (the densest burst at
+  each refill phase, the four groups in turn, random contract words), not
+  a proof, and in the densest contract stream a column spends its last
+  credit.
 - Survivors 27 (region 1's enable held on) and 95 (held fields loaded on
   a flush) of sign-off's mutant draw stay survivors for sign-off. The
   regional clock check catches 27 (`make region-clock-fails`), and `make
@@ -212,7 +208,6 @@ a few GB of swap.
 | `make handoff-report RUN=name` | the specification's clock and idle-power report (`doc/clock_power_report.rst`) from the outputs of `make signoff` |
 | `make region-picture` | the README's picture of a database, cells coloured by clock region |
 | `make bridge-race-fails` | the reset runs under the late-resolving synchroniser model, and the bench seen to fail without the bridge's extra flops |
-| `make backlog-burst` | the densest contract stream for a column whose queue memory holds shots; fails on the present RTL (the open items below), not in `make ci` |
 | `make core-reset-seen-fails` | the core reset run seen to fail with one flop after the AHB slave's core reset synchroniser |
 | `make region-clock`, `region-clock-fails` | the workload run with a checker bound into every region (a quiet region's clock enable must be low over the idle window), and the same run seen to fail with region 1's enable held on |
 | `make mutant-proofs`, `mutant-proofs-fails` | proofs that survivors 94 and 106 of sign-off's mutant draw change no output, and the first miter seen to fail without its mask |

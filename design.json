@@ -27,8 +27,6 @@
       "+test=stitch",
       "+test=misses",
       "+test=backpressure",
-      "+test=backlog_burst",
-      "+test=fill_latency",
       "+test=ahb",
       "+test=reset_core",
       "+test=reset_fab",

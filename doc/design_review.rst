@@ -233,8 +233,9 @@ interface. Each row's test or run is where its fix is shown.
      - Fixed: a fifth staging entry and a sixth credit per column cover the
        cycle that a refill read holds back, and the gap word after each run
        gives it back. The integration notes give that count.
-     - Bench test backlog_burst, with the sink's start swept over eight
-       words so that the refill reads fall at each phase of the runs: all
+     - ``test=backpressure``, whose backlog rounds sweep the sink's start
+       over eight words so that the refill reads fall at each phase of the
+       runs: all
        eight rounds take 123 words in 123 cycles, and all eight fail with
        four staging entries and five credits
    * - 24

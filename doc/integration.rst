@@ -112,8 +112,8 @@ words ends a burst before its refills can outnumber the words between its
 runs. In the densest stream that the contract allows (runs of five, five,
 five and one word with one word between them, 16 records in 19 words) a
 column whose queue memory holds shots spends its last credit but never
-waits for one, at each of the four phases of its refill reads (the bench
-test backlog_burst; a simulation of that stream, not a proof). A stream
+waits for one, at each of the four phases of its refill reads (the
+bench's backpressure run; a simulation of that stream, not a proof). A stream
 that breaks the contract is still handled correctly, but costs cycles,
 for example one extra cycle for each extra record for one column in a
 word. The exact terms are in the Herkimer-SM

@@ -633,7 +633,7 @@ chains are stitched. A scan shift simulation runs through every chain.
 Verification
 ------------
 
-The testbench checks every port against the reference model in fourteen
+The testbench checks every port against the reference model in twelve
 runs, and sign-off repeats them on the netlists and on mutants drawn from
 the RTL. Two things lie outside what it can see: the regional clocks,
 which show at no port, and mutants that change no output at all.

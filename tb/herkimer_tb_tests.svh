@@ -1258,6 +1258,9 @@
     settle();
 
     contract_rate_streams();
+    backlog_burst_rounds();
+    settle();
+    fill_latency_rounds();
     finish_test();
   endtask
 
@@ -1402,12 +1405,20 @@
   // Eight rounds start the sink at words 56 to 63, which puts the refill reads, one in four cycles,
   // at every phase of the runs.
   task automatic test_backlog_burst();
+    backlog_burst_rounds();
+    finish_test();
+  endtask
+
+  task automatic backlog_burst_rounds();
     localparam int COLUMN = 5;
     bit named[19] = '{1, 1, 1, 1, 1, 0, 1, 1, 1, 1, 1, 0, 1, 1, 1, 1, 1, 0, 1};
     logic [255:0] words[$];
     longint first_words;
     int other = 0;
 
+    configure_wide_windows();
+    stage_mode = STAGE_HOLD;
+    set_sinks(SINK_ALWAYS);
     for (int lead = 56; lead < 64; lead++) begin
       // First burst, 45 words without the column, second burst, 40 more words
       for (int index = 0; index < 123; index++) begin
@@ -1433,15 +1444,19 @@
       join
       words.delete();
     end
-    finish_test();
   endtask
 
   // With MERGE_TIMEOUT 0, a VSB shot for a column that holds none shows at col_valid FILL_LATENCY edges
   // after the edge at which shot_in takes its word, and of three such shots in consecutive words the
   // third leaves at most three edges after the first (the interface, Stage position and windows).
   // While the queue memory is empty a staged shot goes straight to the fetch register. Lone shots
-  // in every slot and in eight columns of both rows, then three shots for column 9.
+  // for every column, each slot in turn, then three shots for column 9.
   task automatic test_fill_latency();
+    fill_latency_rounds();
+    finish_test();
+  endtask
+
+  task automatic fill_latency_rounds();
     localparam int FILL_LATENCY = 13;
     localparam int COLUMN = 9;
     longint accept;
@@ -1455,7 +1470,7 @@
     wait_stage_edges(4);
     settle();
 
-    for (int round = 0; round < 8; round++) begin
+    for (int round = 0; round < COLUMNS; round++) begin
       int c = (5 * round + 2) % COLUMNS;
       logic [63:0] slots[LANES];
       foreach (slots[slot]) begin
@@ -1496,7 +1511,7 @@
     end
     note($sformatf("lone shots show %0d edges after their word; three in a row leave within %0d edges",
                    FILL_LATENCY, core_cycle - first_left));
-    finish_test();
+    write_ok(REG_MERGE_TIMEOUT, MERGE_TIMEOUT_RESET);
   endtask
 
   // AHB slave and register map

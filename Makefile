@@ -22,7 +22,9 @@ SDC := constraints/func.sdc constraints/scan_shift.sdc
 export PROJECT_DIR PLATFORM_DIR FLOW_DIR RESULTS_DIR REPORTS_DIR
 export QT_QPA_PLATFORM := offscreen
 
-# Twelve threads everywhere, so that runs repeat exactly
+# Twelve threads for the stock synthesis and placement (NUM_CORES) and the OpenROAD sessions'
+# start; the project's stages pin eight (set_thread_count in flow/setup.tcl), so that runs repeat
+# exactly
 THREADS := 12
 # Checks that sign-off runs side by side (each a process of its own)
 SIGNOFF_JOBS := 6

@@ -47,10 +47,11 @@ contract run at one word per cycle, also for a column whose queue memory
 holds shots, and a column still drains a shot in every four cycles. The stage capture
 register holds during a stage reset. The scan swap keeps every
 synchroniser flop plain (chain 16 now holds the 95 clk_fab flops outside
-synchronisers). These changes alter the routed database: chain `route_15`
-builds it from commit `661a763`, and sign-off has not read it yet, so the
-figures below are still those of release 1.0, on the RTL before the
-repairs.
+synchronisers). These changes alter the routed database: chain `route_16`
+builds it from commit `0aee160` (the RTL as it stands; later commits change
+tests, documents and scripts), and until sign-off has read it the figures
+below are those of release 1.0, on the RTL before the repairs. Chain
+`route_15`, on the RTL before the fifth repair, was never finished.
 
 Release 1.0 is commit `d298406` (tag `release-1.0`), the checkout of its
 sign-off run. `signoff run --release` on the database of chain `route_13`

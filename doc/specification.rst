@@ -603,12 +603,16 @@ Threshold voltage mix
 ~~~~~~~~~~~~~~~~~~~~~
 
 At most 28% of the cells may be SLVT. Flops and ties are RVT. Every clock
-cell (trunk, tree buffers, clock gates and SRAM clock buffers) is SLVT,
-because RVT buffers made the insertion delay about 60% longer, and SLVT
-brought the regional gates from 146 to 128 ps and the regions' sinks
-about 50 ps earlier than LVT (run ``cts_2``). LVT and SLVT cells go
-elsewhere only where timing needs them, mostly on the dispatcher loop and the enable paths. The share is counted on the routed
-netlist.
+cell that drives a clock net (trunk, tree buffers, clock gates and SRAM
+clock buffers) is SLVT, because RVT buffers made the insertion delay
+about 60% longer, and SLVT brought the regional gates from 146 to 128 ps
+and the regions' sinks about 50 ps earlier than LVT (run ``cts_2``). They
+are 2,740 of the 17,946 SLVT cells of chain ``route_16``'s repaired route
+(``scripts/clock_cells.tcl`` and ``scripts/slvt_share.tcl``). The tree
+builder's 557 dummy loads keep the threshold that it gave them (321
+SLVT, 120 LVT, 116 RVT). LVT and SLVT cells go elsewhere only where
+timing needs them, mostly on the dispatcher loop and the enable paths.
+The share is counted on the routed netlist.
 
 Test
 ----

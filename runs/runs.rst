@@ -92,6 +92,11 @@ route_14            route repair +10.1     n/a        12.0         n/a        1,
 route_14            route fix    n/a       n/a        n/a          n/a        0     n/a               n/a         route_14.rst
 route_14            threshold    +5.9      n/a        5.6          n/a        0     151,171           n/a         route_14.rst
 cts_11              clock tree   n/a       n/a        n/a          n/a        n/a   n/a               n/a         cts_11.rst
+route_16            clock tree   n/a       n/a        n/a          n/a        n/a   n/a               n/a         route_16.rst
+route_16            repair       +0.10     n/a        11.2         n/a        n/a   n/a               n/a         route_16.rst
+route_16            global route -15.8     -191       8.0          none       n/a   n/a               n/a         route_16.rst
+route_16            routed       -20.2     -100       -2.5         n/a        0     n/a               n/a         route_16.rst
+route_16            route repair -2.27     -5.4       12.0         n/a        1,390 159,204           n/a         route_16.rst
 =================== ============ ========= ========== ============ ========== ===== ================= =========== ========
 
 Runs ``place_1`` and ``place_2`` reached placement only, so no DRC count
@@ -181,4 +186,8 @@ them again (no timing is read there). The ``signoff_13`` row is the
 release run's; its cell count is the SLVT script's. Run ``cts_10`` was
 judged on the clock report alone (placement estimate). The ``route_14``
 rows are read as those of ``route_13``; its TNS was not read, and its
-threshold row's cell count is the SLVT script's.
+threshold row's cell count is the SLVT script's. The ``route_16``
+rows are read as those of ``route_14``; its clock tree row was judged on
+the clock report alone (placement estimate), its route repair row's cell
+count is the SLVT script's, and the chain was not finished (no route fix
+result, threshold stage, final database or sign-off).

@@ -51,7 +51,12 @@ synchronisers). These changes alter the routed database: chain `route_16`
 builds it from commit `0aee160` (the RTL as it stands; later commits change
 tests, documents and scripts), and until sign-off has read it the figures
 below are those of release 1.0, on the RTL before the repairs. Chain
-`route_15`, on the RTL before the fifth repair, was never finished.
+`route_16` has reached its route fix stage and is not finished
+(`runs/route_16.rst`): its tree reads 83.0 ps of skew across all regions
+and 296.1 to 379.1 ps in the common region on the placement estimate,
+with the port registers met; the route repair left 1,390 router markers,
+which the route fix stage reroutes in fresh sessions. Chain `route_15`,
+on the RTL before the fifth repair, was never finished.
 
 Release 1.0 is commit `d298406` (tag `release-1.0`), the checkout of its
 sign-off run. `signoff run --release` on the database of chain `route_13`
@@ -124,6 +129,10 @@ The pending list matches run `signoff_13` and names each miss's best
 figure, its attempts and what limits it (`signoff/pending`).
 
 Known weaknesses and open items, the next work in this order:
+
+- Chain `route_16` on the repaired RTL is to be finished: route fix,
+  threshold stage, final database and views, then `make signoff` and the
+  handoff report. Until then the repaired RTL has no signed-off layout.
 
 - The two clock targets above. The next step is a tree that builds the
   common region's free registers and its gated branches to one depth,

@@ -19,7 +19,9 @@ clk_core insertion of at most 350 ps at every flop and SRAM (the common
 region reaches 384.6 ps there, 368.6 ps at best in run ``route_14``) and
 skew of at most 80 ps across all regions (108.5 ps there, 85.7 ps at
 best). The clock and power figures are also in the Herkimer-SM clock and
-idle-power report, which ``make handoff-report`` writes.
+idle-power report, which ``make handoff-report`` writes. The RTL as it now stands, with the repairs made since release 1.0,
+has no finished layout yet: its chain ``route_16`` stopped before the
+route fix, so no figure here comes from it.
 
 Clocks
 ------

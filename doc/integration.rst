@@ -20,7 +20,7 @@ region reaches 384.6 ps there, 368.6 ps at best in run ``route_14``) and
 skew of at most 80 ps across all regions (108.5 ps there, 85.7 ps at
 best). The clock and power figures are also in the Herkimer-SM clock and
 idle-power report, which ``make handoff-report`` writes. The RTL as it now stands, with the repairs made since release 1.0,
-has no finished layout yet: its chain ``route_16`` stopped before the
+has no finished layout yet: its chain ``route_16`` stopped in the
 route fix, so no figure here comes from it.
 
 Clocks

@@ -88,7 +88,15 @@ Route fix (``5_4_fix``), as far as it ran::
    markers left by the route repair stage: 1390
    session 1: 1390 markers, 9755 nets; 25339, ..., 2047 violations;
               DRT-1231 on region 2, column 1's deadline late/SE
-   session 2: 176 nets beside that cell too, 9906 nets
+   session 2: 176 nets beside that cell too, 9906 nets; 25484, ..., 2037 violations;
+              DRT-1231 on the rewrite log's g_entry[19].data[21]/SI
+   session 3: 348 nets beside two cells, 10016 nets (running at 06:35 UTC)
+
+Session 2 stopped on a pin that the route repair stage's router had
+already named (``g_entry[19].data[21]/SI``). The fix stage counts only
+the cells named in its own sessions, so seeding it with the route repair
+stage's DRT-1231 cells would have saved that session; the stage was not
+changed while the chain ran.
 
 Measurements on the route repair's database (``5_4_route.odb``, before
 the route fix and the threshold stage, neither of which adds or removes

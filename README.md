@@ -142,7 +142,9 @@ Known weaknesses and open items, the next work in this order:
   point) on scan pins of registers that had not changed. The fix stage
   starts a fresh session after each stop, with the nets of the cells
   within 2 um of the named pin rerouted; the cause of the missing access
-  points was not found.
+  points was not found. In chain `route_16` the fix stage's second
+  session stopped on a pin that the route repair had already named, since
+  the stage does not read the route repair's stops.
 - Margins are thin: setup at SS and hold at FF stay within a few ps of
   zero. Max slew at FF stood 1.6 ps over the limit on seven pins in run
   `timing_14`; the crossbar row-bus flops are SDFHx1, which the flow keeps

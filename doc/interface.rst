@@ -190,10 +190,12 @@ every point is written exactly once.
 The shots of one column come in the order in which the stage reaches
 their windows, and each window starts less than 2^19 counts after that of
 the shot ahead of it in the column (a column that has emptied starts
-afresh). An overlap shot keeps this rule with the shots of both columns
-of its zone, since either may take it. The 20-bit position cannot tell which pass of the stage a window
-belongs to, so this order decides it (section `Stage position and
-windows`_).
+afresh). Each shot reaches ``shot_in`` while the stage lies less than
+2^19 counts before its window (d, section `Stage position and windows`_,
+is at least -2^19 when ``shot_in`` takes its word). An overlap shot keeps
+these rules with the shots of both columns of its zone, since either may
+take it. The 20-bit position cannot tell which pass of the stage a window
+belongs to, so these rules decide it.
 
 Trimming
 ~~~~~~~~
@@ -289,24 +291,40 @@ Stage position and windows
 
 The stage controller drives ``stage_pos_gray`` from clk_stage. It changes by
 at most one count in each clk_stage cycle. While rst_stage_n is low,
-``stage_pos_gray`` may change by any amount. The block samples it on each
-rising edge of clk_stage and passes it to the core, where it is P, the
-binary stage position. Column c sees the position p(c) = (P +
-``COL_OFFSET[c]``) modulo 2^20.
+``stage_pos_gray`` may change by any amount. Every change of
+``stage_pos_gray``, also while rst_stage_n is low, comes within 3.6 ns
+after a rising clk_stage edge. The block samples it on each rising edge of
+clk_stage and passes it to the core, where it is P, the binary stage
+position. Column c sees the position p(c) = (P + ``COL_OFFSET[c]``)
+modulo 2^20.
 
-For the column's head shot with stage-axis position y, let
+The block counts the passes of the stage. It takes each step of P the
+shorter way round, so a step forward across 2^20 starts the next pass
+and a step back across it returns to the pass before. While the position
+is not valid the block keeps the last valid position, and the first valid
+position after it counts as one step from there.
 
-   d = (p(c) - y + ``WINDOW_BEFORE``) modulo 2^20
+For a shot with stage-axis position y in column c, let W =
+``WINDOW_BEFORE`` + ``WINDOW_AFTER`` and
 
-and W = ``WINDOW_BEFORE`` + ``WINDOW_AFTER``.
+   d = p(c) - y + ``WINDOW_BEFORE``,
+
+counted on across passes instead of modulo 2^20: d grows by one for each
+count that the stage moves forward and falls by one for each count back.
+The shot's pass is fixed when ``shot_in`` takes its word: d then lies
+between -2^19 and 2^19 - 1, with P the last valid position if the
+position is not valid at that moment. The block tells passes apart modulo
+256, so the judgement below holds while d stays between -127 × 2^20 and
+127 × 2^20, which at one count per clk_stage cycle is over one second of
+stage travel.
 
 ================================= =========== =========== =========================================
 Head state                        col_valid   col_blank   Action
 ================================= =========== =========== =========================================
 no head, or position not valid    0           1           none
-d at least 2^19 (before window)   0           1           wait
-d at most W (inside window)       1           0           transfer when col_ready is 1
-W < d < 2^19 (past the window)    0           1           remove the head and log it for rewrite
+d below 0 (before window)         0           1           wait
+d from 0 to W (inside window)     1           0           transfer when col_ready is 1
+d above W (past the window)       0           1           remove the head and log it for rewrite
 ================================= =========== =========== =========================================
 
 ``col_blank`` is the complement of ``col_valid`` in every cycle.
@@ -334,15 +352,12 @@ of the current or of the previous clk_stage cycle.
 
 The head and the next shot behind it are judged in every cycle, and a
 shot found past its window in either place is logged even if the position
-later comes back into the window. A shot further back in the queue, for
-example behind a late head that a full log holds, is judged as it moves
-up behind the head. For that judgement d counts on past 2^19 as the stage
-moves forward instead of wrapping round, so a shot that the stage has
-carried 2^19 counts or more beyond y - ``WINDOW_BEFORE`` is found past.
-This holds while the head's d stays below 2^20, as long as the column has
-held a shot and the position has been valid in every cycle since the head
-or the next shot last had d below 2^19. It rests on the order of the
-stream (section `What the stream carries`_).
+later comes back into the window. Every other shot, in the input
+register, the pipeline, the merge register or the queue, is judged as it
+reaches the head, with d counted on since ``shot_in`` took it. So a shot
+whose window the stage passed while it waited anywhere in the block, for
+example behind another column's full queue or behind a late head that a
+full log holds, is found past when it gets there.
 
 Misses and the rewrite log
 --------------------------
@@ -362,9 +377,10 @@ register are full, late heads stay in their queues, the queues fill, and
 the block stops taking words at ``shot_in``.
 
 Each log entry holds the column record, the column number, and the
-column's position p(c) in the cycle in which the shot was found past. For
-a shot found past as it moved up, after the stage carried it 2^19 counts
-or more beyond its window start, that position reads as before the window.
+column's position p(c), modulo 2^20, in the cycle in which the shot was
+found past. For a shot found past as it reached the head, after the stage
+carried it 2^19 counts or more beyond its window start, that position
+reads as before the window.
 
 Throughput and back-pressure
 ----------------------------
@@ -562,9 +578,9 @@ reset, no port of that domain takes a transfer.
   release, the position is not valid. Every column stays blanked at least
   until the fourth rising clk_stage edge after rst_stage_n rises. The columns then stay blanked, and
   neither issue nor remove a head. Queued shots wait, and those whose
-  window passed meanwhile are logged once the position is valid again,
-  except a shot whose window the position has passed by more than
-  2^19 - W counts, which reads as before its window.
+  window passed meanwhile, with the change of position during the reset
+  taken as one step the shorter way round (section `Stage position and
+  windows`_), are logged once the position is valid again.
 
 The first access or word after the end of any reset, in the first cycle
 in which its port allows it, is served normally.

@@ -12,6 +12,7 @@ module column
   output logic [RELEASE_BITS-1:0] write_time_release,
 
   input  logic [19:0] position,
+  input  logic [LAP_BITS-1:0] position_lap,
   input  logic position_valid,
   input  logic [19:0] window_before,
   input  logic [19:0] window_after,
@@ -50,6 +51,7 @@ module column
   logic staging_pop;
   logic push_valid;
   column_record_t push_record;
+  logic [LAP_BITS-1:0] push_lap;
   logic absorbed;
   logic [WRITE_TIME_BITS-1:0] absorbed_time;
   logic entry_retired;
@@ -65,9 +67,11 @@ module column
     .entry_flush(entry.flush),
     .entry_record(entry.record),
     .entry_time(entry.write_time),
+    .entry_lap(entry.lap),
     .staging_full(staging_full),
     .push_valid(push_valid),
     .push_record(push_record),
+    .push_lap(push_lap),
     .absorbed(absorbed),
     .absorbed_time(absorbed_time),
     .entry_retired(entry_retired),
@@ -75,9 +79,11 @@ module column
   );
 
   // Queue
-  localparam int TAG_BITS = 41 + WRITE_TIME_BITS;
+  localparam int TAG_BITS = 41 + WRITE_TIME_BITS + LAP_BITS;
 
   column_record_t fill_record;
+  logic [LAP_BITS-1:0] fill_lap;
+  logic fill_memory;
   logic fill_valid;
   logic [TAG_BITS-1:0] fill_tag;
   logic [1:0] head_count;
@@ -92,9 +98,12 @@ module column
     .reset(reset),
     .push_valid(push_valid),
     .push_record(push_record),
+    .push_lap(push_lap),
     .staging_full(staging_full),
     .staging_pop(staging_pop),
     .fill_record(fill_record),
+    .fill_lap(fill_lap),
+    .fill_memory(fill_memory),
     .fill_valid(fill_valid),
     .fill_tag(fill_tag),
     .head_count(head_count),
@@ -117,6 +126,7 @@ module column
     .clk(clk),
     .reset(reset),
     .position(position),
+    .position_lap(position_lap),
     .position_valid(position_valid),
     .window_before(window_before),
     .window_after(window_after),
@@ -124,8 +134,9 @@ module column
     .offset_data(offset_data),
     .offset(col_offset),
     .fill_record(fill_record),
+    .fill_lap(fill_lap),
+    .fill_memory(fill_memory),
     .fill_tag(fill_tag),
-    .column_empty(empty),
     .fill_valid(fill_valid),
     .head_count(head_count),
     .head_first(head_first),

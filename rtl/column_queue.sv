@@ -4,7 +4,8 @@
 // nothing is on its way), when staging is empty or when the memory is full. While the memory holds
 // nothing, staged shots go straight to the fetch register, which keeps its shot while the head is
 // full, so up to three shots wait at the head. A tag that the deadline unit computes from the fetch
-// register is kept beside each head shot.
+// register is kept beside each head shot. Each staged shot keeps the pass of its window beside it;
+// the queue memory has no room for it, so the fetch register says whether its shot came from there.
 module column_queue
   import herkimer_pkg::*;
 #(
@@ -15,10 +16,13 @@ module column_queue
 
   input  logic push_valid,
   input  column_record_t push_record,
+  input  logic [LAP_BITS-1:0] push_lap,
   output logic staging_full,
   output logic staging_pop,
 
   output column_record_t fill_record,
+  output logic [LAP_BITS-1:0] fill_lap,
+  output logic fill_memory,
   output logic fill_valid,
   input  logic [TAG_BITS-1:0] fill_tag,
 
@@ -35,6 +39,7 @@ module column_queue
 
   // Staging FIFO
   column_record_t staging [STAGING_DEPTH];
+  logic [LAP_BITS-1:0] staging_lap [STAGING_DEPTH];
   logic [2:0] staging_write;
   logic [2:0] staging_read;
   logic [2:0] staging_count;
@@ -48,6 +53,7 @@ module column_queue
   always_ff @(posedge clk) begin
     if (!staging_full) begin
       staging[staging_write] <= push_record;
+      staging_lap[staging_write] <= push_lap;
     end
   end
 
@@ -153,8 +159,11 @@ module column_queue
   always_ff @(posedge clk) begin
     if (read_data_valid) begin
       fill_record <= column_record_t'(read_data);
+      fill_memory <= 1'b1;
     end else if (!fetch_hold) begin
       fill_record <= staging[staging_read];
+      fill_lap <= staging_lap[staging_read];
+      fill_memory <= 1'b0;
     end
   end
 

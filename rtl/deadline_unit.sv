@@ -1,19 +1,22 @@
 // Column deadline unit. As a shot enters the head buffer we give it the window bounds
-// lo = y - WINDOW_BEFORE - COL_OFFSET and hi = lo + WINDOW_BEFORE + WINDOW_AFTER, so each cycle
-// only compares the registered position with them. Both head entries are judged every cycle and
-// col_ready only picks between them at the port registers, so the second head shot follows a
-// transfer without a gap. A shot found past its window in either entry keeps a mark until it leaves, and one
-// that the stage carried half a revolution past its window while it waited in the queue is marked as
-// it enters, from the state of the shot ahead of it. A marked head moves to the pending-miss register.
+// lo = y - WINDOW_BEFORE - COL_OFFSET and hi = lo + WINDOW_BEFORE + WINDOW_AFTER, and the pass of
+// the stage in which lo lies, so each cycle only compares the registered position and its pass with
+// them and d counts on past 2^20 instead of wrapping round. A shot from staging brings its pass from
+// the dispatcher; one from the queue memory takes the pass that puts lo nearest to the lo of the shot
+// ahead of it. Both head entries are judged every cycle and col_ready only picks between them at the
+// port registers, so the second head shot follows a transfer without a gap. A shot found past its
+// window in either entry keeps a mark until it leaves, and a marked head moves to the pending-miss
+// register.
 module deadline_unit
   import herkimer_pkg::*;
 #(
-  parameter int TAG_BITS = 41 + WRITE_TIME_BITS
+  parameter int TAG_BITS = 41 + WRITE_TIME_BITS + LAP_BITS
 ) (
   input  logic clk,
   input  logic reset,
 
   input  logic [19:0] position,
+  input  logic [LAP_BITS-1:0] position_lap,
   input  logic position_valid,
   input  logic [19:0] window_before,
   input  logic [19:0] window_after,
@@ -23,9 +26,10 @@ module deadline_unit
   output logic [19:0] offset,
 
   input  column_record_t fill_record,
+  input  logic [LAP_BITS-1:0] fill_lap,
+  input  logic fill_memory,
   output logic [TAG_BITS-1:0] fill_tag,
 
-  input  logic column_empty,
   input  logic fill_valid,
   input  logic [1:0] head_count,
   input  logic head_first,
@@ -54,6 +58,7 @@ module deadline_unit
     logic [19:0] high;
     logic wraps;
     logic [WRITE_TIME_BITS-1:0] write_time;
+    logic [LAP_BITS-1:0] lap;
   } head_tag_t;
 
   // Column offset and window bases
@@ -86,53 +91,60 @@ module deadline_unit
   assign low_difference = {1'b0, fill_record.y} - {1'b0, low_base};
   assign high_difference = {1'b0, fill_record.y} - {1'b0, high_base};
 
+  // Window state of both head slots
+  head_tag_t [HEAD_DEPTH-1:0] tag;
+
+  // Slot that a fill lands in. The other slot holds the shot ahead in queue order: the head, or the
+  // head that has just left.
+  logic fill_slot;
+  head_tag_t ahead_tag;
+  logic [20:0] ahead_difference;
+  logic [LAP_BITS-1:0] chained_lap;
+
+  assign fill_slot = head_first ^ head_count[0];
+  assign ahead_tag = slot_tag[!fill_slot];
+
+  // lo - ahead lo modulo 2^20 below 2^19 is a step forward, which crosses into the next pass when lo
+  // < ahead lo; from 2^19 up it is a step back, which crosses into the pass before when lo > ahead lo.
+  assign ahead_difference = {1'b0, new_tag.low} - {1'b0, ahead_tag.low};
+  assign chained_lap = ahead_tag.lap + LAP_BITS'(ahead_difference[20]) - LAP_BITS'(ahead_difference[19]);
+
   assign new_tag.low = low_difference[19:0];
   assign new_tag.high = high_difference[19:0];
   assign new_tag.wraps = high_difference[20] ? low_difference[20] && bases_wrap : low_difference[20] || bases_wrap;
   assign new_tag.write_time = write_time_of(fill_record);
+  assign new_tag.lap = fill_memory ? chained_lap : fill_lap;
   assign fill_tag = new_tag;
 
-  // Window state of both head slots
-  head_tag_t [HEAD_DEPTH-1:0] tag;
   logic [HEAD_DEPTH-1:0] low_half;
   logic [HEAD_DEPTH-1:0] past_low;
   logic [HEAD_DEPTH-1:0] past_high;
   logic [HEAD_DEPTH-1:0] in_window;
-  logic [HEAD_DEPTH-1:0] ahead;
+  logic [HEAD_DEPTH-1:0][LAP_BITS-1:0] lap_difference;
+  logic [HEAD_DEPTH-1:0] same_lap;
+  logic [HEAD_DEPTH-1:0] next_lap;
+  logic [HEAD_DEPTH-1:0] ahead_of;
+  logic [HEAD_DEPTH-1:0] past;
 
-  // For a window that wraps past 2^20 the two bound tests flip, hence the XOR with wraps.
-  // A shot is ahead of its window when (position - low) mod 2^20 has its top bit set.
+  // For a window that wraps past 2^20 the two bound tests flip, hence the XOR with wraps. That gives
+  // d <= W for d modulo 2^20. The passes place d itself: below 0 when the position is in an earlier
+  // pass than lo, or in lo's pass and below lo; within one revolution of lo when it is in lo's pass at
+  // or above lo, or in the next pass below lo; further on beyond it.
   for (genvar slot = 0; slot < HEAD_DEPTH; slot++) begin : g_window
     assign tag[slot] = slot_tag[slot];
     assign low_half[slot] = position[18:0] >= tag[slot].low[18:0];
     assign past_low[slot] = position[19] == tag[slot].low[19] ? low_half[slot] : position[19];
     assign past_high[slot] = position > tag[slot].high;
-    assign in_window[slot] = past_low[slot] ^ past_high[slot] ^ tag[slot].wraps;
-    assign ahead[slot] = position[19] ^ tag[slot].low[19] ^ !low_half[slot];
-  end
-
-  // Slot that a fill lands in, and the slot filled at the last edge
-  logic fill_slot;
-  logic [HEAD_DEPTH-1:0] fresh;
-
-  assign fill_slot = head_first ^ head_count[0];
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      fresh <= '0;
-    end else begin
-      fresh[0] <= fill_valid && !fill_slot;
-      fresh[1] <= fill_valid && fill_slot;
-    end
+    assign lap_difference[slot] = position_lap - tag[slot].lap;
+    assign same_lap[slot] = lap_difference[slot] == '0;
+    assign next_lap[slot] = lap_difference[slot] == LAP_BITS'(1);
+    assign ahead_of[slot] = lap_difference[slot][LAP_BITS-1] || (same_lap[slot] && !past_low[slot]);
+    assign in_window[slot] = (same_lap[slot] ? past_low[slot] : next_lap[slot] && !past_low[slot])
+                             && (past_low[slot] ^ past_high[slot] ^ tag[slot].wraps);
+    assign past[slot] = !ahead_of[slot] && !in_window[slot];
   end
 
   // Past marks, one per slot, so that a mark moves with its shot when the head pointer does
-  logic [HEAD_DEPTH-1:0] past;
-  logic [HEAD_DEPTH-1:0] tracked;
-  logic [HEAD_DEPTH-1:0] was_past;
-  logic [HEAD_DEPTH-1:0] far_past;
-  logic [HEAD_DEPTH-1:0] still_far;
-  logic [HEAD_DEPTH-1:0] found_far;
   logic [HEAD_DEPTH-1:0] mark;
   logic [HEAD_DEPTH-1:0] mark_next;
   logic [HEAD_DEPTH-1:0][19:0] mark_position;
@@ -140,37 +152,9 @@ module deadline_unit
 
   assign column_position = position + offset;
 
-  // far_past: the stage has carried the shot half a revolution past its window start, where d reads
-  // as before the window again. A slot sees its own step from past to before, and a freshly filled
-  // slot takes the state of the other slot, which holds the shot ahead in queue order (the head, or
-  // the head that has just left). That relies on windows coming in order, each starting less than
-  // half a revolution after the one before.
   for (genvar slot = 0; slot < HEAD_DEPTH; slot++) begin : g_mark
-    assign past[slot] = !in_window[slot] && !ahead[slot];
-    assign still_far[slot] = ahead[slot] && (was_past[slot] || far_past[slot]);
-    assign found_far[slot] = fresh[slot] ? ahead[slot] && still_far[1 - slot] : still_far[slot];
-
-    // Cleared while the column is empty, because its region clock may then stop and the position jump
-    always_ff @(posedge clk) begin
-      if (reset || column_empty) begin
-        tracked[slot] <= 1'b0;
-      end else if (fill_valid && fill_slot == 1'(slot)) begin
-        tracked[slot] <= 1'b1;
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      if (reset) begin
-        was_past[slot] <= 1'b0;
-        far_past[slot] <= 1'b0;
-      end else begin
-        was_past[slot] <= tracked[slot] && position_valid && past[slot];
-        far_past[slot] <= tracked[slot] && position_valid && found_far[slot];
-      end
-    end
-
     assign mark_next[slot] = !(fill_valid && fill_slot == 1'(slot))
-                             && (mark[slot] || (position_valid && (past[slot] || found_far[slot])));
+                             && (mark[slot] || (position_valid && past[slot]));
 
     always_ff @(posedge clk) begin
       if (reset) begin

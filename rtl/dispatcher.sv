@@ -5,7 +5,9 @@
 // decision only selects between them. The write times of a word's other shots
 // were summed per column in the trimming stage and are added as the word
 // leaves. A word with several overlap shots holds the stall, and we decide one
-// of its overlap shots per cycle in slot order.
+// of its overlap shots per cycle in slot order. Each record leaves with the pass of the stage that
+// puts its window start nearest to the position at which its word was taken, formed for both
+// columns of an overlap shot's zone so that the decision only selects one.
 module dispatcher
   import herkimer_pkg::*;
 (
@@ -28,6 +30,10 @@ module dispatcher
   input  column_record_t [LANES-1:0] trim_record,
   input  logic [LANES-1:0][11:0] trim_x_upper,
   input  logic [LANES-1:0][WRITE_TIME_BITS-1:0] trim_write_time,
+  input  logic [LAP_BITS-1:0] trim_stamp_lap,
+  input  logic [19:0] trim_stamp_position,
+  input  logic [LANES-1:0][19:0] trim_lower_start,
+  input  logic [LANES-1:0][19:0] trim_upper_start,
 
   input  logic [COLUMNS-1:0][RELEASE_BITS-1:0] write_time_release,
   output logic [COLUMNS-1:0][QUEUED_TIME_BITS-1:0] queued_time,
@@ -294,11 +300,29 @@ module dispatcher
   xbar_entry_t [LANES-1:0] entry_next;
   logic [LANES-1:0][3:0] column_next;
 
+  // Pass of a window start: position - start modulo 2^20 below 2^19 puts the start at or behind the
+  // position, one pass back when start > position; from 2^19 up it puts the start ahead, one pass on
+  // when start <= position.
+  function automatic logic [LAP_BITS-1:0] start_lap(logic [LAP_BITS-1:0] lap, logic [19:0] position, logic [19:0] start);
+    logic [20:0] difference;
+    difference = {1'b0, position} - {1'b0, start};
+    return lap - LAP_BITS'(difference[20]) + LAP_BITS'(difference[19]);
+  endfunction
+
+  logic [LANES-1:0][LAP_BITS-1:0] lower_lap;
+  logic [LANES-1:0][LAP_BITS-1:0] upper_lap;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lap
+    assign lower_lap[lane] = start_lap(trim_stamp_lap, trim_stamp_position, trim_lower_start[lane]);
+    assign upper_lap[lane] = start_lap(trim_stamp_lap, trim_stamp_position, trim_upper_start[lane]);
+  end
+
   for (genvar lane = 0; lane < LANES; lane++) begin : g_output
     assign column_next[lane] = trim_column[lane] + 4'(upper[lane]);
     assign entry_next[lane].flush = trim_flush[lane];
     assign entry_next[lane].record = upper[lane] ? {trim_record[lane].cp, trim_record[lane].y, trim_x_upper[lane], trim_record[lane].dose, trim_record[lane].shape} : trim_record[lane];
     assign entry_next[lane].write_time = trim_write_time[lane];
+    assign entry_next[lane].lap = upper[lane] ? upper_lap[lane] : lower_lap[lane];
   end
 
   always_ff @(posedge output_clk) begin

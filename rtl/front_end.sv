@@ -6,6 +6,11 @@
 // the input register to the dispatcher moves in lockstep under one registered
 // stall, raised when the crossbar centre will hold two words, when a word has
 // more than one overlap shot left, and for the cycle of a table access.
+//
+// Each word carries the stage position and pass at the edge that takes it. Once the trim stage
+// knows a record's column, or the two columns of an overlap shot's zone, we form its window start
+// lo = y - WINDOW_BEFORE - COL_OFFSET for each, and the dispatcher gives the record the pass that
+// puts lo nearest to that position, so a shot's window keeps its place however long it waits.
 module front_end
   import herkimer_pkg::*;
 (
@@ -19,6 +24,10 @@ module front_end
 
   input  logic [11:0] field_width,
   input  logic [COLUMNS-2:0][11:0] pitch,
+  input  logic [19:0] stage_position,
+  input  logic [LAP_BITS-1:0] stage_lap,
+  input  logic [19:0] window_before,
+  input  logic [COLUMNS-1:0][19:0] col_offset,
 
   input  logic table_request,
   input  logic table_write,
@@ -91,6 +100,37 @@ module front_end
     end else if (!stall) begin
       lookup_valid <= input_valid;
       expanded_valid <= lookup_valid;
+    end
+  end
+
+  // Stage position and pass at the taking edge, moving with the word
+  localparam int STAMP_BITS = LAP_BITS + 20;
+
+  logic [STAMP_BITS-1:0] input_stamp;
+  logic [STAMP_BITS-1:0] lookup_stamp;
+  logic [STAMP_BITS-1:0] expanded_stamp;
+  logic [STAMP_BITS-1:0] trim_stamp;
+
+  always_ff @(posedge clk) begin
+    if (input_take) begin
+      input_stamp <= {stage_lap, stage_position};
+    end
+    if (!stall) begin
+      lookup_stamp <= input_stamp;
+      expanded_stamp <= lookup_stamp;
+    end
+    if (!stall && expanded_valid) begin
+      trim_stamp <= expanded_stamp;
+    end
+  end
+
+  // Window bases of every column, refreshed on every edge; offsets and windows change only while
+  // the block is idle
+  logic [COLUMNS-1:0][19:0] window_base;
+
+  always_ff @(posedge clk) begin
+    for (int index = 0; index < COLUMNS; index++) begin
+      window_base[index] <= window_before + col_offset[index];
     end
   end
 
@@ -270,6 +310,26 @@ module front_end
     );
   end
 
+  // Window start of each record in its zone's lower and upper column (the same column for a shot
+  // that is not an overlap shot), registered beside the trim register
+  logic [LANES-1:0][19:0] lower_start;
+  logic [LANES-1:0][19:0] upper_start;
+  logic start_clk;
+
+  clock_gate u_start_gate (
+    .clk(clk),
+    .enable(!stall & expanded_valid),
+    .test_enable(scan_en),
+    .gated_clk(start_clk)
+  );
+
+  always_ff @(posedge start_clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      lower_start[lane] <= y[lane] - window_base[zone[lane]];
+      upper_start[lane] <= y[lane] - window_base[4'(zone[lane] + 4'd1)];
+    end
+  end
+
   // Record counts, one report per word
   function automatic logic [2:0] lane_count(logic [LANES-1:0] flags);
     logic [2:0] total;
@@ -317,6 +377,10 @@ module front_end
     .trim_record(trim_record),
     .trim_x_upper(trim_x_upper),
     .trim_write_time(trim_write_time),
+    .trim_stamp_lap(trim_stamp[STAMP_BITS-1:20]),
+    .trim_stamp_position(trim_stamp[19:0]),
+    .trim_lower_start(lower_start),
+    .trim_upper_start(upper_start),
     .write_time_release(write_time_release),
     .queued_time(queued_time),
     .overlap_stall(overlap_stall),

@@ -111,6 +111,8 @@ module herkimer_sm
   logic [19:0] position_gray;
   logic position_gray_valid;
   logic [19:0] stage_position;
+  logic [LAP_BITS-1:0] stage_lap;
+  logic [19:0] lap_position;
   logic position_valid;
 
   stage_capture u_stage_capture (
@@ -127,6 +129,8 @@ module herkimer_sm
     .position_gray(position_gray),
     .position_valid(position_gray_valid),
     .position(stage_position),
+    .lap(stage_lap),
+    .lap_position(lap_position),
     .valid(position_valid)
   );
 
@@ -188,6 +192,10 @@ module herkimer_sm
     .shot_in_ready(shot_in_ready),
     .field_width(field_width),
     .pitch(pitch),
+    .stage_position(lap_position),
+    .stage_lap(stage_lap),
+    .window_before(window_before),
+    .col_offset(col_offset),
     .table_request(table_request),
     .table_write(table_write),
     .table_copy(table_copy),
@@ -226,6 +234,7 @@ module herkimer_sm
       .xbar_credit(xbar_credit[FIRST+:4]),
       .write_time_release(write_time_release[FIRST+:4]),
       .stage_position(stage_position),
+      .stage_lap(stage_lap),
       .position_valid(position_valid),
       .window_before(window_before),
       .window_after(window_after),

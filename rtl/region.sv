@@ -23,6 +23,7 @@ module region
   output logic [3:0][RELEASE_BITS-1:0] write_time_release,
 
   input  logic [19:0] stage_position,
+  input  logic [LAP_BITS-1:0] stage_lap,
   input  logic position_valid,
   input  logic [19:0] window_before,
   input  logic [19:0] window_after,
@@ -66,10 +67,12 @@ module region
   // when it holds no shot and wakes two edges before its first entry, so a stale position never
   // reaches a compare.
   logic [19:0] local_position;
+  logic [LAP_BITS-1:0] local_lap;
   logic local_position_valid;
 
   always_ff @(posedge gated_clk) begin
     local_position <= stage_position;
+    local_lap <= stage_lap;
   end
 
   always_ff @(posedge gated_clk) begin
@@ -124,6 +127,7 @@ module region
       .xbar_credit(xbar_credit[index]),
       .write_time_release(write_time_release[index]),
       .position(local_position),
+      .position_lap(local_lap),
       .position_valid(local_position_valid),
       .window_before(local_window_before),
       .window_after(local_window_after),

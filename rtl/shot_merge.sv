@@ -2,6 +2,7 @@
 // an abutting VSB shot of equal dose that still fits the aperture is joined into it. Every other
 // record passes through the hold register, so at most one shot enters staging per cycle. CP shots,
 // and every shot while MERGE_TIMEOUT is 0, are marked not mergeable there and leave on the next edge.
+// A merged shot keeps the held shot's y and with it the pass of its window.
 module shot_merge
   import herkimer_pkg::*;
 (
@@ -16,10 +17,12 @@ module shot_merge
   input  logic entry_flush,
   input  column_record_t entry_record,
   input  logic [WRITE_TIME_BITS-1:0] entry_time,
+  input  logic [LAP_BITS-1:0] entry_lap,
 
   input  logic staging_full,
   output logic push_valid,
   output column_record_t push_record,
+  output logic [LAP_BITS-1:0] push_lap,
 
   output logic absorbed,
   output logic [WRITE_TIME_BITS-1:0] absorbed_time,
@@ -32,6 +35,7 @@ module shot_merge
   logic arrived_flush;
   column_record_t next;
   logic [WRITE_TIME_BITS-1:0] next_time;
+  logic [LAP_BITS-1:0] next_lap;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -45,12 +49,14 @@ module shot_merge
     arrived_flush <= entry_flush;
     next <= entry_record;
     next_time <= entry_time;
+    next_lap <= entry_lap;
   end
 
   // Held shot, with its far edges and the aperture room left
   logic held_valid;
   logic held_mergeable;
   column_record_t held;
+  logic [LAP_BITS-1:0] held_lap;
   logic [12:0] held_right;
   logic [19:0] held_top;
   logic [7:0] room_width;
@@ -109,6 +115,7 @@ module shot_merge
   end
 
   assign push_record = held;
+  assign push_lap = held_lap;
 
   // Hold register
   always_ff @(posedge clk) begin
@@ -148,6 +155,10 @@ module shot_merge
         held.y <= next.y;
         held.shape[14:7] <= next.shape[14:7];
         room_height <= max_height > next_height ? max_height - next_height : 8'd0;
+      end
+
+      if (!merge) begin
+        held_lap <= next_lap;
       end
     end
   end

@@ -1,10 +1,17 @@
-// Stage position into clk_core: synchroniser per bit, then Gray to binary
-module stage_sync (
+// Stage position into clk_core: synchroniser per bit, then Gray to binary, and the count of the
+// position's wraps, its pass. Each step is taken as the shorter way round, so a step forward across
+// 2^20 adds a pass and a step back across it removes one. lap_position is the last valid position,
+// which equals position while the position is valid, so that it and lap always belong together.
+module stage_sync
+  import herkimer_pkg::*;
+(
   input  logic clk,
   input  logic reset,
   input  logic [19:0] position_gray,
   input  logic position_valid,
   output logic [19:0] position,
+  output logic [LAP_BITS-1:0] lap,
+  output logic [19:0] lap_position,
   output logic valid
 );
 
@@ -27,6 +34,33 @@ module stage_sync (
 
   always_ff @(posedge clk) begin
     position <= binary;
+  end
+
+  // The pass follows the valid positions only: while the position is not valid it and its reference
+  // hold, and the first valid position after that is one step from the last valid one. step is
+  // binary - reference modulo 2^20: below 2^19 it is a step forward, which wraps when binary <
+  // reference; from 2^19 up it is a step back, which wraps when binary > reference.
+  logic [19:0] reference;
+  logic [20:0] step;
+
+  assign lap_position = reference;
+
+  assign step = {1'b0, binary} - {1'b0, reference};
+
+  always_ff @(posedge clk) begin
+    if (valid_synced) begin
+      reference <= binary;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      lap <= '0;
+    end else if (valid_synced && !step[19] && step[20]) begin
+      lap <= lap + 1'b1;
+    end else if (valid_synced && step[19] && !step[20]) begin
+      lap <= lap - 1'b1;
+    end
   end
 
   always_ff @(posedge clk) begin

@@ -24,6 +24,10 @@ package herkimer_pkg;
   localparam int LEVEL_BITS = 9;
   localparam int MERGE_TIMER_BITS = 8;
 
+  // Stage passes: the block counts how often the 20-bit position wraps, and each shot carries the
+  // low bits of the pass in which its window starts, so that d keeps counting past 2^20.
+  localparam int LAP_BITS = 8;
+
   // Input record kinds
   localparam logic [1:0] KIND_VSB = 2'd0;
   localparam logic [1:0] KIND_CP = 2'd1;
@@ -55,6 +59,7 @@ package herkimer_pkg;
     logic flush;
     column_record_t record;
     logic [WRITE_TIME_BITS-1:0] write_time;
+    logic [LAP_BITS-1:0] lap;
   } xbar_entry_t;
 
   // Character table entry, low bits of the table word

@@ -11,12 +11,14 @@ module merge_flush_load
   input  logic entry_flush,
   input  column_record_t entry_record,
   input  logic [WRITE_TIME_BITS-1:0] entry_time,
+  input  logic [LAP_BITS-1:0] entry_lap,
   input  logic staging_full,
   output logic differ
 );
 
   logic [1:0] push_valid;
   column_record_t [1:0] push_record;
+  logic [1:0][LAP_BITS-1:0] push_lap;
   logic [1:0] absorbed;
   logic [1:0][WRITE_TIME_BITS-1:0] absorbed_time;
   logic [1:0] entry_retired;
@@ -32,9 +34,11 @@ module merge_flush_load
     .entry_flush(entry_flush),
     .entry_record(entry_record),
     .entry_time(entry_time),
+    .entry_lap(entry_lap),
     .staging_full(staging_full),
     .push_valid(push_valid[0]),
     .push_record(push_record[0]),
+    .push_lap(push_lap[0]),
     .absorbed(absorbed[0]),
     .absorbed_time(absorbed_time[0]),
     .entry_retired(entry_retired[0]),
@@ -51,18 +55,20 @@ module merge_flush_load
     .entry_flush(entry_flush),
     .entry_record(entry_record),
     .entry_time(entry_time),
+    .entry_lap(entry_lap),
     .staging_full(staging_full),
     .push_valid(push_valid[1]),
     .push_record(push_record[1]),
+    .push_lap(push_lap[1]),
     .absorbed(absorbed[1]),
     .absorbed_time(absorbed_time[1]),
     .entry_retired(entry_retired[1]),
     .holding(holding[1])
   );
 
-  // The pushed record counts only with push_valid; the column queue keeps it only then.
+  // The pushed record and its pass count only with push_valid; the column queue keeps them only then.
   assign differ = push_valid[0] != push_valid[1]
-               || (push_valid[0] && push_record[0] != push_record[1])
+               || (push_valid[0] && (push_record[0] != push_record[1] || push_lap[0] != push_lap[1]))
                || absorbed[0] != absorbed[1]
                || absorbed_time[0] != absorbed_time[1]
                || entry_retired[0] != entry_retired[1]

@@ -11,12 +11,14 @@ module merge_idle_entry
   input  logic [1:0] entry_flush,
   input  column_record_t [1:0] entry_record,
   input  logic [1:0][WRITE_TIME_BITS-1:0] entry_time,
+  input  logic [1:0][LAP_BITS-1:0] entry_lap,
   input  logic staging_full,
   output logic differ
 );
 
   logic [1:0] push_valid;
   column_record_t [1:0] push_record;
+  logic [1:0][LAP_BITS-1:0] push_lap;
   logic [1:0] absorbed;
   logic [1:0][WRITE_TIME_BITS-1:0] absorbed_time;
   logic [1:0] entry_retired;
@@ -26,10 +28,12 @@ module merge_idle_entry
     logic flush;
     column_record_t record;
     logic [WRITE_TIME_BITS-1:0] write_time;
+    logic [LAP_BITS-1:0] lap;
 
     assign flush = entry_valid ? entry_flush[0] : entry_flush[copy];
     assign record = entry_valid ? entry_record[0] : entry_record[copy];
     assign write_time = entry_valid ? entry_time[0] : entry_time[copy];
+    assign lap = entry_valid ? entry_lap[0] : entry_lap[copy];
 
     shot_merge u_merge (
       .clk(clk),
@@ -41,9 +45,11 @@ module merge_idle_entry
       .entry_flush(flush),
       .entry_record(record),
       .entry_time(write_time),
+      .entry_lap(lap),
       .staging_full(staging_full),
       .push_valid(push_valid[copy]),
       .push_record(push_record[copy]),
+      .push_lap(push_lap[copy]),
       .absorbed(absorbed[copy]),
       .absorbed_time(absorbed_time[copy]),
       .entry_retired(entry_retired[copy]),
@@ -54,6 +60,7 @@ module merge_idle_entry
   // The column adds absorbed_time to its write-time release only with absorbed.
   assign differ = push_valid[0] != push_valid[1]
                || push_record[0] != push_record[1]
+               || push_lap[0] != push_lap[1]
                || absorbed[0] != absorbed[1]
                || (absorbed[0] && absorbed_time[0] != absorbed_time[1])
                || entry_retired[0] != entry_retired[1]

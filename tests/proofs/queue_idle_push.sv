@@ -2,12 +2,13 @@
 module queue_idle_push
   import herkimer_pkg::*;
 #(
-  parameter int TAG_BITS = 41 + WRITE_TIME_BITS
+  parameter int TAG_BITS = 41 + WRITE_TIME_BITS + LAP_BITS
 ) (
   input  logic clk,
   input  logic reset,
   input  logic push_valid,
   input  column_record_t [1:0] push_record,
+  input  logic [1:0][LAP_BITS-1:0] push_lap,
   input  logic [TAG_BITS-1:0] fill_tag,
   input  logic pop,
   input  logic head_offered,
@@ -18,6 +19,9 @@ module queue_idle_push
   logic [1:0] staging_full;
   logic [1:0] staging_pop;
   column_record_t [1:0] fill_record;
+  logic [1:0][LAP_BITS-1:0] fill_lap;
+  logic [1:0] fill_memory;
+  logic [1:0] fill_valid;
   logic [1:0][1:0] head_count;
   logic [1:0] head_first;
   column_record_t [1:0][HEAD_DEPTH-1:0] slot_record;
@@ -25,22 +29,28 @@ module queue_idle_push
   logic [1:0][LEVEL_BITS-1:0] level;
   logic [1:0] empty;
 
-  // fill_tag is shared, because the deadline unit forms it from fill_record and the head buffer
-  // stores both only when the fetch register moves its shot in; equal slot records then show equal
-  // fill records there.
+  // fill_tag is shared, because the deadline unit forms it from the fetch register and the head
+  // buffer stores both only when the fetch register moves its shot in. Equal slot records then show
+  // equal fill records there, and the pass and source beside the record are compared at that edge.
   for (genvar copy = 0; copy < 2; copy++) begin : g_copy
     column_record_t record;
+    logic [LAP_BITS-1:0] lap;
 
     assign record = push_valid ? push_record[0] : push_record[copy];
+    assign lap = push_valid ? push_lap[0] : push_lap[copy];
 
     column_queue #(.TAG_BITS(TAG_BITS)) u_queue (
       .clk(clk),
       .reset(reset),
       .push_valid(push_valid),
       .push_record(record),
+      .push_lap(lap),
       .staging_full(staging_full[copy]),
       .staging_pop(staging_pop[copy]),
       .fill_record(fill_record[copy]),
+      .fill_lap(fill_lap[copy]),
+      .fill_memory(fill_memory[copy]),
+      .fill_valid(fill_valid[copy]),
       .fill_tag(fill_tag),
       .head_count(head_count[copy]),
       .head_first(head_first[copy]),
@@ -57,6 +67,8 @@ module queue_idle_push
   assign overflow = push_valid && staging_full[0];
 
   assign differ = staging_full[0] != staging_full[1]
+               || fill_valid[0] != fill_valid[1]
+               || (fill_valid[0] && (fill_memory[0] != fill_memory[1] || (!fill_memory[0] && fill_lap[0] != fill_lap[1])))
                || staging_pop[0] != staging_pop[1]
                || head_count[0] != head_count[1]
                || head_first[0] != head_first[1]

@@ -340,6 +340,18 @@ package herkimer_model_pkg;
     return HEAD_PAST;
   endfunction
 
+  // d of a shot when shot_in takes it, which fixes the shot's pass
+  function automatic int taken_distance(int column_position, int y, int window_before);
+    int distance = (column_position - y + window_before) & POSITION_MASK;
+    return (distance >= POSITION_HALF) ? distance - POSITION_RANGE : distance;
+  endfunction
+
+  // One step of the stage position, taken the shorter way round
+  function automatic int position_step(int from, int to);
+    int step = (to - from) & POSITION_MASK;
+    return (step >= POSITION_HALF) ? step - POSITION_RANGE : step;
+  endfunction
+
   // Trimming and overlap test of one input slot
   typedef enum logic [2:0] {
     SLOT_DISCARD,

@@ -292,16 +292,25 @@ module herkimer_tb;
   longint stage_capture_cycle;
 
   // Positions captured while rst_stage_n is high, the only ones that the core may act on, with the
-  // clk_core cycle of each capture
+  // clk_core cycle of each capture. travel counts the position on across passes, each step from the
+  // capture before taken the shorter way round, also the one across a stage reset.
   typedef struct {
     int position;
+    longint travel;
     longint cycle;
+    bit after_reset;
   } stage_sample_t;
 
   int stage_valid_current;
   int stage_valid_previous;
   bit stage_seen [int];
   stage_sample_t stage_history[$];
+  longint stage_travel;
+  bit stage_reset_since_capture;
+
+  always @(negedge rst_stage_n) begin
+    stage_reset_since_capture = 1'b1;
+  end
 
   always @(posedge clk_stage) begin
     stage_earlier = stage_previous;
@@ -309,10 +318,14 @@ module herkimer_tb;
     stage_current = int'(from_gray(stage_pos_gray));
     stage_capture_cycle = core_cycle;
     if (rst_stage_n) begin
+      if (stage_history.size() > 0) begin
+        stage_travel += position_step(stage_history[stage_history.size() - 1].position, stage_current);
+      end
       stage_valid_previous = stage_valid_current;
       stage_valid_current = stage_current;
       stage_seen[stage_current] = 1'b1;
-      stage_history.push_back('{stage_current, core_cycle});
+      stage_history.push_back('{stage_current, stage_travel, core_cycle, stage_reset_since_capture});
+      stage_reset_since_capture = 1'b0;
     end
 
     #(STAGE_DRIVE_NS);
@@ -362,6 +375,36 @@ module herkimer_tb;
   function automatic head_state_e column_head_state(int c, column_record_t record, int position);
     return head_state(board.settings.column_position(position, c), record.y, board.settings.window_before,
                       board.settings.window_after);
+  endfunction
+
+  // Captures whose position the core may hold when shot_in takes a word in a given clk_core cycle: the
+  // last one by then and the one before it. The core keeps the last position from before a stage
+  // reset until a new one has crossed, so after a recent reset that one counts too.
+  function automatic void taken_samples(longint cycle, ref int samples[$]);
+    int last = stage_history.size() - 1;
+    samples.delete();
+    while (last >= 0 && stage_history[last].cycle > cycle) begin
+      last--;
+    end
+    if (last < 0) begin
+      return;
+    end
+    samples.push_back(last);
+    if (last > 0) begin
+      samples.push_back(last - 1);
+    end
+    for (int index = last; index > 0 && index > last - 6; index--) begin
+      if (stage_history[index].after_reset) begin
+        samples.push_back(index - 1);
+      end
+    end
+  endfunction
+
+  // d of a shot at a capture, counted on from the capture that fixed its pass
+  function automatic longint counted_distance(int c, column_record_t record, int taken, int index);
+    int start = taken_distance(board.settings.column_position(stage_history[taken].position, c), record.y,
+                               board.settings.window_before);
+    return longint'(start) + stage_history[index].travel - stage_history[taken].travel;
   endfunction
 
   // A transfer is judged against the position of the current or the previous clk_stage cycle. A
@@ -708,6 +751,24 @@ module herkimer_tb;
 
   initial begin
     @(test_start);
+    if (test_name == "pipeline_window") begin
+      test_known = 1'b1;
+      test_pipeline_window();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    @(test_start);
+    if (test_name == "merge_hold_window") begin
+      test_known = 1'b1;
+      test_merge_hold_window();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    @(test_start);
     #1;
     if (!test_known) begin
       fail($sformatf("unknown test %s", test_name));
@@ -738,6 +799,8 @@ module herkimer_tb;
     stage_earlier = stage_position;
     stage_valid_current = stage_position;
     stage_valid_previous = stage_position;
+    stage_travel = 0;
+    stage_reset_since_capture = 1'b0;
     set_sinks(SINK_ALWAYS);
     stream_gap_percent = 0;
     stream_paused = 1'b0;

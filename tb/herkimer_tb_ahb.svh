@@ -510,13 +510,29 @@
     end
   endtask
 
-  // Rewrite log. A shot that waited behind a late head may reach the head only after the position
-  // has run so far past its window that d wraps to before it, so its entry is also accepted when
-  // the stage showed a position past the window at some capture after the shot was taken.
-  function automatic bit window_passed(int c, column_record_t record, longint taken_cycle);
-    for (int index = stage_history.size() - 1; index >= 0 && stage_history[index].cycle >= taken_cycle; index--) begin
-      if (column_head_state(c, record, stage_history[index].position) == HEAD_PAST) begin
-        return 1'b1;
+  // Rewrite log. The shot must have been past its window, with d counted on across passes from the
+  // capture that fixed its pass, at the capture whose position the entry holds.
+  function automatic bit logged_past(int c, column_record_t record, longint taken_cycle, int position);
+    int samples[$];
+    int window = board.settings.window_before + board.settings.window_after;
+    int first;
+    taken_samples(taken_cycle, samples);
+    if (samples.size() == 0) begin
+      return 1'b0;
+    end
+    first = samples[0];
+    foreach (samples[index]) begin
+      if (samples[index] < first) begin
+        first = samples[index];
+      end
+    end
+    for (int index = stage_history.size() - 1; index >= first; index--) begin
+      if (board.settings.column_position(stage_history[index].position, c) == position) begin
+        foreach (samples[taken]) begin
+          if (samples[taken] <= index && counted_distance(c, record, samples[taken], index) > window) begin
+            return 1'b1;
+          end
+        end
       end
     end
     return 1'b0;
@@ -533,12 +549,11 @@
     if (!board.match_log(c, record)) begin
       fail(board.error);
     end
-    if (head_state(position, record.y, board.settings.window_before, board.settings.window_after) != HEAD_PAST
-        && !window_passed(c, record, board.shots[board.last_first_shot].accept_cycle)) begin
-      fail($sformatf("column %0d logged %s at p(c) %0d, which is not past its window", c, record_text(record), position));
-    end
     if (!stage_seen.exists((position - board.settings.col_offset[c]) & POSITION_MASK)) begin
       fail($sformatf("column %0d logged position %0d, which the stage never had", c, position));
+    end
+    if (!logged_past(c, record, board.shots[board.last_first_shot].accept_cycle, position)) begin
+      fail($sformatf("column %0d logged %s at p(c) %0d, which is not past its window", c, record_text(record), position));
     end
   endfunction
 

@@ -929,13 +929,15 @@
 
     window_closed_behind_late_head();
     fresh_shot_after_stale_late_shots();
+    shots_passed_in_pipeline();
+    shot_passed_while_held_for_merge();
     finish_test(1'b1);
   endtask
 
   // Column 9 holds a late head (A) behind a full log and a full pending-miss register, with a shot
   // (B) behind it that is inside its window. The stage then runs 1,200 counts on, 1,150 past the end
-  // of B's window, where d of B wraps to before the window because W is 2^19 - 1001. Once the log is
-  // read out, B must be logged like the rest.
+  // of B's window, where d of B read modulo 2^20 would be before the window because W is 2^19 - 1001.
+  // Counted on, it is past, so once the log is read out, B must be logged like the rest.
   task automatic window_closed_behind_late_head();
     localparam int FILLER = 6;
     localparam int HOLDER = 9;
@@ -1047,6 +1049,175 @@
       end
       write_ok(REG_MERGE_TIMEOUT, MERGE_TIMEOUT_RESET);
     end
+  endtask
+
+  // Reads the log out until the block is idle, for at most the given number of rounds
+  task automatic drain_until_idle(int rounds);
+    logic [31:0] status;
+    for (int round = 0; round < rounds; round++) begin
+      drain_log();
+      read_ok(REG_STATUS, status);
+      if (status[STATUS_IDLE]) begin
+        break;
+      end
+      wait_core(100);
+    end
+    drain_log();
+  endtask
+
+  // Column 9 holds two late shots behind a full log and fills with shots before their windows, so its
+  // last words wait in the pipeline. Shots for column 3, each inside its window with about 50 counts
+  // left, are taken behind them. The stage then runs 1,200 counts on, and once the log is read out
+  // column 9 moves again. Column 3's shots reach the head 1,150 counts past their windows, where d
+  // read modulo 2^20 would show them before, and must be logged.
+  task automatic shots_passed_in_pipeline();
+    localparam int FILLER = 6;
+    localparam int HOLDER = 9;
+    localparam int WAITER = 3;
+    localparam int WAITING = 3;
+    int window = POSITION_HALF - 1001;
+    int position;
+    int logged_filler;
+    int logged_holder;
+    int issued_holder;
+    int logged_waiter;
+    int columns[3] = '{FILLER, HOLDER, WAITER};
+    logic [31:0] level;
+    logic [31:0] missed;
+    logic [63:0] records[$];
+
+    stage_mode = STAGE_HOLD;
+    set_sinks(SINK_ALWAYS);
+    write_ok(REG_WINDOW_BEFORE, 0);
+    write_ok(REG_WINDOW_AFTER, window);
+    write_ok(REG_MERGE_TIMEOUT, 0);
+    foreach (columns[index]) begin
+      write_ok(16'(REG_COL_OFFSET + 4 * columns[index]), 0);
+    end
+    write_ok(REG_COUNT_MISSED, 0);
+    wait_stage_edges(2);
+    position = stage_position;
+    logged_filler = board.logged_by_column[FILLER];
+    logged_holder = board.logged_by_column[HOLDER];
+    issued_holder = board.issued_by_column[HOLDER];
+    logged_waiter = board.logged_by_column[WAITER];
+
+    // 32 late shots fill the log and the 33rd takes column 6's pending-miss register
+    for (int index = 0; index <= LOG_DEPTH; index++) begin
+      records.push_back(vsb_input(FILLER, 300 + 20 * index, (position - window - 10) & POSITION_MASK, 10, 10, 30));
+    end
+    send_slots(records);
+    wait_stream_empty();
+    wait_core(150);
+    read_expect(REG_LOG_COUNT, LOG_DEPTH, "LOG_COUNT with the log filled");
+
+    // Column 9: a late shot for its pending-miss register, one that stays at its head, then one more
+    // shot before its window than the column can hold
+    records.delete();
+    records.push_back(vsb_input(HOLDER, 200, (position - window - 10) & POSITION_MASK, 10, 10, 40));
+    records.push_back(vsb_input(HOLDER, 220, (position - window - 8) & POSITION_MASK, 10, 10, 41));
+    for (int index = 0; index <= QUEUE_DEPTH; index++) begin
+      records.push_back(vsb_input(HOLDER, 300 + 12 * index, (position + 990) & POSITION_MASK, 10, 10, 42));
+    end
+    send_slots(records);
+
+    // Column 3's words, which shot_in must take while column 9's last words block the pipeline
+    for (int index = 0; index < WAITING; index++) begin
+      send_word(make_word(vsb_input(WAITER, 500 + 40 * index, (position - window + 50 + index) & POSITION_MASK, 20,
+                                    20, 43),
+                          empty_input(), empty_input(), empty_input()));
+    end
+    wait_stream_empty(2000);
+    wait_core(100);
+    read_expect(REG_COUNT_MISSED, LOG_DEPTH + 2, "COUNT_MISSED with late heads held");
+    read_expect(16'(REG_QUEUE_LEVEL + 4 * WAITER), 0, "QUEUE_LEVEL[3] with its shots in the pipeline");
+
+    stage_mode = STAGE_FORWARD;
+    wait (stage_current == ((position + 1200) & POSITION_MASK));
+    stage_mode = STAGE_HOLD;
+
+    drain_until_idle(40);
+    read_ok(16'(REG_QUEUE_LEVEL + 4 * WAITER), level);
+    read_ok(REG_COUNT_MISSED, missed);
+    logged_filler = board.logged_by_column[FILLER] - logged_filler;
+    logged_holder = board.logged_by_column[HOLDER] - logged_holder;
+    issued_holder = board.issued_by_column[HOLDER] - issued_holder;
+    logged_waiter = board.logged_by_column[WAITER] - logged_waiter;
+    if (logged_waiter != WAITING || level != 0 || missed != LOG_DEPTH + 3 + WAITING || logged_filler != LOG_DEPTH + 1
+        || logged_holder != 2 || issued_holder != QUEUE_DEPTH + 1) begin
+      fail({$sformatf("column 3 logged %0d of %0d shots, QUEUE_LEVEL[3] reads %0d and COUNT_MISSED %0d (expected 0 and %0d), ",
+                      logged_waiter, WAITING, level, missed, LOG_DEPTH + 3 + WAITING),
+            $sformatf("column 6 logged %0d of 33, column 9 logged %0d of 2 and issued %0d of %0d", logged_filler,
+                      logged_holder, issued_holder, QUEUE_DEPTH + 1)});
+    end
+
+    write_ok(REG_WINDOW_BEFORE, WINDOW_RESET);
+    write_ok(REG_WINDOW_AFTER, WINDOW_RESET);
+    write_ok(REG_MERGE_TIMEOUT, MERGE_TIMEOUT_RESET);
+  endtask
+
+  // A lone VSB shot for column 5, inside its window 3 counts before its end, is held for merging while
+  // the stage moves on. W is 2^19 - 10, so d read modulo 2^20 shows the shot past for 9 counts only and
+  // then before its window. It reaches the head 17 counts past the window and must be logged.
+  task automatic shot_passed_while_held_for_merge();
+    localparam int COLUMN = 5;
+    localparam int HOLD = 255;
+    // The hold lasts 255 clk_core cycles (241 ns), in which 40 stage counts (320 ns) do not fit. We
+    // move 20 counts (168 ns at most), which still leaves the 9 counts of the modulo reading behind.
+    localparam int TRAVEL = 20;
+    int window = POSITION_HALF - 10;
+    int position;
+    int logged;
+    longint taken;
+    logic [31:0] level;
+    logic [31:0] missed;
+
+    stage_mode = STAGE_HOLD;
+    set_sinks(SINK_ALWAYS);
+    write_ok(REG_WINDOW_BEFORE, 0);
+    write_ok(REG_WINDOW_AFTER, window);
+    write_ok(REG_MERGE_TIMEOUT, HOLD);
+    write_ok(16'(REG_COL_OFFSET + 4 * COLUMN), 0);
+    write_ok(REG_COUNT_MISSED, 0);
+    wait_stage_edges(2);
+    position = stage_position;
+    logged = board.logged_by_column[COLUMN];
+
+    send_word(make_word(vsb_input(COLUMN, 1000, (position - window + 3) & POSITION_MASK, 20, 20, 60), empty_input(),
+                        empty_input(), empty_input()));
+    wait_stream_empty();
+    taken = last_accept_cycle;
+    stage_mode = STAGE_FORWARD;
+    wait (stage_current == ((position + TRAVEL) & POSITION_MASK));
+    stage_mode = STAGE_HOLD;
+    if (core_cycle - taken + 8 >= HOLD) begin
+      fail($sformatf("the stage reached its end %0d cycles after the shot was taken, too late for the merge hold",
+                     core_cycle - taken));
+    end
+
+    wait_core(HOLD);
+    drain_until_idle(20);
+    read_ok(16'(REG_QUEUE_LEVEL + 4 * COLUMN), level);
+    read_ok(REG_COUNT_MISSED, missed);
+    logged = board.logged_by_column[COLUMN] - logged;
+    if (logged != 1 || level != 0 || missed != 1) begin
+      fail($sformatf("column 5 logged %0d of 1 shot, QUEUE_LEVEL[5] reads %0d and COUNT_MISSED %0d (expected 0 and 1)",
+                     logged, level, missed));
+    end
+
+    write_ok(REG_WINDOW_BEFORE, WINDOW_RESET);
+    write_ok(REG_WINDOW_AFTER, WINDOW_RESET);
+    write_ok(REG_MERGE_TIMEOUT, MERGE_TIMEOUT_RESET);
+  endtask
+
+  task automatic test_pipeline_window();
+    shots_passed_in_pipeline();
+    finish_test(1'b1);
+  endtask
+
+  task automatic test_merge_hold_window();
+    shot_passed_while_held_for_merge();
+    finish_test();
   endtask
 
   // Back-pressure, collisions and a full column. The cost of a word is judged from the steady spacing of
@@ -2172,10 +2343,11 @@
 
   // The stage controller leaves rst_stage_n with the block, so its position can jump to a home count
   // as the reset falls. Home differs from the present position in all 20 Gray bits. W is 2^19 - 2^16,
-  // and two ready columns hold heads that are before their windows only at the present position:
-  // column 1 one count ahead of its window, column 6 half a revolution. Columns 11 and 12 hold heads
-  // at the two ends of their windows, without ready. Any other position that the core acts on then
-  // issues a head or logs one. A core reset clears the heads that home leaves waiting.
+  // and two ready columns hold heads before their windows: column 1 one count ahead of its window,
+  // column 6 half a revolution. Columns 11 and 12 hold heads at the two ends of their windows, without
+  // ready. The jump counts as one step the shorter way round, so column 6 stays before its window,
+  // and the others are issued, logged or left waiting by the way the step goes. A core reset clears
+  // the heads that home leaves waiting.
   task automatic stage_reset_to_home();
     localparam int BEFORE = 1 << 15;
     localparam int AFTER = POSITION_HALF - (1 << 16) - BEFORE;

@@ -16,7 +16,8 @@
 # session instead. The cells that it names go into ROUTE_FIX_CELLS, and the
 # Makefile starts the stage again from the route repair stage's database,
 # with the signal and clock nets of the cells within 2 um of each named
-# cell rerouted as well, up to six sessions.
+# cell rerouted as well, up to six sessions. The cells that the route
+# repair stage's router named are treated so from the first session.
 source $::env(FLOW_DIR)/corners.tcl
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
@@ -160,14 +161,28 @@ proc reroute {nets} {
 set markers [read_markers $reports/5_4_route_drc.rpt]
 puts "markers left by the route repair stage: [llength $markers]"
 
-# Cells named by a DRT-1231 in an earlier session
+# Cells named by a DRT-1231 in the route repair stage or in an earlier
+# session. In chain route_16 the second session stopped on a pin that the
+# route repair's router had already named.
+proc stopped_cells {text} {
+    return [lmap {- cell} [regexp -all -line -inline {DRT-1231\] Pin (.+)/[^/]+ does not have access point} $text] {set cell}]
+}
+
+set repair_log [file join [file dirname $results] logs 5_4_route.log]
+if {![file exists $repair_log]} {
+    error "no route repair log $repair_log"
+}
+set f [open $repair_log]
+set named_cells [stopped_cells [read $f]]
+close $f
+puts "cells named by DRT-1231 in the route repair stage: [llength [lsort -unique $named_cells]]"
 set cells_file $::env(ROUTE_FIX_CELLS)
-set named_cells {}
 if {[file exists $cells_file]} {
     set f [open $cells_file]
-    set named_cells [lsearch -all -inline -not [split [read $f] \n] {}]
+    lappend named_cells {*}[lsearch -all -inline -not [split [read $f] \n] {}]
     close $f
 }
+set named_cells [lsort -unique $named_cells]
 set named_nets [dict create]
 foreach cell $named_cells {
     set inst [$block findInst $cell]
@@ -194,7 +209,7 @@ for {set round 1} {[llength $markers] && $round <= $rounds} {incr round} {
     set failed [catch {detailed_route -output_drc $report -droute_end_iter $::env(DRT_FINAL_ITER) -verbose 1} message]
     set output [utl::teeStringEnd]
     if {$failed} {
-        set cells [lsort -unique [lmap {- cell} [regexp -all -line -inline {DRT-1231\] Pin (.+)/[^/]+ does not have access point} $output] {set cell}]]
+        set cells [lsort -unique [stopped_cells $output]]
         if {![llength $cells]} {
             error $message
         }

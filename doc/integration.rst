@@ -20,8 +20,8 @@ region reaches 384.6 ps there, 368.6 ps at best in run ``route_14``) and
 skew of at most 80 ps across all regions (108.5 ps there, 85.7 ps at
 best). The clock and power figures are also in the Herkimer-SM clock and
 idle-power report, which ``make handoff-report`` writes. The RTL as it now stands, with the repairs made since release 1.0,
-has no finished layout yet: its chain ``route_16`` stopped in the
-route fix, so no figure here comes from it.
+has no finished layout yet: its chain ``route_17`` is not finished, so
+no figure here comes from it.
 
 Clocks
 ------
@@ -120,6 +120,15 @@ that breaks the contract is still handled correctly, but costs cycles,
 for example one extra cycle for each extra record for one column in a
 word. The exact terms are in the Herkimer-SM
 interface, section Throughput and back-pressure.
+
+The decompressor also sends each column's shots in the order in which the
+stage reaches their windows, and sends each shot less than 2^19 stage
+counts before its window starts. The 20-bit position cannot tell the
+passes of the stage apart, so these two rules place each window on a
+pass; from then on the block counts the passes itself, and a shot that
+waits in the block while the stage passes its window is logged, for up to
+127 passes of stage travel (interface, sections What the stream carries
+and Stage position and windows).
 
 Pins
 ----

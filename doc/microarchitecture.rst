@@ -23,7 +23,7 @@ region (x4)         regional gate and enable register, four columns
 column              shot_merge, column_queue, deadline_unit (with ready_select)
 control             ahb_slave, bridge, register file, counters, rewrite_log
 stage_capture       clk_stage capture register and position-valid flag
-stage_sync          synchroniser, Gray to binary
+stage_sync          synchroniser, Gray to binary, pass count
 reset_sync          per-domain reset synchroniser with scan bypass
 sync_cell           multi-flop synchroniser wrapper
 clock_gate          ICG wrapper
@@ -62,8 +62,9 @@ the row-bus stage. Row 0 serves columns 0 to 7 (north) and row 1 columns
 8 to 15 (south). When ``xbar_valid[c]`` is 1, the entry
 ``xbar_bus[row(c)][xbar_slot[c]]`` belongs to column c in that cycle, and
 the column takes it unconditionally. At most one entry per column arrives
-per cycle. An entry is a column record with its write time, or a flush
-(``flush`` = 1, other fields don't care).
+per cycle. An entry is a column record with its write time and the pass
+of its window start (``lap``), or a flush (``flush`` = 1, other fields
+don't care).
 
 Credits
 ~~~~~~~
@@ -173,7 +174,9 @@ write, control raises ``region_wake[r]`` and ``offset_write[c]`` with
 ``offset_data`` for three consecutive clk_core cycles. The column loads the
 offset on every gated edge at which ``offset_write[c]`` is 1, so at least
 one gated edge takes it whether or not the region was running. The region
-returns every offset on ``col_offset`` for reads.
+returns every offset on ``col_offset`` for reads, and the front end adds
+each to ``window_before`` on every edge for the window starts that the
+dispatcher needs (section Stage position).
 
 Misses
 ~~~~~~
@@ -204,7 +207,7 @@ outside stage reset and raises its valid flag one edge after the first
 capture out of it. The capture register holds during the reset, so the word
 that crosses does not change at the edge at which the flag falls.
 ``stage_sync`` passes both through a three-flop ``sync_cell`` and converts
-Gray to binary into a register. Each region registers the position and valid
+Gray to binary into a register. Each region registers the position, its pass and valid
 flag again near its columns, and each column compares the position with its
 head shot's window into the ``col_valid`` and ``col_blank`` registers. From
 the capturing clk_stage edge that is seven clk_core edges: first sampling
@@ -215,28 +218,43 @@ The region register stops while its region is gated. A region gates only
 when it holds no shot, so the register is always refreshed before a head
 shot can reach the compare.
 
-The deadline unit compares both head slots with the position in every
-cycle. A shot found past its window in either slot gets a mark, kept per
-slot together with the column position of that cycle for its log entry,
-so the mark moves with the shot when the head pointer moves. A marked
-shot is never offered, and once it is the head it moves to the
-pending-miss register. Shots in staging, the fetch register and the queue
-memory are not compared, so we keep one more flag per slot that says the
-stage has carried its shot half a revolution past the window start, where
-d reads as before the window again. A slot sets it when its own shot
-steps from past to before. In the cycle after ``column_queue`` fills a
-slot (``fill_valid``), the new shot takes the flag from the other slot,
-which holds the shot ahead of it in queue order: the head, or the head
-that has just left. Because each window starts less than half a
-revolution after the one before, the new shot is that far past exactly
-when the shot ahead is and the new one reads as before its window. The
-flags are cleared while the position is not valid and while the column
-is empty, since its region clock may then stop. For example, with
-``WINDOW_BEFORE`` + ``WINDOW_AFTER`` = 512, a late head held by a full
-log for 2^19 - 512 stage counts (4.2 ms at one count per clk_stage
-cycle) passes its flag down the queue, and every shot behind it that the
-stage has carried that far is logged as it moves up. The marks, the
-flags and the second position add 30 flops per column.
+``stage_sync`` also counts the passes of the position in ``lap`` (8
+bits). It takes each step between valid positions the shorter way round:
+a step forward across 2^20 adds one and a step back across it takes one
+off. While the position is not valid the count and the last valid
+position (``lap_position``) hold, so the jump of a stage reset is one
+step. The front end registers ``lap`` and ``lap_position`` with each word
+at the edge that takes it, and the pair moves with the word to the trim
+register. There each lane forms the window start lo = y -
+``WINDOW_BEFORE`` - ``COL_OFFSET`` for the column of its record and, for an
+overlap shot, for both columns of the zone. The dispatcher then gives the
+record the pass that puts lo nearest to the taking position, from the
+borrow and the top bit of that position minus lo, so the overlap decision
+only selects one of two passes. The pass travels in the crossbar entry,
+the merge stage (a merged shot keeps the held shot's), and beside each
+staging entry. The queue memory is 64 bits wide and has no room for it, so
+a shot read from it takes the pass that puts its lo nearest to the lo of
+the shot ahead of it in the other head slot, which the order of the stream
+makes the same pass.
+
+The deadline unit compares both head slots with the position and its pass
+in every cycle. The 20-bit compares give d modulo 2^20 as before, and the
+difference of the region's pass and the slot's pass (8 bits) places d:
+before the window when that difference is negative, or zero with the
+position below lo; inside when it is zero with the position at or above
+lo, or one with the position below lo, and the modulo compare says
+inside; past otherwise. A shot found past its window in either slot gets a
+mark, kept per slot together with the column position of that cycle for
+its log entry, so the mark moves with the shot when the head pointer
+moves. A marked shot is never offered, and once it is the head it moves
+to the pending-miss register. For example, with ``WINDOW_BEFORE`` +
+``WINDOW_AFTER`` = 512, a shot that waits in the pipeline while a full log
+holds another column's queue for 2^19 - 512 stage counts (4.2 ms at one
+count per clk_stage cycle) reads as before its window modulo 2^20 when it
+reaches the head, but its pass is one behind the region's, so it is found
+past and logged. The passes add 8 bits to each crossbar entry, staging
+entry, merge register and head tag, and the front end keeps 28 bits per
+pipeline stage, two window starts per lane and the 16 window bases.
 
 AHB bridge
 ----------

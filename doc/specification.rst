@@ -155,9 +155,12 @@ The stage position comes in as a 20-bit Gray count on clk_stage and moves
 by at most one count per clk_stage cycle. It is captured at the west edge
 in a register without reset, crosses into clk_core through a three-flop
 synchroniser per bit, is turned into binary, and is registered once more
-in each region. Each deadline unit prepares the window limits of a shot
-when it enters the head buffer, so the per-cycle work is a 20-bit modular
-compare. The rule at the port is in the Herkimer-SM interface, section
+in each region. The core also counts the position's passes across 2^20,
+and each shot carries the pass of its window start from the moment it is
+taken, so a shot's d counts on however long it waits. Each deadline unit
+prepares the window limits of a shot when it enters the head buffer, so
+the per-cycle work is a 20-bit modular compare and an 8-bit compare of
+passes. The rule at the port is in the Herkimer-SM interface, section
 Stage position and windows.
 
 The limit from the clk_stage edge that captures a position to

@@ -35,11 +35,15 @@ event counters see the clock up to 45 ps before the regions' mean, and the
 balancer moves no early branch. Both misses stand in `signoff/pending`
 with these figures. `make signoff` fails while they stand.
 
-Since release 1.0 the RTL has five repairs, each with a bench test that
+Since release 1.0 the RTL has six repairs, each with a bench test that
 fails without it. A lane reads a CP record's character entry while the
 record waits in the input register, so a table write that starts after
-the record was taken cannot change it. The deadline unit keeps the window
-state of shots that wait behind a late head that a full log holds. Staged
+the record was taken cannot change it. The core counts the passes of the
+stage position, and each shot carries the pass of its window from the
+edge at which `shot_in` takes it, so a shot whose window the stage passes
+while it waits anywhere in the block (in the pipeline behind another
+column's full queue, in the merge register, or behind a late head that a
+full log holds) is logged when it reaches the head. Staged
 shots win the queue memory's port unless the head is due a refill, and a
 fifth staging entry with a sixth crossbar credit per column covers the
 cycle that such a refill holds back, so streams that keep the stream
@@ -47,16 +51,15 @@ contract run at one word per cycle, also for a column whose queue memory
 holds shots, and a column still drains a shot in every four cycles. The stage capture
 register holds during a stage reset. The scan swap keeps every
 synchroniser flop plain (chain 16 now holds the 95 clk_fab flops outside
-synchronisers). These changes alter the routed database: chain `route_16`
-builds it from commit `0aee160` (the RTL as it stands; later commits change
+synchronisers). These changes alter the routed database: chain `route_17`
+builds it from commit `864435d` (the RTL as it stands; later commits change
 tests, documents and scripts), and until sign-off has read it the figures
 below are those of release 1.0, on the RTL before the repairs. Chain
-`route_16` has reached its route fix stage and is not finished
-(`runs/route_16.rst`): its tree reads 83.0 ps of skew across all regions
-and 296.1 to 379.1 ps in the common region on the placement estimate,
-with the port registers met; the route repair left 1,390 router markers,
-which the route fix stage reroutes in fresh sessions. Chain `route_15`,
-on the RTL before the fifth repair, was never finished.
+`route_17` is running and not finished. Chain `route_16`, on the RTL
+before the sixth repair, reached its route fix stage and was stopped
+there (`runs/route_16.rst`); its tree read 83.0 ps of skew across all
+regions and 296.1 to 379.1 ps in the common region on the placement
+estimate, with the port registers met.
 
 Release 1.0 is commit `d298406` (tag `release-1.0`), the checkout of its
 sign-off run. `signoff run --release` on the database of chain `route_13`
@@ -130,21 +133,22 @@ figure, its attempts and what limits it (`signoff/pending`).
 
 Known weaknesses and open items, the next work in this order:
 
-- Chain `route_16` on the repaired RTL is to be finished: route fix,
-  threshold stage, final database and views, then `make signoff` and the
-  handoff report. Until then the repaired RTL has no signed-off layout.
+- Chain `route_17` on the repaired RTL is to be finished: routing, route
+  repair and fix, threshold stage, final database and views, then `make
+  signoff` and the handoff report. Until then the repaired RTL has no
+  signed-off layout.
 
 - The two clock targets above. The next step is a tree that builds the
   common region's free registers and its gated branches to one depth,
   with each retap sized by the load it adds.
-- The route repair and route fix stages take over an hour together, most
-  of it in router sessions stopped by DRT-1231 (a pin without access
-  point) on scan pins of registers that had not changed. The fix stage
-  starts a fresh session after each stop, with the nets of the cells
-  within 2 um of the named pin rerouted; the cause of the missing access
-  points was not found. In chain `route_16` the fix stage's second
-  session stopped on a pin that the route repair had already named, since
-  the stage does not read the route repair's stops.
+- The route repair and route fix stages take three to four hours
+  together (chain `route_16`), most of it in router sessions stopped by
+  DRT-1231 (a pin without access point) on scan pins of registers that
+  had not changed. The fix stage starts a fresh session after each stop,
+  with the nets of the cells within 2 um of the named pins rerouted, and
+  from commit `1876727` on it treats the pins that the route repair's
+  router named in the same way from its first session; the cause of the
+  missing access points was not found.
 - Margins are thin: setup at SS and hold at FF stay within a few ps of
   zero. Max slew at FF stood 1.6 ps over the limit on seven pins in run
   `timing_14`; the crossbar row-bus flops are SDFHx1, which the flow keeps
@@ -152,26 +156,26 @@ Known weaknesses and open items, the next work in this order:
 - Static IR drop reads 1.82% on VDD and 1.96% on VSS (run `signoff_13`).
   The VSS pads of the bump map stop 40 um from the west and south edges,
   where the VSS drop is highest.
-- The deadline unit judges a shot that waited in the queue memory as it
-  moves up behind the head, counting d past 2^19. That holds for up to a
-  full revolution of the 20-bit position, only while the column has held
-  a shot and the position has been valid throughout, and it rests on the
-  stream order (the interface, sections What the stream carries and Stage
-  position and windows). A shot in the queue memory that the stage passes
-  and then comes back to is judged where the stage then stands.
-- The stage capture register holds during a stage reset. If rst_stage_n
-  falls within a setup time of a clk_stage edge and the stage
-  controller's jump already stands at the pins, each capture flop may or
-  may not see the reset at that edge, so the core can still see a mixed
-  position with valid 1 for one clk_stage cycle. Closing it needs an
-  interface rule (the controller keeps stage_pos_gray for one clk_stage
-  edge after rst_stage_n falls), which is not made.
+- The passes are counted modulo 256, so a shot is judged correctly while
+  the stage stays within 127 passes of its window (over one second of
+  travel at one count per clk_stage cycle). A shot's pass rests on the
+  stream's rules: it is fixed from the position at which `shot_in` took
+  the shot, and a shot read from the queue memory, which has no room for
+  it, takes the pass nearest that of the shot ahead (the interface,
+  sections What the stream carries and Stage position and windows). A
+  shot that waits outside the two head places while the stage passes its
+  window and then comes back to it is judged where the stage then stands.
 - Tests that rest on chance or leave a case open: the stage reset test
   shows the capture fault only under the late-resolving synchroniser
   model, in about half of its eight rounds; the table write test takes no
   word while a write is in flight, so the case in which either entry is
   correct is not exercised; the survivor-98 test needs the late shots'
-  windows to turn during a 255-cycle merge hold; the queue port's
+  windows to turn during a 255-cycle merge hold, and the merge-hold
+  window test needs the stage to carry a held shot's window 17 counts
+  past its end within the same hold (20 counts in at most 168 ns against
+  241 ns); the pipeline window test needs the pipeline to hold five words
+  behind a full column (eight measured), which the interface does not
+  state; the queue port's
   contract coverage rests on the bench's streams (the densest burst at
   each refill phase, the four groups in turn, random contract words), not
   a proof, and in the densest contract stream a column spends its last

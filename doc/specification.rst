@@ -666,16 +666,16 @@ fails over the idle window. Both targets run in ``make ci``.
 Mutants that change no output
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Sign-off's draw on the current RTL leaves two survivors. Survivor 27 holds
+Sign-off's draw on the current RTL leaves two survivors. Survivor 28 holds
 region 1's enable on, which the regional clock check catches, although
-sign-off still counts it as a survivor. Survivor 95 changes no output
+sign-off still counts it as a survivor. Survivor 97 changes no output
 under any input sequence that the interface allows, and two mutants of
 earlier draws, which ``make mutant-proofs`` keeps covering, do the same.
 
-Survivor 95 loads ``shot_merge``'s held fields on a flush as well. The flush
+Survivor 97 loads ``shot_merge``'s held fields on a flush as well. The flush
 clears ``held_valid`` at the same edge, and the next arrival reloads every
 held field, because a merge needs a valid held shot. In between, the held
-record reaches only the staging slot under the write pointer, which is
+record and its pass reach only the staging slot under the write pointer, which is
 written on every edge but counted only on a push, and the fetch register,
 which loads that slot while staging is empty but is used only after a
 bypass, which needs a staged shot.
@@ -708,15 +708,16 @@ the two ``test=reset_all`` runs gave different responses and still passed.
 
 ``make mutant-proofs`` proves the first two arguments on four miters with
 Yosys and ABC's PDR, from a start of zeros with every input free, in about
-two minutes. The queue proof assumes only that no push meets a full staging
+eleven minutes (most of it the queue and crossbar miters, whose entries
+carry the pass). The queue proof assumes only that no push meets a full staging
 FIFO, which the crossbar's credits ensure, and compares the queue memory's
 pins whenever the memory uses them.
 
 ================== ========================================================== ========
 Miter              Compared                                                   Result
 ================== ========================================================== ========
-merge_flush_load   ``shot_merge`` against its survivor-95 copy, every output, proved
-                   the pushed record only with ``push_valid``
+merge_flush_load   ``shot_merge`` against its survivor-97 copy, every output, proved
+                   the pushed record and pass only with ``push_valid``
 queue_idle_push    two ``column_queue`` copies, one given another record      proved
                    whenever ``push_valid`` is 0, every output
 crossbar_north_row crossbar centre and row buses against the crossbar         proved

@@ -169,8 +169,9 @@ Known weaknesses and open items, the next work in this order:
   shows the capture fault only under the late-resolving synchroniser
   model, in about half of its eight rounds; the table write test takes no
   word while a write is in flight, so the case in which either entry is
-  correct is not exercised; the survivor-98 test needs the late shots'
-  windows to turn during a 255-cycle merge hold, and the merge-hold
+  correct is not exercised; the test of a fresh shot after stale late
+  shots needs the late shots' windows to turn during a 255-cycle merge
+  hold, and the merge-hold
   window test needs the stage to carry a held shot's window 17 counts
   past its end within the same hold (20 counts in at most 168 ns against
   241 ns); the pipeline window test needs the pipeline to hold five words
@@ -180,10 +181,10 @@ Known weaknesses and open items, the next work in this order:
   each refill phase, the four groups in turn, random contract words), not
   a proof, and in the densest contract stream a column spends its last
   credit.
-- Survivors 27 (region 1's enable held on) and 95 (held fields loaded on
+- Survivors 28 (region 1's enable held on) and 97 (held fields loaded on
   a flush) of sign-off's mutant draw stay survivors for sign-off. The
-  regional clock check catches 27 (`make region-clock-fails`), and `make
-  mutant-proofs` proves that 95 changes no output.
+  regional clock check catches 28 (`make region-clock-fails`), and `make
+  mutant-proofs` proves that 97 changes no output.
 - Scan shift simulation and idle power run on zero-delay cell models, so
   they show function and activity, not timing or glitches.
 
@@ -226,7 +227,7 @@ a few GB of swap.
 | `make bridge-race-fails` | the reset runs under the late-resolving synchroniser model, and the bench seen to fail without the bridge's extra flops |
 | `make core-reset-seen-fails` | the core reset run seen to fail with one flop after the AHB slave's core reset synchroniser |
 | `make region-clock`, `region-clock-fails` | the workload run with a checker bound into every region (a quiet region's clock enable must be low over the idle window), and the same run seen to fail with region 1's enable held on |
-| `make mutant-proofs`, `mutant-proofs-fails` | proofs that survivor 95 of sign-off's mutant draw and two mutants of earlier draws change no output, and the survivor-95 miter seen to fail without its mask |
+| `make mutant-proofs`, `mutant-proofs-fails` | proofs that survivor 97 of sign-off's mutant draw and two mutants of earlier draws change no output, and the survivor-97 miter seen to fail without its mask |
 | `make bumps` | regenerates sign-off's bump feed points from the power grid |
 | `scripts/xcheck_reset.sh` | the four-state reset check in Icarus, on the RTL or a netlist |
 

@@ -769,6 +769,15 @@ module herkimer_tb;
 
   initial begin
     @(test_start);
+    if (test_name == "position_wrap") begin
+      test_known = 1'b1;
+      test_position_wrap();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    @(test_start);
     #1;
     if (!test_known) begin
       fail($sformatf("unknown test %s", test_name));

@@ -931,6 +931,7 @@
     fresh_shot_after_stale_late_shots();
     shots_passed_in_pipeline();
     shot_passed_while_held_for_merge();
+    windows_across_the_wrap();
     finish_test(1'b1);
   endtask
 
@@ -1210,6 +1211,181 @@
     write_ok(REG_MERGE_TIMEOUT, MERGE_TIMEOUT_RESET);
   endtask
 
+  // y of a shot whose window starts at a given position, in a column without offset
+  function automatic int window_y(int start);
+    return (start + board.settings.window_before) & POSITION_MASK;
+  endfunction
+
+  // The stage jumps during a stage reset to 300 counts before 2^20, and W is 512. Column 6 fills the
+  // log, and column 9 holds a late head with two shots behind it whose windows end 112 and 122 counts
+  // past 0. Column 12, never ready, holds a head whose window ends 162 counts past 0, and column 3 a
+  // shot whose window opens 50 counts past 0. The stage then runs forward to 200 counts past 0, so
+  // column 3 must issue its shot and every other shot must be logged once the log is read out.
+  task automatic windows_across_the_wrap();
+    localparam int FILLER = 6;
+    localparam int HOLDER = 9;
+    localparam int EARLY = 3;
+    localparam int NEVER = 12;
+    localparam int LEAD = 300;
+    localparam int TRAVEL = 500;
+    int window;
+    int home;
+    int late;
+    int logged_filler;
+    int logged_holder;
+    int logged_never;
+    int issued_early;
+    logic [31:0] value;
+    logic [31:0] level;
+    logic [31:0] missed;
+    logic [63:0] records[$];
+
+    settle();
+    stage_mode = STAGE_HOLD;
+    stream_gap_percent = 0;
+    set_sinks(SINK_ALWAYS);
+    sink_mode[NEVER] = SINK_NEVER;
+    write_ok(REG_WINDOW_BEFORE, WINDOW_RESET);
+    write_ok(REG_WINDOW_AFTER, WINDOW_RESET);
+    for (int c = 0; c < COLUMNS; c++) begin
+      write_ok(16'(REG_COL_OFFSET + 4 * c), 0);
+    end
+    write_ok(REG_COUNT_MISSED, 0);
+    window = 2 * WINDOW_RESET;
+
+    // Driven there one count at a time, the stage would take milliseconds, so it jumps during a stage
+    // reset. The block is idle, and takes the jump as one step the shorter way round.
+    home = POSITION_RANGE - LEAD;
+    @(negedge clk_stage);
+    #0.05;
+    rst_stage_n = 1'b0;
+    stage_position = home;
+    stage_target = home;
+    stage_pos_gray = to_gray(20'(home));
+    source.position = home;
+    #(RESET_MINIMUM_NS);
+    @(negedge clk_stage);
+    #0.05;
+    rst_stage_n = 1'b1;
+    wait_stage_edges(8);
+    read_ok(REG_STATUS, value);
+    if (!value[STATUS_POSITION_VALID]) begin
+      fail("STATUS shows no valid position 8 clk_stage edges after rst_stage_n");
+    end
+    logged_filler = board.logged_by_column[FILLER];
+    logged_holder = board.logged_by_column[HOLDER];
+    logged_never = board.logged_by_column[NEVER];
+    issued_early = board.issued_by_column[EARLY];
+
+    // 32 late shots fill the log and the 33rd takes column 6's pending-miss register
+    late = home - window - 90;
+    for (int index = 0; index <= LOG_DEPTH; index++) begin
+      records.push_back(vsb_input(FILLER, 300 + 20 * index, window_y(late), 10, 10, 30));
+    end
+    send_slots(records);
+    wait_stream_empty();
+    wait_core(150);
+    read_expect(REG_LOG_COUNT, LOG_DEPTH, "LOG_COUNT with the log filled");
+
+    // Column 9: one late shot for the pending-miss register, one that stays at the head, two behind it
+    send_word(make_word(vsb_input(HOLDER, 1000, window_y(late), 20, 20, 40),
+                        vsb_input(HOLDER, 1100, window_y(late + 2), 20, 20, 41),
+                        vsb_input(HOLDER, 1200, window_y(home - 100), 20, 20, 42),
+                        vsb_input(HOLDER, 1300, window_y(home - 90), 20, 20, 43)));
+    send_word(make_word(vsb_input(EARLY, 1000, window_y(home + LEAD + 50), 20, 20, 44),
+                        vsb_input(NEVER, 1000, window_y(home - 50), 20, 20, 45), empty_input(), empty_input()));
+    wait_stream_empty();
+    wait_core(100);
+    read_expect(16'(REG_QUEUE_LEVEL + 4 * HOLDER), 3, "QUEUE_LEVEL[9] with a late head held");
+    if (col_valid[EARLY] || !col_valid[NEVER]) begin
+      fail($sformatf("col_valid %h before the wrap, expected column 3 waiting and column 12 offering", col_valid));
+    end
+
+    stage_mode = STAGE_FORWARD;
+    wait (stage_current == ((home + TRAVEL) & POSITION_MASK));
+    stage_mode = STAGE_HOLD;
+    wait_core(50);
+    if (board.issued_by_column[EARLY] - issued_early != 1) begin
+      fail("column 3 did not issue its shot, whose window opened 50 counts past 0");
+    end
+
+    drain_until_idle(40);
+    read_ok(16'(REG_QUEUE_LEVEL + 4 * HOLDER), level);
+    read_ok(REG_COUNT_MISSED, missed);
+    logged_filler = board.logged_by_column[FILLER] - logged_filler;
+    logged_holder = board.logged_by_column[HOLDER] - logged_holder;
+    logged_never = board.logged_by_column[NEVER] - logged_never;
+    if (logged_holder != 4 || logged_never != 1 || logged_filler != LOG_DEPTH + 1 || level != 0
+        || missed != LOG_DEPTH + 6) begin
+      fail({$sformatf("column 9 logged %0d of 4 shots, column 12 %0d of 1 and column 6 %0d of 33, ", logged_holder,
+                      logged_never, logged_filler),
+            $sformatf("QUEUE_LEVEL[9] reads %0d and COUNT_MISSED %0d (expected 0 and 38)", level, missed)});
+    end
+    sink_mode[NEVER] = SINK_ALWAYS;
+    settle();
+
+    stalled_words_across_the_wrap();
+  endtask
+
+  // Each word below holds two overlap shots, so it waits a cycle in the pipeline while the next one
+  // follows it without a gap. Words alternate between shots whose windows start just below 2^20 (columns 0 to 3, 8
+  // and 10) and just above 0 (columns 4 to 7, 12 and 14), in the same lanes, with the stage held 200
+  // counts past 0. The first kind lies inside its window and must be issued at once, and the second
+  // must wait until the stage reaches its window.
+  task automatic stalled_words_across_the_wrap();
+    localparam int WORDS = 8;
+    int position = stage_position;
+    int issued_before[COLUMNS];
+    int logged_before[COLUMNS];
+    int issued[2];
+    int total;
+    int logged;
+    logic [63:0] slots[LANES];
+
+    for (int c = 0; c < COLUMNS; c++) begin
+      issued_before[c] = board.issued_by_column[c];
+      logged_before[c] = board.logged_by_column[c];
+    end
+
+    for (int index = 0; index < WORDS; index++) begin
+      int kind = index % 2;
+      int round = index / 2;
+      int start = kind ? position + 60 + 4 * round : position - 300 + 4 * round;
+      for (int lane = 0; lane < 2; lane++) begin
+        int c = 4 * kind + 2 * lane;
+        int x = board.settings.pitch[c] + 10 + 40 * round;
+        slots[lane] = (round % 2) ? vsb_input(c + 1, x - board.settings.pitch[c], window_y(start), 20, 20, 70 + round)
+                                  : vsb_input(c, x, window_y(start), 20, 20, 70 + round);
+      end
+      for (int lane = 2; lane < LANES; lane++) begin
+        slots[lane] = vsb_input(4 + 4 * kind + 2 * lane, 1000 + 100 * round, window_y(start), 20, 20, 80 + round);
+      end
+      send_word(make_word(slots[0], slots[1], slots[2], slots[3]));
+    end
+    wait_stream_empty();
+    wait_core(150);
+    issued = '{0, 0};
+    for (int c = 0; c < COLUMNS; c++) begin
+      issued[(c % 8) / 4] += board.issued_by_column[c] - issued_before[c];
+    end
+    if (issued[0] != 2 * WORDS || issued[1] != 0) begin
+      fail($sformatf("issued %0d of %0d shots inside their windows and %0d of %0d before them", issued[0], 2 * WORDS,
+                     issued[1], 2 * WORDS));
+    end
+
+    stage_go(position + 100);
+    settle();
+    total = 0;
+    logged = 0;
+    for (int c = 0; c < COLUMNS; c++) begin
+      total += board.issued_by_column[c] - issued_before[c];
+      logged += board.logged_by_column[c] - logged_before[c];
+    end
+    if (total != 4 * WORDS || logged != 0) begin
+      fail($sformatf("issued %0d and logged %0d of %0d shots around the wrap", total, logged, 4 * WORDS));
+    end
+  endtask
+
   task automatic test_pipeline_window();
     shots_passed_in_pipeline();
     finish_test(1'b1);
@@ -1218,6 +1394,11 @@
   task automatic test_merge_hold_window();
     shot_passed_while_held_for_merge();
     finish_test();
+  endtask
+
+  task automatic test_position_wrap();
+    windows_across_the_wrap();
+    finish_test(1'b1);
   endtask
 
   // Back-pressure, collisions and a full column. The cost of a word is judged from the steady spacing of

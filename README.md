@@ -176,7 +176,9 @@ Known weaknesses and open items, the next work in this order:
   past its end within the same hold (20 counts in at most 168 ns against
   241 ns); the pipeline window test needs the pipeline to hold five words
   behind a full column (eight measured), which the interface does not
-  state; the queue port's
+  state; the wrap test reaches 2^20 by a jump during a stage reset, and
+  its stalled words near the wrap need empty, ready columns and a stream
+  without gaps, so no run crosses the wrap under random traffic; the queue port's
   contract coverage rests on the bench's streams (the densest burst at
   each refill phase, the four groups in turn, random contract words), not
   a proof, and in the densest contract stream a column spends its last

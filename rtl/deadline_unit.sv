@@ -98,16 +98,28 @@ module deadline_unit
   // head that has just left.
   logic fill_slot;
   head_tag_t ahead_tag;
-  logic [20:0] ahead_difference;
+  logic [19:0] ahead_step;
+  logic below_ahead;
   logic [LAP_BITS-1:0] chained_lap;
 
   assign fill_slot = head_first ^ head_count[0];
   assign ahead_tag = slot_tag[!fill_slot];
 
-  // lo - ahead lo modulo 2^20 below 2^19 is a step forward, which crosses into the next pass when lo
-  // < ahead lo; from 2^19 up it is a step back, which crosses into the pass before when lo > ahead lo.
-  assign ahead_difference = {1'b0, new_tag.low} - {1'b0, ahead_tag.low};
-  assign chained_lap = ahead_tag.lap + LAP_BITS'(ahead_difference[20]) - LAP_BITS'(ahead_difference[19]);
+  // lo - ahead lo modulo 2^20, which is y - ahead y, below 2^19 is a step forward, which crosses into
+  // the next pass when lo < ahead lo; from 2^19 up it is a step back, which crosses into the pass
+  // before when lo > ahead lo. The step comes from the two records so that it runs beside lo.
+  assign ahead_step = fill_record.y - slot_record[!fill_slot].y;
+  assign below_ahead = new_tag.low < ahead_tag.low;
+
+  always_comb begin
+    if (!ahead_step[19] && below_ahead) begin
+      chained_lap = ahead_tag.lap + 1'b1;
+    end else if (ahead_step[19] && !below_ahead) begin
+      chained_lap = ahead_tag.lap - 1'b1;
+    end else begin
+      chained_lap = ahead_tag.lap;
+    end
+  end
 
   assign new_tag.low = low_difference[19:0];
   assign new_tag.high = high_difference[19:0];

@@ -31,6 +31,8 @@ module dispatcher
   input  logic [LANES-1:0][11:0] trim_x_upper,
   input  logic [LANES-1:0][WRITE_TIME_BITS-1:0] trim_write_time,
   input  logic [LAP_BITS-1:0] trim_stamp_lap,
+  input  logic [LAP_BITS-1:0] trim_stamp_lap_back,
+  input  logic [LAP_BITS-1:0] trim_stamp_lap_on,
   input  logic [19:0] trim_stamp_position,
   input  logic [LANES-1:0][19:0] trim_lower_start,
   input  logic [LANES-1:0][19:0] trim_upper_start,
@@ -302,19 +304,28 @@ module dispatcher
 
   // Pass of a window start: position - start modulo 2^20 below 2^19 puts the start at or behind the
   // position, one pass back when start > position; from 2^19 up it puts the start ahead, one pass on
-  // when start <= position.
-  function automatic logic [LAP_BITS-1:0] start_lap(logic [LAP_BITS-1:0] lap, logic [19:0] position, logic [19:0] start);
+  // when start < position. The three passes come registered, so the compare only selects one.
+  function automatic logic [LAP_BITS-1:0] start_lap(logic [19:0] position, logic [19:0] start,
+                                                      logic [2:0][LAP_BITS-1:0] laps);
     logic [20:0] difference;
     difference = {1'b0, position} - {1'b0, start};
-    return lap - LAP_BITS'(difference[20]) + LAP_BITS'(difference[19]);
+    if (difference[20] && !difference[19]) begin
+      return laps[0];
+    end else if (!difference[20] && difference[19]) begin
+      return laps[2];
+    end
+    return laps[1];
   endfunction
 
+  logic [2:0][LAP_BITS-1:0] stamp_laps;
   logic [LANES-1:0][LAP_BITS-1:0] lower_lap;
   logic [LANES-1:0][LAP_BITS-1:0] upper_lap;
 
+  assign stamp_laps = {trim_stamp_lap_on, trim_stamp_lap, trim_stamp_lap_back};
+
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lap
-    assign lower_lap[lane] = start_lap(trim_stamp_lap, trim_stamp_position, trim_lower_start[lane]);
-    assign upper_lap[lane] = start_lap(trim_stamp_lap, trim_stamp_position, trim_upper_start[lane]);
+    assign lower_lap[lane] = start_lap(trim_stamp_position, trim_lower_start[lane], stamp_laps);
+    assign upper_lap[lane] = start_lap(trim_stamp_position, trim_upper_start[lane], stamp_laps);
   end
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_output

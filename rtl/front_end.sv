@@ -110,6 +110,8 @@ module front_end
   logic [STAMP_BITS-1:0] lookup_stamp;
   logic [STAMP_BITS-1:0] expanded_stamp;
   logic [STAMP_BITS-1:0] trim_stamp;
+  logic [LAP_BITS-1:0] trim_lap_back;
+  logic [LAP_BITS-1:0] trim_lap_on;
 
   always_ff @(posedge clk) begin
     if (input_take) begin
@@ -121,6 +123,8 @@ module front_end
     end
     if (!stall && expanded_valid) begin
       trim_stamp <= expanded_stamp;
+      trim_lap_back <= expanded_stamp[STAMP_BITS-1:20] - 1'b1;
+      trim_lap_on <= expanded_stamp[STAMP_BITS-1:20] + 1'b1;
     end
   end
 
@@ -218,6 +222,7 @@ module front_end
   logic [LANES-1:0][COLUMNS-1:0] kept_column;
   logic [LANES-1:0] overlap;
   logic [LANES-1:0][3:0] zone;
+  logic [LANES-1:0] zone_below;
 
   logic [LANES-1:0] trim_send;
   logic [LANES-1:0] trim_overlap;
@@ -300,6 +305,7 @@ module front_end
       .kept_column(kept_column[lane]),
       .overlap(overlap[lane]),
       .zone(zone[lane]),
+      .zone_below(zone_below[lane]),
       .out_send(trim_send[lane]),
       .out_overlap(trim_overlap[lane]),
       .out_flush(trim_flush[lane]),
@@ -311,10 +317,18 @@ module front_end
   end
 
   // Window start of each record in its zone's lower and upper column (the same column for a shot
-  // that is not an overlap shot), registered beside the trim register
+  // that is not an overlap shot), registered beside the trim register. The columns come from the
+  // record's own column and zone_below rather than from zone, whose overlap flop has many loads.
   logic [LANES-1:0][19:0] lower_start;
   logic [LANES-1:0][19:0] upper_start;
+  logic [LANES-1:0][3:0] lower_column;
+  logic [LANES-1:0][3:0] upper_column;
   logic start_clk;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_start_column
+    assign lower_column[lane] = zone_below[lane] ? column[lane] - 4'd1 : column[lane];
+    assign upper_column[lane] = zone_below[lane] ? column[lane] : column[lane] + 4'd1;
+  end
 
   clock_gate u_start_gate (
     .clk(clk),
@@ -325,8 +339,8 @@ module front_end
 
   always_ff @(posedge start_clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
-      lower_start[lane] <= y[lane] - window_base[zone[lane]];
-      upper_start[lane] <= y[lane] - window_base[4'(zone[lane] + 4'd1)];
+      lower_start[lane] <= y[lane] - window_base[lower_column[lane]];
+      upper_start[lane] <= y[lane] - window_base[upper_column[lane]];
     end
   end
 
@@ -378,6 +392,8 @@ module front_end
     .trim_x_upper(trim_x_upper),
     .trim_write_time(trim_write_time),
     .trim_stamp_lap(trim_stamp[STAMP_BITS-1:20]),
+    .trim_stamp_lap_back(trim_lap_back),
+    .trim_stamp_lap_on(trim_lap_on),
     .trim_stamp_position(trim_stamp[19:0]),
     .trim_lower_start(lower_start),
     .trim_upper_start(upper_start),

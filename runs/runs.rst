@@ -97,6 +97,8 @@ route_16            repair       +0.10     n/a        11.2         n/a        n/
 route_16            global route -15.8     -191       8.0          none       n/a   n/a               n/a         route_16.rst
 route_16            routed       -20.2     -100       -2.5         n/a        0     n/a               n/a         route_16.rst
 route_16            route repair -2.27     -5.4       12.0         n/a        1,390 159,204           n/a         route_16.rst
+route_17            synthesis    n/a       n/a        n/a          n/a        n/a   170,072           n/a         route_17.rst
+route_17            placement    -37.8     -5,998     n/a          n/a        n/a   174,403           n/a         route_17.rst
 =================== ============ ========= ========== ============ ========== ===== ================= =========== ========
 
 Runs ``place_1`` and ``place_2`` reached placement only, so no DRC count
@@ -190,4 +192,8 @@ threshold row's cell count is the SLVT script's. The ``route_16``
 rows are read as those of ``route_14``; its clock tree row was judged on
 the clock report alone (placement estimate), its route repair row's cell
 count is the SLVT script's, and the chain was not finished (no route fix
-result, threshold stage, final database or sign-off).
+result, threshold stage, final database or sign-off). The ``route_17``
+rows are its first attempt (commit ``864435d``), stopped after placement:
+synthesis counts ``synth_stat.txt``'s cells, and the placement row is a
+report of the placed database on the placement estimate with ideal clocks
+(its hold not read), with the placer's cell count.

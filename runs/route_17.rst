@@ -1,0 +1,62 @@
+route_17: windows counted across stage passes, from a clean build
+=================================================================
+
+Run: ``make gds views`` in a clean build. The first attempt ran from
+commit ``864435d`` (27 December, 09:18 UTC), the RTL with the stage pass
+count, and was stopped after placement, when its worst paths were found
+to be the new window-pass logic. The second attempt runs from commit
+``af7b0d3`` (10:06 UTC), with those paths shortened and the function
+unchanged. Synthesis and placement run at twelve threads, the project's
+stages at eight. A sign-off function run (bench, mutants, coverage) shared
+the machine during both placements.
+
+First attempt: synthesis and placement
+--------------------------------------
+
+Synthesis gave 170,072 cells against 147,807 for the RTL of chain
+``route_16`` (both from ``synth_stat.txt``), with 29,403 flops against
+27,423. The pass adds 8 bits to each crossbar, merge, staging and head
+entry, 28 bits to each pipeline stage of the front end, two window starts
+per lane and the 16 window bases beside the front end; most of the other
+logic is the window bases' 16-to-1 selects per lane and the compares of
+the passes. Placement took 1,737 s (734 s in ``route_16``) and ended with
+its timing repair short of closure::
+
+   Iter | ... |   WNS    |  StTNS   | EnTNS    | Viol | Worst
+      0*| ... | -136.675 | -20244.5 | -91938.2 | 1491 | ...u_deadline.shot[34]$_SDFF_PP0_/D
+  final | ... |  -27.367 | -14091.0 |  -4070.0 |  423 | u_front_end.lower_start[79]$_DFF_P_/D
+   [WARNING RSZ-0062] Unable to repair all setup violations.
+
+A report of the placed database (placement estimate, ideal clocks, SS)
+read a worst slack of -37.8 ps and a TNS of -5,998 ps, with the worst path
+of each group of endpoints:
+
+=============================================== ========== ==========================================
+Endpoints                                       Slack (ps) Path
+=============================================== ========== ==========================================
+``u_front_end.lower_start``                     -37.8      lane 3's overlap flop, 19 loads, zone, the
+                                                           16-to-1 base select and the subtraction
+``u_front_end.upper_start``                     -30.5      the same, one column on
+``u_queue.slot_tag`` (region 3, column 0)       -31.6      fetch register, lo, the step from the shot
+                                                           ahead's lo, the pass adder
+``u_front_end.u_dispatcher.out_entry``          -27.2      queued write time compare into the overlap
+                                                           decision, which now also selects a pass
+``u_deadline.shot`` (region 0, column 2)        -26.3      region position through the window and pass
+                                                           compares into ready_select
+=============================================== ========== ==========================================
+
+The overlap flop's path reached the base select at 336 ps, after four
+buffers for its 19 loads, and the subtraction ended at 922.6 ps.
+
+Fix (commit ``af7b0d3``): the trim stage gives a flop of its own that
+says an overlap shot's zone lies below its tagged column, and the window
+bases are selected by the record's own column and that flop; the trim
+stage registers the taking pass with one back and one on, so the
+dispatcher only selects; the deadline unit forms the step from the shot
+ahead from the two records' y beside lo and selects among the ahead pass
+and its neighbours. The bench passes every run on it.
+
+Second attempt
+--------------
+
+Running when this record was written; its figures follow here.

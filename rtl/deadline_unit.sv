@@ -138,10 +138,11 @@ module deadline_unit
   logic [HEAD_DEPTH-1:0] ahead_of;
   logic [HEAD_DEPTH-1:0] past;
 
-  // For a window that wraps past 2^20 the two bound tests flip, hence the XOR with wraps. That gives
-  // d <= W for d modulo 2^20. The passes place d itself: below 0 when the position is in an earlier
-  // pass than lo, or in lo's pass and below lo; within one revolution of lo when it is in lo's pass at
-  // or above lo, or in the next pass below lo; further on beyond it.
+  // For a window that wraps past 2^20 the two bound tests flip, hence the XOR with wraps, which
+  // gives d <= W for d modulo 2^20. The passes place d itself: below 0 when the position is in an
+  // earlier pass than lo, or in lo's pass and below lo; within one revolution of lo when it is in
+  // lo's pass at or above lo, or in the next pass below lo; further on beyond it. The window test
+  // selects on past_low last, as the modulo test alone did.
   for (genvar slot = 0; slot < HEAD_DEPTH; slot++) begin : g_window
     assign tag[slot] = slot_tag[slot];
     assign low_half[slot] = position[18:0] >= tag[slot].low[18:0];
@@ -151,8 +152,8 @@ module deadline_unit
     assign same_lap[slot] = lap_difference[slot] == '0;
     assign next_lap[slot] = lap_difference[slot] == LAP_BITS'(1);
     assign ahead_of[slot] = lap_difference[slot][LAP_BITS-1] || (same_lap[slot] && !past_low[slot]);
-    assign in_window[slot] = (same_lap[slot] ? past_low[slot] : next_lap[slot] && !past_low[slot])
-                             && (past_low[slot] ^ past_high[slot] ^ tag[slot].wraps);
+    assign in_window[slot] = past_low[slot] ? same_lap[slot] && !(past_high[slot] ^ tag[slot].wraps)
+                                            : next_lap[slot] && (past_high[slot] ^ tag[slot].wraps);
     assign past[slot] = !ahead_of[slot] && !in_window[slot];
   end
 

@@ -10,7 +10,8 @@
 // Each word carries the stage position and pass at the edge that takes it. Once the trim stage
 // knows a record's column, or the two columns of an overlap shot's zone, we form its window start
 // lo = y - WINDOW_BEFORE - COL_OFFSET for each, and the dispatcher gives the record the pass that
-// puts lo nearest to that position, so a shot's window keeps its place however long it waits.
+// puts lo nearest to that position, so a shot's window keeps its place however long it waits. The
+// column offsets are kept in a copy here, since the columns' own lie across the die.
 module front_end
   import herkimer_pkg::*;
 (
@@ -27,7 +28,8 @@ module front_end
   input  logic [19:0] stage_position,
   input  logic [LAP_BITS-1:0] stage_lap,
   input  logic [19:0] window_before,
-  input  logic [COLUMNS-1:0][19:0] col_offset,
+  input  logic [COLUMNS-1:0] offset_write,
+  input  logic [19:0] offset_data,
 
   input  logic table_request,
   input  logic table_write,
@@ -128,13 +130,50 @@ module front_end
     end
   end
 
-  // Window bases of every column, refreshed on every edge; offsets and windows change only while
-  // the block is idle
-  logic [COLUMNS-1:0][19:0] window_base;
+  // Column offsets, a copy of the columns' own, written by the same strobes
+  logic [COLUMNS-1:0][19:0] offset_copy;
 
   always_ff @(posedge clk) begin
     for (int index = 0; index < COLUMNS; index++) begin
-      window_base[index] <= window_before + col_offset[index];
+      if (reset) begin
+        offset_copy[index] <= '0;
+      end else if (offset_write[index]) begin
+        offset_copy[index] <= offset_data;
+      end
+    end
+  end
+
+  // Offsets of each record's column and its two neighbours, picked by the one-hot column in the
+  // lookup stage, so the trim stage only chooses between registers
+  logic [LANES-1:0][COLUMNS-1:0] lookup_column_select;
+  logic [LANES-1:0][19:0] below_offset;
+  logic [LANES-1:0][19:0] own_offset;
+  logic [LANES-1:0][19:0] above_offset;
+
+  always_ff @(posedge clk) begin
+    if (!stall) begin
+      lookup_column_select <= input_column_select;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!stall) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        below_offset[lane] <= '0;
+        own_offset[lane] <= '0;
+        above_offset[lane] <= '0;
+        for (int index = 0; index < COLUMNS; index++) begin
+          if (lookup_column_select[lane][index]) begin
+            own_offset[lane] <= offset_copy[index];
+            if (index > 0) begin
+              below_offset[lane] <= offset_copy[index-1];
+            end
+            if (index < COLUMNS - 1) begin
+              above_offset[lane] <= offset_copy[index+1];
+            end
+          end
+        end
+      end
     end
   end
 
@@ -317,18 +356,10 @@ module front_end
   end
 
   // Window start of each record in its zone's lower and upper column (the same column for a shot
-  // that is not an overlap shot), registered beside the trim register. The columns come from the
-  // record's own column and zone_below rather than from zone, whose overlap flop has many loads.
+  // that is not an overlap shot), registered beside the trim register
   logic [LANES-1:0][19:0] lower_start;
   logic [LANES-1:0][19:0] upper_start;
-  logic [LANES-1:0][3:0] lower_column;
-  logic [LANES-1:0][3:0] upper_column;
   logic start_clk;
-
-  for (genvar lane = 0; lane < LANES; lane++) begin : g_start_column
-    assign lower_column[lane] = zone_below[lane] ? column[lane] - 4'd1 : column[lane];
-    assign upper_column[lane] = zone_below[lane] ? column[lane] : column[lane] + 4'd1;
-  end
 
   clock_gate u_start_gate (
     .clk(clk),
@@ -339,8 +370,8 @@ module front_end
 
   always_ff @(posedge start_clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
-      lower_start[lane] <= y[lane] - window_base[lower_column[lane]];
-      upper_start[lane] <= y[lane] - window_base[upper_column[lane]];
+      lower_start[lane] <= y[lane] - window_before - (zone_below[lane] ? below_offset[lane] : own_offset[lane]);
+      upper_start[lane] <= y[lane] - window_before - (zone_below[lane] ? own_offset[lane] : above_offset[lane]);
     end
   end
 

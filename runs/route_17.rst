@@ -4,11 +4,13 @@ route_17: windows counted across stage passes, from a clean build
 Run: ``make gds views`` in a clean build. The first attempt ran from
 commit ``864435d`` (27 December, 09:18 UTC), the RTL with the stage pass
 count, and was stopped after placement, when its worst paths were found
-to be the new window-pass logic. The second attempt runs from commit
-``af7b0d3`` (10:06 UTC), with those paths shortened and the function
-unchanged. Synthesis and placement run at twelve threads, the project's
-stages at eight. A sign-off function run (bench, mutants, coverage) shared
-the machine during both placements.
+to be the new window-pass logic. The second ran from commit ``af7b0d3``
+(10:06 UTC), with those paths shortened, and was stopped in the tree
+stage after its placement showed the cost of the column offsets' wires
+to the front end. The third runs from commit ``5b1eb97`` (10:46 UTC).
+The function is the same in all three. Synthesis and placement run at
+twelve threads, the project's stages at eight. Sign-off function runs
+(bench, mutants, coverage) shared the machine during the placements.
 
 First attempt: synthesis and placement
 --------------------------------------
@@ -56,7 +58,31 @@ dispatcher only selects; the deadline unit forms the step from the shot
 ahead from the two records' y beside lo and selects among the ahead pass
 and its neighbours. The bench passes every run on it.
 
-Second attempt
---------------
+Second attempt: placement
+-------------------------
+
+Synthesis gave 170,581 cells. The placer's repair ended at -95.8 ps, and
+the report of the placed database read -169.1 ps (TNS -68,241 ps). The
+worst path began at the offset register of region 0's column 2, which the
+front end's window bases now also read across the die::
+
+   offset[2]$_SDFFE_PP0P_/QN   fanout 5   19.7 fF   slew 306.9 ps   207.2 ps
+   _168656_/Y (INVx1)                                slew 201.6 ps   392.8 ps
+   ... 16 MAJx2 of the adder ...
+   high_base[18]$_DFF_P_/D                                           1040.8 ps   slack -169.1 ps
+
+The zone_below flop reached the 40 selects of the window bases through
+three buffers at 434 ps (``upper_start`` -89.6 ps), and the path from lane
+0's character table to ``kept_column`` read -99.1 ps. The tree stage was
+stopped.
+
+Fix (commit ``5b1eb97``): the front end keeps its own copy of the column
+offsets, written by the register file's offset strobes, so no offset wire
+crosses the die; the lookup stage picks each record's own offset and its
+neighbours' by the one-hot column, and the trim stage only chooses between
+those registers; the deadline unit's window test selects on past_low last.
+
+Third attempt
+-------------
 
 Running when this record was written; its figures follow here.

@@ -174,9 +174,10 @@ write, control raises ``region_wake[r]`` and ``offset_write[c]`` with
 ``offset_data`` for three consecutive clk_core cycles. The column loads the
 offset on every gated edge at which ``offset_write[c]`` is 1, so at least
 one gated edge takes it whether or not the region was running. The region
-returns every offset on ``col_offset`` for reads, and the front end adds
-each to ``window_before`` on every edge for the window starts that the
-dispatcher needs (section Stage position).
+returns every offset on ``col_offset`` for reads. The front end keeps a
+copy of all sixteen, loaded by the same ``offset_write`` and
+``offset_data``, for the window starts that the dispatcher needs (section
+Stage position), so no offset wire runs from the columns across the die.
 
 Misses
 ~~~~~~
@@ -225,9 +226,10 @@ off. While the position is not valid the count and the last valid
 position (``lap_position``) hold, so the jump of a stage reset is one
 step. The front end registers ``lap`` and ``lap_position`` with each word
 at the edge that takes it, and the pair moves with the word to the trim
-register. There each lane forms the window start lo = y -
-``WINDOW_BEFORE`` - ``COL_OFFSET`` for the column of its record and, for an
-overlap shot, for both columns of the zone. The dispatcher then gives the
+register. The lookup stage picks each record's column offset and those
+of its two neighbours by the one-hot column, and the trim stage forms the
+window start lo = y - ``WINDOW_BEFORE`` - ``COL_OFFSET`` for the column of
+its record and, for an overlap shot, for both columns of the zone. The dispatcher then gives the
 record the pass that puts lo nearest to the taking position, from the
 borrow and the top bit of that position minus lo, so the overlap decision
 only selects one of two passes. The pass travels in the crossbar entry,
@@ -254,7 +256,8 @@ count per clk_stage cycle) reads as before its window modulo 2^20 when it
 reaches the head, but its pass is one behind the region's, so it is found
 past and logged. The passes add 8 bits to each crossbar entry, staging
 entry, merge register and head tag, and the front end keeps 28 bits per
-pipeline stage, two window starts per lane and the 16 window bases.
+pipeline stage, three offsets and two window starts per lane and its copy
+of the 16 offsets.
 
 AHB bridge
 ----------

@@ -1211,6 +1211,28 @@
     write_ok(REG_MERGE_TIMEOUT, MERGE_TIMEOUT_RESET);
   endtask
 
+  // Driven there one count at a time, the stage would take milliseconds, so it jumps during a stage
+  // reset. The block must be idle, and takes the jump as one step the shorter way round.
+  task automatic stage_jump(int position);
+    logic [31:0] status;
+    @(negedge clk_stage);
+    #0.05;
+    rst_stage_n = 1'b0;
+    stage_position = position;
+    stage_target = position;
+    stage_pos_gray = to_gray(20'(position));
+    source.position = position;
+    #(RESET_MINIMUM_NS);
+    @(negedge clk_stage);
+    #0.05;
+    rst_stage_n = 1'b1;
+    wait_stage_edges(8);
+    read_ok(REG_STATUS, status);
+    if (!status[STATUS_POSITION_VALID]) begin
+      fail("STATUS shows no valid position 8 clk_stage edges after rst_stage_n");
+    end
+  endtask
+
   // y of a shot whose window starts at a given position, in a column without offset
   function automatic int window_y(int start);
     return (start + board.settings.window_before) & POSITION_MASK;
@@ -1235,7 +1257,6 @@
     int logged_holder;
     int logged_never;
     int issued_early;
-    logic [31:0] value;
     logic [31:0] level;
     logic [31:0] missed;
     logic [63:0] records[$];
@@ -1253,25 +1274,8 @@
     write_ok(REG_COUNT_MISSED, 0);
     window = 2 * WINDOW_RESET;
 
-    // Driven there one count at a time, the stage would take milliseconds, so it jumps during a stage
-    // reset. The block is idle, and takes the jump as one step the shorter way round.
     home = POSITION_RANGE - LEAD;
-    @(negedge clk_stage);
-    #0.05;
-    rst_stage_n = 1'b0;
-    stage_position = home;
-    stage_target = home;
-    stage_pos_gray = to_gray(20'(home));
-    source.position = home;
-    #(RESET_MINIMUM_NS);
-    @(negedge clk_stage);
-    #0.05;
-    rst_stage_n = 1'b1;
-    wait_stage_edges(8);
-    read_ok(REG_STATUS, value);
-    if (!value[STATUS_POSITION_VALID]) begin
-      fail("STATUS shows no valid position 8 clk_stage edges after rst_stage_n");
-    end
+    stage_jump(home);
     logged_filler = board.logged_by_column[FILLER];
     logged_holder = board.logged_by_column[HOLDER];
     logged_never = board.logged_by_column[NEVER];
@@ -1325,6 +1329,7 @@
     settle();
 
     stalled_words_across_the_wrap();
+    held_words_while_the_stage_wraps();
   endtask
 
   // Each word below holds two overlap shots, so it waits a cycle in the pipeline while the next one
@@ -1384,6 +1389,120 @@
     if (total != 4 * WORDS || logged != 0) begin
       fail($sformatf("issued %0d and logged %0d of %0d shots around the wrap", total, logged, 4 * WORDS));
     end
+  endtask
+
+  // Whether the core held a position on one side of 0 (at or above 2^19, or below it) when shot_in
+  // took a word in the given clk_core cycle
+  function automatic bit taken_on_side(longint cycle, bit high);
+    int samples[$];
+    taken_samples(cycle, samples);
+    if (samples.size() == 0) begin
+      return 1'b0;
+    end
+    foreach (samples[index]) begin
+      if ((stage_history[samples[index]].position >= POSITION_HALF) != high) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // Every word below holds two overlap shots, so it waits a cycle in the trim stage with the next word
+  // right behind it. The stage moves one count per clk_stage cycle in the given direction, and the
+  // words follow each other without a gap from the capture of the last position before the step
+  // across 0, so that one word is taken in the pass before the step and the next in the pass after
+  // it. Columns 8 to 13 get shots whose windows start at late_start, and every other column shots
+  // whose windows start 100 counts before 0. Every shot must be issued inside its window.
+  task automatic words_taken_across_the_wrap(int direction, int late_start);
+    localparam int WORDS = 24;
+    localparam int LATE_FIRST = 8;
+    localparam int LATE_COLUMNS = 6;
+    int last = (direction > 0) ? POSITION_MASK : 0;
+    int home = (last - direction) & POSITION_MASK;
+    int stop = (direction > 0) ? 32 : POSITION_RANGE - 20;
+    int early_y = window_y(POSITION_RANGE - 100);
+    int late_y = window_y(late_start);
+    int issued_before[COLUMNS];
+    int issued[2];
+    int logged_before;
+    int first_after;
+    longint accepted;
+    longint taken[WORDS];
+    logic [63:0] slots[LANES];
+
+    stage_go(home);
+    wait_stage_edges(2);
+    for (int c = 0; c < COLUMNS; c++) begin
+      issued_before[c] = board.issued_by_column[c];
+    end
+    logged_before = board.logged;
+    accepted = words_accepted;
+    stage_target = stop;
+    stage_mode = STAGE_TARGET;
+    wait (stage_current == last);
+
+    // Overlap shots in zones 0/1 or 2/3 and 4/5 or 6/7, a late shot for columns 8 to 13 in turn, and
+    // an early one for columns 14 and 15 in turn. Doses differ from word to word, so nothing merges.
+    for (int index = 0; index < WORDS; index++) begin
+      int dose = 64 + index;
+      for (int lane = 0; lane < 2; lane++) begin
+        int c = 4 * lane + 2 * (index % 2);
+        int x = board.settings.pitch[c] + 10 + 40 * (index / 2 % 4);
+        slots[lane] = (index / 2 % 2) ? vsb_input(c + 1, x - board.settings.pitch[c], early_y, 20, 20, dose)
+                                      : vsb_input(c, x, early_y, 20, 20, dose);
+      end
+      slots[2] = vsb_input(LATE_FIRST + index % LATE_COLUMNS, 1000 + 40 * (index / LATE_COLUMNS % 4), late_y, 20, 20,
+                           dose);
+      slots[3] = vsb_input(14 + index % 2, 1000 + 40 * (index / 2 % 4), early_y, 20, 20, dose);
+      send_word(make_word(slots[0], slots[1], slots[2], slots[3]));
+    end
+
+    // A shot that waits behind more than two others of its column takes its pass from the shot ahead.
+    // The word taken last before the step must therefore be among the first 18, so that its late shot
+    // is among the first three of its column.
+    for (int index = 0; index < WORDS; index++) begin
+      wait (words_accepted > accepted + index);
+      taken[index] = last_accept_cycle;
+    end
+    first_after = WORDS;
+    for (int index = WORDS - 1; index >= 0; index--) begin
+      if (taken_on_side(taken[index], stop >= POSITION_HALF)) begin
+        first_after = index;
+      end
+    end
+    if (!taken_on_side(taken[0], home >= POSITION_HALF) || first_after > 3 * LATE_COLUMNS) begin
+      fail($sformatf("the stage did not cross 0 between the first and word %0d of %0d, from %0d to %0d",
+                     3 * LATE_COLUMNS, WORDS, home, stop));
+    end
+
+    wait (stage_current == stage_target);
+    wait_core(100);
+    issued = '{0, 0};
+    for (int c = 0; c < COLUMNS; c++) begin
+      issued[c >= LATE_FIRST && c < LATE_FIRST + LATE_COLUMNS] += board.issued_by_column[c] - issued_before[c];
+    end
+    if (issued[0] != 3 * WORDS || issued[1] != WORDS) begin
+      fail({$sformatf("issued %0d of %0d early and %0d of %0d late shots ", issued[0], 3 * WORDS, issued[1], WORDS),
+            $sformatf("taken while the stage moved from %0d across 0 to %0d", home, stop)});
+    end
+    settle();
+    if (board.logged != logged_before) begin
+      fail($sformatf("logged %0d shots taken while the stage moved across 0", board.logged - logged_before));
+    end
+  endtask
+
+  // The stage jumps to 1 and runs back across 0. Every window starts before 0, so a word taken at 0
+  // has all its windows one pass back. The stage then runs forward across 0, and the late shots of a
+  // word taken just before 0, whose windows start 3 counts past 0, have them one pass on.
+  task automatic held_words_while_the_stage_wraps();
+    settle();
+    stage_mode = STAGE_HOLD;
+    stream_gap_percent = 0;
+    set_sinks(SINK_ALWAYS);
+    stage_jump(1);
+    words_taken_across_the_wrap(-1, POSITION_RANGE - 60);
+    words_taken_across_the_wrap(1, 3);
+    stage_mode = STAGE_HOLD;
   endtask
 
   task automatic test_pipeline_window();

@@ -181,7 +181,9 @@ Known weaknesses and open items, the next work in this order:
   behind a full column (eight measured), which the interface does not
   state; the wrap test reaches 2^20 by a jump during a stage reset, and
   its stalled words near the wrap need empty, ready columns and a stream
-  without gaps, so no run crosses the wrap under random traffic; the queue port's
+  without gaps, so no run crosses the wrap under random traffic, and its
+  words taken while the stage crosses 0 show a wrong pass only for the
+  first three shots of a column, which bypass the queue memory; the queue port's
   contract coverage rests on the bench's streams (the densest burst at
   each refill phase, the four groups in turn, random contract words), not
   a proof, and in the densest contract stream a column spends its last

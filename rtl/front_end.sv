@@ -156,23 +156,31 @@ module front_end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!stall) begin
-      for (int lane = 0; lane < LANES; lane++) begin
-        below_offset[lane] <= '0;
-        own_offset[lane] <= '0;
-        above_offset[lane] <= '0;
-        for (int index = 0; index < COLUMNS; index++) begin
-          if (lookup_column_select[lane][index]) begin
-            own_offset[lane] <= offset_copy[index];
-            if (index > 0) begin
-              below_offset[lane] <= offset_copy[index-1];
-            end
-            if (index < COLUMNS - 1) begin
-              above_offset[lane] <= offset_copy[index+1];
-            end
-          end
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_offset
+    logic [19:0] below_next;
+    logic [19:0] own_next;
+    logic [19:0] above_next;
+
+    always_comb begin
+      below_next = '0;
+      own_next = '0;
+      above_next = '0;
+      for (int index = 0; index < COLUMNS; index++) begin
+        own_next |= offset_copy[index] & {20{lookup_column_select[lane][index]}};
+        if (index > 0) begin
+          below_next |= offset_copy[index-1] & {20{lookup_column_select[lane][index]}};
         end
+        if (index < COLUMNS - 1) begin
+          above_next |= offset_copy[index+1] & {20{lookup_column_select[lane][index]}};
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!stall) begin
+        below_offset[lane] <= below_next;
+        own_offset[lane] <= own_next;
+        above_offset[lane] <= above_next;
       end
     end
   end

@@ -7,8 +7,12 @@ count, and was stopped after placement, when its worst paths were found
 to be the new window-pass logic. The second ran from commit ``af7b0d3``
 (10:06 UTC), with those paths shortened, and was stopped in the tree
 stage after its placement showed the cost of the column offsets' wires
-to the front end. The third runs from commit ``5b1eb97`` (10:46 UTC).
-The function is the same in all three. Synthesis and placement run at
+to the front end. The third ran from commit ``5b1eb97`` (10:46 UTC) and
+was stopped in the tree stage when the CI run of that RTL failed its
+four-state reset check at compile; the fourth runs from commit
+``c195c03`` (11:38 UTC), whose only change is the form of the lane offsets'
+select that Icarus could not compile. The function is the same in all
+four. Synthesis and placement run at
 twelve threads, the project's stages at eight. Sign-off function runs
 (bench, mutants, coverage) shared the machine during the placements.
 
@@ -82,7 +86,31 @@ crosses the die; the lookup stage picks each record's own offset and its
 neighbours' by the one-hot column, and the trim stage only chooses between
 those registers; the deadline unit's window test selects on past_low last.
 
-Third attempt
--------------
+Third attempt: placement
+------------------------
+
+Synthesis gave 172,292 cells. The placer's repair ended at -60.0 ps, and
+the report of the placed database read -64.9 ps (TNS -48,277 ps):
+
+=============================================== ========== ==========================================
+Endpoints                                       Slack (ps) Path
+=============================================== ========== ==========================================
+``u_deadline.shot`` (region 1, column 1)        -64.9      region position through the window compare,
+                                                           the offers and ready_select
+``u_front_end.u_dispatcher.out_entry``          -61.4      queued write time compare into the overlap
+                                                           decision, whose 30 loads take 100 ps of buffers
+``u_queue.slot_tag`` (region 0, column 2)       -58.3      fetch register through lo and the chained pass
+``u_front_end.upper_start``                     -29.3      offset select and subtraction
+``u_deadline.late``                             -13.2      the mark of the slot that becomes the head
+=============================================== ========== ==========================================
+
+The offset wires were gone (no path from a column's offset register
+among the worst). The three worst groups are logic of 20 to 25 levels;
+the flow's repair after the tree closed a worst slack of -91.7 ps in
+chain ``route_16``, so the tree stage was let run, until the CI failure
+above stopped it.
+
+Fourth attempt
+--------------
 
 Running when this record was written; its figures follow here.

@@ -52,13 +52,13 @@ holds shots, and a column still drains a shot in every four cycles. The stage ca
 register holds during a stage reset. The scan swap keeps every
 synchroniser flop plain (chain 16 now holds the 95 clk_fab flops outside
 synchronisers). These changes alter the routed database: chain `route_17`
-builds it from commit `5b1eb97` (the RTL as it stands; later commits change
+builds it from commit `c195c03` (the RTL as it stands; later commits change
 tests, documents and scripts), and until sign-off has read it the figures
 below are those of release 1.0, on the RTL before the repairs. Chain
-`route_17` is running and not finished; its first two attempts, on
-commits `864435d` and `af7b0d3`, were stopped after placement to shorten
-the new window-pass paths and to keep the column offsets' wires off the
-die (`runs/route_17.rst`). Chain `route_16`, on the RTL
+`route_17` is running and not finished; its first three attempts were
+stopped after placement to shorten the new window-pass paths, to keep
+the column offsets' wires off the die, and for a form of the RTL that
+the four-state reset check could not compile (`runs/route_17.rst`). Chain `route_16`, on the RTL
 before the sixth repair, reached its route fix stage and was stopped
 there (`runs/route_16.rst`); its tree read 83.0 ps of skew across all
 regions and 296.1 to 379.1 ps in the common region on the placement

@@ -203,7 +203,7 @@ kept 16 columns, since only 16 or more columns can drain four shots per cycle
 at one shot per column every four cycles. The plan is corrected to about
 150,000 placed cells, with a ceiling of 300,000 in the locked limits. The
 count and the reasoning are in `runs/first_synthesis.rst`. The stage pass
-count of the sixth repair raised synthesis from 147,807 to 172,292 cells
+count of the sixth repair raised synthesis from 147,807 to 169,019 cells
 (chain `route_17`, `runs/route_17.rst`): 8 bits beside every queued shot
 outside the queue memory, and the front end's offsets, window starts and
 passes per lane.

@@ -1330,6 +1330,7 @@
 
     stalled_words_across_the_wrap();
     held_words_while_the_stage_wraps();
+    offsets_across_the_wrap();
   endtask
 
   // Each word below holds two overlap shots, so it waits a cycle in the pipeline while the next one
@@ -1503,6 +1504,151 @@
     words_taken_across_the_wrap(-1, POSITION_RANGE - 60);
     words_taken_across_the_wrap(1, 3);
     stage_mode = STAGE_HOLD;
+  endtask
+
+  // Column offsets for the probes below: a rotated pattern with 10 of its 20 bits set, inverted in
+  // every odd column and in the second round, so that every bit of every lane's pick is seen both ways
+  function automatic int offset_pattern(int c, int round);
+    logic [39:0] doubled = {20'h5A3C6, 20'h5A3C6};
+    logic [19:0] value = doubled[20-c+:20];
+    return int'(value ^ {20{c % 2 == 1}} ^ {20{round == 1}});
+  endfunction
+
+  // y of a shot whose window starts at a given stage position P in column c
+  function automatic int offset_window_y(int c, int start);
+    return (start + board.settings.window_before + board.settings.col_offset[c]) & POSITION_MASK;
+  endfunction
+
+  // A probe that names one column and is taken by it or by a neighbour
+  function automatic logic [63:0] offset_probe(int named, int taking, int lane, int start);
+    int lower = (named < taking) ? named : taking;
+    int x = 1000 + 40 * lane;
+    if (named != taking) begin
+      x = (named == lower) ? board.settings.pitch[lower] + 10 + 40 * lane : 10 + 40 * lane;
+    end
+    return vsb_input(named, x, offset_window_y(taking, start), 20, 20, 1 + lane);
+  endfunction
+
+  // One batch of probes, all with window start lo = start, sent to an idle block. A column keeps the
+  // pass that the front end gives a shot only for the first three shots that reach it empty, since
+  // later ones take their pass from the shot ahead, so no column gets more than two shots here.
+  // Batches 0 and 1 send through the own offsets of lanes 0 and 1, then of lanes 2 and 3. Batches 2
+  // to 9 send one lane's overlap probes, each in a word of its own, to the odd columns and then to
+  // the even ones. A ballast shot of dose 255 in every column of the other parity, sent first, makes
+  // each probe go to the neighbour of the column that it names.
+  task automatic send_offset_batch(int batch, int start, output int sent);
+    logic [63:0] slots[LANES];
+    int heavy = (batch - 2) / 4;
+    int lane = (batch - 2) % 4;
+
+    sent = 0;
+    if (batch < 2) begin
+      for (int index = 0; index < COLUMNS; index++) begin
+        for (int slot = 0; slot < LANES; slot++) begin
+          int c = (index + 4 * slot) % COLUMNS;
+          slots[slot] = (slot / 2 == batch) ? offset_probe(c, c, slot, start) : empty_input();
+        end
+        send_word(make_word(slots[0], slots[1], slots[2], slots[3]));
+        sent += 2;
+      end
+    end else begin
+
+      // Ballast
+      for (int group = 0; group < 2; group++) begin
+        for (int slot = 0; slot < LANES; slot++) begin
+          int c = 2 * (4 * group + slot) + heavy;
+          slots[slot] = vsb_input(c, 2000, offset_window_y(c, start), 20, 20, 255);
+        end
+        send_word(make_word(slots[0], slots[1], slots[2], slots[3]));
+        sent += LANES;
+      end
+      wait_stream_empty();
+      wait_core(40);
+
+      // Overlap probes, taken by the lighter column
+      for (int taking = 1 - heavy; taking < COLUMNS; taking += 2) begin
+        for (int side = -1; side <= 1; side += 2) begin
+          int named = taking + side;
+          if (named < 0 || named >= COLUMNS) begin
+            continue;
+          end
+          for (int slot = 0; slot < LANES; slot++) begin
+            slots[slot] = (slot == lane) ? offset_probe(named, taking, lane, start) : empty_input();
+          end
+          send_word(make_word(slots[0], slots[1], slots[2], slots[3]), requirement(lane, taking));
+          sent++;
+        end
+      end
+    end
+    wait_stream_empty();
+    wait_core(100);
+  endtask
+
+  // Each lane picks the offsets of a record's column and of both neighbours from a copy, and a bit
+  // flipped there moves the window start lo by a power of two. Probes whose lo is exactly 0 are
+  // taken while the stage stands 40 counts before 2^20, so they must wait and be issued once it
+  // crosses 0. The same probes with lo = 2^20 - 1 are then taken 40 counts past 0, inside their
+  // windows. A flipped bit puts lo across the wrap from one kind or the other, which gets the shot
+  // logged at once or held a whole pass. Every column has its own offset, and the second round
+  // inverts them all.
+  task automatic offsets_across_the_wrap();
+    localparam int LEAD = 40;
+    localparam int BATCHES = 10;
+    int issued_before;
+    int sent;
+
+    settle();
+    stage_mode = STAGE_HOLD;
+    stream_gap_percent = 0;
+    write_ok(REG_WINDOW_BEFORE, WINDOW_RESET);
+    write_ok(REG_WINDOW_AFTER, WINDOW_RESET);
+    write_ok(REG_MERGE_TIMEOUT, 0);
+
+    for (int round = 0; round < 2; round++) begin
+      for (int c = 0; c < COLUMNS; c++) begin
+        write_ok(16'(REG_COL_OFFSET + 4 * c), offset_pattern(c, round));
+      end
+      write_ok(REG_COUNT_MISSED, 0);
+
+      for (int batch = 0; batch < BATCHES; batch++) begin
+        stage_jump(POSITION_RANGE - LEAD);
+
+        // Window starts at 0, taken before the wrap
+        set_sinks(SINK_NEVER);
+        issued_before = board.issued;
+        send_offset_batch(batch, 0, sent);
+        if (col_valid != '0) begin
+          fail($sformatf("col_valid %h with every head before its window, which starts at 0", col_valid));
+        end
+        read_expect(REG_COUNT_MISSED, 0, $sformatf("COUNT_MISSED in batch %0d with every window starting at 0", batch));
+        set_sinks(SINK_ALWAYS);
+        stage_go(LEAD);
+        wait_core(100);
+        if (board.issued - issued_before != sent) begin
+          fail($sformatf("round %0d batch %0d: issued %0d of %0d shots whose windows start at 0 once the stage crossed it",
+                         round, batch, board.issued - issued_before, sent));
+        end
+        read_expect(REG_COUNT_MISSED, 0, $sformatf("COUNT_MISSED in batch %0d once the stage crossed 0", batch));
+
+        // Window starts at 2^20 - 1, taken past the wrap
+        set_sinks(SINK_NEVER);
+        issued_before = board.issued;
+        send_offset_batch(batch, POSITION_MASK, sent);
+        set_sinks(SINK_ALWAYS);
+        wait_core(100);
+        if (board.issued - issued_before != sent) begin
+          fail($sformatf("round %0d batch %0d: issued %0d of %0d shots whose windows start 41 counts back across 0",
+                         round, batch, board.issued - issued_before, sent));
+        end
+        read_expect(REG_COUNT_MISSED, 0, $sformatf("COUNT_MISSED in batch %0d with windows starting 41 counts back", batch));
+        settle();
+      end
+    end
+
+    for (int c = 0; c < COLUMNS; c++) begin
+      write_ok(16'(REG_COL_OFFSET + 4 * c), 0);
+    end
+    write_ok(REG_MERGE_TIMEOUT, MERGE_TIMEOUT_RESET);
   endtask
 
   task automatic test_pipeline_window();

@@ -183,7 +183,12 @@ Known weaknesses and open items, the next work in this order:
   its stalled words near the wrap need empty, ready columns and a stream
   without gaps, so no run crosses the wrap under random traffic, and its
   words taken while the stage crosses 0 show a wrong pass only for the
-  first three shots of a column, which bypass the queue memory; the queue port's
+  first three shots of a column, which bypass the queue memory; the
+  offset test probes each lane's own, lower and upper column offset once
+  per round with fixed offset patterns and window starts at 0 and
+  2^20 - 1, in batches of at most two shots per column for the same
+  reason, and its overlap probes break the order rule in the column that
+  does not take them; the queue port's
   contract coverage rests on the bench's streams (the densest burst at
   each refill phase, the four groups in turn, random contract words), not
   a proof, and in the densest contract stream a column spends its last

@@ -113,4 +113,57 @@ above stopped it.
 Fourth attempt
 --------------
 
-Running when this record was written; its figures follow here.
+Synthesis gave 169,019 cells, placement 172,527 (1,257 s). The placer's
+repair ended at -8.65 ps, and the report of the placed database read a
+worst slack of -11.0 ps and a TNS of -409 ps: ``u_deadline.shot`` -11.0,
+``u_queue.slot_tag`` -9.8, ``upper_start`` -8.0, the dispatcher's
+``out_entry`` -4.6 and ``lower_start`` -2.3 ps. The new paths are no
+longer the worst by far; the three earlier placements differed mostly by
+placement, not by logic.
+
+Tree (``4_1_cts``, 2,135 s)::
+
+   Scattered leaves split: 66, into 74 new leaf buffers
+   Clock drivers upsized or split in rounds 0 to 9: 78, 49, 35, 24, 12, 6, 6, 4, 3, 4
+   Clock transition over 38 ps: g_region[3].u_region.g_column[0].u_column.clk 113.4 ps,
+      driver g_region[3].u_region.u_enable.u_gate.u_icg ICGx8DC_ASAP7_75t_SL, 2 pins
+   (regions 1 and 2 likewise, 72.0 and 68.4 ps; clk_core_common 40.5 ps)
+
+Clock report on the tree, placement estimate, slow corner
+(``scripts/clock_report.tcl`` on ``4_1_cts.odb``, exit status 3):
+
+========= ========= ======== ======== ===== ========== ============
+Region    flops     min ps   max ps   skew  insertion  port regs
+========= ========= ======== ======== ===== ========== ============
+common    9,625     294.1    430.8    136.7 missed     40.7 ps
+0         4,997     312.8    339.5    26.7  met        16.7 ps
+1         4,997     314.9    328.2    13.3  met        15.2 ps
+2         4,997     330.2    364.9    34.7  missed     33.7 ps
+3         4,997     334.1    350.8    16.7  missed     13.8 ps
+========= ========= ======== ======== ===== ========== ============
+
+Skew across all regions 136.7 ps (target 80), regional gates at 128.0 to
+129.7 ps, every sink transition met, port registers missed in the common
+region and region 2. The common region's spread comes from one branch: the
+20 ``y`` registers of lane 3's ``cp_expand``, on the fine gate
+``u_expand_gate`` (72 sinks, 46.4 um of average sink wire, no leaf
+buffer), see the clock at 427.6 to 430.8 ps, while every other register of
+the region sees it at 384.7 ps or earlier (the crossbar centre's next word
+the latest). Those registers now also feed the window-start subtraction of
+the trim stage, and the placer set them apart from the rest of their
+gate's registers; the tree stage splits only scattered leaves of clock
+buffers, not those of fine gates. Chain ``route_16``'s tree read 296.1 to
+379.1 ps in the common region and 83.0 ps across all regions.
+
+Repair after the tree (``4_2_repair``) starts from::
+
+   worst slack max -174.79   worst slack min -72.81
+   Found 1333 endpoints with setup violations.
+   0* | ... | -174.790 | -25262.6 | -23858.7 | 1333 | u_front_end.u_crossbar_centre.u_next_gate.u_icg/ENA
+
+against -91.69 and -58.33 ps in chain ``route_16``. The worst endpoint is
+the enable of the crossbar centre's next-word clock gate. The repair was
+running when this record was written. What follows for the next run: a
+split of scattered fine-gate loads like that of leaves (or the lane's
+``y`` registers kept beside their gate), and the timing of the crossbar
+centre's gate enable against its early gate clock.

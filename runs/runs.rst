@@ -101,6 +101,8 @@ route_17            synthesis    n/a       n/a        n/a          n/a        n/
 route_17            placement    -37.8     -5,998     n/a          n/a        n/a   174,403           n/a         route_17.rst
 route_17            placement    -169.1    -68,241    n/a          n/a        n/a   176,978           n/a         route_17.rst
 route_17            placement    -64.9     -48,277    n/a          n/a        n/a   n/a               n/a         route_17.rst
+route_17            placement    -11.0     -409       n/a          n/a        n/a   172,527           n/a         route_17.rst
+route_17            clock tree   n/a       n/a        n/a          n/a        n/a   n/a               n/a         route_17.rst
 =================== ============ ========= ========== ============ ========== ===== ================= =========== ========
 
 Runs ``place_1`` and ``place_2`` reached placement only, so no DRC count
@@ -197,7 +199,9 @@ count is the SLVT script's, and the chain was not finished (no route fix
 result, threshold stage, final database or sign-off). The ``route_17``
 rows are its first attempt (commit ``864435d``), stopped after placement,
 and the second and third placement rows its second and third attempts
-(commits ``af7b0d3`` and ``5b1eb97``): synthesis
+(commits ``af7b0d3`` and ``5b1eb97``), and the fourth placement row and
+the clock tree row its fourth (commit ``c195c03``), whose tree row was
+judged on the clock report alone (placement estimate): synthesis
 counts ``synth_stat.txt``'s cells, and each placement row is a report of
 the placed database on the placement estimate with ideal clocks (its hold
 not read), with the placer's cell count.

@@ -58,7 +58,12 @@ below are those of release 1.0, on the RTL before the repairs. Chain
 `route_17` is running and not finished; its first three attempts were
 stopped after placement to shorten the new window-pass paths, to keep
 the column offsets' wires off the die, and for a form of the RTL that
-the four-state reset check could not compile (`runs/route_17.rst`). Chain `route_16`, on the RTL
+the four-state reset check could not compile (`runs/route_17.rst`). Its
+fourth placement reads -11.0 ps on the placement estimate, but its tree
+reads 136.7 ps of skew across all regions (one fine gate's 20 registers
+at 427.6 to 430.8 ps, the rest of the common region at 384.7 ps or
+earlier) and misses the port registers of the common region and region
+2, and the repair after it started from -174.8 ps. Chain `route_16`, on the RTL
 before the sixth repair, reached its route fix stage and was stopped
 there (`runs/route_16.rst`); its tree read 83.0 ps of skew across all
 regions and 296.1 to 379.1 ps in the common region on the placement
@@ -136,10 +141,13 @@ figure, its attempts and what limits it (`signoff/pending`).
 
 Known weaknesses and open items, the next work in this order:
 
-- Chain `route_17` on the repaired RTL is to be finished: routing, route
-  repair and fix, threshold stage, final database and views, then `make
-  signoff` and the handoff report. Until then the repaired RTL has no
-  signed-off layout.
+- Chain `route_17` on the repaired RTL is to be finished. Its tree needs
+  a split of the scattered loads of fine gates like that of leaves (or
+  lane 3's `y` registers kept beside their gate) and a look at the
+  crossbar centre's next-word gate enable, the repair's worst endpoint;
+  then routing, route repair and fix, threshold stage, final database and
+  views, `make signoff` and the handoff report. Until then the repaired
+  RTL has no signed-off layout.
 
 - The two clock targets above. The next step is a tree that builds the
   common region's free registers and its gated branches to one depth,

@@ -142,6 +142,7 @@ common    9,625     294.1    430.8    136.7 missed     40.7 ps
 3         4,997     334.1    350.8    16.7  missed     13.8 ps
 ========= ========= ======== ======== ===== ========== ============
 
+The report as the script wrote it is ``runs/route_17_clock_report.txt``.
 Skew across all regions 136.7 ps (target 80), regional gates at 128.0 to
 129.7 ps, every sink transition met, port registers missed in the common
 region and region 2. The common region's spread comes from one branch: the

@@ -163,8 +163,17 @@ Repair after the tree (``4_2_repair``) starts from::
    0* | ... | -174.790 | -25262.6 | -23858.7 | 1333 | u_front_end.u_crossbar_centre.u_next_gate.u_icg/ENA
 
 against -91.69 and -58.33 ps in chain ``route_16``. The worst endpoint is
-the enable of the crossbar centre's next-word clock gate. The repair was
-running when this record was written. What follows for the next run: a
+the enable of the crossbar centre's next-word clock gate. The repair
+(1,657 s) ended at::
+
+   final | 13 | 1694 | 153 | 14 | 158 | +0.1% | -18.550 | -14737.6 | -527.2 | 127 | u_front_end.upper_start[79]$_DFF_P_/D
+   [WARNING RSZ-0062] Unable to repair all setup violations.
+   [INFO RSZ-0032] Inserted 10 hold buffers.
+   worst slack max -21.79    worst slack min 5.11
+
+so setup is 21.8 ps short where chain ``route_16`` closed it (+0.10 ps),
+with the worst endpoint behind lane 3's late ``y`` registers, while hold
+needed 10 buffers against 2,724. What follows for the next run: a
 split of scattered fine-gate loads like that of leaves (or the lane's
 ``y`` registers kept beside their gate), and the timing of the crossbar
 centre's gate enable against its early gate clock.

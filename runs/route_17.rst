@@ -173,7 +173,20 @@ the enable of the crossbar centre's next-word clock gate. The repair
 
 so setup is 21.8 ps short where chain ``route_16`` closed it (+0.10 ps),
 with the worst endpoint behind lane 3's late ``y`` registers, while hold
-needed 10 buffers against 2,724. What follows for the next run: a
+needed 10 buffers against 2,724.
+
+Global route with repair (``5_1_grt``, 1,659 s): total overflow 0 on
+every layer (M2 53.1%, M3 52.9%, M4 43.1% used), 1,828,199 um of wire
+(1,631,643 um in chain ``route_16``); before its repair -94.28 ps (TNS
+-22,538 ps) and hold -12.76 ps, after it::
+
+   final | 9 | 1520 | 231 | 8 | 202 | +0.1% | -18.755 | -15197.2 | -3140.7 | 460 | u_front_end.lower_start[79]$_DFF_P_/D
+   [INFO RSZ-0032] Inserted 151 hold buffers.
+   worst slack max -18.75   tns max -3140.70   worst slack min 8.01
+
+against -15.83 ps (TNS -191 ps) and +8.02 ps in chain ``route_16``. The
+first route (``5_2_route``) was running at the stop of the working
+session. What follows for the next run: a
 split of scattered fine-gate loads like that of leaves (or the lane's
 ``y`` registers kept beside their gate), and the timing of the crossbar
 centre's gate enable against its early gate clock.

@@ -104,6 +104,7 @@ route_17            placement    -64.9     -48,277    n/a          n/a        n/
 route_17            placement    -11.0     -409       n/a          n/a        n/a   172,527           n/a         route_17.rst
 route_17            clock tree   n/a       n/a        n/a          n/a        n/a   n/a               n/a         route_17.rst
 route_17            repair       -21.8     n/a        5.1          n/a        n/a   n/a               n/a         route_17.rst
+route_17            global route -18.8     -3,141     8.0          none       n/a   182,816           n/a         route_17.rst
 =================== ============ ========= ========== ============ ========== ===== ================= =========== ========
 
 Runs ``place_1`` and ``place_2`` reached placement only, so no DRC count

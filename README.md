@@ -63,7 +63,9 @@ fourth placement reads -11.0 ps on the placement estimate, but its tree
 reads 136.7 ps of skew across all regions (one fine gate's 20 registers
 at 427.6 to 430.8 ps, the rest of the common region at 384.7 ps or
 earlier) and misses the port registers of the common region and region
-2, and the repair after it ended 21.8 ps short of setup (hold +5.1 ps). Chain `route_16`, on the RTL
+2, and the repair after it ended 21.8 ps short of setup (hold +5.1 ps).
+Its global route has no overflow and ends at -18.8 ps setup (TNS
+-3,141 ps) and +8.0 ps hold; the first route was running. Chain `route_16`, on the RTL
 before the sixth repair, reached its route fix stage and was stopped
 there (`runs/route_16.rst`); its tree read 83.0 ps of skew across all
 regions and 296.1 to 379.1 ps in the common region on the placement

@@ -350,7 +350,7 @@ preflight:
 signoff: preflight
 	$(MAKE) --no-print-directory gds views
 	@rc=0; signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) -j $(SIGNOFF_JOBS) | tee $(LOG_DIR)/signoff.log || rc=1; \
-	for target in "clock-report CLOCK_SPEF=$(VIEWS_DIR)/herkimer_sm.spef" scan-shift idle-power slvt; do \
+	for target in "clock-report CLOCK_SPEF=$(VIEWS_DIR)/herkimer_sm.spef" scan-shift idle-power slvt "check CHECK_MISSES=fatal"; do \
 		$(MAKE) --no-print-directory $$target || rc=1; \
 	done; \
 	exit $$rc
@@ -461,9 +461,16 @@ slvt-fails: $(REPORTS_DIR)/3_place_summary.txt
 
 # Floorplan and scan targets, and the same check seen to fail on a moved SRAM
 # and on a synchroniser flop rebuilt as a scan flop
+# A target miss that signoff/pending lists (exit status 3) lets CI pass;
+# make signoff runs this with CHECK_MISSES=fatal and fails on it.
+CHECK_MISSES ?= listed
 check: $(REPORTS_DIR)/3_place_summary.txt
-	CHECK_DB=$(RESULTS_DIR)/2_4_power.odb $(OPENROAD) scripts/check_floorplan.tcl | tee $(LOG_DIR)/check_floorplan.log
-	CHECK_DB=$(RESULTS_DIR)/3_place.odb $(OPENROAD) scripts/check_floorplan.tcl | tee $(LOG_DIR)/check_place.log
+	@for stage in 2_4_power:check_floorplan 3_place:check_place; do \
+		rc=0; CHECK_DB=$(RESULTS_DIR)/$${stage%%:*}.odb $(OPENROAD) scripts/check_floorplan.tcl \
+			| tee $(LOG_DIR)/$${stage##*:}.log || rc=$$?; \
+		if [ $$rc -eq 3 ] && [ "$(CHECK_MISSES)" = listed ]; then continue; fi; \
+		[ $$rc -eq 0 ] || exit 1; \
+	done
 
 check-fails: $(REPORTS_DIR)/3_place_summary.txt
 	$(OPENROAD) tests/cases/moved_sram.tcl > $(LOG_DIR)/moved_sram.log 2>&1

@@ -40,6 +40,8 @@ corrected to about 150,000 placed cells, with a ceiling of twice that
 (300,000). The outline was frozen with the RTL at 52% starting
 utilization of the first synthesis, 1.2:1, which gives a die of 64,738 um2
 against the limit of 64,800 um2, and it does not grow to ease routing.
+The RTL repairs since then fill it to 59.5% before repair (169,019 cells
+from synthesis), which misses the 52% and stands in the pending list.
 The count, the estimate and the choice are recorded in runs/ (first
 synthesis). Every unit and memory is at full size from that first
 synthesis. There is one

@@ -27,6 +27,30 @@ proc result {ok text} {
     }
 }
 
+# A target that a row of signoff/pending names under KEY is a miss, not a
+# failure; the script then exits with 3, which only CI accepts.
+set misses 0
+set pending_file [file join $::env(PROJECT_DIR) signoff pending]
+if {![file exists $pending_file]} {
+    error "no $pending_file"
+}
+set f [open $pending_file]
+set pending_keys [lmap line [split [read $f] \n] {lindex [split [string trim $line]] 0}]
+close $f
+
+proc target {ok text key} {
+    global failures misses pending_keys
+    if {$ok} {
+        puts "PASS $text"
+    } elseif {$key in $pending_keys} {
+        puts "MISS $text, listed in signoff/pending as $key"
+        incr misses
+    } else {
+        puts "FAIL $text"
+        incr failures
+    }
+}
+
 proc um {value} {
     return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
 }
@@ -62,7 +86,8 @@ if {!$placed} {
         set area [expr {$area + [um [$box getDX]] * [um [$box getDY]]}]
     }
     set utilization [expr {100 * $area / ($core_width * $core_height)}]
-    result [expr {abs($utilization - 52) <= 4}] [format "utilization before repair %.1f%% (52%%)" $utilization]
+    target [expr {abs($utilization - 52) <= 4}] [format "utilization before repair %.1f%% (52%%)" $utilization] \
+        check_floorplan.utilization
 }
 
 # Keep-out
@@ -385,5 +410,9 @@ if {$stitched} {
 if {$failures} {
     puts "check_floorplan: $failures failed"
     exit 1
+}
+if {$misses} {
+    puts "check_floorplan: $misses missed, each listed in signoff/pending"
+    exit 3
 }
 puts "check_floorplan: all passed"

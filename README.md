@@ -115,6 +115,7 @@ figures are rebuilt by `make ci` on every commit.
 | DRC | clean | passed in the sampled windows | run `signoff_13` | met |
 | LVS | clean | no short, no open | run `signoff_13` | met |
 | Die area | at most 64,800 um2 | 64,738 um2 (outline frozen); cell area 22,281 um2 | run `signoff_13` | met |
+| Starting utilization | 52% | 59.5% before repair on the repaired RTL (169,019 cells from synthesis) | `scripts/check_floorplan.tcl`, chain `route_17` | missed (listed in `signoff/pending`) |
 
 The clock figures are on the hand-off SPEF of the run's final database,
 whose cuts carry the platform's resistances as sign-off's extraction does.
@@ -143,6 +144,11 @@ figure, its attempts and what limits it (`signoff/pending`).
 
 Known weaknesses and open items, the next work in this order:
 
+- The repaired RTL fills the frozen outline to 59.5% before repair
+  against the requirements' starting utilization of 52%: the outline
+  keeps the locked die area, and the stage pass count added most of the
+  cells. `scripts/check_floorplan.tcl` reports it as a miss that
+  `signoff/pending` lists, which CI accepts and `make signoff` does not.
 - Chain `route_17` on the repaired RTL is to be finished. Its tree needs
   a split of the scattered loads of fine gates like that of leaves (or
   lane 3's `y` registers kept beside their gate) and a look at the

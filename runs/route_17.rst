@@ -185,8 +185,9 @@ every layer (M2 53.1%, M3 52.9%, M4 43.1% used), 1,828,199 um of wire
    worst slack max -18.75   tns max -3140.70   worst slack min 8.01
 
 against -15.83 ps (TNS -191 ps) and +8.02 ps in chain ``route_16``. The
-first route (``5_2_route``) was running at the stop of the working
-session. What follows for the next run: a
+chain was stopped in its first route (``5_2_route``), so that the CI run
+of the floorplan check's change had the machine; no routed database
+exists. What follows for the next run: a
 split of scattered fine-gate loads like that of leaves (or the lane's
 ``y`` registers kept beside their gate), and the timing of the crossbar
 centre's gate enable against its early gate clock.

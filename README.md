@@ -65,7 +65,7 @@ at 427.6 to 430.8 ps, the rest of the common region at 384.7 ps or
 earlier) and misses the port registers of the common region and region
 2, and the repair after it ended 21.8 ps short of setup (hold +5.1 ps).
 Its global route has no overflow and ends at -18.8 ps setup (TNS
--3,141 ps) and +8.0 ps hold; the first route was running. Chain `route_16`, on the RTL
+-3,141 ps) and +8.0 ps hold; the chain was stopped in its first route. Chain `route_16`, on the RTL
 before the sixth repair, reached its route fix stage and was stopped
 there (`runs/route_16.rst`); its tree read 83.0 ps of skew across all
 regions and 296.1 to 379.1 ps in the common region on the placement
@@ -149,7 +149,8 @@ Known weaknesses and open items, the next work in this order:
   keeps the locked die area, and the stage pass count added most of the
   cells. `scripts/check_floorplan.tcl` reports it as a miss that
   `signoff/pending` lists, which CI accepts and `make signoff` does not.
-- Chain `route_17` on the repaired RTL is to be finished. Its tree needs
+- Chain `route_17` on the repaired RTL is to be finished from its tree
+  stage on (the placed database of commit `c195c03` stands). Its tree needs
   a split of the scattered loads of fine gates like that of leaves (or
   lane 3's `y` registers kept beside their gate) and a look at the
   crossbar centre's next-word gate enable, the repair's worst endpoint;

@@ -191,3 +191,32 @@ exists. What follows for the next run: a
 split of scattered fine-gate loads like that of leaves (or the lane's
 ``y`` registers kept beside their gate), and the timing of the crossbar
 centre's gate enable against its early gate clock.
+
+Cause of the late ``y`` registers
+---------------------------------
+
+The clock path of lane 3's ``y[14]`` on the tree database (capture side
+of ``report_checks -format full_clock_expanded``, placement estimate,
+SS) runs from the expand gate's ``GCLK`` (ICGx5, at 1,166.8 ps of the
+second edge, that is 223.5 ps after it) through one stem buffer and then
+eight ``BUFx12f`` in series, each driving only the next::
+
+   u_expand_gate.u_icg/GCLK (ICGx5)        fanout 4   1166.8
+   clkbuf_stem_205/Y (BUFx16f)             fanout 1   1186.5
+   clkbuf_split_79/Y (BUFx12f)             fanout 1   1203.4
+   clkbuf_split_78 ... clkbuf_split_67     fanout 1   12.3 to 12.4 ps each
+   clkbuf_split_51/Y (BUFx12f)             fanout 3   1294.1
+   clkbuf_3_2_0_..._expand_clk/Y (BUFx12f) fanout 7   1311.1
+   y[14]$_DFF_P_/CLK                                  1313.2
+
+The split buffers come from the tree stage's transition repair
+(``repair_clock_transitions`` in ``flow/cts.tcl``). The expand gate is
+at its largest size (ICGx5), and its net stayed over the 38 ps bound
+(39.3 ps at the end), so each round gave it a sibling BUFx12f. A gate's
+sibling hangs on the gate's own net, and the far load that each round
+moved onto the new sibling was the sibling (or its stem) of the round
+before: the chain grew by one buffer a round, about 98 ps in all, and
+the net's transition did not change. Leaf buffers' siblings hang on the
+net above, so they do not chain. The repair's split loop should leave
+an earlier sibling and its stem on a gate's net where they are; this was
+found after the chain's tree was built and is not in its database.

@@ -105,6 +105,7 @@ route_17            placement    -11.0     -409       n/a          n/a        n/
 route_17            clock tree   n/a       n/a        n/a          n/a        n/a   n/a               n/a         route_17.rst
 route_17            repair       -21.8     n/a        5.1          n/a        n/a   n/a               n/a         route_17.rst
 route_17            global route -18.8     -3,141     8.0          none       n/a   182,816           n/a         route_17.rst
+cts_12              clock tree   n/a       n/a        n/a          n/a        n/a   n/a               n/a         cts_12.rst
 =================== ============ ========= ========== ============ ========== ===== ================= =========== ========
 
 Runs ``place_1`` and ``place_2`` reached placement only, so no DRC count
@@ -206,4 +207,5 @@ the clock tree row its fourth (commit ``c195c03``), whose tree row was
 judged on the clock report alone (placement estimate): synthesis
 counts ``synth_stat.txt``'s cells, and each placement row is a report of
 the placed database on the placement estimate with ideal clocks (its hold
-not read), with the placer's cell count.
+not read), with the placer's cell count. Run ``cts_12`` was judged on the clock report alone
+(placement estimate).

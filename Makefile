@@ -33,7 +33,7 @@ OPENROAD := openroad -exit -no_init -threads $(THREADS)
 # Tool versions take part in every stage's hash.
 TOOLS := $(shell openroad -version 2>&1 | tail -1) $(shell yosys -V)
 
-.PHONY: all synth floorplan place report cts route route-extract route-keep route-fix route-vt final gds views clock-report clock-check scan-shift scan-shift-place scan-shift-fails bumps idle-power idle-power-fails slvt slvt-fails signoff check check-fails function bridge-race-fails core-reset-seen-fails region-clock region-clock-fails mutant-proofs mutant-proofs-fails early ci clean FORCE
+.PHONY: all synth floorplan place report cts route route-extract route-keep route-fix route-vt route-eco route-skew final gds views clock-report clock-check scan-shift scan-shift-place scan-shift-fails bumps idle-power idle-power-fails slvt slvt-fails signoff check check-fails function bridge-race-fails core-reset-seen-fails region-clock region-clock-fails mutant-proofs mutant-proofs-fails early ci clean FORCE
 all: gds
 
 # Content hashes
@@ -205,11 +205,45 @@ $(STAMPS)/5_5_vt.hash: $(RESULTS_DIR)/5_4_fixed.odb $(RESULTS_DIR)/5_5_extracted
 $(RESULTS_DIR)/5_5_vt.odb: $(STAMPS)/5_5_vt.hash
 	$(call stage,VT_ECO_IN=$(RESULTS_DIR)/5_4_fixed.odb $(OPENROAD) flow/eco_vt.tcl,5_5_vt)
 
+# Timing ECO on the threshold stage's database and its extraction
+# (flow/route_eco.tcl): chained tree siblings removed, setup and hold
+# repaired with small margins, and the router finishing the touched nets
+# with the rest kept. Like the route fix, a router stop on DRT-1231 ends the
+# session (exit status 3) and the next one reroutes the named cells'
+# neighbours too, up to ROUTE_FIX_SESSIONS; the stage fails if markers remain.
+ROUTE_ECO_CELLS := $(REPORTS_DIR)/5_6_eco_cells.txt
+$(STAMPS)/5_6_eco.hash: $(RESULTS_DIR)/5_5_vt.odb $(RESULTS_DIR)/5_5_extracted.spef flow/route_eco.tcl \
+		$(CTS_SCRIPTS) FORCE
+	$(call hash,$(DRT_FINAL_ITER) $(ROUTE_FIX_SESSIONS))
+$(RESULTS_DIR)/5_6_eco.odb: $(STAMPS)/5_6_eco.hash | $(ROUTER_MALLOC)
+	@rm -f $(ROUTE_ECO_CELLS)
+	$(call stage,(for session in $$(seq $(ROUTE_FIX_SESSIONS)); do \
+		ROUTE_ECO_CELLS=$(ROUTE_ECO_CELLS) $(ROUTER) flow/route_eco.tcl; rc=$$?; [ $$rc -eq 3 ] || exit $$rc; \
+		done; echo "route ECO: DRT-1231 in each of $(ROUTE_FIX_SESSIONS) sessions"; exit 1),5_6_eco)
+
+# Useful skew on the timing ECO's route (flow/eco_skew.tcl): the leaf clock
+# buffers of the last setup misses go to a slower threshold where the
+# registers on them keep their launch setup, hold and clock transition; no
+# new cell and no new wire. The ECO's route is extracted first in a session
+# of its own.
+$(STAMPS)/5_7_extract.hash: $(RESULTS_DIR)/5_6_eco.odb flow/extract_route.tcl $(STAGE_SCRIPTS) FORCE
+	$(call hash)
+$(RESULTS_DIR)/5_7_extracted.spef: $(STAMPS)/5_7_extract.hash
+	$(call stage,EXTRACT_DB=$(RESULTS_DIR)/5_6_eco.odb EXTRACT_SPEF=$@ $(OPENROAD) flow/extract_route.tcl,5_7_extract)
+
+$(STAMPS)/5_7_skew.hash: $(RESULTS_DIR)/5_6_eco.odb $(RESULTS_DIR)/5_7_extracted.spef flow/eco_skew.tcl \
+		$(CTS_SCRIPTS) FORCE
+	$(call hash)
+$(RESULTS_DIR)/5_7_skew.odb: $(STAMPS)/5_7_skew.hash
+	$(call stage,$(OPENROAD) flow/eco_skew.tcl,5_7_skew)
+
 route: $(RESULTS_DIR)/5_2_route.odb
 route-extract: $(RESULTS_DIR)/5_3_extracted.spef
 route-keep: $(RESULTS_DIR)/5_4_route.odb
 route-fix: $(RESULTS_DIR)/5_4_fixed.odb
 route-vt: $(RESULTS_DIR)/5_5_vt.odb
+route-eco: $(RESULTS_DIR)/5_6_eco.odb
+route-skew: $(RESULTS_DIR)/5_7_skew.odb
 
 # Experimental: first route, repair on its extraction and route repair of
 # the touched nets in one session, in two rounds (flow/route.tcl), into a
@@ -228,10 +262,12 @@ route-repair-session: $(RESULTS_DIR)/5_1_grt.odb | $(ROUTER_MALLOC)
 FINAL_DIR := $(BUILD)/final
 export FINAL_DIR
 
-# The final database comes from the repaired route after its threshold
-# swaps. FINAL_ROUTE=5_4_route takes the route before the swaps, and
+# The final database comes from the useful-skew swaps on the timing ECO of
+# the repaired route after its threshold swaps. FINAL_ROUTE=5_6_eco takes the
+# ECO's route before the skew swaps, FINAL_ROUTE=5_5_vt the route before the
+# ECO, FINAL_ROUTE=5_4_route the one before the threshold swaps, and
 # FINAL_ROUTE=5_2_route the first route, as sign-off did in run signoff_5.
-FINAL_ROUTE ?= 5_5_vt
+FINAL_ROUTE ?= 5_7_skew
 export FINAL_ROUTE
 $(STAMPS)/6_final.hash: $(RESULTS_DIR)/$(FINAL_ROUTE).odb flow/finish.tcl $(STAGE_SCRIPTS) FORCE
 	$(call hash,$(FINAL_ROUTE))

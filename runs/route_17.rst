@@ -220,3 +220,56 @@ the net's transition did not change. Leaf buffers' siblings hang on the
 net above, so they do not chain. The repair's split loop should leave
 an earlier sibling and its stem on a gate's net where they are; this was
 found after the chain's tree was built and is not in its database.
+
+Fourth attempt, resumed: route, route repair and route fix
+----------------------------------------------------------
+
+``make gds views`` resumed the chain at its first route on 27 December
+at 16:44 UTC, in the same checkout (commit ``f3af112``, whose stages up
+to global route hash as those of ``c195c03``) and build folder, with the
+tree as built (no change to the tree stage).
+
+First route (``5_2_route``, 2,752 s): 49,048, 6,458, 4,119, 97 and 0
+markers after passes 0 to 4.
+
+Route repair (``5_4_route``, 4,849 s) on the first route's extraction
+(``5_3_extract``, 89 s)::
+
+   Before repair, extracted first route
+   worst slack max -60.28   worst slack min -2.59   tns max -783.82
+   [INFO RSZ-0045] Inserted 77 buffers, 2 to split loads.
+   [INFO RSZ-0051] Resized 388 instances: 55 up, 0 up match, 0 down, 333 VT
+   [INFO RSZ-0032] Inserted 417 hold buffers.
+   After repair, placement estimate on the touched nets
+   worst slack max -7.06    worst slack min 12.01
+   [ERROR DRT-1231] Pin u_control.u_rewrite_log.g_entry\[2\].data\[66\]$_DFF_P_/SI does not have access point
+   markers, second router call: 52,892, 9,356, 7,264, 3,177, then 3,080 in each of passes 4 to 10
+
+Route fix (``5_4_fix``, 5,907 s, three sessions): the first two stopped
+on DRT-1231 in their third pass, on the scan-enable pin of the register
+file's ``log_field[9]`` and on the scan input of the rewrite log's
+``g_entry[24].data[39]``; all three named registers stand on the east
+side of the control block (x = 235 to 268 um, y = 99 to 112 um), and the
+pins' nets (repair buffers of the scan enable and hold buffers of scan
+hops) had kept their wiring. The third session, with the nets of the
+cells within 2 um of all three rerouted as well (20,734 nets), ended
+without a marker: 38,897, 3,021, 1,591, 18, 1, 1 and 0.
+
+Threshold stage (``5_5_vt``, 507 s, on ``5_5_extract``, 98 s)::
+
+   Before the threshold swaps, extracted wiring of the final route
+   worst slack max -36.07   worst slack min 5.25
+   Threshold round 1: 52 endpoints under 5.0 ps, 51 cells swapped
+   worst slack max -9.44
+   Threshold round 2: 27 endpoints under 5.0 ps, 0 cells swapped
+   Drivers of pins over the slew limit swapped to the super-low threshold: 11
+   worst slack max -9.44    worst slack min 5.25    tns max -35.83
+
+Thirteen endpoints missed setup at SS. The five worst (-9.44 to -2.87
+ps) run from lane 3's ``y[1]`` into the trim stage's ``lower_start`` and
+``upper_start``, launched through the eight chained siblings below the
+expand gate; then lane 2's character table into its stitch trim's
+``kept_column`` (-3.59 ps, a 240 ps SRAM read and 20 levels of logic),
+region 0's ``local_position`` into a deadline unit's ``shot`` (-2.29 ps)
+and six more of -0.75 ps or less. The chain's final database and views
+were not kept; a timing ECO stage (``5_6_eco``) was added.

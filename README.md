@@ -251,8 +251,9 @@ a few GB of swap.
 | `make route-extract`, `route-keep` | the first route extracted in a session of its own (OpenRCX writes wires back without the router's patches), then slew, setup, hold and clock-leaf repair on that extraction in a session that never extracts, the wiring of every untouched net kept and the router finishing the touched nets (`DRT_FINAL_ITER` passes at most) |
 | `make route-fix` | the markers that the route repair's router left: their nets and those of the cells beside them routed again with the rest kept; a router stop on a pin without access point ends the session, and the next session starts afresh with the nets beside every such pin rerouted too (up to six); fails if markers remain |
 | `make route-vt` | the repaired and fixed route extracted in a session of its own, then threshold swaps on that extraction: cells on setup paths under 5 ps at SS and drivers of pins over the slew limit go to the super-low threshold, cells on paths under 15 ps of hold slack at FF keep theirs; no new cell and no new wire |
+| `make route-eco` | the timing ECO on the threshold stage's database and its extraction (`flow/route_eco.tcl`): tree siblings whose only load is another sibling removed, setup repaired to a 3 ps margin at SS and hold to 5 ps at FF, new and resized cells legalised, and the router finishing the touched nets and those beside the changed cells with the rest kept; a router stop on a pin without access point ends the session and the next reroutes the nets beside each such pin too (up to six); fails if markers remain |
 | `make route-repair-session` | experimental, not in the chain: the first route, two rounds of that repair on the extracted wiring and the router finishing the touched nets from the kept wiring, in one session, into a folder of its own |
-| `make final`, `gds` | fill, final database, DEF, netlist, GDS and layout picture, from the repaired route after its threshold swaps (`FINAL_ROUTE=5_4_route` takes it before them, `FINAL_ROUTE=5_2_route` the first route) |
+| `make final`, `gds` | fill, final database, DEF, netlist, GDS and layout picture, from the timing ECO (`FINAL_ROUTE=5_5_vt` takes the route before it, `FINAL_ROUTE=5_4_route` the one before the threshold swaps, `FINAL_ROUTE=5_2_route` the first route) |
 | `make views`, `views-check`, `views-check-fails` | hand-off views: GDS, LEF abstract, SPEF, netlist, SDC of each mode (standing alone), Liberty at SS, TT and FF, one corner or mode a session; each view read back by the tool that uses it, each SDC against its source; and the SDC read-back failing on a bad input |
 | `make signoff` | a check that every tool and library is installed (`make preflight`, which installs Debian's jemalloc when it can), every result from a clean checkout, `signoff run` on the whole configuration, then the clock report on extracted parasitics, the scan shift simulation, the idle-power script and the SLVT script on the final database |
 | `make handoff-report RUN=name` | the specification's clock and idle-power report (`doc/clock_power_report.rst`) from the outputs of `make signoff` |

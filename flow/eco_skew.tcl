@@ -20,7 +20,9 @@
 #  - the worst setup slack into the leaf's registers improves.
 # Only leaves whose loads are all registers are tried, none that clocks a
 # register on a port (the port budgets follow the tree, 'signoff help
-# timing'), and each leaf first with the low threshold, then the regular.
+# timing'), and each leaf first with the low threshold, then the regular;
+# the regular one only where the low one leaves the leaf's registers under
+# the setup margin, so that each leaf's clock moves no later than needed.
 
 source $::env(FLOW_DIR)/corners.tcl
 set platform $::env(PLATFORM_DIR)
@@ -175,7 +177,7 @@ for {set round 1} {$round <= 3} {incr round} {
                 $name [$twin getName] [dict get $before into] [dict get $after into] [dict get $before launch] \
                 [dict get $after launch] [dict get $before hold] [dict get $after hold] [dict get $after slew] \
                 [expr {$ok ? "kept" : "rejected"}]]
-            if {$ok && ($best eq "" || [dict get $after into] > [lindex $best 1])} {
+            if {$ok && ($best eq "" || [lindex $best 1] < $setup_margin)} {
                 set best [list $twin [dict get $after into]]
             }
             $leaf swapMaster $original

@@ -442,9 +442,18 @@ proc repair_clock_transitions {} {
             # 381.4 ps instead of 338.3 ps, behind 41 setup misses of up to
             # -37.1 ps at global route (chain route_12).
             lassign [$inst getLocation] x0 y0
+            # A gate's sibling hangs on the gate's own net (below), so on a
+            # gate's net the sibling or stem of an earlier split stays
+            # where it is: taken as the far load, it went behind a new
+            # sibling, one stage deeper each round, and lane 3's expand
+            # gate ended with eight BUFx12f in series (about 98 ps) before
+            # 20 of its registers (chain route_17).
+            set gate [string match ICG* $master]
             set loads {}
             foreach iterm [$net getITerms] {
-                if {[$iterm isInputSignal] && ![string match clkbuf_ram_* [[$iterm getInst] getName]]} {
+                set load_name [[$iterm getInst] getName]
+                if {[$iterm isInputSignal] && ![string match clkbuf_ram_* $load_name]
+                    && !($gate && [regexp {^clkbuf_(split|stem)_} $load_name])} {
                     lassign [[$iterm getInst] getLocation] x y
                     lappend loads [list [expr {abs($x - $x0) + abs($y - $y0)}] $x $y $iterm]
                 }

@@ -273,3 +273,58 @@ expand gate; then lane 2's character table into its stitch trim's
 region 0's ``local_position`` into a deadline unit's ``shot`` (-2.29 ps)
 and six more of -0.75 ps or less. The chain's final database and views
 were not kept; a timing ECO stage (``5_6_eco``) was added.
+
+Timing ECO on the final route (``5_6_eco``, 2,420 s, two sessions)
+------------------------------------------------------------------
+
+``flow/route_eco.tcl`` on the threshold stage's database and its
+extraction::
+
+   chained sibling clkbuf_split_79, _78, _77, _74, _72, _70, _67 removed: clkbuf_split_51 now on clk_stem_205
+   net clk_stem_205 replaced by clk_eco_1
+   After the chained siblings' removal, extracted wiring of the other nets
+   worst slack max -3.59    worst slack min -19.64   tns max -11.42
+   [INFO RSZ-0040] Inserted 1 buffers.
+   [INFO RSZ-0051] Resized 10 instances: 2 up, 0 up match, 0 down, 8 VT
+   [WARNING RSZ-0062] Unable to repair all setup violations.
+   [INFO RSZ-0032] Inserted 12 hold buffers.
+   After repair, placement estimate on the changed nets
+   worst slack max -3.54    worst slack min 5.07     tns max -8.01
+   changed cells: 22, nets on them or with changed pins: 54
+
+With the chain gone, lane 3's ``y`` registers see the clock about 98 ps
+earlier: their paths into the trim stage left the list of misses, and
+the scan hops out of them lost the same at FF (the worst, -19.64 ps into
+lane 1's ``lookup_record[61]/SI``), which 12 hold buffers mended. The
+first session's router stopped in its first pass on DRT-1231, on the
+scan-enable pin of the rewrite log's ``g_entry[30].data[39]`` (the east
+side of the control block again; a scan-enable net was among the
+touched ones). The second, with the nets of the cells within 2 um of it
+rerouted as well (753 nets), ended without a marker: 1,606, 124, 50, 1,
+1 and 0.
+
+Useful skew (``5_7_skew``, 453 s, on ``5_7_extract``, 122 s)
+------------------------------------------------------------
+
+``flow/eco_skew.tcl`` on the ECO route's own extraction. Eleven endpoints
+were under its 2 ps margin, on six leaves. Each line gives the figures
+with the leaf at the low and at the regular threshold; "kept" there
+means that the flavour passed the stage's conditions, and the stage
+takes the low threshold where that meets the margin::
+
+   leaf clkbuf_part_7 (lane 2's kept_column)       L: -3.45 -> 1.34   R: -3.45 -> 10.33, hold 28.40 -> 22.15
+   clkbuf_leaf_138 of region 0, column 0           L: -2.37 -> 2.88, launched 211.95 -> 205.46, hold 25.11 -> 22.84
+   clkbuf_leaf_175 of region 2, column 0           L: -1.64 -> 3.62, hold 17.17 -> 15.13
+   clkbuf_leaf_116_clk_core_common_regs            L: -0.43 -> 6.15, launched 36.98 -> 29.29, hold 18.26 -> 15.43
+   clkbuf_leaf_138 of region 2, column 0           L:  1.13 -> 6.36
+   clkbuf_leaf_117_clk_core_common_regs            L:  1.23 -> 7.22
+   Leaf clock buffers swapped to a slower threshold: 6
+   After the skew swaps, extracted wiring of the timing ECO's route
+   worst slack max 2.13     worst slack min 5.77     tns max 0.00
+
+The final database has ``clkbuf_part_7`` at the regular threshold and
+the other five at the low one (an OpenROAD query of the final database).
+A first run of the stage took the regular threshold for all six (the
+most setup into the leaf); it was stopped before its database was used,
+and the stage was changed to take the smaller move (commit
+``3823ed0``).

@@ -106,6 +106,12 @@ route_17            clock tree   n/a       n/a        n/a          n/a        n/
 route_17            repair       -21.8     n/a        5.1          n/a        n/a   n/a               n/a         route_17.rst
 route_17            global route -18.8     -3,141     8.0          none       n/a   182,816           n/a         route_17.rst
 cts_12              clock tree   n/a       n/a        n/a          n/a        n/a   n/a               n/a         cts_12.rst
+route_17            routed       n/a       n/a        n/a          n/a        0     n/a               n/a         route_17.rst
+route_17            route repair -7.06     -9.3       12.0         n/a        3,080 n/a               n/a         route_17.rst
+route_17            route fix    n/a       n/a        n/a          n/a        0     n/a               n/a         route_17.rst
+route_17            threshold    -9.44     -35.8      5.25         n/a        0     n/a               n/a         route_17.rst
+route_17            timing ECO   -3.54     -8.0       5.07         n/a        0     n/a               n/a         route_17.rst
+route_17            useful skew  +2.13     0          5.77         n/a        0     183,715           n/a         route_17.rst
 =================== ============ ========= ========== ============ ========== ===== ================= =========== ========
 
 Runs ``place_1`` and ``place_2`` reached placement only, so no DRC count
@@ -208,4 +214,9 @@ judged on the clock report alone (placement estimate): synthesis
 counts ``synth_stat.txt``'s cells, and each placement row is a report of
 the placed database on the placement estimate with ideal clocks (its hold
 not read), with the placer's cell count. Run ``cts_12`` was judged on the clock report alone
-(placement estimate).
+(placement estimate). The ``route_17`` rows from its routed row on are
+the resumed fourth attempt, read as those of ``route_14``: the route
+repair and timing ECO rows on the placement estimate of the touched
+nets, the threshold and useful-skew rows on the extraction of their
+input route, the route repair row's DRC the markers that its router
+left, and the useful-skew row's cell count the SLVT script's.

@@ -15,25 +15,52 @@ gated clock regions of four columns each.
 
 ## Status
 
-**The block is not signed off.** Two targets of the requirements, which
-only the project's clock report measures (`make clock-report`, part of
-`make signoff`), are missed on every routed database so far:
+**The block is not signed off.** The repaired RTL (commit `c195c03`) has
+a finished routed database, chain `route_17`, built by the flow of
+commit `3823ed0`, and `signoff run --record` on it had
+no verdict at this commit: the run was still in its power, IR drop, routing, goals and record checks, and every check that had ended (lock, size, design, structure, bench, coverage, equivalence, crossings, placement, gate-level simulation, RTL, mutants, grid, DRC, LVS, electrical, parasitics, slack, corners, exceptions, constrained, clocks, SDC and macros) had passed (run
+`signoff_17`, `runs/signoff_17.rst`); the figures in the table below
+are that run's and those of the project's own measurements on the same
+final database. What stands open:
 
-- clk_core insertion delay of at most 350 ps at every flop and SRAM: the
-  common region reaches 368.6 ps at best (283.0 to 368.6 ps, chain
-  `route_14`; 276.1 to 384.6 ps on release 1.0), while regions 0 to 3
-  meet it.
-- Skew of at most 80 ps across all regions: 85.7 ps at SS at best (chain
-  `route_14`; 108.5 ps on release 1.0), 67.3 ps at TT.
+- The requirements' clock targets, which only the project's clock report
+  measures (`make clock-report`, part of `make signoff`), are missed
+  more widely than before: clk_core insertion reaches 428.8 ps in the
+  common region and 350.8 to 389.6 ps at the latest register of each
+  gated region against 350 ps; skew across all regions is 104.9 ps
+  against 80; the regional gates see the clock at 150.4 to 152.3 ps
+  against 150; and the port registers of the common region and region 2
+  sit 47.7 and 34.6 ps off the mean arrival against 30 (all at SS on the
+  hand-off SPEF). At TT every gated region meets 350 ps and the gates
+  123 to 125 ps. The routed clock is 20 to 30 ps slower than the tree
+  stage's placement estimate, which had read 312.8 to 364.9 ps in the
+  gated regions. Release 1.0 (RTL before the repairs) met the gated
+  regions, the gate arrival and the port registers.
+- The starting utilization: the repaired RTL fills the frozen outline to
+  59.5% before repair against 52%.
+- `make signoff` fails on both (clock report and floorplan check). Each
+  miss stands in `signoff/pending` with its figures, attempts and cause.
 
-Ten tree runs tried to meet them (`cts_2` to `cts_10`, in `runs/`). What
-limits both is the common region's own spread: its large gated branches
-(dispatcher output, crossbar next and head, lane 0's trim) spread 22 to
-40 ps inside, two to four stages below their gates, while the free
-register tree and the small gated branches of the register file and the
-event counters see the clock up to 45 ps before the regions' mean, and the
-balancer moves no early branch. Both misses stand in `signoff/pending`
-with these figures. `make signoff` fails while they stand.
+The chain ran to its end in this order (`runs/route_17.rst`): four
+attempts at placement, the tree, global route without overflow, a first
+route without markers, route repair, and a route fix that took three
+sessions because its router stopped twice on DRT-1231 (a scan pin
+without access point, both times in the control block's east side). The
+threshold stage then ended at -9.44 ps of setup at SS, the five worst
+paths launched from lane 3's `y` registers, whose clock came through
+eight BUFx12f in series below their expand gate: the tree stage's
+transition repair had moved each round's sibling behind the next on the
+gate's net (run `cts_12` shows the tree without that chain; the tree
+stage is changed from commit `dce64ba` on, after this chain's tree was
+built). Two stages were added on the routed database. The timing ECO
+(`5_6_eco`, `flow/route_eco.tcl`) removed the seven chained siblings,
+repaired setup and the hold of the scan hops that the earlier clock
+broke (12 hold buffers), and routed the 753 touched nets with the rest
+kept (-3.54 ps on the placement estimate of the touched nets). The
+useful-skew stage (`5_7_skew`, `flow/eco_skew.tcl`) moved the leaf clock
+buffers of the last misses, six of them, to the low or regular threshold
+where their registers kept launch setup, hold and clock transition:
++2.13 ps of setup and +5.77 ps of hold on the ECO route's extraction.
 
 Since release 1.0 the RTL has six repairs, each with a bench test that
 fails without it. A lane reads a CP record's character entry while the
@@ -51,129 +78,109 @@ contract run at one word per cycle, also for a column whose queue memory
 holds shots, and a column still drains a shot in every four cycles. The stage capture
 register holds during a stage reset. The scan swap keeps every
 synchroniser flop plain (chain 16 now holds the 95 clk_fab flops outside
-synchronisers). These changes alter the routed database: chain `route_17`
-builds it from commit `c195c03` (the RTL as it stands; later commits change
-tests, documents and scripts), and until sign-off has read it the figures
-below are those of release 1.0, on the RTL before the repairs. Chain
-`route_17` is running and not finished; its first three attempts were
-stopped after placement to shorten the new window-pass paths, to keep
-the column offsets' wires off the die, and for a form of the RTL that
-the four-state reset check could not compile (`runs/route_17.rst`). Its
-fourth placement reads -11.0 ps on the placement estimate, but its tree
-reads 136.7 ps of skew across all regions (one fine gate's 20 registers
-at 427.6 to 430.8 ps, the rest of the common region at 384.7 ps or
-earlier) and misses the port registers of the common region and region
-2, and the repair after it ended 21.8 ps short of setup (hold +5.1 ps).
-Its global route has no overflow and ends at -18.8 ps setup (TNS
--3,141 ps) and +8.0 ps hold; the chain was stopped in its first route. Chain `route_16`, on the RTL
-before the sixth repair, reached its route fix stage and was stopped
-there (`runs/route_16.rst`); its tree read 83.0 ps of skew across all
-regions and 296.1 to 379.1 ps in the common region on the placement
-estimate, with the port registers met.
+synchronisers).
 
 Release 1.0 is commit `d298406` (tag `release-1.0`), the checkout of its
-sign-off run. `signoff run --release` on the database of chain `route_13`
-read SIGNOFF PASS (run `signoff_13`, `runs/signoff_13.rst`), and the
-figures below are that run's. Chain `route_14` (commit `5403af2`) is the
-best clock tree so far; `signoff run --only timing` on it passed slack at
-every corner in both modes and failed max slew on seven pins at FF (up to
-0.3216 ns against 0.32 ns, run `timing_14`), so it is not released.
+sign-off run: `signoff run --release` on the database of chain
+`route_13` (RTL before the repairs) read SIGNOFF PASS (run `signoff_13`,
+`runs/signoff_13.rst`). No `--release` run was made on chain
+`route_17`.
 
 ![Clock regions](doc/images/routed.png)
 
-The picture is `make region-picture` on the final database of run
-`route_13`: standard cells coloured by the clock region of the register
+The picture is `make region-picture` on the final database of chain
+`route_17`: standard cells coloured by the clock region of the register
 they feed, the 16 queue SRAMs along the north and south edges, the four
 character tables in the west, the keep-out with its cell halo, and the
 clk_core trunk from the west pin to the hub, where the four regional gates
-sit (inset).
+sit (inset). The routed layout as the flow draws it is
+`runs/route_17_final.png`.
 
 Figures come from the run named in each row. Bench, mutant and coverage
 figures are rebuilt by `make ci` on every commit.
 
 | Target (the specification's) | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Shots in per cycle, sustained | at least 3.96 | 4.00 | bench `test=workload` | met |
-| Shots out per column per cycle | at least 0.2475 | 0.250 | bench `test=workload` | met |
-| Stage clock edge to blanking | at most 8 clk_core edges | 7 | bench `test=stage_latency` | met |
-| Mutants caught | 85% of 30, 70% of 20 | passed; survivors listed below | run `signoff_13` | met |
-| Line and branch coverage | 90% | passed | run `signoff_13` | met |
-| Setup, functional mode | met at SS, TT, FF | +5.7 ps at SS (lane 0's write-time register into the dispatcher's increment register); +119.3 ps at TT, +168.8 ps at FF | run `signoff_13` | met |
-| Hold, functional mode | met at SS, TT, FF | +7.5 ps at FF (a scan hop from lane 2's out_record[23] into lane 3's out_record[9]), +19.1 ps at TT, +37.2 ps at SS | run `signoff_13` | met |
-| Scan shift mode timing | met | hold +7.5 ps at FF on the same hop; setup +645.5 ps at SS | run `signoff_13` | met |
-| Max slew | 0.32 ns | no pin over the limit at any corner | run `signoff_13` | met |
-| clk_core insertion, every flop and SRAM | at most 350 ps | 276.1 to 384.6 ps in the common region; regions 0 to 3 within 303.1 to 349.1 ps; every region met at TT | `make clock-report`, run `signoff_13` | missed (common region) |
-| Skew across all regions | at most 80 ps | 108.5 ps at SS, 87.0 ps at TT (the common region's own spread); 13.9 to 22.4 ps within each gated region; best 100.7 ps (run `signoff_10`) | `make clock-report`, run `signoff_13` | missed |
-| Regional gate clock arrival | at most 150 ps | 123.0 to 124.8 ps | `make clock-report`, run `signoff_13` | met |
-| Sink clock transition | at most 45 ps | 40.2 ps at SS and 33.8 ps at TT at flops and SRAMs (common region); sign-off's clock-pin slew at most 33.8 ps at TT | `make clock-report` and run `signoff_13` | met |
-| Port registers from the mean arrival | at most 30 ps | 16.0 ps (common); 20.1 ps or less in regions 0 to 3 | `make clock-report`, run `signoff_13` | met |
-| Idle standard-cell power | at most 20% of full load | 12.1% at SS 100 C, 7.4% at TT | `make idle-power`, run `signoff_13` | met |
-| SLVT share | at most 28% of cells | 11.58% (17,524 of 151,278) | `make slvt`, run `signoff_13` | met |
-| Static IR drop | at most 3% per rail | 1.96% on VSS (13.7 mV), 1.82% on VDD (12.7 mV) | run `signoff_13` | met |
-| Scan chains | 16 on clk_core within 10%, one per slow clock | 1,597 to 1,598 flops on clk_core, 97 on clk_fab, 22 on clk_stage; all 18 shift | `make scan-shift`, run `signoff_13` | met |
-| Routing | no marker, no open | 0 markers after the first route and after the route fix (1,370 left by the route repair's router); sign-off's routing check passed | runs `route_13`, `signoff_13` | met |
-| DRC | clean | passed in the sampled windows | run `signoff_13` | met |
-| LVS | clean | no short, no open | run `signoff_13` | met |
-| Die area | at most 64,800 um2 | 64,738 um2 (outline frozen); cell area 22,281 um2 | run `signoff_13` | met |
+| Shots in per cycle, sustained | at least 3.96 | 4.00 | bench `test=workload`, run `signoff_17` | met |
+| Shots out per column per cycle | at least 0.2475 | 0.250 | bench `test=workload`, run `signoff_17` | met |
+| Stage clock edge to blanking | at most 8 clk_core edges | 7 | bench `test=stage_latency`, run `signoff_17` | met |
+| Mutants caught | 85% of 30, 70% of 20 | passed; survivors 28 and 97, listed below | run `signoff_17` | met |
+| Line and branch coverage | 90% | passed | run `signoff_17` | met |
+| Setup, functional mode | met at SS, TT, FF | +2.1 ps at SS (lane 2's character table into its stitch trim's kept_column[14]); +107.1 ps at TT, +155.3 ps at FF | run `signoff_17` | met |
+| Hold, functional mode | met at SS, TT, FF | +5.8 ps at FF (lane 3's stitch-trim x_upper[8] into its overlap register), +19.8 ps at TT, +39.3 ps at SS | run `signoff_17` | met |
+| Scan shift mode timing | met | hold +5.8 ps at FF on the same hop; setup +633.0 ps at SS | run `signoff_17` | met |
+| Max slew | 0.32 ns | sign-off's electrical check (slew, capacitance, fanout) passed, 13 of 13 items | run `signoff_17` | met |
+| clk_core insertion, every flop and SRAM | at most 350 ps | 323.9 to 428.8 ps in the common region; regions 0 to 3 within 329.7 to 389.6 ps (each region's latest register over 350 ps); at TT every gated region met (264.5 to 315.8 ps), the common region 259.5 to 350.8 ps | `make clock-report`, chain `route_17` | missed |
+| Skew across all regions | at most 80 ps | 104.9 ps at SS, 91.3 ps at TT (the common region's own spread); 21.1 to 31.1 ps within each gated region | `make clock-report`, chain `route_17` | missed |
+| Regional gate clock arrival | at most 150 ps | 150.4 to 152.3 ps at SS, 122.9 to 124.8 ps at TT | `make clock-report`, chain `route_17` | missed |
+| Sink clock transition | at most 45 ps | 42.5 ps at SS (region 2) and 36.3 ps at TT at flops and SRAMs | `make clock-report`, chain `route_17` | met |
+| Port registers from the mean arrival | at most 30 ps | 47.7 ps (common) and 34.6 ps (region 2); 8.7 to 25.0 ps in regions 0, 1 and 3 | `make clock-report`, chain `route_17` | missed |
+| Idle standard-cell power | at most 20% of full load | 13.6% at SS 100 C, 8.7% at TT | `make idle-power`, chain `route_17` | met |
+| SLVT share | at most 28% of cells | 12.32% (22,641 of 183,715) | `make slvt`, chain `route_17` | met |
+| Static IR drop | at most 3% per rail | not read at this commit (run `signoff_17` still running); 1.96% on VSS and 1.82% on VDD in run `signoff_13` | run `signoff_17` | open |
+| Scan chains | 16 on clk_core within 10%, one per slow clock | 1,845 to 1,846 flops on clk_core, 95 on clk_fab, 22 on clk_stage; all 18 shift | `make scan-shift`, chain `route_17` | met |
+| Routing | no marker, no open | 0 markers after the first route, the route fix (3,080 left by the route repair's router) and the timing ECO and the flow's route checks; sign-off's routing check not read at this commit | chain `route_17`, run `signoff_17` | open |
+| DRC | clean | passed in the sampled windows (135 of 672) | run `signoff_17` | met |
+| LVS | clean | passed, 7 of 7 items | run `signoff_17` | met |
+| Die area | at most 64,800 um2 | 64,738 um2 (outline frozen) | run `signoff_17` | met |
 | Starting utilization | 52% | 59.5% before repair on the repaired RTL (169,019 cells from synthesis) | `scripts/check_floorplan.tcl`, chain `route_17` | missed (listed in `signoff/pending`) |
 
-The clock figures are on the hand-off SPEF of the run's final database,
+The clock figures are on the hand-off SPEF of the final database,
 whose cuts carry the platform's resistances as sign-off's extraction does.
-The specification's clock and idle-power report of run `signoff_13` is
+The specification's clock and idle-power report of run `signoff_17` is
 `doc/clock_power_report.rst`, written by `scripts/clock_power_report.py`
-(the step of `make handoff-report`) in the run's checkout from the clock
-reports at SS and TT, the idle-power and the SLVT outputs that the same
-scripts gave on the final database beside sign-off.
+(the step of `make handoff-report`) in the chain's checkout from the
+clock reports at SS and TT, the idle-power and the SLVT outputs that the
+same scripts gave on the final database beside sign-off.
 
-The hand-off views of run `signoff_13` were written by its `make
-signoff` and read back by `make views-check` in the same checkout: the
-LEF and the Liberty at SS, TT and FF in a small top level timed from its
-ports (1,469 endpoints; worst hold 15.0 ps at SS and 39.3 ps at FF from
-the views), the written func SDC against `constraints/func.sdc` on the
-netlist and SPEF (worst setup 5.7 ps and hold 37.2 ps at SS in both, no
-check_setup line), the written scan_shift SDC against its source (the
-same 45,435 check_setup lines: in shift mode scan_en holds every clock
-gate's test enable at 1 and OpenSTA passes no clock edge through such a
-gate, while sign-off times those registers), and the GDS (top cell and
-outline as in the LEF) passed. The SDC comparison fails on a written
-scan_shift SDC without the output delays of `scan_out[17]` (`make
-views-check-fails`).
+The hand-off views of chain `route_17` were written by its `make views`
+and read back by `make views-check` in the same checkout: the LEF and the
+Liberty at SS, TT and FF in a small top level timed from its ports (1,469
+endpoints; worst hold 49.0 ps at SS and 34.1 ps at FF from the views),
+the written func SDC against `constraints/func.sdc` on the netlist and
+SPEF (worst setup 2.1 ps and hold 39.3 ps at SS in both, no check_setup
+line), the written scan_shift SDC against its source (the same 51,222
+check_setup lines: in shift mode scan_en holds every clock gate's test
+enable at 1 and OpenSTA passes no clock edge through such a gate, while
+sign-off times those registers), and the GDS (top cell and outline as in
+the LEF) passed. The SDC comparison fails on a written scan_shift SDC
+without the output delays of `scan_out[17]` (`make views-check-fails`).
 
-The pending list matches run `signoff_13` and names each miss's best
-figure, its attempts and what limits it (`signoff/pending`).
+The pending list names each miss of chain `route_17` with its figures,
+its attempts and what limits it (`signoff/pending`).
 
 Known weaknesses and open items, the next work in this order:
 
+- The clock targets above. The tree stage no longer chains siblings on
+  a gate's net (run `cts_12`, not yet in a routed chain), which brings
+  the common region's latest register from 430.8 to 382.8 ps on the
+  placement estimate; the routed clock then comes 20 to 30 ps later
+  still. The next step is a tree that builds the common region's free
+  registers and its gated branches to one depth, with each retap sized
+  by the load it adds, and a trunk whose routed delay matches its
+  estimate.
 - The repaired RTL fills the frozen outline to 59.5% before repair
   against the requirements' starting utilization of 52%: the outline
   keeps the locked die area, and the stage pass count added most of the
   cells. `scripts/check_floorplan.tcl` reports it as a miss that
   `signoff/pending` lists, which CI accepts and `make signoff` does not.
-- Chain `route_17` on the repaired RTL is to be finished from its tree
-  stage on (the placed database of commit `c195c03` stands). Its tree needs
-  a split of the scattered loads of fine gates like that of leaves (or
-  lane 3's `y` registers kept beside their gate) and a look at the
-  crossbar centre's next-word gate enable, the repair's worst endpoint;
-  then routing, route repair and fix, threshold stage, final database and
-  views, `make signoff` and the handoff report. Until then the repaired
-  RTL has no signed-off layout.
-
-- The two clock targets above. The next step is a tree that builds the
-  common region's free registers and its gated branches to one depth,
-  with each retap sized by the load it adds.
-- The route repair and route fix stages take three to four hours
-  together (chain `route_16`), most of it in router sessions stopped by
-  DRT-1231 (a pin without access point) on scan pins of registers that
-  had not changed. The fix stage starts a fresh session after each stop,
-  with the nets of the cells within 2 um of the named pins rerouted, and
-  from commit `1876727` on it treats the pins that the route repair's
-  router named in the same way from its first session; the cause of the
+- The route repair, route fix and timing ECO stages of chain `route_17`
+  took 4,849, 5,907 and 2,420 s, most of it in router sessions stopped
+  by DRT-1231 (a pin without access point), each time on a scan pin of
+  a register in the control block's east side (rewrite log and register
+  file) whose net had kept its wiring or was a touched scan-enable net.
+  Each such stage starts a fresh session after a stop, with the nets of
+  the cells within 2 um of the named pins rerouted; the cause of the
   missing access points was not found.
 - Margins are thin: setup at SS and hold at FF stay within a few ps of
-  zero. Max slew at FF stood 1.6 ps over the limit on seven pins in run
+  zero (+2.1 ps and +5.8 ps in run `signoff_17`). Six leaf clock buffers stand at the low or regular
+  threshold for useful skew (`5_7_skew`), so their registers see the
+  clock 5 to 15 ps later than their neighbours on the same branch.
+  Max slew at FF stood 1.6 ps over the limit on seven pins in run
   `timing_14`; the crossbar row-bus flops are SDFHx1, which the flow keeps
   from resizing, and drive 60 um nets.
-- Static IR drop reads 1.82% on VDD and 1.96% on VSS (run `signoff_13`).
+- Static IR drop of chain `route_17` was not read at this commit; run
+  `signoff_13` read 1.82% on VDD and 1.96% on VSS.
   The VSS pads of the bump map stop 40 um from the west and south edges,
   where the VSS drop is highest.
 - The passes are counted modulo 256, so a shot is judged correctly while
@@ -252,8 +259,9 @@ a few GB of swap.
 | `make route-fix` | the markers that the route repair's router left: their nets and those of the cells beside them routed again with the rest kept; a router stop on a pin without access point ends the session, and the next session starts afresh with the nets beside every such pin rerouted too (up to six); fails if markers remain |
 | `make route-vt` | the repaired and fixed route extracted in a session of its own, then threshold swaps on that extraction: cells on setup paths under 5 ps at SS and drivers of pins over the slew limit go to the super-low threshold, cells on paths under 15 ps of hold slack at FF keep theirs; no new cell and no new wire |
 | `make route-eco` | the timing ECO on the threshold stage's database and its extraction (`flow/route_eco.tcl`): tree siblings whose only load is another sibling removed, setup repaired to a 3 ps margin at SS and hold to 5 ps at FF, new and resized cells legalised, and the router finishing the touched nets and those beside the changed cells with the rest kept; a router stop on a pin without access point ends the session and the next reroutes the nets beside each such pin too (up to six); fails if markers remain |
+| `make route-skew` | the timing ECO's route extracted in a session of its own, then useful skew on that extraction: the leaf clock buffer of each setup miss under 2 ps at SS goes to the low threshold, or the regular one where the low one leaves it under the margin, when its registers keep 2 ps of launch setup, 5 ps of hold at FF and clock pins under 40 ps (leaves of port registers and leaves with other loads are left alone); no new cell and no new wire |
 | `make route-repair-session` | experimental, not in the chain: the first route, two rounds of that repair on the extracted wiring and the router finishing the touched nets from the kept wiring, in one session, into a folder of its own |
-| `make final`, `gds` | fill, final database, DEF, netlist, GDS and layout picture, from the timing ECO (`FINAL_ROUTE=5_5_vt` takes the route before it, `FINAL_ROUTE=5_4_route` the one before the threshold swaps, `FINAL_ROUTE=5_2_route` the first route) |
+| `make final`, `gds` | fill, final database, DEF, netlist, GDS and layout picture, from the useful-skew stage (`FINAL_ROUTE=5_6_eco` takes the timing ECO's route before it, `FINAL_ROUTE=5_5_vt` the route before the ECO, `FINAL_ROUTE=5_4_route` the one before the threshold swaps, `FINAL_ROUTE=5_2_route` the first route) |
 | `make views`, `views-check`, `views-check-fails` | hand-off views: GDS, LEF abstract, SPEF, netlist, SDC of each mode (standing alone), Liberty at SS, TT and FF, one corner or mode a session; each view read back by the tool that uses it, each SDC against its source; and the SDC read-back failing on a bad input |
 | `make signoff` | a check that every tool and library is installed (`make preflight`, which installs Debian's jemalloc when it can), every result from a clean checkout, `signoff run` on the whole configuration, then the clock report on extracted parasitics, the scan shift simulation, the idle-power script and the SLVT script on the final database |
 | `make handoff-report RUN=name` | the specification's clock and idle-power report (`doc/clock_power_report.rst`) from the outputs of `make signoff` |

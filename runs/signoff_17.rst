@@ -22,13 +22,14 @@ Verdict
 
    (no verdict at this commit)
 
-At this commit the run was still in its power, IR drop, routing, goals
-and record checks. Every check that had ended had passed: lock, size,
+At this commit the run was still in its routing, goals and record
+checks. Every check that had ended had passed: lock, size,
 design, structure, bench (17 of 17), coverage, equivalence, crossings,
 placement, gate-level simulation (24 of 24), RTL, mutants (survivors 28
 and 97), grid, DRC (135 of the die's 672 windows), LVS, electrical (13
 of 13), parasitics, slack (42 of 42), corners, exceptions, constrained,
-clocks (22 of 22), SDC (24 of 24) and macros (11 of 11).
+clocks (22 of 22), SDC (24 of 24), macros (11 of 11), power (5 of 5)
+and IR drop (2 of 2: 2.00% on VDD, 14.0 mV, and 2.20% on VSS, 15.4 mV).
 
 Timing (sign-off's own reports, worst of each)
 ----------------------------------------------

@@ -18,7 +18,7 @@ gated clock regions of four columns each.
 **The block is not signed off.** The repaired RTL (commit `c195c03`) has
 a finished routed database, chain `route_17`, built by the flow of
 commit `3823ed0`, and `signoff run --record` on it had
-no verdict at this commit: the run was still in its power, IR drop, routing, goals and record checks, and every check that had ended (lock, size, design, structure, bench, coverage, equivalence, crossings, placement, gate-level simulation, RTL, mutants, grid, DRC, LVS, electrical, parasitics, slack, corners, exceptions, constrained, clocks, SDC and macros) had passed (run
+no verdict at this commit: the run was still in its routing, goals and record checks, and every check that had ended (lock, size, design, structure, bench, coverage, equivalence, crossings, placement, gate-level simulation, RTL, mutants, grid, DRC, LVS, electrical, parasitics, slack, corners, exceptions, constrained, clocks, SDC, macros, power and IR drop) had passed (run
 `signoff_17`, `runs/signoff_17.rst`); the figures in the table below
 are that run's and those of the project's own measurements on the same
 final database. What stands open:
@@ -117,7 +117,7 @@ figures are rebuilt by `make ci` on every commit.
 | Port registers from the mean arrival | at most 30 ps | 47.7 ps (common) and 34.6 ps (region 2); 8.7 to 25.0 ps in regions 0, 1 and 3 | `make clock-report`, chain `route_17` | missed |
 | Idle standard-cell power | at most 20% of full load | 13.6% at SS 100 C, 8.7% at TT | `make idle-power`, chain `route_17` | met |
 | SLVT share | at most 28% of cells | 12.32% (22,641 of 183,715) | `make slvt`, chain `route_17` | met |
-| Static IR drop | at most 3% per rail | not read at this commit (run `signoff_17` still running); 1.96% on VSS and 1.82% on VDD in run `signoff_13` | run `signoff_17` | open |
+| Static IR drop | at most 3% per rail | 2.20% on VSS (15.4 mV), 2.00% on VDD (14.0 mV) | run `signoff_17` | met |
 | Scan chains | 16 on clk_core within 10%, one per slow clock | 1,845 to 1,846 flops on clk_core, 95 on clk_fab, 22 on clk_stage; all 18 shift | `make scan-shift`, chain `route_17` | met |
 | Routing | no marker, no open | 0 markers after the first route, the route fix (3,080 left by the route repair's router) and the timing ECO and the flow's route checks; sign-off's routing check not read at this commit | chain `route_17`, run `signoff_17` | open |
 | DRC | clean | passed in the sampled windows (135 of 672) | run `signoff_17` | met |
@@ -179,8 +179,7 @@ Known weaknesses and open items, the next work in this order:
   Max slew at FF stood 1.6 ps over the limit on seven pins in run
   `timing_14`; the crossbar row-bus flops are SDFHx1, which the flow keeps
   from resizing, and drive 60 um nets.
-- Static IR drop of chain `route_17` was not read at this commit; run
-  `signoff_13` read 1.82% on VDD and 1.96% on VSS.
+- Static IR drop reads 2.00% on VDD and 2.20% on VSS (run `signoff_17`).
   The VSS pads of the bump map stop 40 um from the west and south edges,
   where the VSS drop is highest.
 - The passes are counted modulo 256, so a shot is judged correctly while

@@ -20,16 +20,22 @@ Verdict
 
 ::
 
-   (no verdict at this commit)
+   SIGNOFF PASS herkimer_sm: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-At this commit the run was still in its routing, goals and record
-checks. Every check that had ended had passed: lock, size,
-design, structure, bench (17 of 17), coverage, equivalence, crossings,
-placement, gate-level simulation (24 of 24), RTL, mutants (survivors 28
-and 97), grid, DRC (135 of the die's 672 windows), LVS, electrical (13
-of 13), parasitics, slack (42 of 42), corners, exceptions, constrained,
-clocks (22 of 22), SDC (24 of 24), macros (11 of 11), power (5 of 5)
-and IR drop (2 of 2: 2.00% on VDD, 14.0 mV, and 2.20% on VSS, 15.4 mV).
+Exit status 0 after 7,140 s. Every check passed: lock, size, design,
+structure, bench (17 of 17), coverage (lines 99.7%, branches 99.2%),
+equivalence, crossings, placement, gate-level simulation (24 of 24),
+RTL, mutants (96.7% and 95.0% of the control draw; survivors 28 and
+97), grid, DRC (135 of the die's 672 windows), LVS, electrical (13 of
+13), parasitics, slack (42 of 42), corners, exceptions, constrained,
+clocks (22 of 22; clock skew 98.9 ps, port skew 45.4 ps and clock-pin
+slew 36.3 ps as sign-off measures them), SDC (24 of 24), macros (11 of
+11), power (210.8 mW), IR drop (2.00% on VDD, 14.0 mV; 2.20% on VSS,
+15.4 mV), routing (5 of 5) and goals (4 of 4). The record check wrote
+20 figures to ``runs/signoff.csv`` and compared none. Cell area 26,734
+um2 on a die of 64,738 um2 (62.3% of the core with the SRAMs), 183,715
+placed cells, 171,865 cells from synthesis, 1.486 m of wire, 123,844
+timed endpoints.
 
 Timing (sign-off's own reports, worst of each)
 ----------------------------------------------

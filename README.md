@@ -17,8 +17,7 @@ gated clock regions of four columns each.
 
 **The block is not signed off.** The repaired RTL (commit `c195c03`) has
 a finished routed database, chain `route_17`, built by the flow of
-commit `3823ed0`, and `signoff run --record` on it had
-no verdict at this commit: the run was still in its routing, goals and record checks, and every check that had ended (lock, size, design, structure, bench, coverage, equivalence, crossings, placement, gate-level simulation, RTL, mutants, grid, DRC, LVS, electrical, parasitics, slack, corners, exceptions, constrained, clocks, SDC, macros, power and IR drop) had passed (run
+commit `3823ed0`, and `signoff run --record` on it read SIGNOFF PASS (28 checks passed; run
 `signoff_17`, `runs/signoff_17.rst`); the figures in the table below
 are that run's and those of the project's own measurements on the same
 final database. What stands open:
@@ -119,10 +118,10 @@ figures are rebuilt by `make ci` on every commit.
 | SLVT share | at most 28% of cells | 12.32% (22,641 of 183,715) | `make slvt`, chain `route_17` | met |
 | Static IR drop | at most 3% per rail | 2.20% on VSS (15.4 mV), 2.00% on VDD (14.0 mV) | run `signoff_17` | met |
 | Scan chains | 16 on clk_core within 10%, one per slow clock | 1,845 to 1,846 flops on clk_core, 95 on clk_fab, 22 on clk_stage; all 18 shift | `make scan-shift`, chain `route_17` | met |
-| Routing | no marker, no open | 0 markers after the first route, the route fix (3,080 left by the route repair's router) and the timing ECO and the flow's route checks; sign-off's routing check not read at this commit | chain `route_17`, run `signoff_17` | open |
+| Routing | no marker, no open | 0 markers after the first route, the route fix (3,080 left by the route repair's router) and the timing ECO; sign-off's routing check passed | chain `route_17`, run `signoff_17` | met |
 | DRC | clean | passed in the sampled windows (135 of 672) | run `signoff_17` | met |
 | LVS | clean | passed, 7 of 7 items | run `signoff_17` | met |
-| Die area | at most 64,800 um2 | 64,738 um2 (outline frozen) | run `signoff_17` | met |
+| Die area | at most 64,800 um2 | 64,738 um2 (outline frozen); cell area 26,734 um2, 183,715 placed cells, 1.486 m of wire | run `signoff_17` | met |
 | Starting utilization | 52% | 59.5% before repair on the repaired RTL (169,019 cells from synthesis) | `scripts/check_floorplan.tcl`, chain `route_17` | missed (listed in `signoff/pending`) |
 
 The clock figures are on the hand-off SPEF of the final database,

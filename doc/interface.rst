@@ -192,7 +192,7 @@ their windows, and each window starts less than 2^19 counts after that of
 the shot ahead of it in the column (a column that has emptied starts
 afresh). Each shot reaches ``shot_in`` while the stage lies less than
 2^19 counts before its window (d, section `Stage position and windows`_,
-is at least -2^19 when ``shot_in`` takes its word). An overlap shot keeps
+is at least -2^19 when its word is offered). An overlap shot keeps
 these rules with the shots of both columns of its zone, since either may
 take it. The 20-bit position cannot tell which pass of the stage a window
 belongs to, so these rules decide it.
@@ -300,9 +300,12 @@ modulo 2^20.
 
 The block counts the passes of the stage. It takes each step of P the
 shorter way round, so a step forward across 2^20 starts the next pass
-and a step back across it returns to the pass before. While the position
-is not valid the block keeps the last valid position, and the first valid
-position after it counts as one step from there.
+and a step back across it returns to the pass before. A step of exactly
+2^19 counts is taken as a step back. While the position is not valid the
+block keeps the last valid position, and the first valid position after
+it counts as one step from there. The count starts at the first valid
+position after rst_core_n, which is no step, and until then the block
+takes no word (section `Resets`_).
 
 For a shot with stage-axis position y in column c, let W =
 ``WINDOW_BEFORE`` + ``WINDOW_AFTER`` and
@@ -311,9 +314,13 @@ For a shot with stage-axis position y in column c, let W =
 
 counted on across passes instead of modulo 2^20: d grows by one for each
 count that the stage moves forward and falls by one for each count back.
-The shot's pass is fixed when ``shot_in`` takes its word: d then lies
-between -2^19 and 2^19 - 1, with P the last valid position if the
-position is not valid at that moment. The block tells passes apart modulo
+The shot's pass is fixed when its word is offered, in the first cycle
+in which ``shot_in_valid`` is 1 with that word, however long the word
+then waits for ``shot_in_ready``. d then lies between -2^19 and
+2^19 - 1, with P the last valid position if the position is not valid
+at that moment, or the first valid position if none has been valid
+since rst_core_n was released. A merged shot keeps the pass of the first shot that it
+holds. The block tells passes apart modulo
 256, so the judgement below holds while d stays between -127 × 2^20 and
 127 × 2^20, which at one count per clk_stage cycle is over one second of
 stage travel.
@@ -354,7 +361,7 @@ The head and the next shot behind it are judged in every cycle, and a
 shot found past its window in either place is logged even if the position
 later comes back into the window. Every other shot, in the input
 register, the pipeline, the merge register or the queue, is judged as it
-reaches the head, with d counted on since ``shot_in`` took it. So a shot
+reaches the head, with d counted on since its word was offered. So a shot
 whose window the stage passed while it waited anywhere in the block, for
 example behind another column's full queue or behind a late head that a
 full log holds, is found past when it gets there.
@@ -553,8 +560,13 @@ reset, no port of that domain takes a transfer.
 
 * From the first clk_core edge at which rst_core_n is low, ``shot_in_ready``
   and every ``col_valid`` are 0 and every ``col_blank`` is 1. They stay so
-  until the reset is released. ``shot_in_ready`` rises within 8 clk_core
-  cycles after the release.
+  until the reset is released. After the release ``shot_in_ready`` stays
+  0 until the stage position has been valid, because no window can be
+  placed before then. It rises within 8 clk_core cycles after the later
+  of the release and the fifth rising clk_stage edge after rst_stage_n
+  last rose. A word offered before then, also one offered during the
+  reset, waits at the port and takes its pass from the first valid
+  position.
 * The slave sees rst_core_n through a reset synchroniser and two more
   flops on clk_fab. An access whose data phase ends on the fifth or a later
   rising clk_fab edge at which rst_core_n is low is answered ERROR, both an

@@ -62,9 +62,11 @@ the row-bus stage. Row 0 serves columns 0 to 7 (north) and row 1 columns
 8 to 15 (south). When ``xbar_valid[c]`` is 1, the entry
 ``xbar_bus[row(c)][xbar_slot[c]]`` belongs to column c in that cycle, and
 the column takes it unconditionally. At most one entry per column arrives
-per cycle. An entry is a column record with its write time and the pass
-of its window start (``lap``), or a flush (``flush`` = 1, other fields
-don't care).
+per cycle. An entry is a column record with its write time, or a flush
+(``flush`` = 1, other fields don't care). Each row also holds the stamp of
+the word that its entries came from (``xbar_stamp[row]``), one per word,
+from which the columns place the windows of their records (section Stage
+position).
 
 Credits
 ~~~~~~~
@@ -174,10 +176,7 @@ write, control raises ``region_wake[r]`` and ``offset_write[c]`` with
 ``offset_data`` for three consecutive clk_core cycles. The column loads the
 offset on every gated edge at which ``offset_write[c]`` is 1, so at least
 one gated edge takes it whether or not the region was running. The region
-returns every offset on ``col_offset`` for reads. The front end keeps a
-copy of all sixteen, loaded by the same ``offset_write`` and
-``offset_data``, for the window starts that the dispatcher needs (section
-Stage position), so no offset wire runs from the columns across the die.
+returns every offset on ``col_offset`` for reads.
 
 Misses
 ~~~~~~
@@ -221,23 +220,63 @@ shot can reach the compare.
 
 ``stage_sync`` also counts the passes of the position in ``lap`` (8
 bits). It takes each step between valid positions the shorter way round:
-a step forward across 2^20 adds one and a step back across it takes one
-off. While the position is not valid the count and the last valid
-position (``lap_position``) hold, so the jump of a stage reset is one
-step. The front end registers ``lap`` and ``lap_position`` with each word
-at the edge that takes it, and the pair moves with the word to the trim
-register. The lookup stage picks each record's column offset and those
-of its two neighbours by the one-hot column, and the trim stage forms the
-window start lo = y - ``WINDOW_BEFORE`` - ``COL_OFFSET`` for the column of
-its record and, for an overlap shot, for both columns of the zone. The dispatcher then gives the
-record the pass that puts lo nearest to the taking position, from the
-borrow and the top bit of that position minus lo, so the overlap decision
-only selects one of two passes. The pass travels in the crossbar entry,
-the merge stage (a merged shot keeps the held shot's), and beside each
-staging entry. The queue memory is 64 bits wide and has no room for it, so
-a shot read from it takes the pass that puts its lo nearest to the lo of
-the shot ahead of it in the other head slot, which the order of the stream
-makes the same pass.
+a step forward across 2^20 adds one, a step back across it takes one off,
+and a step of exactly 2^19 counts as a step back. While the position is
+not valid the count and the last valid position (``lap_position``) hold,
+so the jump of a stage reset is one step. The reference register has no
+reset, so a flag (``started``) that the core reset clears marks the first
+valid position after it. That position loads the reference and takes no
+step, and ``shot_input`` keeps ``shot_in_ready`` at 0 until the flag is
+set, because no window could be placed before.
+
+A word is stamped with ``lap`` and ``lap_position`` of the first cycle in
+which it is offered at ``shot_in``. ``shot_input`` samples the pair into an
+offer register in every cycle in which no offered word is waiting, and
+keeps it while one waits for ``shot_in_ready``. A word taken in the cycle
+in which it is first offered takes the pair directly. Until the count has
+started the offer register samples in every cycle, so a word offered
+before the first valid position gets that position. The stamp (28 bits)
+moves with the word through the lanes, the trim register, the dispatcher
+output and the crossbar centre. The row-bus stage turns it into the row
+stamp, which holds the opposite position (the stamp's position plus 2^19,
+modulo 2^20) and the passes of a window start above it and at or below
+it. While the stamp's position lies in the lower half of the revolution
+those are the pass before the stamp's and the stamp's own, and otherwise
+the stamp's own and the one after it.
+
+A shot gets its pass as it moves from the entry register of its
+column's merge stage into the hold register. Its window start is lo = y -
+``low_base`` modulo 2^20, where ``low_base`` is the deadline unit's
+registered ``WINDOW_BEFORE`` + ``COL_OFFSET``. The pass is the one that puts
+lo nearest to the stamp's position, which is the row stamp's above pass
+when lo lies above the opposite position and its other pass otherwise.
+For example, with the stamp at position 1,000 in pass 5, the opposite
+position is 525,288. A shot with lo = 1,040,000 lies above it and gets
+pass 4, since its window started 9,576 counts before the stamp, and one
+with lo = 5,000 gets pass 5.
+
+The row bus's wires cross the die to the entry registers, and on the
+extracted wiring of run ``route_17`` the worst setup slack into them was
+180 ps at SS, with only the slot select on the way. The subtraction and
+compare of the placement would add two carry chains there, and synthesis
+maps them against the whole clock period because it does not see the
+wires. Each region therefore registers its row's stamp beside its
+columns, on the edges at which their entry registers load, and the
+placement runs in the next cycle between local registers. There the test
+of lo against the opposite position takes the sign of y - ``low_base`` -
+opposite - 1, a three-input sum in carry-save form, beside the compare of
+y with ``low_base``, which says whether y - ``low_base`` wraps. The region's
+36 flops replace the eight of each column's entry register that held the
+pass before, 16 flops more in all. ``low_base`` is refreshed on every
+gated edge. After a wake the region's copy of ``WINDOW_BEFORE`` loads on
+the first gated edge and ``low_base`` on the second, two edges before the
+first shot enters a hold register.
+
+A merged shot keeps the held shot's pass, and each staging entry keeps
+its pass beside it. The queue memory is 64 bits wide and has no room for
+it, so a shot read from it takes the pass that puts its lo nearest to the
+lo of the shot ahead of it in the other head slot, which the order of the
+stream makes the same pass.
 
 The deadline unit compares both head slots with the position and its pass
 in every cycle. The 20-bit compares give d modulo 2^20 as before, and the
@@ -254,10 +293,11 @@ to the pending-miss register. For example, with ``WINDOW_BEFORE`` +
 holds another column's queue for 2^19 - 512 stage counts (4.2 ms at one
 count per clk_stage cycle) reads as before its window modulo 2^20 when it
 reaches the head, but its pass is one behind the region's, so it is found
-past and logged. The passes add 8 bits to each crossbar entry, staging
-entry, merge register and head tag, and the front end keeps 28 bits per
-pipeline stage, three offsets and two window starts per lane and its copy
-of the 16 offsets.
+past and logged. The passes add 8 bits to each staging entry, merge
+register and head tag. The front end keeps a 28-bit stamp in the offer
+register and each pipeline stage, each word slot of the crossbar centre
+keeps one, each row and each region 36 bits, and each column a
+three-input sum and a compare for the placement.
 
 AHB bridge
 ----------

@@ -58,14 +58,16 @@ Pipeline
 All four lanes advance in lockstep, so a word moves as one unit and every
 column receives its shots in stream order. The part from the input
 register to the dispatcher stalls as a whole from one registered stall
-signal. The input stage has a two-entry skid buffer, so ``shot_in_ready``
-comes straight from a register, and the crossbar centre holds two words to
-absorb the cycle that the registered stall costs.
+signal. The input register knows one cycle ahead from the next stall
+whether it will be held, so ``shot_in_ready`` comes straight from a
+register, and the crossbar centre holds two words to absorb the cycle
+that the registered stall costs. After a core reset ``shot_in_ready``
+stays 0 until the first valid stage position has reached the core.
 
 ===== =================== ====== ==============================================================
 Stage Unit                Cycles What happens
 ===== =================== ====== ==============================================================
-1     shot_input          1      input register and skid buffer at the west edge
+1     shot_input          1      input register at the west edge, stamp of the offer cycle
 2     cp_expand (x4)      2      read the lane's character table and build the expanded record
 3     stitch_trim (x4)    1      mark overlap shots, clip other shots to the column's window,
                                  drop and count empty results, compute write times
@@ -157,9 +159,11 @@ The stage position comes in as a 20-bit Gray count on clk_stage and moves
 by at most one count per clk_stage cycle. It is captured at the west edge
 in a register without reset, crosses into clk_core through a three-flop
 synchroniser per bit, is turned into binary, and is registered once more
-in each region. The core also counts the position's passes across 2^20,
-and each shot carries the pass of its window start from the moment it is
-taken, so a shot's d counts on however long it waits. Each deadline unit
+in each region. The core also counts the position's passes across 2^20.
+Each word carries the position and pass of the cycle in which it was
+first offered, and its column gives each shot the pass of its window
+start from them in the merge stage, so a shot's d counts on however long
+it waits, at the port too. Each deadline unit
 prepares the window limits of a shot when it enters the head buffer, so
 the per-cycle work is a 20-bit modular compare and an 8-bit compare of
 passes. The rule at the port is in the Herkimer-SM interface, section
@@ -684,11 +688,11 @@ bypass, which needs a staged shot.
 
 The crossbar mutant clocks the north row register on every edge. The
 register still loads at each edge at which the head word sends an entry to
-a north column, because that entry sets ``row_active[0]``, so the row holds
-the same data whenever a north column's ``xbar_valid`` is 1. A column also
-registers the row in other cycles, but the merge stage loads and compares
-only a valid entry, and the column adds an entry's write time to its
-release only for a merge.
+a north column, because that entry sets ``row_active[0]``, so the row and
+its stamp hold the same data whenever a north column's ``xbar_valid`` is 1.
+A column also registers the row, and its region the row's stamp, in other
+cycles, but the merge stage loads, compares and places only a valid entry,
+and the column adds an entry's write time to its release only for a merge.
 
 The slave mutant releases the AHB slave's own view of ``rst_core_n`` on
 the first clk_fab edge instead of the second. The slave answers ERROR while
@@ -710,10 +714,11 @@ the two ``test=reset_all`` runs gave different responses and still passed.
 
 ``make mutant-proofs`` proves the first two arguments on four miters with
 Yosys and ABC's PDR, from a start of zeros with every input free, in about
-eleven minutes (most of it the queue and crossbar miters, whose entries
-carry the pass). The queue proof assumes only that no push meets a full staging
-FIFO, which the crossbar's credits ensure, and compares the queue memory's
-pins whenever the memory uses them.
+eleven minutes (most of it the queue miter, whose entries carry the pass,
+and the crossbar miter, whose words carry the stamp). The queue proof
+assumes only that no push meets a full staging FIFO, which the crossbar's
+credits ensure, and compares the queue memory's pins whenever the memory
+uses them.
 
 ================== ========================================================== ========
 Miter              Compared                                                   Result
@@ -723,17 +728,18 @@ merge_flush_load   ``shot_merge`` against its survivor-97 copy, every output, pr
 queue_idle_push    two ``column_queue`` copies, one given another record      proved
                    whenever ``push_valid`` is 0, every output
 crossbar_north_row crossbar centre and row buses against the crossbar         proved
-                   mutant's copy, every output, the north row while a north
-                   column's ``xbar_valid`` is 1
-merge_idle_entry   two ``shot_merge`` copies, one given other entry data      proved
-                   whenever ``entry_valid`` is 0, every output, the absorbed
-                   write time only with ``absorbed``
+                   mutant's copy, every output, the north row and its stamp
+                   while a north column's ``xbar_valid`` is 1
+merge_idle_entry   two ``shot_merge`` copies, one given other entry data and  proved
+                   row stamp whenever ``entry_valid`` is 0, every output, the
+                   absorbed write time only with ``absorbed``
 ================== ========================================================== ========
 
 The steps between the miters are read from the RTL. The deadline unit forms
 a tag from the queue's fill record and stores it only with that record in a
 head slot, which the queue proof compares, and a column uses the crossbar
-row only through its merge stage. The slave mutant crosses three clocks
+row and its region the row's stamp only through the merge stage, whose
+miters register the stamp as the region does. The slave mutant crosses three clocks
 and is argued from the clock periods, not proved.
 
 Targets

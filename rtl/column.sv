@@ -8,6 +8,7 @@ module column
   input  logic xbar_valid,
   input  logic [1:0] xbar_slot,
   input  xbar_entry_t [LANES-1:0] xbar_bus,
+  input  row_stamp_t arrived_stamp,
   output logic xbar_credit,
   output logic [RELEASE_BITS-1:0] write_time_release,
 
@@ -47,6 +48,7 @@ module column
   assign entry = xbar_bus[xbar_slot];
 
   // Merge stage
+  logic [19:0] low_base;
   logic staging_full;
   logic staging_pop;
   logic push_valid;
@@ -67,7 +69,8 @@ module column
     .entry_flush(entry.flush),
     .entry_record(entry.record),
     .entry_time(entry.write_time),
-    .entry_lap(entry.lap),
+    .arrived_stamp(arrived_stamp),
+    .low_base(low_base),
     .staging_full(staging_full),
     .push_valid(push_valid),
     .push_record(push_record),
@@ -133,6 +136,7 @@ module column
     .offset_write(offset_write),
     .offset_data(offset_data),
     .offset(col_offset),
+    .low_base(low_base),
     .fill_record(fill_record),
     .fill_lap(fill_lap),
     .fill_memory(fill_memory),

@@ -4,7 +4,8 @@
 // entry's column has a credit and no earlier slot of the word still waits for
 // that column, so a column sees its entries in slot order. The next word starts
 // only when the head word is complete. The second word slot takes the word
-// that is already on its way when the registered stall rises.
+// that is already on its way when the registered stall rises. Each word slot
+// keeps the word's stamp.
 module crossbar_centre
   import herkimer_pkg::*;
 (
@@ -16,6 +17,7 @@ module crossbar_centre
   input  logic [LANES-1:0] in_valid,
   input  logic [LANES-1:0][3:0] in_column,
   input  xbar_entry_t [LANES-1:0] in_entry,
+  input  word_stamp_t in_stamp,
 
   input  logic [COLUMNS-1:0] xbar_credit,
 
@@ -23,6 +25,7 @@ module crossbar_centre
   output logic [LANES-1:0] send,
   output logic [LANES-1:0][3:0] head_column,
   output xbar_entry_t [LANES-1:0] head_entry,
+  output word_stamp_t head_stamp,
   output logic [1:0] row_active,
   output logic [REGIONS-1:0] inbound,
   output logic busy
@@ -32,6 +35,7 @@ module crossbar_centre
   logic [LANES-1:0] next_pending;
   logic [LANES-1:0][3:0] next_column;
   xbar_entry_t [LANES-1:0] next_entry;
+  word_stamp_t next_stamp;
   logic head_valid;
   logic next_valid;
 
@@ -151,11 +155,13 @@ module crossbar_centre
         head_entry[slot] <= in_entry[slot];
       end
     end
+    head_stamp <= next_valid ? next_stamp : in_stamp;
   end
 
   always_ff @(posedge next_clk) begin
     next_column <= in_column;
     next_entry <= in_entry;
+    next_stamp <= in_stamp;
   end
 
   // Row bus gates open while the head word has an entry for the row

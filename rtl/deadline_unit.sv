@@ -1,12 +1,12 @@
 // Column deadline unit. As a shot enters the head buffer we give it the window bounds
 // lo = y - WINDOW_BEFORE - COL_OFFSET and hi = lo + WINDOW_BEFORE + WINDOW_AFTER, and the pass of
 // the stage in which lo lies, so each cycle only compares the registered position and its pass with
-// them and d counts on past 2^20 instead of wrapping round. A shot from staging brings its pass from
-// the dispatcher; one from the queue memory takes the pass that puts lo nearest to the lo of the shot
-// ahead of it. Both head entries are judged every cycle and col_ready only picks between them at the
-// port registers, so the second head shot follows a transfer without a gap. A shot found past its
-// window in either entry keeps a mark until it leaves, and a marked head moves to the pending-miss
-// register.
+// them and d counts on past 2^20 instead of wrapping round. A shot from staging brings the pass that
+// the column gave it as it entered the merge stage; one from the queue memory takes the pass that
+// puts lo nearest to the lo of the shot ahead of it. Both head entries are judged every cycle and
+// col_ready only picks between them at the port registers, so the second head shot follows a
+// transfer without a gap. A shot found past its window in either entry keeps a mark until it
+// leaves, and a marked head moves to the pending-miss register.
 module deadline_unit
   import herkimer_pkg::*;
 #(
@@ -24,6 +24,7 @@ module deadline_unit
   input  logic offset_write,
   input  logic [19:0] offset_data,
   output logic [19:0] offset,
+  output logic [19:0] low_base,
 
   input  column_record_t fill_record,
   input  logic [LAP_BITS-1:0] fill_lap,
@@ -62,7 +63,6 @@ module deadline_unit
   } head_tag_t;
 
   // Column offset and window bases
-  logic [19:0] low_base;
   logic [19:0] high_base;
   logic bases_wrap;
 

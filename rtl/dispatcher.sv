@@ -5,9 +5,7 @@
 // decision only selects between them. The write times of a word's other shots
 // were summed per column in the trimming stage and are added as the word
 // leaves. A word with several overlap shots holds the stall, and we decide one
-// of its overlap shots per cycle in slot order. Each record leaves with the pass of the stage that
-// puts its window start nearest to the position at which its word was taken, formed for both
-// columns of an overlap shot's zone so that the decision only selects one.
+// of its overlap shots per cycle in slot order. The word's stamp leaves with it.
 module dispatcher
   import herkimer_pkg::*;
 (
@@ -30,12 +28,7 @@ module dispatcher
   input  column_record_t [LANES-1:0] trim_record,
   input  logic [LANES-1:0][11:0] trim_x_upper,
   input  logic [LANES-1:0][WRITE_TIME_BITS-1:0] trim_write_time,
-  input  logic [LAP_BITS-1:0] trim_stamp_lap,
-  input  logic [LAP_BITS-1:0] trim_stamp_lap_back,
-  input  logic [LAP_BITS-1:0] trim_stamp_lap_on,
-  input  logic [19:0] trim_stamp_position,
-  input  logic [LANES-1:0][19:0] trim_lower_start,
-  input  logic [LANES-1:0][19:0] trim_upper_start,
+  input  word_stamp_t trim_stamp,
 
   input  logic [COLUMNS-1:0][RELEASE_BITS-1:0] write_time_release,
   output logic [COLUMNS-1:0][QUEUED_TIME_BITS-1:0] queued_time,
@@ -44,6 +37,7 @@ module dispatcher
   output logic [LANES-1:0] out_valid,
   output logic [LANES-1:0][3:0] out_column,
   output xbar_entry_t [LANES-1:0] out_entry,
+  output word_stamp_t out_stamp,
 
   output logic [REGIONS-1:0] inbound,
   output logic busy
@@ -302,43 +296,17 @@ module dispatcher
   xbar_entry_t [LANES-1:0] entry_next;
   logic [LANES-1:0][3:0] column_next;
 
-  // Pass of a window start: position - start modulo 2^20 below 2^19 puts the start at or behind the
-  // position, one pass back when start > position; from 2^19 up it puts the start ahead, one pass on
-  // when start < position. The three passes come registered, so the compare only selects one.
-  function automatic logic [LAP_BITS-1:0] start_lap(logic [19:0] position, logic [19:0] start,
-                                                      logic [2:0][LAP_BITS-1:0] laps);
-    logic [20:0] difference;
-    difference = {1'b0, position} - {1'b0, start};
-    if (difference[20] && !difference[19]) begin
-      return laps[0];
-    end else if (!difference[20] && difference[19]) begin
-      return laps[2];
-    end
-    return laps[1];
-  endfunction
-
-  logic [2:0][LAP_BITS-1:0] stamp_laps;
-  logic [LANES-1:0][LAP_BITS-1:0] lower_lap;
-  logic [LANES-1:0][LAP_BITS-1:0] upper_lap;
-
-  assign stamp_laps = {trim_stamp_lap_on, trim_stamp_lap, trim_stamp_lap_back};
-
-  for (genvar lane = 0; lane < LANES; lane++) begin : g_lap
-    assign lower_lap[lane] = start_lap(trim_stamp_position, trim_lower_start[lane], stamp_laps);
-    assign upper_lap[lane] = start_lap(trim_stamp_position, trim_upper_start[lane], stamp_laps);
-  end
-
   for (genvar lane = 0; lane < LANES; lane++) begin : g_output
     assign column_next[lane] = trim_column[lane] + 4'(upper[lane]);
     assign entry_next[lane].flush = trim_flush[lane];
     assign entry_next[lane].record = upper[lane] ? {trim_record[lane].cp, trim_record[lane].y, trim_x_upper[lane], trim_record[lane].dose, trim_record[lane].shape} : trim_record[lane];
     assign entry_next[lane].write_time = trim_write_time[lane];
-    assign entry_next[lane].lap = upper[lane] ? upper_lap[lane] : lower_lap[lane];
   end
 
   always_ff @(posedge output_clk) begin
     out_column <= column_next;
     out_entry <= entry_next;
+    out_stamp <= trim_stamp;
   end
 
   // Regions with an entry on its way; an overlap shot counts for both columns

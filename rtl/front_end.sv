@@ -7,11 +7,9 @@
 // stall, raised when the crossbar centre will hold two words, when a word has
 // more than one overlap shot left, and for the cycle of a table access.
 //
-// Each word carries the stage position and pass at the edge that takes it. Once the trim stage
-// knows a record's column, or the two columns of an overlap shot's zone, we form its window start
-// lo = y - WINDOW_BEFORE - COL_OFFSET for each, and the dispatcher gives the record the pass that
-// puts lo nearest to that position, so a shot's window keeps its place however long it waits. The
-// column offsets are kept in a copy here, since the columns' own lie across the die.
+// Each word carries the stage position and pass of the cycle in which it was first offered, and
+// that stamp rides with the word to the row buses, from which each column places the windows of
+// its records.
 module front_end
   import herkimer_pkg::*;
 (
@@ -25,11 +23,8 @@ module front_end
 
   input  logic [11:0] field_width,
   input  logic [COLUMNS-2:0][11:0] pitch,
-  input  logic [19:0] stage_position,
-  input  logic [LAP_BITS-1:0] stage_lap,
-  input  logic [19:0] window_before,
-  input  logic [COLUMNS-1:0] offset_write,
-  input  logic [19:0] offset_data,
+  input  word_stamp_t stage_stamp,
+  input  logic stage_started,
 
   input  logic table_request,
   input  logic table_write,
@@ -42,6 +37,7 @@ module front_end
   output logic [COLUMNS-1:0] xbar_valid,
   output logic [COLUMNS-1:0][1:0] xbar_slot,
   output xbar_entry_t [1:0][LANES-1:0] xbar_bus,
+  output row_stamp_t [1:0] xbar_stamp,
   input  logic [COLUMNS-1:0] xbar_credit,
   input  logic [COLUMNS-1:0][RELEASE_BITS-1:0] write_time_release,
   output logic [REGIONS-1:0] region_inbound,
@@ -73,6 +69,7 @@ module front_end
   // Input register
   logic [255:0] input_word;
   logic [LANES-1:0][COLUMNS-1:0] input_column_select;
+  word_stamp_t input_stamp;
   logic input_valid;
   logic input_take;
 
@@ -85,8 +82,11 @@ module front_end
     .shot_in_data(shot_in_data),
     .shot_in_valid(shot_in_valid),
     .shot_in_ready(shot_in_ready),
+    .stage_stamp(stage_stamp),
+    .stage_started(stage_started),
     .word(input_word),
     .word_column_select(input_column_select),
+    .word_stamp(input_stamp),
     .word_valid(input_valid),
     .take(input_take)
   );
@@ -105,83 +105,18 @@ module front_end
     end
   end
 
-  // Stage position and pass at the taking edge, moving with the word
-  localparam int STAMP_BITS = LAP_BITS + 20;
-
-  logic [STAMP_BITS-1:0] input_stamp;
-  logic [STAMP_BITS-1:0] lookup_stamp;
-  logic [STAMP_BITS-1:0] expanded_stamp;
-  logic [STAMP_BITS-1:0] trim_stamp;
-  logic [LAP_BITS-1:0] trim_lap_back;
-  logic [LAP_BITS-1:0] trim_lap_on;
+  // Word stamp, moving with the word
+  word_stamp_t lookup_stamp;
+  word_stamp_t expanded_stamp;
+  word_stamp_t trim_stamp;
 
   always_ff @(posedge clk) begin
-    if (input_take) begin
-      input_stamp <= {stage_lap, stage_position};
-    end
     if (!stall) begin
       lookup_stamp <= input_stamp;
       expanded_stamp <= lookup_stamp;
     end
     if (!stall && expanded_valid) begin
       trim_stamp <= expanded_stamp;
-      trim_lap_back <= expanded_stamp[STAMP_BITS-1:20] - 1'b1;
-      trim_lap_on <= expanded_stamp[STAMP_BITS-1:20] + 1'b1;
-    end
-  end
-
-  // Column offsets, a copy of the columns' own, written by the same strobes
-  logic [COLUMNS-1:0][19:0] offset_copy;
-
-  always_ff @(posedge clk) begin
-    for (int index = 0; index < COLUMNS; index++) begin
-      if (reset) begin
-        offset_copy[index] <= '0;
-      end else if (offset_write[index]) begin
-        offset_copy[index] <= offset_data;
-      end
-    end
-  end
-
-  // Offsets of each record's column and its two neighbours, picked by the one-hot column in the
-  // lookup stage, so the trim stage only chooses between registers
-  logic [LANES-1:0][COLUMNS-1:0] lookup_column_select;
-  logic [LANES-1:0][19:0] below_offset;
-  logic [LANES-1:0][19:0] own_offset;
-  logic [LANES-1:0][19:0] above_offset;
-
-  always_ff @(posedge clk) begin
-    if (!stall) begin
-      lookup_column_select <= input_column_select;
-    end
-  end
-
-  for (genvar lane = 0; lane < LANES; lane++) begin : g_offset
-    logic [19:0] below_next;
-    logic [19:0] own_next;
-    logic [19:0] above_next;
-
-    always_comb begin
-      below_next = '0;
-      own_next = '0;
-      above_next = '0;
-      for (int index = 0; index < COLUMNS; index++) begin
-        own_next |= offset_copy[index] & {20{lookup_column_select[lane][index]}};
-        if (index > 0) begin
-          below_next |= offset_copy[index-1] & {20{lookup_column_select[lane][index]}};
-        end
-        if (index < COLUMNS - 1) begin
-          above_next |= offset_copy[index+1] & {20{lookup_column_select[lane][index]}};
-        end
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      if (!stall) begin
-        below_offset[lane] <= below_next;
-        own_offset[lane] <= own_next;
-        above_offset[lane] <= above_next;
-      end
     end
   end
 
@@ -269,7 +204,6 @@ module front_end
   logic [LANES-1:0][COLUMNS-1:0] kept_column;
   logic [LANES-1:0] overlap;
   logic [LANES-1:0][3:0] zone;
-  logic [LANES-1:0] zone_below;
 
   logic [LANES-1:0] trim_send;
   logic [LANES-1:0] trim_overlap;
@@ -352,7 +286,6 @@ module front_end
       .kept_column(kept_column[lane]),
       .overlap(overlap[lane]),
       .zone(zone[lane]),
-      .zone_below(zone_below[lane]),
       .out_send(trim_send[lane]),
       .out_overlap(trim_overlap[lane]),
       .out_flush(trim_flush[lane]),
@@ -361,26 +294,6 @@ module front_end
       .out_x_upper(trim_x_upper[lane]),
       .out_write_time(trim_write_time[lane])
     );
-  end
-
-  // Window start of each record in its zone's lower and upper column (the same column for a shot
-  // that is not an overlap shot), registered beside the trim register
-  logic [LANES-1:0][19:0] lower_start;
-  logic [LANES-1:0][19:0] upper_start;
-  logic start_clk;
-
-  clock_gate u_start_gate (
-    .clk(clk),
-    .enable(!stall & expanded_valid),
-    .test_enable(scan_en),
-    .gated_clk(start_clk)
-  );
-
-  always_ff @(posedge start_clk) begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      lower_start[lane] <= y[lane] - window_before - (zone_below[lane] ? below_offset[lane] : own_offset[lane]);
-      upper_start[lane] <= y[lane] - window_before - (zone_below[lane] ? own_offset[lane] : above_offset[lane]);
-    end
   end
 
   // Record counts, one report per word
@@ -409,6 +322,7 @@ module front_end
   logic [LANES-1:0] dispatch_valid;
   logic [LANES-1:0][3:0] dispatch_column;
   xbar_entry_t [LANES-1:0] dispatch_entry;
+  word_stamp_t dispatch_stamp;
   logic [REGIONS-1:0] dispatch_inbound;
   logic dispatch_busy;
 
@@ -430,18 +344,14 @@ module front_end
     .trim_record(trim_record),
     .trim_x_upper(trim_x_upper),
     .trim_write_time(trim_write_time),
-    .trim_stamp_lap(trim_stamp[STAMP_BITS-1:20]),
-    .trim_stamp_lap_back(trim_lap_back),
-    .trim_stamp_lap_on(trim_lap_on),
-    .trim_stamp_position(trim_stamp[19:0]),
-    .trim_lower_start(lower_start),
-    .trim_upper_start(upper_start),
+    .trim_stamp(trim_stamp),
     .write_time_release(write_time_release),
     .queued_time(queued_time),
     .overlap_stall(overlap_stall),
     .out_valid(dispatch_valid),
     .out_column(dispatch_column),
     .out_entry(dispatch_entry),
+    .out_stamp(dispatch_stamp),
     .inbound(dispatch_inbound),
     .busy(dispatch_busy)
   );
@@ -450,6 +360,7 @@ module front_end
   logic [LANES-1:0] send;
   logic [LANES-1:0][3:0] head_column;
   xbar_entry_t [LANES-1:0] head_entry;
+  word_stamp_t head_stamp;
   logic [1:0] row_active;
   logic [REGIONS-1:0] centre_inbound;
   logic [REGIONS-1:0] row_inbound;
@@ -463,11 +374,13 @@ module front_end
     .in_valid(dispatch_valid),
     .in_column(dispatch_column),
     .in_entry(dispatch_entry),
+    .in_stamp(dispatch_stamp),
     .xbar_credit(xbar_credit),
     .full(centre_full),
     .send(send),
     .head_column(head_column),
     .head_entry(head_entry),
+    .head_stamp(head_stamp),
     .row_active(row_active),
     .inbound(centre_inbound),
     .busy(centre_busy)
@@ -480,10 +393,12 @@ module front_end
     .send(send),
     .head_column(head_column),
     .head_entry(head_entry),
+    .head_stamp(head_stamp),
     .row_active(row_active),
     .xbar_valid(xbar_valid),
     .xbar_slot(xbar_slot),
     .xbar_bus(xbar_bus),
+    .xbar_stamp(xbar_stamp),
     .inbound(row_inbound)
   );
 

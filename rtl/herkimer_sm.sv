@@ -113,6 +113,7 @@ module herkimer_sm
   logic [19:0] stage_position;
   logic [LAP_BITS-1:0] stage_lap;
   logic [19:0] lap_position;
+  logic stage_started;
   logic position_valid;
 
   stage_capture u_stage_capture (
@@ -131,8 +132,15 @@ module herkimer_sm
     .position(stage_position),
     .lap(stage_lap),
     .lap_position(lap_position),
+    .started(stage_started),
     .valid(position_valid)
   );
+
+  // Pass and last valid position, as words are stamped with them
+  word_stamp_t stage_stamp;
+
+  assign stage_stamp.lap = stage_lap;
+  assign stage_stamp.position = lap_position;
 
   // Configuration from the register file
   logic [11:0] field_width;
@@ -160,6 +168,7 @@ module herkimer_sm
   logic [COLUMNS-1:0] xbar_valid;
   logic [COLUMNS-1:0][1:0] xbar_slot;
   xbar_entry_t [1:0][LANES-1:0] xbar_bus;
+  row_stamp_t [1:0] xbar_stamp;
   logic [COLUMNS-1:0] xbar_credit;
   logic [COLUMNS-1:0][RELEASE_BITS-1:0] write_time_release;
   logic [REGIONS-1:0] region_inbound;
@@ -192,11 +201,8 @@ module herkimer_sm
     .shot_in_ready(shot_in_ready),
     .field_width(field_width),
     .pitch(pitch),
-    .stage_position(lap_position),
-    .stage_lap(stage_lap),
-    .window_before(window_before),
-    .offset_write(offset_write),
-    .offset_data(offset_data),
+    .stage_stamp(stage_stamp),
+    .stage_started(stage_started),
     .table_request(table_request),
     .table_write(table_write),
     .table_copy(table_copy),
@@ -207,6 +213,7 @@ module herkimer_sm
     .xbar_valid(xbar_valid),
     .xbar_slot(xbar_slot),
     .xbar_bus(xbar_bus),
+    .xbar_stamp(xbar_stamp),
     .xbar_credit(xbar_credit),
     .write_time_release(write_time_release),
     .region_inbound(region_inbound),
@@ -232,6 +239,7 @@ module herkimer_sm
       .xbar_valid(xbar_valid[FIRST+:4]),
       .xbar_slot(xbar_slot[FIRST+:4]),
       .xbar_bus(xbar_bus[ROW]),
+      .xbar_stamp(xbar_stamp[ROW]),
       .xbar_credit(xbar_credit[FIRST+:4]),
       .write_time_release(write_time_release[FIRST+:4]),
       .stage_position(stage_position),

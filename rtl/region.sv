@@ -19,6 +19,7 @@ module region
   input  logic [3:0] xbar_valid,
   input  logic [3:0][1:0] xbar_slot,
   input  xbar_entry_t [LANES-1:0] xbar_bus,
+  input  row_stamp_t xbar_stamp,
   output logic [3:0] xbar_credit,
   output logic [3:0][RELEASE_BITS-1:0] write_time_release,
 
@@ -83,6 +84,15 @@ module region
     end
   end
 
+  // Row stamp beside the columns' entry registers, loaded on the same edges, so that each column
+  // places its arrived shot's window in the merge stage with short wires. Placing it from the row
+  // bus directly would put the compares behind the slot select at the end of wires across the die.
+  row_stamp_t arrived_stamp;
+
+  always_ff @(posedge gated_clk) begin
+    arrived_stamp <= xbar_stamp;
+  end
+
   // Local copies of the aperture and merge timeout fields. The register file lies across the die,
   // and every column's merge unit uses these fields in the cycle of the compare, so one tree from
   // the register file to all sixteen columns set the slowest path of the block (run signoff_6).
@@ -124,6 +134,7 @@ module region
       .xbar_valid(xbar_valid[index]),
       .xbar_slot(xbar_slot[index]),
       .xbar_bus(xbar_bus),
+      .arrived_stamp(arrived_stamp),
       .xbar_credit(xbar_credit[index]),
       .write_time_release(write_time_release[index]),
       .position(local_position),

@@ -12,8 +12,12 @@ module shot_input
   input  logic shot_in_valid,
   output logic shot_in_ready,
 
+  input  word_stamp_t stage_stamp,
+  input  logic stage_started,
+
   output logic [255:0] word,
   output logic [LANES-1:0][COLUMNS-1:0] word_column_select,
+  output word_stamp_t word_stamp,
   output logic word_valid,
   output logic take
 );
@@ -27,7 +31,8 @@ module shot_input
 
   // The stall is registered, so we know one cycle ahead whether the register
   // will be held. Ready is low exactly in the cycles in which a held word
-  // occupies it, and a taken word always finds the register free.
+  // occupies it, and a taken word always finds the register free. No word is
+  // taken before the stage count has started, since none could be placed.
   assign word_valid_next = take | (word_valid & stall);
 
   always_ff @(posedge clk) begin
@@ -36,9 +41,33 @@ module shot_input
       ready <= 1'b0;
     end else begin
       word_valid <= word_valid_next;
-      ready <= !(stall_next & word_valid_next);
+      ready <= stage_started & !(stall_next & word_valid_next);
     end
   end
+
+  // Offer stamp
+  // A word keeps the stamp of the first cycle in which it was offered, however long it then waits.
+  // The stamp is sampled again in every cycle until the stage count has started, so a word offered
+  // before then gets the first valid position.
+  logic offered;
+  word_stamp_t offer_stamp;
+  word_stamp_t take_stamp;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      offered <= 1'b0;
+    end else begin
+      offered <= shot_in_valid & !take & stage_started;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!offered) begin
+      offer_stamp <= stage_stamp;
+    end
+  end
+
+  assign take_stamp = offered ? offer_stamp : stage_stamp;
 
   clock_gate u_word_gate (
     .clk(clk),
@@ -50,6 +79,7 @@ module shot_input
   // The lanes select their column's stitch edges from a one-hot column
   always_ff @(posedge word_clk) begin
     word <= shot_in_data;
+    word_stamp <= take_stamp;
     for (int slot = 0; slot < LANES; slot++) begin
       word_column_select[slot] <= shot_in_data[64*slot+61] ? '0 : COLUMNS'(1) << shot_in_data[64*slot+57+:4];
     end

@@ -2,7 +2,9 @@
 // an abutting VSB shot of equal dose that still fits the aperture is joined into it. Every other
 // record passes through the hold register, so at most one shot enters staging per cycle. CP shots,
 // and every shot while MERGE_TIMEOUT is 0, are marked not mergeable there and leave on the next edge.
-// A merged shot keeps the held shot's y and with it the pass of its window.
+// A shot that enters the hold register gets the pass of its window start lo = y - low_base, the one
+// that puts lo nearest to the position at which its word was offered, and a merged shot keeps the
+// held shot's y and with it the pass of its window.
 module shot_merge
   import herkimer_pkg::*;
 (
@@ -17,7 +19,8 @@ module shot_merge
   input  logic entry_flush,
   input  column_record_t entry_record,
   input  logic [WRITE_TIME_BITS-1:0] entry_time,
-  input  logic [LAP_BITS-1:0] entry_lap,
+  input  row_stamp_t arrived_stamp,
+  input  logic [19:0] low_base,
 
   input  logic staging_full,
   output logic push_valid,
@@ -35,7 +38,6 @@ module shot_merge
   logic arrived_flush;
   column_record_t next;
   logic [WRITE_TIME_BITS-1:0] next_time;
-  logic [LAP_BITS-1:0] next_lap;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -49,8 +51,35 @@ module shot_merge
     arrived_flush <= entry_flush;
     next <= entry_record;
     next_time <= entry_time;
-    next_lap <= entry_lap;
   end
+
+  // Pass of the arrived shot. arrived_stamp is its word's row stamp, registered by the region on the
+  // edge that loads the entry register. A window start lo = y - low_base (modulo 2^20) above the
+  // stamp's opposite position takes the stamp's above pass.
+  //
+  // lo is above the opposite position when excess = y - low_base - opposite - 1 is at least 0, or at
+  // least -2^20 when y - low_base wraps. excess is written as a carry-save sum beside the compare of
+  // y with low_base, so the test takes one carry chain. A subtraction followed by a compare, or the
+  // same sum written with plain adders, synthesized 50 to 70 ps slower.
+  logic below_base;
+  logic [21:0] y_wide;
+  logic [21:0] base_inverse;
+  logic [21:0] opposite_inverse;
+  logic [21:0] partial_sum;
+  logic [21:0] partial_carry;
+  logic [21:0] excess;
+  logic start_above;
+  logic [LAP_BITS-1:0] next_lap;
+
+  assign below_base = next.y < low_base;
+  assign y_wide = {2'b00, next.y};
+  assign base_inverse = ~{2'b00, low_base};
+  assign opposite_inverse = ~{2'b00, arrived_stamp.opposite};
+  assign partial_sum = y_wide ^ base_inverse ^ opposite_inverse;
+  assign partial_carry = {(y_wide[20:0] & base_inverse[20:0]) | (y_wide[20:0] & opposite_inverse[20:0]) | (base_inverse[20:0] & opposite_inverse[20:0]), 1'b1};
+  assign excess = partial_sum + partial_carry;
+  assign start_above = below_base ? !(excess[21] && !excess[20]) : !excess[21];
+  assign next_lap = start_above ? arrived_stamp.lap_above : arrived_stamp.lap_below;
 
   // Held shot, with its far edges and the aperture room left
   logic held_valid;

@@ -2,6 +2,8 @@
 // position's wraps, its pass. Each step is taken as the shorter way round, so a step forward across
 // 2^20 adds a pass and a step back across it removes one. lap_position is the last valid position,
 // which equals position while the position is valid, so that it and lap always belong together.
+// started is set by the first valid position after the core reset, and lap and lap_position mean
+// nothing before it.
 module stage_sync
   import herkimer_pkg::*;
 (
@@ -12,6 +14,7 @@ module stage_sync
   output logic [19:0] position,
   output logic [LAP_BITS-1:0] lap,
   output logic [19:0] lap_position,
+  output logic started,
   output logic valid
 );
 
@@ -40,12 +43,16 @@ module stage_sync
   // hold, and the first valid position after that is one step from the last valid one. step is
   // binary - reference modulo 2^20: below 2^19 it is a step forward, which wraps when binary <
   // reference; from 2^19 up it is a step back, which wraps when binary > reference.
+  //
+  // The reference has no reset, so the first valid position after the core reset only loads it.
   logic [19:0] reference;
   logic [20:0] step;
+  logic stepping;
 
   assign lap_position = reference;
 
   assign step = {1'b0, binary} - {1'b0, reference};
+  assign stepping = valid_synced && started;
 
   always_ff @(posedge clk) begin
     if (valid_synced) begin
@@ -55,10 +62,18 @@ module stage_sync
 
   always_ff @(posedge clk) begin
     if (reset) begin
+      started <= 1'b0;
+    end else if (valid_synced) begin
+      started <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
       lap <= '0;
-    end else if (valid_synced && !step[19] && step[20]) begin
+    end else if (stepping && !step[19] && step[20]) begin
       lap <= lap + 1'b1;
-    end else if (valid_synced && step[19] && !step[20]) begin
+    end else if (stepping && step[19] && !step[20]) begin
       lap <= lap - 1'b1;
     end
   end

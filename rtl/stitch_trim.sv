@@ -47,7 +47,6 @@ module stitch_trim
   output logic [COLUMNS-1:0] kept_column,
   output logic overlap,
   output logic [3:0] zone,
-  output logic zone_below,
 
   output logic out_send,
   output logic out_overlap,
@@ -217,7 +216,6 @@ module stitch_trim
       kept <= 1'b0;
       kept_column <= '0;
       overlap <= 1'b0;
-      zone_below <= 1'b0;
       flush <= 1'b0;
     end else if (!stall) begin
       shot_seen <= shot;
@@ -226,7 +224,6 @@ module stitch_trim
       kept <= kept_next;
       kept_column <= kept_next ? lookup_column_select : '0;
       overlap <= overlap_next;
-      zone_below <= overlap_next & in_left;
       flush <= lookup_valid & (lookup_kind == KIND_FLUSH) & column_ok;
     end
   end
@@ -284,8 +281,7 @@ module stitch_trim
     end
   end
 
-  // Lower column of an overlap shot's zone, and otherwise the shot's own. zone_below says that it
-  // lies below the tagged column, from a flop of its own with few loads for the window starts.
+  // Lower column of an overlap shot's zone, and otherwise the shot's own
   assign zone = (overlap & lower_tag) ? column - 4'd1 : column;
 
   // Trim register

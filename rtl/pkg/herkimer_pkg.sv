@@ -59,8 +59,21 @@ package herkimer_pkg;
     logic flush;
     column_record_t record;
     logic [WRITE_TIME_BITS-1:0] write_time;
-    logic [LAP_BITS-1:0] lap;
   } xbar_entry_t;
+
+  // Stage position and pass at which a word was offered
+  typedef struct packed {
+    logic [LAP_BITS-1:0] lap;
+    logic [19:0] position;
+  } word_stamp_t;
+
+  // The stamp on the row buses: the position half a revolution from the stamp's, and the passes
+  // of a window start above and below that position, so that a column only compares and selects
+  typedef struct packed {
+    logic [19:0] opposite;
+    logic [LAP_BITS-1:0] lap_above;
+    logic [LAP_BITS-1:0] lap_below;
+  } row_stamp_t;
 
   // Character table entry, low bits of the table word
   typedef struct packed {

@@ -11,10 +11,18 @@ module merge_flush_load
   input  logic entry_flush,
   input  column_record_t entry_record,
   input  logic [WRITE_TIME_BITS-1:0] entry_time,
-  input  logic [LAP_BITS-1:0] entry_lap,
+  input  row_stamp_t entry_stamp,
+  input  logic [19:0] low_base,
   input  logic staging_full,
   output logic differ
 );
+
+  // The region's stamp register, loaded with the entry register
+  row_stamp_t arrived_stamp;
+
+  always_ff @(posedge clk) begin
+    arrived_stamp <= entry_stamp;
+  end
 
   logic [1:0] push_valid;
   column_record_t [1:0] push_record;
@@ -34,7 +42,8 @@ module merge_flush_load
     .entry_flush(entry_flush),
     .entry_record(entry_record),
     .entry_time(entry_time),
-    .entry_lap(entry_lap),
+    .arrived_stamp(arrived_stamp),
+    .low_base(low_base),
     .staging_full(staging_full),
     .push_valid(push_valid[0]),
     .push_record(push_record[0]),
@@ -55,7 +64,8 @@ module merge_flush_load
     .entry_flush(entry_flush),
     .entry_record(entry_record),
     .entry_time(entry_time),
-    .entry_lap(entry_lap),
+    .arrived_stamp(arrived_stamp),
+    .low_base(low_base),
     .staging_full(staging_full),
     .push_valid(push_valid[1]),
     .push_record(push_record[1]),

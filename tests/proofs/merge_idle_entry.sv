@@ -1,4 +1,5 @@
-// Merge stage against a second copy that sees other entry data in every cycle without entry_valid
+// Merge stage against a second copy that sees other entry data and row stamp in every cycle without
+// entry_valid
 module merge_idle_entry
   import herkimer_pkg::*;
 (
@@ -11,7 +12,8 @@ module merge_idle_entry
   input  logic [1:0] entry_flush,
   input  column_record_t [1:0] entry_record,
   input  logic [1:0][WRITE_TIME_BITS-1:0] entry_time,
-  input  logic [1:0][LAP_BITS-1:0] entry_lap,
+  input  row_stamp_t [1:0] entry_stamp,
+  input  logic [19:0] low_base,
   input  logic staging_full,
   output logic differ
 );
@@ -28,12 +30,18 @@ module merge_idle_entry
     logic flush;
     column_record_t record;
     logic [WRITE_TIME_BITS-1:0] write_time;
-    logic [LAP_BITS-1:0] lap;
+    row_stamp_t stamp;
+    row_stamp_t arrived_stamp;
 
     assign flush = entry_valid ? entry_flush[0] : entry_flush[copy];
     assign record = entry_valid ? entry_record[0] : entry_record[copy];
     assign write_time = entry_valid ? entry_time[0] : entry_time[copy];
-    assign lap = entry_valid ? entry_lap[0] : entry_lap[copy];
+    assign stamp = entry_valid ? entry_stamp[0] : entry_stamp[copy];
+
+    // The region's stamp register, loaded with the entry register
+    always_ff @(posedge clk) begin
+      arrived_stamp <= stamp;
+    end
 
     shot_merge u_merge (
       .clk(clk),
@@ -45,7 +53,8 @@ module merge_idle_entry
       .entry_flush(flush),
       .entry_record(record),
       .entry_time(write_time),
-      .entry_lap(lap),
+      .arrived_stamp(arrived_stamp),
+      .low_base(low_base),
       .staging_full(staging_full),
       .push_valid(push_valid[copy]),
       .push_record(push_record[copy]),

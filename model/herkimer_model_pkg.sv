@@ -494,6 +494,7 @@ package herkimer_model_pkg;
     int max_width;
     int max_height;
     longint accept_cycle;
+    longint offer_cycle;
   } expected_shot_t;
 
   // Predicts each column's shots from the accepted words and matches what the columns issue and log.
@@ -607,13 +608,14 @@ package herkimer_model_pkg;
       table_changing[index] = 1'b0;
     endfunction
 
-    // One word taken at shot_in
-    function bit add_word(logic [255:0] data, longint cycle);
+    // One word taken at shot_in. Its shots' passes were fixed in the cycle in which it was first
+    // offered, which may lie well before the cycle that took it.
+    function bit add_word(logic [255:0] data, longint cycle, longint offer_cycle);
       words++;
       for (int slot = 0; slot < LANES; slot++) begin
         int count = shots.size();
         slot_shot[slot] = -1;
-        if (!add_slot(data[64*slot+:64], cycle)) begin
+        if (!add_slot(data[64*slot+:64], cycle, offer_cycle)) begin
           error = {$sformatf("word %0d slot %0d: ", words, slot), error};
           return 1'b0;
         end
@@ -624,7 +626,7 @@ package herkimer_model_pkg;
       return 1'b1;
     endfunction
 
-    function bit add_slot(logic [63:0] slot, longint cycle);
+    function bit add_slot(logic [63:0] slot, longint cycle, longint offer_cycle);
       input_record_t record = slot;
       logic [22:0] character = '0;
       trim_result_t result;
@@ -681,6 +683,7 @@ package herkimer_model_pkg;
       shot.max_width = settings.max_width;
       shot.max_height = settings.max_height;
       shot.accept_cycle = cycle;
+      shot.offer_cycle = offer_cycle;
       shots.push_back(shot);
       column_list[shot.lower].push_back(shots.size() - 1);
       if (shot.upper >= 0) begin

@@ -79,8 +79,9 @@ module herkimer_tb;
   // One slave on the bus
   assign ahb_hready = ahb_hreadyout;
 
-  // Run state
+  // Run state. A case that sets case_name has it printed with any failure inside it.
   string test_name;
+  string case_name;
   int unsigned seed;
   real core_period_ns;
   bit failed;
@@ -91,7 +92,11 @@ module herkimer_tb;
   function automatic void fail(string reason);
     if (!failed) begin
       failed = 1'b1;
-      $display("BENCH FAIL %s (test %s, %0.3f ns)", reason, test_name, $realtime);
+      if (case_name != "") begin
+        $display("BENCH FAIL %s (test %s, case %s, %0.3f ns)", reason, test_name, case_name, $realtime);
+      end else begin
+        $display("BENCH FAIL %s (test %s, %0.3f ns)", reason, test_name, $realtime);
+      end
       $finish;
     end
   endfunction
@@ -163,8 +168,22 @@ module herkimer_tb;
   realtime stage_reset_fall;
   realtime stage_reset_rise;
 
+  // Each release of rst_core_n starts an epoch, whose first rise of shot_in_ready is noted. Until
+  // the stage position has been valid since the release, no word may be taken.
+  typedef struct {
+    longint release_cycle;
+    longint ready_cycle;
+  } core_epoch_t;
+
+  core_epoch_t core_epochs[$];
+  bit ready_awaited;
+  bit ready_before_position;
+  bit ready_due_from_release;
+  longint ready_deadline;
+
   always @(negedge rst_core_n) begin
     core_reset_fall = $realtime;
+    ready_awaited = 1'b0;
     if (board != null) begin
       board.core_reset();
       clear_counter_bases();
@@ -173,14 +192,11 @@ module herkimer_tb;
 
   always @(posedge rst_core_n) begin
     core_reset_rise = $realtime;
-    if (port_checks_on) begin
-      for (int cycle = 0; cycle < 9 && !shot_in_ready && rst_core_n; cycle++) begin
-        @(posedge clk_core);
-      end
-      if (!shot_in_ready && rst_core_n) begin
-        fail("shot_in_ready did not rise within 8 cycles of the end of rst_core_n");
-      end
-    end
+    core_epochs.push_back('{core_cycle, -1});
+    ready_awaited = 1'b1;
+    ready_before_position = position_surely_invalid();
+    ready_due_from_release = stage_capture_due();
+    ready_deadline = ready_due_from_release ? core_cycle + 8 : -1;
   end
 
   always @(negedge rst_stage_n) begin
@@ -203,6 +219,13 @@ module herkimer_tb;
       stage_edges_released++;
     end
   end
+
+  // The position may still be invalid until the fourth clk_stage edge after rst_stage_n rises. We
+  // give the reset synchroniser one more edge, since the release is asynchronous to clk_stage, and
+  // expect shot_in_ready within 8 clk_core cycles of that fifth edge.
+  function automatic bit stage_capture_due();
+    return rst_stage_n && stage_edges_released >= 5;
+  endfunction
 
   // Resets change just after a falling edge of their own clock, away from every rising edge that
   // samples them.
@@ -377,9 +400,9 @@ module herkimer_tb;
                       board.settings.window_after);
   endfunction
 
-  // Captures whose position the core may hold when shot_in takes a word in a given clk_core cycle: the
-  // last one by then and the one before it. The core keeps the last position from before a stage
-  // reset until a new one has crossed, so after a recent reset that one counts too.
+  // Captures whose position the core may hold in a given clk_core cycle: the last one by then and
+  // the one before it. The core keeps the last position from before a stage reset until a new one
+  // has crossed, so after a recent reset that one counts too.
   function automatic void taken_samples(longint cycle, ref int samples[$]);
     int last = stage_history.size() - 1;
     samples.delete();
@@ -396,6 +419,56 @@ module herkimer_tb;
     for (int index = last; index > 0 && index > last - 6; index--) begin
       if (stage_history[index].after_reset) begin
         samples.push_back(index - 1);
+      end
+    end
+  endfunction
+
+  // Captures whose position can fix the pass of a word first offered in a given clk_core cycle. The
+  // core starts afresh at each release of rst_core_n, from the last capture before the release
+  // unless a stage reset followed that one. A word offered before the core has had a position since
+  // the release takes the first one that it gets, which is among the captures up to the first rise
+  // of shot_in_ready.
+  function automatic int first_capture_after(longint release_cycle);
+    int last = stage_history.size() - 1;
+    while (last >= 0 && stage_history[last].cycle > release_cycle) begin
+      last--;
+    end
+    if (last < 0) begin
+      return 0;
+    end
+    if (last + 1 < stage_history.size() && stage_history[last + 1].after_reset) begin
+      return last + 1;
+    end
+    return last;
+  endfunction
+
+  function automatic void pass_samples(longint cycle, ref int samples[$]);
+    int epoch = core_epochs.size() - 1;
+    int first;
+    longint ready_cycle;
+    int recent[$];
+    samples.delete();
+    while (epoch > 0 && core_epochs[epoch].release_cycle > cycle) begin
+      epoch--;
+    end
+    if (epoch < 0) begin
+      return;
+    end
+    first = first_capture_after(core_epochs[epoch].release_cycle);
+    ready_cycle = core_epochs[epoch].ready_cycle;
+    if (ready_cycle < 0 || cycle < ready_cycle) begin
+      for (int index = first; index < stage_history.size(); index++) begin
+        if (ready_cycle >= 0 && stage_history[index].cycle > ready_cycle) begin
+          break;
+        end
+        samples.push_back(index);
+      end
+      return;
+    end
+    taken_samples(cycle, recent);
+    foreach (recent[index]) begin
+      if (recent[index] >= first) begin
+        samples.push_back(recent[index]);
       end
     end
   endfunction
@@ -488,8 +561,20 @@ module herkimer_tb;
   bit stream_presenting;
   longint words_accepted;
   longint last_accept_cycle;
+  longint last_offer_cycle;
+
+  // The word at shot_in is offered at the first clk_core edge that sees it valid out of core reset.
+  // A word that waits through a core reset is offered afresh after it.
+  bit stream_offered;
+  longint stream_offer_cycle;
 
   always @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      stream_offered = 1'b0;
+    end else if (shot_in_valid && !stream_offered) begin
+      stream_offered = 1'b1;
+      stream_offer_cycle = core_cycle;
+    end
     if (shot_in_valid && shot_in_ready) begin
       accept_word(shot_in_data);
       stream_presenting = 1'b0;
@@ -498,6 +583,7 @@ module herkimer_tb;
     #(CORE_DRIVE_NS);
     if (!stream_presenting && stream_words.size() > 0 && !stream_paused && !random_chance(stream_gap_percent)) begin
       stream_presenting = 1'b1;
+      stream_offered = 1'b0;
       shot_in_data = stream_words[0].data;
     end
     shot_in_valid = stream_presenting;
@@ -512,7 +598,7 @@ module herkimer_tb;
     if (word.data != data) begin
       fail("stream driver lost track of its word");
     end
-    if (!board.add_word(data, core_cycle)) begin
+    if (!board.add_word(data, core_cycle, stream_offer_cycle)) begin
       fail(board.error);
     end
     for (int slot = 0; slot < LANES; slot++) begin
@@ -522,6 +608,7 @@ module herkimer_tb;
     end
     words_accepted++;
     last_accept_cycle = core_cycle;
+    last_offer_cycle = stream_offer_cycle;
   endfunction
 
   function automatic void send_word(logic [255:0] data, logic [31:0] required = NO_REQUIREMENT);
@@ -542,20 +629,51 @@ module herkimer_tb;
     end
   endtask
 
-  // Column ports and shot_in, every clk_core edge
+  // Column ports and shot_in, every clk_core edge. A case may name a column that must not offer a
+  // shot while it runs.
   logic [COLUMNS-1:0] last_valid;
   logic [COLUMNS-1:0] last_ready;
   logic [64*COLUMNS-1:0] last_shot;
   longint transfers_total;
+  int column_watched;
 
   always @(posedge clk_core) begin
     if (port_checks_on) begin
       check_core_ports();
+      if (rst_core_n && ready_awaited) begin
+        check_ready_after_core_reset();
+      end
     end
     last_valid = col_valid;
     last_ready = col_ready;
     last_shot = col_shot;
   end
+
+  // shot_in_ready after the release of rst_core_n: not before the stage position has been valid
+  // since the release, and within 8 clk_core cycles of the release, or of the fifth clk_stage edge
+  // after rst_stage_n when the position was not valid at the release
+  function automatic void check_ready_after_core_reset();
+    longint released = core_epochs[core_epochs.size() - 1].release_cycle;
+    if (ready_before_position && !position_surely_invalid()) begin
+      ready_before_position = 1'b0;
+    end
+    if (shot_in_ready) begin
+      if (ready_before_position) begin
+        fail($sformatf("shot_in_ready rose %0d clk_core cycles after rst_core_n ended, before the stage position was valid",
+                       core_cycle - released));
+      end
+      ready_awaited = 1'b0;
+      core_epochs[core_epochs.size() - 1].ready_cycle = core_cycle;
+      return;
+    end
+    if (ready_deadline < 0 && stage_capture_due()) begin
+      ready_deadline = core_cycle + 8;
+    end
+    if (ready_deadline >= 0 && core_cycle >= ready_deadline) begin
+      fail($sformatf("shot_in_ready did not rise within 8 cycles of %s", ready_due_from_release ? "the end of rst_core_n"
+                     : "the fifth clk_stage edge after rst_stage_n"));
+    end
+  endfunction
 
   function automatic void check_core_ports();
     if (col_blank !== ~col_valid) begin
@@ -567,6 +685,9 @@ module herkimer_tb;
 
     if (position_surely_invalid() && col_valid != '0) begin
       fail($sformatf("col_valid %h while the stage position is not valid", col_valid));
+    end
+    if (column_watched >= 0 && col_valid[column_watched]) begin
+      fail($sformatf("column %0d offered %s", column_watched, record_text(col_shot[64*column_watched+:64])));
     end
 
     for (int c = 0; c < COLUMNS; c++) begin
@@ -769,6 +890,15 @@ module herkimer_tb;
 
   initial begin
     @(test_start);
+    if (test_name == "held_word_window") begin
+      test_known = 1'b1;
+      test_held_word_window();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    @(test_start);
     if (test_name == "position_wrap") begin
       test_known = 1'b1;
       test_position_wrap();
@@ -784,8 +914,16 @@ module herkimer_tb;
     end
   end
 
-  // Start of every run: ports idle, all resets asserted, then released
+  // Start of every run: ports idle, all resets asserted from time 0, then released. Most runs release
+  // rst_stage_n first and rst_core_n once the position is valid, so shot_in_ready must follow within
+  // 8 cycles. The reset_all run releases rst_core_n just after rst_stage_n, before a position can be
+  // valid. The reset_stage run releases rst_core_n and rst_fab_n at 32 to 48 ns and leaves
+  // rst_stage_n low for its first case. Its stage position lies 1,000 to 12,000 counts past 2^19,
+  // so that a pass taken from a flop without reset, which Verilator starts at 0, would put every
+  // shot of that case one pass back.
   task automatic start_run();
+    bit stage_last = test_name == "reset_stage";
+    bit core_early = test_name == "reset_all";
     scan_en = 1'b0;
     scan_mode = 1'b0;
     scan_in = '0;
@@ -799,7 +937,7 @@ module herkimer_tb;
     ahb_hsize = 3'd2;
     ahb_hwdata = '0;
     stage_mode = STAGE_HOLD;
-    stage_position = random_range(0, POSITION_MASK);
+    stage_position = stage_last ? POSITION_HALF + random_range(1000, 12000) : random_range(0, POSITION_MASK);
     stage_target = stage_position;
     stage_pos_gray = to_gray(20'(stage_position));
     source.position = stage_position;
@@ -826,22 +964,38 @@ module herkimer_tb;
     ahb_checks_on = 1'b0;
     clear_counter_bases();
 
+    if (stage_last) begin
+      case_name = "power-up with rst_stage_n released last";
+      #30;
+      port_checks_on = 1'b1;
+      ahb_checks_on = 1'b1;
+      #(random_range(2000, 14000) * 1ps);
+      release_core_reset();
+      @(negedge clk_fab);
+      #0.05;
+      rst_fab_n = 1'b1;
+      repeat (2) @(posedge clk_fab);
+      #0.1;
+      return;
+    end
+
     #40;
     port_checks_on = 1'b1;
     ahb_checks_on = 1'b1;
     #(random_range(20000, 30000) * 1ps);
     rst_stage_n = 1'b1;
-    #(random_range(0, 5000) * 1ps);
+    if (core_early) begin
+      #(random_range(0, 5000) * 1ps);
+    end else begin
+      wait_stage_edges(random_range(6, 8));
+    end
     release_core_reset();
     #(random_range(0, 5000) * 1ps);
     @(negedge clk_fab);
     #0.05;
     rst_fab_n = 1'b1;
 
-    wait_core(8);
-    if (!shot_in_ready) begin
-      fail("shot_in_ready did not rise within 8 cycles of the end of rst_core_n");
-    end
+    wait (!ready_awaited);
     wait_stage_edges(6);
   endtask
 
@@ -862,6 +1016,15 @@ module herkimer_tb;
     stage_reset_rise = 0;
     stage_edge_time = -1;
     stage_edges_released = 0;
+    ready_awaited = 1'b0;
+    ready_before_position = 1'b0;
+    ready_due_from_release = 1'b0;
+    ready_deadline = -1;
+    stream_offered = 1'b0;
+    stream_offer_cycle = 0;
+    last_offer_cycle = 0;
+    case_name = "";
+    column_watched = -1;
     board = null;
     test_done = 1'b0;
     test_known = 1'b0;

@@ -511,12 +511,13 @@
   endtask
 
   // Rewrite log. The shot must have been past its window, with d counted on across passes from the
-  // capture that fixed its pass, at the capture whose position the entry holds.
-  function automatic bit logged_past(int c, column_record_t record, longint taken_cycle, int position);
+  // capture that fixed its pass when its word was offered, at the capture whose position the entry
+  // holds.
+  function automatic bit logged_past(int c, column_record_t record, longint offer_cycle, int position);
     int samples[$];
     int window = board.settings.window_before + board.settings.window_after;
     int first;
-    taken_samples(taken_cycle, samples);
+    pass_samples(offer_cycle, samples);
     if (samples.size() == 0) begin
       return 1'b0;
     end
@@ -552,7 +553,7 @@
     if (!stage_seen.exists((position - board.settings.col_offset[c]) & POSITION_MASK)) begin
       fail($sformatf("column %0d logged position %0d, which the stage never had", c, position));
     end
-    if (!logged_past(c, record, board.shots[board.last_first_shot].accept_cycle, position)) begin
+    if (!logged_past(c, record, board.shots[board.last_first_shot].offer_cycle, position)) begin
       fail($sformatf("column %0d logged %s at p(c) %0d, which is not past its window", c, record_text(record), position));
     end
   endfunction

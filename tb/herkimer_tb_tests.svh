@@ -930,6 +930,8 @@
     window_closed_behind_late_head();
     fresh_shot_after_stale_late_shots();
     shots_passed_in_pipeline();
+    word_held_while_windows_pass();
+    word_held_while_windows_pass_random();
     shot_passed_while_held_for_merge();
     windows_across_the_wrap();
     finish_test(1'b1);
@@ -1155,6 +1157,275 @@
     write_ok(REG_WINDOW_BEFORE, WINDOW_RESET);
     write_ok(REG_WINDOW_AFTER, WINDOW_RESET);
     write_ok(REG_MERGE_TIMEOUT, MERGE_TIMEOUT_RESET);
+  endtask
+
+  // y of a shot in column c whose d is the given value at the present stage position
+  function automatic int shot_y(int c, int distance);
+    return (board.settings.column_position(stage_position, c) + board.settings.window_before - distance) & POSITION_MASK;
+  endfunction
+
+  // One VSB shot in a word of its own, in the given slot
+  function automatic logic [255:0] lone_word(int slot, logic [63:0] record);
+    logic [63:0] slots[LANES];
+    foreach (slots[index]) begin
+      slots[index] = (index == slot) ? record : empty_input();
+    end
+    return make_word(slots[0], slots[1], slots[2], slots[3]);
+  endfunction
+
+  // Stall behind a late head, with the stage held. The filler column's 33 late shots fill the log
+  // and the column's pending-miss register. The holder then gets a late shot for its own register,
+  // a late head that stays, and shots at d = distance, a word each, until shot_in_ready stays 0 for
+  // 100 cycles with no word offered. Traffic for other columns may go into the holder's words.
+  // Returns the number of holder shots after the late ones.
+  task automatic stall_behind_late_head(int filler, int holder, int distance, int traffic[$], output int waiting);
+    int window = board.settings.window_before + board.settings.window_after;
+    int quiet;
+    logic [63:0] slots[LANES];
+
+    for (int index = 0; index <= LOG_DEPTH; index++) begin
+      send_word(lone_word(index % LANES, vsb_input(filler, 300 + 20 * index, shot_y(filler, window + 10), 10, 10, 30)));
+    end
+    wait_stream_empty();
+    wait_core(150);
+    read_expect(REG_LOG_COUNT, LOG_DEPTH, "LOG_COUNT with the log filled");
+    read_expect(REG_COUNT_MISSED, LOG_DEPTH + 1, "COUNT_MISSED with the log and a pending-miss register full");
+
+    send_word(lone_word(0, vsb_input(holder, 200, shot_y(holder, window + 10), 10, 10, 40)));
+    send_word(lone_word(0, vsb_input(holder, 220, shot_y(holder, window + 8), 10, 10, 41)));
+    waiting = 0;
+    forever begin
+      for (quiet = 0; quiet < 100; quiet++) begin
+        @(posedge clk_core);
+        if (shot_in_ready || stream_words.size() > 0) begin
+          break;
+        end
+      end
+      if (quiet == 100) begin
+        break;
+      end
+      if (waiting > QUEUE_DEPTH + 64) begin
+        fail($sformatf("shot_in_ready still rose after %0d shots for column %0d", waiting, holder));
+      end
+
+      // With the head, QUEUE_DEPTH - 1 more shots fill the column, and the words after them the pipeline
+      foreach (slots[slot]) begin
+        slots[slot] = empty_input();
+      end
+      slots[waiting % LANES] = vsb_input(holder, 200 + 12 * (waiting % 300), shot_y(holder, distance), 10, 10, 42);
+      if (traffic.size() > 0 && random_chance(60)) begin
+        int c = traffic[random_range(0, traffic.size() - 1)];
+        slots[(waiting + 1 + random_range(0, 2)) % LANES] = source.ordinary_shot(c);
+      end
+      send_word(make_word(slots[0], slots[1], slots[2], slots[3]));
+      waiting++;
+      if (waiting >= QUEUE_DEPTH - 1) begin
+        wait_stream_empty(2000);
+      end
+    end
+    read_expect(16'(REG_QUEUE_LEVEL + 4 * holder), QUEUE_LEVEL_FULL, "QUEUE_LEVEL of the stalled column");
+    read_expect(REG_COUNT_MISSED, LOG_DEPTH + 2, "COUNT_MISSED with a late head held");
+  endtask
+
+  // A word offered at shot_in while the block has stopped taking words, and held there while the
+  // stage passes the windows of its shots. Column 2 fills the log and its pending-miss register, and
+  // column 13 stalls the block behind a late head. The held word carries a shot for column 13 and two
+  // for column 10, which holds nothing, inside their windows with 50 and 49 counts left. The stage
+  // runs 1,200 counts on before software reads the log out. Column 10's shots took their pass when
+  // their word was offered, so both must be logged, although W is 2^19 - 1001 and d read modulo 2^20
+  // where shot_in takes the word would show them before their windows.
+  task automatic word_held_while_windows_pass();
+    localparam int FILLER = 2;
+    localparam int HOLDER = 13;
+    localparam int WAITER = 10;
+    localparam int TRAVEL = 1200;
+    int window = POSITION_HALF - 1001;
+    int columns[3] = '{FILLER, HOLDER, WAITER};
+    int logged_before[3];
+    int issued_before[3];
+    int logged[3];
+    int issued[3];
+    int waiting;
+    int position;
+    int no_traffic[$];
+    longint words_before;
+    logic [31:0] levels[2];
+    logic [31:0] missed;
+    logic [31:0] log_count;
+
+    settle();
+    case_name = "word held at shot_in while its windows pass";
+    stage_mode = STAGE_HOLD;
+    stream_gap_percent = 0;
+    set_sinks(SINK_ALWAYS);
+    write_ok(REG_WINDOW_BEFORE, 0);
+    write_ok(REG_WINDOW_AFTER, window);
+    write_ok(REG_MERGE_TIMEOUT, 0);
+    for (int c = 0; c < COLUMNS; c++) begin
+      write_ok(16'(REG_COL_OFFSET + 4 * c), 0);
+    end
+    write_ok(REG_COUNT_MISSED, 0);
+    wait_stage_edges(2);
+    position = stage_position;
+    foreach (columns[index]) begin
+      logged_before[index] = board.logged_by_column[columns[index]];
+      issued_before[index] = board.issued_by_column[columns[index]];
+    end
+
+    stall_behind_late_head(FILLER, HOLDER, -990, no_traffic, waiting);
+
+    // The held word, offered while shot_in_ready is 0
+    words_before = words_accepted;
+    send_word(make_word(vsb_input(HOLDER, 3700, shot_y(HOLDER, -990), 10, 10, 42),
+                        vsb_input(WAITER, 500, shot_y(WAITER, window - 50), 20, 20, 43),
+                        vsb_input(WAITER, 540, shot_y(WAITER, window - 49), 20, 20, 44), empty_input()));
+    wait (shot_in_valid);
+    column_watched = WAITER;
+    stage_mode = STAGE_FORWARD;
+    wait (stage_current == ((position + TRAVEL) & POSITION_MASK));
+    stage_mode = STAGE_HOLD;
+    if (words_accepted != words_before) begin
+      fail("shot_in took the held word before the log was read out");
+    end
+
+    drain_until_idle(40);
+    column_watched = -1;
+    read_ok(16'(REG_QUEUE_LEVEL + 4 * WAITER), levels[0]);
+    read_ok(16'(REG_QUEUE_LEVEL + 4 * HOLDER), levels[1]);
+    read_ok(REG_COUNT_MISSED, missed);
+    read_ok(REG_LOG_COUNT, log_count);
+    foreach (columns[index]) begin
+      logged[index] = board.logged_by_column[columns[index]] - logged_before[index];
+      issued[index] = board.issued_by_column[columns[index]] - issued_before[index];
+    end
+    if (logged[2] != 2 || issued[2] != 0 || levels[0] != 0 || missed != LOG_DEPTH + 5 || logged[0] != LOG_DEPTH + 1
+        || logged[1] != 2 || issued[1] != waiting + 1 || levels[1] != 0 || log_count != 0) begin
+      fail({$sformatf("column 10 logged %0d and issued %0d of its 2 held shots, QUEUE_LEVEL[10] reads %0d and COUNT_MISSED %0d ",
+                      logged[2], issued[2], levels[0], missed),
+            $sformatf("(expected 2, 0, 0 and %0d), column 2 logged %0d of 33, column 13 logged %0d of 2 and issued %0d of %0d, ",
+                      LOG_DEPTH + 5, logged[0], logged[1], issued[1], waiting + 1),
+            $sformatf("QUEUE_LEVEL[13] reads %0d and LOG_COUNT %0d", levels[1], log_count)});
+    end
+
+    write_ok(REG_WINDOW_BEFORE, WINDOW_RESET);
+    write_ok(REG_WINDOW_AFTER, WINDOW_RESET);
+    write_ok(REG_MERGE_TIMEOUT, MERGE_TIMEOUT_RESET);
+    case_name = "";
+  endtask
+
+  // The same stall in random columns with random offsets, W 100 to 400 counts short of 2^19 and
+  // traffic for the other columns, whose sinks take shots at random. The held word carries a shot
+  // for each of three columns that hold nothing. Two of them have 20 to 300 counts of their windows
+  // left and the third more than the stage will travel. The stage runs on past the first two, and
+  // the log stays full for 1,000 to 3,000 cycles more before software reads it out. The first two
+  // must be logged and the third issued.
+  task automatic word_held_while_windows_pass_random();
+    int order[COLUMNS];
+    int filler;
+    int holder;
+    int waiters[3];
+    int traffic[$];
+    int gap = random_range(100, 400);
+    int lead = random_range(0, 255);
+    int window = POSITION_HALF - gap;
+    int left[3];
+    int travel;
+    int position;
+    int waiting;
+    int logged_before[3];
+    int issued_before[3];
+    int y_range[2];
+    longint words_before;
+    logic [63:0] slots[LANES];
+
+    settle();
+    case_name = "word held at shot_in while its windows pass, random";
+    foreach (order[index]) begin
+      order[index] = index;
+    end
+    for (int index = COLUMNS - 1; index > 0; index--) begin
+      int other = random_range(0, index);
+      int column = order[index];
+      order[index] = order[other];
+      order[other] = column;
+    end
+    filler = order[0];
+    holder = order[1];
+    for (int index = 0; index < 3; index++) begin
+      waiters[index] = order[2 + index];
+    end
+    for (int index = 5; index < COLUMNS; index++) begin
+      traffic.push_back(order[index]);
+    end
+
+    stage_mode = STAGE_HOLD;
+    stream_gap_percent = 0;
+    set_sinks(SINK_RANDOM, 40);
+    sink_mode[filler] = SINK_ALWAYS;
+    sink_mode[holder] = SINK_ALWAYS;
+    foreach (waiters[index]) begin
+      sink_mode[waiters[index]] = SINK_ALWAYS;
+    end
+    write_ok(REG_WINDOW_BEFORE, lead);
+    write_ok(REG_WINDOW_AFTER, window - lead);
+    write_ok(REG_MERGE_TIMEOUT, random_chance(50) ? 0 : MERGE_TIMEOUT_RESET);
+    for (int c = 0; c < COLUMNS; c++) begin
+      write_ok(16'(REG_COL_OFFSET + 4 * c), random_range(0, POSITION_MASK));
+    end
+    write_ok(REG_COUNT_MISSED, 0);
+    y_range[0] = source.y_low;
+    y_range[1] = source.y_high;
+    source.y_low = -150;
+    source.y_high = 150;
+    wait_stage_edges(2);
+    position = stage_position;
+    foreach (waiters[index]) begin
+      logged_before[index] = board.logged_by_column[waiters[index]];
+      issued_before[index] = board.issued_by_column[waiters[index]];
+    end
+
+    travel = gap + 300 + random_range(20, 100);
+    stall_behind_late_head(filler, holder, -random_range(0, travel - 50), traffic, waiting);
+
+    left[0] = random_range(20, 300);
+    left[1] = random_range(20, 300);
+    left[2] = travel + random_range(30, 200);
+    words_before = words_accepted;
+    slots[0] = vsb_input(holder, 3700, shot_y(holder, 0), 10, 10, 42);
+    for (int index = 0; index < 3; index++) begin
+      slots[1 + index] = vsb_input(waiters[index], 1000, shot_y(waiters[index], window - left[index]), 20, 20, 50 + index);
+    end
+    send_word(make_word(slots[0], slots[1], slots[2], slots[3]));
+    wait (shot_in_valid);
+    stage_mode = STAGE_FORWARD;
+    wait (stage_current == ((position + travel) & POSITION_MASK));
+    stage_mode = STAGE_HOLD;
+    wait_core(random_range(1000, 3000));
+    if (words_accepted != words_before) begin
+      fail("shot_in took the held word before the log was read out");
+    end
+
+    set_sinks(SINK_ALWAYS);
+    drain_until_idle(40);
+    for (int index = 0; index < 3; index++) begin
+      int logged = board.logged_by_column[waiters[index]] - logged_before[index];
+      int issued = board.issued_by_column[waiters[index]] - issued_before[index];
+      if (logged != (index < 2) || issued != (index == 2)) begin
+        fail($sformatf("column %0d, whose held shot had %0d counts of its window left when offered, logged %0d and issued %0d after %0d counts of travel (W %0d)",
+                       waiters[index], left[index], logged, issued, travel, window));
+      end
+    end
+    settle();
+
+    write_ok(REG_WINDOW_BEFORE, WINDOW_RESET);
+    write_ok(REG_WINDOW_AFTER, WINDOW_RESET);
+    write_ok(REG_MERGE_TIMEOUT, MERGE_TIMEOUT_RESET);
+    for (int c = 0; c < COLUMNS; c++) begin
+      write_ok(16'(REG_COL_OFFSET + 4 * c), 0);
+    end
+    source.y_low = y_range[0];
+    source.y_high = y_range[1];
+    case_name = "";
   endtask
 
   // A lone VSB shot for column 5, inside its window 3 counts before its end, is held for merging while
@@ -1392,11 +1663,11 @@
     end
   endtask
 
-  // Whether the core held a position on one side of 0 (at or above 2^19, or below it) when shot_in
-  // took a word in the given clk_core cycle
-  function automatic bit taken_on_side(longint cycle, bit high);
+  // Whether the core held a position on one side of 0 (at or above 2^19, or below it) when a word
+  // was offered in the given clk_core cycle
+  function automatic bit offered_on_side(longint cycle, bit high);
     int samples[$];
-    taken_samples(cycle, samples);
+    pass_samples(cycle, samples);
     if (samples.size() == 0) begin
       return 1'b0;
     end
@@ -1411,7 +1682,7 @@
   // Every word below holds two overlap shots, so it waits a cycle in the trim stage with the next word
   // right behind it. The stage moves one count per clk_stage cycle in the given direction, and the
   // words follow each other without a gap from the capture of the last position before the step
-  // across 0, so that one word is taken in the pass before the step and the next in the pass after
+  // across 0, so that one word is offered in the pass before the step and the next in the pass after
   // it. Columns 8 to 13 get shots whose windows start at late_start, and every other column shots
   // whose windows start 100 counts before 0. Every shot must be issued inside its window.
   task automatic words_taken_across_the_wrap(int direction, int late_start);
@@ -1428,7 +1699,7 @@
     int logged_before;
     int first_after;
     longint accepted;
-    longint taken[WORDS];
+    longint offered[WORDS];
     logic [63:0] slots[LANES];
 
     stage_go(home);
@@ -1459,19 +1730,19 @@
     end
 
     // A shot that waits behind more than two others of its column takes its pass from the shot ahead.
-    // The word taken last before the step must therefore be among the first 18, so that its late shot
-    // is among the first three of its column.
+    // The word offered last before the step must therefore be among the first 18, so that its late
+    // shot is among the first three of its column.
     for (int index = 0; index < WORDS; index++) begin
       wait (words_accepted > accepted + index);
-      taken[index] = last_accept_cycle;
+      offered[index] = last_offer_cycle;
     end
     first_after = WORDS;
     for (int index = WORDS - 1; index >= 0; index--) begin
-      if (taken_on_side(taken[index], stop >= POSITION_HALF)) begin
+      if (offered_on_side(offered[index], stop >= POSITION_HALF)) begin
         first_after = index;
       end
     end
-    if (!taken_on_side(taken[0], home >= POSITION_HALF) || first_after > 3 * LATE_COLUMNS) begin
+    if (!offered_on_side(offered[0], home >= POSITION_HALF) || first_after > 3 * LATE_COLUMNS) begin
       fail($sformatf("the stage did not cross 0 between the first and word %0d of %0d, from %0d to %0d",
                      3 * LATE_COLUMNS, WORDS, home, stop));
     end
@@ -1659,6 +1930,13 @@
   task automatic test_merge_hold_window();
     shot_passed_while_held_for_merge();
     finish_test();
+  endtask
+
+  task automatic test_held_word_window();
+    stage_mode = STAGE_HOLD;
+    word_held_while_windows_pass();
+    word_held_while_windows_pass_random();
+    finish_test(1'b1);
   endtask
 
   task automatic test_position_wrap();
@@ -2365,14 +2643,11 @@
     end
   endtask
 
-  // After a reset: shot_in_ready within 8 cycles of the end of rst_core_n, a word taken at once
+  // After a core reset, until shot_in_ready has risen, which the port checks time. The first edge
+  // lets the release be noted when the caller has only just released rst_core_n.
   task automatic check_core_recovery();
-    for (int cycle = 0; cycle < 9 && !shot_in_ready; cycle++) begin
-      @(posedge clk_core);
-    end
-    if (!shot_in_ready) begin
-      fail("shot_in_ready did not rise within 8 cycles of the end of rst_core_n");
-    end
+    @(posedge clk_core);
+    wait (!ready_awaited);
   endtask
 
   // Accesses from the first cycle after a core reset until one is answered OKAY
@@ -2707,10 +2982,113 @@
     finish_test();
   endtask
 
+  // Sixteen words of one VSB shot each, for columns 0 to 15, offered after a core reset while
+  // rst_stage_n still holds the position invalid, with the stage standing at the given position.
+  // WINDOW_BEFORE is 2^18 and WINDOW_AFTER 2^18 - 1, and column c's shot lies 16,000 + 32,000c
+  // counts into its window, plus up to 8,000. The words wait at shot_in until the stage reset ends,
+  // and the first valid position fixes their pass, so every shot must be issued and none logged.
+  task automatic shots_across_stage_reset_release(int position);
+    localparam int BEFORE = 1 << 18;
+    int distance[COLUMNS];
+    int issued_before;
+    int missing;
+    longint words_before;
+    logic [31:0] value;
+
+    // Every COL_OFFSET keeps its reset value 0
+    set_sinks(SINK_ALWAYS);
+    access_after_core_reset(REG_WINDOW_BEFORE, WINDOW_RESET);
+    write_ok(REG_WINDOW_BEFORE, BEFORE);
+    write_ok(REG_WINDOW_AFTER, BEFORE - 1);
+    write_ok(REG_MERGE_TIMEOUT, 0);
+    read_ok(REG_STATUS, value);
+    if (value[STATUS_POSITION_VALID]) begin
+      fail("STATUS shows the position valid during rst_stage_n");
+    end
+
+    issued_before = board.issued;
+    words_before = words_accepted;
+    for (int c = 0; c < COLUMNS; c++) begin
+      distance[c] = 16000 + 32000 * c + random_range(0, 8000);
+      send_word(lone_word(c % LANES, vsb_input(c, 1000 + 40 * c, (position + BEFORE - distance[c]) & POSITION_MASK, 20, 20,
+                                               30 + c)));
+    end
+    wait (shot_in_valid);
+    wait_core(random_range(100, 200));
+    if (words_accepted != words_before) begin
+      fail("shot_in took a word while rst_stage_n held the position invalid");
+    end
+
+    @(negedge clk_stage);
+    #0.05;
+    rst_stage_n = 1'b1;
+    wait_stream_empty(2000);
+    for (int cycle = 0; board.issued - issued_before < COLUMNS && cycle < 400; cycle++) begin
+      @(posedge clk_core);
+    end
+    missing = -1;
+    for (int c = COLUMNS - 1; c >= 0; c--) begin
+      if (board.column_list[c].size() == 0 || board.shots[board.column_list[c][0]].state != SHOT_ISSUED) begin
+        missing = c;
+      end
+    end
+    if (missing >= 0) begin
+      fail($sformatf("%0d of 16 shots issued and %0d logged at P %0d; column %0d did not issue its shot, %0d counts into its window",
+                     board.issued - issued_before, board.logged, position, missing, distance[missing]));
+    end
+    read_expect(REG_COUNT_ISSUED, COLUMNS, "COUNT_ISSUED");
+    read_expect(REG_COUNT_MISSED, 0, "COUNT_MISSED");
+    read_expect(REG_LOG_COUNT, 0, "LOG_COUNT");
+
+    write_ok(REG_WINDOW_BEFORE, WINDOW_RESET);
+    write_ok(REG_WINDOW_AFTER, WINDOW_RESET);
+    write_ok(REG_MERGE_TIMEOUT, MERGE_TIMEOUT_RESET);
+  endtask
+
+  // The run starts with rst_stage_n held low after the other resets (start_run)
+  task automatic power_up_with_stage_reset_last();
+    shots_across_stage_reset_release(stage_position);
+    case_name = "";
+  endtask
+
+  // The block works at a position A when all three resets fall, and the stage moves 2^19 + 1,000
+  // to 12,000 counts on while rst_stage_n is low. rst_core_n and rst_fab_n end first. The core
+  // counts passes afresh from the first valid position after its reset, so A must play no part.
+  task automatic stage_reset_outlasting_core_reset();
+    int home;
+
+    case_name = "stage reset outlasting a mid-run core reset";
+    stage_mode = STAGE_HOLD;
+    send_contract_words(8, 20, 0);
+    settle();
+    home = (stage_position + POSITION_HALF + random_range(1000, 12000)) & POSITION_MASK;
+
+    @(negedge clk_core);
+    #0.05;
+    fab_resets_started++;
+    rst_core_n = 1'b0;
+    rst_fab_n = 1'b0;
+    rst_stage_n = 1'b0;
+    stage_position = home;
+    stage_target = home;
+    #(random_range(32000, 48000) * 1ps);
+    release_core_reset();
+    @(negedge clk_fab);
+    #0.05;
+    rst_fab_n = 1'b1;
+    wait_fab_release();
+
+    shots_across_stage_reset_release(home);
+    case_name = "";
+  endtask
+
   task automatic test_reset_stage();
     logic [31:0] value;
     logic [63:0] slots[LANES];
     int position;
+
+    power_up_with_stage_reset_last();
+    stage_reset_outlasting_core_reset();
 
     stage_mode = STAGE_FORWARD;
     source.y_low = -50;
@@ -2782,7 +3160,7 @@
     end
 
     for (int round = 0; round < 8; round++) begin
-      stage_reset_to_home();
+      stage_reset_to_home(round == 7);
     end
     finish_test();
   endtask
@@ -2792,13 +3170,16 @@
   // and two ready columns hold heads before their windows: column 1 one count ahead of its window,
   // column 6 half a revolution. Columns 11 and 12 hold heads at the two ends of their windows, without
   // ready. The jump counts as one step the shorter way round, so column 6 stays before its window,
-  // and the others are issued, logged or left waiting by the way the step goes. A core reset clears
-  // the heads that home leaves waiting.
-  task automatic stage_reset_to_home();
+  // and the others are issued, logged or left waiting by the way the step goes. In the last round
+  // home lies exactly 2^19 counts away, a step that is taken back, so every head ends up before its
+  // window and none may be issued or logged. A core reset clears the heads that home leaves waiting.
+  task automatic stage_reset_to_home(bit half_turn);
     localparam int BEFORE = 1 << 15;
     localparam int AFTER = POSITION_HALF - (1 << 16) - BEFORE;
+    int columns[4] = '{1, 6, 11, 12};
     int position;
     int home;
+    int moved;
     logic [31:0] value;
 
     settle();
@@ -2821,7 +3202,11 @@
     end
 
     // The jump and the fall of the reset together
-    home = position ^ 'hAAAAA;
+    moved = 0;
+    foreach (columns[index]) begin
+      moved -= board.issued_by_column[columns[index]] + board.logged_by_column[columns[index]];
+    end
+    home = half_turn ? (position + POSITION_HALF) & POSITION_MASK : position ^ 'hAAAAA;
     @(negedge clk_stage);
     #0.05;
     rst_stage_n = 1'b0;
@@ -2841,6 +3226,13 @@
     end
     wait_core(40);
     drain_log();
+    foreach (columns[index]) begin
+      moved += board.issued_by_column[columns[index]] + board.logged_by_column[columns[index]];
+    end
+    if (half_turn && (moved != 0 || col_valid != '0)) begin
+      fail($sformatf("after a stage step of exactly 2^19 counts, %0d heads were issued or logged and col_valid is %h", moved,
+                     col_valid));
+    end
 
     pulse_core_reset(RESET_MINIMUM_NS);
     check_core_recovery();

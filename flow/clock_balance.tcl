@@ -132,10 +132,10 @@ proc common_tree_nets {net} {
     }
     return $nets
 }
-set feed_nets [concat [lrange $trunk_nets 0 end-1] [common_tree_nets $common_net]]
+set feed_nets [concat [lrange $trunk_nets 0 end-1] [list $feed_hub_net] [lrange [common_tree_nets $common_net] 1 end]]
 set common_gates {}
 foreach gate $fine_gates {
-    if {[lsearch -exact $feed_nets [[$gate findITerm CLK] getNet]] >= 0} {
+    if {[lsearch -exact [concat $feed_nets [list $common_net]] [[$gate findITerm CLK] getNet]] >= 0} {
         lappend common_gates $gate
     }
 }
@@ -200,7 +200,7 @@ proc feed_estimate {net cx cy} {
     set driver_inst [$driver getInst]
     lassign [$driver_inst getLocation] dx dy
     set distance [expr {double(abs($dx - $cx) + abs($dy - $cy)) / $dbu}]
-    set buffers [expr {($distance > 30 ? int(ceil($distance / $stem_stage)) : 0) + 1}]
+    set buffers [expr {max(1, int(ceil($distance / $stem_stage)))}]
     set out [pin_arrival "[$driver_inst getName]/[[$driver getMTerm] getName]"]
     return [list [expr {$out + $buffers * $stage_ps}] $dx $dy]
 }
@@ -414,6 +414,10 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
                     set best $net
                 }
             }
+        }
+        # A move onto the common net goes to the feed hub instead.
+        if {$best eq $common_net} {
+            set best $feed_hub_net
         }
         if {$best ne $current} {
             [$gate findITerm CLK] connect $best

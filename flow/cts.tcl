@@ -158,18 +158,41 @@ proc trunk_buffer {name input x y} {
     return $net
 }
 
+# The trunk runs east along the port's row and then along the hub's column,
+# so that no stage crosses the keep-out, which is closed to M1 to M5. Laid on
+# the straight line from the pin, its last stage crossed the keep-out's
+# latitude and was routed round its north side, 83 um of wire for a 51 um
+# span, and the regional gates saw the clock at 150.4 to 152.3 ps against
+# 123.0 to 124.8 ps of release 1.0 (chain route_17).
+set trunk_end_x [expr {$hub_x - 2 * [$trunk_master getWidth] - 4 * $dbu}]
+set halo [expr {5 * $dbu}]
+if {$port_y > [$keepout yMin] - $halo - $row_height && $port_y < [$keepout yMax] + $halo} {
+    error "the clk_core pin's row crosses the keep-out"
+}
+set leg_x [expr {$trunk_end_x - $port_x}]
+set leg_y [expr {$hub_y - $port_y}]
 set trunk_nets {}
 set driver_net $port_net
-set trunk_end_x [expr {$hub_x - 2 * [$trunk_master getWidth] - 4 * $dbu}]
 for {set stage 0} {$stage < $stages} {incr stage} {
-    set fraction [expr {$stages == 1 ? 0.0 : double($stage) / $stages}]
-    set x [expr {round($port_x + $fraction * ($trunk_end_x - $port_x))}]
-    set y [expr {round($port_y + $fraction * ($hub_y - $port_y))}]
+    set along [expr {$stages == 1 ? 0.0 : double($stage) / $stages * (abs($leg_x) + abs($leg_y))}]
+    if {$along <= abs($leg_x)} {
+        set x [expr {round($port_x + ($leg_x < 0 ? -$along : $along))}]
+        set y $port_y
+    } else {
+        set x $trunk_end_x
+        set y [expr {round($port_y + ($leg_y < 0 ? -1 : 1) * ($along - abs($leg_x)))}]
+    }
     set driver_net [trunk_buffer clk_core_trunk_$stage $driver_net $x $y]
     lappend trunk_nets $driver_net
 }
 set region_net [trunk_buffer clk_core_regions $driver_net [expr {$hub_x - [$trunk_master getWidth] - 2 * $dbu}] $hub_y]
 set common_net [trunk_buffer clk_core_common $driver_net $trunk_end_x $hub_y]
+# The common region's shared feeds (flow/clock_balance.tcl) take their
+# clock from a hub buffer of their own. Hung on the common net, nine feed
+# stems took the common buffer from 3 to 12 loads and 28.6 to 56.8 ps,
+# and every register of the common region saw the clock that much later
+# (chain route_17).
+set feed_hub_net [trunk_buffer clkbuf_feed_hub $driver_net $trunk_end_x [expr {$hub_y + $row_height}]]
 lappend trunk_nets $region_net
 foreach iterm $loads {
     if {[lsearch -exact [dict values $region_gate] [$iterm getInst]] >= 0} {
@@ -187,7 +210,7 @@ detailed_placement
 # (run route_eco_1), and a doubled width left Rect Only markers at M5
 # joints that ten passes did not clear (run route_4). Each trunk stage is
 # 60 um, so the default width adds only a few ps.
-foreach net [concat $trunk_nets [list $common_net]] {
+foreach net [concat $trunk_nets [list $common_net $feed_hub_net]] {
     [[driver_of $net] getInst] setPlacementStatus FIRM
 }
 global_connect
@@ -378,22 +401,23 @@ set resized_names {^(clkbuf|delaybuf)}
 # net, its stem loaded the net above: the hub's common net drove six such
 # stems across 230 um and reached 143 to 253 ps of transition, so the
 # common region's first tree buffers saw the clock 42 to 85 ps after the
-# hub (run signoff_7). A stem of more than 30 um is therefore driven by
-# repeaters, the first beside the relieved buffer and then one every
-# stem_stage um, as the trunk is, and the net above sees one pin nearby.
-set stem_stage 50
+# hub (run signoff_7). A stem longer than stem_stage um is therefore cut
+# by repeaters into equal stages of at most that length, as the trunk is.
+# The net above drives only the first stage. A repeater beside the
+# relieved buffer as well, with stages of 50 um, put every split-off
+# sibling two or three stages below its cousins: on the tree of chain
+# route_17's placement the input word register's leaves under such a
+# sibling saw the clock 30 to 40 ps after the rest of the register.
+set stem_stage 60
 proc clock_stem {feed_net x0 y0 x1 y1 {stage_um ""}} {
     global block db clock_vt dbu site_width row_height stem_stage
     if {$stage_um eq ""} {
         set stage_um $stem_stage
     }
     set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-    if {$length <= 30 * $dbu} {
-        return $feed_net
-    }
     set stages [expr {int(ceil(double($length) / ($stage_um * $dbu)))}]
     set net $feed_net
-    for {set stage 0} {$stage < $stages} {incr stage} {
+    for {set stage 1} {$stage < $stages} {incr stage} {
         set fraction [expr {double($stage) / $stages}]
         set repeater [odb::dbInst_create $block [$db findMaster BUFx16f_ASAP7_75t_$clock_vt] clkbuf_stem_[incr ::stem_buffers]]
         set out [odb::dbNet_create $block clk_stem_$::stem_buffers]

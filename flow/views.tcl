@@ -126,9 +126,13 @@ if {$corner eq "slow"} {
     file rename -force $views/herkimer_sm.lef.new $views/herkimer_sm.lef
     write_verilog -remove_cells [get_lib_cells {FILLER* TAPCELL*}] $views/herkimer_sm.v
     file copy -force $final/herkimer_sm.gds $views/herkimer_sm.gds
-} else {
-    read_spef $views/herkimer_sm.spef
 }
+
+# Every corner's Liberty is timed on the written SPEF. Timed on the
+# session's own extraction, the slow view of chain route_17 gave clk_core a
+# clock tree path of at most 283.5 ps, below the typical view's 348.9 ps,
+# while that SPEF read back gives up to 428.8 ps at SS.
+read_spef $views/herkimer_sm.spef
 
 # Liberty
 # The timing model is written without the SDC's port drivers: an

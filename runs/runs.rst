@@ -113,6 +113,7 @@ route_17            threshold    -9.44     -35.8      5.25         n/a        0 
 route_17            timing ECO   -3.54     -8.0       5.07         n/a        0     n/a               n/a         route_17.rst
 route_17            useful skew  +2.13     0          5.77         n/a        0     183,715           n/a         route_17.rst
 signoff_17          sign-off     +2.1      n/a        5.8          n/a        0     183,715           26,734      signoff_17.rst
+cts_13              clock tree   n/a       n/a        n/a          n/a        n/a   n/a               n/a         cts_13.rst
 =================== ============ ========= ========== ============ ========== ===== ================= =========== ========
 
 Runs ``place_1`` and ``place_2`` reached placement only, so no DRC count
@@ -222,4 +223,6 @@ nets, the threshold and useful-skew rows on the extraction of their
 input route, the route repair row's DRC the markers that its router
 left, and the useful-skew row's cell count the SLVT script's. The
 ``signoff_17`` row is sign-off's own (slack at SS and FF, routing, cells
-and cell area of its report).
+and cell area of its report). Run ``cts_13`` (three trials of the tree stage on chain
+``route_17``'s placement) was judged on the clock report alone
+(placement estimate).

@@ -9,3 +9,4 @@ Herkimer-SM
    microarchitecture
    design_review
    integration
+   known_issues

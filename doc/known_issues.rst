@@ -1,0 +1,100 @@
+Herkimer-SM known issues
+========================
+
+These are the weaknesses of the design, its layout and its tests that are
+known and not mended. The targets that the layout misses are listed with
+their figures in ``signoff/pending``; this page gives the rest.
+
+Layout
+------
+
+* Timing margins are thin on the last routed database (chain
+  ``route_17``): setup at SS and hold at FF stay within a few ps of zero
+  (+2.1 ps and +5.8 ps in run ``signoff_17``). Six leaf clock buffers stand
+  at the low or regular threshold for useful skew, so their registers see
+  the clock 5 to 15 ps later than their neighbours on the same branch.
+* The router stops on DRT-1231 (a pin without access point), each time on
+  a scan pin of a register in the control block's east side (rewrite log
+  and register file) whose net kept its wiring or was a touched
+  scan-enable net. The route repair, route fix and timing ECO stages
+  restart a session after such a stop with the nets beside the named pins
+  rerouted. The cause of the missing access points was not found.
+* Static IR drop reads 2.00% on VDD and 2.20% on VSS (run ``signoff_17``).
+  The VSS pads of the bump map stop 40 um from the west and south edges,
+  where the VSS drop is highest.
+* Sign-off's power check gives each character table about 3.0 mW, the
+  Liberty model's clock energy at 1.06 GHz, where the requirements give
+  2.0 mW as the estimate for IR drop. The configuration adds
+  ``macro_mw`` to each macro as sign-off documents it; whether the IR
+  check then counts the character tables at 2.0 mW, 3.0 mW or their sum
+  was not examined. The block's power of 210.8 mW includes the Liberty
+  figure.
+* The hand-off views of chain ``route_17`` time their SS Liberty view on
+  the session's own extraction, which gives clk_core a clock tree path of
+  at most 283.5 ps against 348.9 ps in the TT view. The flow now times
+  every view on the written SPEF; chain ``route_17``'s views predate that.
+* Max slew at FF stood 1.6 ps over the limit on seven pins in run
+  ``timing_14``; the crossbar row-bus flops are SDFHx1, which the flow keeps
+  from resizing, and drive 60 um nets.
+
+Design
+------
+
+* The passes are counted modulo 256, so a shot is judged correctly while
+  the stage stays within 127 passes of its window (over one second of
+  travel at one count per clk_stage cycle). A shot's pass rests on the
+  stream's rules: it is fixed from the position at which the shot's word
+  is first offered, and a shot read from the queue memory, which has no
+  room for it, takes the pass nearest that of the shot ahead (the
+  Herkimer-SM interface, sections What the stream carries and Stage
+  position and windows). A shot that waits outside the two head places
+  while the stage passes its window and then comes back to it is judged
+  where the stage then stands.
+* After ``rst_core_n`` the block takes no word until the stage position
+  has been valid, so a stage reset that outlasts the core reset holds the
+  stream at the port.
+* The interface counts a column's capacity of 264 shots with one held for
+  merging, while with ``MERGE_TIMEOUT`` at 0 no shot waits there beyond
+  one cycle.
+
+Tests
+-----
+
+* The stage reset test shows the capture fault only under the
+  late-resolving synchroniser model, in about half of its eight rounds.
+* The table write test takes no word while a write is in flight, so the
+  case in which either entry is correct is not exercised.
+* The test of a fresh shot after stale late shots needs the late shots'
+  windows to turn during a 255-cycle merge hold, and the merge-hold window
+  test needs the stage to carry a held shot's window 17 counts past its end
+  within the same hold (20 counts in at most 168 ns against 241 ns).
+* The pipeline window test needs the pipeline to hold five words behind a
+  full column (eight measured), which the interface does not state.
+* The wrap test reaches 2^20 by a jump during a stage reset, and its
+  stalled words near the wrap need empty, ready columns and a stream
+  without gaps, so no run crosses the wrap under random traffic. Its words
+  offered while the stage crosses 0 show a wrong pass only for the first
+  three shots of a column, which bypass the queue memory.
+* The offset test probes each lane's own, lower and upper column offset
+  once per round with fixed offset patterns and window starts at 0 and
+  2^20 - 1, in batches of at most two shots per column for the same
+  reason, and its overlap probes break the order rule in the column that
+  does not take them.
+* The queue port's contract coverage rests on the bench's streams (the
+  densest burst at each refill phase, the four groups in turn, random
+  contract words), not a proof, and in the densest contract stream a
+  column spends its last credit.
+* The bench's stage driver changes ``stage_pos_gray`` 4.05 ns after a
+  rising clk_stage edge in its jumps, later than the 3.6 ns that the
+  interface allows.
+* The power-up case of the stage reset test relies on the simulator's
+  start value of the unreset pass reference (zero in Verilator), chosen so
+  that a pass taken from it lands one pass off; its mid-run variant moves
+  the stage by more than 2^19 counts during the reset and does not rely on
+  a start value.
+* Survivors 28 (region 1's enable held on) and 97 (held fields loaded on a
+  flush) of sign-off's mutant draw stay survivors for sign-off. The
+  regional clock check catches 28 (``make region-clock-fails``), and
+  ``make mutant-proofs`` proves that 97 changes no output.
+* Scan shift simulation and idle power run on zero-delay cell models, so
+  they show function and activity, not timing or glitches.

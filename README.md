@@ -15,75 +15,26 @@ gated clock regions of four columns each.
 
 ## Status
 
-**The block is not signed off.** The repaired RTL (commit `c195c03`) has
-a finished routed database, chain `route_17`, built by the flow of
-commit `3823ed0`, and `signoff run --record` on it read SIGNOFF PASS (28 checks passed; run
-`signoff_17`, `runs/signoff_17.rst`); the figures in the table below
-are that run's and those of the project's own measurements on the same
-final database. What stands open:
+**The block is not signed off.** The last finished routed database is
+chain `route_17` (RTL `c195c03`, flow `3823ed0`; `runs/route_17.rst`), on
+which `signoff run` read SIGNOFF PASS (run `signoff_17`,
+`runs/signoff_17.rst`). The table below gives that run's figures and those
+of the project's own measurements on the same database. It misses the
+requirements' clock targets, which only the project's clock report
+measures, and the starting utilization; `make signoff` fails on them, and
+each stands in `signoff/pending` with its figures, attempts and cause.
 
-- The requirements' clock targets, which only the project's clock report
-  measures (`make clock-report`, part of `make signoff`), are missed
-  more widely than before: clk_core insertion reaches 428.8 ps in the
-  common region and 350.8 to 389.6 ps at the latest register of each
-  gated region against 350 ps; skew across all regions is 104.9 ps
-  against 80; the regional gates see the clock at 150.4 to 152.3 ps
-  against 150; and the port registers of the common region and region 2
-  sit 47.7 and 34.6 ps off the mean arrival against 30 (all at SS on the
-  hand-off SPEF). At TT every gated region meets 350 ps and the gates
-  123 to 125 ps. The routed clock is 20 to 30 ps slower than the tree
-  stage's placement estimate, which had read 312.8 to 364.9 ps in the
-  gated regions. Release 1.0 (RTL before the repairs) met the gated
-  regions, the gate arrival and the port registers.
-- The starting utilization: the repaired RTL fills the frozen outline to
-  59.5% before repair against 52%.
-- `make signoff` fails on both (clock report and floorplan check). Each
-  miss stands in `signoff/pending` with its figures, attempts and cause.
+The RTL and flow at the head of `main` differ from that database. The RTL
+fixes the pass of a shot when its word is first offered at `shot_in`, takes
+no word after a core reset until the stage position has been valid, and
+gives each shot its pass in its column's merge stage (the Herkimer-SM
+interface, sections Stage position and windows and Resets). The tree
+stage routes the trunk round the keep-out and gives the shared feeds a hub
+buffer of their own (run `cts_13`). Chain `route_18` on them is under way
+and none of its figures are in the table yet.
 
-The chain ran to its end in this order (`runs/route_17.rst`): four
-attempts at placement, the tree, global route without overflow, a first
-route without markers, route repair, and a route fix that took three
-sessions because its router stopped twice on DRT-1231 (a scan pin
-without access point, both times in the control block's east side). The
-threshold stage then ended at -9.44 ps of setup at SS, the five worst
-paths launched from lane 3's `y` registers, whose clock came through
-eight BUFx12f in series below their expand gate: the tree stage's
-transition repair had moved each round's sibling behind the next on the
-gate's net (run `cts_12` shows the tree without that chain; the tree
-stage is changed from commit `dce64ba` on, after this chain's tree was
-built). Two stages were added on the routed database. The timing ECO
-(`5_6_eco`, `flow/route_eco.tcl`) removed the seven chained siblings,
-repaired setup and the hold of the scan hops that the earlier clock
-broke (12 hold buffers), and routed the 753 touched nets with the rest
-kept (-3.54 ps on the placement estimate of the touched nets). The
-useful-skew stage (`5_7_skew`, `flow/eco_skew.tcl`) moved the leaf clock
-buffers of the last misses, six of them, to the low or regular threshold
-where their registers kept launch setup, hold and clock transition:
-+2.13 ps of setup and +5.77 ps of hold on the ECO route's extraction.
-
-Since release 1.0 the RTL has six repairs, each with a bench test that
-fails without it. A lane reads a CP record's character entry while the
-record waits in the input register, so a table write that starts after
-the record was taken cannot change it. The core counts the passes of the
-stage position, and each shot carries the pass of its window from the
-edge at which `shot_in` takes it, so a shot whose window the stage passes
-while it waits anywhere in the block (in the pipeline behind another
-column's full queue, in the merge register, or behind a late head that a
-full log holds) is logged when it reaches the head. Staged
-shots win the queue memory's port unless the head is due a refill, and a
-fifth staging entry with a sixth crossbar credit per column covers the
-cycle that such a refill holds back, so streams that keep the stream
-contract run at one word per cycle, also for a column whose queue memory
-holds shots, and a column still drains a shot in every four cycles. The stage capture
-register holds during a stage reset. The scan swap keeps every
-synchroniser flop plain (chain 16 now holds the 95 clk_fab flops outside
-synchronisers).
-
-Release 1.0 is commit `d298406` (tag `release-1.0`), the checkout of its
-sign-off run: `signoff run --release` on the database of chain
-`route_13` (RTL before the repairs) read SIGNOFF PASS (run `signoff_13`,
-`runs/signoff_13.rst`). No `--release` run was made on chain
-`route_17`.
+Release 1.0 is commit `d298406` (chain `route_13`, run `signoff_13`, RTL
+before the pass repairs), the last run of `signoff run --release`.
 
 ![Clock regions](doc/images/routed.png)
 
@@ -92,18 +43,14 @@ The picture is `make region-picture` on the final database of chain
 they feed, the 16 queue SRAMs along the north and south edges, the four
 character tables in the west, the keep-out with its cell halo, and the
 clk_core trunk from the west pin to the hub, where the four regional gates
-sit (inset). The routed layout as the flow draws it is
-`runs/route_17_final.png`.
-
-Figures come from the run named in each row. Bench, mutant and coverage
-figures are rebuilt by `make ci` on every commit.
+sit (inset).
 
 | Target (the specification's) | Limit | Measured | Source | State |
 |---|---|---|---|---|
 | Shots in per cycle, sustained | at least 3.96 | 4.00 | bench `test=workload`, run `signoff_17` | met |
 | Shots out per column per cycle | at least 0.2475 | 0.250 | bench `test=workload`, run `signoff_17` | met |
 | Stage clock edge to blanking | at most 8 clk_core edges | 7 | bench `test=stage_latency`, run `signoff_17` | met |
-| Mutants caught | 85% of 30, 70% of 20 | passed; survivors 28 and 97, listed below | run `signoff_17` | met |
+| Mutants caught | 85% of 30, 70% of 20 | passed; survivors 28 and 97 (`doc/known_issues.rst`) | run `signoff_17` | met |
 | Line and branch coverage | 90% | passed | run `signoff_17` | met |
 | Setup, functional mode | met at SS, TT, FF | +2.1 ps at SS (lane 2's character table into its stitch trim's kept_column[14]); +107.1 ps at TT, +155.3 ps at FF | run `signoff_17` | met |
 | Hold, functional mode | met at SS, TT, FF | +5.8 ps at FF (lane 3's stitch-trim x_upper[8] into its overlap register), +19.8 ps at TT, +39.3 ps at SS | run `signoff_17` | met |
@@ -118,122 +65,26 @@ figures are rebuilt by `make ci` on every commit.
 | SLVT share | at most 28% of cells | 12.32% (22,641 of 183,715) | `make slvt`, chain `route_17` | met |
 | Static IR drop | at most 3% per rail | 2.20% on VSS (15.4 mV), 2.00% on VDD (14.0 mV) | run `signoff_17` | met |
 | Scan chains | 16 on clk_core within 10%, one per slow clock | 1,845 to 1,846 flops on clk_core, 95 on clk_fab, 22 on clk_stage; all 18 shift | `make scan-shift`, chain `route_17` | met |
-| Routing | no marker, no open | 0 markers after the first route, the route fix (3,080 left by the route repair's router) and the timing ECO; sign-off's routing check passed | chain `route_17`, run `signoff_17` | met |
+| Routing | no marker, no open | 0 markers; sign-off's routing check passed | chain `route_17`, run `signoff_17` | met |
 | DRC | clean | passed in the sampled windows (135 of 672) | run `signoff_17` | met |
 | LVS | clean | passed, 7 of 7 items | run `signoff_17` | met |
 | Die area | at most 64,800 um2 | 64,738 um2 (outline frozen); cell area 26,734 um2, 183,715 placed cells, 1.486 m of wire | run `signoff_17` | met |
 | Starting utilization | 52% | 59.5% before repair on the repaired RTL (169,019 cells from synthesis) | `scripts/check_floorplan.tcl`, chain `route_17` | missed (listed in `signoff/pending`) |
 
-The clock figures are on the hand-off SPEF of the final database,
-whose cuts carry the platform's resistances as sign-off's extraction does.
-The specification's clock and idle-power report of run `signoff_17` is
-`doc/clock_power_report.rst`, written by `scripts/clock_power_report.py`
-(the step of `make handoff-report`) in the chain's checkout from the
-clock reports at SS and TT, the idle-power and the SLVT outputs that the
-same scripts gave on the final database beside sign-off.
+The clock figures are on the hand-off SPEF. The specification's clock
+and idle-power report of run `signoff_17` is `doc/clock_power_report.rst`
+(`make handoff-report`).
 
-The hand-off views of chain `route_17` were written by its `make views`
-and read back by `make views-check` in the same checkout: the LEF and the
-Liberty at SS, TT and FF in a small top level timed from its ports (1,469
-endpoints; worst hold 49.0 ps at SS and 34.1 ps at FF from the views),
-the written func SDC against `constraints/func.sdc` on the netlist and
-SPEF (worst setup 2.1 ps and hold 39.3 ps at SS in both, no check_setup
-line), the written scan_shift SDC against its source (the same 51,222
-check_setup lines: in shift mode scan_en holds every clock gate's test
-enable at 1 and OpenSTA passes no clock edge through such a gate, while
-sign-off times those registers), and the GDS (top cell and outline as in
-the LEF) passed. The SDC comparison fails on a written scan_shift SDC
-without the output delays of `scan_out[17]` (`make views-check-fails`).
+## Open items
 
-The pending list names each miss of chain `route_17` with its figures,
-its attempts and what limits it (`signoff/pending`).
-
-Known weaknesses and open items, the next work in this order:
-
-- The clock targets above. The tree stage no longer chains siblings on
-  a gate's net (run `cts_12`, not yet in a routed chain), which brings
-  the common region's latest register from 430.8 to 382.8 ps on the
-  placement estimate; the routed clock then comes 20 to 30 ps later
-  still. The next step is a tree that builds the common region's free
-  registers and its gated branches to one depth, with each retap sized
-  by the load it adds, and a trunk whose routed delay matches its
-  estimate.
-- The repaired RTL fills the frozen outline to 59.5% before repair
-  against the requirements' starting utilization of 52%: the outline
-  keeps the locked die area, and the stage pass count added most of the
-  cells. `scripts/check_floorplan.tcl` reports it as a miss that
-  `signoff/pending` lists, which CI accepts and `make signoff` does not.
-- The route repair, route fix and timing ECO stages of chain `route_17`
-  took 4,849, 5,907 and 2,420 s, most of it in router sessions stopped
-  by DRT-1231 (a pin without access point), each time on a scan pin of
-  a register in the control block's east side (rewrite log and register
-  file) whose net had kept its wiring or was a touched scan-enable net.
-  Each such stage starts a fresh session after a stop, with the nets of
-  the cells within 2 um of the named pins rerouted; the cause of the
-  missing access points was not found.
-- Margins are thin: setup at SS and hold at FF stay within a few ps of
-  zero (+2.1 ps and +5.8 ps in run `signoff_17`). Six leaf clock buffers stand at the low or regular
-  threshold for useful skew (`5_7_skew`), so their registers see the
-  clock 5 to 15 ps later than their neighbours on the same branch.
-  Max slew at FF stood 1.6 ps over the limit on seven pins in run
-  `timing_14`; the crossbar row-bus flops are SDFHx1, which the flow keeps
-  from resizing, and drive 60 um nets.
-- Static IR drop reads 2.00% on VDD and 2.20% on VSS (run `signoff_17`).
-  The VSS pads of the bump map stop 40 um from the west and south edges,
-  where the VSS drop is highest.
-- The passes are counted modulo 256, so a shot is judged correctly while
-  the stage stays within 127 passes of its window (over one second of
-  travel at one count per clk_stage cycle). A shot's pass rests on the
-  stream's rules: it is fixed from the position at which `shot_in` took
-  the shot, and a shot read from the queue memory, which has no room for
-  it, takes the pass nearest that of the shot ahead (the interface,
-  sections What the stream carries and Stage position and windows). A
-  shot that waits outside the two head places while the stage passes its
-  window and then comes back to it is judged where the stage then stands.
-- Tests that rest on chance or leave a case open: the stage reset test
-  shows the capture fault only under the late-resolving synchroniser
-  model, in about half of its eight rounds; the table write test takes no
-  word while a write is in flight, so the case in which either entry is
-  correct is not exercised; the test of a fresh shot after stale late
-  shots needs the late shots' windows to turn during a 255-cycle merge
-  hold, and the merge-hold
-  window test needs the stage to carry a held shot's window 17 counts
-  past its end within the same hold (20 counts in at most 168 ns against
-  241 ns); the pipeline window test needs the pipeline to hold five words
-  behind a full column (eight measured), which the interface does not
-  state; the wrap test reaches 2^20 by a jump during a stage reset, and
-  its stalled words near the wrap need empty, ready columns and a stream
-  without gaps, so no run crosses the wrap under random traffic, and its
-  words taken while the stage crosses 0 show a wrong pass only for the
-  first three shots of a column, which bypass the queue memory; the
-  offset test probes each lane's own, lower and upper column offset once
-  per round with fixed offset patterns and window starts at 0 and
-  2^20 - 1, in batches of at most two shots per column for the same
-  reason, and its overlap probes break the order rule in the column that
-  does not take them; the queue port's
-  contract coverage rests on the bench's streams (the densest burst at
-  each refill phase, the four groups in turn, random contract words), not
-  a proof, and in the densest contract stream a column spends its last
-  credit.
-- Survivors 28 (region 1's enable held on) and 97 (held fields loaded on
-  a flush) of sign-off's mutant draw stay survivors for sign-off. The
-  regional clock check catches 28 (`make region-clock-fails`), and `make
-  mutant-proofs` proves that 97 changes no output.
-- Scan shift simulation and idle power run on zero-delay cell models, so
-  they show function and activity, not timing or glitches.
-
-## Size
-
-The first synthesis gave 136,091 cells, about three times the 50,000 first
-planned, because each column holds about 1,060 flops of record storage. We
-kept 16 columns, since only 16 or more columns can drain four shots per cycle
-at one shot per column every four cycles. The plan is corrected to about
-150,000 placed cells, with a ceiling of 300,000 in the locked limits. The
-count and the reasoning are in `runs/first_synthesis.rst`. The stage pass
-count of the sixth repair raised synthesis from 147,807 to 169,019 cells
-(chain `route_17`, `runs/route_17.rst`): 8 bits beside every queued shot
-outside the queue memory, and the front end's offsets, window starts and
-passes per lane.
+- The clock targets: insertion, skew, regional gate arrival and port
+  registers (`signoff/pending`).
+- The starting utilization: the repaired RTL fills the frozen outline to
+  59.5% before repair on chain `route_17` against 52%.
+- Chain `route_18` on the present RTL and flow, its sign-off and a
+  `signoff run --release` on it.
+- Known weaknesses of the layout, the design and the tests are in
+  `doc/known_issues.rst`.
 
 ## Building
 
@@ -283,4 +134,5 @@ run.
 - `doc/microarchitecture.rst`: the units and the contracts between them
 - `doc/design_review.rst`: the findings of the plan's reviews and the run that covers each
 - `doc/integration.rst`: notes for the chip team
+- `doc/known_issues.rst`: weaknesses that are known and not mended
 - `runs/`: the table of runs and a record of each run that decided something

@@ -640,7 +640,7 @@ mutant-proofs: FORCE
 		grep -q "row_active = {|head_south, 1'b1};" $(PROOFS)/crossbar_centre_north_row.sv || \
 		{ echo "the mutated copies were not made"; exit 1; }
 
-# Survivor 97: the merge stage differs only in its pushed record while push_valid is 0, and the
+# Survivor 96 of the draw: the merge stage differs only in its pushed record while push_valid is 0, and the
 # queue never uses a record pushed without push_valid
 	$(call PROOF_AIG,merge_flush_load,rtl/shot_merge.sv $(PROOFS)/shot_merge_flush_load.sv,async2sync)
 	$(call PROOF_PDR,merge_flush_load)
@@ -659,7 +659,7 @@ mutant-proofs: FORCE
 	$(call PROOF_AIG,merge_idle_entry,rtl/shot_merge.sv,async2sync)
 	$(call PROOF_PDR,merge_idle_entry)
 
-# The survivor-97 miter with its mask taken off, so that it compares the pushed record in every
+# The flush-load miter with its mask taken off, so that it compares the pushed record in every
 # cycle: the flush-loaded held fields then reach the output, and PDR must find the difference.
 mutant-proofs-fails: FORCE
 	rm -rf $(PROOFS)_fails && mkdir -p $(PROOFS)_fails
@@ -674,10 +674,10 @@ mutant-proofs-fails: FORCE
 		> /dev/null 2>&1 || { tail -5 $(PROOFS)_fails/merge_flush_load.log; exit 1; }
 	yosys-abc -c "read_aiger $(PROOFS)_fails/merge_flush_load.aig; pdr" > $(PROOFS)_fails/merge_flush_load.pdr.log 2>&1 || true
 	@! grep -q '^Property proved' $(PROOFS)_fails/merge_flush_load.pdr.log || \
-		{ echo "the survivor-97 miter was proved without its push_valid mask"; exit 1; }
+		{ echo "the flush-load miter was proved without its push_valid mask"; exit 1; }
 	@grep -m1 'was asserted in frame' $(PROOFS)_fails/merge_flush_load.pdr.log || \
 		{ tail -3 $(PROOFS)_fails/merge_flush_load.pdr.log; exit 1; }
-	@echo "the survivor-97 miter fails without its push_valid mask, as it must"
+	@echo "the flush-load miter fails without its push_valid mask, as it must"
 
 early: $(REPORTS_DIR)/3_place_summary.txt
 	signoff run signoff/$(DESIGN).toml --early $(RESULTS_DIR)/3_place.odb --out build/signoff/early

@@ -92,9 +92,9 @@ Tests
   that a pass taken from it lands one pass off; its mid-run variant moves
   the stage by more than 2^19 counts during the reset and does not rely on
   a start value.
-* Survivors 28 (region 1's enable held on) and 97 (held fields loaded on a
+* Survivors 28 (region 1's enable held on) and 96 (held fields loaded on a
   flush) of sign-off's mutant draw stay survivors for sign-off. The
   regional clock check catches 28 (``make region-clock-fails``), and
-  ``make mutant-proofs`` proves that 97 changes no output.
+  ``make mutant-proofs`` proves that 96 changes no output.
 * Scan shift simulation and idle power run on zero-delay cell models, so
   they show function and activity, not timing or glitches.

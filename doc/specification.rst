@@ -674,11 +674,12 @@ Mutants that change no output
 
 Sign-off's draw on the current RTL leaves two survivors. Survivor 28 holds
 region 1's enable on, which the regional clock check catches, although
-sign-off still counts it as a survivor. Survivor 97 changes no output
+sign-off still counts it as a survivor. Survivor 96 (97 in the draw on the
+RTL of chain ``route_17``) changes no output
 under any input sequence that the interface allows, and two mutants of
 earlier draws, which ``make mutant-proofs`` keeps covering, do the same.
 
-Survivor 97 loads ``shot_merge``'s held fields on a flush as well. The flush
+Survivor 96 loads ``shot_merge``'s held fields on a flush as well. The flush
 clears ``held_valid`` at the same edge, and the next arrival reloads every
 held field, because a merge needs a valid held shot. In between, the held
 record and its pass reach only the staging slot under the write pointer, which is
@@ -723,7 +724,7 @@ uses them.
 ================== ========================================================== ========
 Miter              Compared                                                   Result
 ================== ========================================================== ========
-merge_flush_load   ``shot_merge`` against its survivor-97 copy, every output, proved
+merge_flush_load   ``shot_merge`` against its survivor-96 copy, every output, proved
                    the pushed record and pass only with ``push_valid``
 queue_idle_push    two ``column_queue`` copies, one given another record      proved
                    whenever ``push_valid`` is 0, every output

@@ -61,6 +61,6 @@ the common region's port registers (the input word register, 341.1 to
 root repeaters made every region 8 to 13 ps later, since a BUFx16f stage
 costs more than the wire it halves.
 
-Decision: trial 2 goes into the flow (commit ``296e191``); trial 3's
+Decision: trial 2 goes into the flow (commit ``e59361b``); trial 3's
 changes do not. Regions 2 and 3, 15 and 1 ps over 350 ps on this
 estimate, are not mended by this change.

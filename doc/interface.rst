@@ -189,9 +189,13 @@ every point is written exactly once.
 
 The shots of one column come in the order in which the stage reaches
 their windows, and each window starts less than 2^19 counts after that of
-the shot ahead of it in the column (a column that has emptied starts
-afresh). Each shot reaches ``shot_in`` while the stage lies less than
-2^19 counts before its window (d, section `Stage position and windows`_,
+the shot ahead of it in the column. A column that has emptied starts
+afresh. It has emptied when it holds no shot, that is when every shot
+sent to it, also one still in the pipeline, has left it by a transfer at
+its port, by a miss or by being absorbed into a merge. ``QUEUE_LEVEL`` 0
+alone does not show this, since it leaves out the pipeline and the shot
+held for merging. Each shot reaches ``shot_in`` while the stage lies less
+than 2^19 counts before its window (d, section `Stage position and windows`_,
 is at least -2^19 when its word is offered). An overlap shot keeps
 these rules with the shots of both columns of its zone, since either may
 take it. The 20-bit position cannot tell which pass of the stage a window
@@ -318,12 +322,13 @@ The shot's pass is fixed when its word is offered, in the first cycle
 in which ``shot_in_valid`` is 1 with that word, however long the word
 then waits for ``shot_in_ready``. d then lies between -2^19 and
 2^19 - 1, with P the last valid position if the position is not valid
-at that moment, or the first valid position if none has been valid
-since rst_core_n was released. A merged shot keeps the pass of the first shot that it
-holds. The block tells passes apart modulo
-256, so the judgement below holds while d stays between -127 × 2^20 and
-127 × 2^20, which at one count per clk_stage cycle is over one second of
-stage travel.
+at that moment. A word offered before the first valid position after
+the release of rst_core_n, also one offered before or during the core
+reset and still waiting, takes its pass from that first valid position.
+A merged shot keeps the pass of the first shot that it holds. The block
+tells passes apart modulo 256, so the judgement below holds while d stays
+between -127 × 2^20 and 127 × 2^20, which at one count per clk_stage
+cycle is over one second of stage travel.
 
 ================================= =========== =========== =========================================
 Head state                        col_valid   col_blank   Action
@@ -344,11 +349,13 @@ after one that leaves by a miss. So while its shots are inside their
 windows and ``col_ready[c]`` is 1, a column drains at least one shot in
 four cycles, and three in five when no write to its queue memory
 competes. With ``MERGE_TIMEOUT`` 0, a VSB shot for a column that holds no
-shot shows at ``col_valid[c]`` 13 clk_core edges after the edge at which
-``shot_in`` takes its word, while the stage position lies inside its
-window, and of three such shots in consecutive words the third leaves at
-most three edges after the first. Unlike a plain valid/ready port, ``col_valid[c]`` may fall without a transfer, at the
-moment the head's window closes. ``col_ready[c]`` may be driven in any way.
+shot, while the stage position lies inside its window, raises
+``col_valid[c]`` at the 12th clk_core edge after the edge at which
+``shot_in`` takes its word, so the 13th edge is the first at which it
+can be transferred. Of three such shots in consecutive words the third
+leaves at most three edges after the first. Unlike a plain valid/ready
+port, ``col_valid[c]`` may fall without a transfer, at the moment the
+head's window closes. ``col_ready[c]`` may be driven in any way.
 
 The position that the block compares trails ``stage_pos_gray`` by the
 synchroniser and pipeline. From the clk_stage edge that captures a
@@ -392,9 +399,13 @@ reads as before the window.
 Throughput and back-pressure
 ----------------------------
 
-``shot_in_ready`` is 1 when the input stage can take a word. Once reset has
-ended, the block takes one word per clk_core cycle as long as the stream
-keeps this contract:
+``shot_in_ready`` is 1 when the input stage can take a word. Once a word
+has been offered, ``shot_in_data`` must stay unchanged and
+``shot_in_valid`` at 1 until the word is taken, because the block keeps
+the stamp of its first offer (section `Stage position and windows`_). A
+word offered again after ``shot_in_valid`` has been 0 is a new offer.
+Once reset has ended, the block takes one word per clk_core cycle as long
+as the stream keeps this contract:
 
 * the four records of a word name four different columns, and no other
   record of the word names either column of an overlap shot's zone;
@@ -412,6 +423,11 @@ records per cycle over 16 columns.
 A column holds up to 264 shots after the crossbar: one held for merging,
 five staged, and 258 in its queue memory and at its head. When a column is
 full, words for it wait in the pipeline and ``shot_in_ready`` falls.
+A shot whose window starts 2^19 counts or more after that of the shot
+ahead of it among the shots that its column holds (a merge, or an
+overlap shot that the neighbour takes, can widen the gap) waits in
+staging until the column's queue memory is empty, and words for that
+column may wait behind it meanwhile.
 
 Registers
 ---------
@@ -564,9 +580,10 @@ reset, no port of that domain takes a transfer.
   0 until the stage position has been valid, because no window can be
   placed before then. It rises within 8 clk_core cycles after the later
   of the release and the fifth rising clk_stage edge after rst_stage_n
-  last rose. A word offered before then, also one offered during the
-  reset, waits at the port and takes its pass from the first valid
-  position.
+  last rose. A word offered before then, also one offered before or
+  during the reset and still waiting, waits at the port and takes its
+  pass from the first valid position after the release (section `Stage
+  position and windows`_).
 * The slave sees rst_core_n through a reset synchroniser and two more
   flops on clk_fab. An access whose data phase ends on the fifth or a later
   rising clk_fab edge at which rst_core_n is low is answered ERROR, both an

@@ -233,9 +233,12 @@ A word is stamped with ``lap`` and ``lap_position`` of the first cycle in
 which it is offered at ``shot_in``. ``shot_input`` samples the pair into an
 offer register in every cycle in which no offered word is waiting, and
 keeps it while one waits for ``shot_in_ready``. A word taken in the cycle
-in which it is first offered takes the pair directly. Until the count has
-started the offer register samples in every cycle, so a word offered
-before the first valid position gets that position. The stamp (28 bits)
+in which it is first offered takes the pair directly. The offer register
+keeps sampling until the cycle after the count has started, because the
+flag that holds it (``offered``) is formed from the registered
+``started``. In that cycle the reference already holds the first valid
+position, so a word offered before then, also one that waited through a
+core reset, gets that position. The stamp (28 bits)
 moves with the word through the lanes, the trim register, the dispatcher
 output and the crossbar centre. The row-bus stage turns it into the row
 stamp, which holds the opposite position (the stamp's position plus 2^19,
@@ -245,7 +248,9 @@ those are the pass before the stamp's and the stamp's own, and otherwise
 the stamp's own and the one after it.
 
 A shot gets its pass as it moves from the entry register of its
-column's merge stage into the hold register. Its window start is lo = y -
+column's merge stage into the hold register. Every shot takes that step,
+also a CP shot and every shot at ``MERGE_TIMEOUT`` 0, which are marked
+not mergeable there and leave on the next edge. Its window start is lo = y -
 ``low_base`` modulo 2^20, where ``low_base`` is the deadline unit's
 registered ``WINDOW_BEFORE`` + ``COL_OFFSET``. The pass is the one that puts
 lo nearest to the stamp's position, which is the row stamp's above pass
@@ -274,9 +279,45 @@ first shot enters a hold register.
 
 A merged shot keeps the held shot's pass, and each staging entry keeps
 its pass beside it. The queue memory is 64 bits wide and has no room for
-it, so a shot read from it takes the pass that puts its lo nearest to the
-lo of the shot ahead of it in the other head slot, which the order of the
-stream makes the same pass.
+it. A shot read from the memory takes its pass as it moves from the fetch
+register into a head slot, where the deadline unit forms the slot's tag.
+The pass is the one that puts its lo nearest to the lo of the shot ahead
+of it in queue order (``chained_lap_of`` in the package). That shot is
+always in the other head slot, still waiting or just gone, because fills
+alternate between the two slots and a slot keeps its record and tag, lo
+and pass included, until the next fill overwrites it.
+
+This gives the shot its own pass only while the two windows start less
+than 2^19 counts apart. The stream keeps that gap between consecutive
+input shots of a column, but the shots that the column holds can lie
+further apart. A y-merge keeps the first shot's lo and so widens the gap
+to the next shot by up to 254 counts, and an overlap shot that the
+neighbour column takes leaves a gap of up to 2^20 - 2 between the shots
+on either side of it in this column. We therefore check each shot as the
+merge stage pushes it into staging, while its own pass is still known.
+The queue keeps y, the below-base flag and the pass of the shot pushed
+before, which is the one ahead of it at the head, and applies the same
+function to them. A shot for which the function gives another pass is
+marked in its staging entry and never written to the memory. It waits in
+staging until the memory is empty and no read is on its way, and then
+takes the bypass to the fetch register with its own pass. Only the
+stream waits meanwhile, and the column drains its memory as usual. For
+example, a merged shot with lo = 10,000 in pass 0 followed by one with
+lo = 534,387 in pass 0 is a step of 524,387. The function reads that as
+a step back into pass 255, so the second shot waits for the bypass. At
+lo = 534,287 the step is 2^19 - 1, a step forward within pass 0, and the
+shot goes through the memory.
+
+The function needs lo - ahead lo modulo 2^20, which is y - ahead y, and
+whether lo lies below ahead lo. When both y lie on the same side of
+``low_base`` that is y < ahead y, and otherwise it holds when y is at or
+above ``low_base``. The merge stage compares y with ``low_base`` for the
+placement anyway and keeps the result beside the held shot, and each head
+tag keeps it too, so the check and the read each take one 21-bit
+subtraction. ``low_base`` is the same for both shots because it changes
+only while the column is empty. The first shot after that, like the
+first after a reset, finds the memory empty and takes the bypass whatever
+the check says.
 
 The deadline unit compares both head slots with the position and its pass
 in every cycle. The 20-bit compares give d modulo 2^20 as before, and the
@@ -294,10 +335,12 @@ holds another column's queue for 2^19 - 512 stage counts (4.2 ms at one
 count per clk_stage cycle) reads as before its window modulo 2^20 when it
 reaches the head, but its pass is one behind the region's, so it is found
 past and logged. The passes add 8 bits to each staging entry, merge
-register and head tag. The front end keeps a 28-bit stamp in the offer
-register and each pipeline stage, each word slot of the crossbar centre
-keeps one, each row and each region 36 bits, and each column a
-three-input sum and a compare for the placement.
+register and head tag, and the check adds 37 flops to each column: y,
+flag and pass of the last pushed shot, a mark per staging entry, and the
+flag in the hold register and in each head tag. The front end keeps a
+28-bit stamp in the offer register and each pipeline stage, each word
+slot of the crossbar centre keeps one, each row and each region 36 bits,
+and each column a three-input sum and a compare for the placement.
 
 AHB bridge
 ----------

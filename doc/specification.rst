@@ -74,10 +74,17 @@ Stage Unit                Cycles What happens
 4     dispatcher          1      send one overlap shot per cycle to column c or c+1, update
                                  the queued write time of every column
 5     crossbar            2      central register, then one bus along each SRAM row
-6     shot_merge (x16)    1      merge the column's next shot into its held VSB shot
-7     column_queue (x16)  2+     staging FIFO, queue SRAM, fetch register, two-entry head
+6     shot_merge (x16)    2      entry register, then merge the column's next shot into its
+                                 held VSB shot in the hold register
+7     column_queue (x16)  3+     staging FIFO, fetch register and two-entry head, with the
+                                 queue SRAM on the way when it holds shots
 8     deadline_unit (x16) 1      window compare with the stage position, issue, blank or log
 ===== =================== ====== ==============================================================
+
+A shot that waits nowhere passes the 13 registers of the table, from the
+input register, which takes its word, to the column's port register. That
+is the latency from the take to ``col_valid`` in the Herkimer-SM
+interface, section Stage position and windows.
 
 The character table read data is valid only in the cycle after the read.
 We capture it there in a register that the stall does not hold, so a stall

@@ -54,6 +54,7 @@ module column
   logic push_valid;
   column_record_t push_record;
   logic [LAP_BITS-1:0] push_lap;
+  logic push_below_base;
   logic absorbed;
   logic [WRITE_TIME_BITS-1:0] absorbed_time;
   logic entry_retired;
@@ -75,6 +76,7 @@ module column
     .push_valid(push_valid),
     .push_record(push_record),
     .push_lap(push_lap),
+    .push_below_base(push_below_base),
     .absorbed(absorbed),
     .absorbed_time(absorbed_time),
     .entry_retired(entry_retired),
@@ -82,7 +84,7 @@ module column
   );
 
   // Queue
-  localparam int TAG_BITS = 41 + WRITE_TIME_BITS + LAP_BITS;
+  localparam int TAG_BITS = 42 + WRITE_TIME_BITS + LAP_BITS;
 
   column_record_t fill_record;
   logic [LAP_BITS-1:0] fill_lap;
@@ -102,6 +104,7 @@ module column
     .push_valid(push_valid),
     .push_record(push_record),
     .push_lap(push_lap),
+    .push_below_base(push_below_base),
     .staging_full(staging_full),
     .staging_pop(staging_pop),
     .fill_record(fill_record),

@@ -4,8 +4,9 @@
 // nothing is on its way), when staging is empty or when the memory is full. While the memory holds
 // nothing, staged shots go straight to the fetch register, which keeps its shot while the head is
 // full, so up to three shots wait at the head. A tag that the deadline unit computes from the fetch
-// register is kept beside each head shot. Each staged shot keeps the pass of its window beside it;
-// the queue memory has no room for it, so the fetch register says whether its shot came from there.
+// register is kept beside each head shot. Each staged shot keeps the pass of its window beside it.
+// The queue memory has no room for it, so a shot read from there takes its pass from the shot ahead,
+// and a staged shot for which that would give another pass waits for the bypass instead.
 module column_queue
   import herkimer_pkg::*;
 #(
@@ -17,6 +18,7 @@ module column_queue
   input  logic push_valid,
   input  column_record_t push_record,
   input  logic [LAP_BITS-1:0] push_lap,
+  input  logic push_below_base,
   output logic staging_full,
   output logic staging_pop,
 
@@ -37,9 +39,28 @@ module column_queue
   output logic empty
 );
 
+  // Pass check against the shot pushed before, which is the one ahead of this shot at the head.
+  // last_y, last_below_base and last_lap have no reset, since the first shot after a reset finds the
+  // memory empty and takes the bypass whatever its check says.
+  logic push_unchained;
+  logic [19:0] last_y;
+  logic last_below_base;
+  logic [LAP_BITS-1:0] last_lap;
+
+  assign push_unchained = chained_lap_of(last_lap, last_y, last_below_base, push_record.y, push_below_base) != push_lap;
+
+  always_ff @(posedge clk) begin
+    if (push_valid) begin
+      last_y <= push_record.y;
+      last_below_base <= push_below_base;
+      last_lap <= push_lap;
+    end
+  end
+
   // Staging FIFO
   column_record_t staging [STAGING_DEPTH];
   logic [LAP_BITS-1:0] staging_lap [STAGING_DEPTH];
+  logic staging_unchained [STAGING_DEPTH];
   logic [2:0] staging_write;
   logic [2:0] staging_read;
   logic [2:0] staging_count;
@@ -54,6 +75,7 @@ module column_queue
     if (!staging_full) begin
       staging[staging_write] <= push_record;
       staging_lap[staging_write] <= push_lap;
+      staging_unchained[staging_write] <= push_unchained;
     end
   end
 
@@ -102,8 +124,10 @@ module column_queue
   assign bypass = staging_nonempty && memory_empty && !read_data_valid && head_room;
 
   // The memory takes its last word only while the head has room. Memory and head then hold at
-  // most QUEUE_WORDS + HEAD_DEPTH shots, which keeps the column's capacity at 264 shots.
-  assign write_issue = staging_nonempty && !read_issue && !bypass && !memory_full && !(memory_last && !head_room);
+  // most QUEUE_WORDS + HEAD_DEPTH shots, which keeps the column's capacity at 264 shots. A staged
+  // shot that the memory would give another pass is never written, and it waits for the bypass.
+  assign write_issue = staging_nonempty && !staging_unchained[staging_read] && !read_issue && !bypass
+                       && !memory_full && !(memory_last && !head_room);
   assign staging_pop = write_issue || bypass;
 
   // The port never reads and writes in one cycle, so the empty and full flags follow from the

@@ -3,14 +3,15 @@
 // the stage in which lo lies, so each cycle only compares the registered position and its pass with
 // them and d counts on past 2^20 instead of wrapping round. A shot from staging brings the pass that
 // the column gave it as it entered the merge stage; one from the queue memory takes the pass that
-// puts lo nearest to the lo of the shot ahead of it. Both head entries are judged every cycle and
-// col_ready only picks between them at the port registers, so the second head shot follows a
-// transfer without a gap. A shot found past its window in either entry keeps a mark until it
-// leaves, and a marked head moves to the pending-miss register.
+// puts lo nearest to the lo of the shot ahead of it, which the queue made sure is its own pass when
+// it wrote the shot there. Both head entries are judged every cycle and col_ready only picks between
+// them at the port registers, so the second head shot follows a transfer without a gap. A shot
+// found past its window in either entry keeps a mark until it leaves, and a marked head moves to
+// the pending-miss register.
 module deadline_unit
   import herkimer_pkg::*;
 #(
-  parameter int TAG_BITS = 41 + WRITE_TIME_BITS + LAP_BITS
+  parameter int TAG_BITS = 42 + WRITE_TIME_BITS + LAP_BITS
 ) (
   input  logic clk,
   input  logic reset,
@@ -58,6 +59,7 @@ module deadline_unit
     logic [19:0] low;
     logic [19:0] high;
     logic wraps;
+    logic below_base;
     logic [WRITE_TIME_BITS-1:0] write_time;
     logic [LAP_BITS-1:0] lap;
   } head_tag_t;
@@ -98,32 +100,20 @@ module deadline_unit
   // head that has just left.
   logic fill_slot;
   head_tag_t ahead_tag;
-  logic [19:0] ahead_step;
-  logic below_ahead;
   logic [LAP_BITS-1:0] chained_lap;
 
   assign fill_slot = head_first ^ head_count[0];
   assign ahead_tag = slot_tag[!fill_slot];
 
-  // lo - ahead lo modulo 2^20, which is y - ahead y, below 2^19 is a step forward, which crosses into
-  // the next pass when lo < ahead lo; from 2^19 up it is a step back, which crosses into the pass
-  // before when lo > ahead lo. The step comes from the two records so that it runs beside lo.
-  assign ahead_step = fill_record.y - slot_record[!fill_slot].y;
-  assign below_ahead = new_tag.low < ahead_tag.low;
-
-  always_comb begin
-    if (!ahead_step[19] && below_ahead) begin
-      chained_lap = ahead_tag.lap + 1'b1;
-    end else if (ahead_step[19] && !below_ahead) begin
-      chained_lap = ahead_tag.lap - 1'b1;
-    end else begin
-      chained_lap = ahead_tag.lap;
-    end
-  end
+  // The step is taken from the two records, so that it runs beside lo. The queue checks every shot
+  // that it writes to the memory with the same rule.
+  assign chained_lap = chained_lap_of(ahead_tag.lap, slot_record[!fill_slot].y, ahead_tag.below_base, fill_record.y,
+                                      low_difference[20]);
 
   assign new_tag.low = low_difference[19:0];
   assign new_tag.high = high_difference[19:0];
   assign new_tag.wraps = high_difference[20] ? low_difference[20] && bases_wrap : low_difference[20] || bases_wrap;
+  assign new_tag.below_base = low_difference[20];
   assign new_tag.write_time = write_time_of(fill_record);
   assign new_tag.lap = fill_memory ? chained_lap : fill_lap;
   assign fill_tag = new_tag;

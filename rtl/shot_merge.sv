@@ -26,6 +26,7 @@ module shot_merge
   output logic push_valid,
   output column_record_t push_record,
   output logic [LAP_BITS-1:0] push_lap,
+  output logic push_below_base,
 
   output logic absorbed,
   output logic [WRITE_TIME_BITS-1:0] absorbed_time,
@@ -86,6 +87,7 @@ module shot_merge
   logic held_mergeable;
   column_record_t held;
   logic [LAP_BITS-1:0] held_lap;
+  logic held_below_base;
   logic [12:0] held_right;
   logic [19:0] held_top;
   logic [7:0] room_width;
@@ -145,6 +147,7 @@ module shot_merge
 
   assign push_record = held;
   assign push_lap = held_lap;
+  assign push_below_base = held_below_base;
 
   // Hold register
   always_ff @(posedge clk) begin
@@ -188,6 +191,7 @@ module shot_merge
 
       if (!merge) begin
         held_lap <= next_lap;
+        held_below_base <= below_base;
       end
     end
   end

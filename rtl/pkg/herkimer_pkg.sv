@@ -111,4 +111,26 @@ package herkimer_pkg;
     return {1'b0, record.dose} + (record.cp ? {2'b00, record.shape[15:9]} : '0);
   endfunction
 
+  // Pass of a shot's window start lo = y - low_base, taken from the shot ahead of it in its column so
+  // that lo lies within -2^19 to 2^19 - 1 counts of that shot's lo. below_base says y < low_base,
+  // where lo wraps. lo - ahead lo is y - ahead y modulo 2^20, a step back from 2^19 up. lo lies below
+  // ahead lo when y < ahead y and both wrap alike, or when only the ahead lo wraps.
+  function automatic logic [LAP_BITS-1:0] chained_lap_of(logic [LAP_BITS-1:0] ahead_lap, logic [19:0] ahead_y,
+                                                         logic ahead_below_base, logic [19:0] y, logic below_base);
+    logic [20:0] step;
+    logic below;
+
+    step = {1'b0, y} - {1'b0, ahead_y};
+    below = below_base == ahead_below_base ? step[20] : !below_base;
+
+    // A step forward to a lower lo enters the next pass, a step back to a higher lo the one before
+    if (!step[19] && below) begin
+      return ahead_lap + 1'b1;
+    end
+    if (step[19] && !below) begin
+      return ahead_lap - 1'b1;
+    end
+    return ahead_lap;
+  endfunction
+
 endpackage

@@ -27,6 +27,7 @@ module merge_flush_load
   logic [1:0] push_valid;
   column_record_t [1:0] push_record;
   logic [1:0][LAP_BITS-1:0] push_lap;
+  logic [1:0] push_below_base;
   logic [1:0] absorbed;
   logic [1:0][WRITE_TIME_BITS-1:0] absorbed_time;
   logic [1:0] entry_retired;
@@ -48,6 +49,7 @@ module merge_flush_load
     .push_valid(push_valid[0]),
     .push_record(push_record[0]),
     .push_lap(push_lap[0]),
+    .push_below_base(push_below_base[0]),
     .absorbed(absorbed[0]),
     .absorbed_time(absorbed_time[0]),
     .entry_retired(entry_retired[0]),
@@ -70,6 +72,7 @@ module merge_flush_load
     .push_valid(push_valid[1]),
     .push_record(push_record[1]),
     .push_lap(push_lap[1]),
+    .push_below_base(push_below_base[1]),
     .absorbed(absorbed[1]),
     .absorbed_time(absorbed_time[1]),
     .entry_retired(entry_retired[1]),
@@ -79,6 +82,7 @@ module merge_flush_load
   // The pushed record and its pass count only with push_valid; the column queue keeps them only then.
   assign differ = push_valid[0] != push_valid[1]
                || (push_valid[0] && (push_record[0] != push_record[1] || push_lap[0] != push_lap[1]))
+               || (push_valid[0] && push_below_base[0] != push_below_base[1])
                || absorbed[0] != absorbed[1]
                || absorbed_time[0] != absorbed_time[1]
                || entry_retired[0] != entry_retired[1]

@@ -21,6 +21,7 @@ module merge_idle_entry
   logic [1:0] push_valid;
   column_record_t [1:0] push_record;
   logic [1:0][LAP_BITS-1:0] push_lap;
+  logic [1:0] push_below_base;
   logic [1:0] absorbed;
   logic [1:0][WRITE_TIME_BITS-1:0] absorbed_time;
   logic [1:0] entry_retired;
@@ -59,6 +60,7 @@ module merge_idle_entry
       .push_valid(push_valid[copy]),
       .push_record(push_record[copy]),
       .push_lap(push_lap[copy]),
+      .push_below_base(push_below_base[copy]),
       .absorbed(absorbed[copy]),
       .absorbed_time(absorbed_time[copy]),
       .entry_retired(entry_retired[copy]),
@@ -70,6 +72,7 @@ module merge_idle_entry
   assign differ = push_valid[0] != push_valid[1]
                || push_record[0] != push_record[1]
                || push_lap[0] != push_lap[1]
+               || push_below_base[0] != push_below_base[1]
                || absorbed[0] != absorbed[1]
                || (absorbed[0] && absorbed_time[0] != absorbed_time[1])
                || entry_retired[0] != entry_retired[1]

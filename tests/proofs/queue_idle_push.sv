@@ -2,13 +2,14 @@
 module queue_idle_push
   import herkimer_pkg::*;
 #(
-  parameter int TAG_BITS = 41 + WRITE_TIME_BITS + LAP_BITS
+  parameter int TAG_BITS = 42 + WRITE_TIME_BITS + LAP_BITS
 ) (
   input  logic clk,
   input  logic reset,
   input  logic push_valid,
   input  column_record_t [1:0] push_record,
   input  logic [1:0][LAP_BITS-1:0] push_lap,
+  input  logic [1:0] push_below_base,
   input  logic [TAG_BITS-1:0] fill_tag,
   input  logic pop,
   input  logic head_offered,
@@ -35,9 +36,11 @@ module queue_idle_push
   for (genvar copy = 0; copy < 2; copy++) begin : g_copy
     column_record_t record;
     logic [LAP_BITS-1:0] lap;
+    logic below_base;
 
     assign record = push_valid ? push_record[0] : push_record[copy];
     assign lap = push_valid ? push_lap[0] : push_lap[copy];
+    assign below_base = push_valid ? push_below_base[0] : push_below_base[copy];
 
     column_queue #(.TAG_BITS(TAG_BITS)) u_queue (
       .clk(clk),
@@ -45,6 +48,7 @@ module queue_idle_push
       .push_valid(push_valid),
       .push_record(record),
       .push_lap(lap),
+      .push_below_base(below_base),
       .staging_full(staging_full[copy]),
       .staging_pop(staging_pop[copy]),
       .fill_record(fill_record[copy]),

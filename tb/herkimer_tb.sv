@@ -637,6 +637,10 @@ module herkimer_tb;
   longint transfers_total;
   int column_watched;
 
+  // Transfers of every column in order, kept while a case needs them
+  bit transfer_trace_on;
+  column_record_t transfer_trace [COLUMNS][$];
+
   always @(posedge clk_core) begin
     if (port_checks_on) begin
       check_core_ports();
@@ -726,6 +730,9 @@ module herkimer_tb;
     end
     check_window(c, record);
     transfers_total++;
+    if (transfer_trace_on) begin
+      transfer_trace[c].push_back(record);
+    end
 
     // A lone VSB shot waits out MERGE_TIMEOUT before it moves on
     first = board.last_first_shot;
@@ -1025,6 +1032,7 @@ module herkimer_tb;
     last_offer_cycle = 0;
     case_name = "";
     column_watched = -1;
+    transfer_trace_on = 1'b0;
     board = null;
     test_done = 1'b0;
     test_known = 1'b0;

@@ -266,6 +266,8 @@
     if (latency_worst > 8) begin
       fail($sformatf("col_blank rose %0d clk_core edges after the capturing clk_stage edge", latency_worst));
     end
+
+    held_gaps_random(8);
     finish_test();
   endtask
 
@@ -356,6 +358,7 @@
   task automatic test_merge();
     int merged_before;
 
+    gap_widened_by_merge();
     configure_wide_windows();
     write_characters(0, 4, 8, 60);
     stage_mode = STAGE_WANDER;
@@ -661,6 +664,7 @@
     int field_width;
     int pitch;
 
+    gap_widened_by_neighbour();
     configure_wide_windows();
     write_characters(0, 16, 8, 60);
     write_characters(40, 8, 210, 250);
@@ -1483,7 +1487,7 @@
   endtask
 
   // Driven there one count at a time, the stage would take milliseconds, so it jumps during a stage
-  // reset. The block must be idle, and takes the jump as one step the shorter way round.
+  // reset. The block takes the jump as one step the shorter way round.
   task automatic stage_jump(int position);
     logic [31:0] status;
     @(negedge clk_stage);
@@ -1920,6 +1924,470 @@
       write_ok(16'(REG_COL_OFFSET + 4 * c), 0);
     end
     write_ok(REG_MERGE_TIMEOUT, MERGE_TIMEOUT_RESET);
+  endtask
+
+  // Gaps that merges and dispatch widen
+  task automatic wait_words_taken(longint count, int limit_cycles, output bit taken);
+    for (int cycle = 0; cycle < limit_cycles && words_accepted < count; cycle++) begin
+      @(posedge clk_core);
+    end
+    taken = words_accepted >= count;
+  endtask
+
+  task automatic wait_issued(int c, int count, int limit_cycles, string what);
+    for (int cycle = 0; board.issued_by_column[c] < count; cycle++) begin
+      if (cycle == limit_cycles) begin
+        fail($sformatf("column %0d issued %0d of %0d shots (%s) in %0d cycles", c, board.issued_by_column[c], count,
+                       what, limit_cycles));
+      end
+      @(posedge clk_core);
+    end
+  endtask
+
+  task automatic expect_blanked(int c, int cycles, string what);
+    repeat (cycles) begin
+      @(negedge clk_core);
+      if (!col_blank[c]) begin
+        fail($sformatf("column %0d offered %s while %s", c, record_text(col_shot[64*c+:64]), what));
+      end
+    end
+  endtask
+
+  task automatic expect_nothing_logged(string what);
+    logic [31:0] missed;
+    logic [31:0] entries;
+    read_ok(REG_COUNT_MISSED, missed);
+    read_ok(REG_LOG_COUNT, entries);
+    if (missed != 0 || entries != 0) begin
+      fail($sformatf("%s: COUNT_MISSED %0d and LOG_COUNT %0d, expected 0 and 0", what, missed, entries));
+    end
+  endtask
+
+  function automatic void expect_trace(int c, column_record_t expected[$]);
+    string issued = "";
+    string wanted = "";
+    bit same = transfer_trace[c].size() == expected.size();
+    foreach (expected[index]) begin
+      wanted = {wanted, (index > 0) ? ", " : "", record_text(expected[index])};
+      if (same && transfer_trace[c][index] != expected[index]) begin
+        same = 1'b0;
+      end
+    end
+    foreach (transfer_trace[c][index]) begin
+      issued = {issued, (index > 0) ? ", " : "", record_text(transfer_trace[c][index])};
+    end
+    if (!same) begin
+      fail($sformatf("column %0d issued %s, expected %s", c, issued, wanted));
+    end
+  endfunction
+
+  function automatic logic [255:0] empty_word();
+    return make_word(empty_input(), empty_input(), empty_input(), empty_input());
+  endfunction
+
+  // Column 0, stopped by col_ready 0 with the stage held at P = 10,200, gets X1 to X3, then H and N,
+  // which merge in y, then F. Windows start at 10,000 for X1 to X3 and H, 10,100 for N and 534,387
+  // for F, so every step of the input is below 2^19 and F is offered at d = -524,187. The merged
+  // shot keeps H's window, which puts F 524,387 counts behind the shot ahead of it in the column.
+  // F must wait at P, blanked and not logged, and be issued once the stage reaches its window.
+  task automatic gap_widened_by_merge();
+    localparam int COLUMN = 0;
+    localparam int HOME = 10200;
+    localparam int AHEAD = 10000;
+    localparam int FAR = 534387;
+    localparam int HOLD = 32;
+    string far_text;
+    column_record_t expected[$];
+    longint accepted;
+    int issued;
+    bit taken;
+
+    case_name = "y-merge widens the gap";
+    settle();
+    stage_mode = STAGE_HOLD;
+    set_sinks(SINK_ALWAYS);
+    write_ok(REG_WINDOW_BEFORE, WINDOW_RESET);
+    write_ok(REG_WINDOW_AFTER, WINDOW_RESET);
+    write_ok(16'(REG_COL_OFFSET + 4 * COLUMN), 0);
+    write_ok(REG_MERGE_TIMEOUT, HOLD);
+    write_ok(REG_COUNT_MISSED, 0);
+    stage_jump(HOME);
+    sink_mode[COLUMN] = SINK_NEVER;
+    wait_core(2);
+    issued = board.issued_by_column[COLUMN];
+    transfer_trace[COLUMN].delete();
+    transfer_trace_on = 1'b1;
+    far_text = record_text(vsb_record(0, window_y(FAR), 10, 10, 5));
+
+    // X1 to X3, an empty word, H, N and F
+    accepted = words_accepted;
+    send_word(lone_word(0, vsb_input(COLUMN, 0, window_y(AHEAD), 10, 10, 1)));
+    send_word(lone_word(1, vsb_input(COLUMN, 0, window_y(AHEAD), 10, 10, 2)));
+    send_word(lone_word(2, vsb_input(COLUMN, 0, window_y(AHEAD), 10, 10, 3)));
+    send_word(empty_word());
+    send_word(lone_word(3, vsb_input(COLUMN, 0, window_y(AHEAD), 10, 100, 4)));
+    send_word(lone_word(0, vsb_input(COLUMN, 0, window_y(AHEAD + 100), 10, 50, 4)));
+    send_word(lone_word(1, vsb_input(COLUMN, 0, window_y(FAR), 10, 10, 5)));
+
+    // The column stays stopped until N has gone in and its merge hold has run out. F may be held
+    // back at shot_in, so its word is not waited for.
+    wait_words_taken(accepted + 6, 2000, taken);
+    if (!taken) begin
+      note("the words up to N were not taken while column 0 was stopped");
+    end
+    wait_core(HOLD + 40);
+    sink_mode[COLUMN] = SINK_ALWAYS;
+    wait_issued(COLUMN, issued + 4, 2000, "X1 to X3 and the merge of H and N");
+    expected = '{vsb_record(0, window_y(AHEAD), 10, 10, 1), vsb_record(0, window_y(AHEAD), 10, 10, 2),
+                 vsb_record(0, window_y(AHEAD), 10, 10, 3), vsb_record(0, window_y(AHEAD), 10, 150, 4)};
+    expect_trace(COLUMN, expected);
+
+    // F waits at P
+    expect_blanked(COLUMN, 300, $sformatf("%s waits at P %0d, %0d counts before its window", far_text, HOME,
+                                          FAR - HOME));
+    expect_nothing_logged($sformatf("%s was logged with the stage held at P %0d, %0d counts before its window",
+                                    far_text, HOME, FAR - HOME));
+
+    // Into F's window by a jump and 20 single counts
+    stage_jump(FAR - 10);
+    stage_go(FAR + 10);
+    wait_stream_empty();
+    wait_issued(COLUMN, issued + 5, 2000, "F inside its window");
+    expect_nothing_logged($sformatf("%s inside its window", far_text));
+    expected.push_back(vsb_record(0, window_y(FAR), 10, 10, 5));
+    expect_trace(COLUMN, expected);
+
+    transfer_trace_on = 1'b0;
+    write_ok(REG_MERGE_TIMEOUT, MERGE_TIMEOUT_RESET);
+    settle();
+    case_name = "";
+  endtask
+
+  // Column 0, stopped by col_ready 0 with the stage held at P = 10,200, gets X1, X2 and E, then O, an
+  // overlap shot of zone 0/1 tagged for column 0, then F. Windows start at 10,000, 272,194 and
+  // 534,388, so the steps of column 0's input are 262,194. Column 0 holds 63 cycles of write time
+  // against column 1's 0, so column 1 takes O, and F lies 524,388 counts behind E in column 0. F
+  // must wait at P, blanked and not logged. The stage then visits O's window, where column 1 issues
+  // it at x 50, and F's, where column 0 issues F.
+  task automatic gap_widened_by_neighbour();
+    localparam int COLUMN = 0;
+    localparam int NEIGHBOUR = 1;
+    localparam int HOME = 10200;
+    localparam int AHEAD = 10000;
+    localparam int MIDDLE = 272194;
+    localparam int FAR = 534388;
+    string far_text;
+    column_record_t expected[$];
+    column_record_t overlap_expected[$];
+    logic [255:0] overlap_word;
+    logic [31:0] level;
+    longint accepted;
+    int issued;
+    int issued_neighbour;
+    bit taken;
+
+    case_name = "overlap shot taken by the neighbour widens the gap";
+    settle();
+    stage_mode = STAGE_HOLD;
+    set_sinks(SINK_ALWAYS);
+    write_ok(REG_WINDOW_BEFORE, WINDOW_RESET);
+    write_ok(REG_WINDOW_AFTER, WINDOW_RESET);
+    write_ok(REG_MERGE_TIMEOUT, MERGE_TIMEOUT_RESET);
+    write_ok(REG_FIELD_WIDTH, FIELD_WIDTH_RESET);
+    write_ok(REG_PITCH, PITCH_RESET);
+    write_ok(16'(REG_COL_OFFSET + 4 * COLUMN), 0);
+    write_ok(16'(REG_COL_OFFSET + 4 * NEIGHBOUR), 0);
+    write_ok(REG_COUNT_MISSED, 0);
+    stage_jump(HOME);
+    sink_mode[COLUMN] = SINK_NEVER;
+    wait_core(2);
+    issued = board.issued_by_column[COLUMN];
+    issued_neighbour = board.issued_by_column[NEIGHBOUR];
+    transfer_trace[COLUMN].delete();
+    transfer_trace[NEIGHBOUR].delete();
+    transfer_trace_on = 1'b1;
+    far_text = record_text(vsb_record(0, window_y(FAR), 10, 10, 24));
+
+    // X1, X2 and E, an empty word, O, an empty word and F
+    accepted = words_accepted;
+    send_word(lone_word(0, vsb_input(COLUMN, 0, window_y(AHEAD), 10, 10, 20)));
+    send_word(lone_word(1, vsb_input(COLUMN, 0, window_y(AHEAD), 10, 10, 21)));
+    send_word(lone_word(2, vsb_input(COLUMN, 0, window_y(AHEAD), 10, 10, 22)));
+    send_word(empty_word());
+    overlap_word = lone_word(3, vsb_input(COLUMN, 3850, window_y(MIDDLE), 100, 10, 23));
+    send_word(overlap_word, requirement(3, NEIGHBOUR));
+    send_word(empty_word());
+    send_word(lone_word(0, vsb_input(COLUMN, 0, window_y(FAR), 10, 10, 24)));
+
+    // Column 0 stays stopped until O is dispatched, so that the compare is exact. Should O's word
+    // still wait at shot_in, either column may take it once column 0 drains.
+    wait_words_taken(accepted + 5, 2000, taken);
+    if (!taken) begin
+      foreach (stream_words[index]) begin
+        if (stream_words[index].data == overlap_word) begin
+          stream_words[index].required = NO_REQUIREMENT;
+        end
+      end
+      note("O's word was not taken while column 0 was stopped, so either column may take O");
+    end
+    wait_core(100);
+    sink_mode[COLUMN] = SINK_ALWAYS;
+    wait_issued(COLUMN, issued + 3, 2000, "X1, X2 and E");
+    if (taken) begin
+      read_ok(16'(REG_QUEUE_LEVEL + 4 * NEIGHBOUR), level);
+      if (level != 1) begin
+        fail($sformatf("QUEUE_LEVEL[1] reads %0d with O waiting for its window, expected 1 %s", level,
+                       "(queued write time 63 in column 0 and 0 in column 1)"));
+      end
+    end
+
+    // F waits at P
+    expect_blanked(COLUMN, 300, $sformatf("%s waits at P %0d, %0d counts before its window", far_text, HOME,
+                                          FAR - HOME));
+    expect_nothing_logged($sformatf("%s was logged with the stage held at P %0d, %0d counts before its window",
+                                    far_text, HOME, FAR - HOME));
+
+    // O's window, then F's
+    stage_jump(MIDDLE - 10);
+    stage_go(MIDDLE + 10);
+    if (taken) begin
+      wait_issued(NEIGHBOUR, issued_neighbour + 1, 2000, "O inside its window");
+      overlap_expected.push_back(vsb_record(50, window_y(MIDDLE), 100, 10, 23));
+      expect_trace(NEIGHBOUR, overlap_expected);
+    end else begin
+      wait_core(200);
+    end
+    expect_blanked(COLUMN, 50, $sformatf("%s waits %0d counts before its window", far_text, FAR - MIDDLE - 10));
+    stage_jump(FAR - 10);
+    stage_go(FAR + 10);
+    wait_stream_empty();
+    expected = '{vsb_record(0, window_y(AHEAD), 10, 10, 20), vsb_record(0, window_y(AHEAD), 10, 10, 21),
+                 vsb_record(0, window_y(AHEAD), 10, 10, 22)};
+    if (!taken && transfer_trace[NEIGHBOUR].size() == 0) begin
+      expected.push_back(vsb_record(3850, window_y(MIDDLE), 100, 10, 23));
+    end
+    expected.push_back(vsb_record(0, window_y(FAR), 10, 10, 24));
+    wait_issued(COLUMN, issued + expected.size(), 2000, "F inside its window");
+    expect_nothing_logged($sformatf("%s inside its window", far_text));
+    expect_trace(COLUMN, expected);
+
+    transfer_trace_on = 1'b0;
+    settle();
+    case_name = "";
+  endtask
+
+  // Words of one random round, sent together
+  logic [255:0] round_words[$];
+  logic [31:0] round_requirements[$];
+
+  function automatic void plan_word(logic [255:0] data, logic [31:0] required = NO_REQUIREMENT);
+    round_words.push_back(data);
+    round_requirements.push_back(required);
+  endfunction
+
+  function automatic void plan_shot(int c, int low, int dose);
+    int w = random_range(1, 120);
+    int x = random_range(source.ordinary_low(c), source.ordinary_high(c) - w);
+    if (random_chance(50)) begin
+      plan_word(empty_word());
+    end
+    plan_word(lone_word(random_range(0, LANES - 1), vsb_input(c, x, offset_window_y(c, low), w, random_range(1, 120),
+                                                              dose)));
+  endfunction
+
+  // Random rounds of the two cases above. A column c, stopped by col_ready 0, gets one to four shots
+  // inside their windows, then a shot A or a chain of two to four shots that merge in y into A, maybe
+  // an overlap shot O that a neighbour takes because c holds more write time, then F, whose window
+  // starts more than 2^19 counts after A's, and up to two shots right behind F. Every step of c's
+  // input is below 2^19, and every shot is offered at d of -2^19 or more. Once c drains, the stage
+  // jumps to F, in some rounds by way of O's window, and steps through the windows left. Column c must
+  // issue every shot and log none. O is issued where the stage stops in its window and logged where
+  // it jumps past.
+  task automatic held_gaps_random(int rounds);
+    localparam int HOLD = 32;
+    localparam int MARGIN = 1000;
+
+    for (int round = 0; round < rounds; round++) begin
+      int c = random_range(1, COLUMNS - 2);
+      int neighbour = random_chance(50) ? c + 1 : c - 1;
+      int lower = (c < neighbour) ? c : neighbour;
+      int window_before = random_range(32, 256);
+      int window_after = random_range(32, 256);
+      int window = window_before + window_after;
+      int offset = random_range(0, POSITION_MASK);
+      int home = random_range(0, POSITION_MASK);
+      int style = round % 3;
+      bit chained = style != 1;
+      bit overlap = style != 0;
+      bit visit = overlap && random_chance(50);
+      int open_shots = random_range(1, 4);
+      int trailing = random_range(0, 2);
+      int chain_length = chained ? random_range(2, 4) : 1;
+      int dose = random_range(30, 100);
+      int lows[$];
+      int ahead;
+      int last;
+      int far;
+      int far_high;
+      int middle = 0;
+      int stop;
+      int w;
+      int x;
+      int h;
+      int slot;
+      int wait_for;
+      int issued;
+      int logged;
+      int issued_neighbour;
+      int logged_neighbour;
+      int absorbed;
+      bit taken;
+      string plan;
+      logic [255:0] overlap_word = '0;
+
+      case_name = $sformatf("held gaps above 2^19, round %0d", round);
+      settle();
+      stage_mode = STAGE_HOLD;
+      set_sinks(SINK_ALWAYS);
+      write_ok(REG_WINDOW_BEFORE, window_before);
+      write_ok(REG_WINDOW_AFTER, window_after);
+      write_ok(REG_MERGE_TIMEOUT, HOLD);
+      for (int column = c - 1; column <= c + 1; column++) begin
+        write_ok(16'(REG_COL_OFFSET + 4 * column), offset);
+      end
+      write_ok(REG_COUNT_MISSED, 0);
+      stage_jump(home);
+      round_words.delete();
+      round_requirements.delete();
+
+      // Shots inside their windows
+      for (int index = 0; index < open_shots; index++) begin
+        lows.push_back(random_range(home - window + 2, home - 2));
+      end
+      lows.sort();
+      foreach (lows[index]) begin
+        plan_shot(c, lows[index], dose++);
+      end
+
+      // A, or the chain that merges into it, in consecutive words
+      ahead = random_range(lows[open_shots - 1], home - 2);
+      last = ahead;
+      w = random_range(1, 120);
+      x = random_range(source.ordinary_low(c), source.ordinary_high(c) - w);
+      for (int index = 0; index < chain_length; index++) begin
+        h = random_range(8, 255 / chain_length);
+        plan_word(lone_word(random_range(0, LANES - 1), vsb_input(c, x, offset_window_y(c, last), w, h, dose)));
+        if (index < chain_length - 1) begin
+          last += h;
+        end
+      end
+      dose++;
+      wait_for = round_words.size();
+
+      // F's window start, more than 2^19 counts after A's
+      far_high = home + POSITION_HALF;
+      if (!overlap && last + POSITION_HALF - 1 < far_high) begin
+        far_high = last + POSITION_HALF - 1;
+      end
+      far = random_chance(25) ? far_high : random_range(ahead + POSITION_HALF + 1, far_high);
+
+      // O between them, after enough empty words for the merges to have settled in c's queued time
+      if (overlap) begin
+        int zone = board.settings.field_width - board.settings.pitch[lower];
+        int tag = random_chance(50) ? c : neighbour;
+        middle = random_range(far - POSITION_HALF + 1 + MARGIN, last + POSITION_HALF - 1 - MARGIN);
+        w = random_range(1, (zone < 100) ? zone : 100);
+        x = random_range(0, zone - w) + ((tag == lower) ? board.settings.pitch[lower] : 0);
+        slot = random_range(0, LANES - 1);
+        repeat (4) plan_word(empty_word());
+        overlap_word = lone_word(slot, vsb_input(tag, x, offset_window_y(tag, middle), w, random_range(1, 120),
+                                                 random_range(1, 20)));
+        plan_word(overlap_word, requirement(slot, neighbour));
+        wait_for = round_words.size();
+      end
+
+      // F and the shots right behind it
+      lows.delete();
+      lows.push_back(far);
+      for (int index = 0; index < trailing; index++) begin
+        lows.push_back(random_range(far, (far + 30 < home + POSITION_HALF) ? far + 30 : home + POSITION_HALF));
+      end
+      lows.sort();
+      foreach (lows[index]) begin
+        plan_shot(c, lows[index], dose++);
+      end
+      stop = lows[trailing];
+      plan = {$sformatf("column %0d at P %0d with W %0d: %0d inside, A at %0d", c, home, window, open_shots, ahead),
+              chained ? $sformatf(" merged from %0d", chain_length) : "",
+              overlap ? $sformatf(", O at %0d for column %0d", middle, neighbour) : "",
+              $sformatf(", F at %0d offered at d %0d, %0d behind F", far, home - far, trailing)};
+      note(plan);
+
+      // Column c stays stopped until the words ahead of F, O's included, are in
+      sink_mode[c] = SINK_NEVER;
+      wait_core(2);
+      issued = board.issued_by_column[c];
+      logged = board.logged_by_column[c];
+      issued_neighbour = board.issued_by_column[neighbour];
+      logged_neighbour = board.logged_by_column[neighbour];
+      absorbed = board.absorbed;
+      wait_for += int'(words_accepted);
+      foreach (round_words[index]) begin
+        send_word(round_words[index], round_requirements[index]);
+      end
+      wait_words_taken(wait_for, 2000, taken);
+      if (!taken && overlap) begin
+        foreach (stream_words[index]) begin
+          if (stream_words[index].data == overlap_word) begin
+            stream_words[index].required = NO_REQUIREMENT;
+          end
+        end
+        note("O's word was not taken while the column was stopped, so either column may take O");
+      end
+      wait_core(HOLD + 60);
+      sink_mode[c] = SINK_ALWAYS;
+      wait_issued(c, issued + open_shots + 1, 2000, "the shots inside their windows");
+      expect_blanked(c, 200, $sformatf("F waits at P %0d, %0d counts before its window", home, far - home));
+      expect_nothing_logged($sformatf("%s: logged with the stage held", plan));
+
+      // To F, in some rounds by way of O's window
+      if (visit) begin
+        stage_jump((middle - 5) & POSITION_MASK);
+        stage_go(middle + 3);
+        wait_core(200);
+      end
+      stage_jump((far - 5) & POSITION_MASK);
+      stage_go(stop + 5);
+      wait_stream_empty();
+      wait_core(100);
+      settle();
+      if (board.absorbed - absorbed != chain_length - 1) begin
+        fail($sformatf("%s: %0d of the %0d shots after A merged into it", plan, board.absorbed - absorbed,
+                       chain_length - 1));
+      end
+      if (overlap && !taken) begin
+        note("O's column was free, so only the model checks this round's outcome");
+      end else if (board.logged_by_column[c] != logged
+                   || board.issued_by_column[c] - issued != open_shots + 2 + trailing) begin
+        fail($sformatf("%s: column %0d issued %0d and logged %0d, expected %0d and 0", plan, c,
+                       board.issued_by_column[c] - issued, board.logged_by_column[c] - logged,
+                       open_shots + 2 + trailing));
+      end else if (overlap && (board.issued_by_column[neighbour] - issued_neighbour != int'(visit)
+                               || board.logged_by_column[neighbour] - logged_neighbour != int'(!visit))) begin
+        fail($sformatf("%s: column %0d issued %0d and logged %0d of O, expected %0d and %0d", plan, neighbour,
+                       board.issued_by_column[neighbour] - issued_neighbour,
+                       board.logged_by_column[neighbour] - logged_neighbour, visit, !visit));
+      end
+      lows.delete();
+    end
+
+    write_ok(REG_WINDOW_BEFORE, WINDOW_RESET);
+    write_ok(REG_WINDOW_AFTER, WINDOW_RESET);
+    write_ok(REG_MERGE_TIMEOUT, MERGE_TIMEOUT_RESET);
+    for (int c = 0; c < COLUMNS; c++) begin
+      write_ok(16'(REG_COL_OFFSET + 4 * c), 0);
+    end
+    case_name = "";
   endtask
 
   task automatic test_pipeline_window();

@@ -5,9 +5,10 @@ The plan was reviewed by reading it against the requirements and working
 concrete cases through it by hand, with no flow run. Every finding below
 comes with the case that fails. Rows 1 to 17 are from the review of the
 plan, rows 18 to 22 from the second review, which took the plan with
-those fixes, and rows 23 to 25 from the review of the repaired queue
+those fixes, rows 23 to 25 from the review of the repaired queue
 port, the deadline unit's window state of waiting shots and the
-character table read at take. The fixes are in the specification and in the Herkimer-SM
+character table read at take, and rows 26 to 31 from the review of the
+stage pass as fixed at the offer and placed in the columns. The fixes are in the specification and in the Herkimer-SM
 interface. Each row's test or run is where its fix is shown.
 
 .. list-table::
@@ -257,3 +258,62 @@ interface. Each row's test or run is where its fix is shown.
      - The interface states that an overlap shot keeps the order rule with
        the shots of both columns of its zone.
      - none; a rule of the stream
+   * - 26
+     - The stage is held at P = 10,200 and col_ready[0] is 0. Column 0 gets
+       three fillers with lo 10,000, then H (y 10,256, h 100) and N (y
+       10,356, h 50), which merge into one shot with H's lo, then F with lo
+       534,387, 524,287 after N. The merged shot and F go into the queue
+       memory; read back, F takes the pass nearest the merged shot's lo,
+       524,387 away, and is logged as past, 524,187 counts before its
+       window. An overlap shot that the neighbour takes leaves the same
+       kind of gap between the two shots around it.
+     - serious
+     - A staged shot whose pass the queue memory's read rule would not
+       give back from the shot pushed before it stays out of the memory
+       and reaches the head by the bypass with its own pass.
+     - ``test=merge`` (y-merge), ``test=stitch`` (neighbour's overlap
+       shot), ``test=stage_latency`` (random held gaps over 2^19)
+   * - 27
+     - Both resets low with the stage at 900,000, the stage moves across
+       2^20 to 100,000 during them, and a word is offered meanwhile. If
+       the offer register stopped sampling at the edge at which the count
+       starts, it would keep the stale reference 900,000 and the shot
+       would be issued a revolution late.
+     - moderate
+     - None needed in the RTL: the offer register samples until the cycle
+       after the count has started. The specification and the
+       microarchitecture now say so.
+     - ``test=reset_stage`` (a stage move of more than 2^19 counts during
+       a reset of all three domains)
+   * - 28
+     - A word that waits across a core reset had two rules for its pass:
+       the first offer, and the first valid position after the release.
+     - minor
+     - The interface takes the first valid position after the release in
+       both sections.
+     - ``test=reset_stage``
+   * - 29
+     - A word changed while ``shot_in_valid`` stays 1 would keep the stamp
+       of the first word, and "a column that has emptied" was not defined.
+     - minor
+     - The interface states that an offered word stays unchanged until it
+       is taken, and defines when a column has emptied.
+     - none; rules of the stream
+   * - 30
+     - The pipeline table, the registers named and the stated 13 clk_core
+       edges from the take to ``col_valid`` did not agree, and the plan did
+       not say where a shot read from the queue memory, or one that is
+       never held for merging, takes its pass.
+     - minor
+     - The specification and the microarchitecture give the register of
+       each step and where every shot takes its pass.
+     - ``test=stage_latency``
+   * - 31
+     - At d = -2^19 a shot lies both "less than 2^19 counts before its
+       window" and at "at least -2^19", and the source cannot see the
+       core's delayed position.
+     - minor
+     - None: the interface's bound is the one the block places by, and a
+       shot at exactly -2^19 is placed ahead of the stage.
+     - ``test=stage_latency`` (random held gaps, some at d = -2^19)
+

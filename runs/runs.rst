@@ -114,6 +114,11 @@ route_17            timing ECO   -3.54     -8.0       5.07         n/a        0 
 route_17            useful skew  +2.13     0          5.77         n/a        0     183,715           n/a         route_17.rst
 signoff_17          sign-off     +2.1      n/a        5.8          n/a        0     183,715           26,734      signoff_17.rst
 cts_13              clock tree   n/a       n/a        n/a          n/a        n/a   n/a               n/a         cts_13.rst
+route_18            synthesis    n/a       n/a        n/a          n/a        n/a   167,054           n/a         route_18.rst
+route_18            placement    -22.1     -3,521     n/a          n/a        n/a   169,954           n/a         route_18.rst
+route_18            clock tree   n/a       n/a        n/a          n/a        n/a   n/a               n/a         route_18.rst
+route_18            repair       -11.0     -338       10.7         n/a        n/a   n/a               n/a         route_18.rst
+route_18            global route -35.9     -10,308    8.0          none       n/a   n/a               n/a         route_18.rst
 =================== ============ ========= ========== ============ ========== ===== ================= =========== ========
 
 Runs ``place_1`` and ``place_2`` reached placement only, so no DRC count
@@ -225,4 +230,7 @@ left, and the useful-skew row's cell count the SLVT script's. The
 ``signoff_17`` row is sign-off's own (slack at SS and FF, routing, cells
 and cell area of its report). Run ``cts_13`` (three trials of the tree stage on chain
 ``route_17``'s placement) was judged on the clock report alone
-(placement estimate).
+(placement estimate). The ``route_18`` rows are its first attempt (the
+content of commit ``e59361b``), read as those of ``route_17``, its clock
+tree row judged on the clock report alone (placement estimate), its
+repair and global route rows the flow's own figures after each repair.

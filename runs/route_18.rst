@@ -1,0 +1,70 @@
+route_18: the stage pass fixed at the offer and placed in the columns
+======================================================================
+
+Run: ``make gds views`` in the build folder, twelve threads for synthesis
+and placement, eight for the project's stages. The first attempt ran the
+content of commit ``e59361b`` (RTL of ``878b359``, tree stage of run
+``cts_13``) from 28 December, 04:01 UTC, and was stopped in the first
+detailed route at 05:34, after its global route, when the review of the
+plan found that a shot read from the queue memory could take the wrong
+pass (``doc/design_review.rst``, row 26). The second attempt runs from
+commit ``7f2e604``, whose RTL mends that at the queue's write side, from
+05:34.
+
+First attempt
+-------------
+
+Synthesis gave 167,054 cells and 34,403 um2 (``synth_stat.txt``), against
+169,019 cells for chain ``route_17``, and the floorplan check read 58.6%
+before repair (59.5% on ``route_17``). Placement took 933 s. A report of
+the placed database (placement estimate, ideal clocks, SS) read:
+
+=========================== ============ ============
+Figure                      ``route_17`` first attempt
+=========================== ============ ============
+placed cells                172,527      169,954
+setup WNS                   -11.0 ps     -22.1 ps
+setup TNS                   -409.4 ps    -3,520.7 ps
+hold WNS (ideal clocks)     16.6 ps      20.7 ps
+=========================== ============ ============
+
+The worst paths ran from the dispatcher's queued write time into its
+output entry (-22.1 ps) and, as on ``route_17``, from each region's
+position register into the deadline units' port registers (-20.2 ps).
+
+The tree stage took 1,712 s. ``scripts/clock_report.tcl`` on its
+database (placement estimate, SS):
+
+========================= ==================== ====================
+Figure (SS, estimate)     ``route_17``'s tree  first attempt
+========================= ==================== ====================
+common region             294.1 to 430.8 ps    300.0 to 373.8 ps
+region 0                  312.8 to 339.5 ps    312.5 to 341.0 ps
+region 1                  314.9 to 328.2 ps    332.6 to 343.6 ps
+region 2                  330.2 to 364.9 ps    333.7 to 369.9 ps
+region 3                  334.1 to 350.8 ps    333.7 to 349.5 ps
+skew across all regions   136.7 ps             73.8 ps
+regional gates            128.0 to 129.7 ps    127.9 to 129.5 ps
+port registers, common    40.7 ps              23.4 ps
+port registers, region 2  33.7 ps              31.6 ps
+========================= ==================== ====================
+
+Region 2 alone stays over its marks. Its latest register, a fill register
+of column 0 at (21.7, 19.2) um, sees the clock at 369.9 ps after six tree
+levels below its gate, which zig-zag from the tree's root at (102.6,
+59.7) um to x = 67.0, 89.6, 62.8, 38.5 and 25.3 um; the gate drives the
+104 um to the root alone (52.4 ps) and the leaf, a BUFx8 with 16
+registers, takes 42 ps.
+
+The repair after the tree took setup from -64.3 ps to -11.0 ps (TNS
+-337.7 ps) and hold to +10.7 ps. The global route had no overflow (1.763 m
+of wire); its repair ended at -35.9 ps of setup (TNS -10,308 ps) and
++8.0 ps of hold on the global route's estimate, with lane 3's stitch
+trim register ``x_lower[0]`` the worst endpoint. On the placement
+estimate the same database reads -11.4 ps (TNS -70 ps), so most of the
+gap is the global route's wire.
+
+Second attempt
+--------------
+
+Runs from commit ``7f2e604``; its figures follow when its stages end.

@@ -33,7 +33,7 @@ OPENROAD := openroad -exit -no_init -threads $(THREADS)
 # Tool versions take part in every stage's hash.
 TOOLS := $(shell openroad -version 2>&1 | tail -1) $(shell yosys -V)
 
-.PHONY: all synth floorplan place report cts route route-extract route-keep route-fix route-vt route-eco route-skew final gds views clock-report clock-check scan-shift scan-shift-place scan-shift-fails bumps idle-power idle-power-fails slvt slvt-fails signoff check check-fails function bridge-race-fails core-reset-seen-fails region-clock region-clock-fails mutant-proofs mutant-proofs-fails early ci clean FORCE
+.PHONY: all synth floorplan place report cts route route-extract route-keep route-fix route-vt route-eco route-skew final gds views clock-report clock-check scan-shift scan-shift-place scan-shift-fails bumps idle-power idle-power-fails slvt slvt-fails signoff check check-fails function bridge-race-fails core-reset-seen-fails region-clock region-clock-fails mutant-proofs mutant-proofs-fails mutant-proof-queue early ci clean FORCE
 all: gds
 
 # Content hashes
@@ -640,16 +640,10 @@ mutant-proofs: FORCE
 		grep -q "row_active = {|head_south, 1'b1};" $(PROOFS)/crossbar_centre_north_row.sv || \
 		{ echo "the mutated copies were not made"; exit 1; }
 
-# Survivor 96 of the draw: the merge stage differs only in its pushed record while push_valid is 0, and the
-# queue never uses a record pushed without push_valid
+# Survivor 96 of the draw: the merge stage differs only in its pushed record while push_valid is 0 (the
+# queue's half, that it never uses a record pushed without push_valid, is make mutant-proof-queue)
 	$(call PROOF_AIG,merge_flush_load,rtl/shot_merge.sv $(PROOFS)/shot_merge_flush_load.sv,async2sync)
 	$(call PROOF_PDR,merge_flush_load)
-	yosys -q -l $(PROOFS)/queue_idle_push.log -p "read_slang rtl/pkg/herkimer_pkg.sv tests/proofs/queue_ram_stub.sv \
-		rtl/column_queue.sv tests/proofs/queue_idle_push.sv --top queue_idle_push; hierarchy -top queue_idle_push; \
-		proc; flatten; memory_map; expose -evert t:queue_ram; rename queue_idle_push queue_idle_push_pair; \
-		read_verilog tests/proofs/queue_idle_push_top.v; hierarchy -top queue_idle_push_top; $(call PROOF_MAP,async2sync); \
-		write_aiger -zinit $(PROOFS)/queue_idle_push.aig" > /dev/null 2>&1 || { tail -5 $(PROOFS)/queue_idle_push.log; exit 1; }
-	$(call PROOF_PDR,queue_idle_push)
 
 # The crossbar mutant: the north row differs only while no north column takes it, and the merge stage
 # never uses an entry without entry_valid
@@ -678,6 +672,19 @@ mutant-proofs-fails: FORCE
 	@grep -m1 'was asserted in frame' $(PROOFS)_fails/merge_flush_load.pdr.log || \
 		{ tail -3 $(PROOFS)_fails/merge_flush_load.pdr.log; exit 1; }
 	@echo "the flush-load miter fails without its push_valid mask, as it must"
+
+# The queue's half of survivor 96: the queue never uses a record pushed without push_valid. Since the
+# queue checks each staged shot's pass against the shot pushed before it, ABC's PDR has not decided
+# this miter (over an hour without a result), so it runs outside make ci.
+mutant-proof-queue: FORCE
+	rm -rf $(PROOFS)_queue && mkdir -p $(PROOFS)_queue
+	yosys -q -l $(PROOFS)_queue/queue_idle_push.log -p "read_slang rtl/pkg/herkimer_pkg.sv tests/proofs/queue_ram_stub.sv \
+		rtl/column_queue.sv tests/proofs/queue_idle_push.sv --top queue_idle_push; hierarchy -top queue_idle_push; \
+		proc; flatten; memory_map; expose -evert t:queue_ram; rename queue_idle_push queue_idle_push_pair; \
+		read_verilog tests/proofs/queue_idle_push_top.v; hierarchy -top queue_idle_push_top; $(call PROOF_MAP,async2sync); \
+		write_aiger -zinit $(PROOFS)_queue/queue_idle_push.aig" > /dev/null 2>&1 || { tail -5 $(PROOFS)_queue/queue_idle_push.log; exit 1; }
+	yosys-abc -c "read_aiger $(PROOFS)_queue/queue_idle_push.aig; pdr" > $(PROOFS)_queue/queue_idle_push.pdr.log 2>&1 && \
+		grep '^Property proved' $(PROOFS)_queue/queue_idle_push.pdr.log || { tail -3 $(PROOFS)_queue/queue_idle_push.pdr.log; exit 1; }
 
 early: $(REPORTS_DIR)/3_place_summary.txt
 	signoff run signoff/$(DESIGN).toml --early $(RESULTS_DIR)/3_place.odb --out build/signoff/early

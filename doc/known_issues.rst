@@ -94,7 +94,10 @@ Tests
   a start value.
 * Survivors 28 (region 1's enable held on) and 96 (held fields loaded on a
   flush) of sign-off's mutant draw stay survivors for sign-off. The
-  regional clock check catches 28 (``make region-clock-fails``), and
-  ``make mutant-proofs`` proves that 96 changes no output.
+  regional clock check catches 28 (``make region-clock-fails``). ``make
+  mutant-proofs`` proves the merge stage's half of the argument that 96
+  changes no output; the queue's half (``make mutant-proof-queue``) has
+  not been decided by ABC's PDR on the present RTL within an hour, so it
+  runs outside ``make ci`` and 96 is not proved harmless.
 * Scan shift simulation and idle power run on zero-delay cell models, so
   they show function and activity, not timing or glitches.

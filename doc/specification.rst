@@ -682,9 +682,10 @@ Mutants that change no output
 Sign-off's draw on the current RTL leaves two survivors. Survivor 28 holds
 region 1's enable on, which the regional clock check catches, although
 sign-off still counts it as a survivor. Survivor 96 (97 in the draw on the
-RTL of chain ``route_17``) changes no output
-under any input sequence that the interface allows, and two mutants of
-earlier draws, which ``make mutant-proofs`` keeps covering, do the same.
+RTL of chain ``route_17``) changes no output under any input sequence that
+the interface allows, by the argument below, whose queue half is not
+proved on the present RTL, and two mutants of earlier draws, which ``make
+mutant-proofs`` keeps covering, do the same.
 
 Survivor 96 loads ``shot_merge``'s held fields on a flush as well. The flush
 clears ``held_valid`` at the same edge, and the next arrival reloads every
@@ -720,20 +721,23 @@ a copy of the RTL: at 2.5 ns the AHB outputs of ``test=reset_core`` (seeds
 ``test=ahb`` matched the design's edge for edge, and with clk_fab at 4 ns
 the two ``test=reset_all`` runs gave different responses and still passed.
 
-``make mutant-proofs`` proves the first two arguments on four miters with
-Yosys and ABC's PDR, from a start of zeros with every input free, in about
-eleven minutes (most of it the queue miter, whose entries carry the pass,
-and the crossbar miter, whose words carry the stamp). The queue proof
-assumes only that no push meets a full staging FIFO, which the crossbar's
-credits ensure, and compares the queue memory's pins whenever the memory
-uses them.
+``make mutant-proofs`` proves the first two arguments on three miters with
+Yosys and ABC's PDR, from a start of zeros with every input free, in a few
+minutes (most of it the crossbar miter, whose words carry the stamp). The
+fourth, the queue miter, runs as ``make mutant-proof-queue`` outside
+``make ci``: since the queue checks each staged shot's pass against the
+shot pushed before it, PDR has run on it for over an hour without a
+result, so survivor 96's argument rests on the merge miter and on an
+undecided queue miter. The queue proof assumes only that no push meets a
+full staging FIFO, which the crossbar's credits ensure, and compares the
+queue memory's pins whenever the memory uses them.
 
 ================== ========================================================== ========
 Miter              Compared                                                   Result
 ================== ========================================================== ========
 merge_flush_load   ``shot_merge`` against its survivor-96 copy, every output, proved
                    the pushed record and pass only with ``push_valid``
-queue_idle_push    two ``column_queue`` copies, one given another record      proved
+queue_idle_push    two ``column_queue`` copies, one given another record      undecided
                    whenever ``push_valid`` is 0, every output
 crossbar_north_row crossbar centre and row buses against the crossbar         proved
                    mutant's copy, every output, the north row and its stamp

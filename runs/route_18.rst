@@ -67,4 +67,30 @@ gap is the global route's wire.
 Second attempt
 --------------
 
-Runs from commit ``7f2e604``; its figures follow when its stages end.
+Runs from commit ``7f2e604`` (the queue's write-side check of each staged
+shot's pass, commit ``3f5f3f6``), beside a CI run from 06:00, so its
+stage times are longer than the first attempt's. Synthesis gave 170,165
+cells, 34,810 um2 and 29,557 flops, against 167,054 cells and 28,965
+flops: the check keeps the last pushed shot's y, pass and base flag and a
+flag per staging entry, 37 flops a column with their logic. The floorplan
+check reads 59.3%. Placement took 1,431 s, and its report (placement
+estimate, ideal clocks, SS):
+
+=========================== ============== ==============
+Figure                      first attempt  second attempt
+=========================== ============== ==============
+placed cells                169,954        174,516
+setup WNS                   -22.1 ps       -60.3 ps
+setup TNS                   -3,520.7 ps    -25,492.3 ps
+hold WNS (ideal clocks)     20.7 ps        20.1 ps
+trial global route WNS      -90.7 ps       -115.3 ps
+=========================== ============== ==============
+
+Every one of the worst hundred paths runs from a region's position or
+pass register (``local_position``, ``local_lap``) into the deadline
+units' port registers ``shot``, 23 and 24 levels deep, the class that was
+-20.2 ps on the first attempt. The deadline unit's window judgement is the
+same in both; the second netlist is 4,562 cells larger, and the placer's
+repair ended at -54.0 ps with 770 endpoints failing. The cause of the
+40 ps between the two placements was not found in this session. The
+chain goes on to the tree stage.

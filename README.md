@@ -80,9 +80,15 @@ and idle-power report of run `signoff_17` is `doc/clock_power_report.rst`
 - The clock targets: insertion, skew, regional gate arrival and port
   registers (`signoff/pending`).
 - The starting utilization: the repaired RTL fills the frozen outline to
-  59.5% before repair on chain `route_17` against 52%.
-- Chain `route_18` on the present RTL and flow, its sign-off and a
-  `signoff run --release` on it.
+  59.5% before repair on chain `route_17` and the present RTL to 59.3%,
+  against 52%.
+- Chain `route_18` on the present RTL and flow (`runs/route_18.rst`), its
+  sign-off and a `signoff run --release` on it. Its first attempt, on the
+  RTL before the queue's pass check, met the common region's insertion,
+  the skew, the regional gates and the common region's port registers on
+  its tree's placement estimate, with region 2 at 369.9 ps; its second
+  attempt's placement reads -60.3 ps of setup against -22.1 ps for the
+  first, cause not yet found.
 - Known weaknesses of the layout, the design and the tests are in
   `doc/known_issues.rst`.
 

@@ -94,3 +94,27 @@ same in both; the second netlist is 4,562 cells larger, and the placer's
 repair ended at -54.0 ps with 770 endpoints failing. The cause of the
 40 ps between the two placements was not found in this session. The
 chain goes on to the tree stage.
+
+The tree stage took 1,511 s. ``scripts/clock_report.tcl`` on its
+database (placement estimate, SS; ``runs/route_18_clock_report.txt``):
+
+========================= ============== ==============
+Figure (SS, estimate)     first attempt  second attempt
+========================= ============== ==============
+common region             300.0-373.8    279.2-371.5
+region 0                  312.5-341.0    313.6-344.8
+region 1                  332.6-343.6    332.1-344.3
+region 2                  333.7-369.9    337.4-366.1
+region 3                  333.7-349.5    341.2-353.2
+skew across all regions   73.8           92.3
+regional gates            127.9-129.5    128.5-130.1
+port registers, common    23.4           30.4
+port registers, region 2  31.6           23.7
+========================= ============== ==============
+
+The common region's latest register and the regional gates meet their
+marks on this estimate; regions 2 and 3 miss 350 ps by 16.1 and 3.2 ps,
+the skew misses 80 ps because the common region's earliest registers
+came 20.8 ps earlier, and the common region's port registers miss 30 ps
+by 0.4 ps. The routed figures, which decide, are not yet measured.
+

@@ -674,8 +674,8 @@ mutant-proofs-fails: FORCE
 	@echo "the flush-load miter fails without its push_valid mask, as it must"
 
 # The queue's half of survivor 96: the queue never uses a record pushed without push_valid. Since the
-# queue checks each staged shot's pass against the shot pushed before it, ABC's PDR has not decided
-# this miter (over an hour without a result), so it runs outside make ci.
+# queue checks each staged shot's pass against the shot pushed before it, the miter also compares the
+# two copies' state (PDR found no answer on the outputs alone), and it runs outside make ci.
 mutant-proof-queue: FORCE
 	rm -rf $(PROOFS)_queue && mkdir -p $(PROOFS)_queue
 	yosys -q -l $(PROOFS)_queue/queue_idle_push.log -p "read_slang rtl/pkg/herkimer_pkg.sv tests/proofs/queue_ram_stub.sv \

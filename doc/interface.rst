@@ -426,8 +426,9 @@ full, words for it wait in the pipeline and ``shot_in_ready`` falls.
 A shot whose window starts 2^19 counts or more after that of the shot
 ahead of it among the shots that its column holds (a merge, or an
 overlap shot that the neighbour takes, can widen the gap) waits in
-staging until the column's queue memory is empty, and words for that
-column may wait behind it meanwhile.
+staging until the column's queue memory is empty, which takes up to
+about 1,024 cycles for a full memory, and the stream may stall meanwhile
+even when it keeps the contract above.
 
 Registers
 ---------

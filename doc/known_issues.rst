@@ -53,6 +53,11 @@ Design
 * After ``rst_core_n`` the block takes no word until the stage position
   has been valid, so a stage reset that outlasts the core reset holds the
   stream at the port.
+* A shot whose window starts 2^19 counts or more after that of the shot
+  ahead of it among the shots that its column holds waits in staging until
+  the queue memory is empty (about 1,024 cycles for a full memory), so the
+  stream can stall although it keeps the contract. The check that decides
+  it costs 37 flops a column.
 * The interface counts a column's capacity of 264 shots with one held for
   merging, while with ``MERGE_TIMEOUT`` at 0 no shot waits there beyond
   one cycle.
@@ -96,8 +101,8 @@ Tests
   flush) of sign-off's mutant draw stay survivors for sign-off. The
   regional clock check catches 28 (``make region-clock-fails``). ``make
   mutant-proofs`` proves the merge stage's half of the argument that 96
-  changes no output; the queue's half (``make mutant-proof-queue``) has
-  not been decided by ABC's PDR on the present RTL within an hour, so it
-  runs outside ``make ci`` and 96 is not proved harmless.
+  changes no output, and ``make mutant-proof-queue`` the queue's half, on
+  a miter that also compares the two copies' state, since PDR found no
+  answer on the outputs alone; the queue miter runs outside ``make ci``.
 * Scan shift simulation and idle power run on zero-delay cell models, so
   they show function and activity, not timing or glitches.

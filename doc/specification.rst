@@ -683,8 +683,8 @@ Sign-off's draw on the current RTL leaves two survivors. Survivor 28 holds
 region 1's enable on, which the regional clock check catches, although
 sign-off still counts it as a survivor. Survivor 96 (97 in the draw on the
 RTL of chain ``route_17``) changes no output under any input sequence that
-the interface allows, by the argument below, whose queue half is not
-proved on the present RTL, and two mutants of earlier draws, which ``make
+the interface allows, by the argument below, whose queue half is proved
+outside ``make ci``, and two mutants of earlier draws, which ``make
 mutant-proofs`` keeps covering, do the same.
 
 Survivor 96 loads ``shot_merge``'s held fields on a flush as well. The flush
@@ -725,20 +725,24 @@ the two ``test=reset_all`` runs gave different responses and still passed.
 Yosys and ABC's PDR, from a start of zeros with every input free, in a few
 minutes (most of it the crossbar miter, whose words carry the stamp). The
 fourth, the queue miter, runs as ``make mutant-proof-queue`` outside
-``make ci``: since the queue checks each staged shot's pass against the
-shot pushed before it, PDR has run on it for over an hour without a
-result, so survivor 96's argument rests on the merge miter and on an
-undecided queue miter. The queue proof assumes only that no push meets a
-full staging FIFO, which the crossbar's credits ensure, and compares the
-queue memory's pins whenever the memory uses them.
+``make ci``. Since the queue checks each staged shot's pass against the
+shot pushed before it, the marks of the staging entries steer the memory
+writes, and PDR found no answer on the queue's outputs alone in almost two
+hours. The miter therefore also compares the two copies' pointers and
+counters, the last pushed shot and the occupied staging entries, a
+stronger property that PDR proves in about five minutes. The queue proof
+assumes only that no push meets a full staging FIFO, which the crossbar's
+credits ensure, and compares the queue memory's pins whenever the memory
+uses them.
 
 ================== ========================================================== ========
 Miter              Compared                                                   Result
 ================== ========================================================== ========
 merge_flush_load   ``shot_merge`` against its survivor-96 copy, every output, proved
                    the pushed record and pass only with ``push_valid``
-queue_idle_push    two ``column_queue`` copies, one given another record      undecided
-                   whenever ``push_valid`` is 0, every output
+queue_idle_push    two ``column_queue`` copies, one given another record      proved
+                   whenever ``push_valid`` is 0, every output and the state
+                   of both copies
 crossbar_north_row crossbar centre and row buses against the crossbar         proved
                    mutant's copy, every output, the north row and its stamp
                    while a north column's ``xbar_valid`` is 1

@@ -70,7 +70,42 @@ module queue_idle_push
   // The crossbar's credits never let a push meet a full staging FIFO
   assign overflow = push_valid && staging_full[0];
 
-  assign differ = staging_full[0] != staging_full[1]
+  // The copies' state is compared too. The staging marks steer the memory writes, and with the
+  // outputs alone PDR found no answer in almost two hours. With the pointers, counters, the last
+  // pushed shot and the occupied staging entries in the property it proves in about five minutes.
+  logic state_differ;
+  logic [STAGING_DEPTH-1:0] entry_differ;
+
+  assign state_differ = g_copy[0].u_queue.staging_count != g_copy[1].u_queue.staging_count
+                     || g_copy[0].u_queue.staging_read != g_copy[1].u_queue.staging_read
+                     || g_copy[0].u_queue.staging_write != g_copy[1].u_queue.staging_write
+                     || g_copy[0].u_queue.memory_count != g_copy[1].u_queue.memory_count
+                     || g_copy[0].u_queue.memory_read != g_copy[1].u_queue.memory_read
+                     || g_copy[0].u_queue.memory_write != g_copy[1].u_queue.memory_write
+                     || g_copy[0].u_queue.memory_empty != g_copy[1].u_queue.memory_empty
+                     || g_copy[0].u_queue.memory_last != g_copy[1].u_queue.memory_last
+                     || g_copy[0].u_queue.memory_full != g_copy[1].u_queue.memory_full
+                     || g_copy[0].u_queue.read_data_valid != g_copy[1].u_queue.read_data_valid
+                     || g_copy[0].u_queue.fetch_valid != g_copy[1].u_queue.fetch_valid
+                     || g_copy[0].u_queue.last_y != g_copy[1].u_queue.last_y
+                     || g_copy[0].u_queue.last_below_base != g_copy[1].u_queue.last_below_base
+                     || g_copy[0].u_queue.last_lap != g_copy[1].u_queue.last_lap;
+
+  for (genvar entry = 0; entry < STAGING_DEPTH; entry++) begin : g_entry
+    logic [2:0] offset;
+    logic occupied;
+
+    assign offset = 3'(entry) >= g_copy[0].u_queue.staging_read ? 3'(entry) - g_copy[0].u_queue.staging_read
+                                                                   : 3'(entry) + 3'(STAGING_DEPTH) - g_copy[0].u_queue.staging_read;
+    assign occupied = offset < g_copy[0].u_queue.staging_count;
+    assign entry_differ[entry] = occupied && (g_copy[0].u_queue.staging[entry] != g_copy[1].u_queue.staging[entry]
+                                              || g_copy[0].u_queue.staging_lap[entry] != g_copy[1].u_queue.staging_lap[entry]
+                                              || g_copy[0].u_queue.staging_unchained[entry] != g_copy[1].u_queue.staging_unchained[entry]);
+  end
+
+  assign differ = state_differ
+               || (|entry_differ)
+               || staging_full[0] != staging_full[1]
                || fill_valid[0] != fill_valid[1]
                || (fill_valid[0] && (fill_memory[0] != fill_memory[1] || (!fill_memory[0] && fill_lap[0] != fill_lap[1])))
                || staging_pop[0] != staging_pop[1]

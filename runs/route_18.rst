@@ -118,3 +118,9 @@ the skew misses 80 ps because the common region's earliest registers
 came 20.8 ps earlier, and the common region's port registers miss 30 ps
 by 0.4 ps. The routed figures, which decide, are not yet measured.
 
+The repair after the tree took 2,001 s beside the CI run. It started at
+-109.9 ps of setup and -39.8 ps of hold on the propagated clocks and
+ended at -19.5 ps (TNS -3,369 ps, the worst endpoint the merge stage's
+``push_lap`` in region 2) and +11.4 ps of hold. The global route follows;
+this session ended before it.
+

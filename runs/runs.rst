@@ -119,6 +119,10 @@ route_18            placement    -22.1     -3,521     n/a          n/a        n/
 route_18            clock tree   n/a       n/a        n/a          n/a        n/a   n/a               n/a         route_18.rst
 route_18            repair       -11.0     -338       10.7         n/a        n/a   n/a               n/a         route_18.rst
 route_18            global route -35.9     -10,308    8.0          none       n/a   n/a               n/a         route_18.rst
+route_18            synthesis    n/a       n/a        n/a          n/a        n/a   170,165           n/a         route_18.rst
+route_18            placement    -60.3     -25,492    n/a          n/a        n/a   174,516           n/a         route_18.rst
+route_18            clock tree   n/a       n/a        n/a          n/a        n/a   n/a               n/a         route_18.rst
+route_18            repair       -19.5     -3,369     11.4         n/a        n/a   n/a               n/a         route_18.rst
 =================== ============ ========= ========== ============ ========== ===== ================= =========== ========
 
 Runs ``place_1`` and ``place_2`` reached placement only, so no DRC count
@@ -233,4 +237,6 @@ and cell area of its report). Run ``cts_13`` (three trials of the tree stage on 
 (placement estimate). The ``route_18`` rows are its first attempt (the
 content of commit ``e59361b``), read as those of ``route_17``, its clock
 tree row judged on the clock report alone (placement estimate), its
-repair and global route rows the flow's own figures after each repair.
+repair and global route rows the flow's own figures after each repair;
+the four rows after them are its second attempt (commit ``7f2e604``),
+read the same way.

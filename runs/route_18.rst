@@ -121,6 +121,6 @@ by 0.4 ps. The routed figures, which decide, are not yet measured.
 The repair after the tree took 2,001 s beside the CI run. It started at
 -109.9 ps of setup and -39.8 ps of hold on the propagated clocks and
 ended at -19.5 ps (TNS -3,369 ps, the worst endpoint the merge stage's
-``push_lap`` in region 2) and +11.4 ps of hold. The global route follows;
-this session ended before it.
+``push_lap`` in region 2) and +11.4 ps of hold. The global route was
+still running when this record was written, and the chain resumes from it.
 

@@ -641,7 +641,7 @@ mutant-proofs: FORCE
 		{ echo "the mutated copies were not made"; exit 1; }
 
 # Survivor 96 of the draw: the merge stage differs only in its pushed record while push_valid is 0 (the
-# queue's half, that it never uses a record pushed without push_valid, is make mutant-proof-queue)
+# queue's half, that it never uses a record pushed without push_valid, is mutant-proof-queue)
 	$(call PROOF_AIG,merge_flush_load,rtl/shot_merge.sv $(PROOFS)/shot_merge_flush_load.sv,async2sync)
 	$(call PROOF_PDR,merge_flush_load)
 
@@ -675,7 +675,7 @@ mutant-proofs-fails: FORCE
 
 # The queue's half of survivor 96: the queue never uses a record pushed without push_valid. Since the
 # queue checks each staged shot's pass against the shot pushed before it, the miter also compares the
-# two copies' state (PDR found no answer on the outputs alone), and it runs outside make ci.
+# two copies' state (PDR found no answer on the outputs alone); it takes about five minutes.
 mutant-proof-queue: FORCE
 	rm -rf $(PROOFS)_queue && mkdir -p $(PROOFS)_queue
 	yosys -q -l $(PROOFS)_queue/queue_idle_push.log -p "read_slang rtl/pkg/herkimer_pkg.sv tests/proofs/queue_ram_stub.sv \
@@ -689,7 +689,7 @@ mutant-proof-queue: FORCE
 early: $(REPORTS_DIR)/3_place_summary.txt
 	signoff run signoff/$(DESIGN).toml --early $(RESULTS_DIR)/3_place.odb --out build/signoff/early
 
-ci: function bridge-race-fails core-reset-seen-fails region-clock-fails mutant-proofs mutant-proofs-fails place early check check-fails clock-check scan-shift-place scan-shift-fails slvt-fails idle-power-fails
+ci: function bridge-race-fails core-reset-seen-fails region-clock-fails mutant-proofs mutant-proofs-fails mutant-proof-queue place early check check-fails clock-check scan-shift-place scan-shift-fails slvt-fails idle-power-fails
 
 clean:
 	rm -rf $(BUILD)

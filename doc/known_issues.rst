@@ -103,6 +103,6 @@ Tests
   mutant-proofs`` proves the merge stage's half of the argument that 96
   changes no output, and ``make mutant-proof-queue`` the queue's half, on
   a miter that also compares the two copies' state, since PDR found no
-  answer on the outputs alone; the queue miter runs outside ``make ci``.
+  answer on the outputs alone; both run in ``make ci``.
 * Scan shift simulation and idle power run on zero-delay cell models, so
   they show function and activity, not timing or glitches.

@@ -724,8 +724,8 @@ the two ``test=reset_all`` runs gave different responses and still passed.
 ``make mutant-proofs`` proves the first two arguments on three miters with
 Yosys and ABC's PDR, from a start of zeros with every input free, in a few
 minutes (most of it the crossbar miter, whose words carry the stamp). The
-fourth, the queue miter, runs as ``make mutant-proof-queue`` outside
-``make ci``. Since the queue checks each staged shot's pass against the
+fourth, the queue miter, runs as ``make mutant-proof-queue`` (also in
+``make ci``, about five minutes). Since the queue checks each staged shot's pass against the
 shot pushed before it, the marks of the staging entries steer the memory
 writes, and PDR found no answer on the queue's outputs alone in almost two
 hours. The miter therefore also compares the two copies' pointers and

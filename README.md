@@ -124,7 +124,7 @@ a few GB of swap.
 | `make bridge-race-fails` | the reset runs under the late-resolving synchroniser model, and the bench seen to fail without the bridge's extra flops |
 | `make core-reset-seen-fails` | the core reset run seen to fail with one flop after the AHB slave's core reset synchroniser |
 | `make region-clock`, `region-clock-fails` | the workload run with a checker bound into every region (a quiet region's clock enable must be low over the idle window), and the same run seen to fail with region 1's enable held on |
-| `make mutant-proofs`, `mutant-proofs-fails`, `mutant-proof-queue` | proofs on miters that survivor 96 of sign-off's mutant draw and two mutants of earlier draws change no output, and the flush-load miter seen to fail without its mask; the queue miter (`mutant-proof-queue`) runs outside `make ci` |
+| `make mutant-proofs`, `mutant-proofs-fails`, `mutant-proof-queue` | proofs on miters that survivor 96 of sign-off's mutant draw and two mutants of earlier draws change no output, and the flush-load miter seen to fail without its mask |
 | `make bumps` | regenerates sign-off's bump feed points from the power grid |
 | `scripts/xcheck_reset.sh` | the four-state reset check in Icarus, on the RTL or a netlist |
 

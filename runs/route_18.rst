@@ -121,6 +121,45 @@ by 0.4 ps. The routed figures, which decide, are not yet measured.
 The repair after the tree took 2,001 s beside the CI run. It started at
 -109.9 ps of setup and -39.8 ps of hold on the propagated clocks and
 ended at -19.5 ps (TNS -3,369 ps, the worst endpoint the merge stage's
-``push_lap`` in region 2) and +11.4 ps of hold. The global route was
-still running when this record was written, and the chain resumes from it.
+``push_lap`` in region 2) and +11.4 ps of hold.
+
+Routing
+-------
+
+The chain was resumed from the global route on the same content, alone
+on the machine apart from a CI run until 11:21. Stage times and results:
+
+============== ======== ===========================================================
+Stage          Time (s) Result
+============== ======== ===========================================================
+global route   2,587    no overflow, 1.784 m of wire; repair -26.8 ps to -9.25 ps
+                        (TNS -10.4 ps), 238 hold buffers, hold +8.0 ps
+detailed route 4,136    0 markers after the fourth pass
+extraction     161
+route repair   5,417    on the extraction -9.37 ps of setup (TNS -151.7 ps) and
+                        -1.32 ps of hold; 56 buffers, 285 cells resized, 758 hold
+                        buffers; +2.01 ps and +12.0 ps on the estimate of the
+                        touched nets
+route fix      8,298    three sessions, 0 markers
+threshold      93 + 491 on the extraction -1.86 ps (TNS -6.5 ps) and +1.11 ps of
+                        hold; 55 cells swapped, then +1.20 ps of setup
+============== ======== ===========================================================
+
+The route repair's router stopped on DRT-1231 (a pin without access
+point, the scan enable of column 3's staging register in region 3) on
+its first pass over the 18,210 nets whose wiring the repair had removed. The wider round then took the wiring off 41,372
+nets within 2 um of a changed cell, and the router ended its passes at
+21,839 markers, unchanged from its fourth pass on, as in chains
+``route_13`` and ``route_14``. The route fix rerouted the 90,373 nets
+named by the markers or beside them. Its first two sessions stopped on
+DRT-1231 at scan inputs (column 2's ``mark_position[24]`` in region 0,
+then the crossbar's ``next_entry[210]``), and the third, with the nets
+beside all three pins rerouted too, ended at 0 markers after seven
+passes. These stops took most of the chain's time after the first route.
+
+The timing ECO (``flow/route_eco.tcl``) was routing when this record was
+written. It removed six chained tree siblings; the extracted wiring of the
+other nets then read -4.14 ps of setup and -9.05 ps of hold, and its
+repair (2 cells resized, 33 hold buffers) reached +1.34 ps and +5.21 ps
+on the estimate of the changed nets.
 

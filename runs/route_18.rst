@@ -157,9 +157,11 @@ then the crossbar's ``next_entry[210]``), and the third, with the nets
 beside all three pins rerouted too, ended at 0 markers after seven
 passes. These stops took most of the chain's time after the first route.
 
-The timing ECO (``flow/route_eco.tcl``) was routing when this record was
-written. It removed six chained tree siblings; the extracted wiring of the
-other nets then read -4.14 ps of setup and -9.05 ps of hold, and its
-repair (2 cells resized, 33 hold buffers) reached +1.34 ps and +5.21 ps
-on the estimate of the changed nets.
+The timing ECO (``flow/route_eco.tcl``, 1,567 s) removed six chained
+tree siblings; the extracted wiring of the other nets then read -4.14 ps
+of setup and -9.05 ps of hold, and its repair (2 cells resized, 33 hold
+buffers) reached +1.34 ps and +5.21 ps on the estimate of the changed
+nets. Its router ended at 0 markers in one session. The useful-skew
+stage, the final database and the views were still to run when this
+record was written.
 

@@ -32,9 +32,9 @@ interface, sections Stage position and windows and Resets). The tree
 stage routes the trunk round the keep-out and gives the shared feeds a hub
 buffer of their own (run `cts_13`). Chain `route_18` on them has routed
 to 0 markers and met setup (+1.20 ps) and hold (+1.11 ps) on its
-extraction after the threshold swaps; its timing ECO, final database,
-sign-off and clock report are not done yet, so none of its figures are in
-the table.
+extraction after the threshold swaps, and its timing ECO has routed to 0
+markers; its useful-skew stage, final database, sign-off and clock report
+are not done yet, so none of its figures are in the table.
 
 Release 1.0 is commit `d298406` (chain `route_13`, run `signoff_13`, RTL
 before the pass repairs), the last run of `signoff run --release`.
@@ -86,8 +86,8 @@ and idle-power report of run `signoff_17` is `doc/clock_power_report.rst`
   59.5% before repair on chain `route_17` and the present RTL to 59.3%,
   against 52%.
 - Chain `route_18` on the present RTL and flow (`runs/route_18.rst`):
-  its timing ECO, final database, views, sign-off, clock report and a
-  `signoff run --release`. On its tree's placement estimate regions 2 and
+  its useful-skew stage, final database, views, sign-off, clock report
+  and a `signoff run --release`. On its tree's placement estimate regions 2 and
   3 reach 366.1 and 353.2 ps and the common region's port registers
   30.4 ps; its placement read -60.3 ps of setup against -22.1 ps for the
   first attempt on the RTL before the queue's pass check, cause not yet

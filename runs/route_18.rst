@@ -161,7 +161,36 @@ The timing ECO (``flow/route_eco.tcl``, 1,567 s) removed six chained
 tree siblings; the extracted wiring of the other nets then read -4.14 ps
 of setup and -9.05 ps of hold, and its repair (2 cells resized, 33 hold
 buffers) reached +1.34 ps and +5.21 ps on the estimate of the changed
-nets. Its router ended at 0 markers in one session. The useful-skew
-stage, the final database and the views were still to run when this
-record was written.
+nets. Its router ended at 0 markers in one session. On that route's
+extraction the useful-skew stage (425 s) read +1.22 ps of setup and
++4.23 ps of hold, and one leaf buffer (``clkbuf_part_2``, to the low
+threshold) took setup to +5.45 ps. The final database and GDS followed
+(62 s), and the views were being written when this record was written;
+sign-off has not yet run on the result.
+
+``scripts/clock_report.tcl`` on a copy of the final database and the
+hand-off SPEF (SS, ``runs/route_18_final_clock_report.txt``), against
+chain ``route_17`` on its own hand-off SPEF:
+
+========================= ============== ==============
+Figure (SS, routed)       ``route_17``   ``route_18``
+========================= ============== ==============
+common region             323.9-428.8    309.3-418.1
+region 0                  340.7-365.3    339.9-373.2
+region 1                  329.7-350.8    340.5-361.7
+region 2                  358.5-389.6    362.7-385.6
+region 3                  350.5-373.3    361.9-380.8
+skew across all regions   104.9          108.9
+regional gates            150.4-152.3    149.0-152.1
+port registers, common    47.7           27.5
+port registers, region 2  34.6           20.5
+========================= ============== ==============
+
+The port registers now meet 30 ps in every region. The regional gates
+still see the clock about 21 ps later than on the tree's placement
+estimate (128.5 to 130.1 ps), as on ``route_17``, although the trunk no
+longer detours round the keep-out, so the detour was not the whole
+cause; the routed trunk has not yet been examined. Every region's latest
+register stays over 350 ps and the common region over release 1.0's
+384.6 ps, about 20 to 45 ps later than the estimate throughout.
 

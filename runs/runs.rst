@@ -129,6 +129,7 @@ route_18            route repair +2.01     0          12.0         n/a        21
 route_18            route fix    n/a       n/a        n/a          n/a        0      n/a               n/a         route_18.rst
 route_18            threshold    +1.20     0          1.11         n/a        0      n/a               n/a         route_18.rst
 route_18            timing ECO   +1.34     0          5.21         n/a        0      n/a               n/a         route_18.rst
+route_18            useful skew  +5.45     0          4.23         n/a        0      n/a               n/a         route_18.rst
 =================== ============ ========= ========== ============ ========== ====== ================= =========== ========
 
 Runs ``place_1`` and ``place_2`` reached placement only, so no DRC count

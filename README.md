@@ -30,11 +30,14 @@ no word after a core reset until the stage position has been valid, and
 gives each shot its pass in its column's merge stage (the Herkimer-SM
 interface, sections Stage position and windows and Resets). The tree
 stage routes the trunk round the keep-out and gives the shared feeds a hub
-buffer of their own (run `cts_13`). Chain `route_18` on them has routed
-to 0 markers and met setup (+1.20 ps) and hold (+1.11 ps) on its
-extraction after the threshold swaps, and its timing ECO has routed to 0
-markers; its useful-skew stage, final database, sign-off and clock report
-are not done yet, so none of its figures are in the table.
+buffer of their own (run `cts_13`). Chain `route_18` on them has a
+final database, routed to 0 markers, with +5.45 ps of setup and +4.23 ps
+of hold on its last extraction. Its clock report on the hand-off SPEF
+meets the port-register budget in every region (at most 27.5 ps) and
+misses insertion (common region up to 418.1 ps, regions up to 385.6 ps),
+skew (108.9 ps) and the regional gates (149.0 to 152.1 ps)
+(`runs/route_18.rst`). Sign-off has not yet run on it, so the table
+keeps chain `route_17`'s figures.
 
 Release 1.0 is commit `d298406` (chain `route_13`, run `signoff_13`, RTL
 before the pass repairs), the last run of `signoff run --release`.
@@ -85,13 +88,12 @@ and idle-power report of run `signoff_17` is `doc/clock_power_report.rst`
 - The starting utilization: the repaired RTL fills the frozen outline to
   59.5% before repair on chain `route_17` and the present RTL to 59.3%,
   against 52%.
-- Chain `route_18` on the present RTL and flow (`runs/route_18.rst`):
-  its useful-skew stage, final database, views, sign-off, clock report
-  and a `signoff run --release`. On its tree's placement estimate regions 2 and
-  3 reach 366.1 and 353.2 ps and the common region's port registers
-  30.4 ps; its placement read -60.3 ps of setup against -22.1 ps for the
-  first attempt on the RTL before the queue's pass check, cause not yet
-  found.
+- Sign-off of chain `route_18` (`runs/route_18.rst`), its scan shift,
+  idle power and SLVT measurements, and a `signoff run --release`. Its
+  routed clock arrives 20 to 45 ps later than its tree's placement
+  estimate, regional gates included, cause not yet found. Its placement
+  read -60.3 ps of setup against -22.1 ps for the first attempt on the
+  RTL before the queue's pass check, cause not yet found.
 - Known weaknesses of the layout, the design and the tests are in
   `doc/known_issues.rst`.
 

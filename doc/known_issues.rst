@@ -92,6 +92,9 @@ Tests
 * The bench's stage driver changes ``stage_pos_gray`` 4.05 ns after a
   rising clk_stage edge in its jumps, later than the 3.6 ns that the
   interface allows.
+* The bench does not check the merge stage's aperture limit at its edge.
+  A copy of the RTL whose merge stage lets a merged shot exceed the
+  aperture by one count passed all twelve runs.
 * The power-up case of the stage reset test relies on the simulator's
   start value of the unreset pass reference (zero in Verilator), chosen so
   that a pass taken from it lands one pass off; its mid-run variant moves

@@ -33,7 +33,7 @@ OPENROAD := openroad -exit -no_init -threads $(THREADS)
 # Tool versions take part in every stage's hash.
 TOOLS := $(shell openroad -version 2>&1 | tail -1) $(shell yosys -V)
 
-.PHONY: all synth floorplan place report cts route route-extract route-keep route-fix route-vt route-eco route-skew final gds views clock-report clock-check scan-shift scan-shift-place scan-shift-fails bumps idle-power idle-power-fails slvt slvt-fails signoff check check-fails function bridge-race-fails core-reset-seen-fails region-clock region-clock-fails mutant-proofs mutant-proofs-fails mutant-proof-queue early ci clean FORCE
+.PHONY: all synth floorplan place report cts route route-extract route-keep route-fix route-vt route-eco route-skew final gds views clock-report clock-check scan-shift scan-shift-place scan-shift-fails bumps idle-power idle-power-fails slvt slvt-fails signoff check check-fails function bridge-race-fails core-reset-seen-fails access-done-fails region-clock region-clock-fails mutant-proofs mutant-proofs-fails mutant-proof-queue early ci clean FORCE
 all: gds
 
 # Content hashes
@@ -574,6 +574,23 @@ core-reset-seen-fails: FORCE
 		{ echo "the reset_core run passed with one flop after the slave's core reset synchroniser"; exit 1; }
 	@echo "the reset_core run fails with one flop after the slave's core reset synchroniser, as it must"
 
+# The ahb run on a copy whose register file acknowledges every access one cycle after its start.
+# The read data are still right, since the acknowledge's trip outlasts the longest access, so
+# only the round-trip bound of the interface shows it, and the run must fail on that bound.
+ACCESS_DONE := $(BUILD)/access_done_inverted
+
+access-done-fails: FORCE
+	rm -rf $(ACCESS_DONE) && mkdir -p $(ACCESS_DONE) && cp -r rtl $(ACCESS_DONE)/rtl
+	patch -s -d $(ACCESS_DONE) -p1 < tests/cases/access_done_inverted.patch
+	verilator --binary --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 4 \
+		-MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1" --top-module herkimer_tb -Itb --Mdir $(ACCESS_DONE)/obj -o bench \
+		scripts/idle_power.v $(ACCESS_DONE)/rtl/pkg/herkimer_pkg.sv $(ACCESS_DONE)/rtl/*.sv \
+		sim/fakeram7_128x64.sv sim/fakeram_256x64.sv model/herkimer_model_pkg.sv tb/herkimer_tb.sv > $(ACCESS_DONE)/build.log 2>&1
+	$(ACCESS_DONE)/obj/bench +test=ahb +seed=1 > $(ACCESS_DONE)/run.log 2>&1 || true
+	@grep -m1 '^BENCH FAIL.*sooner than the bridge can return' $(ACCESS_DONE)/run.log || \
+		{ echo "the ahb run passed with access_done inverted"; exit 1; }
+	@echo "the ahb run fails with access_done inverted, as it must"
+
 # The workload run with a checker bound into every region (tests/region_clock_check.sv): after 16
 # cycles in which a region is quiet, its clock enable must be low, and every region's longest
 # checked stretch must span the run's idle window (FIGURE idle_start_ns to idle_end_ns). The case
@@ -689,7 +706,7 @@ mutant-proof-queue: FORCE
 early: $(REPORTS_DIR)/3_place_summary.txt
 	signoff run signoff/$(DESIGN).toml --early $(RESULTS_DIR)/3_place.odb --out build/signoff/early
 
-ci: function bridge-race-fails core-reset-seen-fails region-clock-fails mutant-proofs mutant-proofs-fails mutant-proof-queue place early check check-fails clock-check scan-shift-place scan-shift-fails slvt-fails idle-power-fails
+ci: function bridge-race-fails core-reset-seen-fails access-done-fails region-clock-fails mutant-proofs mutant-proofs-fails mutant-proof-queue place early check check-fails clock-check scan-shift-place scan-shift-fails slvt-fails idle-power-fails
 
 clean:
 	rm -rf $(BUILD)

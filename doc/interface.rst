@@ -515,10 +515,25 @@ otherwise                                            OKAY, after wait states
 
 An ERROR takes two cycles, the first with ``ahb_hreadyout`` 0 and both with
 ``ahb_hresp`` 1. Register accesses cross to clk_core and back, so an OKAY
-comes after several wait states. It is never sooner than six clk_core
-edges after the first clk_fab edge of the data phase, which samples
-``ahb_hwdata``, and then six clk_fab edges, the trips of the request and acknowledge toggles through
-the bridge. A write to a read-only register is
+comes after several wait states. Every access is sent to clk_core at the
+first clk_fab edge of its data phase, which samples ``ahb_hwdata``. The
+acknowledge leaves at the clk_core edge given below, counting the first
+clk_core edge after that clk_fab edge as 1. The count covers the request
+toggle's trip through the bridge and the register file's own cycles. Then
+``ahb_hreadyout`` rises at the sixth clk_fab edge after the acknowledge, the
+acknowledge toggle's trip. An OKAY is never sooner. A counter read takes one
+clk_core cycle more while the counter carries into its upper half.
+
+=============================================== ===========================
+Access                                          Acknowledge at clk_core edge
+=============================================== ===========================
+write, except to ``COL_OFFSET``                 9
+read, except of the character table             10
+write to ``COL_OFFSET`` (wakes the region)      12
+character table read or write                   13
+=============================================== ===========================
+
+A write to a read-only register is
 ignored and answered OKAY, and so is a read of ``LOG_POP``. ``ahb_hrdata`` is 0
 except in the last cycle of an OKAY read.
 

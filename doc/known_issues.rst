@@ -95,6 +95,18 @@ Tests
 * The bench does not check the merge stage's aperture limit at its edge.
   A copy of the RTL whose merge stage lets a merged shot exceed the
   aperture by one count passed all twelve runs.
+* The bench's check of the first access after a core reset measures the
+  time from the release after the access has returned, so it fails an
+  access that was answered OKAY once the wait for ``shot_in_ready`` and
+  the access together take over 30 clk_fab cycles. Under the
+  late-resolving synchroniser model with clk_core 10% slow (``period_ns``
+  1.0481), ``test=reset_all`` failed so with seeds 3, 4 and 6 of 1 to 8,
+  each on an OKAY read 75.2 to 75.5 ns after the release (record
+  ``bench_round_trip``). No CI run uses that combination.
+* The round-trip check of each OKAY (the specification, section Bridge
+  round trip) cannot tell a plain write acknowledged up to two clk_core
+  cycles early from the design when both acknowledges fall between the
+  same two clk_fab edges, since the response then comes at the same edge.
 * The power-up case of the stage reset test relies on the simulator's
   start value of the unreset pass reference (zero in Verilator), chosen so
   that a pass taken from it lands one pass off; its mid-run variant moves

@@ -348,9 +348,20 @@ AHB bridge
 The AHB slave on clk_fab reaches the registers on clk_core through a
 toggle pair. The fabric end flips its request toggle for each access and
 holds the address, write flag and data until the access is done. The core
-end sees the toggle through a three-flop ``sync_cell``, performs the access,
-flips its acknowledge toggle and holds the read data. The fabric end takes
-the acknowledge through a three-flop ``sync_cell`` and two more flops.
+end sees the toggle through a three-flop ``sync_cell`` and two more flops,
+performs the access, flips its acknowledge toggle and holds the read data.
+The fabric end takes the acknowledge through a three-flop ``sync_cell`` and
+two more flops.
+
+The register file starts an access in the cycle after the core end takes
+the request and decodes it in the next, where writes to plain registers
+take effect. A read selects its register in one more cycle, a
+``COL_OFFSET`` write holds the region's wake for three, and a character
+table access waits four for the front end's table port. The acknowledge
+flips at the edge after the access ends, so a plain write is acknowledged
+at the fourth clk_core edge after the request is taken and a table access
+at the eighth. The read data are ready one edge before the acknowledge
+flips, and the slave takes them at the sixth clk_fab edge after it.
 
 Each end also sends its reset state, from a register, through a
 three-flop ``sync_cell`` to the other end, where it clears that end's toggle

@@ -676,6 +676,27 @@ in which region 1's enable is held on
 (``tests/cases/region_one_enable_stuck.patch``) and passes only when region 1
 fails over the idle window. Both targets run in ``make ci``.
 
+Bridge round trip
+~~~~~~~~~~~~~~~~~
+
+A register file that acknowledged an access before finishing it would
+still make the same writes and return the same read data. The slave takes
+the read data at the sixth clk_fab edge after the acknowledge flips, at
+least 12.5 ns later, while a character table read, the longest access, has
+its data five clk_core cycles after the first edge at which the register
+file could acknowledge it, 5.2 ns even with clk_core 10% slow. Such
+a fault shows only in the time of the response, so the testbench checks
+every OKAY against the round trip given in the Herkimer-SM interface,
+section AHB-Lite behaviour, counted for each kind of access. The counts are
+exact, since with any one of them an edge later the design fails the check
+in some of the runs of record ``bench_round_trip``. ``make access-done-fails``
+runs ``test=ahb`` on a copy whose ``access_done`` is inverted
+(``tests/cases/access_done_inverted.patch``), which acknowledges every
+access one clk_core cycle after its start, and passes only when the run
+fails on that bound. A plain write acknowledged two clk_core cycles early
+can still be answered at the same clk_fab edge when both acknowledges fall
+between the same two clk_fab edges, and then no output differs.
+
 Mutants that change no output
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -146,10 +146,23 @@
     return fab_edges_in_core_reset($realtime, edge_at_fall);
   endfunction
 
-  // Shortest register round trip. The request toggle passes five clk_core flops before the access
-  // and the acknowledge five clk_fab flops before the registered hreadyout, and a write request can
-  // leave only after its data phase has sampled hwdata. Edges that meet are counted as sampling,
-  // so the bound errs on the short side.
+  // clk_core edges from the first clk_fab edge of the data phase to the acknowledge, by access
+  // (the Herkimer-SM interface, section AHB-Lite behaviour)
+  function automatic int round_trip_core_edges(ahb_op_t op);
+    int offset = int'(op.address);
+    if (register_info(op.address).access == ACCESS_TABLE) begin
+      return 13;
+    end
+    if (op.write && offset >= REG_COL_OFFSET && offset < REG_COL_OFFSET + 4 * COLUMNS) begin
+      return 12;
+    end
+    return op.write ? 9 : 10;
+  endfunction
+
+  // Shortest register round trip. Every access leaves in the first clk_fab edge of its data phase.
+  // The core edges above include the request toggle's five flops and the register file's own
+  // cycles, and the acknowledge passes five clk_fab flops before the registered hreadyout. Edges
+  // that meet are counted as sampling, so the bound errs on the short side.
   function automatic void check_round_trip(ahb_op_t op);
     realtime request;
     realtime acknowledge;
@@ -157,8 +170,8 @@
     if (op.accepted == 0) begin
       return;
     end
-    request = op.write ? op.accepted + FAB_PERIOD_NS : op.accepted;
-    acknowledge = nth_edge(1'b0, request, 6);
+    request = op.accepted + FAB_PERIOD_NS;
+    acknowledge = nth_edge(1'b0, request, round_trip_core_edges(op));
     if (acknowledge == 0) begin
       return;
     end

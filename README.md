@@ -111,7 +111,7 @@ a few GB of swap.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, mutants and coverage checks, the four-state reset check, the bridge race runs, the core reset run with the slave's one-flop synchroniser, the regional clock check and its case with region 1's enable held on, the mutant proofs and their unmasked case, synthesis and the flow through placement, `signoff run --early` on the placed database, the floorplan and scan target check, the clock tree with the clock report, the scan shift simulation on the placed netlist, and the cases on which the floorplan check, the clock report, the scan shift simulation, the idle-power script and the SLVT script must fail |
+| `make ci` | the test command: sign-off's lock, design, bench, mutants and coverage checks, the four-state reset check, the bridge race runs, the core reset run with the slave's one-flop synchroniser, the ahb run with the register file's acknowledge inverted, the regional clock check and its case with region 1's enable held on, the mutant proofs and their unmasked case, synthesis and the flow through placement, `signoff run --early` on the placed database, the floorplan and scan target check, the clock tree with the clock report, the scan shift simulation on the placed netlist, and the cases on which the floorplan check, the clock report, the scan shift simulation, the idle-power script and the SLVT script must fail |
 | `make synth`, `floorplan`, `place` | ORFS synthesis at the slow corner; outline, SRAMs, pins, keep-out, scan flop swap, taps and power grid; placement with scan stitching and repair |
 | `make cts` | regional gates at the hub, trunk, trees below the hub with each leaf buffer beside its registers, the common region's leaves split where their registers lie apart, a BUFx16f at each SRAM's clock pin, the common region's late gated branches on shared feeds placed to bring them to the regions' mean, and repair of setup at SS and hold at FF |
 | `make route` | global routing with repair, and a first detailed route to the end (`DRT_END_ITER` passes at most) |
@@ -128,6 +128,7 @@ a few GB of swap.
 | `make region-picture` | the README's picture of a database, cells coloured by clock region |
 | `make bridge-race-fails` | the reset runs under the late-resolving synchroniser model, and the bench seen to fail without the bridge's extra flops |
 | `make core-reset-seen-fails` | the core reset run seen to fail with one flop after the AHB slave's core reset synchroniser |
+| `make access-done-fails` | the ahb run seen to fail, on the interface's round-trip bound, with the register file acknowledging every access one cycle after its start |
 | `make region-clock`, `region-clock-fails` | the workload run with a checker bound into every region (a quiet region's clock enable must be low over the idle window), and the same run seen to fail with region 1's enable held on |
 | `make mutant-proofs`, `mutant-proofs-fails`, `mutant-proof-queue` | proofs on miters that survivor 96 of sign-off's mutant draw and two mutants of earlier draws change no output, and the flush-load miter seen to fail without its mask |
 | `make bumps` | regenerates sign-off's bump feed points from the power grid |

@@ -130,6 +130,7 @@ route_18            route fix    n/a       n/a        n/a          n/a        0 
 route_18            threshold    +1.20     0          1.11         n/a        0      n/a               n/a         route_18.rst
 route_18            timing ECO   +1.34     0          5.21         n/a        0      n/a               n/a         route_18.rst
 route_18            useful skew  +5.45     0          4.23         n/a        0      n/a               n/a         route_18.rst
+bench_round_trip    bench        n/a       n/a        n/a          n/a        n/a    n/a               n/a         bench_round_trip.rst
 =================== ============ ========= ========== ============ ========== ====== ================= =========== ========
 
 Runs ``place_1`` and ``place_2`` reached placement only, so no DRC count
@@ -247,3 +248,6 @@ tree row judged on the clock report alone (placement estimate), its
 repair and global route rows the flow's own figures after each repair;
 the rows after them are its second attempt (commit ``7f2e604``), read
 the same way.
+
+Run ``bench_round_trip`` is a set of bench runs on the RTL and on copies of
+it, with no layout.

@@ -524,14 +524,14 @@ toggle's trip through the bridge and the register file's own cycles. Then
 acknowledge toggle's trip. An OKAY is never sooner. A counter read takes one
 clk_core cycle more while the counter carries into its upper half.
 
-=============================================== ===========================
+=============================================== ============================
 Access                                          Acknowledge at clk_core edge
-=============================================== ===========================
+=============================================== ============================
 write, except to ``COL_OFFSET``                 9
 read, except of the character table             10
 write to ``COL_OFFSET`` (wakes the region)      12
 character table read or write                   13
-=============================================== ===========================
+=============================================== ============================
 
 A write to a read-only register is
 ignored and answered OKAY, and so is a read of ``LOG_POP``. ``ahb_hrdata`` is 0

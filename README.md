@@ -30,14 +30,15 @@ no word after a core reset until the stage position has been valid, and
 gives each shot its pass in its column's merge stage (the Herkimer-SM
 interface, sections Stage position and windows and Resets). The tree
 stage routes the trunk round the keep-out and gives the shared feeds a hub
-buffer of their own (run `cts_13`). Chain `route_18` on them has a
+buffer of their own (run `cts_13`). Chain `route_18` on them reached a
 final database, routed to 0 markers, with +5.45 ps of setup and +4.23 ps
 of hold on its last extraction. Its clock report on the hand-off SPEF
 meets the port-register budget in every region (at most 27.5 ps) and
 misses insertion (common region up to 418.1 ps, regions up to 385.6 ps),
 skew (108.9 ps) and the regional gates (149.0 to 152.1 ps)
 (`runs/route_18.rst`). Sign-off has not yet run on it, so the table
-keeps chain `route_17`'s figures.
+keeps chain `route_17`'s figures. That database was built on a machine
+that has since been replaced and is not kept. `make` rebuilds it.
 
 Release 1.0 is commit `d298406` (chain `route_13`, run `signoff_13`, RTL
 before the pass repairs), the last run of `signoff run --release`.

@@ -423,12 +423,6 @@ records per cycle over 16 columns.
 A column holds up to 264 shots after the crossbar: one held for merging,
 five staged, and 258 in its queue memory and at its head. When a column is
 full, words for it wait in the pipeline and ``shot_in_ready`` falls.
-A shot whose window starts 2^19 counts or more after that of the shot
-ahead of it among the shots that its column holds (a merge, or an
-overlap shot that the neighbour takes, can widen the gap) waits in
-staging until the column's queue memory is empty, which takes up to
-about 1,024 cycles for a full memory, and the stream may stall meanwhile
-even when it keeps the contract above.
 
 Registers
 ---------

@@ -53,11 +53,6 @@ Design
 * After ``rst_core_n`` the block takes no word until the stage position
   has been valid, so a stage reset that outlasts the core reset holds the
   stream at the port.
-* A shot whose window starts 2^19 counts or more after that of the shot
-  ahead of it among the shots that its column holds waits in staging until
-  the queue memory is empty (about 1,024 cycles for a full memory), so the
-  stream can stall although it keeps the contract. The check that decides
-  it costs 37 flops a column.
 * The interface counts a column's capacity of 264 shots with one held for
   merging, while with ``MERGE_TIMEOUT`` at 0 no shot waits there beyond
   one cycle.

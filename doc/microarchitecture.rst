@@ -297,16 +297,35 @@ on either side of it in this column. We therefore check each shot as the
 merge stage pushes it into staging, while its own pass is still known.
 The queue keeps y, the below-base flag and the pass of the shot pushed
 before, which is the one ahead of it at the head, and applies the same
-function to them. A shot for which the function gives another pass is
-marked in its staging entry and never written to the memory. It waits in
-staging until the memory is empty and no read is on its way, and then
-takes the bypass to the fetch register with its own pass. Only the
-stream waits meanwhile, and the column drains its memory as usual. For
-example, a merged shot with lo = 10,000 in pass 0 followed by one with
-lo = 534,387 in pass 0 is a step of 524,387. The function reads that as
-a step back into pass 255, so the second shot waits for the bypass. At
-lo = 534,287 the step is 2^19 - 1, a step forward within pass 0, and the
-shot goes through the memory.
+function to them. Each staging entry keeps the outcome in two flags.
+When the function gives the shot its own pass, nothing more is needed.
+When it gives the pass before, the shot is written to the memory as
+usual and its memory address goes into the column's pass store, three
+8-bit entries in write order. When a read's address equals the oldest
+address in the store, that entry leaves the store, and the head slot
+takes the function's pass plus one. For example, column 0 holds shots
+with lo = 40 in pass 0, an overlap shot with lo = 200,040 goes to column
+1, and column 0's next shot has lo = 524,328. The step is exactly 2^19,
+which the function reads as a step back into pass 255, so that shot goes
+into the memory with its address in the store and comes back in pass 0.
+Shots behind it with the same lo chain from it as usual.
+
+One pass more is always enough for a stream that keeps the contract. The
+shot ahead was offered with d below 2^19 and this one with d of at least
+-2^19, so their windows start less than 2^20 counts apart plus the stage
+travel between the two offers, and for a gap from 2^19 to 3 x 2^19 the
+function is exactly one pass short. Three entries are enough, because
+the windows of successive shots in the store start at least 2^19 counts
+apart, so a fourth such shot cannot be offered until the stage has moved
+more than 2^19 counts since the first was offered. That takes over 4 ms
+at one count per clk_stage cycle, and a column that drains at the
+contract's rate holds no shot that long. Any other outcome of the check,
+or a full store, holds the shot in staging until the memory is empty and
+no read is on its way, and it then takes the bypass with its own pass.
+That happens only outside the contract, for example after a stage reset
+in which the position jumps by up to 2^19 counts in one step, or behind a
+column that does not drain. Only the stream waits then, and the column
+drains its memory as usual.
 
 The function needs lo - ahead lo modulo 2^20, which is y - ahead y, and
 whether lo lies below ahead lo. When both y lie on the same side of
@@ -335,9 +354,11 @@ holds another column's queue for 2^19 - 512 stage counts (4.2 ms at one
 count per clk_stage cycle) reads as before its window modulo 2^20 when it
 reaches the head, but its pass is one behind the region's, so it is found
 past and logged. The passes add 8 bits to each staging entry, merge
-register and head tag, and the check adds 37 flops to each column: y,
-flag and pass of the last pushed shot, a mark per staging entry, and the
-flag in the hold register and in each head tag. The front end keeps a
+register and head tag, and the check adds 74 flops to each column: y,
+flag and pass of the last pushed shot, two flags per staging entry, the
+pass store with its pointers, the flag beside a read and in the fetch
+register, and the below-base flag in the hold register and in each head
+tag. The front end keeps a
 28-bit stamp in the offer register and each pipeline stage, each word
 slot of the crossbar centre keeps one, each row and each region 36 bits,
 and each column a three-input sum and a compare for the placement.

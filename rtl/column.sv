@@ -89,6 +89,7 @@ module column
   column_record_t fill_record;
   logic [LAP_BITS-1:0] fill_lap;
   logic fill_memory;
+  logic fill_next_pass;
   logic fill_valid;
   logic [TAG_BITS-1:0] fill_tag;
   logic [1:0] head_count;
@@ -110,6 +111,7 @@ module column
     .fill_record(fill_record),
     .fill_lap(fill_lap),
     .fill_memory(fill_memory),
+    .fill_next_pass(fill_next_pass),
     .fill_valid(fill_valid),
     .fill_tag(fill_tag),
     .head_count(head_count),
@@ -143,6 +145,7 @@ module column
     .fill_record(fill_record),
     .fill_lap(fill_lap),
     .fill_memory(fill_memory),
+    .fill_next_pass(fill_next_pass),
     .fill_tag(fill_tag),
     .fill_valid(fill_valid),
     .head_count(head_count),

@@ -6,7 +6,7 @@
 // full, so up to three shots wait at the head. A tag that the deadline unit computes from the fetch
 // register is kept beside each head shot. Each staged shot keeps the pass of its window beside it.
 // The queue memory has no room for it, so a shot read from there takes its pass from the shot ahead,
-// and a staged shot for which that would give another pass waits for the bypass instead.
+// one pass further when its address is in the pass store.
 module column_queue
   import herkimer_pkg::*;
 #(
@@ -25,6 +25,7 @@ module column_queue
   output column_record_t fill_record,
   output logic [LAP_BITS-1:0] fill_lap,
   output logic fill_memory,
+  output logic fill_next_pass,
   output logic fill_valid,
   input  logic [TAG_BITS-1:0] fill_tag,
 
@@ -42,12 +43,16 @@ module column_queue
   // Pass check against the shot pushed before, which is the one ahead of this shot at the head.
   // last_y, last_below_base and last_lap have no reset, since the first shot after a reset finds the
   // memory empty and takes the bypass whatever its check says.
+  logic [LAP_BITS-1:0] push_chained_lap;
+  logic push_next_pass;
   logic push_unchained;
   logic [19:0] last_y;
   logic last_below_base;
   logic [LAP_BITS-1:0] last_lap;
 
-  assign push_unchained = chained_lap_of(last_lap, last_y, last_below_base, push_record.y, push_below_base) != push_lap;
+  assign push_chained_lap = chained_lap_of(last_lap, last_y, last_below_base, push_record.y, push_below_base);
+  assign push_next_pass = push_lap == push_chained_lap + 1'b1;
+  assign push_unchained = push_lap != push_chained_lap && !push_next_pass;
 
   always_ff @(posedge clk) begin
     if (push_valid) begin
@@ -60,6 +65,7 @@ module column_queue
   // Staging FIFO
   column_record_t staging [STAGING_DEPTH];
   logic [LAP_BITS-1:0] staging_lap [STAGING_DEPTH];
+  logic staging_next_pass [STAGING_DEPTH];
   logic staging_unchained [STAGING_DEPTH];
   logic [2:0] staging_write;
   logic [2:0] staging_read;
@@ -75,6 +81,7 @@ module column_queue
     if (!staging_full) begin
       staging[staging_write] <= push_record;
       staging_lap[staging_write] <= push_lap;
+      staging_next_pass[staging_write] <= push_next_pass;
       staging_unchained[staging_write] <= push_unchained;
     end
   end
@@ -103,6 +110,8 @@ module column_queue
   logic memory_last;
   logic memory_full;
   logic read_data_valid;
+  logic read_next_pass;
+  logic pass_store_full;
   logic fetch_valid;
   logic fetch_hold;
   logic fetch_move;
@@ -125,9 +134,10 @@ module column_queue
 
   // The memory takes its last word only while the head has room. Memory and head then hold at
   // most QUEUE_WORDS + HEAD_DEPTH shots, which keeps the column's capacity at 264 shots. A staged
-  // shot that the memory would give another pass is never written, and it waits for the bypass.
-  assign write_issue = staging_nonempty && !staging_unchained[staging_read] && !read_issue && !bypass
-                       && !memory_full && !(memory_last && !head_room);
+  // shot whose pass the memory cannot give, not even through the pass store, waits for the bypass.
+  assign write_issue = staging_nonempty && !staging_unchained[staging_read]
+                       && !(staging_next_pass[staging_read] && pass_store_full)
+                       && !read_issue && !bypass && !memory_full && !(memory_last && !head_room);
   assign staging_pop = write_issue || bypass;
 
   // The port never reads and writes in one cycle, so the empty and full flags follow from the
@@ -141,6 +151,7 @@ module column_queue
       memory_last <= 1'b0;
       memory_full <= 1'b0;
       read_data_valid <= 1'b0;
+      read_next_pass <= 1'b0;
     end else begin
       if (write_issue) begin
         memory_write <= memory_write + 1'b1;
@@ -156,6 +167,46 @@ module column_queue
         memory_full <= 1'b0;
       end
       read_data_valid <= read_issue;
+      read_next_pass <= pass_store_pop;
+    end
+  end
+
+  // Pass store
+  // A shot that the memory takes one pass beyond the one that chaining from the shot ahead gives
+  // leaves its address here. While the stage moves one count per clk_stage cycle, at most three such
+  // shots can be in the memory of a column that drains at the contract's rate.
+  localparam int PASS_STORE_DEPTH = 3;
+
+  logic [7:0] pass_store [PASS_STORE_DEPTH];
+  logic [1:0] pass_store_write;
+  logic [1:0] pass_store_read;
+  logic [1:0] pass_store_count;
+  logic pass_store_push;
+  logic pass_store_pop;
+
+  assign pass_store_full = pass_store_count == 2'(PASS_STORE_DEPTH);
+  assign pass_store_push = write_issue && staging_next_pass[staging_read];
+  assign pass_store_pop = read_issue && pass_store_count != 2'd0 && pass_store[pass_store_read] == memory_read;
+
+  always_ff @(posedge clk) begin
+    if (pass_store_push) begin
+      pass_store[pass_store_write] <= memory_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pass_store_write <= '0;
+      pass_store_read <= '0;
+      pass_store_count <= '0;
+    end else begin
+      if (pass_store_push) begin
+        pass_store_write <= pass_store_write == 2'(PASS_STORE_DEPTH - 1) ? 2'd0 : pass_store_write + 2'd1;
+      end
+      if (pass_store_pop) begin
+        pass_store_read <= pass_store_read == 2'(PASS_STORE_DEPTH - 1) ? 2'd0 : pass_store_read + 2'd1;
+      end
+      pass_store_count <= pass_store_count + 2'(pass_store_push) - 2'(pass_store_pop);
     end
   end
 
@@ -184,6 +235,7 @@ module column_queue
     if (read_data_valid) begin
       fill_record <= column_record_t'(read_data);
       fill_memory <= 1'b1;
+      fill_next_pass <= read_next_pass;
     end else if (!fetch_hold) begin
       fill_record <= staging[staging_read];
       fill_lap <= staging_lap[staging_read];

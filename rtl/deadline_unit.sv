@@ -2,9 +2,8 @@
 // lo = y - WINDOW_BEFORE - COL_OFFSET and hi = lo + WINDOW_BEFORE + WINDOW_AFTER, and the pass of
 // the stage in which lo lies, so each cycle only compares the registered position and its pass with
 // them and d counts on past 2^20 instead of wrapping round. A shot from staging brings the pass that
-// the column gave it as it entered the merge stage; one from the queue memory takes the pass that
-// puts lo nearest to the lo of the shot ahead of it, which the queue made sure is its own pass when
-// it wrote the shot there. Both head entries are judged every cycle and col_ready only picks between
+// the column gave it as it entered the merge stage. One from the queue memory takes the pass that
+// puts lo nearest to the lo of the shot ahead of it, or the pass after that when the queue says so. Both head entries are judged every cycle and col_ready only picks between
 // them at the port registers, so the second head shot follows a transfer without a gap. A shot
 // found past its window in either entry keeps a mark until it leaves, and a marked head moves to
 // the pending-miss register.
@@ -30,6 +29,7 @@ module deadline_unit
   input  column_record_t fill_record,
   input  logic [LAP_BITS-1:0] fill_lap,
   input  logic fill_memory,
+  input  logic fill_next_pass,
   output logic [TAG_BITS-1:0] fill_tag,
 
   input  logic fill_valid,
@@ -115,7 +115,7 @@ module deadline_unit
   assign new_tag.wraps = high_difference[20] ? low_difference[20] && bases_wrap : low_difference[20] || bases_wrap;
   assign new_tag.below_base = low_difference[20];
   assign new_tag.write_time = write_time_of(fill_record);
-  assign new_tag.lap = fill_memory ? chained_lap : fill_lap;
+  assign new_tag.lap = fill_memory ? chained_lap + LAP_BITS'(fill_next_pass) : fill_lap;
   assign fill_tag = new_tag;
 
   logic [HEAD_DEPTH-1:0] low_half;

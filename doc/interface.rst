@@ -399,11 +399,12 @@ reads as before the window.
 Throughput and back-pressure
 ----------------------------
 
-``shot_in_ready`` is 1 when the input stage can take a word. Once a word
-has been offered, ``shot_in_data`` must stay unchanged and
-``shot_in_valid`` at 1 until the word is taken, because the block keeps
-the stamp of its first offer (section `Stage position and windows`_). A
-word offered again after ``shot_in_valid`` has been 0 is a new offer.
+``shot_in_ready`` is 1 when the input stage can take a word. While
+``shot_in_valid`` is 1, ``shot_in_data`` must stay unchanged until the
+word is taken, because the block keeps the stamp of its first offer
+(section `Stage position and windows`_). ``shot_in_valid`` may fall
+before the word is taken. A word offered again after that is a new
+offer, and its pass is fixed then.
 Once reset has ended, the block takes one word per clk_core cycle as long
 as the stream keeps this contract:
 

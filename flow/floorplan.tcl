@@ -8,6 +8,10 @@ link_design herkimer_sm
 read_sdc $::env(PROJECT_DIR)/constraints/func.sdc
 source $::env(FLOW_DIR)/rules.tcl
 
+# Synthesis buffers go before anything is sized or placed, so that the
+# floorplan and the placer start from the bare logic.
+remove_buffers
+
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

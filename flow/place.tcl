@@ -16,9 +16,7 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 
 # Global placement
-# Synthesis buffers go first, so that the placer's own repair starts from
-# the bare logic, and the ports get their buffers before the cells move.
-remove_buffers
+# The ports get their buffers before the cells move.
 buffer_ports -buffer_cell BUFx2_ASAP7_75t_R
 foreach port {scan_en scan_mode} {
     insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets $port] \

@@ -868,6 +868,16 @@ module herkimer_tb;
       test_done = 1'b1;
     end
   end
+
+  initial begin
+    @(test_start);
+    if (test_name == "wide_gap") begin
+      test_known = 1'b1;
+      test_wide_gap();
+      test_done = 1'b1;
+    end
+  end
+
   initial begin
     @(test_start);
     if (test_name == "fill_latency") begin

@@ -2877,6 +2877,453 @@
     write_ok(REG_MERGE_TIMEOUT, MERGE_TIMEOUT_RESET);
   endtask
 
+  // Wide gaps between the window starts of a column. An overlap shot that column 1 takes lets the
+  // next shot of column 0 start 2^19 counts or more after the shot ahead of it in column 0. The
+  // stream still keeps the contract, so every word must be taken in its own cycle, and the shots
+  // behind the gap must wait for the stage and be issued inside their windows.
+  localparam int GAP_FILLER_LEAD = 1000;
+
+  typedef struct {
+    logic [255:0] data;
+    logic [31:0] required;
+    int position;
+    int starts [LANES];
+    logic [COLUMNS-1:0] fresh;
+  } gap_word_t;
+
+  gap_word_t gap_plan[$];
+  int gap_segment_first[$];
+  column_record_t gap_expected [2][$];
+  int gap_planned [2];
+  int gap_issued_start [2];
+  int gap_filler;
+  int gap_stage;
+  string gap_round;
+  string gap_faults[$];
+
+  // Column 0 shot whose window starts at a given stage position
+  function automatic logic [63:0] gap_column_shot(int start, output column_record_t record);
+    int w = random_range(1, 120);
+    logic [63:0] slot = vsb_input(0, random_range(0, board.settings.pitch[0] - w), window_y(start), w,
+                                  random_range(1, 120), random_range(100, 255));
+    record = trim_record(board.settings, slot, '0).record;
+    return slot;
+  endfunction
+
+  // Overlap shot of zone 0/1, tagged for column 0, 40 counts wide and 20 counts into the zone
+  function automatic logic [63:0] gap_overlap_shot(int start, output column_record_t record);
+    logic [63:0] slot = vsb_input(0, board.settings.pitch[0] + 20, window_y(start), 40, random_range(1, 120),
+                                  random_range(1, 20));
+    record = trim_record(board.settings, slot, '0).upper;
+    return slot;
+  endfunction
+
+  // One segment of a round, offered with the stage at the given position. Slot 0 of every fourth
+  // word from the first carries the overlap shots, then the column 0 shots. Slots 1 and 2 carry
+  // columns 2 to 15 in turn, each shot 1,000 counts into its window. The round empties the fresh
+  // columns before the segment, so they start afresh.
+  function automatic void plan_gap_words(int count, int position, int overlaps[$], int shots, int shot_start,
+                                         logic [COLUMNS-1:0] fresh = '0);
+    gap_segment_first.push_back(gap_plan.size());
+    for (int index = 0; index < count; index++) begin
+      gap_word_t word;
+      logic [63:0] slots[LANES];
+      column_record_t record;
+      word.position = position;
+      word.required = NO_REQUIREMENT;
+      word.fresh = (index == 0) ? fresh : '0;
+      slots[0] = empty_input();
+      slots[3] = empty_input();
+      for (int slot = 0; slot < LANES; slot++) begin
+        word.starts[slot] = 0;
+      end
+
+      if (index % 4 == 0 && overlaps.size() > 0) begin
+        word.starts[0] = overlaps.pop_front();
+        slots[0] = gap_overlap_shot(word.starts[0], record);
+        word.required = requirement(0, 1);
+        gap_expected[1].push_back(record);
+        gap_planned[1]++;
+      end else if (index % 4 == 0 && shots > 0) begin
+        word.starts[0] = shot_start;
+        slots[0] = gap_column_shot(shot_start, record);
+        gap_expected[0].push_back(record);
+        gap_planned[0]++;
+        shots--;
+      end
+
+      for (int slot = 1; slot < 3; slot++) begin
+        int c = 2 + gap_filler;
+        int w = random_range(1, 120);
+        gap_filler = (gap_filler + 1) % (COLUMNS - 2);
+        word.starts[slot] = position - GAP_FILLER_LEAD;
+        slots[slot] = vsb_input(c, random_range(source.ordinary_low(c), source.ordinary_high(c) - w),
+                                window_y(word.starts[slot]), w, random_range(1, 120), random_range(1, 255));
+      end
+      word.data = make_word(slots[0], slots[1], slots[2], slots[3]);
+      gap_plan.push_back(word);
+    end
+  endfunction
+
+  // The round's whole stream against the contract, with every shot offered at d from -2^19 to W.
+  // Positions and window starts are counted on across passes.
+  function automatic string gap_contract_fault();
+    int window = board.settings.window_before + board.settings.window_after;
+    logic [COLUMNS-1:0] named[$];
+    int runs [COLUMNS];
+    int last_start [COLUMNS];
+    bit started [COLUMNS];
+
+    for (int c = 0; c < COLUMNS; c++) begin
+      runs[c] = 0;
+      started[c] = 1'b0;
+    end
+    foreach (gap_plan[index]) begin
+      logic [COLUMNS-1:0] word_columns = '0;
+      int overlaps = 0;
+      for (int c = 0; c < COLUMNS; c++) begin
+        if (gap_plan[index].fresh[c]) begin
+          started[c] = 1'b0;
+        end
+      end
+      for (int slot = 0; slot < LANES; slot++) begin
+        trim_result_t result = trim_record(board.settings, gap_plan[index].data[64*slot+:64], '0);
+        int start = gap_plan[index].starts[slot];
+        int distance = gap_plan[index].position - start;
+        int columns[$];
+        if (result.kind == SLOT_DISCARD) begin
+          continue;
+        end
+        if (result.kind == SLOT_OVERLAP) begin
+          columns = '{int'(result.column), int'(result.column) + 1};
+          overlaps++;
+        end else if (result.kind == SLOT_SHOT) begin
+          columns = '{int'(result.column)};
+        end else begin
+          return $sformatf("word %0d slot %0d holds neither a shot nor an empty slot", index, slot);
+        end
+        foreach (columns[side]) begin
+          int c = columns[side];
+          column_record_t record = (side == 0) ? result.record : result.upper;
+          int y = (start + board.settings.window_before + board.settings.col_offset[c]) & POSITION_MASK;
+          if (word_columns[c]) begin
+            return $sformatf("word %0d names column %0d twice", index, c);
+          end
+          word_columns[c] = 1'b1;
+          if (int'(record.y) != y) begin
+            return $sformatf("word %0d slot %0d: y %0d does not start its window at %0d", index, slot, record.y, start);
+          end
+          if (started[c] && (start < last_start[c] || start - last_start[c] >= POSITION_HALF)) begin
+            return $sformatf("word %0d: column %0d gets window start %0d behind %0d", index, c, start, last_start[c]);
+          end
+          if (distance < -POSITION_HALF || distance > window) begin
+            return $sformatf("word %0d slot %0d is offered at d %0d", index, slot, distance);
+          end
+          started[c] = 1'b1;
+          last_start[c] = start;
+        end
+      end
+      if (overlaps > 1) begin
+        return $sformatf("word %0d holds %0d overlap shots", index, overlaps);
+      end
+
+      named.push_back(word_columns);
+      for (int c = 0; c < COLUMNS; c++) begin
+        int recent = 0;
+        runs[c] = word_columns[c] ? runs[c] + 1 : 0;
+        if (runs[c] > 5) begin
+          return $sformatf("column %0d is named in six words in a row up to word %0d", c, index);
+        end
+        for (int back = 1; back <= 64 && back <= named.size(); back++) begin
+          recent += named[named.size() - back][c];
+        end
+        if (recent > 16) begin
+          return $sformatf("column %0d is named %0d times in the 64 words up to word %0d", c, recent, index);
+        end
+      end
+    end
+    return "";
+  endfunction
+
+  task automatic begin_gap_round(string name, int position);
+    gap_round = name;
+    case_name = name;
+    gap_plan.delete();
+    gap_segment_first.delete();
+    for (int c = 0; c < 2; c++) begin
+      gap_expected[c].delete();
+      gap_planned[c] = 0;
+      gap_issued_start[c] = board.issued_by_column[c];
+      transfer_trace[c].delete();
+    end
+    gap_filler = 0;
+    stage_jump(position & POSITION_MASK);
+    gap_stage = position;
+    write_ok(REG_COUNT_MISSED, 0);
+    transfer_trace_on = 1'b1;
+  endtask
+
+  function automatic void check_gap_plan();
+    string fault = gap_contract_fault();
+    if (fault != "") begin
+      fail($sformatf("%s: the planned stream breaks the contract (%s)", gap_round, fault));
+    end
+  endfunction
+
+  // Words of one segment. A short rate is kept for the end of the run, so that every round is seen.
+  task automatic send_gap_segment(int segment, string what, bit rate_checked);
+    int first = gap_segment_first[segment];
+    int stop = (segment + 1 < gap_segment_first.size()) ? gap_segment_first[segment + 1] : gap_plan.size();
+    int count = stop - first;
+    int limit = 20 * count + 2000;
+    longint first_words = words_accepted;
+    longint first_cycle = -1;
+    longint span;
+    int low_cycles = 0;
+    string text;
+
+    if (rate_checked) begin
+      for (int c = 0; c < COLUMNS; c++) begin
+        if (sink_mode[c] != SINK_ALWAYS) begin
+          fail($sformatf("%s, %s: column %0d is not ready while the rate is measured", gap_round, what, c));
+        end
+      end
+    end
+    for (int index = first; index < stop; index++) begin
+      send_word(gap_plan[index].data, gap_plan[index].required);
+    end
+
+    for (int cycle = 0; words_accepted < first_words + count; cycle++) begin
+      if (cycle == limit) begin
+        fail($sformatf("%s, %s: shot_in stalled with %0d of %0d words taken", gap_round, what,
+                       words_accepted - first_words, count));
+      end
+      @(negedge clk_core);
+      if (shot_in_valid && !shot_in_ready) begin
+        low_cycles++;
+      end
+      if (first_cycle < 0 && words_accepted > first_words) begin
+        first_cycle = last_accept_cycle;
+      end
+    end
+    span = last_accept_cycle - first_cycle + 1;
+    text = $sformatf("%s, %s: %0d words took %0d cycles, shot_in_ready 0 in %0d of them", gap_round, what, count, span,
+                     low_cycles);
+    note(text);
+    if (rate_checked && (span != count || low_cycles != 0)) begin
+      gap_faults.push_back(text);
+    end
+  endtask
+
+  // Stage moves during a round are jumps forward of less than 2^19 counts
+  task automatic gap_jump(int position);
+    if (position <= gap_stage || position - gap_stage >= POSITION_HALF) begin
+      fail($sformatf("%s: planned stage jump of %0d counts", gap_round, position - gap_stage));
+    end
+    stage_jump(position & POSITION_MASK);
+    gap_stage = position;
+  endtask
+
+  task automatic gap_step_to(int position);
+    stage_go(position & POSITION_MASK);
+    gap_stage = position;
+  endtask
+
+  task automatic wait_filler_drained();
+    for (int cycle = 0; ; cycle++) begin
+      bit open = 1'b0;
+      for (int c = 2; c < COLUMNS; c++) begin
+        if (board.head_shot(c) >= 0) begin
+          open = 1'b1;
+        end
+      end
+      if (!open) begin
+        break;
+      end
+      if (cycle == 2000) begin
+        fail($sformatf("%s: filler shots of columns 2 to 15 still open after 2000 cycles", gap_round));
+      end
+      @(posedge clk_core);
+    end
+  endtask
+
+  task automatic wait_gap_issued(int c, int count, string what);
+    wait_issued(c, gap_issued_start[c] + count, 4000, $sformatf("%s, %s", gap_round, what));
+  endtask
+
+  task automatic end_gap_round();
+    wait_gap_issued(0, gap_planned[0], "every shot of column 0");
+    wait_gap_issued(1, gap_planned[1], "every overlap shot");
+    expect_nothing_logged(gap_round);
+    expect_trace(0, gap_expected[0]);
+    expect_trace(1, gap_expected[1]);
+    transfer_trace_on = 1'b0;
+    settle();
+    case_name = "";
+  endtask
+
+  // Column 0 holds a backlog of shots whose windows start at A, column 1 takes an overlap shot at
+  // A + bridge, and 59 more shots for column 0 start at A + gap. Either the backlog of 128 shots is
+  // sent with the stage 40 counts before its window, which then steps to A + 2 and holds, or column
+  // 0 is not ready while it gets 60 shots with the stage at A + 20 and becomes ready as the words
+  // with the gap start. The stage then visits the overlap shot's window and the window of the shots
+  // behind the gap.
+  task automatic single_gap_round(string name, bit port_held, int bridge, int gap);
+    int base = random_range(0, POSITION_MASK);
+    int ahead = base + 40;
+    int position = port_held ? ahead + 20 : ahead + 2;
+    int backlog = port_held ? 60 : 128;
+    int none[$];
+    int bridges[$];
+
+    begin_gap_round(name, port_held ? position : base);
+    plan_gap_words(4 * backlog, port_held ? position : base, none, backlog, ahead);
+    bridges.push_back(ahead + bridge);
+    plan_gap_words(240, position, bridges, 59, ahead + gap);
+    check_gap_plan();
+
+    // Backlog
+    if (port_held) begin
+      sink_mode[0] = SINK_NEVER;
+      send_gap_segment(0, "backlog with column 0 not ready", 1'b0);
+      wait_core(40);
+      sink_mode[0] = SINK_ALWAYS;
+    end else begin
+      send_gap_segment(0, "backlog before its window", 1'b1);
+      gap_step_to(position);
+      wait_core(40);
+    end
+
+    // Gap
+    send_gap_segment(1, "words across the gap", 1'b1);
+    wait_gap_issued(0, backlog, "backlog");
+    wait_filler_drained();
+    gap_jump(ahead + bridge + 20);
+    wait_gap_issued(1, 1, "overlap shot inside its window");
+    gap_jump(ahead + gap + 20);
+    end_gap_round();
+  endtask
+
+  // Three gaps of 2^19 + 10 in a row. Each stream comes while column 0 drains the shots that
+  // arrived behind the last gap, so that shots behind two gaps are held at once. Column 0 is held
+  // not ready from each jump into a window until the next stream starts, so that the stream meets
+  // the whole group of 59 shots.
+  task automatic chained_gap_round(string name, int gaps);
+    localparam int GAP = POSITION_HALF + 10;
+    int ahead = random_range(0, POSITION_MASK);
+    int position = ahead + 20;
+    int starts[$];
+    int none[$];
+
+    begin_gap_round(name, position);
+    plan_gap_words(240, position, none, 60, ahead);
+    starts.push_back(ahead);
+    for (int step = 0; step < gaps; step++) begin
+      int start = starts[step];
+      int bridges[$];
+      bridges.push_back(start + POSITION_HALF / 2);
+      plan_gap_words(240, (step == 0) ? position : start + 30, bridges, 59, start + GAP,
+                     (step == 0) ? '0 : ~COLUMNS'(1));
+      starts.push_back(start + GAP);
+    end
+    check_gap_plan();
+
+    sink_mode[0] = SINK_NEVER;
+    send_gap_segment(0, "backlog with column 0 not ready", 1'b0);
+    wait_core(40);
+    for (int step = 0; step < gaps; step++) begin
+      int held = 0;
+      sink_mode[0] = SINK_ALWAYS;
+      send_gap_segment(step + 1, $sformatf("words across gap %0d", step + 1), 1'b1);
+      foreach (board.column_list[0][index]) begin
+        int id = board.column_list[0][index];
+        if (board.available(id, 0) && board.shots[id].upper < 0) begin
+          held++;
+        end
+      end
+      note($sformatf("%s: column 0 holds 59 shots behind gap %0d and %0d ahead of it", gap_round, step + 1,
+                     held - 59));
+      wait_gap_issued(0, 60 + 59 * step, $sformatf("shots ahead of gap %0d", step + 1));
+      wait_filler_drained();
+      sink_mode[0] = SINK_NEVER;
+      gap_jump(starts[step] + POSITION_HALF / 2 + 20);
+      wait_gap_issued(1, step + 1, $sformatf("overlap shot of gap %0d", step + 1));
+      gap_jump(starts[step + 1] + 30);
+    end
+    sink_mode[0] = SINK_ALWAYS;
+    end_gap_round();
+  endtask
+
+  // Column 0's shots at A and at A + 1,049,576, more than 2^20 apart, with two overlap shots between
+  // them at A + 393,000 and A + 786,000, which column 1 takes. Each step is below 2^19. The stage
+  // holds 344 counts before the end of A's window while column 0 holds A's backlog, so that the
+  // second overlap shot can be offered. The stage then reaches the first overlap shot's window, the
+  // shots behind the gap are sent, and the stage visits the second overlap shot's window and theirs.
+  task automatic wrapped_gap_round(string name);
+    localparam int FIRST = 393000;
+    localparam int SECOND = 786000;
+    localparam int BEHIND = 1049576;
+    int ahead = random_range(0, POSITION_MASK);
+    int position = ahead + 261800;
+    int later = ahead + 525400;
+    int none[$];
+    int bridges[$];
+
+    begin_gap_round(name, position);
+    plan_gap_words(240, position, none, 60, ahead);
+    bridges.push_back(ahead + FIRST);
+    bridges.push_back(ahead + SECOND);
+    plan_gap_words(16, position, bridges, 0, 0);
+    plan_gap_words(240, later, none, 60, ahead + BEHIND);
+    check_gap_plan();
+
+    sink_mode[0] = SINK_NEVER;
+    send_gap_segment(0, "backlog with column 0 not ready", 1'b0);
+    wait_core(40);
+    sink_mode[0] = SINK_ALWAYS;
+    send_gap_segment(1, "two overlap shots", 1'b1);
+    wait_gap_issued(0, 60, "backlog");
+    wait_filler_drained();
+    gap_jump(later);
+    wait_gap_issued(1, 1, "first overlap shot inside its window");
+    send_gap_segment(2, "words behind the gap", 1'b1);
+    wait_filler_drained();
+    gap_jump(ahead + SECOND + 20);
+    wait_gap_issued(1, 2, "second overlap shot inside its window");
+    gap_jump(ahead + BEHIND + 20);
+    end_gap_round();
+  endtask
+
+  task automatic test_wide_gap();
+    string faults = "";
+    write_ok(REG_WINDOW_BEFORE, 1 << 17);
+    write_ok(REG_WINDOW_AFTER, 1 << 17);
+    write_ok(REG_MERGE_TIMEOUT, 0);
+    for (int c = 0; c < COLUMNS; c++) begin
+      write_ok(16'(REG_COL_OFFSET + 4 * c), 0);
+    end
+    stage_mode = STAGE_HOLD;
+    set_sinks(SINK_ALWAYS);
+    gap_faults.delete();
+
+    single_gap_round("gap of 2^19 behind 128 waiting shots", 1'b0, 200000, POSITION_HALF);
+    single_gap_round("gap of 2^19 - 10,000 behind 128 waiting shots", 1'b0, 200000, POSITION_HALF - 10000);
+    single_gap_round("gap of 2^19 + 10 behind a backlog from a stopped port", 1'b1, POSITION_HALF / 2,
+                     POSITION_HALF + 10);
+    single_gap_round("gap of 2^19 - 10 behind a backlog from a stopped port", 1'b1, POSITION_HALF / 2,
+                     POSITION_HALF - 10);
+    chained_gap_round("three gaps of 2^19 + 10 in a row", 3);
+    wrapped_gap_round("gap of more than 2^20 across two overlap shots");
+    finish_test();
+
+    foreach (gap_faults[index]) begin
+      faults = {faults, (index > 0) ? "; " : "", gap_faults[index]};
+    end
+    if (gap_faults.size() > 0) begin
+      fail($sformatf("full input rate missed in %0d streams: %s", gap_faults.size(), faults));
+    end
+  endtask
+
   // AHB slave and register map
   function automatic void map_addresses(ref logic [15:0] addresses[$]);
     logic [15:0] singles[20] = '{REG_ID, REG_STATUS, REG_FIELD_WIDTH, REG_WINDOW_BEFORE, REG_WINDOW_AFTER,

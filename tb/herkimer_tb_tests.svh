@@ -2624,7 +2624,10 @@
     backlog_burst_rounds();
     settle();
     fill_latency_rounds();
+    settle();
+    wide_gap_rounds();
     finish_test();
+    report_gap_faults();
   endtask
 
   // A stream that keeps the contract, sent back to back: shot_in_ready must stay 1 in every cycle
@@ -3295,7 +3298,12 @@
   endtask
 
   task automatic test_wide_gap();
-    string faults = "";
+    wide_gap_rounds();
+    finish_test();
+    report_gap_faults();
+  endtask
+
+  task automatic wide_gap_rounds();
     write_ok(REG_WINDOW_BEFORE, 1 << 17);
     write_ok(REG_WINDOW_AFTER, 1 << 17);
     write_ok(REG_MERGE_TIMEOUT, 0);
@@ -3314,15 +3322,17 @@
                      POSITION_HALF - 10);
     chained_gap_round("three gaps of 2^19 + 10 in a row", 3);
     wrapped_gap_round("gap of more than 2^20 across two overlap shots");
-    finish_test();
+  endtask
 
+  function automatic void report_gap_faults();
+    string faults = "";
     foreach (gap_faults[index]) begin
       faults = {faults, (index > 0) ? "; " : "", gap_faults[index]};
     end
     if (gap_faults.size() > 0) begin
       fail($sformatf("full input rate missed in %0d streams: %s", gap_faults.size(), faults));
     end
-  endtask
+  endfunction
 
   // AHB slave and register map
   function automatic void map_addresses(ref logic [15:0] addresses[$]);

@@ -692,7 +692,7 @@ mutant-proofs-fails: FORCE
 
 # The queue's half of survivor 96: the queue never uses a record pushed without push_valid. Since the
 # queue checks each staged shot's pass against the shot pushed before it, the miter also compares the
-# two copies' state (PDR found no answer on the outputs alone); it takes about five minutes.
+# two copies' state (PDR found no answer on the outputs alone); it takes about six minutes.
 mutant-proof-queue: FORCE
 	rm -rf $(PROOFS)_queue && mkdir -p $(PROOFS)_queue
 	yosys -q -l $(PROOFS)_queue/queue_idle_push.log -p "read_slang rtl/pkg/herkimer_pkg.sv tests/proofs/queue_ram_stub.sv \

@@ -7,8 +7,10 @@ comes with the case that fails. Rows 1 to 17 are from the review of the
 plan, rows 18 to 22 from the second review, which took the plan with
 those fixes, rows 23 to 25 from the review of the repaired queue
 port, the deadline unit's window state of waiting shots and the
-character table read at take, and rows 26 to 31 from the review of the
-stage pass as fixed at the offer and placed in the columns. The fixes are in the specification and in the Herkimer-SM
+character table read at take, rows 26 to 31 from the review of the
+stage pass as fixed at the offer and placed in the columns, row 32 from a
+simulation of a stream that keeps the contract, and rows 33 to 36 from
+the review of the queue's pass store. The fixes are in the specification and in the Herkimer-SM
 interface. Each row's test or run is where its fix is shown.
 
 .. list-table::
@@ -316,4 +318,44 @@ interface. Each row's test or run is where its fix is shown.
      - None: the interface's bound is the one the block places by, and a
        shot at exactly -2^19 is placed ahead of the stage.
      - ``test=stage_latency`` (random held gaps, some at d = -2^19)
-
+   * - 32
+     - Column 0 holds 128 shots with lo P + 40 in its queue memory. An
+       overlap shot with lo P + 200,040 goes to column 1, and column 0's
+       next shots have lo P + 40 + 2^19. Each waits in staging until the
+       memory is empty, the crossbar credits run out, and 240 words that
+       keep the contract take 588 cycles.
+     - serious
+     - A shot that the memory's read rule would give one pass too few is
+       written to the memory, and its address goes into a three-entry pass
+       store. The read at that address gives the rule's pass plus one.
+     - ``test=wide_gap``, also run at the end of ``test=backpressure``
+   * - 33
+     - The queue used the pass store's pop signal before declaring it.
+       Verilator accepted it, but Icarus stopped, and so the four-state
+       reset check could not run.
+     - serious
+     - The declarations were moved ahead of their first use.
+     - ``scripts/xcheck_reset.sh`` in ``make ci``
+   * - 34
+     - The queue miter compared neither the new pass flag of a memory fill
+       nor the pass store, so a copy that flipped the flag while no shot
+       was pushed was proved equal.
+     - moderate
+     - The miter compares the flag of every memory fill, the store's
+       pointers, count and live entries, and the new staging flags.
+     - ``make mutant-proof-queue``
+   * - 35
+     - A shot that met a full pass store was said to wait for the bypass,
+       but the queue writes it as soon as a read frees an entry.
+     - minor
+     - The microarchitecture describes what the queue does.
+     - none; a text fault
+   * - 36
+     - The argument that one pass more is enough left the stage travel
+       between two offers unbounded. Three overlap shots in a row that the
+       neighbour takes leave a gap of 2^21 - 4 counts, two passes short.
+     - minor
+     - The argument now shows that such a gap needs more than 2^19 counts
+       of travel, after which the column has drained and the shot takes the
+       bypass. Shots that trimming drops are named among the causes.
+     - ``test=wide_gap`` (gap of more than 2^20)

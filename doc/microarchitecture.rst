@@ -293,7 +293,8 @@ input shots of a column, but the shots that the column holds can lie
 further apart. A y-merge keeps the first shot's lo and so widens the gap
 to the next shot by up to 254 counts, and an overlap shot that the
 neighbour column takes leaves a gap of up to 2^20 - 2 between the shots
-on either side of it in this column. We therefore check each shot as the
+on either side of it in this column. A shot that trimming drops widens
+the gap in the same way. We therefore check each shot as the
 merge stage pushes it into staging, while its own pass is still known.
 The queue keeps y, the below-base flag and the pass of the shot pushed
 before, which is the one ahead of it at the head, and applies the same
@@ -304,26 +305,35 @@ usual and its memory address goes into the column's pass store, three
 8-bit entries in write order. When a read's address equals the oldest
 address in the store, that entry leaves the store, and the head slot
 takes the function's pass plus one. For example, column 0 holds shots
-with lo = 40 in pass 0, an overlap shot with lo = 200,040 goes to column
+with lo = 40 in pass 0 in its queue memory, an overlap shot with lo = 200,040 goes to column
 1, and column 0's next shot has lo = 524,328. The step is exactly 2^19,
 which the function reads as a step back into pass 255, so that shot goes
 into the memory with its address in the store and comes back in pass 0.
 Shots behind it with the same lo chain from it as usual.
 
-One pass more is always enough for a stream that keeps the contract. The
-shot ahead was offered with d below 2^19 and this one with d of at least
--2^19, so their windows start less than 2^20 counts apart plus the stage
-travel between the two offers, and for a gap from 2^19 to 3 x 2^19 the
-function is exactly one pass short. Three entries are enough, because
-the windows of successive shots in the store start at least 2^19 counts
-apart, so a fourth such shot cannot be offered until the stage has moved
-more than 2^19 counts since the first was offered. That takes over 4 ms
-at one count per clk_stage cycle, and a column that drains at the
-contract's rate holds no shot that long. Any other outcome of the check,
-or a full store, holds the shot in staging until the memory is empty and
-no read is on its way, and it then takes the bypass with its own pass.
-That happens only outside the contract, for example after a stage reset
-in which the position jumps by up to 2^19 counts in one step, or behind a
+One pass more is always enough for a stream that keeps the contract.
+Let A be the shot ahead and B the new one, and T the stage travel between
+their offers. A was offered with d below 2^19 and B with d of at least
+-2^19, so their windows start T + d(A) - d(B) apart, which is less than
+2^20 + T, and window order keeps the gap at 0 or more. From 2^19 up to
+3 x 2^19 the function is exactly one pass short. A wider gap needs the
+stage to stand at least 2^20 beyond A's window start when B is offered,
+so A has waited in the column while the stage moved more than 2^19
+counts, which takes over 4 ms at one count per clk_stage cycle. A
+column that drains at the contract's rate holds no shot that long, so by
+then A and every shot before it have left, the memory is empty, and B
+takes the bypass. The same holds for the store's depth. The windows of
+successive shots in the store start at least 2^19 counts apart, so a
+fourth one cannot be offered until the stage stands 2^20 beyond the
+first one's window start, and by the same argument the first has left
+by then. Three entries are therefore enough.
+
+A shot that finds the store full waits in staging until a read frees an
+entry or the memory is empty. A shot that the function leaves two or
+more passes short waits until the memory is empty and no read is on its
+way, and then takes the bypass with its own pass. Both happen only
+outside the contract, for example after a stage reset, in which the
+position can jump by up to 2^19 - 1 counts in one step, or behind a
 column that does not drain. Only the stream waits then, and the column
 drains its memory as usual.
 

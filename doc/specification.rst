@@ -746,12 +746,13 @@ the two ``test=reset_all`` runs gave different responses and still passed.
 Yosys and ABC's PDR, from a start of zeros with every input free, in a few
 minutes (most of it the crossbar miter, whose words carry the stamp). The
 fourth, the queue miter, runs as ``make mutant-proof-queue`` (also in
-``make ci``, about five minutes). Since the queue checks each staged shot's pass against the
-shot pushed before it, the marks of the staging entries steer the memory
-writes, and PDR found no answer on the queue's outputs alone in almost two
-hours. The miter therefore also compares the two copies' pointers and
-counters, the last pushed shot and the occupied staging entries, a
-stronger property that PDR proves in about five minutes. The queue proof
+``make ci``, about six minutes). Since the queue checks each staged shot's pass against the
+shot pushed before it, the flags of the staging entries steer the memory
+writes and the pass store, and PDR found no answer on the queue's outputs
+alone in almost two hours. The miter therefore also compares the two
+copies' pointers and counters, the last pushed shot, the occupied staging
+entries with their flags, and the pass store's pointers, count and live
+entries, a stronger property that PDR proves in about six minutes. The queue proof
 assumes only that no push meets a full staging FIFO, which the crossbar's
 credits ensure, and compares the queue memory's pins whenever the memory
 uses them.
@@ -773,8 +774,9 @@ merge_idle_entry   two ``shot_merge`` copies, one given other entry data and  pr
 ================== ========================================================== ========
 
 The steps between the miters are read from the RTL. The deadline unit forms
-a tag from the queue's fill record and stores it only with that record in a
-head slot, which the queue proof compares, and a column uses the crossbar
+a tag from the queue's fill record, its pass and its two pass flags, and
+stores it only with that record in a head slot. The queue proof compares
+the record and, at every fill, the flags and the pass of a staged shot, and a column uses the crossbar
 row and its region the row's stamp only through the merge stage, whose
 miters register the stamp as the region does. The slave mutant crosses three clocks
 and is argued from the clock periods, not proved.

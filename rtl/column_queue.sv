@@ -112,6 +112,8 @@ module column_queue
   logic read_data_valid;
   logic read_next_pass;
   logic pass_store_full;
+  logic pass_store_push;
+  logic pass_store_pop;
   logic fetch_valid;
   logic fetch_hold;
   logic fetch_move;
@@ -181,8 +183,6 @@ module column_queue
   logic [1:0] pass_store_write;
   logic [1:0] pass_store_read;
   logic [1:0] pass_store_count;
-  logic pass_store_push;
-  logic pass_store_pop;
 
   assign pass_store_full = pass_store_count == 2'(PASS_STORE_DEPTH);
   assign pass_store_push = write_issue && staging_next_pass[staging_read];

@@ -22,6 +22,7 @@ module queue_idle_push
   column_record_t [1:0] fill_record;
   logic [1:0][LAP_BITS-1:0] fill_lap;
   logic [1:0] fill_memory;
+  logic [1:0] fill_next_pass;
   logic [1:0] fill_valid;
   logic [1:0][1:0] head_count;
   logic [1:0] head_first;
@@ -54,6 +55,7 @@ module queue_idle_push
       .fill_record(fill_record[copy]),
       .fill_lap(fill_lap[copy]),
       .fill_memory(fill_memory[copy]),
+      .fill_next_pass(fill_next_pass[copy]),
       .fill_valid(fill_valid[copy]),
       .fill_tag(fill_tag),
       .head_count(head_count[copy]),
@@ -70,9 +72,10 @@ module queue_idle_push
   // The crossbar's credits never let a push meet a full staging FIFO
   assign overflow = push_valid && staging_full[0];
 
-  // The copies' state is compared too. The staging marks steer the memory writes, and with the
-  // outputs alone PDR found no answer in almost two hours. With the pointers, counters, the last
-  // pushed shot and the occupied staging entries in the property it proves in about five minutes.
+  // The copies' state is compared too. The staging flags steer the memory writes and the pass
+  // store, and with the outputs alone PDR found no answer in almost two hours. With the pointers,
+  // counters, the last pushed shot, the occupied staging entries and the live pass store entries
+  // in the property it proves in about six minutes.
   logic state_differ;
   logic [STAGING_DEPTH-1:0] entry_differ;
 
@@ -86,6 +89,10 @@ module queue_idle_push
                      || g_copy[0].u_queue.memory_last != g_copy[1].u_queue.memory_last
                      || g_copy[0].u_queue.memory_full != g_copy[1].u_queue.memory_full
                      || g_copy[0].u_queue.read_data_valid != g_copy[1].u_queue.read_data_valid
+                     || g_copy[0].u_queue.read_next_pass != g_copy[1].u_queue.read_next_pass
+                     || g_copy[0].u_queue.pass_store_count != g_copy[1].u_queue.pass_store_count
+                     || g_copy[0].u_queue.pass_store_read != g_copy[1].u_queue.pass_store_read
+                     || g_copy[0].u_queue.pass_store_write != g_copy[1].u_queue.pass_store_write
                      || g_copy[0].u_queue.fetch_valid != g_copy[1].u_queue.fetch_valid
                      || g_copy[0].u_queue.last_y != g_copy[1].u_queue.last_y
                      || g_copy[0].u_queue.last_below_base != g_copy[1].u_queue.last_below_base
@@ -100,14 +107,32 @@ module queue_idle_push
     assign occupied = offset < g_copy[0].u_queue.staging_count;
     assign entry_differ[entry] = occupied && (g_copy[0].u_queue.staging[entry] != g_copy[1].u_queue.staging[entry]
                                               || g_copy[0].u_queue.staging_lap[entry] != g_copy[1].u_queue.staging_lap[entry]
+                                              || g_copy[0].u_queue.staging_next_pass[entry] != g_copy[1].u_queue.staging_next_pass[entry]
                                               || g_copy[0].u_queue.staging_unchained[entry] != g_copy[1].u_queue.staging_unchained[entry]);
+  end
+
+  // Live pass store entries
+  localparam int PASS_STORE_DEPTH = 3;
+
+  logic [PASS_STORE_DEPTH-1:0] store_differ;
+
+  for (genvar entry = 0; entry < PASS_STORE_DEPTH; entry++) begin : g_store
+    logic [1:0] offset;
+    logic occupied;
+
+    assign offset = 2'(entry) >= g_copy[0].u_queue.pass_store_read ? 2'(entry) - g_copy[0].u_queue.pass_store_read
+                                                                     : 2'(entry) + 2'(PASS_STORE_DEPTH) - g_copy[0].u_queue.pass_store_read;
+    assign occupied = offset < g_copy[0].u_queue.pass_store_count;
+    assign store_differ[entry] = occupied && g_copy[0].u_queue.pass_store[entry] != g_copy[1].u_queue.pass_store[entry];
   end
 
   assign differ = state_differ
                || (|entry_differ)
+               || (|store_differ)
                || staging_full[0] != staging_full[1]
                || fill_valid[0] != fill_valid[1]
-               || (fill_valid[0] && (fill_memory[0] != fill_memory[1] || (!fill_memory[0] && fill_lap[0] != fill_lap[1])))
+               || (fill_valid[0] && (fill_memory[0] != fill_memory[1] || (!fill_memory[0] && fill_lap[0] != fill_lap[1])
+                                     || (fill_memory[0] && fill_next_pass[0] != fill_next_pass[1])))
                || staging_pop[0] != staging_pop[1]
                || head_count[0] != head_count[1]
                || head_first[0] != head_first[1]

@@ -3297,6 +3297,271 @@
     end_gap_round();
   endtask
 
+  // Column 0 is held not ready through a backlog of 40 shots whose windows start at A and four
+  // streams. Stream k carries an overlap shot at the previous group's start + 2^17, which column 1
+  // takes, and 20 shots for column 0 that start 2^19 plus some tens of counts after the previous
+  // group. Each stream is offered with its shots at d = -2^19 + 10, which carries the group two
+  // streams back past its window. The log is left full, so a late head waits at the front of column
+  // 0 with every later group behind it, some of them more than 2^20 counts past their windows.
+  // Column 0 then becomes ready and the log is read out. The groups on either side of the last gap
+  // must be issued inside their windows, and every earlier shot must have been logged. If column 0
+  // has to be made ready for a stream to be taken, that stream's gap is the last one.
+  localparam int STACK_BACKLOG = 40;
+  localparam int STACK_GROUP = 20;
+  localparam int STACK_GAPS = 4;
+  localparam int STACK_BRIDGE = POSITION_HALF / 4;
+
+  int stack_starts[$];
+  int stack_logged;
+  bit stack_released;
+
+  // Open column 0 shots by group, leaving out the oldest ones, which sit in the log or the
+  // pending-miss register
+  function automatic void count_stacked(int groups, int gone, ref int held[$]);
+    held.delete();
+    for (int group = 0; group < groups; group++) begin
+      held.push_back(0);
+    end
+    foreach (board.column_list[0][index]) begin
+      int id = board.column_list[0][index];
+      if (!board.available(id, 0) || board.shots[id].upper >= 0) begin
+        continue;
+      end
+      if (gone > 0) begin
+        gone--;
+        continue;
+      end
+      for (int group = 0; group < groups; group++) begin
+        if (int'(board.shots[id].lower_record.y) == window_y(stack_starts[group])) begin
+          held[group]++;
+        end
+      end
+    end
+  endfunction
+
+  // Once every word is in place, the late shots that the bench has not read out fill the log, then
+  // the pending-miss register, and QUEUE_LEVEL[0] counts the rest
+  task automatic report_stacked(int groups, int late, string when, bit settled);
+    logic [31:0] missed;
+    logic [31:0] entries;
+    logic [31:0] level;
+    int drained = board.logged_by_column[0] - stack_logged;
+    int left = late - drained;
+    int held[$];
+    int total = 0;
+    string text;
+
+    read_ok(REG_COUNT_MISSED, missed);
+    read_ok(REG_LOG_COUNT, entries);
+    read_ok(REG_QUEUE_LEVEL, level);
+    count_stacked(groups, int'(missed) - drained, held);
+    text = $sformatf("%s: %s, column 0 holds %0d shots ahead of gap 1", gap_round, when, held[0]);
+    for (int group = 1; group < groups; group++) begin
+      text = {text, $sformatf(", %0d behind gap %0d", held[group], group)};
+    end
+    foreach (held[group]) begin
+      total += held[group];
+    end
+    note($sformatf("%s (QUEUE_LEVEL %0d, LOG_COUNT %0d, COUNT_MISSED %0d, %0d read out)", text, level, entries, missed,
+                   drained));
+    if (settled && (entries != ((left < LOG_DEPTH) ? left : LOG_DEPTH)
+                    || missed != drained + ((left < LOG_DEPTH + 1) ? left : LOG_DEPTH + 1) || level != total)) begin
+      fail($sformatf("%s: LOG_COUNT %0d, COUNT_MISSED %0d and QUEUE_LEVEL[0] %0d with %0d late shots, %0d read out", gap_round,
+                     entries, missed, level, late, drained));
+    end
+  endtask
+
+  // Oldest log entry read out and removed
+  task automatic pop_log_entry();
+    ahb_acquire();
+    ahb_ops.push_back(ahb_op(1'b0, REG_LOG_SHOT_LO));
+    ahb_ops.push_back(ahb_op(1'b0, REG_LOG_SHOT_HI));
+    ahb_ops.push_back(ahb_op(1'b0, REG_LOG_INFO));
+    ahb_ops.push_back(ahb_op(1'b1, REG_LOG_POP, random_next()));
+    ahb_execute();
+    foreach (ahb_ops[index]) begin
+      if (ahb_ops[index].response || ahb_aborted) begin
+        fail($sformatf("log access 0x%04h answered ERROR", ahb_ops[index].address));
+      end
+    end
+    check_log_entry(ahb_ops[0].data, ahb_ops[1].data, ahb_ops[2].data);
+    ahb_release();
+  endtask
+
+  // Column 0 ready, log read out until every late shot is logged
+  task automatic release_stacked(int late);
+    sink_mode[0] = SINK_ALWAYS;
+    for (int round = 0; round < 40 && board.logged_by_column[0] - stack_logged < late; round++) begin
+      drain_log();
+      wait_core(50);
+    end
+    if (board.logged_by_column[0] - stack_logged != late) begin
+      fail($sformatf("%s: column 0 logged %0d of %0d late shots and issued %0d", gap_round,
+                     board.logged_by_column[0] - stack_logged, late, transfer_trace[0].size()));
+    end
+  endtask
+
+  // One stream while column 0 is held. Nothing bounds the input rate then, so a stream that stops
+  // for 1,000 cycles is not failed. The log is read out one entry at a time until the stream moves
+  // on, and column 0 is made ready only once the log is empty.
+  task automatic send_stacked_segment(int segment, string what, int late);
+    int first = gap_segment_first[segment];
+    int stop = (segment + 1 < gap_segment_first.size()) ? gap_segment_first[segment + 1] : gap_plan.size();
+    int count = stop - first;
+    longint first_words = words_accepted;
+    longint first_cycle = -1;
+    int low_cycles = 0;
+
+    for (int index = first; index < stop; index++) begin
+      send_word(gap_plan[index].data, gap_plan[index].required);
+    end
+
+    fork
+      begin
+        longint seen = words_accepted;
+        int quiet = 0;
+        while (words_accepted < first_words + count) begin
+          @(negedge clk_core);
+          if (shot_in_valid && !shot_in_ready) begin
+            low_cycles++;
+          end
+          if (first_cycle < 0 && words_accepted > first_words) begin
+            first_cycle = last_accept_cycle;
+          end
+          quiet = (words_accepted == seen) ? quiet + 1 : 0;
+          seen = words_accepted;
+          if (quiet == 30000) begin
+            fail($sformatf("%s, %s: shot_in stalled with %0d of %0d words taken", gap_round, what,
+                           words_accepted - first_words, count));
+          end
+        end
+      end
+      begin
+        longint seen = words_accepted;
+        int quiet = 0;
+        while (words_accepted < first_words + count && quiet < 1000) begin
+          @(posedge clk_core);
+          quiet = (words_accepted == seen) ? quiet + 1 : 0;
+          seen = words_accepted;
+        end
+        if (quiet == 1000) begin
+          report_stacked(segment + 1, late, $sformatf("%s stopped with %0d of %0d words taken", what,
+                                                      words_accepted - first_words, count), 1'b0);
+        end
+        while (words_accepted < first_words + count) begin
+          logic [31:0] entries;
+          read_ok(REG_LOG_COUNT, entries);
+          if (entries != 0) begin
+            pop_log_entry();
+          end else if (sink_mode[0] == SINK_NEVER) begin
+            note($sformatf("%s, %s: column 0 made ready with the log empty", gap_round, what));
+            sink_mode[0] = SINK_ALWAYS;
+            stack_released = 1'b1;
+          end
+          wait_core(10);
+        end
+      end
+    join
+    note($sformatf("%s, %s: %0d words took %0d cycles, shot_in_ready 0 in %0d of them", gap_round, what, count,
+                   last_accept_cycle - first_cycle + 1, low_cycles));
+  endtask
+
+  task automatic stacked_gap_round(string name);
+    int offers[$];
+    int bridges[$];
+    int bridge[$];
+    int none[$];
+    int logged_upper;
+    int late;
+    int last;
+    int ahead;
+    column_record_t issued[$];
+    column_record_t bridged[$];
+    logic [31:0] waited;
+
+    stack_starts.delete();
+    stack_starts.push_back(random_range(0, POSITION_MASK));
+    for (int gap = 1; gap <= STACK_GAPS; gap++) begin
+      int excess = random_range(20, 90);
+      offers.push_back(stack_starts[gap - 1] + excess + 10);
+      bridges.push_back(stack_starts[gap - 1] + STACK_BRIDGE);
+      stack_starts.push_back(stack_starts[gap - 1] + POSITION_HALF + excess);
+    end
+
+    begin_gap_round(name, stack_starts[0] + 20);
+    plan_gap_words(4 * STACK_BACKLOG, stack_starts[0] + 20, none, STACK_BACKLOG, stack_starts[0]);
+    for (int gap = 1; gap <= STACK_GAPS; gap++) begin
+      bridge.delete();
+      bridge.push_back(bridges[gap - 1]);
+      plan_gap_words(4 * (STACK_GROUP + 1), offers[gap - 1], bridge, STACK_GROUP, stack_starts[gap], ~COLUMNS'(1));
+    end
+    check_gap_plan();
+    stack_logged = board.logged_by_column[0];
+    stack_released = 1'b0;
+    logged_upper = board.logged_by_column[1];
+
+    // Backlog
+    sink_mode[0] = SINK_NEVER;
+    send_stacked_segment(0, "backlog with column 0 not ready", 0);
+    wait_filler_drained();
+
+    // Streams
+    for (last = 1; last <= STACK_GAPS; last++) begin
+      gap_jump(offers[last - 1]);
+      late = (last == 1) ? 0 : STACK_BACKLOG + (last - 2) * STACK_GROUP;
+      send_stacked_segment(last, $sformatf("words across gap %0d with column 0 not ready", last), late);
+      wait_filler_drained();
+      if (last >= 3 || stack_released) begin
+        wait_core(100);
+        report_stacked(last + 1, late, $sformatf("after the words across gap %0d", last), !stack_released);
+      end
+      if (last == STACK_GAPS || stack_released) begin
+        break;
+      end
+      gap_jump(bridges[last - 1] + 20);
+      wait_gap_issued(1, last, $sformatf("overlap shot of gap %0d", last));
+    end
+    if (stack_released) begin
+      note($sformatf("%s: column 0 was made ready in the words across gap %0d, so the round ends there", gap_round,
+                     last));
+    end
+
+    // Release. The group ahead of the last gap is inside its window, the one behind it before.
+    release_stacked(late);
+    ahead = (last == 1) ? STACK_BACKLOG : STACK_GROUP;
+    wait_gap_issued(0, ahead, $sformatf("shots ahead of gap %0d", last));
+    gap_jump(bridges[last - 1] + 20);
+    wait_gap_issued(1, last, $sformatf("overlap shot of gap %0d", last));
+    gap_jump(stack_starts[last] + 20);
+    wait_gap_issued(0, ahead + STACK_GROUP, $sformatf("shots behind gap %0d", last));
+
+    // Checks
+    settle();
+    for (int index = late; index < late + ahead + STACK_GROUP; index++) begin
+      issued.push_back(gap_expected[0][index]);
+    end
+    expect_trace(0, issued);
+    for (int index = 0; index < last; index++) begin
+      bridged.push_back(gap_expected[1][index]);
+    end
+    expect_trace(1, bridged);
+    if (board.logged_by_column[0] - stack_logged != late || board.logged_by_column[1] != logged_upper) begin
+      fail($sformatf("%s: columns 0 and 1 logged %0d and %0d shots, expected %0d and 0", gap_round,
+                     board.logged_by_column[0] - stack_logged, board.logged_by_column[1] - logged_upper, late));
+    end
+    read_expect(REG_COUNT_MISSED, late, "COUNT_MISSED");
+    read_ok(REG_COUNT_LOG_WAIT, waited);
+    if ((waited != 0) != (late > LOG_DEPTH)) begin
+      fail($sformatf("%s: COUNT_LOG_WAIT %0d with %0d late shots", gap_round, waited, late));
+    end
+    note($sformatf("%s: %0d shots logged, %0d issued by column 0 and %0d by column 1, COUNT_LOG_WAIT %0d", gap_round,
+                   late, transfer_trace[0].size(), transfer_trace[1].size(), waited));
+    check_counters(1'b1);
+    write_ok(REG_COUNT_LOG_WAIT, 0);
+    transfer_trace_on = 1'b0;
+    case_name = "";
+  endtask
+
   task automatic test_wide_gap();
     wide_gap_rounds();
     finish_test();
@@ -3322,6 +3587,7 @@
                      POSITION_HALF - 10);
     chained_gap_round("three gaps of 2^19 + 10 in a row", 3);
     wrapped_gap_round("gap of more than 2^20 across two overlap shots");
+    stacked_gap_round("four gaps of 2^19 + tens behind a stopped port");
   endtask
 
   function automatic void report_gap_faults();

@@ -424,6 +424,11 @@ records per cycle over 16 columns.
 A column holds up to 264 shots after the crossbar: one held for merging,
 five staged, and 258 in its queue memory and at its head. When a column is
 full, words for it wait in the pipeline and ``shot_in_ready`` falls.
+A column also takes no further shot while its queue memory holds three
+shots whose windows each start 2^19 counts or more after that of the
+shot ahead of them and the next shot for it is another such shot. Only a
+column that does not drain can get there (for example a held port behind
+a full log), and its words then wait until it drains.
 
 Registers
 ---------

@@ -424,11 +424,14 @@ records per cycle over 16 columns.
 A column holds up to 264 shots after the crossbar: one held for merging,
 five staged, and 258 in its queue memory and at its head. When a column is
 full, words for it wait in the pipeline and ``shot_in_ready`` falls.
-A column also takes no further shot while its queue memory holds three
-shots whose windows each start 2^19 counts or more after that of the
-shot ahead of them and the next shot for it is another such shot. Only a
-column that does not drain can get there (for example a held port behind
-a full log), and its words then wait until it drains.
+A column that does not drain (for example a held port behind a full log)
+can also stop taking shots before it is full. While its queue memory holds
+three shots whose windows each start 2^19 counts or more after that of the
+shot ahead of them, a fourth such shot waits until one of them has been
+read, and a shot whose window starts 3 x 2^19 counts or more after that of
+the shot ahead of it waits until the queue memory is empty. Words for the
+column wait meanwhile. A stream that keeps the contract never gets there
+without a stage reset.
 
 Registers
 ---------

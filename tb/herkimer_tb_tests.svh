@@ -268,6 +268,7 @@
     end
 
     held_gaps_random(8);
+    backlog_across_the_wrap();
     finish_test();
   endtask
 
@@ -1924,6 +1925,147 @@
       write_ok(16'(REG_COL_OFFSET + 4 * c), 0);
     end
     write_ok(REG_MERGE_TIMEOUT, MERGE_TIMEOUT_RESET);
+  endtask
+
+  // Queue memory backlogs across the wrap
+  function automatic int backlog_offset(int c, int round);
+    case ((c + round) % 4)
+      0: return 0;
+      1: return 40 + 13 * c;
+      2: return POSITION_RANGE - 150 + c;
+      default: return 3000 + 517 * c;
+    endcase
+  endfunction
+
+  // Window starts of one column's backlog, counted from the wrap of P, so a negative start lies in
+  // the pass before. With low_base L, y = start + L modulo 2^20 wraps through 2^20 at start -L and
+  // comes up through L at start 0. The shot at index 4 is the first below L and the one at index 7
+  // the first at or above L again.
+  function automatic void backlog_starts(int base, int round, int tail, ref int starts[$]);
+    starts = '{-base - 300, -base - 290, -base - 280};
+    if (round == 0) begin
+      starts.push_back(-base - 1);
+      starts.push_back(-base);
+    end else begin
+      starts.push_back(-base - 200);
+      starts.push_back(-base + base / 3);
+    end
+    starts.push_back(-base + base / 2);
+    starts.push_back(-1);
+    starts.push_back(0);
+    for (int index = 0; index < tail; index++) begin
+      starts.push_back(20 + 10 * index);
+    end
+  endfunction
+
+  // Every column gets the same backlog of 18 shots while its port is held and the stage stands 120
+  // counts past 0, inside every window. The first three fill the head and the fetch register, so the
+  // rest pass through the queue memory, and a shot read from there takes its pass from the shot
+  // ahead. At index 4 y wraps from at or above low_base to below it with both windows in the pass
+  // before the stage, and at index 7 it comes back up to low_base as the windows enter the stage's
+  // pass. Offsets give low bases of 256, a few hundred, about 100 with the sum wrapping past 2^20,
+  // and several thousand, and round 1 moves each column to another kind. Every column must take its
+  // whole backlog, then issue it in order with nothing logged once its port is ready. A shot whose
+  // pass the queue misjudges as it is written waits in staging for an empty memory, so its column
+  // stops taking shots far short of 264 while the port is held.
+  task automatic backlog_across_the_wrap();
+    localparam int LEAD = 120;
+    localparam int TAIL = 10;
+    localparam int GROUPS = COLUMNS / LANES;
+    int bases[COLUMNS];
+    int starts[COLUMNS][$];
+    int issued[COLUMNS];
+    column_record_t expected[COLUMNS][$];
+    int reach;
+    int shots;
+    longint accepted;
+    bit taken;
+    bit done;
+    logic [63:0] slots[LANES];
+
+    for (int round = 0; round < 2; round++) begin
+      case_name = $sformatf("queue memory backlog across the wrap, round %0d", round);
+      settle();
+      stage_mode = STAGE_HOLD;
+      set_sinks(SINK_ALWAYS);
+
+      // Offsets, then windows wide enough to hold P = LEAD for every shot
+      reach = 0;
+      for (int c = 0; c < COLUMNS; c++) begin
+        write_ok(16'(REG_COL_OFFSET + 4 * c), backlog_offset(c, round));
+        bases[c] = (WINDOW_RESET + backlog_offset(c, round)) & POSITION_MASK;
+        reach = (bases[c] > reach) ? bases[c] : reach;
+      end
+      write_ok(REG_WINDOW_BEFORE, WINDOW_RESET);
+      write_ok(REG_WINDOW_AFTER, LEAD + reach + 300 - WINDOW_RESET);
+      write_ok(REG_MERGE_TIMEOUT, 0);
+      write_ok(REG_COUNT_MISSED, 0);
+      stage_jump(LEAD);
+      set_sinks(SINK_NEVER);
+      wait_core(4);
+
+      // Backlogs
+      for (int c = 0; c < COLUMNS; c++) begin
+        backlog_starts(bases[c], round, TAIL, starts[c]);
+        issued[c] = board.issued_by_column[c];
+        transfer_trace[c].delete();
+        expected[c].delete();
+      end
+      transfer_trace_on = 1'b1;
+      shots = starts[0].size();
+      accepted = words_accepted;
+      for (int index = 0; index < shots; index++) begin
+        for (int group = 0; group < GROUPS; group++) begin
+          for (int slot = 0; slot < LANES; slot++) begin
+            int c = LANES * group + slot;
+            int y = (starts[c][index] + bases[c]) & POSITION_MASK;
+            slots[slot] = vsb_input(c, 1000 + 40 * slot, y, 20, 10, 10 + index);
+            expected[c].push_back(vsb_record(1000 + 40 * slot, y, 20, 10, 10 + index));
+          end
+          send_word(make_word(slots[0], slots[1], slots[2], slots[3]));
+        end
+      end
+
+      // Held ports
+      wait_words_taken(accepted + shots * GROUPS, 4000, taken);
+      if (!taken) begin
+        fail($sformatf("shot_in took %0d of %0d words with every port held and %0d shots per column",
+                       words_accepted - accepted, shots * GROUPS, shots));
+      end
+      wait_core(40);
+      for (int c = 0; c < COLUMNS; c++) begin
+        read_expect(16'(REG_QUEUE_LEVEL + 4 * c), shots, $sformatf("QUEUE_LEVEL[%0d] with the port held", c));
+      end
+
+      // Ready ports, stage still inside every window
+      set_sinks(SINK_ALWAYS);
+      done = 1'b0;
+      for (int cycle = 0; cycle < 1000 && !done; cycle++) begin
+        @(posedge clk_core);
+        done = 1'b1;
+        for (int c = 0; c < COLUMNS; c++) begin
+          done &= board.issued_by_column[c] - issued[c] == shots;
+        end
+      end
+      for (int c = 0; c < COLUMNS; c++) begin
+        int count = board.issued_by_column[c] - issued[c];
+        if (count != shots) begin
+          fail($sformatf("column %0d (low_base %0d) issued %0d of %0d shots inside their windows, stopping before %s",
+                         c, bases[c], count, shots, record_text(expected[c][count])));
+        end
+        expect_trace(c, expected[c]);
+      end
+      expect_nothing_logged("backlog inside its windows");
+      transfer_trace_on = 1'b0;
+    end
+
+    settle();
+    write_ok(REG_WINDOW_AFTER, WINDOW_RESET);
+    write_ok(REG_MERGE_TIMEOUT, MERGE_TIMEOUT_RESET);
+    for (int c = 0; c < COLUMNS; c++) begin
+      write_ok(16'(REG_COL_OFFSET + 4 * c), 0);
+    end
+    case_name = "";
   endtask
 
   // Gaps that merges and dispatch widen

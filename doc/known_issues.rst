@@ -45,7 +45,8 @@ Design
   travel at one count per clk_stage cycle). A shot's pass rests on the
   stream's rules: it is fixed from the position at which the shot's word
   is first offered, and a shot read from the queue memory, which has no
-  room for it, takes the pass nearest that of the shot ahead (the
+  room for it, takes the pass nearest that of the shot ahead, or the one
+  after it when its address is in the column's pass store (the
   Herkimer-SM interface, sections What the stream carries and Stage
   position and windows). A shot that waits outside the two head places
   while the stage passes its window and then comes back to it is judged
@@ -53,6 +54,12 @@ Design
 * After ``rst_core_n`` the block takes no word until the stage position
   has been valid, so a stage reset that outlasts the core reset holds the
   stream at the port.
+* The pass store holds three addresses a column. A column that does not
+  drain, or a stage reset in which the position jumps by nearly 2^19
+  counts, can bring a fourth shot behind a wide window gap, which then
+  waits and holds the stream (interface, section Throughput and
+  back-pressure). The bench shows the held column. The stage reset case
+  is not tested.
 * The interface counts a column's capacity of 264 shots with one held for
   merging, while with ``MERGE_TIMEOUT`` at 0 no shot waits there beyond
   one cycle.

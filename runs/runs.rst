@@ -131,6 +131,11 @@ route_18            threshold    +1.20     0          1.11         n/a        0 
 route_18            timing ECO   +1.34     0          5.21         n/a        0      n/a               n/a         route_18.rst
 route_18            useful skew  +5.45     0          4.23         n/a        0      n/a               n/a         route_18.rst
 bench_round_trip    bench        n/a       n/a        n/a          n/a        n/a    n/a               n/a         bench_round_trip.rst
+bench_wide_gap      bench        n/a       n/a        n/a          n/a        n/a    n/a               n/a         bench_wide_gap.rst
+route_19            synthesis    n/a       n/a        n/a          n/a        n/a    175,266           n/a         route_19.rst
+route_19            placement    -33.9     -6,945     17.0         n/a        n/a    178,916           n/a         route_19.rst
+route_19            clock tree   n/a       n/a        n/a          n/a        n/a    n/a               n/a         route_19.rst
+route_19            repair       -21.7     -3,786     9.68         n/a        n/a    n/a               n/a         route_19.rst
 =================== ============ ========= ========== ============ ========== ====== ================= =========== ========
 
 Runs ``place_1`` and ``place_2`` reached placement only, so no DRC count
@@ -249,5 +254,7 @@ repair and global route rows the flow's own figures after each repair;
 the rows after them are its second attempt (commit ``7f2e604``), read
 the same way.
 
-Run ``bench_round_trip`` is a set of bench runs on the RTL and on copies of
-it, with no layout.
+Runs ``bench_round_trip`` and ``bench_wide_gap`` are sets of bench runs on
+the RTL and on copies of it, with no layout. Chain ``route_19`` was taken
+through the tree stage and its repair only, and its clock tree row judged
+on the clock report alone (placement estimate).

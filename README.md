@@ -24,21 +24,22 @@ requirements' clock targets, which only the project's clock report
 measures, and the starting utilization; `make signoff` fails on them, and
 each stands in `signoff/pending` with its figures, attempts and cause.
 
-The RTL and flow at the head of `main` differ from that database. The RTL
-fixes the pass of a shot when its word is first offered at `shot_in`, takes
-no word after a core reset until the stage position has been valid, and
-gives each shot its pass in its column's merge stage (the Herkimer-SM
-interface, sections Stage position and windows and Resets). The tree
-stage routes the trunk round the keep-out and gives the shared feeds a hub
-buffer of their own (run `cts_13`). Chain `route_18` on them reached a
-final database, routed to 0 markers, with +5.45 ps of setup and +4.23 ps
-of hold on its last extraction. Its clock report on the hand-off SPEF
-meets the port-register budget in every region (at most 27.5 ps) and
-misses insertion (common region up to 418.1 ps, regions up to 385.6 ps),
-skew (108.9 ps) and the regional gates (149.0 to 152.1 ps)
-(`runs/route_18.rst`). Sign-off has not yet run on it, so the table
-keeps chain `route_17`'s figures. That database was built on a machine
-that has since been replaced and is not kept. `make` rebuilds it.
+The RTL and flow at the head of `main` differ from that database and
+have no routed database yet. The RTL fixes the pass of a shot when its
+word is first offered at `shot_in`, takes no word after a core reset
+until the stage position has been valid, gives each shot its pass in its
+column's merge stage, and keeps in a pass store the address of each
+shot in the queue memory whose window starts 2^19 counts or more after
+that of the shot ahead of it (the Herkimer-SM interface, sections Stage
+position and windows and Resets, and the microarchitecture). The tree
+stage routes the trunk round the keep-out and gives the shared feeds a
+hub buffer of their own (run `cts_13`). Chain `route_18`, on the RTL
+before the pass store, was routed to 0 markers and missed insertion,
+skew and the regional gates on its hand-off SPEF (`runs/route_18.rst`),
+and sign-off never ran on it. Chain `route_19`, on the present RTL, was
+taken through the tree stage only (`runs/route_19.rst`). The database of
+chain `route_17` was built on a machine that has since been replaced and
+is not kept. `make` rebuilds it.
 
 Release 1.0 is commit `d298406` (chain `route_13`, run `signoff_13`, RTL
 before the pass repairs), the last run of `signoff run --release`.
@@ -84,17 +85,21 @@ and idle-power report of run `signoff_17` is `doc/clock_power_report.rst`
 
 ## Open items
 
+- A routed database of the present RTL, its sign-off, scan shift, idle
+  power and SLVT measurements, the hand-off views built from it, and a
+  `signoff run --release`.
 - The clock targets: insertion, skew, regional gate arrival and port
-  registers (`signoff/pending`).
-- The starting utilization: the repaired RTL fills the frozen outline to
-  59.5% before repair on chain `route_17` and the present RTL to 59.3%,
-  against 52%.
-- Sign-off of chain `route_18` (`runs/route_18.rst`), its scan shift,
-  idle power and SLVT measurements, and a `signoff run --release`. Its
-  routed clock arrives 20 to 45 ps later than its tree's placement
-  estimate, regional gates included, cause not yet found. Its placement
-  read -60.3 ps of setup against -22.1 ps for the first attempt on the
-  RTL before the queue's pass check, cause not yet found.
+  registers (`signoff/pending`). Chains `route_17` and `route_18` routed
+  the trunk 20 to 45 ps slower than their trees' placement estimates,
+  against about 5 ps faster on the release's chain `route_13`. Chain
+  `route_19`'s tree misses 350 ps by up to 8.0 ps in the gated regions and
+  16.9 ps in the common region already on its estimate.
+- The starting utilization: the present RTL fills the frozen outline to
+  58.6% before repair (floorplan check, chain `route_19`), against 52%
+  and the check's window of 48% to 56%. Clock gates on the column
+  queue's and merge stage's registers in place of enable multiplexers
+  measured 54.8% in a synthesis study (`runs/route_19.rst`), not yet
+  taken through a clock tree.
 - Known weaknesses of the layout, the design and the tests are in
   `doc/known_issues.rst`.
 

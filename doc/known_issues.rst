@@ -114,11 +114,12 @@ Tests
   that a pass taken from it lands one pass off; its mid-run variant moves
   the stage by more than 2^19 counts during the reset and does not rely on
   a start value.
-* Survivors 28 (region 1's enable held on) and 96 (held fields loaded on a
-  flush) of sign-off's mutant draw stay survivors for sign-off. The
-  regional clock check catches 28 (``make region-clock-fails``). ``make
-  mutant-proofs`` proves the merge stage's half of the argument that 96
-  changes no output, and ``make mutant-proof-queue`` the queue's half, on
+* Survivors 28 (region 1's enable held on), 96 (held fields loaded on a
+  flush) and 110 (the crossbar's north row clocked on every edge) of
+  sign-off's mutant draw stay survivors for sign-off. The regional clock
+  check catches 28 (``make region-clock-fails``). ``make mutant-proofs``
+  proves that 110 changes no output and the merge stage's half of the
+  argument that 96 changes no output, and ``make mutant-proof-queue`` the queue's half, on
   a miter that also compares the two copies' state, since PDR found no
   answer on the outputs alone; both run in ``make ci``.
 * Scan shift simulation and idle power run on zero-delay cell models, so

@@ -700,13 +700,14 @@ between the same two clk_fab edges, and then no output differs.
 Mutants that change no output
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Sign-off's draw on the current RTL leaves two survivors. Survivor 28 holds
-region 1's enable on, which the regional clock check catches, although
-sign-off still counts it as a survivor. Survivor 96 (97 in the draw on the
-RTL of chain ``route_17``) changes no output under any input sequence that
-the interface allows, by the argument below, whose queue half is proved
-outside ``make ci``, and two mutants of earlier draws, which ``make
-mutant-proofs`` keeps covering, do the same.
+Sign-off's draw on the current RTL leaves three survivors. Survivor 28
+holds region 1's enable on, which the regional clock check catches,
+although sign-off still counts it as a survivor. Survivor 96 (97 in the
+draw on the RTL of chain ``route_17``) and survivor 110, the crossbar
+mutant below, change no output under any input sequence that the
+interface allows, by the arguments below, which ``make mutant-proofs``
+and ``make mutant-proof-queue`` prove, and a mutant of an earlier draw
+does the same.
 
 Survivor 96 loads ``shot_merge``'s held fields on a flush as well. The flush
 clears ``held_valid`` at the same edge, and the next arrival reloads every

@@ -90,7 +90,9 @@ at the ports (twelve bench runs passed), and placed timing to +0.07 ps on
 the placement estimate. It adds 144 gates below the regional gates. The
 ASAP7 cells of less than unit strength would take it to about 51%, but the
 platform keeps them out for pin access, and placed timing with them read
--40.2 ps. Neither is in this landing.
+-40.2 ps. The gates were then taken through the tree stage (run
+``cts_14``), which they put far over the insertion and skew targets.
+Neither change is in ``main``.
 
 Not run: the route, sign-off, scan shift, idle power and SLVT scripts on
 this chain.

@@ -98,8 +98,10 @@ and idle-power report of run `signoff_17` is `doc/clock_power_report.rst`
   58.6% before repair (floorplan check, chain `route_19`), against 52%
   and the check's window of 48% to 56%. Clock gates on the column
   queue's and merge stage's registers in place of enable multiplexers
-  measured 54.8% in a synthesis study (`runs/route_19.rst`), not yet
-  taken through a clock tree.
+  bring it to 55.0%, but with the present tree stage they put the gated
+  regions' latest registers at 407.8 to 434.2 ps and the skew at
+  149.8 ps on the tree's estimate (run `cts_14`), so they are not taken
+  in.
 - Known weaknesses of the layout, the design and the tests are in
   `doc/known_issues.rst`.
 

@@ -706,7 +706,9 @@ mutant-proof-queue: FORCE
 early: $(REPORTS_DIR)/3_place_summary.txt
 	signoff run signoff/$(DESIGN).toml --early $(RESULTS_DIR)/3_place.odb --out build/signoff/early
 
-ci: function bridge-race-fails core-reset-seen-fails access-done-fails region-clock-fails mutant-proofs mutant-proofs-fails mutant-proof-queue place early check check-fails clock-check scan-shift-place scan-shift-fails slvt-fails idle-power-fails
+# The flow and its clock tree come first, so that under make -j2 they run
+# beside the function checks instead of after them.
+ci: place clock-check function bridge-race-fails core-reset-seen-fails access-done-fails region-clock-fails mutant-proofs mutant-proofs-fails mutant-proof-queue early check check-fails scan-shift-place scan-shift-fails slvt-fails idle-power-fails
 
 clean:
 	rm -rf $(BUILD)

@@ -33,7 +33,7 @@ OPENROAD := openroad -exit -no_init -threads $(THREADS)
 # Tool versions take part in every stage's hash.
 TOOLS := $(shell openroad -version 2>&1 | tail -1) $(shell yosys -V)
 
-.PHONY: all synth floorplan place report cts route route-extract route-keep route-fix route-vt route-eco route-skew final gds views clock-report clock-check scan-shift scan-shift-place scan-shift-fails bumps idle-power idle-power-fails slvt slvt-fails signoff check check-fails function bridge-race-fails core-reset-seen-fails access-done-fails region-clock region-clock-fails mutant-proofs mutant-proofs-fails mutant-proof-queue early ci clean FORCE
+.PHONY: all synth floorplan place report cts route route-extract route-keep route-fix route-vt route-eco route-skew final gds views clock-report clock-check scan-shift scan-shift-place scan-shift-fails bumps idle-power idle-power-fails slvt slvt-fails signoff check check-fails function bridge-race-fails core-reset-seen-fails access-done-fails region-clock region-clock-fails mutant-proofs mutant-proofs-fails mutant-proof-queue early ci ci-flow ci-function clean FORCE
 all: gds
 
 # Content hashes
@@ -706,9 +706,18 @@ mutant-proof-queue: FORCE
 early: $(REPORTS_DIR)/3_place_summary.txt
 	signoff run signoff/$(DESIGN).toml --early $(RESULTS_DIR)/3_place.odb --out build/signoff/early
 
-# The flow and its clock tree come first, so that under make -j2 they run
-# beside the function checks instead of after them.
-ci: place clock-check function bridge-race-fails core-reset-seen-fails access-done-fails region-clock-fails mutant-proofs mutant-proofs-fails mutant-proof-queue early check check-fails scan-shift-place scan-shift-fails slvt-fails idle-power-fails
+# The flow and the function checks run side by side, each in a make of its
+# own, since a single make -j2 held the flow back until most function
+# checks had run. Neither half touches the other's files.
+ci-flow: place clock-check early check check-fails scan-shift-place scan-shift-fails slvt-fails idle-power-fails
+
+ci-function: function bridge-race-fails core-reset-seen-fails access-done-fails region-clock-fails mutant-proofs mutant-proofs-fails mutant-proof-queue
+
+ci:
+	@mkdir -p $(BUILD); $(MAKE) --no-print-directory ci-flow > $(BUILD)/ci_flow.log 2>&1 & flow=$$!; \
+	rc=0; $(MAKE) --no-print-directory ci-function || rc=1; \
+	wait $$flow || { rc=1; echo "the flow half of make ci failed:"; tail -30 $(BUILD)/ci_flow.log; }; \
+	cat $(BUILD)/ci_flow.log; exit $$rc
 
 clean:
 	rm -rf $(BUILD)

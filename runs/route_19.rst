@@ -5,8 +5,9 @@ Run: ``make cts`` on the content of commit ``ab42bbd`` (the queue's pass
 store and the synthesis buffers removed in the floorplan stage), eight
 threads, beside bench and sign-off runs, from 29 December 16:21 UTC. The
 RTL of the landing differs from it only in where three signals of the
-queue are declared. The chain was stopped after the repair of the tree
-stage, because the next layout will be on a smaller RTL (see below).
+queue are declared. The ``make`` chain was stopped after the repair of the tree stage,
+because the next layout will be on a smaller RTL (see below), and only
+the global route was run after it, by hand.
 
 Synthesis and floorplan
 -----------------------
@@ -70,6 +71,31 @@ included, so the routed figures would miss further.
 The repair after the tree started at -77.4 ps of setup and -63.2 ps of
 hold on the propagated clocks and ended at -21.7 ps (TNS -3,786 ps) and
 +9.7 ps of hold, with 5,259 hold buffers (1,343 s).
+
+Global route
+------------
+
+The global route was run by hand on the same database (``flow/global_route.tcl``,
+four threads, beside a CI run, 2,970 s), to see where the trunk's delay
+grows. It had no overflow, with 1.800 m of wire. Its repair took setup
+from -148.2 ps on the routed estimate to -16.2 ps (TNS -175.3 ps), with
+527 buffers, 1,468 cells resized and 476 hold buffers, and hold to
++8.0 ps. On the global route's estimate the trunk reads (OpenSTA arrival at each trunk pin, propagated clocks):
+
+============================== ============== ==============
+Arrival (SS)                   placement      global route
+============================== ============== ==============
+last trunk stage's input       66.7 ps        69.8 ps
+hub buffers' inputs            97.0-97.1 ps   101.8-101.9 ps
+regional gates                 128.0-129.8 ps 134.6-136.5 ps
+common region's stems          140.6-146.5 ps 148.2-152.9 ps
+============================== ============== ==============
+
+So the global route adds about 6 ps at the regional gates, where the
+routed databases of ``route_17`` and ``route_18`` read about 21 ps more
+than the placement estimate. The rest comes from the detailed route or
+from the later stages that route clock nets again; that is measured next
+on this chain's first detailed route.
 
 What was learnt
 ---------------

@@ -136,6 +136,7 @@ route_19            synthesis    n/a       n/a        n/a          n/a        n/
 route_19            placement    -33.9     -6,945     17.0         n/a        n/a    178,916           n/a         route_19.rst
 route_19            clock tree   n/a       n/a        n/a          n/a        n/a    n/a               n/a         route_19.rst
 route_19            repair       -21.7     -3,786     9.68         n/a        n/a    n/a               n/a         route_19.rst
+route_19            global route -16.2     -175       8.0          none       n/a    n/a               n/a         route_19.rst
 cts_14              synthesis    n/a       n/a        n/a          n/a        n/a    148,234           n/a         cts_14.rst
 cts_14              clock tree   n/a       n/a        n/a          n/a        n/a    n/a               n/a         cts_14.rst
 =================== ============ ========= ========== ============ ========== ====== ================= =========== ========
@@ -258,6 +259,6 @@ the same way.
 
 Runs ``bench_round_trip`` and ``bench_wide_gap`` are sets of bench runs on
 the RTL and on copies of it, with no layout. Chain ``route_19`` was taken
-through the tree stage and its repair only, and its clock tree row judged
+through the tree stage and its repair, and a global route by hand, and its clock tree row judged
 on the clock report alone (placement estimate), as was run ``cts_14``, a
 trial RTL with clock gates in the columns.

@@ -37,7 +37,7 @@ hub buffer of their own (run `cts_13`). Chain `route_18`, on the RTL
 before the pass store, was routed to 0 markers and missed insertion,
 skew and the regional gates on its hand-off SPEF (`runs/route_18.rst`),
 and sign-off never ran on it. Chain `route_19`, on the present RTL, was
-taken through the tree stage only (`runs/route_19.rst`). The database of
+taken through the tree stage and a global route (`runs/route_19.rst`). The database of
 chain `route_17` was built on a machine that has since been replaced and
 is not kept. `make` rebuilds it.
 
